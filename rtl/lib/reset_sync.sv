@@ -1,0 +1,26 @@
+// ============================================================================
+// reset_sync.sv : reset synchronizer, asynchronous assert, synchronous release
+// ============================================================================
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic [1:0] stage;
+
+  // These are the only flops with an asynchronous reset, and they stay off
+  // the scan chains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Test bypass
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
+
+endmodule

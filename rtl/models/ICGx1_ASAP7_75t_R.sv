@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv : behavioral model, integrated clock gate
+// ============================================================================
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enabled;
+
+  // Enable latch, open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enabled;
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram7_64x256.sv : behavioral model, 64x256 single-port SRAM
+// ============================================================================
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] words [64];
+
+  // Read before write, output held while idle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= words[addr_in];
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

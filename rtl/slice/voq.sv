@@ -1,0 +1,256 @@
+// ============================================================================
+// voq.sv : virtual output queues, linked through the descriptor memories
+// ============================================================================
+module voq
+  import hrs_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // Enqueue in the write cycle
+  input  logic                             enq_valid,
+  input  logic [QUEUE_W-1:0]               enq_queue,
+  input  logic [SIDEBAND_W-1:0]            enq_sideband,
+  input  logic [CELL_W-1:0]                enq_cell,
+
+  // Read cycle
+  input  logic                             read_valid,
+  input  logic [QUEUE_W-1:0]               read_queue,
+  output logic [CELL_W-1:0]                read_head,
+  output logic                             read_is_tail,
+  output logic [NUM_SLOTS+SIDEBAND_W-1:0]  read_tail_descriptor,
+
+  // Cycle after the read
+  input  logic                             update_valid,
+  input  logic [QUEUE_W-1:0]               update_queue,
+  input  logic [CELL_W-1:0]                update_head,
+  input  logic [NUM_SLOTS-1:0]             update_markers,
+
+  // Drain markers
+  input  logic [NUM_SLOTS-1:0]             ctl_marker_place,
+
+  // Descriptor write port
+  output logic [1:0]                       desc_write,
+  output logic [6:0]                       desc_write_address,
+  output logic [63:0]                      desc_write_data,
+
+  // Allocator and status
+  output logic [2*NUM_QUEUES-1:0]          alloc_count,
+  output logic [NUM_QUEUES-1:0]            alloc_drain,
+  output logic [NUM_SLOTS-1:0]             sts_marker_pending,
+
+  // Tails for the sweep
+  output logic [NUM_QUEUES-1:0]            queue_busy,
+  output logic [NUM_QUEUES*CELL_W-1:0]     queue_tail,
+  output logic [NUM_QUEUES*SIDEBAND_W-1:0] queue_tail_sideband
+);
+
+  localparam int COUNT_W = CELL_W + 1;
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+  logic [CELL_W-1:0]     head        [NUM_QUEUES];
+  logic [CELL_W-1:0]     tail        [NUM_QUEUES];
+  logic [SIDEBAND_W-1:0] tail_sb     [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0]  tail_marker [NUM_QUEUES];
+  logic [COUNT_W-1:0]    count       [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0]  pending     [NUM_QUEUES];
+
+  // Enqueue event register, counted one cycle after the write
+  logic                  enq_seen;
+  logic [QUEUE_W-1:0]    enq_seen_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_seen <= 1'b0;
+    end else begin
+      enq_seen <= enq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    enq_seen_queue <= enq_queue;
+  end
+
+  // ==========================================================================
+  // Occupancy at the start of the cycle
+  // ==========================================================================
+  // The count lags the write by one cycle, so the cell written at the last
+  // edge is added back here.
+  logic [NUM_QUEUES-1:0] enq_hit;
+  logic [NUM_QUEUES-1:0] seen_hit;
+  logic [NUM_QUEUES-1:0] read_hit;
+  logic [NUM_QUEUES-1:0] update_hit;
+  logic [NUM_QUEUES-1:0] empty;
+  logic [NUM_QUEUES-1:0] single;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      enq_hit[q]    = enq_valid & (enq_queue == QUEUE_W'(q));
+      seen_hit[q]   = enq_seen & (enq_seen_queue == QUEUE_W'(q));
+      read_hit[q]   = read_valid & (read_queue == QUEUE_W'(q));
+      update_hit[q] = update_valid & (update_queue == QUEUE_W'(q));
+      empty[q]      = (count[q] == '0) & ~seen_hit[q];
+      single[q]     = ((count[q] == COUNT_W'(1)) & ~seen_hit[q])
+                    | ((count[q] == '0) & seen_hit[q]);
+    end
+  end
+
+  assign queue_busy = ~empty;
+
+  // ==========================================================================
+  // Head, tail and tail descriptor
+  // ==========================================================================
+  logic [NUM_SLOTS-1:0]  place;
+  logic [NUM_QUEUES-1:0] take_marker;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place <= '0;
+    end else begin
+      place <= ctl_marker_place;
+    end
+  end
+
+  // A queue takes the marker if it still holds a cell after this edge
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      take_marker[q] = (|place) & (enq_hit[q] | (~empty[q] & ~single[q]) | (single[q] & ~read_hit[q]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (enq_hit[q]) begin
+        tail[q]        <= enq_cell;
+        tail_sb[q]     <= enq_sideband;
+        tail_marker[q] <= place;
+      end else if (take_marker[q]) begin
+        tail_marker[q] <= tail_marker[q] | place;
+      end
+    end
+  end
+
+  // An enqueue to an empty queue overrides the chase result of its last cell
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (enq_hit[q] & empty[q]) begin
+        head[q] <= enq_cell;
+      end else if (update_hit[q]) begin
+        head[q] <= update_head;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Old tail descriptor write
+  // ==========================================================================
+  logic [CELL_W-1:0]     old_tail;
+  logic [SIDEBAND_W-1:0] old_sideband;
+  logic [NUM_SLOTS-1:0]  old_marker;
+  logic                  append;
+
+  always_comb begin
+    old_tail     = '0;
+    old_sideband = '0;
+    old_marker   = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (enq_queue == QUEUE_W'(q)) begin
+        old_tail     = tail[q];
+        old_sideband = tail_sb[q];
+        old_marker   = tail_marker[q];
+      end
+    end
+  end
+
+  assign append = |(enq_hit & ~empty);
+
+  assign desc_write[0]      = append & ~old_tail[CELL_W-1];
+  assign desc_write[1]      = append & old_tail[CELL_W-1];
+  assign desc_write_address = old_tail[6:0];
+  assign desc_write_data    = {36'd0, old_marker, old_sideband, enq_cell};
+
+  // ==========================================================================
+  // Read cycle outputs
+  // ==========================================================================
+  logic read_empty;
+
+  always_comb begin
+    read_head            = '0;
+    read_is_tail         = 1'b0;
+    read_empty           = 1'b1;
+    read_tail_descriptor = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (read_queue == QUEUE_W'(q)) begin
+        read_head            = head[q];
+        read_is_tail         = single[q];
+        read_empty           = empty[q];
+        read_tail_descriptor = {tail_marker[q], tail_sb[q]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counts, markers and allocator report
+  // ==========================================================================
+  logic [COUNT_W-1:0] count_next [NUM_QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      count_next[q] = count[q] + COUNT_W'(seen_hit[q]) - COUNT_W'(read_hit[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (!rst_n) begin
+        count[q]              <= '0;
+        alloc_count[2*q +: 2] <= '0;
+        pending[q]            <= '0;
+        alloc_drain[q]        <= 1'b0;
+      end else begin
+        count[q]              <= count_next[q];
+        alloc_count[2*q +: 2] <= (count_next[q] > COUNT_W'(3)) ? 2'd3 : count_next[q][1:0];
+        pending[q]            <= (pending[q] & ~(update_hit[q] ? update_markers : '0))
+                               | (take_marker[q] ? place : '0);
+        alloc_drain[q]        <= |pending[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sts_marker_pending <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        logic any;
+        any = 1'b0;
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+          any = any | pending[q][s];
+        end
+        sts_marker_pending[s] <= any;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sweep view of the tails
+  // ==========================================================================
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      queue_tail[q*CELL_W +: CELL_W]                  = tail[q];
+      queue_tail_sideband[q*SIDEBAND_W +: SIDEBAND_W] = tail_sb[q];
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      grant_to_busy_queue: assert (!(read_valid) || (!read_empty));
+    end
+  end
+
+endmodule

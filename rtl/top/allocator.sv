@@ -1,0 +1,308 @@
+// ============================================================================
+// allocator.sv : separable round-robin allocator and transmit credits
+// ============================================================================
+module allocator
+  import hrs_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Queue state from the slices
+  input  logic [NUM_PORTS*2*NUM_QUEUES-1:0] alloc_count,
+  input  logic [NUM_PORTS*NUM_QUEUES-1:0]   alloc_drain,
+  input  logic [NUM_PORTS*2-1:0]            alloc_tx_credit,
+  input  logic [NUM_PORTS-1:0]              link_up,
+  input  logic [NUM_PORTS-1:0]              slice_ready,
+
+  // Set two cycles before a sweep slot
+  input  logic                              sweep_block_next,
+
+  // Top grant register
+  output logic [NUM_PORTS-1:0]              grant_valid,
+  output logic [NUM_PORTS*QUEUE_W-1:0]      grant_queue,
+
+  // Crossbar selects, output o from source s at [o*NUM_PORTS + s]
+  output logic [NUM_PORTS*NUM_PORTS-1:0]    xbar_select,
+
+  // Output state
+  output logic [NUM_PORTS-1:0]              tx_enable
+);
+
+  localparam int CREDIT_W     = $clog2(TX_CREDITS + 1);
+  localparam int FLUSH_CYCLES = 8;
+
+  typedef enum logic [1:0] {
+    OUT_DOWN  = 2'd0,
+    OUT_FLUSH = 2'd1,
+    OUT_UP    = 2'd2
+  } output_state_t;
+
+  // Count above the grants still in flight, without an adder
+  function automatic logic more_than_inflight(input logic [1:0] count, input logic first, input logic second);
+    if (first && second) begin
+      return count == 2'd3;
+    end else if (first || second) begin
+      return count[1];
+    end
+    return count != 2'd0;
+  endfunction
+
+  function automatic logic [QUEUE_W-1:0] encode_queue(input logic [NUM_QUEUES-1:0] onehot);
+    logic [QUEUE_W-1:0] index;
+    index = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      index = index | (onehot[q] ? QUEUE_W'(q) : '0);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [NUM_QUEUES-1:0] queues_after(input logic [NUM_QUEUES-1:0] onehot);
+    logic [NUM_QUEUES-1:0] result;
+    result = '0;
+    for (int q = 1; q < NUM_QUEUES; q++) begin
+      result[q] = result[q-1] | onehot[q-1];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [NUM_PORTS-1:0] sources_after(input logic [NUM_PORTS-1:0] onehot);
+    logic [NUM_PORTS-1:0] result;
+    result = '0;
+    for (int s = 1; s < NUM_PORTS; s++) begin
+      result[s] = result[s-1] | onehot[s-1];
+    end
+    return result;
+  endfunction
+
+  function automatic logic at_most_one(input logic [NUM_PORTS-1:0] value);
+    return (value & (value - 1'b1)) == '0;
+  endfunction
+
+  logic                                  rst_n_q;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  inflight_0;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  inflight_1;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  eligible;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  choice;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  source_after;
+  logic [NUM_PORTS-1:0]                  choice_drain;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   choice_output;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   match_source;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   output_after;
+  logic [NUM_PORTS-1:0]                  granted;
+  logic [NUM_PORTS-1:0]                  output_grant;
+  logic [NUM_PORTS-1:0]                  output_open;
+  output_state_t [NUM_PORTS-1:0]         state;
+  output_state_t [NUM_PORTS-1:0]         state_next;
+  logic [NUM_PORTS-1:0][2:0]             flush_count;
+  logic [NUM_PORTS-1:0][2:0]             flush_next;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0]    credit_count;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0]    credit_next;
+  logic [NUM_PORTS-1:0][CREDIT_W:0]      credit_sum;
+  logic [NUM_PORTS-1:0]                  open_next;
+  logic [NUM_PORTS*NUM_PORTS-1:0]        select_grant;
+  logic [NUM_PORTS*NUM_PORTS-1:0]        select_read;
+  logic [NUM_PORTS*NUM_PORTS-1:0]        select_transmit;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        eligible[s][q] = more_than_inflight(alloc_count[(s*NUM_QUEUES+q)*2 +: 2], inflight_0[s][q], inflight_1[s][q])
+                       & output_open[q/NUM_TC];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: one queue per source
+  // --------------------------------------------------------------------------
+  for (genvar s = 0; s < NUM_PORTS; s++) begin : g_source
+    alloc_arbiter #(
+      .WIDTH (NUM_QUEUES)
+    ) u_arbiter (
+      .request    (eligible[s]),
+      .preferred  (alloc_drain[s*NUM_QUEUES +: NUM_QUEUES]),
+      .after_last (source_after[s]),
+      .grant      (choice[s])
+    );
+  end
+
+  // A source whose choice is a draining queue is preferred at its output
+  always_comb begin
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      choice_drain[s] = |(eligible[s] & alloc_drain[s*NUM_QUEUES +: NUM_QUEUES]);
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        choice_output[o][s] = |choice[s][o*NUM_TC +: NUM_TC];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: one source per output
+  // --------------------------------------------------------------------------
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_output
+    alloc_arbiter #(
+      .WIDTH (NUM_PORTS)
+    ) u_arbiter (
+      .request    (choice_output[o]),
+      .preferred  (choice_drain),
+      .after_last (output_after[o]),
+      .grant      (match[o])
+    );
+  end
+
+  always_comb begin
+    granted = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      granted         = granted | match[o];
+      output_grant[o] = |match[o];
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        match_source[s][o] = match[o][s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant register and in-flight grants
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      grant_valid <= '0;
+      grant_queue <= '0;
+      inflight_0  <= '0;
+      inflight_1  <= '0;
+      source_after <= '0;
+      output_after <= '0;
+    end else begin
+      grant_valid <= granted;
+      inflight_1  <= inflight_0;
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        grant_queue[s*QUEUE_W +: QUEUE_W] <= encode_queue(choice[s]);
+        inflight_0[s]                     <= choice[s] & {NUM_QUEUES{granted[s]}};
+        if (granted[s]) begin
+          source_after[s] <= queues_after(choice[s]);
+        end
+      end
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (output_grant[o]) begin
+          output_after[o] <= sources_after(match[o]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output state and transmit credits
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      credit_sum[o]  = {1'b0, credit_count[o]} + (CREDIT_W+1)'(alloc_tx_credit[o*2 +: 2]);
+      state_next[o]  = state[o];
+      flush_next[o]  = flush_count[o];
+      credit_next[o] = credit_count[o];
+      open_next[o]   = 1'b0;
+
+      if (!link_up[o] || !slice_ready[o]) begin
+        state_next[o]  = OUT_DOWN;
+        flush_next[o]  = '0;
+        credit_next[o] = '0;
+        open_next[o]   = 1'b1;
+      end else begin
+        case (state[o])
+          OUT_DOWN: begin
+            state_next[o] = OUT_FLUSH;
+            flush_next[o] = '0;
+          end
+          OUT_FLUSH: begin
+            if (flush_count[o] == 3'(FLUSH_CYCLES - 1)) begin
+              state_next[o]  = OUT_UP;
+              credit_next[o] = CREDIT_W'(TX_CREDITS);
+              open_next[o]   = 1'b1;
+            end else begin
+              flush_next[o] = flush_count[o] + 3'd1;
+            end
+          end
+          default: begin
+            // Both outcomes are ready before the grant settles
+            if (output_grant[o]) begin
+              credit_next[o] = CREDIT_W'(credit_sum[o] - (CREDIT_W+1)'(1));
+              open_next[o]   = credit_sum[o] > (CREDIT_W+1)'(1);
+            end else begin
+              credit_next[o] = CREDIT_W'(credit_sum[o]);
+              open_next[o]   = credit_sum[o] != '0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      state        <= {NUM_PORTS{OUT_DOWN}};
+      flush_count  <= '0;
+      credit_count <= '0;
+      output_open  <= '0;
+      tx_enable    <= '0;
+    end else begin
+      state        <= state_next;
+      flush_count  <= flush_next;
+      credit_count <= credit_next;
+      output_open  <= open_next & {NUM_PORTS{!sweep_block_next}};
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        tx_enable[o] <= state_next[o] == OUT_UP;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant pipeline to the crossbar selects
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        select_grant[o*NUM_PORTS+s] = grant_valid[s] && (int'(grant_queue[s*QUEUE_W +: QUEUE_W]) / NUM_TC == o);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      select_read     <= '0;
+      select_transmit <= '0;
+      xbar_select     <= '0;
+    end else begin
+      select_read     <= select_grant;
+      select_transmit <= select_read;
+      xbar_select     <= select_transmit;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n_q) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        assert (at_most_one(match[o]));
+        assert (at_most_one(xbar_select[o*NUM_PORTS +: NUM_PORTS]));
+        assert (credit_count[o] <= CREDIT_W'(TX_CREDITS));
+        assert (!(state[o] == OUT_UP && output_grant[o] && credit_count[o] == '0));
+        assert (!(state[o] == OUT_UP && state_next[o] == OUT_UP && credit_sum[o] > (CREDIT_W+1)'(TX_CREDITS) + (CREDIT_W+1)'(output_grant[o])));
+      end
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        assert (at_most_one(match_source[s]));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,607 @@
+// ============================================================================
+// recovery_seq.sv : recovery slots, sweeps, drain markers and table operations
+// ============================================================================
+module recovery_seq
+  import hrs_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Slice and output state
+  input  logic [NUM_PORTS-1:0]              slice_ready,
+  input  logic [NUM_PORTS-1:0]              link_up,
+  input  logic [NUM_PORTS-1:0]              output_up,
+
+  // Endpoint attached to each port
+  input  logic [NUM_PORTS*ENDPOINT_W-1:0]   port_endpoint,
+  input  logic [NUM_PORTS-1:0]              port_attached,
+
+  // Register requests
+  input  logic                              contain_write,
+  input  logic [ENDPOINT_W-1:0]             contain_endpoint,
+  output logic                              contain_waiting,
+  input  logic                              route_request,
+  input  logic                              route_read,
+  input  logic [ENDPOINT_W-1:0]             route_endpoint,
+  input  logic                              route_valid,
+  input  logic [PORT_W-1:0]                 route_port,
+  input  logic [PORT_W-1:0]                 route_slice,
+  output logic                              route_issued,
+  output logic                              route_done,
+  output logic [ENTRY_W-1:0]                route_rdata,
+
+  // Table operations
+  output logic [NUM_PORTS-1:0]              ctl_tbl_valid,
+  output logic [1:0]                        ctl_tbl_op,
+  output logic [ENDPOINT_W-1:0]             ctl_tbl_endpoint,
+  output logic [4:0]                        ctl_tbl_wdata,
+  input  logic [NUM_PORTS-1:0]              sts_tbl_done,
+  input  logic [NUM_PORTS*ENTRY_W-1:0]      sts_tbl_rdata,
+
+  // Slots, sweep and markers
+  output logic [NUM_SLOTS-1:0]              ctl_slot_valid,
+  output logic [NUM_SLOTS*ENDPOINT_W-1:0]   ctl_slot_endpoint,
+  output logic [NUM_SLOTS*EPOCH_W-1:0]      ctl_slot_epoch,
+  output logic                              ctl_sweep_start,
+  output logic                              ctl_sweep_slot,
+  output logic [NUM_SLOTS-1:0]              ctl_marker_place,
+  output logic                              sweep_block_next,
+  input  logic [NUM_PORTS-1:0]              sts_sweep_busy,
+  input  logic [NUM_PORTS*NUM_SLOTS-1:0]    sts_marker_pending,
+
+  // Status and interrupt events
+  output logic [NUM_SLOTS-1:0]              slot_busy,
+  output logic [NUM_SLOTS*3-1:0]            slot_step,
+  output logic                              containment_waiting,
+  output logic [NUM_PORTS-1:0]              readmit_pending,
+  output logic                              event_slot_done,
+  output logic                              event_readmitted,
+  output logic                              event_link_fault
+);
+
+  localparam int NUM_REQUESTS = NUM_PORTS + 1;
+
+  // Slot steps as read in SLOT[s]
+  localparam logic [2:0] STEP_FREE       = 3'd0;
+  localparam logic [2:0] STEP_UPDATE     = 3'd1;
+  localparam logic [2:0] STEP_WAIT_SWEEP = 3'd2;
+  localparam logic [2:0] STEP_SWEEP      = 3'd3;
+  localparam logic [2:0] STEP_DRAIN      = 3'd4;
+
+  // Table operation owners
+  localparam logic [1:0] OWNER_UPDATE = 2'd0;
+  localparam logic [1:0] OWNER_ADMIT  = 2'd1;
+  localparam logic [1:0] OWNER_ROUTE  = 2'd2;
+
+  // Sweep control
+  localparam logic [1:0] SWEEP_IDLE   = 2'd0;
+  localparam logic [1:0] SWEEP_SETTLE = 2'd1;
+  localparam logic [1:0] SWEEP_RUN    = 2'd2;
+
+  // Cycles from a marker pulse to the first valid pending report, and from
+  // a sweep start to the first valid busy report
+  localparam logic [1:0] MARKER_SETTLE       = 2'd3;
+  localparam logic [1:0] SWEEP_SETTLE_CYCLES = 2'd3;
+
+  function automatic logic [NUM_SLOTS-1:0] lowest_slot(input logic [NUM_SLOTS-1:0] value);
+    logic [NUM_SLOTS-1:0] result;
+    logic                 seen;
+    result = '0;
+    seen   = 1'b0;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      result[i] = value[i] & !seen;
+      seen      = seen | value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [NUM_PORTS-1:0] lowest_port(input logic [NUM_PORTS-1:0] value);
+    logic [NUM_PORTS-1:0] result;
+    logic                 seen;
+    result = '0;
+    seen   = 1'b0;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      result[i] = value[i] & !seen;
+      seen      = seen | value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [NUM_REQUESTS-1:0] lowest_request(input logic [NUM_REQUESTS-1:0] value);
+    logic [NUM_REQUESTS-1:0] result;
+    logic                    seen;
+    result = '0;
+    seen   = 1'b0;
+    for (int i = 0; i < NUM_REQUESTS; i++) begin
+      result[i] = value[i] & !seen;
+      seen      = seen | value[i];
+    end
+    return result;
+  endfunction
+
+  logic                                    rst_n_q;
+  logic                                    ready_all;
+
+  // Slots
+  logic [NUM_SLOTS-1:0][ENDPOINT_W-1:0]    slot_endpoint;
+  logic [NUM_SLOTS-1:0][EPOCH_W-1:0]       slot_epoch;
+  logic [NUM_SLOTS-1:0][2:0]               step;
+  logic [NUM_SLOTS-1:0]                    slot_armed;
+  logic [NUM_SLOTS-1:0]                    update_issued;
+  logic [NUM_SLOTS-1:0]                    marker_placed;
+  logic [NUM_SLOTS-1:0][1:0]               marker_timer;
+  logic [NUM_SLOTS-1:0]                    pending_any;
+  logic [NUM_SLOTS-1:0]                    marker_place_now;
+  logic [NUM_SLOTS-1:0]                    slot_release;
+
+  // Containment requests, APB first, then ports 0 to 7
+  logic                                    apb_pending;
+  logic [ENDPOINT_W-1:0]                   apb_endpoint;
+  logic [NUM_PORTS-1:0]                    port_pending;
+  logic [NUM_PORTS-1:0]                    link_up_q;
+  logic [NUM_PORTS-1:0]                    link_fell;
+  logic [NUM_REQUESTS-1:0]                 request;
+  logic [NUM_REQUESTS-1:0][ENDPOINT_W-1:0] request_endpoint;
+  logic [NUM_REQUESTS-1:0][NUM_SLOTS-1:0]  request_hit;
+  logic [NUM_REQUESTS-1:0]                 serviceable;
+  logic [NUM_REQUESTS-1:0]                 service;
+  logic [NUM_REQUESTS-1:0]                 request_clear;
+  logic                                    service_any;
+  logic [ENDPOINT_W-1:0]                   service_endpoint;
+  logic [NUM_SLOTS-1:0]                    service_hit;
+  logic [NUM_SLOTS-1:0]                    free_slot;
+  logic [NUM_SLOTS-1:0]                    service_restart;
+  logic [NUM_SLOTS-1:0]                    service_take;
+
+  // Readmission
+  logic [NUM_SLOTS-1:0]                    admit_valid;
+  logic [NUM_SLOTS-1:0][ENDPOINT_W-1:0]    admit_endpoint;
+  logic [NUM_SLOTS-1:0]                    admit_clear;
+  logic [NUM_PORTS-1:0]                    readmit_clear;
+  logic [NUM_SLOTS-1:0][NUM_PORTS-1:0]     down_match;
+  logic [NUM_SLOTS-1:0]                    admit_set;
+  logic [NUM_PORTS-1:0]                    readmit_set;
+
+  // Table operation arbiter
+  logic                                    op_busy;
+  logic [1:0]                              op_owner;
+  logic [1:0]                              op_slot;
+  logic [PORT_W-1:0]                       op_source;
+  logic [NUM_PORTS-1:0]                    op_target;
+  logic [NUM_PORTS-1:0]                    op_seen;
+  logic                                    op_complete;
+  logic                                    op_free;
+  logic [NUM_SLOTS-1:0]                    update_want;
+  logic [NUM_SLOTS-1:0]                    update_pick;
+  logic [NUM_SLOTS-1:0]                    admit_pick;
+  logic [NUM_PORTS-1:0]                    readmit_pick;
+  logic                                    route_pick;
+  logic                                    issue;
+  logic [NUM_PORTS-1:0]                    issue_target;
+  logic [1:0]                              issue_op;
+  logic [ENDPOINT_W-1:0]                   issue_endpoint;
+  logic [4:0]                              issue_wdata;
+  logic [1:0]                              issue_owner;
+  logic [1:0]                              issue_slot;
+  logic [PORT_W-1:0]                       issue_source;
+  logic                                    route_blocked;
+  logic [ENTRY_W-1:0]                      complete_rdata;
+
+  // Sweep
+  logic [1:0]                              sweep_state;
+  logic [1:0]                              sweep_state_next;
+  logic [1:0]                              sweep_timer;
+  logic [1:0]                              sweep_phase;
+  logic [1:0]                              sweep_phase_next;
+  logic                                    sweep_start_now;
+  logic                                    sweep_end_now;
+  logic                                    wait_any;
+  logic                                    sweep_block;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      ready_all <= 1'b0;
+    end else begin
+      ready_all <= &slice_ready;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Containment requests
+  // --------------------------------------------------------------------------
+  assign link_fell = link_up_q & ~link_up;
+
+  always_comb begin
+    request[0]          = apb_pending;
+    request_endpoint[0] = apb_endpoint;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      request[p+1]          = port_pending[p];
+      request_endpoint[p+1] = port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+    end
+
+    free_slot = lowest_slot(~slot_busy);
+
+    for (int i = 0; i < NUM_REQUESTS; i++) begin
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        request_hit[i][t] = slot_busy[t] && slot_endpoint[t] == request_endpoint[i];
+      end
+      serviceable[i] = request[i] && ((|request_hit[i]) || (|free_slot));
+    end
+
+    // One containment a cycle
+    service          = lowest_request(serviceable);
+    service_any      = |serviceable;
+    service_endpoint = '0;
+    service_hit      = '0;
+    for (int i = 0; i < NUM_REQUESTS; i++) begin
+      service_endpoint = service_endpoint | (request_endpoint[i] & {ENDPOINT_W{service[i]}});
+      service_hit      = service_hit | (request_hit[i] & {NUM_SLOTS{service[i]}});
+    end
+    service_restart = service_hit;
+    service_take    = (|service_hit || !service_any) ? '0 : free_slot;
+
+    // Requests for the same endpoint merge into this containment
+    for (int i = 0; i < NUM_REQUESTS; i++) begin
+      request_clear[i] = service_any && request_endpoint[i] == service_endpoint;
+    end
+
+    // A containment cancels a readmission still waiting
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      admit_clear[t] = service_any && admit_endpoint[t] == service_endpoint;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      readmit_clear[p] = service_any && port_attached[p] && request_endpoint[p+1] == service_endpoint;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      apb_pending      <= 1'b0;
+      apb_endpoint     <= '0;
+      port_pending     <= '0;
+      link_up_q        <= '0;
+      event_link_fault <= 1'b0;
+    end else begin
+      apb_pending      <= (apb_pending && !request_clear[0]) || contain_write;
+      port_pending     <= (port_pending & ~request_clear[NUM_REQUESTS-1:1]) | (link_fell & port_attached);
+      link_up_q        <= link_up;
+      event_link_fault <= |link_fell;
+      if (contain_write) begin
+        apb_endpoint <= contain_endpoint;
+      end
+    end
+  end
+
+  assign contain_waiting     = apb_pending;
+  assign containment_waiting = apb_pending || (|port_pending);
+
+  // --------------------------------------------------------------------------
+  // Slot steps
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      pending_any[t] = 1'b0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        pending_any[t] = pending_any[t] | sts_marker_pending[p*NUM_SLOTS+t];
+      end
+
+      // Markers of an earlier pass of this slot must be home before a new one
+      marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && !pending_any[t];
+      slot_release[t]     = step[t] == STEP_DRAIN && marker_placed[t] && marker_timer[t] == '0 && !pending_any[t] && !service_restart[t];
+
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        down_match[t][p] = port_attached[p] && !output_up[p] && port_endpoint[p*ENDPOINT_W +: ENDPOINT_W] == slot_endpoint[t];
+      end
+      admit_set[t] = slot_release[t] && !(|down_match[t]);
+    end
+
+    readmit_set = '0;
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      readmit_set = readmit_set | (down_match[t] & {NUM_PORTS{slot_release[t]}});
+    end
+
+    wait_any = 1'b0;
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      wait_any = wait_any | (step[t] == STEP_WAIT_SWEEP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      slot_busy        <= '0;
+      slot_endpoint    <= '0;
+      slot_epoch       <= '0;
+      step             <= '0;
+      slot_armed       <= '0;
+      update_issued    <= '0;
+      marker_placed    <= '0;
+      marker_timer     <= '0;
+      ctl_marker_place <= '0;
+      event_slot_done  <= 1'b0;
+    end else begin
+      ctl_marker_place <= marker_place_now & ~service_restart;
+      event_slot_done  <= |slot_release;
+
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (service_restart[t]) begin
+          // The stale check keeps the previous epoch until the new update ends
+          step[t]          <= STEP_UPDATE;
+          update_issued[t] <= 1'b0;
+          marker_placed[t] <= 1'b0;
+        end else if (service_take[t]) begin
+          slot_busy[t]     <= 1'b1;
+          slot_endpoint[t] <= service_endpoint;
+          step[t]          <= STEP_UPDATE;
+          slot_armed[t]    <= 1'b0;
+          update_issued[t] <= 1'b0;
+          marker_placed[t] <= 1'b0;
+        end else begin
+          case (step[t])
+            STEP_UPDATE: begin
+              if (issue && update_pick[t]) begin
+                update_issued[t] <= 1'b1;
+              end
+              if (op_complete && op_owner == OWNER_UPDATE && op_slot == 2'(t) && update_issued[t]) begin
+                slot_epoch[t]    <= complete_rdata[ENTRY_EPOCH_HI:ENTRY_EPOCH_LO];
+                slot_armed[t]    <= 1'b1;
+                update_issued[t] <= 1'b0;
+                step[t]          <= STEP_WAIT_SWEEP;
+              end
+            end
+            STEP_WAIT_SWEEP: begin
+              if (sweep_start_now) begin
+                step[t] <= STEP_SWEEP;
+              end
+            end
+            STEP_SWEEP: begin
+              if (sweep_end_now) begin
+                step[t] <= STEP_DRAIN;
+              end
+            end
+            STEP_DRAIN: begin
+              if (marker_place_now[t]) begin
+                marker_placed[t] <= 1'b1;
+                marker_timer[t]  <= MARKER_SETTLE;
+              end else if (marker_timer[t] != '0) begin
+                marker_timer[t] <= marker_timer[t] - 2'd1;
+              end else if (slot_release[t]) begin
+                slot_busy[t]     <= 1'b0;
+                slot_armed[t]    <= 1'b0;
+                marker_placed[t] <= 1'b0;
+                step[t]          <= STEP_FREE;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      ctl_slot_endpoint[t*ENDPOINT_W +: ENDPOINT_W] = slot_endpoint[t];
+      ctl_slot_epoch[t*EPOCH_W +: EPOCH_W]          = slot_epoch[t];
+      slot_step[t*3 +: 3]                           = step[t];
+    end
+  end
+
+  assign ctl_slot_valid = slot_armed;
+
+  // --------------------------------------------------------------------------
+  // Readmission
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      admit_valid     <= '0;
+      admit_endpoint  <= '0;
+      readmit_pending <= '0;
+    end else begin
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (admit_set[t]) begin
+          admit_valid[t]    <= 1'b1;
+          admit_endpoint[t] <= slot_endpoint[t];
+        end else if (admit_clear[t] || (issue && admit_pick[t])) begin
+          admit_valid[t] <= 1'b0;
+        end
+      end
+      readmit_pending <= (readmit_pending & ~readmit_clear & ~(readmit_pick & {NUM_PORTS{issue}})) | readmit_set;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table operation arbiter
+  // --------------------------------------------------------------------------
+  always_comb begin
+    op_free = !op_busy && ready_all;
+
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      update_want[t] = step[t] == STEP_UPDATE && !update_issued[t];
+    end
+    update_pick  = lowest_slot(update_want);
+    admit_pick   = lowest_slot(admit_valid);
+    readmit_pick = lowest_port(readmit_pending & link_up & output_up);
+
+    // A route write for an endpoint in recovery leaves it not admitted
+    route_blocked = 1'b0;
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      route_blocked = route_blocked
+                    | (slot_busy[t] && slot_endpoint[t] == route_endpoint)
+                    | (admit_valid[t] && admit_endpoint[t] == route_endpoint);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      route_blocked = route_blocked | (readmit_pending[p] && port_endpoint[p*ENDPOINT_W +: ENDPOINT_W] == route_endpoint);
+    end
+
+    route_pick     = 1'b0;
+    issue_target   = '1;
+    issue_op       = TBL_CONTAIN;
+    issue_endpoint = '0;
+    issue_wdata    = '0;
+    issue_owner    = OWNER_UPDATE;
+    issue_slot     = '0;
+    issue_source   = '0;
+
+    // Priority: update, readmission after a drain, readmission at link-up, APB
+    if (|update_pick) begin
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (update_pick[t]) begin
+          issue_endpoint = slot_endpoint[t];
+          issue_slot     = 2'(t);
+        end
+      end
+    end else if (|admit_pick) begin
+      issue_op    = TBL_ADMIT;
+      issue_owner = OWNER_ADMIT;
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (admit_pick[t]) begin
+          issue_endpoint = admit_endpoint[t];
+        end
+      end
+    end else if (|readmit_pick) begin
+      issue_op    = TBL_ADMIT;
+      issue_owner = OWNER_ADMIT;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (readmit_pick[p]) begin
+          issue_endpoint = port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+        end
+      end
+    end else if (route_request) begin
+      route_pick     = 1'b1;
+      issue_owner    = OWNER_ROUTE;
+      issue_endpoint = route_endpoint;
+      if (route_read) begin
+        issue_op     = TBL_READ;
+        issue_target = '0;
+        issue_source = route_slice;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          issue_target[p] = route_slice == PORT_W'(p);
+        end
+      end else begin
+        issue_op    = TBL_ROUTE;
+        issue_wdata = {route_valid, route_port, !route_blocked};
+      end
+    end
+
+    issue = op_free && ((|update_pick) || (|admit_pick) || (|readmit_pick) || route_request);
+
+    op_complete    = op_busy && (((op_seen | sts_tbl_done) & op_target) == op_target);
+    complete_rdata = sts_tbl_rdata[op_source*ENTRY_W +: ENTRY_W];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      op_busy          <= 1'b0;
+      op_owner         <= OWNER_UPDATE;
+      op_slot          <= '0;
+      op_source        <= '0;
+      op_target        <= '0;
+      op_seen          <= '0;
+      ctl_tbl_valid    <= '0;
+      ctl_tbl_op       <= TBL_READ;
+      ctl_tbl_endpoint <= '0;
+      ctl_tbl_wdata    <= '0;
+      route_issued     <= 1'b0;
+      route_done       <= 1'b0;
+      route_rdata      <= '0;
+      event_readmitted <= 1'b0;
+    end else begin
+      route_issued     <= issue && route_pick;
+      route_done       <= op_complete && op_owner == OWNER_ROUTE;
+      event_readmitted <= op_complete && op_owner == OWNER_ADMIT;
+
+      if (issue) begin
+        op_busy          <= 1'b1;
+        op_owner         <= issue_owner;
+        op_slot          <= issue_slot;
+        op_source        <= issue_source;
+        op_target        <= issue_target;
+        op_seen          <= '0;
+        ctl_tbl_valid    <= issue_target;
+        ctl_tbl_op       <= issue_op;
+        ctl_tbl_endpoint <= issue_endpoint;
+        ctl_tbl_wdata    <= issue_wdata;
+      end else begin
+        ctl_tbl_valid <= '0;
+        op_seen       <= op_seen | sts_tbl_done;
+        if (op_complete) begin
+          op_busy <= 1'b0;
+        end
+      end
+
+      if (op_complete && op_owner == OWNER_ROUTE) begin
+        route_rdata <= complete_rdata;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep and sweep slots
+  // --------------------------------------------------------------------------
+  always_comb begin
+    sweep_start_now  = sweep_state == SWEEP_IDLE && wait_any;
+    sweep_end_now    = sweep_state == SWEEP_RUN && !(|sts_sweep_busy);
+    sweep_state_next = sweep_state;
+    case (sweep_state)
+      SWEEP_IDLE: begin
+        if (sweep_start_now) begin
+          sweep_state_next = SWEEP_SETTLE;
+        end
+      end
+      SWEEP_SETTLE: begin
+        if (sweep_timer == '0) begin
+          sweep_state_next = SWEEP_RUN;
+        end
+      end
+      default: begin
+        if (sweep_end_now) begin
+          sweep_state_next = SWEEP_IDLE;
+        end
+      end
+    endcase
+    sweep_phase_next = (sweep_state == SWEEP_IDLE) ? 2'd0 : sweep_phase + 2'd1;
+    sweep_block_next = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd3;
+  end
+
+  // The allocator registers sweep_block_next with its output state, so it
+  // grants nothing at the edge that raises ctl_sweep_slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      sweep_state     <= SWEEP_IDLE;
+      sweep_timer     <= '0;
+      sweep_phase     <= '0;
+      sweep_block     <= 1'b0;
+      ctl_sweep_slot  <= 1'b0;
+      ctl_sweep_start <= 1'b0;
+    end else begin
+      sweep_state     <= sweep_state_next;
+      sweep_phase     <= sweep_phase_next;
+      sweep_block     <= sweep_block_next;
+      ctl_sweep_slot  <= sweep_block;
+      ctl_sweep_start <= sweep_start_now;
+      if (sweep_start_now) begin
+        sweep_timer <= SWEEP_SETTLE_CYCLES;
+      end else if (sweep_timer != '0) begin
+        sweep_timer <= sweep_timer - 2'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n_q) begin
+      assert (!(issue && op_busy));
+      assert ((sts_tbl_done & ~(op_target & ~op_seen & {NUM_PORTS{op_busy}})) == '0);
+      assert (!(contain_write && apb_pending));
+      assert ((service_restart & service_take) == '0);
+    end
+  end
+
+endmodule
