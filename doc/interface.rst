@@ -1,0 +1,491 @@
+==========================
+Morpeth-HRS Interface
+==========================
+
+1 Top Ports
+===========
+
+``hrs_top`` connects eight MACs, an APB4 host and the test controller. The
+MAC ports are packed, and port ``p`` occupies bits ``[p*W +: W]`` of each
+bus, where ``W`` is the width for one port. The top's ports are listed below.
+Every port in the ``clk`` domain is sampled or driven at the rising edge of
+``clk``.
+
+===================== ===== ====== ============ ===============================================
+Port                  Dir   Width  Clock        Function
+===================== ===== ====== ============ ===============================================
+``clk``               in    1                   core clock, 888.9 ps
+``rst_n``             in    1      async        core reset, low active
+``apb_pclk``          in    1                   APB clock, 10 ns
+``apb_presetn``       in    1      async        APB reset, low active
+``apb_paddr``         in    12     apb_pclk     byte address
+``apb_psel``          in    1      apb_pclk     select
+``apb_penable``       in    1      apb_pclk     access phase
+``apb_pwrite``        in    1      apb_pclk     1 for a write
+``apb_pwdata``        in    32     apb_pclk     write data
+``apb_pstrb``         in    4      apb_pclk     ignored, every write is a full word
+``apb_pprot``         in    3      apb_pclk     ignored
+``apb_prdata``        out   32     apb_pclk     read data
+``apb_pready``        out   1      apb_pclk     transfer complete
+``apb_pslverr``       out   1      apb_pclk     transfer error, with ``apb_pready``
+``apb_irq``           out   1      apb_pclk     interrupt, high active level
+``mac_rx_valid``      in    8      clk          a flit is present
+``mac_rx_data``       in    2048   clk          flit data, 256 a port
+``mac_rx_sideband``   in    128    clk          sideband, 16 a port
+``mac_rx_credit``     out   8      clk          one receive credit, one-cycle pulse
+``mac_tx_valid``      out   8      clk          a flit is present
+``mac_tx_data``       out   2048   clk          flit data
+``mac_tx_sideband``   out   128    clk          stamped sideband
+``mac_tx_credit``     in    8      clk          one transmit buffer entry freed, pulse
+``mac_link_fault``    in    8      clk          link down, level
+``mac_core_ready``    out   8      clk          core out of reset and table walk
+``test_mode``         in    1      static       test mode, bypasses the reset synchronizers
+``scan_en``           in    1      clk          scan shift enable
+``scan_in``           in    64     clk          chain inputs, west edge
+``scan_out``          out   64     clk          chain outputs, west edge
+``scan_apb_in``       in    1      apb_pclk     ``apb_pclk`` chain input
+``scan_apb_out``      out   1      apb_pclk     ``apb_pclk`` chain output
+===================== ===== ====== ============ ===============================================
+
+2 Slice Ports
+=============
+
+``hrs_slice`` is clocked by ``clk`` alone, and its ``rst_n`` is synchronous.
+Every output comes straight from a flop, and every input reaches a flop
+within a few gates. The slice's ports are listed below.
+
+============================ ===== ====== ===================================================
+Port                         Dir   Width  Function
+============================ ===== ====== ===================================================
+``clk``                      in    1      core clock
+``rst_n``                    in    1      synchronized core reset, low active
+``mac_rx_valid``             in    1      a flit is present
+``mac_rx_data``              in    256    flit data
+``mac_rx_sideband``          in    16     ``{epoch, tc, endpoint}``, epoch driven 0
+``mac_rx_credit``            out   1      one receive credit, one-cycle pulse
+``mac_tx_valid``             out   1      a flit is present
+``mac_tx_data``              out   256    flit data
+``mac_tx_sideband``          out   16     stamped sideband
+``mac_tx_credit``            in    1      one transmit buffer entry freed, pulse
+``mac_link_fault``           in    1      link down, level
+``mac_core_ready``           out   1      slice out of reset and table walk
+``xbar_tx_valid``            out   1      a flit for the crossbar
+``xbar_tx_drop``             out   1      the flit is stale and must be discarded
+``xbar_tx_data``             out   272    data and stamped sideband
+``xbar_rx_valid``            in    1      a flit from the crossbar
+``xbar_rx_drop``             in    1      drop bit of that flit
+``xbar_rx_data``             in    272    data and stamped sideband
+``alloc_count``              out   32     ``min(3, count)`` of queue ``q`` at ``[2q+1:2q]``
+``alloc_drain``              out   16     queue ``q`` holds a pending drain marker
+``alloc_grant_valid``        in    1      a grant for this slice
+``alloc_grant_queue``        in    4      queue granted
+``alloc_tx_credit``          out   2      transmit credits returned for this output, 0 to 2
+``ctl_tbl_valid``            in    1      table operation, one-cycle pulse
+``ctl_tbl_op``               in    2      ``TBL_READ``, ``TBL_ROUTE``, ``TBL_CONTAIN``, ``TBL_ADMIT``
+``ctl_tbl_endpoint``         in    10     endpoint of the operation
+``ctl_tbl_wdata``            in    5      ``{valid, port[2:0], admitted}`` for ``TBL_ROUTE``
+``ctl_slot_valid``           in    4      slot ``s`` is in force for stale checks
+``ctl_slot_endpoint``        in    40     endpoint of slot ``s`` at ``[10s +: 10]``
+``ctl_slot_epoch``           in    16     epoch of slot ``s`` at ``[4s +: 4]``
+``ctl_sweep_start``          in    1      start a sweep, pulse
+``ctl_sweep_slot``           in    1      sweep read slot, pulse
+``ctl_marker_place``         in    4      place marker ``s``, pulse
+``ctl_tx_enable``            in    1      the output is UP
+``sts_ready``                out   1      slice out of reset and table walk
+``sts_link_up``              out   1      inverted ``mac_link_fault`` after two flops
+``sts_tbl_done``             out   1      table operation finished, pulse
+``sts_tbl_rdata``            out   16     entry after the last operation
+``sts_sweep_busy``           out   1      sweep running
+``sts_marker_pending``       out   4      some queue holds marker ``s``
+``sts_rx_drop``              out   1      a flit was dropped at ingress, pulse
+``sts_stale_free``           out   1      a marked cell was freed at dequeue, pulse
+``sts_tx_drop``              out   1      a drop-bit or stale flit was discarded, pulse
+``test_mode``                in    1      bypass of the reset pin register
+``scan_en``                  in    1      scan shift enable, clock gate test enable
+``scan_in``                  in    64     chain inputs
+``scan_out``                 out   64     chain outputs, each from a lock-up latch
+============================ ===== ====== ===================================================
+
+3 Timing Between the Slices and the Top
+=======================================
+
+Edges are rising edges of ``clk``. A signal launched at edge ``n`` comes
+from a flop loaded at ``n`` and is sampled at ``n + 1`` unless stated
+otherwise. ``E1`` to ``E11`` are the edges of the first-flit pipeline, where
+``E1`` samples the flit at the source MAC pin. The timing of each group is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Signals
+     - Timing
+   * - ``alloc_count``
+     - Loaded at the edge at which the queue's count changes: E4 after an
+       enqueue written at E3, and the edge after the slice grant register
+       for a dequeue (E7 for a grant registered at E6). A grant that the top
+       registers at edge ``n`` is therefore seen in ``alloc_count`` at
+       ``n + 2``. The top treats its grants of the last two edges as in
+       flight.
+   * - ``alloc_drain``
+     - Launched from a slice flop, OR of ``pending[q][s]`` over the slots.
+   * - ``alloc_grant_valid``, ``alloc_grant_queue``
+     - Launched from the top grant register (E5) and loaded into the slice
+       grant register (E6). The bank and descriptor memory sample the head
+       address at E7. At most one grant reaches a slice each cycle.
+   * - ``xbar_tx_*`` to ``xbar_rx_*``
+     - The source's crossbar transmit register loads at E8. The crossbar is
+       combinational with selects loaded at E8 from the grant pipeline (E5
+       delayed by three edges). The destination's crossbar receive register
+       loads at E9.
+   * - ``alloc_tx_credit``
+     - Launched from a slice flop. The top adds it to the output's counter at
+       the next edge.
+   * - ``ctl_tbl_*``, ``sts_tbl_done``, ``sts_tbl_rdata``
+     - ``ctl_tbl_valid`` is a one-cycle pulse and the other ``ctl_tbl_*``
+       fields are valid with it only. The slice answers with a one-cycle
+       ``sts_tbl_done``. ``sts_tbl_rdata`` holds the entry as it stands after
+       the operation, from that pulse until the next operation's done. The
+       top sends the next operation to a slice only after its done.
+   * - ``ctl_slot_*``
+     - Levels. A slot's fields are valid while its ``ctl_slot_valid`` bit is
+       1, from the end of its table update until it is freed. The epoch
+       changes only at the end of an update.
+   * - ``ctl_sweep_start``, ``sts_sweep_busy``
+     - ``ctl_sweep_start`` is a pulse that resets the word counter.
+       ``sts_sweep_busy`` is high from the cycle after the start until the
+       mark of word 127 is written. The top looks at it from the third edge
+       after the edge that launched the start.
+   * - ``ctl_sweep_slot``
+     - A pulse launched at the edge at which the top would register a grant,
+       every fourth cycle while any sweep runs. The top registers no grant
+       for any slice at that edge. The slice registers the pulse at the next
+       edge and reads both descriptor memories at the edge after.
+   * - ``ctl_marker_place``, ``sts_marker_pending``
+     - ``ctl_marker_place[s]`` is a pulse. ``sts_marker_pending[s]`` is
+       launched from a slice flop, and the top looks at it from the third
+       edge after the edge that launched the placement.
+   * - ``ctl_tx_enable``
+     - Level from a top flop, 1 only while the output is UP.
+   * - ``sts_ready``, ``sts_link_up``
+     - Levels from slice flops. ``sts_ready`` is 0 through reset and the table
+       walk. ``sts_link_up`` follows ``mac_link_fault`` after two flops.
+   * - ``sts_rx_drop``, ``sts_stale_free``, ``sts_tx_drop``
+     - One-cycle pulses, one per event, at most one of each a cycle. The top
+       counts them.
+
+4 MAC Obligations
+=================
+
+The MAC of each port is synchronous to ``clk``, with 356 ps of outside
+delay on every MAC port. It must keep the rules below, which the testbench's
+MAC model checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Subject
+     - Rule
+   * - receive credits
+     - The MAC sends a flit only against a credit that it holds, at most one
+       flit a cycle, and never holds more than 16 credits. After a reset it
+       holds none. For full rate the slice samples the flit within 14
+       cycles of the edge at which the MAC sampled the credit.
+   * - sideband
+     - The MAC drives the epoch field as 0. A ``tc`` value at or above
+       ``NUM_TC`` is served as ``NUM_TC - 1``.
+   * - transmit buffer
+     - The MAC takes every flit with ``mac_tx_valid`` into its 16-entry buffer
+       and returns one ``mac_tx_credit`` pulse for each entry that it frees.
+       For full rate the slice samples that pulse within 6 cycles of the edge
+       at which the MAC sampled the flit.
+   * - ``mac_core_ready``
+     - While it is low the MAC sends nothing, discards the receive credits
+       that it holds and empties its transmit buffer without returning
+       transmit credits. When it rises, the MAC holds no receive credit and
+       its buffer is empty.
+   * - ``mac_link_fault``
+     - A level, high while the link is down. While it is high the MAC empties
+       its transmit buffer without returning credits. When it falls, the
+       buffer is empty with all 16 entries free.
+
+5 APB Transfers
+===============
+
+The bridge is an APB4 slave in the ``apb_pclk`` domain. Every register is 32
+bits and held in the core domain, so every transfer crosses into ``clk``
+through a request and acknowledge handshake. A transfer completes with
+``apb_pready`` high for one cycle after some wait cycles. A route access
+waits further for its table operation, which queues behind the sequencer's
+updates and readmissions. ``apb_pstrb`` and ``apb_pprot`` are ignored.
+
+A transfer completes with ``apb_pslverr`` in the cases below, which are the
+only ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - core not ready (``rst_n`` low or table walk)
+     - ``PSLVERR`` in the first access cycle, no wait cycles, nothing
+       sent to the core
+   * - request in flight when the core reset is asserted, not yet
+       acknowledged
+     - ``PSLVERR``
+   * - address not in the map, including one not word aligned
+     - ``PSLVERR``, no effect
+   * - write to ``CONTAIN`` while an earlier containment waits for a slot
+     - ``PSLVERR``, the write is dropped
+
+A write to a read-only register is ignored without error. A read of a
+write-only register returns 0 without error.
+
+6 Registers
+===========
+
+The register map is given below. Offsets are byte addresses, ``p`` is a port
+(0 to 7) and ``s`` is a slot (0 to 3). The core reset sets every register to
+its reset value. The APB reset changes none.
+
+======================= ==================== ====== ==============================================
+Offset                  Name                 Access Function
+======================= ==================== ====== ==============================================
+0x000                   ``ID``               RO     design identifier
+0x004                   ``STATUS``           RO     core, slot, link and readmission state
+0x008                   ``IRQ_STATUS``       W1C    interrupt causes
+0x00C                   ``IRQ_ENABLE``       RW     interrupt enables
+0x010                   ``ROUTE_WRITE``      WO     route write to all eight tables
+0x014                   ``ROUTE_SELECT``     RW     entry and slice for ``ROUTE_ENTRY``
+0x018                   ``ROUTE_ENTRY``      RO     the selected routing entry
+0x020                   ``CONTAIN``          WO     contain an endpoint
+0x040 + 4p              ``PORT_EP[p]``       RW     endpoint attached to port ``p``
+0x060 + 4s              ``SLOT[s]``          RO     recovery slot ``s``
+0x080 + 4p              ``RX_DROP[p]``       RO     flits dropped at ingress of port ``p``
+0x0A0 + 4p              ``STALE_FREE[p]``    RO     stale cells freed at dequeue in slice ``p``
+0x0C0 + 4p              ``TX_DROP[p]``       RO     drop-bit and stale flits discarded at egress
+======================= ==================== ====== ==============================================
+
+The fields of each register are given below. Bits not listed read as 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 17 12 46
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``ID``
+     - [31:0]
+     - id
+     - 0x4852_5301
+     - fixed value
+   * - ``STATUS``
+     - [0]
+     - core_ready
+     - live
+     - all eight slices and the top are out of reset and table walk
+   * -
+     - [4:1]
+     - slot_busy
+     - 0
+     - bit ``s`` is 1 while slot ``s`` is busy
+   * -
+     - [5]
+     - contain_wait
+     - 0
+     - an APB containment waits for a slot
+   * -
+     - [15:8]
+     - link_up
+     - live
+     - bit ``p`` is ``sts_link_up`` of port ``p``
+   * -
+     - [23:16]
+     - readmit_pending
+     - 0
+     - bit ``p`` is 1 while a readmission waits for port ``p``
+   * - ``IRQ_STATUS``
+     - [0]
+     - slot_done
+     - 0
+     - a slot was freed
+   * -
+     - [1]
+     - readmitted
+     - 0
+     - a readmission broadcast completed
+   * -
+     - [2]
+     - link_fault
+     - 0
+     - ``mac_link_fault`` rose on some port
+   * - ``IRQ_ENABLE``
+     - [2:0]
+     - enable
+     - 0
+     - enables for the ``IRQ_STATUS`` bits
+   * - ``ROUTE_WRITE``
+     - [9:0]
+     - endpoint
+     - none
+     - endpoint to route
+   * -
+     - [14:12]
+     - port
+     - none
+     - output port
+   * -
+     - [15]
+     - valid
+     - none
+     - route valid
+   * - ``ROUTE_SELECT``
+     - [9:0]
+     - endpoint
+     - 0
+     - endpoint to read
+   * -
+     - [18:16]
+     - slice
+     - 0
+     - slice whose table is read
+   * - ``ROUTE_ENTRY``
+     - [15:0]
+     - entry
+     - 0
+     - the entry read by ``TBL_READ`` (valid, port, epoch, admitted)
+   * - ``CONTAIN``
+     - [9:0]
+     - endpoint
+     - none
+     - endpoint to contain
+   * - ``PORT_EP[p]``
+     - [9:0]
+     - endpoint
+     - 0
+     - endpoint behind port ``p``
+   * -
+     - [31]
+     - attached
+     - 0
+     - a link fault on port ``p`` contains that endpoint
+   * - ``SLOT[s]``
+     - [9:0]
+     - endpoint
+     - 0
+     - endpoint of the slot
+   * -
+     - [13:10]
+     - epoch
+     - 0
+     - epoch set by the slot's last update
+   * -
+     - [18:16]
+     - step
+     - 0
+     - 0 free, 1 update, 2 wait for sweep, 3 sweep, 4 drain
+   * -
+     - [31]
+     - busy
+     - 0
+     - the slot is in use
+   * - ``RX_DROP[p]``, ``STALE_FREE[p]``, ``TX_DROP[p]``
+     - [15:0]
+     - count
+     - 0
+     - event count, wraps at 16 bits
+
+A write to ``ROUTE_WRITE`` sends ``TBL_ROUTE`` to all eight tables, with
+``admitted`` 0 while the endpoint holds a slot or waits for readmission and 1
+otherwise. The epoch is kept. A read of ``ROUTE_ENTRY`` sends ``TBL_READ`` to
+the selected slice and completes with the entry. A write to an
+``IRQ_STATUS`` bit with 1 clears it, and an event in the same cycle sets it
+again. ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows
+them through a two-flop synchronizer and an ``apb_pclk`` flop.
+
+7 Requests That Meet
+====================
+
+Where two requests meet on one address or resource, the outcome is given
+below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - a lookup and a routing-table operation on one word
+     - The operation takes the table port only when the holding buffer is
+       empty, for a read cycle and then a write cycle. A flit looked up
+       before the read sees the old entry. A flit that arrives from the read
+       cycle on waits in the buffer and sees the new entry. No lookup falls
+       between the read and the write, and the other three entries of the
+       word are written back unchanged.
+   * - two table operations
+     - One at a time. Sequencer updates go first, then readmissions, then
+       APB route accesses. A broadcast completes in all eight slices before
+       the next operation starts.
+   * - an APB containment and a link fault for one endpoint in one cycle
+     - One containment, one epoch step, one slot.
+   * - a containment of an endpoint already in a slot
+     - Served at once, even with all slots busy. The slot restarts at its
+       update, the epoch advances again, and a full sweep and new markers
+       follow. A marker of the earlier round can free the slot.
+   * - a containment of an endpoint whose readmission waits on a port
+     - The waiting readmission is cancelled and the endpoint takes a slot
+       as a new containment.
+   * - a fifth endpoint with four slots busy
+     - It waits, in the APB request register (``STATUS.contain_wait``) or in
+       its port's pending flag, and stays admitted meanwhile. When a slot is
+       freed, the APB request goes first, then ports 0 to 7.
+   * - a route write for an endpoint in recovery
+     - The route changes at once, with ``admitted`` written as 0 and the
+       epoch kept.
+   * - an enqueue and a dequeue of one queue in one cycle
+     - Both take effect and the count is unchanged. With two or more cells
+       queued they touch different cells. With one cell, the dequeue takes
+       the head's descriptor from the tail flops and the new cell becomes
+       the head. A queue with no cell is never granted.
+   * - a sweep and the pointer chase on one descriptor memory
+     - Never in one cycle. In a sweep slot no slice is granted, so dequeue
+       skips that cycle and the sweep reads both memories. The chase never
+       reads a word written at the same edge, because the head's descriptor
+       is then still in the tail flops.
+   * - a sweep read and a descriptor write of one word at one edge
+     - The sweep judges the written value.
+   * - a sweep mark and a dequeue or allocation of the cell
+     - The sweep never marks a cell that is free in the cycle after its
+       read, so a mark is never set on a cell as it is allocated. A cell
+       dequeued after the mark is set leaves with the drop bit.
+   * - a marker placement and an enqueue to one queue in one cycle
+     - The order is free. The marker goes to the old tail or to the new
+       cell, and either follows every cell that the sweep saw.
+   * - a marker placement and the dequeue of a cell with the same marker
+       bit in one cycle
+     - ``pending[q][s]`` stays set exactly while a cell of the queue carries
+       bit ``s`` after the edge. A queue that the edge empties takes no
+       marker.
+   * - a credit return and a grant for one output in one cycle
+     - Both apply, so the counter changes by the return less one. A grant
+       is decided on the counter at the start of the cycle, so a return
+       cannot enable a grant in the cycle in which it arrives.
+   * - a write to an ``IRQ_STATUS`` bit and its event in one cycle
+     - The bit stays set.
+
+8 Ports During a Reset
+======================
+
+No port accepts a transfer while the logic behind it is in reset. What each
+top port does during a core reset and during an APB reset is given in
+section 10 of the specification. The first APB transfer after the core reset
+is released meets the table walk and completes with ``PSLVERR``. The first
+transfer after the APB reset is released is held until the core side's
+acknowledge is low, and is then served.
