@@ -1,0 +1,24 @@
+# ============================================================================
+# hrs_slice_shift.sdc : slice constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set period 10000.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25.0 [get_clocks clk]
+set_clock_uncertainty -hold   8.0 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Shift mode holds scan_en and test_mode high, which selects the flops' scan
+# inputs, bypasses the reset register and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] hrs_slice_common.sdc]
+
+set_input_delay {*}$outside -max $input_max [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_en test_mode}]

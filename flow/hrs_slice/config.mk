@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : layout settings of the port slice
+# ============================================================================
+HRS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = hrs_slice
+export DESIGN_NICKNAME = hrs_slice
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+export VERILOG_FILES = $(HRS_ROOT)/rtl/slice/hrs_slice.sv
+export SDC_FILE      = $(HRS_ROOT)/constraints/hrs_slice_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+SRAM_NAMES = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and the platform's own list would bar the scan
+# flops that replace every register after floorplan.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline at 1.6:1 with the long edge on the spine, from the synthesized area
+# of cells and macros at 54% utilization.
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN       = 0.54
+
+export FOOTPRINT_TCL       = $(HRS_ROOT)/flow/hrs_slice/pins.tcl
+export POST_FLOORPLAN_TCL  = $(HRS_ROOT)/flow/hrs_slice/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HRS_ROOT)/flow/hrs_slice/macros.tcl
+export TAPCELL_TCL         = $(HRS_ROOT)/flow/hrs_slice/tapcell.tcl
+export PDN_TCL             = $(HRS_ROOT)/flow/hrs_slice/pdn.tcl
+export POST_PDN_TCL        = $(HRS_ROOT)/flow/hrs_slice/write_floorplan_def.tcl
+
+# The macro placer's keep-out matches the 1 um row cut of the tap step.
+export MACRO_PLACE_HALO    = 1 1
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+export IO_PLACER_V         = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export POST_RESIZE_TCL        = $(HRS_ROOT)/flow/hrs_slice/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_slice/write_place_def.tcl

@@ -1,0 +1,69 @@
+# ============================================================================
+# config.mk : layout settings of the top level
+# ============================================================================
+HRS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = hrs_top
+export DESIGN_NICKNAME = hrs_top
+export PLATFORM        = asap7
+export FLOW_VARIANT    = base
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+export VERILOG_FILES       = $(HRS_ROOT)/rtl/top/hrs_top.sv
+export SYNTH_NETLIST_FILES = $(HRS_ROOT)/build/hrs_top/synth/hrs_top.v
+export SDC_FILE            = $(HRS_ROOT)/constraints/hrs_top_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# The slice's views come from its own layout. SLICE_VIEWS may point at an
+# abstract made from the planned outline while no placed slice exists.
+SLICE_VIEWS ?= $(HRS_ROOT)/build/hrs_slice/views
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/hrs_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/hrs_slice_slow.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/hrs_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/hrs_slice_fast.lib
+export GDS_ALLOW_EMPTY = hrs_slice
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two rows of four slices about a 140 um spine (y = 117 to 257), 10 um
+# channels between columns and 5 um at the die edge.
+export DIE_AREA  = 0 0 756 374
+export CORE_AREA = 2.16 2.16 753.84 371.79
+
+export FOOTPRINT_TCL     = $(HRS_ROOT)/flow/hrs_top/floorplan.tcl
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export PDN_TCL           = $(HRS_ROOT)/flow/hrs_top/pdn.tcl
+export POST_PDN_TCL      = $(HRS_ROOT)/flow/hrs_top/power_sources.tcl
+export TOP_POWER_SOURCES = $(HRS_ROOT)/build/hrs_top/power_sources.toml
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export POST_RESIZE_TCL        = $(HRS_ROOT)/flow/hrs_top/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_top/place_reports.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(HRS_ROOT)/flow/hrs_top/layer_rc.tcl

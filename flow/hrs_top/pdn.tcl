@@ -1,0 +1,50 @@
+# ============================================================================
+# pdn.tcl : top power grid and slice supply connection
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2, sparse M5 and M6 straps for the spine's cells, M7
+# straps over the whole die, and the M8 and M9 mesh that the chip grid feeds.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 12.0 -offset 3.0 \
+    -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 6.0 \
+    -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 25.0 -offset 6.0 \
+    -extend_to_boundary
+
+# V6 and V8 arrays at pdngen's own pitch break the cut spacing rules, so
+# both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# The slices bring their supplies up as M6 straps. The core grid's M7
+# straps run over them, so the slice grid only adds the M6 to M7 vias.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells hrs_slice \
+    -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
