@@ -5,9 +5,10 @@ package hrs_pkg;
 
   // Sizing
   localparam int NUM_PORTS      = 8;
-  localparam int NUM_TC         = 2;
+  localparam int NUM_TC         = 4;
   localparam int NUM_QUEUES     = NUM_PORTS * NUM_TC;
   localparam int QUEUE_W        = $clog2(NUM_QUEUES);
+  localparam int REPORT_W       = 3;
   localparam int PORT_W         = 3;
   localparam int SCAN_CHAINS    = 64;
 

@@ -26,7 +26,8 @@ module cell_alloc
 
   localparam int COUNT_W = $clog2(BANK_DEPTH + 1);
 
-  logic [COUNT_W-1:0] free_count [NUM_BANKS];
+  logic [NUM_BANKS-1:0][COUNT_W-1:0] free_count;
+  logic [NUM_BANKS-1:0][COUNT_W-1:0] count_next;
 
   // ==========================================================================
   // Lowest free cell of each bank
@@ -135,15 +136,19 @@ module cell_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!rst_n) begin
-        free_count[b] <= COUNT_W'(BANK_DEPTH);
-      end else begin
-        free_count[b] <= free_count[b]
-                       + COUNT_W'(free_valid & (free_cell[CELL_W-1 -: 2] == 2'(b)))
-                       - COUNT_W'(bank_write[b]);
-      end
+      count_next[b] = free_count[b]
+                    + COUNT_W'(free_valid & (free_cell[CELL_W-1 -: 2] == 2'(b)))
+                    - COUNT_W'(bank_write[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= {NUM_BANKS{COUNT_W'(BANK_DEPTH)}};
+    end else begin
+      free_count <= count_next;
     end
   end
 

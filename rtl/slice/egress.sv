@@ -68,10 +68,11 @@ module egress
   // ==========================================================================
   // Crossbar receive register
   // ==========================================================================
+  // Free clock, because a gate enable from xbar_rx_valid would not meet the
+  // input budget
   logic              rx_valid;
   logic              rx_drop;
   logic [XBAR_W-1:0] rx_flit;
-  logic              rx_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,14 +84,7 @@ module egress
     end
   end
 
-  clock_gate u_rx_gate (
-    .clk         (clk),
-    .enable      (xbar_rx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (rx_clk)
-  );
-
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge clk) begin
     rx_flit <= xbar_rx_data;
   end
 

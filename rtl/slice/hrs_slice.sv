@@ -32,7 +32,7 @@ module hrs_slice
   input  logic [XBAR_W-1:0]             xbar_rx_data,
 
   // Allocator
-  output logic [2*NUM_QUEUES-1:0]       alloc_count,
+  output logic [REPORT_W*NUM_QUEUES-1:0] alloc_count,
   output logic [NUM_QUEUES-1:0]         alloc_drain,
   input  logic                          alloc_grant_valid,
   input  logic [QUEUE_W-1:0]            alloc_grant_queue,

@@ -44,34 +44,34 @@ module ingress
   // ==========================================================================
   // Receive register
   // ==========================================================================
+  // Both registers load straight from the pins. The data register runs on
+  // the free clock because a gate enable from mac_rx_valid would not meet
+  // the input budget.
   logic [CREDIT_W-1:0] outstanding;
-  logic                arrive;
   logic                rx_valid;
   logic [FLIT_W-1:0]   rx_flit;
-  logic                rx_clk;
-
-  // A flit sent without a credit is ignored
-  assign arrive = mac_rx_valid & (outstanding != '0);
+  logic                credit_held;
+  logic                arrive;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid <= 1'b0;
     end else begin
-      rx_valid <= arrive;
+      rx_valid <= mac_rx_valid;
     end
   end
 
-  clock_gate u_rx_gate (
-    .clk         (clk),
-    .enable      (mac_rx_valid),
-    .test_enable (scan_en),
-    .gated_clk   (rx_clk)
-  );
-
   // The MAC's epoch field is replaced at the stamp, so it is not stored
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge clk) begin
     rx_flit <= {mac_rx_sideband[SB_EPOCH_LO-1:0], mac_rx_data};
   end
+
+  // Outstanding counts the arrival one cycle late, so it still holds the
+  // credit issued at the edge that sampled the flit. Less that credit, it
+  // is the count the flit met at the pin, and a flit that met none is
+  // ignored.
+  assign credit_held = (outstanding != CREDIT_W'(mac_rx_credit));
+  assign arrive      = rx_valid & credit_held;
 
   // ==========================================================================
   // Holding buffer, two entries, bypassed when empty
@@ -90,14 +90,14 @@ module ingress
   logic              second_clk;
 
   assign hold_empty   = (hold_count == 2'd0);
-  assign source_valid = rx_valid | ~hold_empty;
+  assign source_valid = arrive | ~hold_empty;
   assign source_flit  = hold_empty ? rx_flit : hold_first;
 
   assign lookup_valid    = source_valid & ~port_busy;
   assign lookup_endpoint = source_flit[DATA_W+SB_ENDPOINT_LO +: ENDPOINT_W];
 
   assign pop  = lookup_valid & ~hold_empty;
-  assign push = rx_valid & (~hold_empty | port_busy);
+  assign push = arrive & (~hold_empty | port_busy);
 
   assign first_from_second = pop & (hold_count == 2'd2);
   assign first_load        = first_from_second | (push & (hold_empty | (pop & (hold_count == 2'd1))));
@@ -191,14 +191,26 @@ module ingress
   // ==========================================================================
   // Receive credits
   // ==========================================================================
+  // Committed counts credits at the MAC and flits not yet written or
+  // dropped. A credit needs committed + 1 <= free_outside. That margin is
+  // registered a cycle early from the free counts, with the place of a flit
+  // dropped in that cycle given back. It is never optimistic: a write lowers
+  // free_outside by at most one and also retires its flit from committed,
+  // a free only raises it, and the one term it cannot see, the credit
+  // issued at the same edge, is taken off here through mac_rx_credit.
   logic [COMMIT_W-1:0] committed;
+  logic [CELL_W:0]     margin;
+  logic                margin_ok;
+  logic                below_limit;
   logic                issue;
 
-  // Committed counts credits at the MAC and flits not yet written or dropped
+  assign margin_ok   = (margin > (CELL_W+1)'(mac_rx_credit));
+  assign below_limit = (outstanding < CREDIT_W'(RX_CREDITS)) | (arrive & (outstanding == CREDIT_W'(RX_CREDITS)));
+
   assign issue = mac_core_ready
                & ~(op_pending & ~hold_empty)
-               & (outstanding < CREDIT_W'(RX_CREDITS))
-               & ((CELL_W+1)'(committed) < free_outside);
+               & below_limit
+               & margin_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,11 +218,13 @@ module ingress
       mac_rx_credit  <= 1'b0;
       outstanding    <= '0;
       committed      <= '0;
+      margin         <= '0;
     end else begin
       mac_core_ready <= table_ready;
       mac_rx_credit  <= issue;
       outstanding    <= outstanding + CREDIT_W'(issue) - CREDIT_W'(arrive);
       committed      <= committed + COMMIT_W'(issue) - COMMIT_W'(look_valid);
+      margin         <= free_outside - (CELL_W+1)'(committed) + (CELL_W+1)'(look_valid & !accept);
     end
   end
 
@@ -219,7 +233,7 @@ module ingress
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      flit_holds_credit: assert (!(mac_rx_valid) || ((outstanding != '0)));
+      flit_holds_credit: assert (!rx_valid || credit_held);
       hold_never_overflows: assert (!(push & ~pop & (hold_count == 2'd2)));
     end
   end

@@ -65,6 +65,10 @@ module reclaim_sweep
   // ==========================================================================
   // Word counter and read slots
   // ==========================================================================
+  // The start pulse is registered at the pin like the slot pulse, so busy
+  // rises two edges after the pulse. The top's first slot pulse follows the
+  // start by four cycles, so every read keeps its cycle.
+  logic       start;
   logic       slot;
   logic       check_valid;
   logic [6:0] check_word;
@@ -75,15 +79,17 @@ module reclaim_sweep
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start          <= 1'b0;
       slot           <= 1'b0;
       check_valid    <= 1'b0;
       sts_sweep_busy <= 1'b0;
       sweep_word     <= '0;
     end else begin
+      start          <= ctl_sweep_start;
       slot           <= ctl_sweep_slot;
-      check_valid    <= sweep_read & ~ctl_sweep_start;
-      sts_sweep_busy <= ctl_sweep_start | (sts_sweep_busy & ~finish);
-      if (ctl_sweep_start) begin
+      check_valid    <= sweep_read & ~start;
+      sts_sweep_busy <= start | (sts_sweep_busy & ~finish);
+      if (start) begin
         sweep_word <= '0;
       end else if (sweep_read) begin
         sweep_word <= sweep_word + 7'd1;
@@ -158,7 +164,24 @@ module reclaim_sweep
   // ==========================================================================
   // Marks
   // ==========================================================================
+  // The clear of an allocated cell is applied one edge late, off the path
+  // from the lowest-free-cell search. The cell cannot be dequeued that soon,
+  // and a sweep set at the same edge still wins as before.
+  logic                 clear_valid;
+  logic [CELL_W-1:0]    clear_cell;
   logic [NUM_CELLS-1:0] mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_cell <= alloc_cell;
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < NUM_CELLS; c++) begin
@@ -166,7 +189,7 @@ module reclaim_sweep
         mark[c] <= 1'b0;
       end else if (stale[c / SWEEP_WORDS] & (check_word == 7'(c % SWEEP_WORDS))) begin
         mark[c] <= 1'b1;
-      end else if (alloc_valid & (alloc_cell == CELL_W'(c))) begin
+      end else if (clear_valid & (clear_cell == CELL_W'(c))) begin
         mark[c] <= 1'b0;
       end
     end

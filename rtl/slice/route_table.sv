@@ -53,6 +53,28 @@ module route_table
   end
 
   // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+  logic                  tbl_valid;
+  logic [1:0]            tbl_op;
+  logic [ENDPOINT_W-1:0] tbl_endpoint;
+  logic [4:0]            tbl_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_valid <= 1'b0;
+    end else begin
+      tbl_valid <= ctl_tbl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tbl_op       <= ctl_tbl_op;
+    tbl_endpoint <= ctl_tbl_endpoint;
+    tbl_wdata    <= ctl_tbl_wdata;
+  end
+
+  // ==========================================================================
   // Operation register
   // ==========================================================================
   logic [1:0]            op_code;
@@ -69,16 +91,16 @@ module route_table
       op_pending <= 1'b0;
       op_write   <= 1'b0;
     end else begin
-      op_pending <= (op_pending & ~op_read) | (ctl_tbl_valid & sts_ready);
+      op_pending <= (op_pending & ~op_read) | (tbl_valid & sts_ready);
       op_write   <= op_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ctl_tbl_valid) begin
-      op_code     <= ctl_tbl_op;
-      op_endpoint <= ctl_tbl_endpoint;
-      op_wdata    <= ctl_tbl_wdata;
+    if (tbl_valid) begin
+      op_code     <= tbl_op;
+      op_endpoint <= tbl_endpoint;
+      op_wdata    <= tbl_wdata;
     end
   end
 
@@ -173,7 +195,7 @@ module route_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       lookup_off_busy_port: assert (!(lookup_valid) || (!port_busy));
-      one_operation_at_a_time: assert (!(ctl_tbl_valid) || (!(op_pending | op_write)));
+      one_operation_at_a_time: assert (!tbl_valid || !(op_pending | op_write));
     end
   end
 

@@ -35,7 +35,7 @@ module voq
   output logic [63:0]                      desc_write_data,
 
   // Allocator and status
-  output logic [2*NUM_QUEUES-1:0]          alloc_count,
+  output logic [REPORT_W*NUM_QUEUES-1:0]   alloc_count,
   output logic [NUM_QUEUES-1:0]            alloc_drain,
   output logic [NUM_SLOTS-1:0]             sts_marker_pending,
 
@@ -194,27 +194,31 @@ module voq
   // ==========================================================================
   // Counts, markers and allocator report
   // ==========================================================================
-  logic [COUNT_W-1:0] count_next [NUM_QUEUES];
+  localparam int REPORT_MAX = (1 << REPORT_W) - 1;
+
+  logic [COUNT_W-1:0]  count_next  [NUM_QUEUES];
+  logic [REPORT_W-1:0] report_next [NUM_QUEUES];
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      count_next[q] = count[q] + COUNT_W'(seen_hit[q]) - COUNT_W'(read_hit[q]);
+      count_next[q]  = count[q] + COUNT_W'(seen_hit[q]) - COUNT_W'(read_hit[q]);
+      report_next[q] = (count_next[q] > COUNT_W'(REPORT_MAX)) ? REPORT_W'(REPORT_MAX) : count_next[q][REPORT_W-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (!rst_n) begin
-        count[q]              <= '0;
-        alloc_count[2*q +: 2] <= '0;
-        pending[q]            <= '0;
-        alloc_drain[q]        <= 1'b0;
+        count[q]                            <= '0;
+        alloc_count[REPORT_W*q +: REPORT_W] <= '0;
+        pending[q]                          <= '0;
+        alloc_drain[q]                      <= 1'b0;
       end else begin
-        count[q]              <= count_next[q];
-        alloc_count[2*q +: 2] <= (count_next[q] > COUNT_W'(3)) ? 2'd3 : count_next[q][1:0];
-        pending[q]            <= (pending[q] & ~(update_hit[q] ? update_markers : '0))
-                               | (take_marker[q] ? place : '0);
-        alloc_drain[q]        <= |pending[q];
+        count[q]                            <= count_next[q];
+        alloc_count[REPORT_W*q +: REPORT_W] <= report_next[q];
+        pending[q]                          <= (pending[q] & ~(update_hit[q] ? update_markers : '0))
+                                             | (take_marker[q] ? place : '0);
+        alloc_drain[q]                      <= |pending[q];
       end
     end
   end

@@ -8,24 +8,24 @@ module allocator
   input  logic                              rst_n,
 
   // Queue state from the slices
-  input  logic [NUM_PORTS*2*NUM_QUEUES-1:0] alloc_count,
-  input  logic [NUM_PORTS*NUM_QUEUES-1:0]   alloc_drain,
-  input  logic [NUM_PORTS*2-1:0]            alloc_tx_credit,
-  input  logic [NUM_PORTS-1:0]              link_up,
-  input  logic [NUM_PORTS-1:0]              slice_ready,
+  input  logic [NUM_PORTS*REPORT_W*NUM_QUEUES-1:0] alloc_count,
+  input  logic [NUM_PORTS*NUM_QUEUES-1:0]          alloc_drain,
+  input  logic [NUM_PORTS*2-1:0]                   alloc_tx_credit,
+  input  logic [NUM_PORTS-1:0]                     link_up,
+  input  logic [NUM_PORTS-1:0]                     slice_ready,
 
   // Set two cycles before a sweep slot
-  input  logic                              sweep_block_next,
+  input  logic                                     sweep_block_next,
 
   // Top grant register
-  output logic [NUM_PORTS-1:0]              grant_valid,
-  output logic [NUM_PORTS*QUEUE_W-1:0]      grant_queue,
+  output logic [NUM_PORTS-1:0]                     grant_valid,
+  output logic [NUM_PORTS*QUEUE_W-1:0]             grant_queue,
 
   // Crossbar selects, output o from source s at [o*NUM_PORTS + s]
-  output logic [NUM_PORTS*NUM_PORTS-1:0]    xbar_select,
+  output logic [NUM_PORTS*NUM_PORTS-1:0]           xbar_select,
 
   // Output state
-  output logic [NUM_PORTS-1:0]              tx_enable
+  output logic [NUM_PORTS-1:0]                     tx_enable
 );
 
   localparam int CREDIT_W     = $clog2(TX_CREDITS + 1);
@@ -37,16 +37,6 @@ module allocator
     OUT_UP    = 2'd2
   } output_state_t;
 
-  // Count above the grants still in flight, without an adder
-  function automatic logic more_than_inflight(input logic [1:0] count, input logic first, input logic second);
-    if (first && second) begin
-      return count == 2'd3;
-    end else if (first || second) begin
-      return count[1];
-    end
-    return count != 2'd0;
-  endfunction
-
   function automatic logic [QUEUE_W-1:0] encode_queue(input logic [NUM_QUEUES-1:0] onehot);
     logic [QUEUE_W-1:0] index;
     index = '0;
@@ -56,11 +46,12 @@ module allocator
     return index;
   endfunction
 
+  // Positions above the one-hot bit, as a prefix OR in log2 levels
   function automatic logic [NUM_QUEUES-1:0] queues_after(input logic [NUM_QUEUES-1:0] onehot);
     logic [NUM_QUEUES-1:0] result;
-    result = '0;
-    for (int q = 1; q < NUM_QUEUES; q++) begin
-      result[q] = result[q-1] | onehot[q-1];
+    result = onehot << 1;
+    for (int span = 1; span < NUM_QUEUES; span = span * 2) begin
+      result = result | (result << span);
     end
     return result;
   endfunction
@@ -78,34 +69,79 @@ module allocator
     return (value & (value - 1'b1)) == '0;
   endfunction
 
-  logic                                  rst_n_q;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  inflight_0;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  inflight_1;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  eligible;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  choice;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  source_after;
-  logic [NUM_PORTS-1:0]                  choice_drain;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   choice_output;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   match;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   match_source;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   output_after;
-  logic [NUM_PORTS-1:0]                  granted;
-  logic [NUM_PORTS-1:0]                  output_grant;
-  logic [NUM_PORTS-1:0]                  output_open;
-  output_state_t [NUM_PORTS-1:0]         state;
-  output_state_t [NUM_PORTS-1:0]         state_next;
-  logic [NUM_PORTS-1:0][2:0]             flush_count;
-  logic [NUM_PORTS-1:0][2:0]             flush_next;
-  logic [NUM_PORTS-1:0][CREDIT_W-1:0]    credit_count;
-  logic [NUM_PORTS-1:0][CREDIT_W-1:0]    credit_next;
-  logic [NUM_PORTS-1:0][CREDIT_W:0]      credit_sum;
-  logic [NUM_PORTS-1:0]                  open_next;
-  logic [NUM_PORTS*NUM_PORTS-1:0]        select_grant;
-  logic [NUM_PORTS*NUM_PORTS-1:0]        select_read;
-  logic [NUM_PORTS*NUM_PORTS-1:0]        select_transmit;
+  logic                                     rst_n_q;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_one;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_two;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_one_next;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_two_next;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     drain_q;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     chosen;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     last_grant;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     older_grant;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     eligible;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     choice;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     source_after;
+  logic [NUM_PORTS-1:0]                     choice_drain;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      choice_output;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match_source;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      output_after;
+  logic [NUM_PORTS-1:0]                     granted;
+  logic [NUM_PORTS-1:0]                     output_grant;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      output_open;
+  output_state_t [NUM_PORTS-1:0]            state;
+  output_state_t [NUM_PORTS-1:0]            state_next;
+  logic [NUM_PORTS-1:0][2:0]                flush_count;
+  logic [NUM_PORTS-1:0][2:0]                flush_next;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0]       credit_count;
+  logic [NUM_PORTS-1:0][CREDIT_W-1:0]       credit_next;
+  logic [NUM_PORTS-1:0][CREDIT_W:0]         credit_returned;
+  logic [NUM_PORTS-1:0][CREDIT_W:0]         credit_sum;
+  logic [NUM_PORTS-1:0]                     output_grant_q;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match_q;
+  logic [NUM_PORTS-1:0]                     open_next;
+  logic [NUM_PORTS*NUM_PORTS-1:0]           select_grant;
+  logic [NUM_PORTS*NUM_PORTS-1:0]           select_read;
+  logic [NUM_PORTS*NUM_PORTS-1:0]           select_transmit;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Request register
+  // --------------------------------------------------------------------------
+  // A grant reaches the slice's report two edges after the grant register
+  // and this register one edge later, so the last three grants are in
+  // flight. The two older ones are known when the report arrives, so the
+  // register holds whether the count exceeds them by one and by two, and
+  // the newest one selects between the two bits.
+  //
+  // Stage 1 of each source is placed beside its slice's pins and stage 2 in
+  // the middle of the spine, so a grant can cross the spine only once a
+  // cycle. Nothing that stage 1 reads depends on the grant of the cycle
+  // before: the previous choice counts as in flight until its grant is
+  // known, the round-robin pointers move one cycle late, and each source
+  // keeps its own copy of the open outputs. Stage 2 reads back its last
+  // match and the credit counters their last grant from the grant register.
+  always_comb begin
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      last_grant[s] = chosen[s] & {NUM_QUEUES{grant_valid[s]}};
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        spare_one_next[s][q] = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
+                             > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]);
+        spare_two_next[s][q] = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
+                             > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]) + REPORT_W'(1);
+      end
+    end
+  end
+
+  // No reset: the slices hold their reports at zero through a core reset,
+  // and output_open keeps every queue ineligible for the first cycle after.
+  always_ff @(posedge clk) begin
+    spare_one <= spare_one_next;
+    spare_two <= spare_two_next;
+    drain_q   <= alloc_drain;
   end
 
   // --------------------------------------------------------------------------
@@ -114,8 +150,7 @@ module allocator
   always_comb begin
     for (int s = 0; s < NUM_PORTS; s++) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        eligible[s][q] = more_than_inflight(alloc_count[(s*NUM_QUEUES+q)*2 +: 2], inflight_0[s][q], inflight_1[s][q])
-                       & output_open[q/NUM_TC];
+        eligible[s][q] = (spare_two[s][q] | (spare_one[s][q] & !chosen[s][q])) & output_open[s][q/NUM_TC];
       end
     end
   end
@@ -128,7 +163,7 @@ module allocator
       .WIDTH (NUM_QUEUES)
     ) u_arbiter (
       .request    (eligible[s]),
-      .preferred  (alloc_drain[s*NUM_QUEUES +: NUM_QUEUES]),
+      .preferred  (drain_q[s]),
       .after_last (source_after[s]),
       .grant      (choice[s])
     );
@@ -137,7 +172,7 @@ module allocator
   // A source whose choice is a draining queue is preferred at its output
   always_comb begin
     for (int s = 0; s < NUM_PORTS; s++) begin
-      choice_drain[s] = |(eligible[s] & alloc_drain[s*NUM_QUEUES +: NUM_QUEUES]);
+      choice_drain[s] = |(eligible[s] & drain_q[s]);
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int s = 0; s < NUM_PORTS; s++) begin
@@ -176,25 +211,25 @@ module allocator
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      grant_valid <= '0;
-      grant_queue <= '0;
-      inflight_0  <= '0;
-      inflight_1  <= '0;
+      grant_valid  <= '0;
+      grant_queue  <= '0;
+      chosen       <= '0;
+      older_grant  <= '0;
       source_after <= '0;
       output_after <= '0;
     end else begin
       grant_valid <= granted;
-      inflight_1  <= inflight_0;
+      chosen      <= choice;
+      older_grant <= last_grant;
       for (int s = 0; s < NUM_PORTS; s++) begin
         grant_queue[s*QUEUE_W +: QUEUE_W] <= encode_queue(choice[s]);
-        inflight_0[s]                     <= choice[s] & {NUM_QUEUES{granted[s]}};
-        if (granted[s]) begin
-          source_after[s] <= queues_after(choice[s]);
+        if (grant_valid[s]) begin
+          source_after[s] <= queues_after(chosen[s]);
         end
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
-        if (output_grant[o]) begin
-          output_after[o] <= sources_after(match[o]);
+        if (output_grant_q[o]) begin
+          output_after[o] <= sources_after(match_q[o]);
         end
       end
     end
@@ -203,13 +238,17 @@ module allocator
   // --------------------------------------------------------------------------
   // Output state and transmit credits
   // --------------------------------------------------------------------------
+  // The counter takes a grant off one cycle late, so that it does not wait
+  // for stage 2. While up it therefore holds the credits plus the last
+  // cycle's grant.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      credit_sum[o]  = {1'b0, credit_count[o]} + (CREDIT_W+1)'(alloc_tx_credit[o*2 +: 2]);
-      state_next[o]  = state[o];
-      flush_next[o]  = flush_count[o];
-      credit_next[o] = credit_count[o];
-      open_next[o]   = 1'b0;
+      credit_returned[o] = {1'b0, credit_count[o]} + (CREDIT_W+1)'(alloc_tx_credit[o*2 +: 2]);
+      credit_sum[o]      = credit_returned[o] - (CREDIT_W+1)'(output_grant_q[o]);
+      state_next[o]      = state[o];
+      flush_next[o]      = flush_count[o];
+      credit_next[o]     = credit_count[o];
+      open_next[o]       = 1'b0;
 
       if (!link_up[o] || !slice_ready[o]) begin
         state_next[o]  = OUT_DOWN;
@@ -232,14 +271,14 @@ module allocator
             end
           end
           default: begin
-            // Both outcomes are ready before the grant settles
-            if (output_grant[o]) begin
-              credit_next[o] = CREDIT_W'(credit_sum[o] - (CREDIT_W+1)'(1));
-              open_next[o]   = credit_sum[o] > (CREDIT_W+1)'(1);
-            end else begin
-              credit_next[o] = CREDIT_W'(credit_sum[o]);
-              open_next[o]   = credit_sum[o] != '0;
-            end
+            // The output opens as if it were granted now, so that the copies
+            // at the sources need no grant. After a cycle without a grant it
+            // therefore waits for a second credit.
+            // The last grant only selects between two compares, because
+            // the copies at the sources leave little time after it.
+            credit_next[o] = CREDIT_W'(credit_sum[o]);
+            open_next[o]   = output_grant_q[o] ? credit_returned[o] > (CREDIT_W+1)'(2)
+                                               : credit_returned[o] > (CREDIT_W+1)'(1);
           end
         endcase
       end
@@ -248,16 +287,16 @@ module allocator
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      state        <= {NUM_PORTS{OUT_DOWN}};
-      flush_count  <= '0;
-      credit_count <= '0;
-      output_open  <= '0;
-      tx_enable    <= '0;
+      state          <= {NUM_PORTS{OUT_DOWN}};
+      flush_count    <= '0;
+      credit_count   <= '0;
+      output_open    <= '0;
+      tx_enable      <= '0;
     end else begin
-      state        <= state_next;
-      flush_count  <= flush_next;
-      credit_count <= credit_next;
-      output_open  <= open_next & {NUM_PORTS{!sweep_block_next}};
+      state          <= state_next;
+      flush_count    <= flush_next;
+      credit_count   <= credit_next;
+      output_open    <= {NUM_PORTS{open_next & {NUM_PORTS{!sweep_block_next}}}};
       for (int o = 0; o < NUM_PORTS; o++) begin
         tx_enable[o] <= state_next[o] == OUT_UP;
       end
@@ -272,6 +311,8 @@ module allocator
       for (int s = 0; s < NUM_PORTS; s++) begin
         select_grant[o*NUM_PORTS+s] = grant_valid[s] && (int'(grant_queue[s*QUEUE_W +: QUEUE_W]) / NUM_TC == o);
       end
+      match_q[o]        = select_grant[o*NUM_PORTS +: NUM_PORTS];
+      output_grant_q[o] = |match_q[o];
     end
   end
 
@@ -296,8 +337,8 @@ module allocator
         assert (at_most_one(match[o]));
         assert (at_most_one(xbar_select[o*NUM_PORTS +: NUM_PORTS]));
         assert (credit_count[o] <= CREDIT_W'(TX_CREDITS));
-        assert (!(state[o] == OUT_UP && output_grant[o] && credit_count[o] == '0));
-        assert (!(state[o] == OUT_UP && state_next[o] == OUT_UP && credit_sum[o] > (CREDIT_W+1)'(TX_CREDITS) + (CREDIT_W+1)'(output_grant[o])));
+        assert (!(state[o] == OUT_UP && output_grant[o] && credit_count[o] == CREDIT_W'(output_grant_q[o])));
+        assert (!(state[o] == OUT_UP && state_next[o] == OUT_UP && credit_sum[o] > (CREDIT_W+1)'(TX_CREDITS)));
       end
       for (int s = 0; s < NUM_PORTS; s++) begin
         assert (at_most_one(match_source[s]));

@@ -37,9 +37,18 @@ module apb_slave (
   } apb_state_t;
 
   apb_state_t state;
+  logic       rst_n_q;
   logic       ack_sync;
   logic       ready_sync;
   logic       start;
+
+  // Reset copy
+  // Every flop here takes this registered copy, so that no synchronizer
+  // stage is cleared straight from the pin when test mode bypasses the
+  // reset synchronizer.
+  always_ff @(posedge apb_pclk) begin
+    rst_n_q <= rst_n;
+  end
 
   // Synchronizers
   // The acknowledge reads as high out of reset, so that a request never
@@ -48,7 +57,7 @@ module apb_slave (
     .RESET_VALUE (1'b1)
   ) u_sync_ack (
     .clk   (apb_pclk),
-    .rst_n (rst_n),
+    .rst_n (rst_n_q),
     .d     (core_ack),
     .q     (ack_sync)
   );
@@ -57,7 +66,7 @@ module apb_slave (
     .RESET_VALUE (1'b0)
   ) u_sync_ready (
     .clk   (apb_pclk),
-    .rst_n (rst_n),
+    .rst_n (rst_n_q),
     .d     (core_ready),
     .q     (ready_sync)
   );
@@ -66,7 +75,7 @@ module apb_slave (
     .RESET_VALUE (1'b0)
   ) u_sync_irq (
     .clk   (apb_pclk),
-    .rst_n (rst_n),
+    .rst_n (rst_n_q),
     .d     (irq_line),
     .q     (apb_irq)
   );
@@ -75,7 +84,7 @@ module apb_slave (
 
   // Transfer control
   always_ff @(posedge apb_pclk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       state       <= APB_IDLE;
       req         <= 1'b0;
       apb_pready  <= 1'b0;

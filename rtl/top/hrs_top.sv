@@ -43,87 +43,87 @@ module hrs_top
   output logic                             scan_apb_out
 );
 
-  logic                                  rst_core_n;
-  logic                                  rst_apb_n;
+  logic                                     rst_core_n;
+  logic                                     rst_apb_n;
 
   // Slice side buses, slice p in bits [p*W +: W]
-  logic [NUM_PORTS-1:0]                  xbar_tx_valid;
-  logic [NUM_PORTS-1:0]                  xbar_tx_drop;
-  logic [NUM_PORTS*XBAR_W-1:0]           xbar_tx_data;
-  logic [NUM_PORTS-1:0]                  xbar_rx_valid;
-  logic [NUM_PORTS-1:0]                  xbar_rx_drop;
-  logic [NUM_PORTS*XBAR_W-1:0]           xbar_rx_data;
-  logic [NUM_PORTS*NUM_PORTS-1:0]        xbar_select;
-  logic [NUM_PORTS*2*NUM_QUEUES-1:0]     alloc_count;
-  logic [NUM_PORTS*NUM_QUEUES-1:0]       alloc_drain;
-  logic [NUM_PORTS-1:0]                  alloc_grant_valid;
-  logic [NUM_PORTS*QUEUE_W-1:0]          alloc_grant_queue;
-  logic [NUM_PORTS*2-1:0]                alloc_tx_credit;
-  logic [NUM_PORTS-1:0]                  tx_enable;
+  logic [NUM_PORTS-1:0]                     xbar_tx_valid;
+  logic [NUM_PORTS-1:0]                     xbar_tx_drop;
+  logic [NUM_PORTS*XBAR_W-1:0]              xbar_tx_data;
+  logic [NUM_PORTS-1:0]                     xbar_rx_valid;
+  logic [NUM_PORTS-1:0]                     xbar_rx_drop;
+  logic [NUM_PORTS*XBAR_W-1:0]              xbar_rx_data;
+  logic [NUM_PORTS*NUM_PORTS-1:0]           xbar_select;
+  logic [NUM_PORTS*REPORT_W*NUM_QUEUES-1:0] alloc_count;
+  logic [NUM_PORTS*NUM_QUEUES-1:0]          alloc_drain;
+  logic [NUM_PORTS-1:0]                     alloc_grant_valid;
+  logic [NUM_PORTS*QUEUE_W-1:0]             alloc_grant_queue;
+  logic [NUM_PORTS*2-1:0]                   alloc_tx_credit;
+  logic [NUM_PORTS-1:0]                     tx_enable;
 
   // Control and status
-  logic [NUM_PORTS-1:0]                  ctl_tbl_valid;
-  logic [1:0]                            ctl_tbl_op;
-  logic [ENDPOINT_W-1:0]                 ctl_tbl_endpoint;
-  logic [4:0]                            ctl_tbl_wdata;
-  logic [NUM_SLOTS-1:0]                  ctl_slot_valid;
-  logic [NUM_SLOTS*ENDPOINT_W-1:0]       ctl_slot_endpoint;
-  logic [NUM_SLOTS*EPOCH_W-1:0]          ctl_slot_epoch;
-  logic                                  ctl_sweep_start;
-  logic                                  ctl_sweep_slot;
-  logic [NUM_SLOTS-1:0]                  ctl_marker_place;
-  logic                                  sweep_block_next;
-  logic [NUM_PORTS-1:0]                  sts_ready;
-  logic [NUM_PORTS-1:0]                  sts_link_up;
-  logic [NUM_PORTS-1:0]                  sts_tbl_done;
-  logic [NUM_PORTS*ENTRY_W-1:0]          sts_tbl_rdata;
-  logic [NUM_PORTS-1:0]                  sts_sweep_busy;
-  logic [NUM_PORTS*NUM_SLOTS-1:0]        sts_marker_pending;
-  logic [NUM_PORTS-1:0]                  sts_rx_drop;
-  logic [NUM_PORTS-1:0]                  sts_stale_free;
-  logic [NUM_PORTS-1:0]                  sts_tx_drop;
+  logic [NUM_PORTS-1:0]                     ctl_tbl_valid;
+  logic [1:0]                               ctl_tbl_op;
+  logic [ENDPOINT_W-1:0]                    ctl_tbl_endpoint;
+  logic [4:0]                               ctl_tbl_wdata;
+  logic [NUM_SLOTS-1:0]                     ctl_slot_valid;
+  logic [NUM_SLOTS*ENDPOINT_W-1:0]          ctl_slot_endpoint;
+  logic [NUM_SLOTS*EPOCH_W-1:0]             ctl_slot_epoch;
+  logic                                     ctl_sweep_start;
+  logic                                     ctl_sweep_slot;
+  logic [NUM_SLOTS-1:0]                     ctl_marker_place;
+  logic                                     sweep_block_next;
+  logic [NUM_PORTS-1:0]                     sts_ready;
+  logic [NUM_PORTS-1:0]                     sts_link_up;
+  logic [NUM_PORTS-1:0]                     sts_tbl_done;
+  logic [NUM_PORTS*ENTRY_W-1:0]             sts_tbl_rdata;
+  logic [NUM_PORTS-1:0]                     sts_sweep_busy;
+  logic [NUM_PORTS*NUM_SLOTS-1:0]           sts_marker_pending;
+  logic [NUM_PORTS-1:0]                     sts_rx_drop;
+  logic [NUM_PORTS-1:0]                     sts_stale_free;
+  logic [NUM_PORTS-1:0]                     sts_tx_drop;
 
   // Sequencer and registers
-  logic [NUM_SLOTS-1:0]                  slot_busy;
-  logic [NUM_SLOTS*3-1:0]                slot_step;
-  logic                                  containment_waiting;
-  logic [NUM_PORTS-1:0]                  readmit_pending;
-  logic                                  event_slot_done;
-  logic                                  event_readmitted;
-  logic                                  event_link_fault;
-  logic [NUM_PORTS*ENDPOINT_W-1:0]       port_endpoint;
-  logic [NUM_PORTS-1:0]                  port_attached;
-  logic                                  contain_write;
-  logic [ENDPOINT_W-1:0]                 contain_endpoint;
-  logic                                  contain_waiting;
-  logic                                  route_request;
-  logic                                  route_read;
-  logic [ENDPOINT_W-1:0]                 route_endpoint;
-  logic                                  route_valid;
-  logic [PORT_W-1:0]                     route_port;
-  logic [PORT_W-1:0]                     route_slice;
-  logic                                  route_issued;
-  logic                                  route_done;
-  logic [ENTRY_W-1:0]                    route_rdata;
-  logic [NUM_PORTS*16-1:0]               rx_drop_count;
-  logic [NUM_PORTS*16-1:0]               stale_free_count;
-  logic [NUM_PORTS*16-1:0]               tx_drop_count;
+  logic [NUM_SLOTS-1:0]                     slot_busy;
+  logic [NUM_SLOTS*3-1:0]                   slot_step;
+  logic                                     containment_waiting;
+  logic [NUM_PORTS-1:0]                     readmit_pending;
+  logic                                     event_slot_done;
+  logic                                     event_readmitted;
+  logic                                     event_link_fault;
+  logic [NUM_PORTS*ENDPOINT_W-1:0]          port_endpoint;
+  logic [NUM_PORTS-1:0]                     port_attached;
+  logic                                     contain_write;
+  logic [ENDPOINT_W-1:0]                    contain_endpoint;
+  logic                                     contain_waiting;
+  logic                                     route_request;
+  logic                                     route_read;
+  logic [ENDPOINT_W-1:0]                    route_endpoint;
+  logic                                     route_valid;
+  logic [PORT_W-1:0]                        route_port;
+  logic [PORT_W-1:0]                        route_slice;
+  logic                                     route_issued;
+  logic                                     route_done;
+  logic [ENTRY_W-1:0]                       route_rdata;
+  logic [NUM_PORTS*16-1:0]                  rx_drop_count;
+  logic [NUM_PORTS*16-1:0]                  stale_free_count;
+  logic [NUM_PORTS*16-1:0]                  tx_drop_count;
 
   // APB crossing
-  logic                                  apb_req;
-  logic [11:0]                           apb_hold_addr;
-  logic                                  apb_hold_write;
-  logic [31:0]                           apb_hold_wdata;
-  logic                                  core_ack;
-  logic [31:0]                           core_rdata;
-  logic                                  core_err;
-  logic                                  core_ready;
-  logic                                  irq_line;
+  logic                                     apb_req;
+  logic [11:0]                              apb_hold_addr;
+  logic                                     apb_hold_write;
+  logic [31:0]                              apb_hold_wdata;
+  logic                                     core_ack;
+  logic [31:0]                              core_rdata;
+  logic                                     core_err;
+  logic                                     core_ready;
+  logic                                     irq_line;
 
   // Scan
-  logic [SCAN_CHAINS-1:0]                scan_head;
-  logic [NUM_PORTS-1:0][SCAN_CHAINS-1:0] slice_scan_in;
-  logic [NUM_PORTS-1:0][SCAN_CHAINS-1:0] slice_scan_out;
+  logic [SCAN_CHAINS-1:0]                   scan_head;
+  logic [NUM_PORTS-1:0][SCAN_CHAINS-1:0]    slice_scan_in;
+  logic [NUM_PORTS-1:0][SCAN_CHAINS-1:0]    slice_scan_out;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -164,7 +164,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[0]),
     .xbar_rx_drop       (xbar_rx_drop[0]),
     .xbar_rx_data       (xbar_rx_data[0*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[0*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[0*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[0*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[0]),
     .alloc_grant_queue  (alloc_grant_queue[0*QUEUE_W +: QUEUE_W]),
@@ -214,7 +214,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[1]),
     .xbar_rx_drop       (xbar_rx_drop[1]),
     .xbar_rx_data       (xbar_rx_data[1*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[1*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[1*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[1*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[1]),
     .alloc_grant_queue  (alloc_grant_queue[1*QUEUE_W +: QUEUE_W]),
@@ -264,7 +264,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[2]),
     .xbar_rx_drop       (xbar_rx_drop[2]),
     .xbar_rx_data       (xbar_rx_data[2*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[2*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[2*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[2*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[2]),
     .alloc_grant_queue  (alloc_grant_queue[2*QUEUE_W +: QUEUE_W]),
@@ -314,7 +314,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[3]),
     .xbar_rx_drop       (xbar_rx_drop[3]),
     .xbar_rx_data       (xbar_rx_data[3*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[3*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[3*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[3*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[3]),
     .alloc_grant_queue  (alloc_grant_queue[3*QUEUE_W +: QUEUE_W]),
@@ -364,7 +364,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[4]),
     .xbar_rx_drop       (xbar_rx_drop[4]),
     .xbar_rx_data       (xbar_rx_data[4*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[4*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[4*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[4*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[4]),
     .alloc_grant_queue  (alloc_grant_queue[4*QUEUE_W +: QUEUE_W]),
@@ -414,7 +414,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[5]),
     .xbar_rx_drop       (xbar_rx_drop[5]),
     .xbar_rx_data       (xbar_rx_data[5*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[5*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[5*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[5*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[5]),
     .alloc_grant_queue  (alloc_grant_queue[5*QUEUE_W +: QUEUE_W]),
@@ -464,7 +464,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[6]),
     .xbar_rx_drop       (xbar_rx_drop[6]),
     .xbar_rx_data       (xbar_rx_data[6*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[6*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[6*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[6*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[6]),
     .alloc_grant_queue  (alloc_grant_queue[6*QUEUE_W +: QUEUE_W]),
@@ -514,7 +514,7 @@ module hrs_top
     .xbar_rx_valid      (xbar_rx_valid[7]),
     .xbar_rx_drop       (xbar_rx_drop[7]),
     .xbar_rx_data       (xbar_rx_data[7*XBAR_W +: XBAR_W]),
-    .alloc_count        (alloc_count[7*2*NUM_QUEUES +: 2*NUM_QUEUES]),
+    .alloc_count        (alloc_count[7*REPORT_W*NUM_QUEUES +: REPORT_W*NUM_QUEUES]),
     .alloc_drain        (alloc_drain[7*NUM_QUEUES +: NUM_QUEUES]),
     .alloc_grant_valid  (alloc_grant_valid[7]),
     .alloc_grant_queue  (alloc_grant_queue[7*QUEUE_W +: QUEUE_W]),

@@ -196,7 +196,20 @@ module recovery_seq
   logic                                    sweep_start_now;
   logic                                    sweep_end_now;
   logic                                    wait_any;
+  logic                                    sweep_more;
   logic                                    sweep_block;
+  logic [NUM_SLOTS-1:0][7:0]               words_left;
+  logic [NUM_SLOTS-1:0]                    sweep_join;
+  logic [NUM_SLOTS-1:0]                    sweep_covered;
+
+  // Copy of the slices' sweep counter
+  logic                                    mirror_start;
+  logic                                    mirror_slot;
+  logic                                    mirror_busy;
+  logic                                    mirror_read;
+  logic                                    mirror_check;
+  logic [6:0]                              mirror_word;
+  logic [6:0]                              mirror_check_word;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -304,9 +317,16 @@ module recovery_seq
       readmit_set = readmit_set | (down_match[t] & {NUM_PORTS{slot_release[t]}});
     end
 
-    wait_any = 1'b0;
+    // A slot joins a sweep in progress and stays until it has seen all 128
+    // words, wrapping into a new pass if needed. Waiting for the next whole
+    // sweep instead could cost 512 cycles of the readmission budget.
+    wait_any   = 1'b0;
+    sweep_more = 1'b0;
     for (int t = 0; t < NUM_SLOTS; t++) begin
-      wait_any = wait_any | (step[t] == STEP_WAIT_SWEEP);
+      sweep_join[t]    = step[t] == STEP_WAIT_SWEEP && (sweep_state != SWEEP_IDLE || sweep_start_now);
+      sweep_covered[t] = step[t] == STEP_SWEEP && words_left[t] == '0 && !mirror_check;
+      wait_any         = wait_any | (step[t] == STEP_WAIT_SWEEP);
+      sweep_more       = sweep_more | (step[t] == STEP_SWEEP && words_left[t] != '0);
     end
   end
 
@@ -320,6 +340,7 @@ module recovery_seq
       update_issued    <= '0;
       marker_placed    <= '0;
       marker_timer     <= '0;
+      words_left       <= '0;
       ctl_marker_place <= '0;
       event_slot_done  <= 1'b0;
     end else begin
@@ -353,13 +374,16 @@ module recovery_seq
               end
             end
             STEP_WAIT_SWEEP: begin
-              if (sweep_start_now) begin
-                step[t] <= STEP_SWEEP;
+              if (sweep_join[t]) begin
+                step[t]       <= STEP_SWEEP;
+                words_left[t] <= 8'd128;
               end
             end
             STEP_SWEEP: begin
-              if (sweep_end_now) begin
+              if (sweep_covered[t]) begin
                 step[t] <= STEP_DRAIN;
+              end else if (mirror_read && words_left[t] != '0) begin
+                words_left[t] <= words_left[t] - 8'd1;
               end
             end
             STEP_DRAIN: begin
@@ -544,7 +568,7 @@ module recovery_seq
   // Sweep and sweep slots
   // --------------------------------------------------------------------------
   always_comb begin
-    sweep_start_now  = sweep_state == SWEEP_IDLE && wait_any;
+    sweep_start_now  = sweep_state == SWEEP_IDLE && (wait_any || sweep_more);
     sweep_end_now    = sweep_state == SWEEP_RUN && !(|sts_sweep_busy);
     sweep_state_next = sweep_state;
     case (sweep_state)
@@ -592,6 +616,34 @@ module recovery_seq
     end
   end
 
+  // The slices apply the same start and slot pulses at the same edges, so
+  // this copy knows which slot pulses read a word.
+  assign mirror_read = mirror_slot & mirror_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      mirror_start <= 1'b0;
+      mirror_slot  <= 1'b0;
+      mirror_busy  <= 1'b0;
+      mirror_check <= 1'b0;
+      mirror_word  <= '0;
+    end else begin
+      mirror_start <= ctl_sweep_start;
+      mirror_slot  <= ctl_sweep_slot;
+      mirror_check <= mirror_read & ~mirror_start;
+      mirror_busy  <= mirror_start | (mirror_busy & ~(mirror_check & (mirror_check_word == 7'd127)));
+      if (mirror_start) begin
+        mirror_word <= '0;
+      end else if (mirror_read) begin
+        mirror_word <= mirror_word + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mirror_check_word <= mirror_word;
+  end
+
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
@@ -601,6 +653,7 @@ module recovery_seq
       assert ((sts_tbl_done & ~(op_target & ~op_seen & {NUM_PORTS{op_busy}})) == '0);
       assert (!(contain_write && apb_pending));
       assert ((service_restart & service_take) == '0);
+      assert (!ready_all || sts_sweep_busy == {NUM_PORTS{mirror_busy}});
     end
   end
 
