@@ -40,6 +40,8 @@ module apb_slave (
   logic       rst_n_q;
   logic       ack_sync;
   logic       ready_sync;
+  logic [1:0] settle;
+  logic       settled;
   logic       start;
 
   // Reset copy
@@ -80,7 +82,21 @@ module apb_slave (
     .q     (apb_irq)
   );
 
-  assign start = state == APB_IDLE && apb_psel && apb_penable && ready_sync && !ack_sync;
+  // Settle after reset
+  // The synchronizers hold their reset values for two cycles after an APB
+  // reset ends, so the core's state is not judged before they have sampled
+  // it. An access in those cycles waits instead of failing.
+  assign settled = settle == 2'd2;
+
+  always_ff @(posedge apb_pclk) begin
+    if (!rst_n_q) begin
+      settle <= '0;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign start = state == APB_IDLE && apb_psel && apb_penable && settled && ready_sync && !ack_sync;
 
   // Transfer control
   always_ff @(posedge apb_pclk) begin
@@ -93,7 +109,7 @@ module apb_slave (
     end else begin
       case (state)
         APB_IDLE: begin
-          if (apb_psel && apb_penable && !ready_sync) begin
+          if (apb_psel && apb_penable && settled && !ready_sync) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
             apb_prdata  <= '0;
