@@ -1,0 +1,58 @@
+# ============================================================================
+# hrs_slice.toml : sign-off of the port slice
+# ============================================================================
+include = "signoff/hrs_slice.limits.toml"
+design  = "designs/hrs_slice.json"
+patience = 3
+
+[files]
+synth = "build/hrs_slice/synth/hrs_slice.v"
+def   = "build/hrs_slice/final/hrs_slice.def"
+gds   = "build/hrs_slice/final/hrs_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hrs_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hrs_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets (the slice's own, met in all eight placements)
+# ----------------------------------------------------------------------------
+# func: 120 ps from an input pin to capture, 150 ps from the mean clock
+# arrival to an output pin, and no output change earlier than 30 ps
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.030, 0.7689]
+output_ns = [-0.030, 0.7389]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.030, 5.0]
+output_ns = [-0.030, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
