@@ -54,10 +54,11 @@ set_output_delay {*}$core_outside -min 0   $mac_outputs
 # ----------------------------------------------------------------------------
 # clk: scan ports
 # ----------------------------------------------------------------------------
-# scan_en and test_mode are left free here, so that layout times the shift
-# paths for hold and builds the enable trees. The scan ports get the whole
-# cycle against the rising edge: synthesis misjudges a falling-edge output
-# delay behind the lockup latches and then relaxes the whole clock.
+# Layout is driven in function mode, with scan held off as sign-off holds
+# it. Shift paths are closed for hold once the chains are stitched.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 set scan_inputs     [get_ports {scan_in scan_en test_mode}]
 set scan_outputs    [get_ports {scan_out}]
 
@@ -65,6 +66,11 @@ set_input_delay  {*}$core_outside -max 0 $scan_inputs
 set_input_delay  {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 0 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# Until the chains are stitched, each slice joins its scan_in to its scan_out
+# through one lock-up latch, so the hops between slices are placeholders that
+# the stitched design does not have. They are cut here, in layout only.
+set_false_path -through [get_pins -hierarchical u_slice_*/scan_in*]
 
 # ----------------------------------------------------------------------------
 # clk: core reset

@@ -32,20 +32,23 @@ SLICE_PIN_ORDER = [
 SCAN_CHAINS = 64
 MAX_CHAIN_FLOPS = 800
 
-TOP_DIE_UM = (756.0, 374.0)
+TOP_EDGE_UM = 5.0
+TOP_CHANNEL_UM = 10.0
+TOP_SPINE_HEIGHT_UM = 140.0
 TOP_TOP_LAYER = "M7"
-TOP_SPINE_UM = (117.0, 257.0)
-TOP_CLOCK_X_UM = 378.0
 TOP_MAX_CHANNEL_UM = 12.0
+
+# Column and row of each slice, with its orientation. Positions follow from
+# the slice outline, the channels and the spine.
 TOP_SLICES = {
-    "u_slice_0": (5.0, 257.0, "N"),
-    "u_slice_1": (5.0, 5.0, "FS"),
-    "u_slice_2": (194.0, 257.0, "N"),
-    "u_slice_3": (194.0, 5.0, "FS"),
-    "u_slice_4": (383.0, 257.0, "FN"),
-    "u_slice_5": (383.0, 5.0, "S"),
-    "u_slice_6": (572.0, 257.0, "FN"),
-    "u_slice_7": (572.0, 5.0, "S"),
+    "u_slice_0": (0, "north", "N"),
+    "u_slice_1": (0, "south", "FS"),
+    "u_slice_2": (1, "north", "N"),
+    "u_slice_3": (1, "south", "FS"),
+    "u_slice_4": (2, "north", "FN"),
+    "u_slice_5": (2, "south", "S"),
+    "u_slice_6": (3, "north", "FN"),
+    "u_slice_7": (3, "south", "S"),
 }
 POSITION_TOLERANCE_UM = 0.5
 
@@ -247,29 +250,33 @@ def check_slice(layout, sizes, settings, verdict):
 
 def check_top(layout, sizes, settings, verdict):
     left, bottom, right, top = layout["die"]
-    verdict.item("outline/die", abs(right - left - TOP_DIE_UM[0]) < 0.5 and abs(top - bottom - TOP_DIE_UM[1]) < 0.5,
-                 f"{right - left:.1f} x {top - bottom:.1f} um")
+    width, height = sizes["hrs_slice"][0], sizes["hrs_slice"][1]
+    die = (4 * width + 3 * TOP_CHANNEL_UM + 2 * TOP_EDGE_UM, 2 * height + TOP_SPINE_HEIGHT_UM + 2 * TOP_EDGE_UM)
+    spine = (TOP_EDGE_UM + height, TOP_EDGE_UM + height + TOP_SPINE_HEIGHT_UM)
+    verdict.item("outline/die", abs(right - left - die[0]) < 0.5 and abs(top - bottom - die[1]) < 0.5,
+                 f"{right - left:.1f} x {top - bottom:.1f} um, planned {die[0]:.1f} x {die[1]:.1f}")
 
     slices = {name: component for name, component in layout["components"].items() if component["master"] == "hrs_slice"}
     verdict.item("slices/count", len(slices) == len(TOP_SLICES), f"{len(slices)} placed")
-    for name, (x, y, orient) in TOP_SLICES.items():
+    for name, (column, row, orient) in TOP_SLICES.items():
+        x = TOP_EDGE_UM + column * (width + TOP_CHANNEL_UM)
+        y = spine[1] if row == "north" else TOP_EDGE_UM
         component = slices.get(name)
         good = component is not None and abs(component["x"] - x) <= POSITION_TOLERANCE_UM and abs(component["y"] - y) <= POSITION_TOLERANCE_UM and component["orient"] == orient
-        verdict.item(f"slices/{name}", good, f"at {component and (component['x'], component['y'], component['orient'])}, plan {(x, y, orient)}")
+        verdict.item(f"slices/{name}", good, f"at {component and (component['x'], component['y'], component['orient'])}, plan {(round(x, 2), round(y, 2), orient)}")
 
     if slices:
-        width, height = sizes["hrs_slice"][0], sizes["hrs_slice"][1]
         columns = sorted({component["x"] for component in slices.values()})
         gaps = [second - first - width for first, second in zip(columns, columns[1:])]
         verdict.item("channels/width", all(0 <= gap <= TOP_MAX_CHANNEL_UM for gap in gaps), f"column channels {[round(gap, 1) for gap in gaps]} um")
         rows = sorted({component["y"] for component in slices.values()})
-        spine = (rows[0] + height, rows[-1]) if len(rows) == 2 else (None, None)
-        verdict.item("spine/height", spine == TOP_SPINE_UM or (spine[0] is not None and abs(spine[0] - TOP_SPINE_UM[0]) < 0.5 and abs(spine[1] - TOP_SPINE_UM[1]) < 0.5),
-                     f"spine {spine}")
+        found = (rows[0] + height, rows[-1]) if len(rows) == 2 else None
+        verdict.item("spine/height", found is not None and abs(found[0] - spine[0]) < 0.5 and abs(found[1] - spine[1]) < 0.5,
+                     f"spine {found}, planned {spine}")
 
     signal_pins = {name: pin for name, pin in layout["pins"].items() if not pin["supply"]}
     clock = signal_pins.get("clk")
-    verdict.item("pins/clock", clock is not None and abs(clock["y"] - top) < 1.0 and abs(clock["x"] - TOP_CLOCK_X_UM) <= 2.0,
+    verdict.item("pins/clock", clock is not None and abs(clock["y"] - top) < 1.0 and abs(clock["x"] - (left + right) / 2.0) <= 2.0,
                  f"clk at {clock and (clock['x'], clock['y'])}")
 
     def port_of(name):
@@ -284,7 +291,7 @@ def check_top(layout, sizes, settings, verdict):
         if name.startswith("mac_"):
             port = port_of(name)
             edge = left if port is not None and port < 4 else right
-            inside = TOP_SPINE_UM[0] <= pin["y"] <= TOP_SPINE_UM[1]
+            inside = spine[0] <= pin["y"] <= spine[1]
             if port is None or abs(pin["x"] - edge) > 1.0 or not inside:
                 misplaced.append(name)
         elif name.startswith(("apb_", "scan_", "test_mode")):

@@ -36,10 +36,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two rows of four slices about a 140 um spine (y = 117 to 257), 10 um
-# channels between columns and 5 um at the die edge.
-export DIE_AREA  = 0 0 756 374
-export CORE_AREA = 2.16 2.16 753.84 371.79
+# Two rows of four slices about a 140 um spine, 10 um channels between the
+# columns and 5 um at the die edge. The die follows the slice outline.
+SLICE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(SLICE_VIEWS)/hrs_slice.lef 2>/dev/null)
+export SLICE_WIDTH   = $(word 1,$(SLICE_SIZE))
+export SLICE_HEIGHT  = $(word 2,$(SLICE_SIZE))
+export SPINE_HEIGHT  = 140
+export DIE_AREA  = $(shell awk -v w=$(SLICE_WIDTH) -v h=$(SLICE_HEIGHT) 'BEGIN {printf "0 0 %.3f %.3f", 4*w + 40, 2*h + 150}')
+export CORE_AREA = $(shell awk -v w=$(SLICE_WIDTH) -v h=$(SLICE_HEIGHT) 'BEGIN {printf "2.16 2.16 %.3f %.3f", 4*w + 40 - 2.16, 2*h + 150 - 2.16}')
 
 export FOOTPRINT_TCL     = $(HRS_ROOT)/flow/hrs_top/floorplan.tcl
 export MACRO_PLACE_HALO  = 1 1

@@ -7,19 +7,27 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
-# Lower-left corners in um. The south row is mirrored about x so that both
-# rows face the spine, and the east columns about y so that every slice has
-# its MAC end toward its own MAC and its crossbar end toward the center.
+# Columns 0 to 3 from the west, rows north and south of the spine. The south
+# row is mirrored about x so that both rows face the spine, and the east
+# columns about y so that every slice has its MAC end toward its own MAC and
+# its crossbar end toward the center.
 set slice_places {
-    u_slice_0     5  257  R0
-    u_slice_1     5    5  MX
-    u_slice_2   194  257  R0
-    u_slice_3   194    5  MX
-    u_slice_4   383  257  MY
-    u_slice_5   383    5  R180
-    u_slice_6   572  257  MY
-    u_slice_7   572    5  R180
+    u_slice_0   0  north  R0
+    u_slice_1   0  south  MX
+    u_slice_2   1  north  R0
+    u_slice_3   1  south  MX
+    u_slice_4   2  north  MY
+    u_slice_5   2  south  R180
+    u_slice_6   3  north  MY
+    u_slice_7   3  south  R180
 }
+
+set edge          5.0
+set channel       10.0
+set slice_width   $::env(SLICE_WIDTH)
+set slice_height  $::env(SLICE_HEIGHT)
+set spine_bottom  [expr {$edge + $slice_height}]
+set spine_top     [expr {$spine_bottom + $::env(SPINE_HEIGHT)}]
 
 set slices [lsort [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "hrs_slice"} continue
@@ -29,10 +37,12 @@ if {[llength $slices] != 8} {
     error "expected eight hrs_slice instances, found [llength $slices]: $slices"
 }
 
-foreach {name x y orientation} $slice_places {
+foreach {name column row orientation} $slice_places {
     if {$name ni $slices} {
         error "slice $name is not in the netlist"
     }
+    set x [expr {$edge + $column * ($slice_width + $channel)}]
+    set y [expr {$row eq "north" ? $spine_top : $edge}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
 }
@@ -43,8 +53,6 @@ foreach {name x y orientation} $slice_places {
 set die             [$block getDieArea]
 set die_width       [expr {[$die xMax] / 1000.0}]
 set die_height      [expr {[$die yMax] / 1000.0}]
-set spine_bottom    117.0
-set spine_top       257.0
 
 # Centers of the M4 and M6 tracks between two heights, merged in order of
 # height, so that pins at consecutive positions alternate between the two
@@ -168,7 +176,7 @@ place_run $west_ports 0.0 [expr {($spine_bottom + $spine_top - $west_height) / 2
 # ----------------------------------------------------------------------------
 # North edge, above the channel between columns 1 and 2, where the trunk
 # runs down to the root in the spine.
-place_pin -pin_name clk -layer M7 -location [list 378.0 $die_height] -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
 # Check
