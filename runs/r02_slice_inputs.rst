@@ -1,6 +1,6 @@
-======================================
+=======================================
 R02, R04 Slice input paths at placement
-======================================
+=======================================
 
 1. Failure
 ==========
