@@ -1,8 +1,9 @@
 # ============================================================================
 # flow.mk : tool commands of the layout flow
 # ============================================================================
-# Synthesis is gatesyn, layout is the stock flow driven by laypnr. Stage
-# results are ordinary files, so make restarts from the stage that changed.
+# Synthesis is gatesyn, layout is the stock flow driven by laypnr. A stage
+# is redone when the content of its sources changes, or when the stage
+# before it was redone.
 
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -11,6 +12,17 @@ FLOW_HOME ?= /opt/orfs/flow
 GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 THREADS   := 8
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# $(call content_stamp,STAMP,FILES) names a file that holds the hash of the
+# names and contents of FILES. It is rewritten, while make reads this file,
+# only when that hash changes, so a fresh checkout or a touched file redoes
+# no stage. Stage results in build/ keep ordinary dates.
+content_stamp = $(shell mkdir -p $(dir $(1)) && \
+    hash=$$(for file in $(sort $(2)); do echo "$$file"; cat "$$file" 2>/dev/null || echo missing; done | sha256sum) && \
+    { [ "$$hash" = "$$(cat $(1) 2>/dev/null)" ] || echo "$$hash" > $(1); } && echo $(1))
 
 # ----------------------------------------------------------------------------
 # Port slice
@@ -31,7 +43,15 @@ SLICE_FLOORPLAN_HOOKS := $(addprefix flow/hrs_slice/,pins.tcl scan_swap.tcl macr
     tapcell.tcl pdn.tcl write_floorplan_def.tcl)
 SLICE_PLACE_HOOKS := $(addprefix flow/hrs_slice/,place_repair.tcl write_place_def.tcl)
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+# Sources of each stage
+SLICE_STAMPS          := $(SLICE_DIR)/stamps
+SLICE_SYNTH_STAMP     := $(call content_stamp,$(SLICE_STAMPS)/synth,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl)
+SLICE_DATABASE_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/database,$(SLICE_SDC) $(SLICE_CONFIG))
+SLICE_FLOORPLAN_STAMP := $(call content_stamp,$(SLICE_STAMPS)/floorplan,$(SLICE_CONFIG) $(SLICE_FLOORPLAN_HOOKS))
+SLICE_GPL_STAMP       := $(call content_stamp,$(SLICE_STAMPS)/gpl,$(SLICE_CONFIG))
+SLICE_PLACE_STAMP     := $(call content_stamp,$(SLICE_STAMPS)/place,$(SLICE_CONFIG) $(SLICE_PLACE_HOOKS))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH_STAMP)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl hrs_slice $(@D) 2>&1 | tee $(@D)/synth.log
 
@@ -40,35 +60,84 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 # laypnr writes between stages lose the derates.
 SLICE_SDC_STUB = echo "source $(CURDIR)/constraints/hrs_slice_flow.sdc" >
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG)
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_DATABASE_STAMP)
 	mkdir -p $(@D)
 	cp $(SLICE_NETLIST) $(@D)/1_2_yosys.v
 	$(SLICE_SDC_STUB) $(@D)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 	$(SLICE_SDC_STUB) $(@D)/1_synth.sdc
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_CONFIG) $(SLICE_FLOORPLAN_HOOKS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN_STAMP)
 	$(SLICE_FLOW) do-floorplan
 	$(SLICE_SDC_STUB) $(@D)/2_floorplan.sdc
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_CONFIG) $(SLICE_PLACE_HOOKS)
-	$(SLICE_FLOW) do-place
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_GPL_STAMP)
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_PLACE_STAMP)
+	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------------
+# Global placement views and checks
+# ----------------------------------------------------------------------------
+SLICE_GPL_ODB     := $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_GPL_DEF     := $(SLICE_RESULTS)/3_3_place_gp.def
+SLICE_GPL_NETLIST := $(SLICE_RESULTS)/3_3_place_gp.v
+SLICE_GPL_CHECKS  := $(SLICE_REPORTS)/3_3_place_checks.rpt
+SLICE_GPL_TARGETS := $(SLICE_REPORTS)/3_3_floorplan_targets.rpt
+SLICE_CHECK_SDC   := constraints/hrs_slice_func.sdc constraints/hrs_slice_common.sdc
+
+EXPORT_STAMP        := $(call content_stamp,$(SLICE_STAMPS)/export,scripts/export_stage.tcl)
+SLICE_CHECKS_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/place_checks,flow/common/place_checks.tcl $(SLICE_CHECK_SDC))
+SLICE_TARGETS_STAMP := $(call content_stamp,$(SLICE_STAMPS)/targets,scripts/check_floorplan.py $(SLICE_CONFIG))
+
+# export_stage.tcl: $(call export_stage,FLOW,RESULTS,STAGE,DEF,NETLIST,DROPPED_PORTS)
+export_stage = $(1) run RUN_SCRIPT=$(CURDIR)/scripts/export_stage.tcl RUN_LOG_NAME_STEM=$(3)_export$(if $(6),_$(subst *,,$(6))) \
+    EXPORT_ODB=$(abspath $(2)/$(3).odb) EXPORT_DEF=$(if $(4),$(abspath $(4))) \
+    EXPORT_NETLIST=$(if $(5),$(abspath $(5))) EXPORT_DROP_PORTS='$(6)'
+
+$(SLICE_GPL_DEF) $(SLICE_GPL_NETLIST) &: $(SLICE_GPL_ODB) $(EXPORT_STAMP)
+	$(call export_stage,$(SLICE_FLOW),$(SLICE_RESULTS),3_3_place_gp,$(SLICE_GPL_DEF),$(SLICE_GPL_NETLIST))
+
+# place_checks.tcl: $(call place_checks,FLOW,ODB,SDC,REPORT,LOG_STEM)
+place_checks = $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/place_checks.tcl RUN_LOG_NAME_STEM=$(5) \
+    CHECK_ODB=$(abspath $(2)) CHECK_SDC=$(abspath $(3)) CHECK_REPORT=$(abspath $(4))
+
+# A database edit for a fault case: $(call edit_database,FLOW,SCRIPT,IN,OUT)
+edit_database = $(1) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=fault_$(basename $(notdir $(2))) \
+    FAULT_IN=$(abspath $(3)) FAULT_OUT=$(abspath $(4))
+
+# The report is moved into place only when every check passed, so that a
+# failed check is run again by the next make.
+$(SLICE_GPL_CHECKS): $(SLICE_GPL_ODB) $(SLICE_CHECKS_STAMP)
+	mkdir -p $(@D)
+	$(call place_checks,$(SLICE_FLOW),$<,$(firstword $(SLICE_CHECK_SDC)),$@.partial,3_3_place_checks)
+	mv $@.partial $@
+
+$(SLICE_GPL_TARGETS): $(SLICE_GPL_DEF) $(SLICE_TARGETS_STAMP)
+	mkdir -p $(@D)
+	python3 scripts/check_floorplan.py hrs_slice $< $(SLICE_CONFIG) | tee $@.partial
+	mv $@.partial $@
 
 # Views for the top, one laypnr session for each corner
 SLICE_VIEWS := $(SLICE_DIR)/views
 
+SLICE_VIEWS_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/views,flow/hrs_slice/write_views.tcl)
+SLICE_IR_STAMP     := $(call content_stamp,$(SLICE_STAMPS)/ir,flow/hrs_slice/report_ir.tcl)
+SLICE_TIMING_STAMP := $(call content_stamp,$(SLICE_STAMPS)/timing,flow/hrs_slice/report_timing.tcl)
+
 $(SLICE_VIEWS)/hrs_slice.lef $(SLICE_VIEWS)/hrs_slice_slow.lib $(SLICE_VIEWS)/hrs_slice_fast.lib &: \
-        $(SLICE_RESULTS)/3_place.odb flow/hrs_slice/write_views.tcl
+        $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS_STAMP)
 	for corner in slow fast; do \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(abspath $(SLICE_VIEWS)); \
 	done
 
-$(SLICE_REPORTS)/3_place_ir.log: $(SLICE_RESULTS)/3_place.odb flow/hrs_slice/report_ir.tcl
+$(SLICE_REPORTS)/3_place_ir.log: $(SLICE_RESULTS)/3_place.odb $(SLICE_IR_STAMP)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/report_ir.tcl RUN_LOG_NAME_STEM=3_place_ir \
 	    | tee $@
 
-$(SLICE_REPORTS)/3_place_timing.rpt: $(SLICE_RESULTS)/3_place.odb flow/hrs_slice/report_timing.tcl
+$(SLICE_REPORTS)/3_place_timing.rpt: $(SLICE_RESULTS)/3_place.odb $(SLICE_TIMING_STAMP)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
 
 # ----------------------------------------------------------------------------
@@ -97,22 +166,49 @@ TOP_SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/,hrs_slice.lef hrs_slice_slow.lib hr
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/hrs_top/,floorplan.tcl pdn.tcl power_sources.tcl)
 TOP_PLACE_HOOKS     := $(addprefix flow/hrs_top/,place_repair.tcl place_reports.tcl)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+# Sources of each stage
+TOP_STAMPS          := $(TOP_DIR)/stamps
+TOP_SYNTH_STAMP     := $(call content_stamp,$(TOP_STAMPS)/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl)
+TOP_DATABASE_STAMP  := $(call content_stamp,$(TOP_STAMPS)/database,$(TOP_SDC) $(TOP_CONFIG))
+TOP_FLOORPLAN_STAMP := $(call content_stamp,$(TOP_STAMPS)/floorplan,$(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS))
+TOP_PLACE_STAMP     := $(call content_stamp,$(TOP_STAMPS)/place,$(TOP_CONFIG) $(TOP_PLACE_HOOKS))
+
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP)
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl hrs_top $(@D) 2>&1 | tee $(@D)/synth.log
 
 TOP_SDC_STUB = echo "source $(CURDIR)/$(TOP_SDC)" >
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_SLICE_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DATABASE_STAMP) $(TOP_SLICE_VIEWS)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
 	$(TOP_SDC_STUB) $(@D)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 	$(TOP_SDC_STUB) $(@D)/1_synth.sdc
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_STAMP)
 	$(TOP_FLOW) do-floorplan
 	$(TOP_SDC_STUB) $(@D)/2_floorplan.sdc
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TOP_PLACE_HOOKS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_STAMP)
 	$(TOP_FLOW) do-place
+
+# ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+.PHONY: check-tools
+check-tools:
+	@missing=0; \
+	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) signoff verilator; do \
+	    if ! command -v $$tool >/dev/null; then \
+	        echo "check-tools: $$tool is not installed on this machine" >&2; \
+	        missing=1; \
+	    fi; \
+	done; \
+	if [ ! -f $(FLOW_HOME)/Makefile ] || [ ! -d $(FLOW_HOME)/platforms/asap7 ]; then \
+	    echo "check-tools: no OpenROAD-flow-scripts with the asap7 platform in $(FLOW_HOME)" >&2; \
+	    missing=1; \
+	fi; \
+	[ $$missing -eq 0 ]
+
+include tools/equiv.mk
