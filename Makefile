@@ -25,6 +25,13 @@ hrs_slice-place:     $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/3_place_timin
                      $(SLICE_REPORTS)/3_place_ir.log
 hrs_slice-views:     $(SLICE_VIEWS)/hrs_slice.lef
 
+# Global placement with its DEF and netlist, the constraint, macro and supply
+# checks, the floorplan targets and equivalence with the RTL
+.PHONY: hrs_slice-gpl hrs_slice-targets hrs_slice-equiv
+hrs_slice-gpl:       $(SLICE_GPL_DEF) $(SLICE_GPL_NETLIST) $(SLICE_GPL_CHECKS)
+hrs_slice-targets:   $(SLICE_GPL_TARGETS)
+hrs_slice-equiv:     $(SLICE_EQUIV_REPORT)
+
 $(foreach stage,$(LATER),hrs_slice-$(stage)):
 	@echo "$@: this stage has no script yet" >&2
 	@exit 1
@@ -38,6 +45,112 @@ place:     hrs_slice-place
 cts:       hrs_slice-cts
 route:     hrs_slice-route
 final:     hrs_slice-final
+
+# ----------------------------------------------------------------------------
+# Fault cases
+# ----------------------------------------------------------------------------
+# Each case gives a check one bad input from tests/cases/, and the check
+# must fail with the message named here.
+FAULTS_DIR := $(BUILD)/faults
+
+# $(call expect_failure,CASE,MESSAGE,COMMAND)
+expect_failure = \
+    if ( $(3) ) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+        echo "check-faults: $(1) passed, but must fail" >&2; exit 1; \
+    fi; \
+    if ! grep -q -- "$(2)" $(FAULTS_DIR)/$(1).log; then \
+        echo "check-faults: $(1) failed without \"$(2)\", see $(FAULTS_DIR)/$(1).log" >&2; exit 1; \
+    fi; \
+    echo "check-faults: $(1): $$(grep -m 1 -- "$(2)" $(FAULTS_DIR)/$(1).log)"
+
+.PHONY: check-faults
+check-faults: $(SLICE_GPL_ODB) $(SLICE_GPL_DEF) $(SLICE_EQUIV_REPORT)
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)
+
+	@# Constraints
+	@$(call expect_failure,sdc_unmatched,FAIL  sdc/unmatched, \
+	    $(call place_checks,$(SLICE_FLOW),$(SLICE_GPL_ODB),tests/cases/sdc_unmatched.sdc,$(FAULTS_DIR)/sdc_unmatched.rpt,fault_sdc_unmatched))
+	@$(call expect_failure,sdc_unconstrained,FAIL  timing/unconstrained, \
+	    $(call place_checks,$(SLICE_FLOW),$(SLICE_GPL_ODB),tests/cases/sdc_unconstrained.sdc,$(FAULTS_DIR)/sdc_unconstrained.rpt,fault_sdc_unconstrained))
+
+	@# Macros and supplies
+	@for case in macro_overlap:'FAIL  macros/legal.*overlaps' macro_outside:'FAIL  macros/legal.*outside the core' \
+	             supply_open:'FAIL  supply/connected'; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    $(call expect_failure,$$name,$$message, \
+	        $(call edit_database,$(SLICE_FLOW),tests/cases/$$name.tcl,$(SLICE_GPL_ODB),$(FAULTS_DIR)/$$name.odb) && \
+	        $(call place_checks,$(SLICE_FLOW),$(FAULTS_DIR)/$$name.odb,$(firstword $(SLICE_CHECK_SDC)),$(FAULTS_DIR)/$$name.rpt,fault_$$name)); \
+	done
+
+	@# Floorplan targets
+	@$(call expect_failure,pin_off_edge,FAIL  pins/south_edge, \
+	    python3 tests/cases/pin_off_edge.py $(SLICE_GPL_DEF) $(FAULTS_DIR)/pin_off_edge.def && \
+	    python3 scripts/check_floorplan.py hrs_slice $(FAULTS_DIR)/pin_off_edge.def $(SLICE_CONFIG))
+
+	@# Equivalence
+	@$(call expect_failure,netlist_gate,$(EQUIV_DIFFERENT),$(SLICE_EQUIV_FAULT))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Steps run in this order and stop at the first failure. Each sign-off run
+# has its own output folder under build/ci/.
+CI_DIR          := $(BUILD)/ci
+CI_STEPS        := slice-gpl slice-targets slice-equiv faults slice-early top-early \
+                   slice-function top-function
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+# $(call signoff_run,LEVEL,OPTIONS,OUT,VERDICTS): VERDICTS is a case pattern
+# that the last line of the run must match.
+signoff_run = mkdir -p $(CI_DIR) && \
+    signoff run signoff/$(1).toml $(2) -j $(THREADS) --out $(CI_DIR)/$(3) 2>&1 | tee $(CI_DIR)/$(3).log && \
+    verdict=$$(tail -n 1 $(CI_DIR)/$(3).log) && \
+    case "$$verdict" in \
+        $(4)) ;; \
+        *) echo "$(3): the verdict is not accepted here: $$verdict" >&2; exit 1 ;; \
+    esac
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; skipped=""; \
+	for step in $(CI_STEPS); do \
+	    if [ $$failed -ne 0 ]; then \
+	        skipped="$$skipped $$step"; \
+	        continue; \
+	    fi; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	if [ -n "$$skipped" ]; then \
+	    echo "ci: not run after the failure:$$skipped"; \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-slice-gpl:     hrs_slice-gpl
+ci-slice-targets: hrs_slice-targets
+ci-slice-equiv:   hrs_slice-equiv
+ci-faults:        check-faults
+
+ci-slice-early: $(SLICE_GPL_DEF)
+	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)
+
+# The top's configuration takes the slice by its placed views.
+ci-top-early: $(TOP_NETLIST) $(addprefix $(SLICE_VIEWS)/,hrs_slice.lef hrs_slice_slow.lib hrs_slice_fast.lib)
+	$(call signoff_run,hrs_top,--early $<,hrs_top-early,"SIGNOFF PARTIAL "*)
+
+ci-slice-function:
+	$(call signoff_run,hrs_slice,--only $(FUNCTION_CHECKS),hrs_slice-function,"SIGNOFF PARTIAL "*|"SIGNOFF OPEN "*)
+
+ci-top-function:
+	$(call signoff_run,hrs_top,--only $(FUNCTION_CHECKS),hrs_top-function,"SIGNOFF PARTIAL "*|"SIGNOFF OPEN "*)
 
 .PHONY: clean-hrs_slice
 clean-hrs_slice:

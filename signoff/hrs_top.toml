@@ -22,6 +22,26 @@ name = "shift"
 sdc  = ["constraints/hrs_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan and test ports in func mode
+# ----------------------------------------------------------------------------
+# The tester holds them still in func mode; they keep the MAC budgets so that
+# every input and output is timed in both modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func"]
+input_ns  = [0.0, 0.356]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Hardened slice and memories
 # ----------------------------------------------------------------------------
 [[macro]]
