@@ -1,0 +1,40 @@
+# ============================================================================
+# model.mk
+# Model checking of the recovery protocol
+# ============================================================================
+
+MODEL_DIR     := model
+MODEL_BUILD   := build/model
+MODEL_NAMES   := recovery_msgs ingress_dequeue
+MODEL_THREADS := 2
+MODEL_TIMEOUT := 300
+
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+
+.PHONY: model
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
+
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# A verifier that finds an error, exceeds the time limit or crashes fails the
+# target, and its log is kept under another name so make does not skip it.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
+	@rm -f $@ $@.failed
+	@if timeout $(MODEL_TIMEOUT) $< > $@.run 2>&1 && grep -q 'No error found' $@.run; then \
+	    mv $@.run $@; \
+	    grep -E 'states,|No error found' $@; \
+	else \
+	    mv $@.run $@.failed; \
+	    grep -v 'states explored in' $@.failed | tail -40; \
+	    echo "model $*: FAILED (see $@.failed)"; \
+	    exit 1; \
+	fi
