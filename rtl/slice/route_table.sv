@@ -139,9 +139,12 @@ module route_table
     new_entry[ENTRY_ADMITTED-1:0] = '0;
   end
 
+  // Entry slices at constant offsets, so that every reader of the RTL
+  // sees a plain mux rather than a shift of the entry into the word.
   always_comb begin
-    new_word = table_read_data;
-    new_word[ENTRY_W*op_endpoint[1:0] +: ENTRY_W] = new_entry;
+    for (int e = 0; e < 4; e++) begin
+      new_word[ENTRY_W*e +: ENTRY_W] = (op_endpoint[1:0] == 2'(e)) ? new_entry : table_read_data[ENTRY_W*e +: ENTRY_W];
+    end
   end
 
   always_ff @(posedge clk) begin
