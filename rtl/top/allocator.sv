@@ -14,7 +14,7 @@ module allocator
   input  logic [NUM_PORTS-1:0]                     link_up,
   input  logic [NUM_PORTS-1:0]                     slice_ready,
 
-  // Set two cycles before a sweep slot
+  // Set three cycles before a sweep slot
   input  logic                                     sweep_block_next,
 
   // Top grant register
@@ -72,9 +72,13 @@ module allocator
   logic                                     rst_n_q;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_one;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_two;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_three;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_one_next;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_two_next;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     spare_three_next;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     drain_q;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     offer;
+  logic [NUM_PORTS-1:0]                     offer_drain;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     chosen;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     last_grant;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     older_grant;
@@ -82,13 +86,14 @@ module allocator
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     choice;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]     source_after;
   logic [NUM_PORTS-1:0]                     choice_drain;
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      choice_output;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      offer_output;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match_source;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      output_after;
   logic [NUM_PORTS-1:0]                     granted;
   logic [NUM_PORTS-1:0]                     output_grant;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      output_open;
+  logic [NUM_PORTS-1:0]                     output_ready;
   output_state_t [NUM_PORTS-1:0]            state;
   output_state_t [NUM_PORTS-1:0]            state_next;
   logic [NUM_PORTS-1:0][2:0]                flush_count;
@@ -100,6 +105,7 @@ module allocator
   logic [NUM_PORTS-1:0]                     output_grant_q;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      match_q;
   logic [NUM_PORTS-1:0]                     open_next;
+  logic [NUM_PORTS-1:0]                     ready_next;
   logic [NUM_PORTS*NUM_PORTS-1:0]           select_grant;
   logic [NUM_PORTS*NUM_PORTS-1:0]           select_read;
   logic [NUM_PORTS*NUM_PORTS-1:0]           select_transmit;
@@ -112,26 +118,24 @@ module allocator
   // Request register
   // --------------------------------------------------------------------------
   // A grant reaches the slice's report two edges after the grant register
-  // and this register one edge later, so the last three grants are in
-  // flight. The two older ones are known when the report arrives, so the
-  // register holds whether the count exceeds them by one and by two, and
-  // the newest one selects between the two bits.
-  //
-  // Stage 1 of each source is placed beside its slice's pins and stage 2 in
-  // the middle of the spine, so a grant can cross the spine only once a
-  // cycle. Nothing that stage 1 reads depends on the grant of the cycle
-  // before: the previous choice counts as in flight until its grant is
-  // known, the round-robin pointers move one cycle late, and each source
-  // keeps its own copy of the open outputs. Stage 2 reads back its last
-  // match and the credit counters their last grant from the grant register.
+  // and this register one edge later. Stage 1 decides two edges before the
+  // grant register, so four grants are in flight when stage 1 reads the
+  // report. The two older ones are known when the report arrives, so the
+  // register holds whether the count exceeds them by one, two and three.
+  // The two newer ones are the offer now at stage 2 and the offer now in
+  // the grant register. Stage 1 sits beside its slice's pins and cannot
+  // wait for a grant to cross the spine, so both count as granted until
+  // this register has taken in their grants (over-counts only).
   always_comb begin
     for (int s = 0; s < NUM_PORTS; s++) begin
       last_grant[s] = chosen[s] & {NUM_QUEUES{grant_valid[s]}};
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        spare_one_next[s][q] = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
-                             > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]);
-        spare_two_next[s][q] = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
-                             > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]) + REPORT_W'(1);
+        spare_one_next[s][q]   = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
+                               > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]);
+        spare_two_next[s][q]   = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
+                               > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]) + REPORT_W'(1);
+        spare_three_next[s][q] = alloc_count[(s*NUM_QUEUES+q)*REPORT_W +: REPORT_W]
+                               > REPORT_W'(last_grant[s][q]) + REPORT_W'(older_grant[s][q]) + REPORT_W'(2);
       end
     end
   end
@@ -139,18 +143,24 @@ module allocator
   // No reset: the slices hold their reports at zero through a core reset,
   // and output_open keeps every queue ineligible for the first cycle after.
   always_ff @(posedge clk) begin
-    spare_one <= spare_one_next;
-    spare_two <= spare_two_next;
-    drain_q   <= alloc_drain;
+    spare_one   <= spare_one_next;
+    spare_two   <= spare_two_next;
+    spare_three <= spare_three_next;
+    drain_q     <= alloc_drain;
   end
 
   // --------------------------------------------------------------------------
   // Eligibility
   // --------------------------------------------------------------------------
+  // output_open is a hint that can be one grant late. Stage 2 checks the
+  // credits exactly.
   always_comb begin
     for (int s = 0; s < NUM_PORTS; s++) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        eligible[s][q] = (spare_two[s][q] | (spare_one[s][q] & !chosen[s][q])) & output_open[s][q/NUM_TC];
+        eligible[s][q] = (spare_three[s][q]
+                         | (spare_two[s][q] & !(offer[s][q] & chosen[s][q]))
+                         | (spare_one[s][q] & !offer[s][q] & !chosen[s][q]))
+                       & output_open[s][q/NUM_TC];
       end
     end
   end
@@ -174,9 +184,27 @@ module allocator
     for (int s = 0; s < NUM_PORTS; s++) begin
       choice_drain[s] = |(eligible[s] & drain_q[s]);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1 register
+  // --------------------------------------------------------------------------
+  // Stage 1 is placed beside its slice's pins and stage 2 in the middle of
+  // the spine, so the offers cross the spine in a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      offer       <= '0;
+      offer_drain <= '0;
+    end else begin
+      offer       <= choice;
+      offer_drain <= choice_drain;
+    end
+  end
+
+  always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int s = 0; s < NUM_PORTS; s++) begin
-        choice_output[o][s] = |choice[s][o*NUM_TC +: NUM_TC];
+        offer_output[o][s] = |offer[s][o*NUM_TC +: NUM_TC];
       end
     end
   end
@@ -188,8 +216,8 @@ module allocator
     alloc_arbiter #(
       .WIDTH (NUM_PORTS)
     ) u_arbiter (
-      .request    (choice_output[o]),
-      .preferred  (choice_drain),
+      .request    (offer_output[o] & {NUM_PORTS{output_ready[o]}}),
+      .preferred  (offer_drain),
       .after_last (output_after[o]),
       .grant      (match[o])
     );
@@ -209,6 +237,8 @@ module allocator
   // --------------------------------------------------------------------------
   // Grant register and in-flight grants
   // --------------------------------------------------------------------------
+  // The stage 1 pointers move from the grant register, one cycle after it,
+  // so a queue can win three times in a row before its pointer passes it.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       grant_valid  <= '0;
@@ -219,17 +249,17 @@ module allocator
       output_after <= '0;
     end else begin
       grant_valid <= granted;
-      chosen      <= choice;
+      chosen      <= offer;
       older_grant <= last_grant;
       for (int s = 0; s < NUM_PORTS; s++) begin
-        grant_queue[s*QUEUE_W +: QUEUE_W] <= encode_queue(choice[s]);
+        grant_queue[s*QUEUE_W +: QUEUE_W] <= encode_queue(offer[s]);
         if (grant_valid[s]) begin
           source_after[s] <= queues_after(chosen[s]);
         end
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
-        if (output_grant_q[o]) begin
-          output_after[o] <= sources_after(match_q[o]);
+        if (output_grant[o]) begin
+          output_after[o] <= sources_after(match[o]);
         end
       end
     end
@@ -238,9 +268,9 @@ module allocator
   // --------------------------------------------------------------------------
   // Output state and transmit credits
   // --------------------------------------------------------------------------
-  // The counter takes a grant off one cycle late, so that it does not wait
-  // for stage 2. While up it therefore holds the credits plus the last
-  // cycle's grant.
+  // The counter takes a grant off one cycle late, decoded from the grant
+  // register. output_ready is exact for the stage 2 decision of the next
+  // cycle, so it takes off the grant being decided now.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       credit_returned[o] = {1'b0, credit_count[o]} + (CREDIT_W+1)'(alloc_tx_credit[o*2 +: 2]);
@@ -249,12 +279,14 @@ module allocator
       flush_next[o]      = flush_count[o];
       credit_next[o]     = credit_count[o];
       open_next[o]       = 1'b0;
+      ready_next[o]      = 1'b0;
 
       if (!link_up[o] || !slice_ready[o]) begin
         state_next[o]  = OUT_DOWN;
         flush_next[o]  = '0;
         credit_next[o] = '0;
         open_next[o]   = 1'b1;
+        ready_next[o]  = 1'b1;
       end else begin
         case (state[o])
           OUT_DOWN: begin
@@ -266,19 +298,20 @@ module allocator
               state_next[o]  = OUT_UP;
               credit_next[o] = CREDIT_W'(TX_CREDITS);
               open_next[o]   = 1'b1;
+              ready_next[o]  = 1'b1;
             end else begin
               flush_next[o] = flush_count[o] + 3'd1;
             end
           end
           default: begin
-            // The output opens as if it were granted now, so that the copies
-            // at the sources need no grant. After a cycle without a grant it
-            // therefore waits for a second credit.
-            // The last grant only selects between two compares, because
-            // the copies at the sources leave little time after it.
+            // The hint opens as if the output were granted now, because the
+            // copies at the sources cannot wait for stage 2. After a cycle
+            // without a grant it therefore waits for a second credit.
             credit_next[o] = CREDIT_W'(credit_sum[o]);
             open_next[o]   = output_grant_q[o] ? credit_returned[o] > (CREDIT_W+1)'(2)
                                                : credit_returned[o] > (CREDIT_W+1)'(1);
+            ready_next[o]  = output_grant[o] ? credit_sum[o] > (CREDIT_W+1)'(1)
+                                             : credit_sum[o] > (CREDIT_W+1)'(0);
           end
         endcase
       end
@@ -291,12 +324,14 @@ module allocator
       flush_count    <= '0;
       credit_count   <= '0;
       output_open    <= '0;
+      output_ready   <= '0;
       tx_enable      <= '0;
     end else begin
       state          <= state_next;
       flush_count    <= flush_next;
       credit_count   <= credit_next;
       output_open    <= {NUM_PORTS{open_next & {NUM_PORTS{!sweep_block_next}}}};
+      output_ready   <= ready_next;
       for (int o = 0; o < NUM_PORTS; o++) begin
         tx_enable[o] <= state_next[o] == OUT_UP;
       end
@@ -338,10 +373,12 @@ module allocator
         assert (at_most_one(xbar_select[o*NUM_PORTS +: NUM_PORTS]));
         assert (credit_count[o] <= CREDIT_W'(TX_CREDITS));
         assert (!(state[o] == OUT_UP && output_grant[o] && credit_count[o] == CREDIT_W'(output_grant_q[o])));
+        assert (!(state[o] == OUT_FLUSH && output_grant[o]));
         assert (!(state[o] == OUT_UP && state_next[o] == OUT_UP && credit_sum[o] > (CREDIT_W+1)'(TX_CREDITS)));
       end
       for (int s = 0; s < NUM_PORTS; s++) begin
         assert (at_most_one(match_source[s]));
+        assert ((offer[s] & (offer[s] - 1'b1)) == '0);
       end
     end
   end

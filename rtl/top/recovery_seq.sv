@@ -198,6 +198,7 @@ module recovery_seq
   logic                                    wait_any;
   logic                                    sweep_more;
   logic                                    sweep_block;
+  logic                                    sweep_slot_next;
   logic [NUM_SLOTS-1:0][7:0]               words_left;
   logic [NUM_SLOTS-1:0]                    sweep_join;
   logic [NUM_SLOTS-1:0]                    sweep_covered;
@@ -589,11 +590,14 @@ module recovery_seq
       end
     endcase
     sweep_phase_next = (sweep_state == SWEEP_IDLE) ? 2'd0 : sweep_phase + 2'd1;
-    sweep_block_next = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd3;
+    sweep_slot_next  = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd3;
+    sweep_block_next = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd2;
   end
 
-  // The allocator registers sweep_block_next with its output state, so it
-  // grants nothing at the edge that raises ctl_sweep_slot.
+  // sweep_block_next leads sweep_slot_next by one cycle, so the allocator,
+  // which applies it at its first stage, grants nothing at the edge that
+  // raises ctl_sweep_slot. It cannot see the end of a sweep coming, so the
+  // last block of a sweep can fall on a cycle without a slot.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       sweep_state     <= SWEEP_IDLE;
@@ -605,7 +609,7 @@ module recovery_seq
     end else begin
       sweep_state     <= sweep_state_next;
       sweep_phase     <= sweep_phase_next;
-      sweep_block     <= sweep_block_next;
+      sweep_block     <= sweep_slot_next;
       ctl_sweep_slot  <= sweep_block;
       ctl_sweep_start <= sweep_start_now;
       if (sweep_start_now) begin
