@@ -126,9 +126,9 @@ SLICE_VIEWS_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/views,flow/hrs_slice/
 SLICE_IR_STAMP     := $(call content_stamp,$(SLICE_STAMPS)/ir,flow/hrs_slice/report_ir.tcl)
 SLICE_TIMING_STAMP := $(call content_stamp,$(SLICE_STAMPS)/timing,flow/hrs_slice/report_timing.tcl)
 
-$(SLICE_VIEWS)/hrs_slice.lef $(SLICE_VIEWS)/hrs_slice_slow.lib $(SLICE_VIEWS)/hrs_slice_fast.lib &: \
-        $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS_STAMP)
-	for corner in slow fast; do \
+$(SLICE_VIEWS)/hrs_slice.lef $(SLICE_VIEWS)/hrs_slice_slow.lib $(SLICE_VIEWS)/hrs_slice_fast.lib \
+        $(SLICE_VIEWS)/hrs_slice_typical.lib &: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS_STAMP)
+	for corner in slow fast typical; do \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner VIEW_SOURCE=3_place VIEW_DIR=$(abspath $(SLICE_VIEWS)); \
 	done
@@ -139,6 +139,60 @@ $(SLICE_REPORTS)/3_place_ir.log: $(SLICE_RESULTS)/3_place.odb $(SLICE_IR_STAMP)
 
 $(SLICE_REPORTS)/3_place_timing.rpt: $(SLICE_RESULTS)/3_place.odb $(SLICE_TIMING_STAMP)
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# ----------------------------------------------------------------------------
+# Slice clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# From the tree on, each stage reads an SDC that marks the tree as built, so
+# that the port delays count from the mean register clock arrival.
+SLICE_FINAL := $(SLICE_DIR)/final
+
+SLICE_SCAN_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/scan,flow/hrs_slice/scan_stitch.tcl)
+SLICE_SEN_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/scan_enable,flow/hrs_slice/scan_enable_tree.tcl)
+SLICE_CTS_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/cts,$(SLICE_CONFIG) \
+    $(addprefix flow/hrs_slice/,cts_prepare.tcl cts_repair.tcl))
+SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_STAMPS)/route,$(SLICE_CONFIG))
+SLICE_FINAL_STAMP := $(call content_stamp,$(SLICE_STAMPS)/final,$(SLICE_CONFIG))
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_SCAN_STAMP)
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_SEN_STAMP)
+
+SLICE_TREE_SDC_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/hrs_slice_flow.sdc >
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_STAMP)
+	$(SLICE_FLOW) do-cts
+	$(SLICE_TREE_SDC_STUB) $(@D)/4_cts.sdc
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_STAMP)
+	$(SLICE_FLOW) do-5_1_grt
+	$(SLICE_TREE_SDC_STUB) $(@D)/5_1_grt.sdc
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def &: $(SLICE_RESULTS)/5_route.odb $(SLICE_FINAL_STAMP)
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(SLICE_FLOW) do-gds
+
+# Sign-off reads the final DEF and GDS from their own folder.
+$(SLICE_FINAL)/hrs_slice.def: $(SLICE_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_FINAL)/hrs_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Views of the routed slice, in the same folder as the placed ones, which
+# they replace.
+$(SLICE_VIEWS)/routed.done: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS_STAMP)
+	for corner in slow fast typical; do \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hrs_slice/write_views.tcl RUN_LOG_NAME_STEM=views_final_$$corner \
+	        CORNERS=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(abspath $(SLICE_VIEWS)); \
+	done
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Top level
