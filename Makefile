@@ -32,9 +32,13 @@ hrs_slice-gpl:       $(SLICE_GPL_DEF) $(SLICE_GPL_NETLIST) $(SLICE_GPL_CHECKS)
 hrs_slice-targets:   $(SLICE_GPL_TARGETS)
 hrs_slice-equiv:     $(SLICE_EQUIV_REPORT)
 
-$(foreach stage,$(LATER),hrs_slice-$(stage)):
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+# Clock tree, global and detailed routing, then the final DEF and GDS with
+# the routed views
+.PHONY: hrs_slice-grt
+hrs_slice-cts:       $(SLICE_RESULTS)/4_cts.odb
+hrs_slice-grt:       $(SLICE_RESULTS)/5_1_grt.odb
+hrs_slice-route:     $(SLICE_RESULTS)/5_route.odb
+hrs_slice-final:     $(SLICE_FINAL)/hrs_slice.def $(SLICE_FINAL)/hrs_slice.gds $(SLICE_VIEWS)/routed.done
 
 # ----------------------------------------------------------------------------
 # All levels
@@ -143,7 +147,7 @@ ci-slice-early: $(SLICE_GPL_DEF)
 	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)
 
 # The top's configuration takes the slice by its placed views.
-ci-top-early: $(TOP_NETLIST) $(addprefix $(SLICE_VIEWS)/,hrs_slice.lef hrs_slice_slow.lib hrs_slice_fast.lib)
+ci-top-early: $(TOP_NETLIST) $(addprefix $(SLICE_VIEWS)/,hrs_slice.lef hrs_slice_slow.lib hrs_slice_fast.lib hrs_slice_typical.lib)
 	$(call signoff_run,hrs_top,--early $<,hrs_top-early,"SIGNOFF PARTIAL "*)
 
 ci-slice-function:

@@ -48,7 +48,7 @@ load_ff   = 5
 name = "hrs_slice"
 lef  = "build/hrs_slice/views/hrs_slice.lef"
 gds  = "build/hrs_slice/final/hrs_slice.gds"
-lib  = { slow = "build/hrs_slice/views/hrs_slice_slow.lib", fast = "build/hrs_slice/views/hrs_slice_fast.lib" }
+lib  = { slow = "build/hrs_slice/views/hrs_slice_slow.lib", typical = "build/hrs_slice/views/hrs_slice_typical.lib", fast = "build/hrs_slice/views/hrs_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -26,6 +26,9 @@ export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Typical libraries serve only the typical timing view that the top reads.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin, and the platform's own list would bar the scan
@@ -62,5 +65,26 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HRS_ROOT)/flow/hrs_slice/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(HRS_ROOT)/flow/hrs_slice/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_slice/write_place_def.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean register arrival with no credit for a
+# shared clock path, so the 5% derate falls on the whole insertion delay.
+# SLVT buffers keep that delay short.
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
+# Repair waits for cts_repair.tcl, which reads the SDC again so that the
+# port delays follow the built tree.
+export CTS_ARGS               = -max_skew 30 -max_sink_slew 50 -buf_list {$(CTS_BUFFERS)} \
+                                -root_buf BUFx24_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HRS_ROOT)/flow/hrs_slice/cts_prepare.tcl
+export POST_CTS_TCL           = $(HRS_ROOT)/flow/hrs_slice/cts_repair.tcl
+export TREE_SDC_FILE          = $(HRS_ROOT)/constraints/hrs_slice_flow.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
