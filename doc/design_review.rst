@@ -7,29 +7,39 @@ Morpeth-HRS Design Review
 
 The plan was reviewed twice before design work. Each case below is a fault
 that the review could show with a concrete example. The first review gave
-R1 to R12, and the second gave S1 to S6. Every fix is now part of the
-specification, and no requirement was eased. The RTL, the models and the
-testbench are being written, so every test and run named below is planned
-and none has run yet. The bench runs are given by their ``+test`` names.
+R1 to R12, and the second gave S1 to S6. Every fix is part of the
+specification, and no requirement was eased.
+
+The last column names what covers each case on the design as built: bench
+runs by their ``+test`` names, the Murphi models, the RTL assertions listed
+in section 14.4 of the specification, and placement runs (R01 to R07 of the
+run table, and the placement of the top with the pipelined allocator). All
+twelve bench runs pass in ``signoff run signoff/hrs_top.toml --only
+lock,design,bench`` on the RTL of commit 01463af. What a case still lacks is
+stated in its row and collected in section 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 27
+   :widths: 5 30 8 27 30
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Test or run (planned)
+     - Covered by
    * - R1
      - A single flit keeps its queue's request visible through the
        three-cycle request and grant loop, so the queue is granted three
        times and two grants find it empty.
      - serious
-     - Each queue reports a 2-bit count, and a queue is granted only while
-       the count exceeds its grants in flight.
-     - ``first_flit`` and ``workload``, with assertions that no grant
-       reaches an empty queue and that transmit credits are conserved
+     - Each queue reports a saturating count and is granted only while the
+       count exceeds its grants in flight. With the pipelined allocator the
+       report has 3 bits (``min(7, count)``) and four grants are counted in
+       flight.
+     - ``first_flit`` and ``spread`` (lone flits), ``workload`` (100.00%,
+       a deep queue granted every cycle), assertions
+       ``grant_to_busy_queue`` and ``tail_chase_has_next``, the credit check
+       at the end of every run
    * - R2
      - The single-port routing table must serve a lookup every cycle and the
        sequencer's read-modify-write, so either the update starves or two
@@ -38,7 +48,9 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - Table operations take the port through the holding buffer of S2,
        which replaced the plan's wait for an empty ingress.
      - ``readmit`` (APB containment at full load, no flit lost or
-       misrouted) and ``idle_update``
+       misrouted), ``idle_update``, ``model/ingress_dequeue.m``, assertions
+       ``lookup_off_busy_port``, ``hold_never_overflows`` and
+       ``one_operation_at_a_time``
    * - R3
      - Linking a cell needs two descriptor writes to one write port, and a
        next-field write can land at the edge at which the chase reads it.
@@ -46,15 +58,18 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - The tail descriptor is held in flops and written once, with its next
        field, when the next cell arrives. The chase reads a tail from the
        flops.
-     - ``spread``, ``model/ingress_dequeue.m``
+     - ``spread``, ``model/ingress_dequeue.m``, assertion
+       ``tail_chase_has_next``
    * - R4
      - With the chase on one read port and every cell in banks 0 and 1, the
        sweep never reads descriptor memory 0 and never ends.
      - serious
      - The sweep owns both read ports one cycle in four and dequeue skips
        that cycle, so a sweep takes 512 cycles.
-     - ``sweep`` with every cell in one bank pair, ``sweep_cycles`` at most
-       600
+     - ``sweep`` (516 cycles), assertion ``no_grant_in_sweep_slot``. The
+       bench cannot force every cell into one bank pair, and
+       ``model/ingress_dequeue.m`` has no banks, so the failing load itself
+       is not run.
    * - R5
      - Readmission reloaded a transmit counter that other traffic still
        used, so a MAC could receive 26 flits against 16 entries, and after a
@@ -63,8 +78,9 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - Outputs pass DOWN, FLUSH and UP. A down output is granted without
        credit, the counter is loaded only at UP, and readmission changes no
        counter.
-     - ``readmit`` with a MAC model that flags overflow, ``link`` (fault
-       held with the counter at 0, then link-up)
+     - ``readmit`` and every other run with the MAC model's overflow check,
+       ``link`` (fault held with the counter at 0, then link-up and the
+       output at 97% or more), the allocator's counter and FLUSH assertions
    * - R6
      - New traffic of the other class behind the markers shares the output
        with a queue holding 240 cells ahead of its marker, which drains at
@@ -72,8 +88,8 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - serious
      - While a drain is pending, both allocator stages prefer queues whose
        marker has not returned.
-     - ``readmit`` with every port sending to one output and the other
-       class behind the markers, ``readmit_cycles`` at most 3,000
+     - ``readmit`` (seven ports to one output, class 1 behind the markers,
+       2,326 cycles)
    * - R7
      - Slots held until the link cleared let four long link faults block
        every other containment, and an APB containment of an endpoint with
@@ -84,14 +100,16 @@ and none has run yet. The bench runs are given by their ``+test`` names.
        per-port flag.
      - ``link`` (four links down while a fifth endpoint on a healthy port is
        contained over APB, and a link fault followed by an APB containment
-       of the same endpoint)
+       of the same endpoint, readmitted only after link-up),
+       ``model/recovery_msgs.m``
    * - R8
      - The slice's synchronous reset reaches over 2,000 flops in about
        260 ps at SS against the 120 ps input budget.
      - serious
      - ``rst_n`` is registered at the slice pin and spread through
        registered copies.
-     - slice placed timing, flat timing of the ``rst_n`` paths
+     - R04 (placed slice, 0.0 ps). Flat timing of the ``rst_n`` paths has
+       not been run.
    * - R9
      - A core reset during recovery cleared the slots but not the tables,
        leaving the endpoint unadmitted for good or the eight tables with
@@ -99,27 +117,32 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - serious
      - A core reset walks every table to zero, and software reprograms the
        routes.
-     - ``core_reset`` in mid-recovery and mid-traffic, then reprogramming,
-       traffic and an access in the first cycle after the reset ends
+     - ``core_reset`` (mid-recovery and mid-traffic, then reprogramming,
+       traffic and an access in the first cycle after the reset ends)
    * - R10
      - A 120 um spine gives 2,187 pin positions at two-track spacing for
        2,423 pins at the west end, and the crossbar-face cut was too full.
      - serious
      - The spine is 140 um and the pins are placed at one-track spacing.
-     - top floorplan and global route with its congestion map
+     - top floorplans of R03, R05 to R07 and the pipelined allocator run,
+       with every pin placed. No global route has been run, so the cut (at
+       most 64% with the 3-bit reports) is not confirmed.
    * - R11
      - The top's 590 ps budget left out the OCV on the unshared clock
        latency and the tap spread.
      - minor
      - The top has 530 ps, with LVT in the allocator and the crossbar
-       repeaters, and a request register may be added (12 cycles).
-     - top placed timing at SS, flat timing
+       repeaters. The request register was added (R05), and then a register
+       between the allocator stages (D4), first flit 13 cycles.
+     - placed top with the pipelined allocator, 0.0 ps at SS (worst real
+       path +27.8 ps). Flat timing has not been run.
    * - R12
      - Eight full buffers hold 2,048 cells, not 1,920, which leaves steps 1
        to 3 about 900 cycles rather than 1,000.
      - minor
      - The readmission budget was corrected.
-     - ``readmit``, ``readmit_cycles`` at most 3,000
+     - ``readmit`` (2,326 cycles with 1,792 cells). The 2,048-cell load is
+       derived only (about 2,630 cycles, specification section 12.6).
    * - S1
      - A flit sent on a credit reaches its write cycle when the only free
        cells are in the bank being read, so the write or the granted read is
@@ -127,8 +150,10 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - serious
      - Credits are bounded by the free cells outside the bank with the most
        free cells, and the write goes to the allowed bank with the most.
-     - ``congest``, with an assertion that no bank is written and read in
-       one cycle
+     - ``congest``, assertions ``write_off_read_bank``,
+       ``no_read_and_write_in_one_bank``, ``write_to_free_cell`` and
+       ``count_matches_map_0`` to ``_3``. ``model/ingress_dequeue.m``
+       checks the credit rule against all free cells only.
    * - S2
      - An idle MAC keeps its 16 credits, so an update that waits for them
        hangs, and one that waits only for an empty pipeline meets the MAC's
@@ -145,21 +170,28 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - serious
      - The sweep compares a tail cell against the tail flops and skips free
        cells, and a mark is cleared when its cell is allocated.
-     - ``model/ingress_dequeue.m``, ``sweep``, ``random``
+     - ``model/ingress_dequeue.m``, ``sweep``, ``random +seed=1`` and
+       ``multi`` through the scoreboard. The marks of tail and free cells
+       are checked only through their effects, and no assertion looks at
+       the marks.
    * - S4
      - Two recoveries whose markers fall on one tail cell either wait for
        ever or readmit the later endpoint while its cells are still queued.
      - serious
      - Each descriptor holds one marker bit per slot, and markers return
        with their slot.
-     - ``multi``, ``model/recovery_msgs.m``
+     - ``multi`` (two markers on one tail cell, and the second endpoint
+       still in recovery when the first is readmitted),
+       ``model/recovery_msgs.m``
    * - S5
      - Stale cells freed at dequeue return no transmit credit, so every
        containment leaks credits until the output stops.
      - serious
      - A stale cell still crosses the crossbar with its drop bit set, and
        egress discards it and returns the credit.
-     - ``multi``, with the output at full rate after 20 containments
+     - ``multi`` (output at 98% or more after 20 containments), ``readmit``
+       (``TX_DROP`` at least the stale cells freed), the credit check at the
+       end of every run
    * - S6
      - After a core reset alone the MAC still holds receive credits and
        transmit flits that the core has forgotten, so flits are lost or the
@@ -167,39 +199,49 @@ and none has run yet. The bench runs are given by their ``+test`` names.
      - serious
      - ``mac_core_ready`` is low through the reset and the table walk, and
        the MAC then drops its credits and empties its transmit buffer.
-     - ``core_reset``
+     - ``core_reset``, also with ``test_mode`` high, and the bench's pin
+       check that no credit, transmit flit or ``mac_core_ready`` appears
+       during a core reset
 
 2 Faults Found in Later Work
 ============================
 
-Deriving the specification's budgets and rules turned up the faults below.
+Deriving the specification's budgets turned up D1 to D3 and D9. Synthesis,
+placement, the sign-off command's checks and the bench turned up D4 to D8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 27
+   :widths: 5 30 8 27 30
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Test or run (planned)
+     - Covered by
    * - D1
      - A containment whose update ends just after another slot's sweep has
        started waits up to about 520 cycles for the next sweep, so with
        2,048 cells ahead of its markers it is readmitted after about 3,140
        cycles.
      - serious
-     - Open. One way is a sweep that a late slot joins at the current word
-       and that ends for it after 128 words.
-     - ``multi`` with a second containment one cycle into a sweep at full
-       load
+     - Fixed. A slot whose update ends during a sweep joins it at the
+       current word and leaves after 128 words, wrapping into a new pass.
+       The top mirrors the slices' word counter to count them. The worst
+       single containment is now about 2,630 cycles.
+     - ``link``, ``multi`` and ``random +seed=1``, in which several
+       updates end inside a running sweep, and the assertion that the
+       sequencer's copy of the sweep flag equals every slice's. No run
+       places the join at a chosen word, and neither model contains the
+       join.
    * - D2
      - A readmission waiting on a down link admits the endpoint when the
        link comes up, although the endpoint has been contained again over
        APB meanwhile.
      - serious
-     - A containment cancels a waiting readmission of the same endpoint.
-     - ``link``, ``model/recovery_msgs.m``
+     - A containment cancels a waiting readmission of the same endpoint,
+       and also an admission queued for the table (M2).
+     - ``model/recovery_msgs.m``. No bench run contains an endpoint while
+       its readmission waits, so the case is open at cycle level.
    * - D3
      - An APB read acknowledged just before a core reset can complete with
        cleared read data and no error, because the acknowledge is still in
@@ -207,4 +249,163 @@ Deriving the specification's budgets and rules turned up the faults below.
      - minor
      - The core side's read data and error registers have no reset, and the
        core side takes no request while not ready.
-     - ``core_reset`` with a read in flight at the reset
+     - ``core_reset`` (a read in flight at the reset, not yet acknowledged,
+       ends with ``PSLVERR``). A read whose acknowledge is still in the
+       synchronizer at the reset is not forced.
+   * - D4
+     - In one cycle the allocator ran from a slice's ``alloc_count`` pin
+       (157 ps after the clock) over about 140 ps of spine wire and about 19
+       levels of both stages to the grant register. It missed by 54.6 ps on
+       the slice abstract (R03) and, after the request register, by 84.6 ps
+       with the placed slice's views (R06), whose 175 um width puts the far
+       sources about 290 um from the spine center.
+     - serious
+     - A request register with 3-bit reports (R05, -26.5 ps on the
+       abstract), then a register between the stages, so that stage 1 runs
+       beside its slice and the crossing and stage 2 have a cycle of their
+       own. Stage 2 checks credits exactly. First flit 13 cycles, the limit.
+     - placed top with the pipelined allocator, 0.0 ps at SS (worst real
+       path +27.8 ps), ``first_flit`` (13 cycles), ``workload`` (100.00%)
+       and every other bench run
+   * - D5
+     - Holding every allocator cell in a 160 um region in the middle of the
+       spine closed the allocator, but pushed the crossbar's AND-OR cells
+       west of the region, and the crossbar's slice-to-slice paths lost
+       446 ps (R07, -446.2 ps).
+     - serious
+     - The fence was removed, and the allocator was pipelined instead (D4).
+     - R07, and the pipelined allocator run without a fence
+   * - D6
+     - The first slice placement (R02) missed setup by 110.9 ps at SS.
+       ``mac_rx_valid`` reached the credit counter through 4 to 6 gates
+       (-111 ps), ``ctl_tbl_valid`` was the load enable of 18 flops, a valid
+       pin drove a clock-gate enable, ``ctl_sweep_start`` cleared the sweep
+       counter, and the free counts took 23 levels to the credit counter
+       (-14 to -16 ps each).
+     - serious
+     - Every ``ctl_`` input and ``mac_rx_valid`` enter a flop at the pin,
+       the MAC and crossbar receive registers run ungated, the credit margin
+       is registered a cycle early with the credit issued meanwhile taken
+       off, and the mark clear uses the allocation registered a cycle later.
+     - R04 (0.0 ps WNS and TNS at SS, hold +1.7 ps at FF), every bench run,
+       assertions ``flit_holds_credit`` and ``hold_never_overflows``
+   * - D7
+     - The table write put the new entry into its word at a variable offset.
+       In the Yosys reading of the RTL, on which the sign-off command's
+       mutant check simulates, this became a shift whose bits outside the
+       entry read as unknown, so every table write corrupted the other three
+       entries and ``workload`` reached 25.00%. The simulator passed on the
+       RTL.
+     - serious
+     - The word is built from four constant entry slices and a select.
+     - the sign-off mutant check (``workload`` on the Yosys reading with no
+       mutant on), and the entry reads of ``first_flit``, ``link``,
+       ``readmit`` and ``core_reset``
+   * - D8
+     - In ``apb_reset``, an access in the first ``apb_pclk`` cycle after an
+       APB reset alone ended with ``PSLVERR`` although the core was ready,
+       because the core-ready synchronizer still held its reset value.
+     - minor
+     - The bridge waits two cycles after the reset before it judges the
+       core's state, so the access is extended instead of failed. Every
+       APB-side flop resets from a registered copy of the synchronized
+       reset.
+     - ``apb_reset`` (an access at once after the release, and resets in a
+       transfer and during table accesses)
+   * - D9
+     - Every sweep closes one grant cycle in four for every output. Sweeps
+       started for later containments during a drain of 2,048 cells add
+       128 cycles each, so three of them bring that containment to about
+       3,020 cycles.
+     - serious
+     - Open.
+     - none. The case is derived in section 12.6 of the specification.
+
+3 Findings of the Protocol Models
+=================================
+
+The two Murphi models pass (``model/recovery_msgs.m``, 2,615,174 states in
+100 s, and ``model/ingress_dequeue.m``, 1,175,369 states in 132 s). While
+they were written they showed the five cases below, each of which is now a
+rule of the specification and of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+   * - M1
+     - A slot restarted in its drain places new markers while markers of
+       the earlier round are still queued. The slice keeps one pending bit
+       per queue and slot, so an old marker leaving clears it, and the slot
+       can be freed with a new marker still queued.
+     - serious
+     - A slot places its markers only after every earlier marker of the
+       slot has returned.
+     - ``model/recovery_msgs.m``. No bench run restarts a slot in its drain
+       with markers queued, so the case is open at cycle level.
+   * - M2
+     - A containment of an endpoint whose admission is queued for the
+       table, or whose readmission waits on a port, leaves that admission in
+       place, and the endpoint is admitted in the middle of its recovery.
+     - serious
+     - A containment clears every queued admission and pending readmission
+       of the endpoint.
+     - ``model/recovery_msgs.m``. No bench run forces the case, which is
+       open at cycle level.
+   * - M3
+     - A marker placed at the edge of an enqueue to the same queue goes to
+       the old tail, whose descriptor that edge writes to memory without
+       the bit, so the bit is lost and the pending flag never clears.
+     - serious
+     - The bit goes to the new tail.
+     - ``model/ingress_dequeue.m`` (a pending marker is always queued),
+       ``readmit`` and ``multi``, whose placements meet enqueues at full
+       rate (a lost bit would keep the slot busy)
+   * - M4
+     - A marker placed at the edge that dequeues a queue's last cell sets
+       ``pending`` with no cell to carry the bit, so the slot waits for
+       ever.
+     - serious
+     - The placement is registered in the slice and applied to the queue as
+       it stands after that edge, so such a queue takes no marker.
+     - ``model/ingress_dequeue.m``. No bench run forces the case, which is
+       open at cycle level.
+   * - M5
+     - The top cannot see the end of a sweep in time, so a slot pulse can
+       follow the read of word 127, when the slice has no word left.
+     - minor
+     - A sweep slot after word 127 is ignored.
+     - every run with a sweep (``sweep``, ``readmit``, ``link``,
+       ``multi``, ``random +seed=1``), with the assertion that the
+       sequencer's copy of the sweep flag equals every slice's
+
+Two cases stay open after the models. A pending readmission is kept per
+port, so a change of ``PORT_EP`` before link-up admits the port's new
+endpoint. The 4-bit epoch wraps after 16 containments of one endpoint,
+which neither model checks (three epochs in one, no wrap in the other).
+
+4 Not Covered
+=============
+
+The points below are not covered by any test or run.
+
+* No test can put every cell into one bank pair (R4).
+* Scan is not tested. No chain is stitched and no shift has been simulated.
+* No clock tree, routing, flat timing or IR drop at sign-off has been run.
+  Every placed figure uses ideal clocks, and R8, R10 and R11 rest on
+  placement alone.
+* The sweep's marking of tail and free cells is checked only through its
+  effects (S3).
+* The sweep join at a chosen word (D1), M1, M2 and M4 are not forced at
+  cycle level, and neither is an acknowledge still in the synchronizer at a
+  core reset (D3).
+* The 2,048-cell readmission load is derived, not run (R12), and the sweeps
+  of later containments during a drain are open (D9).
+* Figures through the SRAM macros are estimates, because the macro views
+  are typical only (10% derate).
+* Epoch wrap and a ``PORT_EP`` change before link-up are open.

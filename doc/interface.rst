@@ -51,8 +51,11 @@ Port                  Dir   Width  Clock        Function
 =============
 
 ``hrs_slice`` is clocked by ``clk`` alone, and its ``rst_n`` is synchronous.
-Every output comes straight from a flop, and every input reaches a flop
-within a few gates. The slice's ports are listed below.
+Every output comes straight from a flop, and ``scan_out`` from a lock-up
+latch. Every input enters a flop at the pin with at most one gate in front,
+except ``scan_en`` (clock-gate test enables), ``test_mode`` (the reset
+bypass) and ``scan_in`` (the lock-up latches). The slice's ports are listed
+below.
 
 ============================ ===== ====== ===================================================
 Port                         Dir   Width  Function
@@ -75,10 +78,10 @@ Port                         Dir   Width  Function
 ``xbar_rx_valid``            in    1      a flit from the crossbar
 ``xbar_rx_drop``             in    1      drop bit of that flit
 ``xbar_rx_data``             in    272    data and stamped sideband
-``alloc_count``              out   32     ``min(3, count)`` of queue ``q`` at ``[2q+1:2q]``
-``alloc_drain``              out   16     queue ``q`` holds a pending drain marker
+``alloc_count``              out   96     ``min(7, count)`` of queue ``q`` at ``[3q+2:3q]``
+``alloc_drain``              out   32     queue ``q`` holds a pending drain marker
 ``alloc_grant_valid``        in    1      a grant for this slice
-``alloc_grant_queue``        in    4      queue granted
+``alloc_grant_queue``        in    5      queue granted
 ``alloc_tx_credit``          out   2      transmit credits returned for this output, 0 to 2
 ``ctl_tbl_valid``            in    1      table operation, one-cycle pulse
 ``ctl_tbl_op``               in    2      ``TBL_READ``, ``TBL_ROUTE``, ``TBL_CONTAIN``, ``TBL_ADMIT``
@@ -111,9 +114,10 @@ Port                         Dir   Width  Function
 
 Edges are rising edges of ``clk``. A signal launched at edge ``n`` comes
 from a flop loaded at ``n`` and is sampled at ``n + 1`` unless stated
-otherwise. ``E1`` to ``E11`` are the edges of the first-flit pipeline, where
-``E1`` samples the flit at the source MAC pin. The timing of each group is
-given below.
+otherwise. ``E1`` to ``E13`` are the edges of the first-flit pipeline, where
+``E1`` samples the flit at the source MAC pin. Every slice input is sampled
+into a pin register, so its effect inside the slice starts one edge after
+the edge that samples it. The timing of each group is given below.
 
 .. list-table::
    :header-rows: 1
@@ -124,50 +128,62 @@ given below.
    * - ``alloc_count``
      - Loaded at the edge at which the queue's count changes: E4 after an
        enqueue written at E3, and the edge after the slice grant register
-       for a dequeue (E7 for a grant registered at E6). A grant that the top
-       registers at edge ``n`` is therefore seen in ``alloc_count`` at
-       ``n + 2``. The top treats its grants of the last two edges as in
-       flight.
+       for a dequeue (E9 for a grant registered in the slice at E8). A grant
+       that the top registers at edge ``n`` is therefore seen in
+       ``alloc_count`` at ``n + 2`` and in the top request register at
+       ``n + 3``. The allocator counts the grants that the report cannot yet
+       show as in flight (specification, section 4.2).
    * - ``alloc_drain``
      - Launched from a slice flop, OR of ``pending[q][s]`` over the slots.
+       The top registers it with ``alloc_count``.
    * - ``alloc_grant_valid``, ``alloc_grant_queue``
-     - Launched from the top grant register (E5) and loaded into the slice
-       grant register (E6). The bank and descriptor memory sample the head
-       address at E7. At most one grant reaches a slice each cycle.
+     - Launched from the top grant register (E7) and loaded into the slice
+       grant register (E8). The bank and descriptor memory sample the head
+       address at E9. At most one grant reaches a slice each cycle.
    * - ``xbar_tx_*`` to ``xbar_rx_*``
-     - The source's crossbar transmit register loads at E8. The crossbar is
-       combinational with selects loaded at E8 from the grant pipeline (E5
+     - The source's crossbar transmit register loads at E10. The crossbar is
+       combinational with selects loaded at E10 from the grant pipeline (E7
        delayed by three edges). The destination's crossbar receive register
-       loads at E9.
+       loads at E11.
    * - ``alloc_tx_credit``
-     - Launched from a slice flop. The top adds it to the output's counter at
-       the next edge.
+     - Launched from a slice flop. A return launched at edge ``n`` is in the
+       exact credit state of stage 2 from ``n + 1`` and can enable a grant
+       registered at ``n + 2`` at the earliest.
    * - ``ctl_tbl_*``, ``sts_tbl_done``, ``sts_tbl_rdata``
      - ``ctl_tbl_valid`` is a one-cycle pulse and the other ``ctl_tbl_*``
        fields are valid with it only. The slice answers with a one-cycle
-       ``sts_tbl_done``. ``sts_tbl_rdata`` holds the entry as it stands after
-       the operation, from that pulse until the next operation's done. The
-       top sends the next operation to a slice only after its done.
+       ``sts_tbl_done``, launched at the fourth edge after the edge that
+       launched ``ctl_tbl_valid`` when its holding buffer is empty, and later
+       by the cycles that the buffer takes to empty. ``sts_tbl_rdata`` holds
+       the entry as it stands after the operation, from that pulse until the
+       next operation's done. The top sends the next operation to a slice
+       only after its done.
    * - ``ctl_slot_*``
      - Levels. A slot's fields are valid while its ``ctl_slot_valid`` bit is
        1, from the end of its table update until it is freed. The epoch
-       changes only at the end of an update.
+       changes only at the end of an update. The stale check and the sweep
+       use them one edge after the slice samples them.
    * - ``ctl_sweep_start``, ``sts_sweep_busy``
      - ``ctl_sweep_start`` is a pulse that resets the word counter.
-       ``sts_sweep_busy`` is high from the cycle after the start until the
-       mark of word 127 is written. The top looks at it from the third edge
-       after the edge that launched the start.
+       ``sts_sweep_busy`` is launched high at the second edge after the edge
+       that launched the start and stays high until the mark of word 127 is
+       written. The top keeps a copy of it and first looks at the slices'
+       flag in the cycle after the fourth edge from the start.
    * - ``ctl_sweep_slot``
      - A pulse launched at the edge at which the top would register a grant,
-       every fourth cycle while any sweep runs. The top registers no grant
-       for any slice at that edge. The slice registers the pulse at the next
-       edge and reads both descriptor memories at the edge after.
+       every fourth cycle while any sweep runs, the first one four edges after
+       the start. The top registers no grant for any slice at that edge. The
+       slice registers the pulse at the next edge and reads both descriptor
+       memories at the edge after. A pulse that comes after the read of word
+       127 is ignored.
    * - ``ctl_marker_place``, ``sts_marker_pending``
-     - ``ctl_marker_place[s]`` is a pulse. ``sts_marker_pending[s]`` is
-       launched from a slice flop, and the top looks at it from the third
-       edge after the edge that launched the placement.
+     - ``ctl_marker_place[s]`` is a pulse. A placement launched at edge ``n``
+       is applied to the queues at ``n + 2`` and shows in
+       ``sts_marker_pending[s]`` from ``n + 3``, which the top first uses in
+       the cycle after that edge.
    * - ``ctl_tx_enable``
-     - Level from a top flop, 1 only while the output is UP.
+     - Level from a top flop, 1 only while the output is UP. Egress uses it
+       one edge after sampling it.
    * - ``sts_ready``, ``sts_link_up``
      - Levels from slice flops. ``sts_ready`` is 0 through reset and the table
        walk. ``sts_link_up`` follows ``mac_link_fault`` after two flops.
@@ -211,6 +227,12 @@ MAC model checks.
        its transmit buffer without returning credits. When it falls, the
        buffer is empty with all 16 entries free.
 
+The two turnaround limits follow from 16 credits on each loop
+(specification, section 5.3). The receive loop is the MAC's share plus two
+cycles, and the transmit loop is the MAC's share plus ten. The testbench's
+MAC model returns a transmit credit that the slice samples two cycles after
+the MAC took the flit.
+
 5 APB Transfers
 ===============
 
@@ -231,8 +253,7 @@ only ones.
    * - Case
      - Outcome
    * - core not ready (``rst_n`` low or table walk)
-     - ``PSLVERR`` in the first access cycle, no wait cycles, nothing
-       sent to the core
+     - ``PSLVERR`` after one wait cycle, nothing sent to the core
    * - request in flight when the core reset is asserted, not yet
        acknowledged
      - ``PSLVERR``
@@ -242,7 +263,10 @@ only ones.
      - ``PSLVERR``, the write is dropped
 
 A write to a read-only register is ignored without error. A read of a
-write-only register returns 0 without error.
+write-only register returns 0 without error. In the first two ``apb_pclk``
+cycles after an APB reset the bridge's synchronizers still hold their reset
+values, so an access that starts then waits with ``apb_pready`` low until
+they have settled and is then treated as above.
 
 6 Registers
 ===========
@@ -437,11 +461,16 @@ below, or the order is stated to be free.
      - One containment, one epoch step, one slot.
    * - a containment of an endpoint already in a slot
      - Served at once, even with all slots busy. The slot restarts at its
-       update, the epoch advances again, and a full sweep and new markers
-       follow. A marker of the earlier round can free the slot.
-   * - a containment of an endpoint whose readmission waits on a port
-     - The waiting readmission is cancelled and the endpoint takes a slot
-       as a new containment.
+       update, the epoch advances again, and a full sweep follows. New
+       markers are placed only after every marker of the earlier round has
+       returned, so only the new markers can free the slot.
+   * - a containment of an endpoint whose admission is queued for the
+       table or whose readmission waits on a port
+     - Both are cancelled, and the endpoint takes a slot as a new
+       containment.
+   * - a containment whose update ends while a sweep runs
+     - The slot joins the sweep at its current word and leaves after 128
+       words, wrapping into a new pass if needed.
    * - a fifth endpoint with four slots busy
      - It waits, in the APB request register (``STATUS.contain_wait``) or in
        its port's pending flag, and stays admitted meanwhile. When a slot is
@@ -463,20 +492,26 @@ below, or the order is stated to be free.
      - The sweep judges the written value.
    * - a sweep mark and a dequeue or allocation of the cell
      - The sweep never marks a cell that is free in the cycle after its
-       read, so a mark is never set on a cell as it is allocated. A cell
-       dequeued after the mark is set leaves with the drop bit.
-   * - a marker placement and an enqueue to one queue in one cycle
-     - The order is free. The marker goes to the old tail or to the new
-       cell, and either follows every cell that the sweep saw.
-   * - a marker placement and the dequeue of a cell with the same marker
-       bit in one cycle
-     - ``pending[q][s]`` stays set exactly while a cell of the queue carries
-       bit ``s`` after the edge. A queue that the edge empties takes no
-       marker.
+       read, so no mark is set at the edge of an allocation. The clear of
+       an allocated cell's mark is applied one edge after the write, and a
+       mark set at that edge wins, because the sweep judged the new flit. A
+       cell dequeued after the mark is set leaves with the drop bit.
+   * - a sweep slot after the read of word 127
+     - Ignored. The sweep is no longer busy, and the word counter stays.
+   * - a marker placement and an enqueue to one queue at the edge at which
+       the placement takes effect
+     - The marker goes to the new cell, which is the new tail, so it follows
+       every cell that the sweep saw.
+   * - a marker placement and the dequeue of the queue's last cell at that
+       edge
+     - The queue takes no marker. ``pending[q][s]`` stays set exactly while
+       a cell of the queue carries bit ``s`` after the edge.
    * - a credit return and a grant for one output in one cycle
-     - Both apply, so the counter changes by the return less one. A grant
-       is decided on the counter at the start of the cycle, so a return
-       cannot enable a grant in the cycle in which it arrives.
+     - Both apply, so the counter changes by the return less one. The
+       counter takes a grant off one cycle after the grant register, and
+       stage 2 decides on the next counter value less the grant being
+       decided, so a return launched at edge ``n`` enables a grant
+       registered at ``n + 2`` at the earliest.
    * - a write to an ``IRQ_STATUS`` bit and its event in one cycle
      - The bit stays set.
 
@@ -487,5 +522,6 @@ No port accepts a transfer while the logic behind it is in reset. What each
 top port does during a core reset and during an APB reset is given in
 section 10 of the specification. The first APB transfer after the core reset
 is released meets the table walk and completes with ``PSLVERR``. The first
-transfer after the APB reset is released is held until the core side's
-acknowledge is low, and is then served.
+transfer after the APB reset is released is held with ``apb_pready`` low for
+the two cycles in which the synchronizers settle and then until the core
+side's acknowledge is low, and is then served.

@@ -17,14 +17,20 @@ endpoint, removes its stale traffic from the core and readmits it.
 
 The kit is ASAP7 and the core clock is 1.125 GHz (888.9 ps). The slice is
 hardened once and placed eight times, so the hierarchy has two levels. The
-levels are listed below with the names that sign-off uses.
+levels are listed below with the names that sign-off uses and their
+synthesized size.
 
-=========== ========== ============================ ============= ============
-Level       Module     Instances                    Planned cells Macros
-=========== ========== ============================ ============= ============
-Port slice  hrs_slice  u_slice_0 to u_slice_7       22,000        7
-Top         hrs_top    1                            20,000        8 slices
-=========== ========== ============================ ============= ============
+=========== ========== ======================== ======= ================== ========
+Level       Module     Instances                Planned Synthesized        Macros
+=========== ========== ======================== ======= ================== ========
+Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  18,911 cells (R04) 7
+Top         hrs_top    1                        20,000  27,966 cells       8 slices
+=========== ========== ======================== ======= ================== ========
+
+The slice count includes the seven memories and the 64 lock-up latches and
+has 4,810 registers. The top count is that of the top with the pipelined
+allocator (section 4.2) and has 3,538 registers. Neither count was padded
+toward the plan.
 
 The sizes below are fixed in ``hrs_pkg``.
 
@@ -32,8 +38,10 @@ The sizes below are fixed in ``hrs_pkg``.
 Parameter           Value   Meaning
 =================== ======= ==============================================
 NUM_PORTS           8       ports, slices and crossbar outputs
-NUM_TC              2       traffic classes (1 to 4 allowed)
-NUM_QUEUES          16      queues per slice, ``q = port * NUM_TC + tc``
+NUM_TC              4       traffic classes
+NUM_QUEUES          32      queues per slice, ``q = port * NUM_TC + tc``
+QUEUE_W             5       bits of a queue number
+REPORT_W            3       bits of a queue's report to the allocator
 NUM_CELLS           256     cells per slice, four banks of 64
 RX_CREDITS          16      receive credits outstanding at a MAC
 TX_CREDITS          16      entries of a MAC transmit buffer
@@ -43,10 +51,12 @@ epochs              16      4-bit epoch, counted modulo 16
 SCAN_CHAINS (K)     64      scan chains of the core clock
 =================== ======= ==============================================
 
-``NUM_TC`` moves the slice's size the most. It is set once, after the first
-synthesis, to the value within 1 to 4 whose slice cell count comes nearest
-22,000, and the slice's instantiation never overrides it. A traffic class
-value at or above ``NUM_TC`` is treated as ``NUM_TC - 1``.
+``NUM_TC`` moves the slice's size the most. It was set after the first
+synthesis to the value within 1 to 4 whose slice count came nearest 22,000
+(run R01 gave 12,497, 14,027, 16,422 and 18,580 cells for 1 to 4), and the
+slice's instantiation never overrides it. The core therefore holds 256
+queues. A traffic class value at or above ``NUM_TC`` is treated as
+``NUM_TC - 1``, which with four classes never happens.
 
 2 Clocks, Modes and Resets
 ==========================
@@ -73,13 +83,16 @@ two-flop reset synchronizer of its own domain, which ``test_mode`` bypasses.
 These two synchronizers are the only flops with an asynchronous reset and
 the only flops that are not scanned, because no ASAP7 scan flop has an
 asynchronous reset. Every other flop has a synchronous reset or none (wide
-data registers have none). The slice's ``rst_n`` pin takes the top's
-synchronized core reset, so the slice treats it as synchronous. It is
-registered in one flop at the pin (bypassed by ``test_mode``) and spread
-through registered copies, so neither the pin nor the fan-out is timed in a
-fraction of a cycle. Because the resets act on clock edges, ``clk`` must run
-while ``rst_n`` is low, and ``rst_n`` must stay low for at least 16 ``clk``
-cycles. ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles.
+data registers have none). Each top unit takes a registered copy of its
+domain's synchronized reset, and every flop of the unit resets from that
+copy, so no synchronizer stage and no wide fan-out is driven straight from
+a reset pin when ``test_mode`` bypasses the synchronizer. The slice's
+``rst_n`` pin takes the top's synchronized core reset, so the slice treats
+it as synchronous. It is registered in one flop at the pin (bypassed by
+``test_mode``) and spread through one registered copy per unit. Because the
+resets act on clock edges, ``clk`` must run while ``rst_n`` is low, and
+``rst_n`` must stay low for at least 16 ``clk`` cycles. ``apb_presetn`` must
+stay low for at least 3 ``apb_pclk`` cycles.
 
 What each reset does alone is described in section 10.
 
@@ -94,14 +107,17 @@ The slice units are listed below in pipeline order.
 ================= =============================================================
 Unit              Function
 ================= =============================================================
+``slice_reset``   reset pin register and one copy per unit
 ``ingress``       MAC receive register, holding buffer, lookup, epoch stamp,
                   drop of flits without a valid and admitted route, credits
 ``route_table``   routing table wrapper, lookup port and table operations,
                   reset walk
 ``cell_alloc``    free cells per bank, bank and cell choice
 ``cell_buffer``   four data banks, write and read steering
-``voq``           head, tail, count and tail descriptor of each queue
-``dequeue``       one-cycle pointer chase, cell free, drop bit, marker return
+``voq``           head, tail, count and tail descriptor of each queue,
+                  drain markers and the allocator report
+``dequeue``       slice grant register, one-cycle pointer chase, cell free,
+                  drop bit
 ``reclaim_sweep`` mark bits, sweep of both descriptor memories
 ``egress``        crossbar receive register, stale check, MAC transmit
                   register, transmit credit return
@@ -145,7 +161,8 @@ the descriptor word. Every read is synchronous. The address is sampled at a
 rising edge, the data is valid about 220 ps later and holds until the next
 read. A read and a write of one word at the same edge return the old word,
 and the design bypasses where that matters. Both clock pins of a register
-file take ``clk``.
+file take ``clk``. The kit's views of these macros are typical only, so
+every timing figure through them is an estimate made with a 10% derate.
 
 3.4 Routing Table
 -----------------
@@ -170,8 +187,10 @@ NUM_TC - 1)``. Any other flit is dropped at ingress, uses no cell and pulses
 ``sts_rx_drop``.
 
 The top changes the table through operations, one at a time per slice. Each
-operation is a read-modify-write of one word, so the other three entries of
-the word are written back unchanged. The operations are listed below.
+operation is a read-modify-write of one word. The written word is built from
+four constant entry slices, of which the addressed one takes the new entry
+and the other three are written back unchanged. The operations are listed
+below.
 
 =============== =====================================================
 Operation       Effect on the entry
@@ -187,15 +206,18 @@ a recovery slot or waits for readmission, and 1 otherwise. Every table sees
 the same operations in the same order, so all eight tables hold the same
 epoch for an endpoint.
 
-The table macro has one port. Ingress therefore has a two-entry holding
-buffer between the receive register and the lookup, bypassed when empty. A
-pending operation takes the port, for a read cycle and then a write cycle,
-as soon as the holding buffer is empty. Flits that arrive during those two
-cycles wait in the buffer and are looked up after the write, so they see the
-new entry. While an operation is pending and the buffer is not empty, no
-receive credit is issued, so the buffer empties at the latest when the MAC
-has used its credits. An operation never waits for an idle MAC to use its
-credits.
+The operation fields are registered at the slice pin, and the operation is
+pending from the next edge. The table macro has one port. Ingress therefore
+has a two-entry holding buffer between the receive register and the lookup,
+bypassed when empty. A pending operation takes the port, for a read cycle
+and then a write cycle, as soon as the holding buffer is empty. Flits that
+arrive during those two cycles wait in the buffer and are looked up after
+the write, so they see the new entry. While an operation is pending and the
+buffer is not empty, no receive credit is issued, so the buffer empties at
+the latest when the MAC has used its credits. An operation never waits for
+an idle MAC to use its credits. With an empty buffer, ``sts_tbl_done`` is
+launched at the fourth edge after the edge that launched ``ctl_tbl_valid``,
+one edge later than without the pin register.
 
 3.5 Receive Credits and Cells
 -----------------------------
@@ -206,7 +228,8 @@ these hold:
 
 * ``mac_core_ready`` is high, and no operation is pending with a non-empty
   holding buffer.
-* Fewer than 16 credits are outstanding (issued, flit not yet received).
+* Fewer than 16 credits are outstanding (issued, flit not yet received), or
+  16 are outstanding and a flit arrives in that cycle.
 * The outstanding credits, plus the flits received but not yet written
   (receive register, holding buffer and lookup), plus one, do not exceed
   the free cells outside the bank that has the most free cells.
@@ -215,8 +238,12 @@ The third rule guarantees a writable cell to every flit sent on a credit.
 The data banks have one port, and a granted read cannot wait because the
 crossbar selects are timed to it. The free cells outside the bank with
 the most free cells are never more than those outside whichever bank is read
-in a flit's write cycle. A flit that arrives without an outstanding credit is a
-MAC error, which the slice ignores.
+in a flit's write cycle. The margin of the third rule is registered one
+cycle ahead from the free counts, and the credit issued at that edge is
+taken off it, so the rule is never optimistic. A write lowers the free
+count by at most one and also retires its flit, and a free only raises it.
+A flit that arrives without an outstanding credit is a MAC error, which the
+slice ignores.
 
 The write goes to the bank with the most free cells among the banks not
 being read in that cycle (lowest index on a tie), and to the lowest free
@@ -255,10 +282,13 @@ descriptor. This is the one-cycle pointer chase (memory output, descriptor
 select, next-address mux, memory address). The stale decision is not part of
 it, because it uses the cell's mark bit and runs beside the chase.
 
-Each queue reports ``min(3, count)`` to the allocator on ``alloc_count``. The
-count changes one cycle after an enqueue's write and one cycle after the
-slice grant register, and the report is loaded at the same edge as the
-count.
+Each queue reports ``min(7, count)`` to the allocator on
+``alloc_count[3q+2:3q]``. The count changes one cycle after an enqueue's
+write and one cycle after the slice grant register, and the report is loaded
+at the same edge as the count. Four grants to a queue can be in flight when
+the allocator reads its report (section 4.2), so the report must be able to
+exceed four, and three bits saturating at 7 keep one grant a cycle on a
+single deep queue.
 
 3.7 Egress
 ----------
@@ -272,24 +302,29 @@ output is enabled returns the transmit credit that its grant spent and
 pulses ``sts_tx_drop``. Discards while the output is disabled return
 nothing. ``alloc_tx_credit`` carries the registered ``mac_tx_credit`` plus
 such a returned credit (0 to 2 a cycle). ``sts_link_up`` is the inverted
-``mac_link_fault`` after two flops.
+``mac_link_fault`` after two flops. The stale check uses the slot contents
+as registered at the slice pin.
 
 3.8 Reclaim Sweep and Marks
 ---------------------------
 
 Each cell has a mark bit in flops. The sweep sets it, and allocating the cell
 clears it. The sweep judges a cell in the cycle after its read and never marks
-a cell that is free in that cycle, so a set and an allocation's clear never
-fall on one cell at one edge. Dequeue of a
-marked cell frees the cell and still sends the flit on the crossbar with
-``xbar_tx_drop`` set, so the destination egress discards it and returns the
-transmit credit that the allocator spent. ``sts_stale_free`` pulses for it.
+a cell that is free in that cycle. The clear of an allocated cell's mark is
+applied one edge after the cell's write, to keep it off the path from the
+lowest-free-cell search. A set at that edge wins, which is correct because
+the sweep has then judged the new flit. Dequeue of a marked cell frees the
+cell and still sends the flit on the crossbar with ``xbar_tx_drop`` set, so
+the destination egress discards it and returns the transmit credit that the
+allocator spent. ``sts_stale_free`` pulses for it.
 
-``ctl_sweep_start`` resets the sweep's word counter. While any sweep runs, the
-top sends ``ctl_sweep_slot`` every fourth cycle, timed like a grant, and
-grants nothing to any slice in those cycles. In each slot the sweep reads word
-``i`` of both descriptor memories (cells ``i`` and ``128 + i``) and judges
-each cell as follows:
+``ctl_sweep_start`` and ``ctl_sweep_slot`` are registered at the slice pin.
+The start clears the sweep's word counter, and ``sts_sweep_busy`` rises at
+the second edge after the edge that launched the start. While any sweep
+runs, the top sends ``ctl_sweep_slot`` every fourth cycle, timed like a
+grant, and grants nothing to any slice at those edges. In each slot the
+sweep reads word ``i`` of both descriptor memories (cells ``i`` and
+``128 + i``) and judges each cell as follows:
 
 * A free cell is skipped.
 * For a cell that is the tail of a queue, the tail flops are compared.
@@ -298,20 +333,47 @@ each cell as follows:
 * Otherwise the memory word is compared.
 
 A cell is stale, and is marked, when some valid slot has its endpoint and a
-different epoch. ``sts_sweep_busy`` is high from the cycle after the start
-until the mark of word 127 is written.
+different epoch. ``sts_sweep_busy`` falls when the mark of word 127 is
+written. A slot pulse that arrives after that is ignored (M5), because the
+top cannot see the end of a sweep in time to stop its last pulse.
 
 3.9 Drain Markers
 -----------------
 
-``ctl_marker_place[s]`` sets marker bit ``s`` in the tail descriptor of every
-queue that holds a cell, and sets ``pending[q][s]`` for it. An empty queue
-takes no marker. A dequeue of a cell that carries bit ``s`` clears
-``pending[q][s]``. Between these rules, ``pending[q][s]`` is set exactly while
-a cell of queue ``q`` carries bit ``s``, including when a placement, an
-enqueue and a dequeue of the queue fall in one cycle.
-``sts_marker_pending[s]`` is the registered OR of ``pending[q][s]`` over the
-queues, and ``alloc_drain[q]`` is the OR of ``pending[q][s]`` over the slots.
+``ctl_marker_place[s]`` is registered at the slice pin and is applied to
+each queue as it stands after the edge at which it takes effect. Every
+queue that holds a cell after that edge takes marker bit ``s`` in its tail
+descriptor flops, and ``pending[q][s]`` is set. When a cell is enqueued to
+the queue at that edge, the bit goes to the new tail (M3). A queue that the
+edge empties, and any other empty queue, takes no marker (M4). A dequeue of
+a cell that carries bit ``s`` clears ``pending[q][s]``. Between these rules,
+``pending[q][s]`` is set exactly while a cell of queue ``q`` carries bit
+``s``. ``sts_marker_pending[s]`` is the registered OR of ``pending[q][s]``
+over the queues, and ``alloc_drain[q]`` is the registered OR of
+``pending[q][s]`` over the slots.
+
+3.10 Slice Pins
+---------------
+
+Every slice output comes straight from a flop, and ``scan_out`` from a
+lock-up latch. Every input enters a flop at the pin with at most one gate in
+front. An SS scan flop needs 25 to 42 ps of setup, which after the 25 ps of
+uncertainty leaves about 50 ps of the 120 ps input budget for the port
+buffer and that gate. The rule sets the following details:
+
+* Each ``ctl_`` input is registered at the pin before use, and so are
+  ``alloc_grant_*``, ``mac_tx_credit`` and ``mac_link_fault``.
+* ``mac_rx_valid`` is registered before it reaches the credit counter.
+* The MAC receive register and the crossbar receive register run on the
+  free clock, because a clock-gate enable taken from a valid pin would not
+  meet the input budget.
+* ``rst_n`` enters one flop, and the ``test_mode`` bypass follows that flop.
+* ``scan_en`` drives only clock-gate test enables, ``test_mode`` only the
+  reset bypass, and ``scan_in`` the lock-up latches.
+
+The costs are one cycle on table operations (section 3.4) and on the start
+of a sweep (section 3.8), and a registered copy of the slot contents in the
+stale check and the sweep.
 
 4 Top Level
 ===========
@@ -330,27 +392,76 @@ to line up with the data.
 -------------
 
 The allocator is a separable round-robin allocator, input first, that makes
-one match per cycle over the ``8 x 8 x NUM_TC`` queues. In stage 1 each source
-slice picks one eligible queue of its 16. In stage 2 each output picks one of
-the sources that chose it. A queue is eligible when all of these hold:
+one match per cycle over the ``8 x 8 x NUM_TC`` queues. It is pipelined over
+three edges, so that the spine crossing and stage 2 have a cycle of their
+own. Stage 1 is placed beside its source slice's pins, and stage 2 in the
+middle of the spine. The registers are listed below in order, with the edges
+of a lone flit (section 5.1).
 
-* Its ``alloc_count`` exceeds the grants to it registered in the last two
-  cycles, which are still in flight.
-* Its output's transmit counter is above zero, or the output is down.
-* The cycle is not a sweep slot.
+===== ===================== =================================================
+Edge  Register              Contents
+===== ===================== =================================================
+E5    request register      three bits a queue (the report exceeds the two
+                            older grants in flight by at least 1, 2 and 3),
+                            ``alloc_drain``, and each source's own copy of
+                            the output-open hints
+E6    stage-1 register      each source's offer (one queue, one-hot) with a
+                            bit for a draining queue, and the exact credit
+                            state of each output for stage 2
+E7    grant register        ``alloc_grant_valid`` and ``alloc_grant_queue``
+                            of each slice, the offer just decided, and the
+                            stage-2 pointers
+===== ===================== =================================================
 
-While a drain is pending anywhere, both stages prefer queues with
-``alloc_drain`` set, and sources that hold such queues. The in-flight rule
-closes the three-cycle loop from count to grant and back, so no grant reaches
-an empty queue.
+A grant registered at edge ``n`` reaches a slice's report at ``n + 2`` and
+the request register at ``n + 3``. Stage 1 decides for the grant edge two
+after the request register, so four grants to a queue can be in flight when
+it reads the report. The two older ones are known when the report arrives
+and are taken off in the request register. The two newer ones are the offer
+now at stage 2 and the offer now in the grant register, and both count as
+granted until their grants have reached the request register. This can
+only over-count. A queue is eligible at stage 1 when the bit that matches
+its newer offers is set (at least 3 with both offers on this queue, at least
+2 with one, at least 1 with none) and its output's hint is open. A queue
+that reports 7 is therefore eligible every cycle, so a deep queue is granted
+every cycle.
+
+Stage 1 of each source picks one eligible queue by round robin and stage 2
+of each output picks one of the sources that offer to it, also by round
+robin. While a drain is pending, stage 1 prefers queues whose
+``alloc_drain`` is set and stage 2 prefers sources whose offer is such a
+queue. Stage 2 checks the output's transmit credit exactly, from the next
+counter value less the grant being decided. Stage 1 uses the output-open
+hint, which is registered with the same timing but assumes a grant, so it
+can be one grant optimistic, and stage 2 then rejects the offer. The stage-2
+pointers move at the grant edge and the stage-1 pointers one cycle after
+the grant register, so a queue can win three times in a row before its
+pointer passes it.
+
+Two edges before the edge that launches ``ctl_sweep_slot``, the sequencer
+closes every output-open hint for one cycle. Stage 1 then offers nothing, and
+no grant is registered at the slot's edge.
+
+The pipeline has the costs below, none of which lowers the line rate of a
+permutation.
+
+* An offer that loses at stage 2 counts as in flight for two more cycles.
+* At the last credit of an output a source can lose one offer.
+* After a cycle without a grant, an output's hint needs two credits to
+  reopen. A deep queue still uses all 16.
+* The last block of a sweep can fall on a cycle without a slot, which costs
+  one grant cycle at the end of each sweep.
+* The request register has no reset. The slices hold their reports at zero
+  through a core reset, and the hints are cleared, so no queue is eligible
+  in the first cycle after it.
 
 4.3 Transmit Credits and Output States
 --------------------------------------
 
 The allocator keeps a transmit credit counter (0 to 16) for each output. A
-grant to an output that is up takes one credit, and ``alloc_tx_credit`` of the
-output's slice adds 0 to 2. Each output is in one of three states, given
-below.
+grant to an output that is up takes one credit, decoded from the grant
+register one cycle later, and ``alloc_tx_credit`` of the output's slice adds
+0 to 2. Each output is in one of three states, given below.
 
 ========= ===================================== ======= ================== ===================
 State     Entered when                          Counter Grants             ``ctl_tx_enable``
@@ -374,9 +485,17 @@ and a step. Containment, its steps and readmission are described in section
 slot's table update until the slot is freed.
 
 The table operations of all slices are issued by one arbiter, one at a time.
-It serves sequencer updates first, then readmissions, then APB route
-accesses. A broadcast goes to all eight slices, and the next operation waits
-for every ``sts_tbl_done``.
+It serves sequencer updates first, then readmissions (those that follow a
+drain before those that waited for a link), then APB route accesses. A
+broadcast goes to all eight slices, and the next operation waits for every
+``sts_tbl_done``.
+
+The sequencer runs one sweep at a time. It starts a sweep while a slot waits
+for one or a slot still has words to see, and ends it when every slice's
+``sts_sweep_busy`` is low. It keeps a copy of the slices' word counter, fed
+by the same start and slot pulses at the same edges, so it knows which slot
+pulses read a word. An assertion checks that the copy's busy flag equals
+``sts_sweep_busy`` of every slice.
 
 4.5 APB Bridge and Registers
 ----------------------------
@@ -390,14 +509,19 @@ registers and raises an acknowledge. The APB side sees the acknowledge through
 two flops, completes the transfer and drops the request, and the core side
 then drops the acknowledge.
 
-An access completes with ``PSLVERR`` at once, without a request, while the
+An access completes with ``PSLVERR`` without a request while the
 synchronized core-ready flag is low (core in reset or in its table walk). The
 core side takes no request while it is not ready. The held request fields
 change only when a new request starts, and the core side's read data and
 error registers have no reset, so an access that was acknowledged just before
-a core reset completes with the data it read. ``apb_irq`` is the OR of the
-enabled interrupt status bits, synchronized into ``apb_pclk`` and driven from
-an ``apb_pclk`` flop. The register map is in the interface specification.
+a core reset completes with the data it read. The APB side's synchronizers
+hold their reset values for two ``apb_pclk`` cycles after an APB reset. The
+bridge judges the core's state only after that, so an access in those
+cycles waits with ``PREADY`` low. The acknowledge synchronizer resets to 1,
+so that no request starts before an acknowledge left from an earlier access
+has fallen. ``apb_irq`` is the OR of the enabled interrupt status bits,
+synchronized into ``apb_pclk`` and driven from an ``apb_pclk`` flop. The
+register map is in the interface specification.
 
 5 Normal Operation
 ==================
@@ -405,9 +529,11 @@ an ``apb_pclk`` flop. The register map is in the interface specification.
 5.1 First-Flit Pipeline
 -----------------------
 
-A flit takes 11 cycles from the MAC receive pin of one slice to the MAC
-transmit pin of another when nothing contends. The limit is 13. The stages
-are listed below, each ending at the rising edge named in the last column.
+A flit takes 13 cycles from the MAC receive pin of one slice to the MAC
+transmit pin of another when nothing contends. The limit is 13, so the
+pipeline has no spare cycle, and any new stage must be paid for by removing
+another. The stages are listed below, each ending at the rising edge named
+in the last column.
 
 ===== ================================================================ ========== ======
 Cycle Stage                                                            Level      Edge
@@ -415,22 +541,23 @@ Cycle Stage                                                            Level    
 1     MAC receive register                                             slice      E1
 2     routing table read (address from the receive register)           slice      E2
 3     entry select, stamp, cell choice, bank and descriptor write,     slice      E3
-      queue update
+      queue tail update
 4     queue request register (count, ``alloc_count``)                  slice      E4
-5     allocation, top grant register                                   top        E5
-6     slice grant register                                             slice      E6
-7     head address to the bank and descriptor memory                   slice      E7
-8     crossbar transmit register                                       slice      E8
-9     crossbar, destination crossbar receive register                  top, slice E9
-10    stale check register                                             slice      E10
-11    MAC transmit register                                            slice      E11
+5     top request register, output-open hints                          top        E5
+6     stage 1, stage-1 register                                        top        E6
+7     spine crossing, stage 2, top grant register                      top        E7
+8     slice grant register                                             slice      E8
+9     head address to the bank and descriptor memory                   slice      E9
+10    crossbar transmit register                                       slice      E10
+11    crossbar, destination crossbar receive register                  top, slice E11
+12    stale check register                                             slice      E12
+13    MAC transmit register                                            slice      E13
 ===== ================================================================ ========== ======
 
 The figure ``first_flit_cycles`` counts from the edge that samples
-``mac_rx_valid`` at the source pin to the edge at which ``mac_tx_valid`` is
-seen at the destination pin. One of the two spare cycles is held for a
-request register at the top's side of the allocator, which is added only if
-placed timing needs it (12 cycles).
+``mac_rx_valid`` at the source pin to the edge at which the destination MAC
+samples ``mac_tx_valid``. The crossbar selects are the grant register
+delayed by three edges, to E10.
 
 5.2 Line Rate
 -------------
@@ -438,25 +565,34 @@ placed timing needs it (12 cycles).
 Each port moves one flit a cycle in each direction, 256 bits at 1.125 GHz or
 288 Gb/s. The allocator makes up to eight grants a cycle, one per output and
 one per source, so a permutation of sources to outputs runs at full rate once
-the round robin has settled. The line-rate run is given in section 14.
-During a sweep every slice loses one grant in four.
+the round robin has settled. During a sweep every slice loses one grant in
+four.
 
 5.3 Credit Loops
 ----------------
 
 The receive loop runs from the edge at which the slice issues a credit to
-the edge at which it can issue that credit again. The MAC's share of it runs
-from the edge at which the MAC samples the credit to the edge at which the
-slice samples the flit, and the slice adds two edges (the credit flop and the
-count update). With 16 credits the port runs at full rate while the loop is
-at most 16 cycles, so the MAC's share may be up to 14 cycles.
+the edge at which it can issue that credit again. A credit issued at edge
+``c`` is sampled by the MAC at ``c + 1``. The MAC's share ``s`` runs from
+there to the edge ``f`` at which the slice samples the flit. The slice
+counts the arrival from its registered ``mac_rx_valid`` and can issue the
+credit again at ``f + 1``, so the loop is ``s + 2`` cycles. With 16 credits
+the port runs at full rate while the loop is at most 16 cycles, so ``s``
+may be up to 14 cycles. The pin register of ``mac_rx_valid`` takes the place
+of the count update, so the loop is not longer than before.
 
-The transmit loop is counted in the same way. A grant takes a credit at E5,
-the flit reaches the MAC at E11, and the MAC samples it at E12. The slice
-registers the MAC's credit pulse at ``E12 + m`` and sends it on
-``alloc_tx_credit`` from ``E13 + m``. The top adds it to the counter at
-``E14 + m``, and a grant registered at ``E15 + m`` can use it. The loop is
-``10 + m`` cycles, so 16 credits sustain full rate while ``m`` is at most 6.
+The transmit loop is counted in the same way. A grant registered at E7
+reaches the MAC transmit register at E13, and the MAC samples the flit at
+E14. The slice registers the MAC's credit pulse at ``E14 + m`` and sends it
+on ``alloc_tx_credit`` from ``E15 + m``. The top takes it into the exact
+credit state at ``E16 + m``, and stage 2 can use it for a grant registered
+at ``E17 + m``. The loop is therefore ``10 + m`` cycles, and 16 credits
+sustain full rate while ``m`` is at most 6. The request register and the
+stage-1 register lie before the grant register and are not part of the
+loop. At full rate ``8 + m`` credits are out after each grant, which leaves
+``8 - m`` in the counter. Stage 2 and the stage-1 hint both need two at that
+point (the grant being decided and the next one), which gives the same
+bound of 6. The testbench's MAC model returns its credit with ``m = 2``.
 
 5.4 Pointer Chase
 -----------------
@@ -478,8 +614,9 @@ left for the wire between the memories, and margin          about 410
 =========================================================== ==========
 
 The two descriptor memories face each other in the middle of the slice with
-the chase logic between them. The first estimate, with the stale compare in
-the path, left about 290 ps. SLVT cells may be used on this path.
+the chase logic between them. SLVT cells may be used on this path. The
+placed slice (R04) meets setup on it, which through the macros is an
+estimate.
 
 6 Floorplan
 ===========
@@ -487,28 +624,34 @@ the path, left about 290 ps. SLVT cells may be used on this path.
 6.1 Slice Outline
 -----------------
 
-The slice outline is planned at 54% utilization of macros and cells, at
-1.6:1 with the long edge on the spine. It is derived below from the macro
-sizes and the first estimate of the cell area, and is recomputed from the
-first synthesis. The outline is fixed at RTL freeze (open).
+The slice outline is sized at 54% utilization of macros and cells, at 1.6:1
+with the long edge on the spine. It is derived below from the macro sizes
+and the synthesized netlist at ``NUM_TC`` 4 as the layout reads it.
 
-============================================ ============
-Item                                         Value
-============================================ ============
-four banks, 33.25 x 46.80 um each            6,224 um2
-routing table, 16.72 x 42.00 um              702 um2
-two descriptor memories, 8.36 x 33.60 um     562 um2
-macros                                       7,488 um2
-standard cells, first estimate               3,300 um2
-core area at 54%                             19,980 um2
-outline at 1.6:1                             179 x 112 um
-============================================ ============
+=============================================== ===================
+Item                                            Value
+=============================================== ===================
+four banks, 33.25 x 46.80 um each               6,224 um2
+routing table, 16.72 x 42.00 um                 702 um2
+two descriptor memories, 8.36 x 33.60 um        562 um2
+macros                                          7,488 um2
+standard cells (18,911 cells synthesized)       2,736 um2
+design area                                     10,224 um2
+core area at 54%                                18,933 um2
+core at 1.6:1 (height 0.625 of the width)       174.03 x 108.77 um
+outline with a 0.54 um core margin              175.109 x 109.848 um
+=============================================== ===================
+
+The outline is 175.109 x 109.848 um. The placed slice (R04) holds 23,867
+instances, with taps, port buffers and repair, at 57.7% placed utilization.
+The outline and the die of section 6.3 become limits at RTL freeze, which
+has not been declared.
 
 In the slice's own frame the spine edge is the south edge. Banks 0 and 1 are
 stacked at the MAC end (x = 0) with their pins toward the center, and banks 2
-and 3 at the crossbar end. The routing table sits beside the ingress logic at
-the MAC end, and the two descriptor memories face each other in the center
-with the dequeue logic between them. The slice routes on M1 to M6.
+and 3 at the crossbar end. The routing table and the two descriptor memories
+sit in the middle, the descriptor memories facing each other with the
+dequeue logic between them. The slice routes on M1 to M6.
 
 6.2 Slice Pins
 --------------
@@ -523,20 +666,23 @@ Group                                          Pins
 ``mac_tx_*`` (valid, data, sideband, credit)   274
 ``mac_link_fault``, ``mac_core_ready``         2
 ``xbar_tx_*`` and ``xbar_rx_*``                548
-``alloc_*``                                    55
+``alloc_*``                                    136
 ``ctl_*``                                      85
 ``sts_*``                                      27
 scan and ``test_mode``                         130
 ``clk``, ``rst_n``                             2
-total                                          1,397
+total                                          1,478
 ============================================== =======
 
-The wide interfaces (MAC, crossbar and allocator) take 1,151 pins. At two
-tracks of M5 (96 nm) a pin, all 1,397 pins need 134 um of the 179 um edge.
-From the MAC end they are placed in this order: ``mac_rx_*`` in byte-lane
-order, ``mac_tx_*``, ``ctl_*``, ``sts_*`` and scan, ``clk`` at the center of
-the edge, ``alloc_*``, then ``xbar_rx_*`` and ``xbar_tx_*`` in crossbar bit
-order.
+The wide interfaces (MAC, crossbar and allocator) take 1,232 pins. At two
+tracks of M5 (96 nm) a pin, all 1,478 pins need 142 um of the 175 um edge.
+``clk`` sits at the center of the edge, and the other pins form two groups
+at the same spacing. The west group runs from the MAC end in this order:
+``mac_rx_*`` in byte-lane order, ``mac_tx_*``, ``mac_link_fault``,
+``mac_core_ready``, ``rst_n``, ``ctl_*``, ``sts_*``, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out`` (793 pins, 76 um of the 87 um
+half). The east group holds ``alloc_*``, then ``xbar_rx_*`` and ``xbar_tx_*``
+in crossbar bit order, and ends at the crossbar corner (684 pins).
 
 6.3 Top Placement
 -----------------
@@ -547,20 +693,22 @@ its MAC pins toward its own MAC end and its crossbar pins toward the center.
 The placements are given below as lower-left corners in the die frame.
 
 ======= ========== ========================== ==========================
-Column  x (um)     North row (y = 257)        South row (y = 5)
+Column  x (um)     North row (y = 254.848)    South row (y = 5)
 ======= ========== ========================== ==========================
 0       5          ``u_slice_0``, R0          ``u_slice_1``, MX
-1       194        ``u_slice_2``, R0          ``u_slice_3``, MX
-2       383        ``u_slice_4``, MY          ``u_slice_5``, R180
-3       572        ``u_slice_6``, MY          ``u_slice_7``, R180
+1       190.109    ``u_slice_2``, R0          ``u_slice_3``, MX
+2       375.218    ``u_slice_4``, MY          ``u_slice_5``, R180
+3       560.327    ``u_slice_6``, MY          ``u_slice_7``, R180
 ======= ========== ========================== ==========================
 
-The die width is 5 + 4 x 179 + 3 x 10 + 5 = 756 um, with 10 um channels
-between columns and a 5 um edge. The height is 5 + 112 + 140 + 112 + 5 =
-374 um, with the spine from y = 117 to y = 257. The crossbar and allocator
-sit in the spine center, the sequencer beside them and the APB bridge at the
-west end. The MACs sit at the spine's west end (ports 0 to 3) and east end
-(ports 4 to 7), beside the SerDes columns.
+The die follows the slice outline (``W`` x ``H``). Its width is 4W + 40 =
+5 + 4 x 175.109 + 3 x 10 + 5 = 740.436 um, with 10 um channels between
+columns and a 5 um edge. Its height is 2H + 150 = 5 + 109.848 + 140 +
+109.848 + 5 = 369.696 um, with the spine from y = 114.848 to y = 254.848.
+The crossbar and stage 2 of the allocator sit in the spine center, stage 1
+of each source beside its slice's pins, the sequencer beside the crossbar
+and the APB bridge at the west end. The MACs sit at the spine's west end
+(ports 0 to 3) and east end (ports 4 to 7), beside the SerDes columns.
 
 6.4 Spine Pins and Cut
 ----------------------
@@ -574,17 +722,21 @@ Group                                                West end   East end
 ==================================================== ========== ==========
 four MAC ports, 550 pins each                        2,200      2,200
 APB (``apb_*``, ``apb_pclk``, ``apb_presetn``)       91         0
+``rst_n``                                            1          0
 scan (``scan_*``, ``test_mode``)                     132        0
-total                                                2,423      2,200
+total                                                2,424      2,200
 ==================================================== ========== ==========
 
 At the default spacing of two tracks only 2,551 positions exist, 95% full
-at the west end. The pins are therefore placed at one-track spacing within
-the spine's height, which fills 47% of the positions at the west end and
-43% at the east end. ``clk`` enters on the north edge at x = 378.
+at the west end. The pins are therefore placed at one-track spacing, on M4
+and M6 tracks in turn, in runs of at most 40 um of the spine's height. This
+fills 48% of the positions at the west end and 43% at the east end. The
+APB, reset and scan ports are centered between the west MAC bands. ``clk``
+enters on the north edge at x = 370.2, the die center.
 
 The busiest vertical cut of the spine is at each face of the crossbar,
-where the nets of four slices enter. They are counted below.
+where the nets of four slices enter. They are counted below, with every
+allocator pin taken to the face.
 
 .. list-table::
    :header-rows: 1
@@ -592,8 +744,9 @@ where the nets of four slices enter. They are counted below.
 
    * - Nets across one crossbar face
      - Count
-   * - crossbar, allocator and per-slice control, 632 a slice
-     - 2,528
+   * - crossbar (548), allocator (136) and per-slice control and status
+       (29), 713 a slice
+     - 2,852
    * - broadcast control (``ctl_tbl_*`` fields, ``ctl_slot_*``, sweep and
        marker commands), shared by the slices
      - 83
@@ -603,11 +756,14 @@ where the nets of four slices enter. They are counted below.
    * - APB crossing to the core side
      - 80
    * - total, about
-     - 2,950
+     - 3,270
 
-About 2,950 nets on 5,103 tracks fill 58% of M4 and M6 at the cut. The MAC
-buses run on M4 and M6 along the spine ends and do not reach the cut. The
-figure is confirmed from the first global route of the top (open).
+About 3,270 nets on 5,103 tracks fill 64% of M4 and M6 at the cut. This is
+an upper bound, because stage 1 of the allocator sits beside its slice and
+only the offers (33 nets a source), the grants and the credit returns reach
+the center. The MAC buses run on M4 and M6 along the spine ends and do not
+reach the cut. The figure is confirmed from the first global route of the
+top (open).
 
 7 Clock and Timing Budgets
 ==========================
@@ -615,15 +771,16 @@ figure is confirmed from the first global route of the top (open).
 7.1 Clock Tree
 --------------
 
-The clock enters on the north edge at x = 378 and runs down the 10 um
+The clock enters on the north edge at x = 370.2 and runs down the 10 um
 channel between columns 1 and 2 on M7 to the root in the spine center
-(x = 378, y = 187). From the root an H-tree, with vertical segments on M7 and
-horizontal segments on M6, both at double width and double spacing, reaches
-eight taps. Each tap is at the center of a slice's spine edge. A ninth
-branch, with latency matched to the slices' mean register latency, clocks the
-top's own registers. The tree's trunks and the MAC buses share the spine, so
-the MAC buses keep to M4 and M6, and M7 is left to the clock and power where
-they cross. Inside the slice, the SRAM clock pins are on an early branch.
+(x = 370.2, y = 184.8). From the root an H-tree, with vertical segments on
+M7 and horizontal segments on M6, both at double width and double spacing,
+reaches eight taps. Each tap is at the center of a slice's spine edge. A
+ninth branch, with latency matched to the slices' mean register latency,
+clocks the top's own registers. The tree's trunks and the MAC buses share
+the spine, so the MAC buses keep to M4 and M6, and M7 is left to the clock
+and power where they cross. Inside the slice, the SRAM clock pins are on an
+early branch. No clock tree has been built yet.
 
 7.2 Clock Budgets
 -----------------
@@ -651,13 +808,13 @@ The clock targets and their budgets at SS are listed below.
 7.3 Slice Ports and the Spine
 -----------------------------
 
-Every slice output is driven straight from a flop and every input reaches a
-flop within a few gates. The slice port budgets, in every one of the eight
-placements, are 150 ps from the mean clock arrival to an output pin and
-120 ps from an input pin to the capture setup. A slice output must not
-change earlier than 30 ps after the clock. The path from one slice's flop
-through the top to another slice's flop (allocation requests and grants, the
-crossbar) leaves the top the time derived below.
+The slice port budgets, in every one of the eight placements, are 150 ps
+from the mean clock arrival to an output pin and 120 ps from an input pin to
+the capture setup, which section 3.10 meets with a flop at every pin. A
+slice output must not change earlier than 30 ps after the clock. The path
+from one slice's flop through the top to another slice's flop (the
+crossbar, and the allocator's stage-1 offers to stage 2) leaves the top the
+time derived below.
 
 ========================================================= ==========
 Item                                                      ps
@@ -677,6 +834,10 @@ crossbar repeaters and the allocator use LVT cells. For hold at FF, the top's
 slice-to-slice paths must cover the hold uncertainty, the tap spread and the
 OCV on the unshared latency, less the 30 ps that the slice guarantees. Hold
 buffers that the top adds count against the hold-buffer share.
+
+The allocator in one cycle did not fit this budget (section 13, D4). With
+the request register and the stage-1 register, each cycle crosses the spine
+once, and the placed top meets setup (section 14.5).
 
 7.4 MAC and APB Ports
 ---------------------
@@ -705,15 +866,17 @@ chip grid's via drops, and these points are the sources for sign-off.
 9 Test
 ======
 
-Every flop except those of the two reset synchronizers is a scan flop. The wide data
-registers are clock-gated through the ``clock_gate`` wrapper, whose test
-enable is ``scan_en``. The core clock has ``K = 64`` chains of at most 800
-flops, which holds up to 51,200 scan flops. ``K`` is confirmed at the first
-scan insertion from the flop count. Chain ``k`` runs from ``scan_in[k]`` on
-the west edge through the top's own segment and then through the slices in
-neighbor order 0, 2, 4, 6, 7, 5, 3, 1 to ``scan_out[k]``. The ``apb_pclk``
-flops form a chain of their own from ``scan_apb_in`` to ``scan_apb_out``, so
-no chain crosses between the two clocks.
+Every flop except those of the two reset synchronizers is a scan flop. The
+wide data registers are clock-gated through the ``clock_gate`` wrapper, whose
+test enable is ``scan_en``, except the MAC and crossbar receive registers,
+which run on the free clock (section 3.10). The core clock has ``K = 64``
+chains of at most 800 flops, which holds up to 51,200 scan flops. ``K`` is
+confirmed at the first scan insertion from the flop count. Chain ``k`` runs
+from ``scan_in[k]`` on the west edge through the top's own segment and then
+through the slices in neighbor order 0, 2, 4, 6, 7, 5, 3, 1 to
+``scan_out[k]``. The ``apb_pclk`` flops form a chain of their own from
+``scan_apb_in`` to ``scan_apb_out``, so no chain crosses between the two
+clocks.
 
 Each slice is clocked from its own tap, so every segment boundary is a
 crossing between clock branches with their own latency. The conditions for
@@ -727,13 +890,15 @@ flop sees new data half a shift cycle later, so the shift hold margin on a
 hop is 5 ns less the skew between the two branches. A slice's ``scan_out``
 budget is 150 ps from the falling edge for this reason. Capture uses the
 functional paths between slices, and the clock skew between two slices must
-stay below such a path's delay plus the launching clock-to-output. This is the functional hold check
-of section 7.3, run in both modes at FF, and shift-mode hold is listed for
-every slice-to-slice hop.
+stay below such a path's delay plus the launching clock-to-output. This is
+the functional hold check of section 7.3, run in both modes at FF, and
+shift-mode hold is listed for every slice-to-slice hop.
 
 Scan shift is verified by a simulation through every chain with a flush
 pattern that shows each transition and the exact chain length, as in section
-2.7.4 (Scan Verification) of the same chapter.
+2.7.4 (Scan Verification) of the same chapter. In the RTL each lock-up latch
+still takes its segment's ``scan_in``, so no chain exists yet and placed
+timing sets these latch paths apart.
 
 10 Reset of One Domain Alone
 ============================
@@ -758,12 +923,13 @@ receive side starts with no credit outstanding, and each transmit counter
 starts in DOWN and is loaded with 16 when its output reaches UP.
 
 The APB bridge keeps running. An access while the core is not ready
-completes with ``PSLVERR`` at once. An access in flight when the core reset
-is asserted completes with ``PSLVERR`` if the bridge sees the core not ready
-first, or normally if it sees the acknowledge first. ``apb_irq`` falls once
-the cleared status has passed the synchronizer. An access in the first cycle
-after ``rst_n`` is released meets the table walk and completes with
-``PSLVERR``. Accesses succeed again once ``STATUS.core_ready`` is 1.
+completes with ``PSLVERR`` and sends nothing to the core. An access in
+flight when the core reset is asserted completes with ``PSLVERR`` if the
+bridge sees the core not ready first, or normally if it sees the acknowledge
+first. ``apb_irq`` falls once the cleared status has passed the
+synchronizer. An access in the first cycle after ``rst_n`` is released meets
+the table walk and completes with ``PSLVERR``. Accesses succeed again once
+``STATUS.core_ready`` is 1.
 
 10.2 APB Reset
 --------------
@@ -773,10 +939,10 @@ side: its request, its synchronizers and the ``apb_irq`` flop. Traffic,
 recovery and every register keep running and keep their values. While
 ``apb_presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0,
 so no transfer completes. A request that had reached the core before the
-reset is carried out, and its completion is lost. After the reset the bridge
-waits until the core side's acknowledge is low before it starts a request, so
-an access in the first cycle after the release is held with ``PREADY`` low
-until then and is then served normally.
+reset is carried out, and its completion is lost. After the release the
+synchronizers need two ``apb_pclk`` cycles to settle. An access in those
+cycles waits with ``PREADY`` low instead of failing, then waits further
+until the core side's acknowledge is low, and is then served normally.
 
 10.3 Ports During a Reset
 -------------------------
@@ -791,7 +957,7 @@ Port                Core reset and table walk                    APB reset
 ``mac_tx_*``        ``mac_tx_valid`` 0, credits ignored          unaffected
 ``mac_core_ready``  0                                            unaffected
 ``mac_link_fault``  not acted on                                 unaffected
-``apb_*``           ``PSLVERR`` at once                          ``PREADY`` 0, nothing accepted
+``apb_*``           ``PSLVERR``, nothing sent to the core        ``PREADY`` 0, nothing accepted
 ``apb_irq``         falls after the synchronizer                 0
 =================== ============================================ ==============================
 
@@ -821,64 +987,82 @@ An endpoint is contained by an APB write to ``CONTAIN`` or by a rising
 ``mac_link_fault[p]`` when ``PORT_EP[p]`` attaches it to port ``p``. The APB
 source has one request register, and a second ``CONTAIN`` write while the first
 still waits completes with ``PSLVERR``. Each port has a pending flag. When a
-slot can be taken, requests are served in this order: APB, then ports 0 to 7.
-Requests for one endpoint that wait at the same time are served as one
-containment.
+slot can be taken, requests are served in this order: APB, then ports 0 to 7,
+one containment a cycle. Requests for one endpoint that wait at the same time
+are served as one containment.
 
 12.2 Steps
 ----------
 
 A containment runs these steps in its slot.
 
-1. If the endpoint holds a slot, that slot restarts at step 2. Otherwise the
+1. If the endpoint holds a slot, that slot restarts at step 2, and its stale
+   checks keep the previous epoch until the new update ends. Otherwise the
    containment takes a free slot, or waits while all four are busy
-   (``STATUS.contain_wait``). The endpoint stays admitted while it waits.
+   (``STATUS.contain_wait``). The endpoint stays admitted while it waits. A
+   containment also clears any admission of the same endpoint that is
+   queued for the table and any readmission that waits on a port (M2).
 2. Update. ``TBL_CONTAIN`` is broadcast to all eight tables, and the slot takes
    the new epoch from slice 0's read data. The slot contents go to the slices
    from the end of this step.
-3. Sweep. The slot waits for a sweep that starts after its update. A slot whose
-   update ends while a sweep runs waits for the next sweep.
-4. Drain. Marker ``s`` is placed in every slice, and the slot waits until no
-   slice reports ``sts_marker_pending[s]``.
+3. Sweep. If a sweep runs, or starts in that cycle, the slot joins it at its
+   current word and stays until it has seen 128 words, wrapping into a new
+   pass if the sweep ends first. Otherwise the slot starts a sweep. Every
+   flit looked up with the old entry is written before the first word that
+   the slot counts is read, so its 128 words see every stale cell of the
+   endpoint.
+4. Drain. Once no slice reports ``sts_marker_pending[s]`` for an earlier
+   round of this slot, marker ``s`` is placed in every slice (M1). The slot
+   then waits until no slice reports ``sts_marker_pending[s]``.
 5. The slot is freed and ``IRQ_STATUS.slot_done`` is set.
 
-A containment also cancels a readmission of the same endpoint that waits on a
-port. ``SLOT[s].step`` shows the step (0 free, 1 update, 2 wait for sweep,
-3 sweep, 4 drain).
+``SLOT[s].step`` shows the step (0 free, 1 update, 2 wait for sweep,
+3 sweep, 4 drain). Step 2 of the register lasts one cycle at most, because a
+slot joins or starts a sweep at once.
 
 12.3 Readmission
 ----------------
 
-When a slot is freed and its endpoint is attached to a port whose link is
-down, ``readmit_pending`` of that port is set. The endpoint is readmitted
-(``TBL_ADMIT`` broadcast) when that output reaches UP. Otherwise it is
-readmitted at once. ``IRQ_STATUS.readmitted`` is set when the broadcast
-completes. By then every credit that the endpoint's stale flits took has
-come back through egress, so readmission starts with the credits rebuilt and
-changes no counter. An endpoint is attached to one port at most, and the
-outcome of attaching it to several is not specified.
+When a slot is freed and its endpoint is attached to a port whose output is
+not UP, ``readmit_pending`` of that port is set. The endpoint is readmitted
+(``TBL_ADMIT`` broadcast) when that port's link is up and its output is UP.
+Otherwise it is readmitted at once. ``IRQ_STATUS.readmitted`` is set when the
+broadcast completes. By then every credit that the endpoint's stale flits
+took has come back through egress, so readmission starts with the credits
+rebuilt and changes no counter. An endpoint is attached to one port at
+most, and the outcome of attaching it to several is not specified. The
+pending readmission is kept per port and is issued for the endpoint that
+``PORT_EP[p]`` holds at that time, so a change of ``PORT_EP[p]`` before the
+link comes up admits the port's new endpoint and leaves the old one not
+admitted. This case is open.
 
 12.4 Repeated Containment
 -------------------------
 
 A containment of an endpoint in a slot advances its epoch again and restarts
-the slot at step 2, so a new full sweep and a new set of markers follow. A
-marker of an earlier round that is still queued clears ``pending`` when it
-leaves, and can free the slot before the new markers return. This is safe
-because the slot reaches step 4 only after a complete sweep that followed its
-last update, and every stale cell that sweep found leaves with the drop bit
-whether or not the slot is still valid. The recovery model checks this rule
-(open).
+the slot at step 2, so a new sweep follows. The slot places its new markers
+only after every marker of the earlier round has returned, because a slice
+keeps one pending bit per queue and slot and an old marker leaving would
+otherwise clear the bit of a new one (M1). The slot is therefore freed only
+by markers placed after its last sweep, and every stale cell of the earlier
+rounds has been marked by that sweep or leaves with the drop bit whether or
+not the slot is still valid. ``model/recovery_msgs.m`` checks this rule.
 
 12.5 Sweep Budget
 -----------------
 
 A sweep reads 128 words in each memory, one word a slot, and a slot comes
 every fourth cycle, so it takes 128 x 4 = 512 cycles. The start, the
-alignment to the first slot and the last mark add a few cycles, which gives
-about 520 against the limit of 600. The bank choice cannot starve the sweep,
-because the sweep owns both read ports in its slots however the cells are
-spread over the two memories.
+alignment to the first slot and the last mark add about 4 cycles. The
+bench measures 516 cycles against the limit of 600 (``+test=sweep``).
+
+A slot that joins a running sweep at word ``w`` sees words ``w`` to 127 and
+then words 0 to ``w - 1`` of a new pass. The restart between the passes
+(the sequencer sees busy low, starts again and waits for the first slot)
+adds about 9 cycles, so the slot spends about 525 cycles in its sweep
+wherever it joins. The bank choice cannot starve the sweep, because the
+sweep owns both read ports in its slots however the cells are spread over
+the two memories.
 
 12.6 Readmission Budget
 -----------------------
@@ -892,99 +1076,282 @@ containment to readmission is derived below.
 Step                                                            Cycles
 =============================================================== ==========
 request seen in the core to slot taken                          3
-update broadcast (holding buffer drain up to 16, read, write)   21
-sweep                                                           520
-marker placement to the first sample of ``pending``             3
+update broadcast (pin register, holding buffer drain up to 16,  22
+read, write, done)
+sweep, joined at any word                                       about 525
+end of the sweep to the first sample of ``pending``             6
 drain of 2,048 cells for one output                             2,048
-last marker to the slot freed                                   5
-``TBL_ADMIT`` broadcast                                         21
-total                                                           about 2,620
+last marker granted to the slot freed                           5
+``TBL_ADMIT`` broadcast                                         22
+total                                                           about 2,630
 =============================================================== ==========
 
-This leaves about 380 cycles against the limit of 3,000. Steps 1 to 3 take
-about 545 cycles, within the 930 that the drain leaves. The drain preference
+This leaves about 370 cycles against the limit of 3,000. Steps 1 to 3 take
+about 550 cycles, within the 920 that the drain leaves. The drain preference
 keeps new traffic of another class behind the markers from slowing the
-queues that hold them. Note that a containment whose update ends just after
-another slot's sweep has started waits up to about 520 more cycles for the
-next sweep, which brings the worst case to about 3,140 cycles. This case is
-open (section 15).
+queues that hold them. Before the sweep join, a containment whose update
+ended just after another slot's sweep had started waited up to about 520
+more cycles for the next sweep, about 3,140 in all (D1). With the join that
+containment takes the same path as any other, so the total above is the
+worst case of a single containment.
 
-13 Cases Found by the Reviews
-=============================
+A sweep started for a later containment while this drain runs closes one
+grant cycle in four for every output, which adds 128 cycles a sweep. Two such
+sweeps bring the total to about 2,890 cycles. Three, which need three
+further containments spread over the 2,048 cycles of the drain, bring it to
+about 3,020. This case is open (D9).
 
-The plan was reviewed twice before design work, and three more faults were
-found while the budgets and rules of this specification were derived. Each
-case is listed below with the section that holds its rule. The design review
-table gives each case's failing example and the test or run that covers it.
+The bench's ``+test=readmit`` fills seven buffers for one output (1,792
+cells), because the eighth port sends the probe flits that time the
+readmission, and measures 2,326 cycles from the ``CONTAIN`` write, APB
+crossing included.
 
-====== ===================================================== ==========
-Case   Rule                                                  Section
-====== ===================================================== ==========
-R1     2-bit counts and grants in flight                     4.2
-R2     table operations through the holding buffer           3.4
-R3     tail descriptor in flops, one write per enqueue       3.6
-R4     sweep slots on both read ports                        3.8, 12.5
-R5     output states, counter loaded at UP only              4.3
-R6     drain preference in both allocator stages             4.2
-R7     one slot per endpoint, per-port readmission flag      12
-R8     registered slice reset                                2
-R9     table walk after a core reset                         10.1
-R10    140 um spine, one-track pin spacing                   6.4
-R11    530 ps top budget, LVT, optional request register     7.3
-R12    2,048 cells in the readmission budget                 12.6
-S1     credits bounded by cells outside the fullest bank     3.5
-S2     holding buffer, operation never waits for the MAC     3.4
-S3     sweep compares tail flops, skips free cells           3.8
-S4     one marker bit per slot                               3.9
-S5     stale cells leave with the drop bit                   3.7, 3.8
-S6     ``mac_core_ready`` through reset and walk             10.1
-D1     readmission behind a running sweep, open              12.6
-D2     a containment cancels a waiting readmission           12.2
-D3     APB read data held through a core reset               4.5
-====== ===================================================== ==========
+13 Cases Found by the Reviews and the Models
+============================================
+
+The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
+faults were found while the budgets of this specification were derived (D1
+to D3), in synthesis, placement and the bench (D4 to D8), and by the
+protocol models (M1 to M5). Each case is listed below with the section that
+holds its rule. The design review gives each case's failing example, its
+fix and the test or run that covers it.
+
+====== ======================================================= ===========
+Case   Rule                                                    Section
+====== ======================================================= ===========
+R1     3-bit reports, grants in flight counted                 3.6, 4.2
+R2     table operations through the holding buffer             3.4
+R3     tail descriptor in flops, one write per enqueue         3.6
+R4     sweep slots on both read ports                          3.8, 12.5
+R5     output states, counter loaded at UP only                4.3
+R6     drain preference in both allocator stages               4.2
+R7     one slot per endpoint, per-port readmission flag        12
+R8     registered slice reset                                  2, 3.10
+R9     table walk after a core reset                           10.1
+R10    140 um spine, one-track pin spacing                     6.4
+R11    530 ps top budget, LVT, request register                7.3, 4.2
+R12    2,048 cells in the readmission budget                   12.6
+S1     credits bounded by cells outside the fullest bank       3.5
+S2     holding buffer, operation never waits for the MAC       3.4
+S3     sweep compares tail flops, skips free cells             3.8
+S4     one marker bit per slot                                 3.9
+S5     stale cells leave with the drop bit                     3.7, 3.8
+S6     ``mac_core_ready`` through reset and walk               10.1
+D1     a late slot joins the running sweep                     12.2, 12.5
+D2     a containment cancels a waiting readmission             12.2
+D3     APB read data held through a core reset                 4.5
+D4     allocator over three edges, first flit 13               4.2, 5.1
+D5     allocator cells not fenced                              6.3
+D6     a flop at every slice input                             3.10
+D7     table word built from constant entry slices             3.4
+D8     APB bridge waits for its synchronizers after reset      4.5, 10.2
+D9     sweeps of later containments during a drain, open       12.6
+M1     new markers only after the earlier ones are home        12.2, 12.4
+M2     a containment clears queued and pending readmissions    12.2
+M3     a placement with an enqueue marks the new tail          3.9
+M4     a placement with the last dequeue places nothing        3.9
+M5     a sweep slot after word 127 is ignored                  3.8
+====== ======================================================= ===========
 
 14 Verification
 ===============
 
+14.1 Testbench
+--------------
+
 The reference model and the self-checking top-level testbench are written
 from this specification, and the slice is tested where it stands in the top.
-The testbench prints the figures below, which the sign-off limits hold as
-goals.
+The scoreboard checks every flit that a MAC takes: it was sent, once, in the
+order of its queue, with its data and sideband intact, at the port of its
+route and with the endpoint's epoch. It also checks that no flit of a
+contained endpoint is delivered after readmission, that no flit of a healthy
+endpoint is lost and that every routed flit arrives. The MAC models send
+only on a credit and flag more than 16 receive credits and a transmit
+buffer overflow. Every run ends with a drain, a check that each idle MAC
+holds 16 receive credits and each output with its link up runs at 98% or
+more, and a check of the drop counters. The twelve runs are listed below.
 
-======================== ========= ===============================================
-Figure line              Goal      Run
-======================== ========= ===============================================
-``line_rate_pct``        >= 99.0   every MAC offers a flit each cycle to a
-                                   permutation that changes every 1,024 flits,
-                                   at least 10,000 cycles
-``first_flit_cycles``    <= 13     single flits, no contention
-``sweep_cycles``         <= 600    sweep at full load
-``readmit_cycles``       <= 3,000  containment at full load, no blocked queue
-======================== ========= ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Load and checks
+   * - ``+test=workload``
+     - every MAC offers a flit each cycle to a permutation that changes every
+       1,024 flits, all four classes, 10,240 cycles after a 400-cycle warm-up
+       (``line_rate_pct``)
+   * - ``+test=first_flit``
+     - register map, holes and read-only registers, lone flits from every
+       port (``first_flit_cycles``), unrouted flits dropped and counted
+   * - ``+test=sweep``
+     - containment under full load, sweep span from the gaps that the sweep
+       slots leave in every output (``sweep_cycles``)
+   * - ``+test=readmit``
+     - seven ports fill their buffers for one output in class 0, class 1
+       traffic follows the markers, APB containment of that output's
+       endpoint (``readmit_cycles``), ``TX_DROP`` at least the stale cells
+       freed
+   * - ``+test=link``
+     - held fault on a busy port with its interrupt, four links down while a
+       fifth endpoint is contained over APB (a second ``CONTAIN`` refused),
+       a link fault followed by an APB containment of the same endpoint
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic, in mid-recovery and with
+       ``test_mode`` high, an access in flight and one in the first cycle
+       after the release, MAC credits dropped, routes reprogrammed
+   * - ``+test=apb_reset``
+     - ``apb_presetn`` alone in a transfer, between transfers with an access
+       at once after the release, and during table accesses, interrupts
+       cleared by writing ones
+   * - ``+test=random +seed=1``
+     - random traffic and rates, unrouted flits, a random epoch field from
+       the MAC, slow MACs, three rounds of up to three containments
+   * - ``+test=spread``
+     - one MAC over four outputs, one flit every fourth cycle per queue,
+       then mixed patterns
+   * - ``+test=congest``
+     - seven ports into a slow output and a fast one, buffers full
+   * - ``+test=idle_update``
+     - containment with every MAC idle and holding 16 credits, then five
+       containments with flits racing the update at different offsets
+   * - ``+test=multi``
+     - two slots' markers on one tail cell of a slow queue, a second marker
+       behind the first, twenty containments with stale cells for a busy
+       output
+
+14.2 Figures
+------------
+
+The testbench prints the figures below, which the sign-off limits hold as
+goals. Each was measured by the run named, within ``signoff run
+signoff/hrs_top.toml --only lock,design,bench`` on the RTL of commit
+01463af, in which all twelve runs pass.
+
+======================== ========= ============ ========================
+Figure line              Goal      Measured     Run
+======================== ========= ============ ========================
+``line_rate_pct``        >= 99.0   100.00       ``+test=workload``
+``first_flit_cycles``    <= 13     13           ``+test=first_flit``
+``sweep_cycles``         <= 600    516          ``+test=sweep``
+``readmit_cycles``       <= 3,000  2,326        ``+test=readmit``
+======================== ========= ============ ========================
+
+14.3 Protocol Models
+--------------------
 
 The recovery protocol is model-checked in Murphi at the smallest size at
-which requests collide. ``model/recovery_msgs.m`` models the messages between
-the sequencer and the slices and checks ownership (one slot per endpoint),
-data (no stale flit delivered, no fresh flit dropped), order within a queue
-and progress to readmission. It leaves out route writes from APB, changes of
-``PORT_EP``, resets, the allocator's round robin and drain preference, and
-epoch wrap (it uses four epochs). ``model/ingress_dequeue.m`` models the slice
-pipeline cycle by cycle with the lookup racing an update, the tail bypass, the
-sweep's slots, the sweep reading a word written at the same edge, the mark
-bits and the per-slot markers. Both models are being written and their
-results are open.
+which requests collide. Both models pass with no error found, and
+``make model`` takes 5 min 15 s. The results are given below.
 
-The project's own scripts measure tap spread, skew, insertion delay, the
+==================================== ============ ======= ==============
+Model                                States       Time    Result
+==================================== ============ ======= ==============
+``model/recovery_msgs.m``            2,615,174    100 s   no error found
+``model/ingress_dequeue.m``          1,175,369    132 s   no error found
+==================================== ============ ======= ==============
+
+``model/recovery_msgs.m`` models the messages between the sequencer and
+the slices with two slices, two slots, three endpoints and two cells a slice,
+and up to three containment events (APB writes and link faults). It checks
+one slot per endpoint, that no stale flit is delivered after readmission and
+no fresh flit is dropped, that no endpoint is readmitted while an unmarked
+stale cell of it is queued, that no slot is freed with its marker queued,
+that transmit credits are conserved, and that every containment ends in a
+readmission. It leaves out route writes from APB, changes of ``PORT_EP``,
+resets, the allocator's round robin and drain preference, and epoch wrap (it
+uses three epochs). Ingress, crossbar, egress and the MAC act in one step,
+and so does a slice's sweep, so the sweep join of section 12.2 is not in
+this model.
+
+``model/ingress_dequeue.m`` models one slice cycle by cycle, with one queue,
+four cells in two descriptor words per memory, two endpoints and two slots.
+It covers the holding buffer and the lookup racing an update, the receive
+credit rule, the tail bypass and the one-cycle chase, the sweep's slots
+(any superset of one in four), a sweep reading a word written at the same
+edge, the mark bits and the per-slot markers. It checks that every credited
+flit finds a cell, that no grant reaches an empty queue, queue order, that
+the sweep marks no fresh flit and no cell allocated at the same edge, that a
+pending marker is always queued, and that every slot is readmitted. It
+leaves out bank steering (so the rule of section 3.5 is checked against all
+free cells), the crossbar and egress, the allocator's report delay, a second
+queue, slot reuse and epoch wrap (each endpoint is contained once).
+
+The models found M1 to M5 (section 13). Each is a rule of this
+specification and of the RTL.
+
+14.4 RTL Assertions
+-------------------
+
+The RTL carries the assertions below. All of them hold in the twelve runs
+of a bench build with assertions enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Assertions
+   * - ``route_table``
+     - ``lookup_off_busy_port``, ``one_operation_at_a_time``
+   * - ``ingress``
+     - ``flit_holds_credit``, ``hold_never_overflows``
+   * - ``cell_alloc``
+     - ``write_to_free_cell``, ``free_of_used_cell``,
+       ``write_off_read_bank``, ``count_matches_map_0`` to ``_3``
+   * - ``cell_buffer``
+     - ``no_read_and_write_in_one_bank``
+   * - ``voq``
+     - ``grant_to_busy_queue``
+   * - ``dequeue``
+     - ``no_grant_in_sweep_slot``, ``tail_chase_has_next``
+   * - ``allocator``
+     - one match per output and per source, one select per crossbar
+       output, one-hot offers, counter at most 16, no grant at zero credit
+       in UP, no grant in FLUSH, no return beyond 16
+   * - ``recovery_seq``
+     - one table operation at a time, done only from a slice in the
+       operation, no ``CONTAIN`` taken while one waits, no slot both
+       restarted and taken, the sweep copy's busy equal to every slice's
+       ``sts_sweep_busy``
+
+14.5 Layout
+-----------
+
+The placed figures are given below. Setup is at SS with 5% OCV in the
+``func`` constraints, and hold at FF. They leave out the paths through the
+unstitched lock-up latches (section 9), which the stitched design does not
+have. The slice figures include paths through the SRAM macros and are
+estimates, because the macro views are typical only and carry a 10% derate.
+
+================================= ============ ============ =============================
+Level and run                     Setup WNS    Hold WNS     Note
+================================= ============ ============ =============================
+slice, R04                        0.0 ps       +1.7 ps      57.7% placed, estimate
+top, R06                          -84.6 ps     +3.4 ps      one-stage allocator
+top, pipelined allocator          0.0 ps       not recorded worst real path +27.8 ps
+================================= ============ ============ =============================
+
+No clock tree has been built, so every figure above uses ideal clocks. The
+project's own scripts measure tap spread, skew, insertion delay, the
 hold-buffer share (under 10% of cell area), the SLVT share (at most 35% of
 cells), slice utilization, channel widths (plain channels at most 12 um) and
 chain lengths, and run flat timing of both levels in every mode and at both
-corners on all eight placements.
+corners on all eight placements. In R04 the SLVT share of the slice's cells
+is 17.2%, and the top floorplan has 10 um plain channels (R06).
 
-15 Open Items
+15 Limits at RTL Freeze
+=======================
+
+The slice outline (175.109 x 109.848 um, 54% utilization at ``NUM_TC`` 4)
+and the top die (740.436 x 369.696 um, spine from y = 114.848 to 254.848,
+``clk`` at x = 370.2 on the north edge) join the limits when the RTL is
+frozen. The RTL has not been frozen.
+
+16 Open Items
 =============
 
-The items below are open. The RTL, the models and the testbench are being
-written, so no figure in this specification has been measured yet.
+The items below are open.
 
 .. list-table::
    :header-rows: 1
@@ -992,17 +1359,29 @@ written, so no figure in this specification has been measured yet.
 
    * - Item
      - Closed by
-   * - ``NUM_TC`` from the first synthesis
-     - trial synthesis at 1 to 4
-   * - slice outline and top die area at RTL freeze
-     - first synthesis, then freeze
-   * - spine cut of 58%
-     - first global route of the top
-   * - ``K`` and chain lengths
+   * - RTL freeze, after which the outline and die become limits
+     - declaration of the freeze
+   * - scan stitching, ``K`` and chain lengths, shift simulation
      - first scan insertion
-   * - readmission of a containment that waits for a running sweep (about
-       3,140 cycles)
-     - to be decided, for example a sweep that a late slot joins at its
-       current word
-   * - restart rule of section 12.4
-     - ``model/recovery_msgs.m``
+   * - clock trees of both levels, tap spread, skew, insertion delay, hold
+       buffers
+     - clock tree synthesis
+   * - routing of both levels, overflow, DRC, the spine cut of at most 64%
+     - first global and detailed route
+   * - flat timing of both levels in every mode and corner, including the
+       ``rst_n`` paths
+     - the project's flat timing on extracted parasitics
+   * - static IR drop at sign-off
+     - sign-off run of each level
+   * - figures through the SRAM macros (typical-only views, 10% derate)
+     - views at SS and FF, otherwise they remain estimates
+   * - epoch wrap (4-bit epoch, not checked by either model)
+     - a model with the full epoch range, or a bound on the containments
+       of one endpoint within a recovery
+   * - ``PORT_EP[p]`` changed while a readmission waits on port ``p``
+       (section 12.3)
+     - a rule that keeps the endpoint with the pending readmission
+   * - sweeps of later containments during a drain (D9, section 12.6)
+     - to be decided
+   * - M1, M2 and M4 at cycle level in the bench
+     - directed runs (section 13 of the design review)
