@@ -1,5 +1,5 @@
 ===================================
-R03, R05-R07 Top allocator timing
+R03, R05-R08 Top allocator timing
 ===================================
 
 1. Failure
@@ -37,9 +37,30 @@ the request register's input. The allocator closed, but the crossbar's AND-OR
 cells were pushed west of the region and its slice-to-slice paths lost
 446 ps. The fence was removed.
 
-3. Next
-=======
+3. Pipelined allocator (R08)
+============================
 
-The allocator gets a register between its two stages, so that the spine
-crossing and the second stage have a cycle of their own. First-flit latency
-then becomes 13 cycles, the specification's limit.
+A register between the two stages now holds each source's offer, so the
+first stage runs beside its slice's pins and the spine crossing with the
+second stage has the next cycle. The exact transmit-credit check moved to
+the second stage; the first stage keeps a hint that can be one grant late.
+With four grants in flight the request register holds "count above the two
+older grants by at least 1, 2 and 3". First-flit latency is 13 cycles, the
+specification's limit, and all twelve bench runs pass.
+
+The comparison below is read from the func-mode report of each run.
+
+================================  ===============  ============================
+Figure                            R06              R08
+================================  ===============  ============================
+Setup WNS, SS                     -84.6 ps         0.0 ps
+Setup TNS, SS                     -955.5 ps        0.0 ps
+Worst real path                   grant_valid      readmit_pending, +27.8 ps
+Hold WNS, FF                      +3.4 ps          -3.0 ps
+Synthesized cells, registers      25,604, 3,010    27,966, 3,538
+================================  ===============  ============================
+
+The 0.0 ps endpoints are the lock-up latches, which meet by borrowing. The
+hold miss of R08 is on the APB holding registers (``hold_addr``,
+``hold_write``, ``hold_wdata``) with ideal clocks, before any clock tree or
+hold repair. The allocator costs 528 more flops than R06.

@@ -21,6 +21,7 @@ R04    hrs_slice  placement     0.0         0.0          +1.7           n/a     
 R05    hrs_top    placement     -26.5       -133         none failing   n/a       n/a       3,322 (25,608 cells), abstract
 R06    hrs_top    placement     -84.6       -955.5       +3.4           n/a       n/a       real slice views
 R07    hrs_top    placement     -446.2      -167,089     +4.3           n/a       n/a       allocator fence, reverted
+R08    hrs_top    placement     0.0         0.0          -3.0           n/a       n/a       3,611 (27,966 cells)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Records
@@ -28,4 +29,4 @@ R07    hrs_top    placement     -446.2      -167,089     +4.3           n/a     
 
 The records below give the cause and fix of each run that decided
 something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
-``r03_top_allocator.rst`` (R03, R05 to R07).
+``r03_top_allocator.rst`` (R03, R05 to R08).
