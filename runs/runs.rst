@@ -24,7 +24,14 @@ R07    hrs_top    placement     -446.2      -167,089     +4.3           n/a     
 R08    hrs_top    placement     0.0         0.0          -3.0           n/a       n/a       3,611 (27,966 cells)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
-2. Records
+2. Pictures
+===========
+
+``hrs_slice_place.png`` shows the placed slice of R04 and
+``hrs_top_place.png`` the placed top of R08, both drawn from the run's DEF
+by ``scripts/layout_picture.tcl``.
+
+3. Records
 ==========
 
 The records below give the cause and fix of each run that decided
