@@ -132,6 +132,7 @@ package hrs_model_pkg;
     int                rx_drop_possible  [NUM_PORTS];
     int                sent_in_reset     [NUM_PORTS];
     int                delivered_to      [NUM_PORTS];
+    int                delivered_pair    [NUM_PORTS][NUM_PORTS];
     int                lost_to           [NUM_PORTS];
     int                lost_from         [NUM_PORTS];
     longint            last_latency;
@@ -514,6 +515,7 @@ package hrs_model_pkg;
       flits.delete(id);
       delivered_count++;
       delivered_to[port]++;
+      delivered_pair[flit.source][port]++;
       last_latency = now - flit.sent;
     endfunction
 

@@ -41,6 +41,7 @@ module hrs_tb;
   // endpoints from UNROUTED up have no route.
   localparam int ROUTE_DEPTH = 2;
   localparam int UNROUTED    = 1000;
+  localparam int SPARE_BASE  = 900;
   localparam int PERM_FLITS  = 1024;
   localparam int NUM_PERMS   = 16;
 
@@ -96,6 +97,8 @@ module hrs_tb;
   logic [NUM_PORTS-1:0]            mac_link_fault;
   logic [NUM_PORTS-1:0]            mac_core_ready;
 
+  logic                            scan_en;
+  logic [SCAN_CHAINS-1:0]          scan_in;
   logic [SCAN_CHAINS-1:0]          scan_out;
   logic                            scan_apb_out;
   logic                            test_mode;
@@ -127,8 +130,8 @@ module hrs_tb;
     .mac_link_fault  (mac_link_fault),
     .mac_core_ready  (mac_core_ready),
     .test_mode       (test_mode),
-    .scan_en         (1'b0),
-    .scan_in         ({SCAN_CHAINS{1'b0}}),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (scan_out),
     .scan_apb_in     (1'b0),
     .scan_apb_out    (scan_apb_out)
@@ -385,6 +388,8 @@ module hrs_tb;
   longint meter_cycles;
   longint meter_rx         [NUM_PORTS];
   longint meter_tx         [NUM_PORTS];
+  bit     starve_on;
+  longint starved          [NUM_PORTS];
   longint last_delivery;
   bit     gap_record;
   longint gap_cycles[$];
@@ -434,6 +439,12 @@ module hrs_tb;
       if (meter_on)
         meter_cycles++;
     end
+
+    // A flit waiting at the MAC without a receive credit
+    if (mac_enable && starve_on)
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (offer_valid[p] && !offer_ready[p])
+          starved[p]++;
 
     // Nothing may cross the MAC ports while the core is held in reset.
     if (!rst_n)
@@ -539,6 +550,66 @@ module hrs_tb;
     @(posedge clk);
     rst_n <= 1;
     wait_core_ready(3000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan chains
+  // --------------------------------------------------------------------------
+  // Each chain must repeat its own random stream after a fixed lag. The lag
+  // and the polarity are found in a window and then held over the rest of
+  // the shift. A netlist chain holds hundreds of flops and may leave through
+  // an inverting output, so neither the lag nor the polarity is assumed.
+  localparam int SCAN_LAG_MAX = 1024;
+  localparam int SCAN_WINDOW  = 64;
+  localparam int SCAN_STRETCH = 384;
+  localparam int SCAN_SHIFTS  = SCAN_LAG_MAX + SCAN_WINDOW + SCAN_STRETCH;
+
+  logic [SCAN_CHAINS-1:0] scan_sent [SCAN_SHIFTS];
+  logic [SCAN_CHAINS-1:0] scan_seen [SCAN_SHIFTS];
+
+  function automatic bit scan_match(int k, int lag, bit invert, int length);
+    for (int i = 0; i < length; i++)
+      if (scan_seen[lag + i][k] !== (scan_sent[i][k] ^ invert))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic check_scan();
+    int lag;
+    bit invert;
+    int lags[$];
+
+    test_mode = 1;
+    scan_en   = 1;
+    repeat (4) @(posedge clk);
+    for (int t = 0; t < SCAN_SHIFTS; t++) begin
+      @(posedge clk);
+      scan_seen[t] = scan_out;
+      scan_sent[t] = {$urandom, $urandom};
+      scan_in <= scan_sent[t];
+    end
+    @(posedge clk);
+    scan_en = 0;
+    scan_in <= '0;
+
+    for (int k = 0; k < SCAN_CHAINS; k++) begin
+      lag = -1;
+      for (int l = 0; l <= SCAN_LAG_MAX && lag < 0; l++)
+        for (int pol = 0; pol < 2 && lag < 0; pol++)
+          if (scan_match(k, l, 1'(pol), SCAN_WINDOW)) begin
+            lag    = l;
+            invert = 1'(pol);
+          end
+      if (lag < 0)
+        fail($sformatf("scan chain %0d does not repeat its input within %0d shifts", k, SCAN_LAG_MAX));
+      else if (!scan_match(k, lag, invert, SCAN_SHIFTS - lag))
+        fail($sformatf("scan chain %0d loses its stream after a lag of %0d shifts", k, lag));
+      else
+        lags.push_back(lag);
+    end
+    if (lags.size() == SCAN_CHAINS)
+      note($sformatf("scan chains repeat their input, chain 0 after %0d shifts", lags[0]));
+    test_mode = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -779,9 +850,41 @@ module hrs_tb;
     $display("FIGURE cycles %0d", cycle);
     if (rate < LINE_RATE_GOAL)
       fail($sformatf("line rate %0.2f%% below %0.1f%%", rate, LINE_RATE_GOAL));
+    table_ops_at_load(16);
     drain();
     check_credits();
     check_counters(1);
+  endtask
+
+  // A table operation holds the lookup for two cycles, and the flits that
+  // arrive meanwhile wait in the holding buffer. Credits must keep flowing
+  // while they wait, so a MAC that meets each operation with all of its
+  // credits back never runs dry. The traffic pauses before each operation
+  // to give them back.
+  task automatic table_ops_at_load(input int count);
+    int limit;
+    for (int p = 0; p < NUM_PORTS; p++)
+      starved[p] = 0;
+    for (int i = 0; i < count; i++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        gen_rate[p] = 0;
+      repeat (40) @(posedge clk);
+      for (int p = 0; p < NUM_PORTS; p++)
+        gen_rate[p] = 100;
+      repeat (4) @(posedge clk);
+      starve_on = 1;
+      route(SPARE_BASE + i, i % NUM_PORTS);
+      repeat (60) @(posedge clk);
+      starve_on = 0;
+    end
+    for (int p = 0; p < NUM_PORTS; p++)
+      note($sformatf("port %0d: %0d cycles without a receive credit around %0d table operations",
+                     p, starved[p], count));
+    limit = count / 2;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (starved[p] > limit)
+        fail($sformatf("port %0d waited %0d cycles for receive credits around %0d table operations",
+                       p, starved[p], count));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1197,6 +1300,7 @@ module hrs_tb;
 
   task automatic run_core_reset();
     int endpoint;
+    check_scan();
     reset_all();
     program_routes();
     attach(0, endpoint_of(0, 1));
@@ -1402,8 +1506,41 @@ module hrs_tb;
     drain(8000);
     for (int p = 0; p < NUM_PORTS; p++)
       gen_endpoints[p].delete();
+    share_output(5, 1400);
     check_credits();
     check_counters(1);
+  endtask
+
+  // Every other source sends to one output at full rate, and each must get
+  // its fair share of the output within a tenth.
+  task automatic share_output(input int out, input int window);
+    int start  [NUM_PORTS];
+    int taken  [NUM_PORTS];
+    int total;
+    int fair;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != out)
+        set_mode(p, GEN_FIXED, out, -1);
+    repeat (300) @(posedge clk);
+    for (int p = 0; p < NUM_PORTS; p++)
+      start[p] = model.delivered_pair[p][out];
+    repeat (window) @(posedge clk);
+    total = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      taken[p] = model.delivered_pair[p][out] - start[p];
+      total   += taken[p];
+    end
+    fair = total / (NUM_PORTS - 1);
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != out)
+        note($sformatf("output %0d: %0d flits from source %0d", out, taken[p], p));
+    if (total * 100 < window * 98)
+      fail($sformatf("output %0d took %0d flits in %0d cycles from %0d sources", out, total, window,
+                     NUM_PORTS - 1));
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (p != out && (taken[p] * 10 < fair * 9 || taken[p] * 10 > fair * 11))
+        fail($sformatf("source %0d took %0d of %0d flits at output %0d", p, taken[p], total, out));
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1416,7 +1553,7 @@ module hrs_tb;
     longint start;
     reset_all();
     program_routes();
-    endpoint = endpoint_of(2, 0);
+    endpoint = endpoint_of(0, 1);
     healthy  = endpoint_of(6, 0);
     repeat (100) @(posedge clk);
     for (int p = 0; p < NUM_PORTS; p++)
@@ -1446,6 +1583,8 @@ module hrs_tb;
       wait_readmitted(endpoint, READMIT_GOAL);
     end
     drain();
+    for (int s = 0; s < NUM_PORTS; s++)
+      check_entry(endpoint, s, 1);
     gen_endpoints[5].delete();
     check_credits();
     check_counters(0);
@@ -1525,8 +1664,65 @@ module hrs_tb;
     repeat (100) @(posedge clk);
     output_rate(3, 300, 98);
     drain();
+    slow_markers(4, 6);
+    stale_tails(3, 7);
     check_credits();
     check_counters(0);
+  endtask
+
+  // All four slots place their markers behind one slow queue, so none of
+  // the four endpoints may be readmitted before that queue has drained.
+  // The last slot is checked first.
+  task automatic slow_markers(input int source, input int out);
+    int group[$];
+    bit busy;
+    bit in_slot;
+    drain_interval[out] = 64;
+    for (int i = 0; i < 100; i++)
+      send_one(source, endpoint_of(out, 2), 1);
+    repeat (200) @(posedge clk);
+    for (int k = 0; k < NUM_SLOTS; k++) begin
+      group.push_front(endpoint_of(k, 3));
+      contain(endpoint_of(k, 3));
+    end
+    repeat (1000) @(posedge clk);
+    foreach (group[i]) begin
+      recovery_busy(group[i], busy, in_slot);
+      if (!busy)
+        fail($sformatf("endpoint %0d readmitted while its markers wait behind a slow queue", group[i]));
+    end
+    drain_interval[out] = 1;
+    foreach (group[i])
+      wait_readmitted(group[i], 4000);
+    drain();
+  endtask
+
+  // A long, slow queue ends in a cell of an endpoint that is contained next,
+  // and the sweep must mark that tail and nothing else. The containment is
+  // repeated on a new stale tail each time, which restarts the same slot.
+  task automatic stale_tails(input int source, input int out);
+    int stale;
+    int healthy;
+    stale   = endpoint_of(out, 0);
+    healthy = endpoint_of(out, 4);
+    route(healthy, out);
+    drain_interval[out] = 32;
+    gen_endpoints[source] = '{healthy};
+    set_mode(source, GEN_FIXED, out, 0);
+    repeat (500) @(posedge clk);
+    for (int round = 0; round < 6; round++) begin
+      gen_mode[source] = GEN_IDLE;
+      send_one(source, stale, 0);
+      while (directed[source].size() > 0 || offer_valid[source])
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      contain(stale);
+      repeat (700) @(posedge clk);
+    end
+    gen_endpoints[source].delete();
+    drain_interval[out] = 1;
+    wait_readmitted(stale, 6000);
+    drain();
   endtask
 
   // ==========================================================================
@@ -1546,7 +1742,11 @@ module hrs_tb;
     gen_dirty_epoch = 0;
     mac_link_fault  = '0;
     test_mode       = 0;
+    scan_en         = 0;
+    scan_in         = '0;
+    starve_on       = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
+      starved[p]        = 0;
       gen_mode[p]       = GEN_IDLE;
       gen_dest[p]       = 0;
       gen_tc[p]         = 0;
@@ -1572,11 +1772,11 @@ module hrs_tb;
     make_perms();
 
     case (test)
-      "workload":    max_cycles = 20000;
+      "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
       "readmit":     max_cycles = 20000;
       "link":        max_cycles = 40000;
-      "multi":       max_cycles = 40000;
+      "multi":       max_cycles = 60000;
       "random":      max_cycles = 45000;
       default:       max_cycles = 25000;
     endcase
