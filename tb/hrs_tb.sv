@@ -68,6 +68,14 @@ module hrs_tb;
   end
 
   initial cycle = 0;
+
+  // Both resets fall before the first clock edge, so the reset synchronizers
+  // clear at once whatever state the registers start in.
+  initial begin
+    #0.1;
+    rst_n       = 0;
+    apb_presetn = 0;
+  end
   always @(posedge clk)
     cycle <= cycle + 1;
 
@@ -1736,8 +1744,8 @@ module hrs_tb;
     gap_record   = 0;
     reset_age    = 0;
     mac_enable   = 0;
-    rst_n        = 0;
-    apb_presetn  = 0;
+    rst_n        = 1;
+    apb_presetn  = 1;
     last_delivery = 0;
     gen_dirty_epoch = 0;
     mac_link_fault  = '0;

@@ -6,6 +6,7 @@ module cell_alloc
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      check_rst_n,
 
   // Write cycle
   input  logic                      write_valid,
@@ -184,7 +185,7 @@ module cell_alloc
   endfunction
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       write_to_free_cell: assert (!(write_valid) || (free_map[write_cell]));
       free_of_used_cell: assert (!(free_valid) || (!free_map[free_cell]));
       write_off_read_bank: assert (!(|(bank_write & read_onehot)));

@@ -6,6 +6,7 @@ module cell_buffer
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_rst_n,
 
   // Write from ingress
   input  logic [NUM_BANKS-1:0]        bank_write,
@@ -58,7 +59,7 @@ module cell_buffer
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       no_read_and_write_in_one_bank: assert (!(|(read_here & bank_write)));
     end
   end

@@ -6,6 +6,7 @@ module dequeue
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            check_rst_n,
   input  logic                            scan_en,
 
   // Grant from the allocator
@@ -183,7 +184,7 @@ module dequeue
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       no_grant_in_sweep_slot: assert (!(read_valid & sweep_read));
       tail_chase_has_next: assert (!((chase & last_was_tail)) || (last_enq_hit));
     end

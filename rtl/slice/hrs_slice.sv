@@ -195,6 +195,7 @@ module hrs_slice
   route_table u_route_table (
     .clk              (clk),
     .rst_n            (unit_rst_n[0]),
+    .check_rst_n      (rst_n),
     .lookup_valid     (lookup_valid),
     .lookup_endpoint  (lookup_endpoint),
     .hold_empty       (hold_empty),
@@ -218,6 +219,7 @@ module hrs_slice
   ingress u_ingress (
     .clk             (clk),
     .rst_n           (unit_rst_n[1]),
+    .check_rst_n     (rst_n),
     .scan_en         (scan_en),
     .mac_rx_valid    (mac_rx_valid),
     .mac_rx_data     (mac_rx_data),
@@ -255,6 +257,7 @@ module hrs_slice
   cell_alloc u_cell_alloc (
     .clk                (clk),
     .rst_n              (unit_rst_n[2]),
+    .check_rst_n        (rst_n),
     .write_valid        (enq_valid),
     .read_valid         (read_valid),
     .read_bank          (read_cell[CELL_W-1 -: 2]),
@@ -270,6 +273,7 @@ module hrs_slice
   cell_buffer u_cell_buffer (
     .clk                (clk),
     .rst_n              (unit_rst_n[2]),
+    .check_rst_n        (rst_n),
     .bank_write         (bank_write),
     .bank_write_address (bank_write_address),
     .write_data         (enq_data),
@@ -304,6 +308,7 @@ module hrs_slice
   voq u_voq (
     .clk                  (clk),
     .rst_n                (unit_rst_n[3]),
+    .check_rst_n          (rst_n),
     .enq_valid            (enq_valid),
     .enq_queue            (enq_queue),
     .enq_sideband         (enq_sideband),
@@ -332,6 +337,7 @@ module hrs_slice
   dequeue u_dequeue (
     .clk                  (clk),
     .rst_n                (unit_rst_n[4]),
+    .check_rst_n          (rst_n),
     .scan_en              (scan_en),
     .alloc_grant_valid    (alloc_grant_valid),
     .alloc_grant_queue    (alloc_grant_queue),

@@ -6,6 +6,7 @@ module ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_rst_n,
   input  logic                  scan_en,
 
   // MAC receive
@@ -232,7 +233,7 @@ module ingress
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       flit_holds_credit: assert (!rx_valid || credit_held);
       hold_never_overflows: assert (!(push & ~pop & (hold_count == 2'd2)));
     end

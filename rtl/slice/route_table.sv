@@ -6,6 +6,7 @@ module route_table
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  check_rst_n,
 
   // Lookup from ingress
   input  logic                  lookup_valid,
@@ -196,7 +197,7 @@ module route_table
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       lookup_off_busy_port: assert (!(lookup_valid) || (!port_busy));
       one_operation_at_a_time: assert (!tbl_valid || !(op_pending | op_write));
     end

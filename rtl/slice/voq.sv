@@ -6,6 +6,7 @@ module voq
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             check_rst_n,
 
   // Enqueue in the write cycle
   input  logic                             enq_valid,
@@ -252,7 +253,7 @@ module voq
   // Assertions
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       grant_to_busy_queue: assert (!(read_valid) || (!read_empty));
     end
   end

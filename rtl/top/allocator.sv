@@ -367,7 +367,7 @@ module allocator
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (rst_n && rst_n_q) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         assert (at_most_one(match[o]));
         assert (at_most_one(xbar_select[o*NUM_PORTS +: NUM_PORTS]));

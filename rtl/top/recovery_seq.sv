@@ -652,7 +652,7 @@ module recovery_seq
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (rst_n && rst_n_q) begin
       assert (!(issue && op_busy));
       assert ((sts_tbl_done & ~(op_target & ~op_seen & {NUM_PORTS{op_busy}})) == '0);
       assert (!(contain_write && apb_pending));
