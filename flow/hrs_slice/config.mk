@@ -88,3 +88,9 @@ export POST_CTS_TCL           = $(HRS_ROOT)/flow/hrs_slice/cts_repair.tcl
 export TREE_SDC_FILE          = $(HRS_ROOT)/constraints/hrs_slice_flow.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/flow/hrs_slice/route_repair.tcl
+export ROUTED_HOLD_MARGIN     = 3
