@@ -152,6 +152,7 @@ SLICE_SEN_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/scan_enable,flow/hrs_s
 SLICE_CTS_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/cts,$(SLICE_CONFIG) \
     $(addprefix flow/hrs_slice/,cts_prepare.tcl cts_repair.tcl))
 SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_STAMPS)/route,$(SLICE_CONFIG))
+SLICE_DRT_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/detail_route,flow/hrs_slice/route_repair.tcl)
 SLICE_FINAL_STAMP := $(call content_stamp,$(SLICE_STAMPS)/final,$(SLICE_CONFIG))
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_SCAN_STAMP)
@@ -167,7 +168,7 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_STAMP)
 	$(SLICE_FLOW) do-5_1_grt
 	$(SLICE_TREE_SDC_STUB) $(@D)/5_1_grt.sdc
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_DRT_STAMP)
 	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def &: $(SLICE_RESULTS)/5_route.odb $(SLICE_FINAL_STAMP)
