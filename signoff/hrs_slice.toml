@@ -56,3 +56,25 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The registers become scan flops after the floorplan, and the chains are
+# stitched after the first placement, so scan_in and scan_out are rewired
+# in the layout alone.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the registers after the floorplan and the chains are stitched by location after the first placement"
+
+[[allow]]
+what   = "latch"
+names  = ["g_lockup*"]
+reason = "scan lock-up latches (DLLx1, open while clk is low) end each chain, so that the next slice's first flop takes the data half a shift cycle later"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mac_rx_sideband[12]", "mac_rx_sideband[13]", "mac_rx_sideband[14]", "mac_rx_sideband[15]"]
+reason = "the MAC drives the epoch field of its sideband as 0 and ingress stamps the table's epoch in its place, so these bits are never read"

@@ -61,3 +61,11 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["mac_rx_sideband[12]", "mac_rx_sideband[13]", "mac_rx_sideband[14]", "mac_rx_sideband[15]", "mac_rx_sideband[28]", "mac_rx_sideband[29]", "mac_rx_sideband[30]", "mac_rx_sideband[31]", "mac_rx_sideband[44]", "mac_rx_sideband[45]", "mac_rx_sideband[46]", "mac_rx_sideband[47]", "mac_rx_sideband[60]", "mac_rx_sideband[61]", "mac_rx_sideband[62]", "mac_rx_sideband[63]", "mac_rx_sideband[76]", "mac_rx_sideband[77]", "mac_rx_sideband[78]", "mac_rx_sideband[79]", "mac_rx_sideband[92]", "mac_rx_sideband[93]", "mac_rx_sideband[94]", "mac_rx_sideband[95]", "mac_rx_sideband[108]", "mac_rx_sideband[109]", "mac_rx_sideband[110]", "mac_rx_sideband[111]", "mac_rx_sideband[124]", "mac_rx_sideband[125]", "mac_rx_sideband[126]", "mac_rx_sideband[127]"]
+reason = "each MAC drives the epoch field of its sideband as 0 and the slice's ingress stamps the table's epoch in its place, so these bits are never read"
