@@ -29,15 +29,14 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Outputs leave a flop within 150 ps of the mean clock arrival, inputs reach
-# their capture 120 ps after the pin, and no output changes within 30 ps of
-# the clock.
+# Each mode sets $input_budget (pin to capture) and $output_budget (mean
+# clock arrival to pin). No output changes within 30 ps of the clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_max  [expr {$period - 120.0}]
+set input_max  [expr {$period - $input_budget}]
 set input_min  30.0
-set output_max [expr {$period - 150.0}]
+set output_max [expr {$period - $output_budget}]
 set output_min -30.0
 
 # Reset and control from the top

@@ -10,6 +10,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
 
+# Port budgets
+# 140 ps from an input pin to its capture and 150 ps from the clock to an
+# output pin leave the top about 510 ps for its wire and crossbar, after
+# uncertainty, clock variation and tap spread.
+set input_budget  140.0
+set output_budget 150.0
+
 source [file join [file dirname [info script]] hrs_slice_common.sdc]
 
 # ----------------------------------------------------------------------------

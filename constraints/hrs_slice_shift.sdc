@@ -10,6 +10,11 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
 
+# Port budgets
+# Shift runs every clock at 10 ns, and each side of a port takes half of it.
+set input_budget  5000.0
+set output_budget 5000.0
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------

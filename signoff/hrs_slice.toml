@@ -24,12 +24,12 @@ sdc  = ["constraints/hrs_slice_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets (the slice's own, met in all eight placements)
 # ----------------------------------------------------------------------------
-# func: 120 ps from an input pin to capture, 150 ps from the mean clock
+# func: 140 ps from an input pin to capture, 150 ps from the mean clock
 # arrival to an output pin, and no output change earlier than 30 ps
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.030, 0.7689]
+input_ns  = [0.030, 0.7489]
 output_ns = [-0.030, 0.7389]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
