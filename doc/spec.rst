@@ -358,8 +358,9 @@ over the queues, and ``alloc_drain[q]`` is the registered OR of
 Every slice output comes straight from a flop, and ``scan_out`` from a
 lock-up latch. Every input enters a flop at the pin with at most one gate in
 front. An SS scan flop needs 25 to 42 ps of setup, which after the 25 ps of
-uncertainty leaves about 50 ps of the 120 ps input budget for the port
-buffer and that gate. The rule sets the following details:
+uncertainty and the clock variation on the slice's own insertion delay
+leaves about 70 ps of the 140 ps input budget for the port buffer and that
+gate. The rule sets the following details:
 
 * Each ``ctl_`` input is registered at the pin before use, and so are
   ``alloc_grant_*``, ``mac_tx_credit`` and ``mac_link_fault``.
@@ -809,8 +810,11 @@ The clock targets and their budgets at SS are listed below.
 -----------------------------
 
 The slice port budgets, in every one of the eight placements, are 150 ps
-from the mean clock arrival to an output pin and 120 ps from an input pin to
-the capture setup, which section 3.10 meets with a flop at every pin. A
+from the mean clock arrival to an output pin and 140 ps from an input pin to
+the capture setup, which section 3.10 meets with a flop at every pin. The
+input budget was 120 ps until the routed slice missed it by 12.4 ps on 139
+input paths while its outputs held 6.4 ps (section 14.5), so 20 ps moved
+from the top to the slice. A
 slice output must not change earlier than 30 ps after the clock. The path
 from one slice's flop through the top to another slice's flop (the
 crossbar, and the allocator's stage-1 offers to stage 2) leaves the top the
@@ -821,11 +825,11 @@ Item                                                      ps
 ========================================================= ==========
 clock period                                              888.9
 slice output budget                                       -150
-slice input budget                                        -120
+slice input budget                                        -140
 setup uncertainty                                         -25
 5% OCV on about 430 ps of unshared latency, both sides    -43
 tap arrival spread                                        -20
-left for the top's wire, crossbar and allocator           about 530
+left for the top's wire, crossbar and allocator           about 510
 ========================================================= ==========
 
 About 165 ps of the insertion delay, from the pin to the root, is shared by
@@ -845,7 +849,7 @@ once, and the placed top meets setup (section 14.5).
 The MAC ports have 356 ps of outside delay for input and output, referenced
 to the mean clock arrival of the core's registers. An input therefore has
 888.9 - 356 - 25 = 508 ps from the top pin to the slice's capture, of which
-the slice takes 120 ps. An output has the same 508 ps from the slice's
+the slice takes 140 ps. An output has the same 508 ps from the slice's
 transmit flop to the top pin, of which the slice takes 150 ps. The APB ports
 have 5 ns of outside delay against ``apb_pclk``, and in ``shift`` every port
 has 5 ns.
@@ -1327,18 +1331,24 @@ estimates, because the macro views are typical only and carry a 10% derate.
 ================================= ============ ============ =============================
 Level and run                     Setup WNS    Hold WNS     Note
 ================================= ============ ============ =============================
-slice, R04                        0.0 ps       +1.7 ps      57.7% placed, estimate
-top, R06                          -84.6 ps     +3.4 ps      one-stage allocator
-top, pipelined allocator          0.0 ps       not recorded worst real path +27.8 ps
+slice, R04 (placed)               0.0 ps       +1.7 ps      57.7% placed, estimate
+top, R06 (placed)                 -84.6 ps     +3.4 ps      one-stage allocator
+top, R08 (placed)                 0.0 ps       -3.0 ps      worst real path +27.8 ps
+slice, R10 (routed, sign-off)     -5.3 ps      +1.1 ps      10 ``scan_out`` ports miss
+top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
 ================================= ============ ============ =============================
 
-No clock tree has been built, so every figure above uses ideal clocks. The
-project's own scripts measure tap spread, skew, insertion delay, the
-hold-buffer share (under 10% of cell area), the SLVT share (at most 35% of
-cells), slice utilization, channel widths (plain channels at most 12 um) and
-chain lengths, and run flat timing of both levels in every mode and at both
-corners on all eight placements. In R04 the SLVT share of the slice's cells
-is 17.2%, and the top floorplan has 10 um plain channels (R06).
+The placed figures use ideal clocks. R10 is the sign-off command's whole run
+of the routed slice: 25 checks pass, slack fails only on ten ``scan_out``
+ports (func mode, timed from the falling edge of their lock-up latches) and
+mutants stay open at 25 of 30. Its clock skew is 15.8 ps with 152.5 ps of
+insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
+17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
+power is the stated figure). The top has no clock tree yet, so the tap
+spread, skew and insertion delay of the H-tree, and flat timing of both
+levels, are still to be measured. In R11 the stitched scan hops between
+slices miss by 25.8 ps in func mode, a half-cycle path that only shift mode
+uses. The top floorplan has 10 um plain channels.
 
 15 Limits at RTL Freeze
 =======================

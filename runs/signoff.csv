@@ -1,0 +1,18 @@
+name,figure,value
+hrs_slice,bench_cycles,12131
+hrs_slice,bench_first_flit_cycles,13
+hrs_slice,bench_line_rate_pct,100
+hrs_slice,bench_readmit_cycles,2326
+hrs_slice,bench_sweep_cycles,516
+hrs_slice,cell_area_um2,3716.84
+hrs_slice,core_area_um2,18890.5
+hrs_slice,die_area_um2,19240.2
+hrs_slice,excepted_endpoints,0
+hrs_slice,exceptions,4
+hrs_slice,hold_slack_ns,0.001113
+hrs_slice,period_ns,0.8889
+hrs_slice,power_mw,74.5692
+hrs_slice,setup_slack_ns,-0.005264
+hrs_slice,synth_cells,18741
+hrs_slice,timed_endpoints,23100
+hrs_slice,wire_length_um,308278
