@@ -207,7 +207,8 @@ stated in its row and collected in section 4.
 ============================
 
 Deriving the specification's budgets turned up D1 to D3 and D9. Synthesis,
-placement, the sign-off command's checks and the bench turned up D4 to D8.
+placement, routing, the sign-off command's checks and the bench turned up
+D4 to D8 and D10 to D13.
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +321,36 @@ placement, the sign-off command's checks and the bench turned up D4 to D8.
      - serious
      - Open.
      - none. The case is derived in section 12.6 of the specification.
+   * - D10
+     - The routed slice missed setup by 12.4 ps on 139 input paths at SS
+       with a 120 ps input budget, while its outputs held only 6.4 ps.
+     - serious
+     - The split moved to 140 ps in and 150 ps out; the top keeps about
+       510 ps, which its placed crossbar paths exceed.
+     - sign-off runs R09 and R10 of the slice (input setup passes in R10),
+       top placement R11.
+   * - D11
+     - The RTL assertions were guarded by registered reset copies, which a
+       random start can set high, so gate-level runs failed at the first
+       edge.
+     - serious
+     - The guards also require the slice's ``rst_n`` pin or the top's
+       synchronized reset, and the bench lets both resets fall before the
+       first clock edge.
+     - sign-off gatesim, 24 of 24 (R10).
+   * - D12
+     - Ten ``scan_out`` ports leave their lock-up latches 5.3 ps late in
+       func mode at SS.
+     - minor
+     - Open. An ECO on the routed slice is to size those outputs.
+     - sign-off slack of R10.
+   * - D13
+     - With the slices stitched, the scan hops between slices are real
+       half-cycle paths, which miss by 25.8 ps at SS in func mode although
+       only shift mode uses them.
+     - minor
+     - Open. To be closed in the top's clock tree and scan work.
+     - top placement R11.
 
 3 Findings of the Protocol Models
 =================================
