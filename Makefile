@@ -159,3 +159,18 @@ ci-top-function:
 .PHONY: clean-hrs_slice
 clean-hrs_slice:
 	rm -rf $(SLICE_DIR)
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# Every level to GDS, then its whole sign-off run, slice first. The top
+# stops at placement until its clock tree and routing stages exist.
+.PHONY: signoff hrs_slice-signoff hrs_top-signoff
+signoff: hrs_slice-signoff hrs_top-signoff
+
+hrs_slice-signoff: hrs_slice-final
+	signoff run signoff/hrs_slice.toml -j $(THREADS) --out build/signoff/hrs_slice
+
+hrs_top-signoff: hrs_top-place
+	@echo "hrs_top-signoff: the top has no clock tree, routing or GDS stage yet" >&2
+	@exit 1
