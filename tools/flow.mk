@@ -152,7 +152,8 @@ SLICE_SEN_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/scan_enable,flow/hrs_s
 SLICE_CTS_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/cts,$(SLICE_CONFIG) \
     $(addprefix flow/hrs_slice/,cts_prepare.tcl cts_repair.tcl))
 SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_STAMPS)/route,$(SLICE_CONFIG))
-SLICE_DRT_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/detail_route,flow/hrs_slice/route_repair.tcl)
+SLICE_DRT_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/detail_route,tools/hooks/route_repair.tcl \
+    flow/hrs_slice/scan_out_flavor.tcl)
 SLICE_FINAL_STAMP := $(call content_stamp,$(SLICE_STAMPS)/final,$(SLICE_CONFIG))
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_SCAN_STAMP)
