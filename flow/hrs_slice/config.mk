@@ -92,5 +92,6 @@ export HOLD_SLACK_MARGIN      = 5
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/flow/hrs_slice/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/route_repair.tcl
+export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/scan_out_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
