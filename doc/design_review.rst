@@ -340,10 +340,12 @@ D4 to D8 and D10 to D13.
      - sign-off gatesim, 24 of 24 (R10).
    * - D12
      - Ten ``scan_out`` ports leave their lock-up latches 5.3 ps late in
-       func mode at SS.
+       func mode at SS, because the routed repair put a slow hold buffer or
+       delay cell in front of each.
      - minor
-     - Open. An ECO on the routed slice is to size those outputs.
-     - sign-off slack of R10.
+     - After the routed repair, those cells are swapped for their low-Vt
+       twins of the same outline, so no wire moves.
+     - sign-off slack of R12 (setup +2.1 ps, hold +1.1 ps).
    * - D13
      - With the slices stitched, the scan hops between slices are real
        half-cycle paths, which miss by 25.8 ps at SS in func mode although

@@ -1335,13 +1335,15 @@ slice, R04 (placed)               0.0 ps       +1.7 ps      57.7% placed, estima
 top, R06 (placed)                 -84.6 ps     +3.4 ps      one-stage allocator
 top, R08 (placed)                 0.0 ps       -3.0 ps      worst real path +27.8 ps
 slice, R10 (routed, sign-off)     -5.3 ps      +1.1 ps      10 ``scan_out`` ports miss
+slice, R12 (routed, sign-off)     +2.1 ps      +1.1 ps      ``SIGNOFF OPEN``, mutants
 top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
 ================================= ============ ============ =============================
 
-The placed figures use ideal clocks. R10 is the sign-off command's whole run
-of the routed slice: 25 checks pass, slack fails only on ten ``scan_out``
-ports (func mode, timed from the falling edge of their lock-up latches) and
-mutants stay open at 25 of 30. Its clock skew is 15.8 ps with 152.5 ps of
+The placed figures use ideal clocks. R10 and R12 are the sign-off command's
+whole runs of the routed slice. In R10 slack failed only on ten
+``scan_out`` ports (func mode, timed from the falling edge of their lock-up
+latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
+only the mutant score (25 of 30) open. Its clock skew is 15.8 ps with 152.5 ps of
 insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
 17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
 power is the stated figure). The top has no clock tree yet, so the tap

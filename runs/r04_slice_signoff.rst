@@ -1,5 +1,5 @@
 ==================================
-R09-R11 Routed slice and sign-off
+R09-R12 Routed slice and sign-off
 ==================================
 
 1. Runs
@@ -76,3 +76,27 @@ the slices are stitched; in func mode they miss by 25.8 ps at SS, a
 half-cycle path from one slice's lock-up latch to the next slice's first scan
 flop that only shift mode uses. Hold at FF is -3.0 ps on the APB holding
 registers before any clock tree.
+
+5. Scan output hold buffers (R12)
+=================================
+
+In R10 the routed repair had put a hold buffer or delay cell in front of
+each ``scan_out``, and the ten failing ports lost 0.4 to 5.3 ps of setup to
+it, although their hold slack at FF was at least 11.4 ps. After the repair,
+``flow/hrs_slice/scan_out_flavor.tcl`` swaps each such cell for its low-Vt
+twin of the same outline (60 cells), so no wire moves. The lines below are
+from R12's summary.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 205 s
+   PASS  drc          3 of 3 items passed, 1229 s
+   PASS  gatesim      24 of 24 items passed, 1233 s
+   OPEN  mutants      1 of 2 items passed, 1342 s
+   SIGNOFF OPEN hrs_slice (not signed off): 26 passed; open: mutants
+
+Setup at SS went from -5.3 ps to +2.1 ps and hold at FF stays +1.1 ps. The
+slice is not signed off only because the mutant score is 25 of 30 against
+26; the survivors and the argument for each stand in ``signoff/pending``.
+The fix runs inside the routed-repair hook, before fill, not as an ECO on
+the final database.

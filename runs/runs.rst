@@ -26,13 +26,15 @@ R08    hrs_top    placement     0.0         0.0          -3.0           n/a     
 R09    hrs_slice  sign-off      -12.4       -253.5       -1.3           0         0         3,660 (routed)
 R10    hrs_slice  sign-off      -5.3        -19.8        +1.1           0         0         3,717 (25,873 cells)
 R11    hrs_top    placement     0.0         0.0          -3.0           n/a       n/a       routed slice views
+R12    hrs_slice  sign-off      +2.1        0.0          +1.1           0         0         3,717 (25,873 cells)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
 ===========
 
 ``hrs_slice_place.png`` shows the placed slice of R04,
-``hrs_slice_routed.png`` the routed slice of R10 and ``hrs_top_place.png``
+``hrs_slice_routed.png`` the routed slice of R10 (R12 differs only in the
+Vt of 60 cells) and ``hrs_top_place.png``
 the placed top of R08, each drawn from the run's DEF by
 ``scripts/layout_picture.tcl``.
 
@@ -42,5 +44,5 @@ the placed top of R08, each drawn from the run's DEF by
 The records below give the cause and fix of each run that decided
 something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r03_top_allocator.rst`` (R03, R05 to R08), ``r04_slice_signoff.rst``
-(R09 to R11). ``signoff.csv`` holds the main figures of R10, written by the
+(R09 to R12). ``signoff.csv`` holds the main figures of R12, written by the
 sign-off command's ``--record``.

@@ -11,8 +11,8 @@ hrs_slice,excepted_endpoints,0
 hrs_slice,exceptions,4
 hrs_slice,hold_slack_ns,0.001113
 hrs_slice,period_ns,0.8889
-hrs_slice,power_mw,74.5692
-hrs_slice,setup_slack_ns,-0.005264
+hrs_slice,power_mw,74.5704
+hrs_slice,setup_slack_ns,0.002116
 hrs_slice,synth_cells,18741
 hrs_slice,timed_endpoints,23100
 hrs_slice,wire_length_um,308278
