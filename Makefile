@@ -98,31 +98,96 @@ check-faults: $(SLICE_GPL_ODB) $(SLICE_GPL_DEF) $(SLICE_EQUIV_REPORT)
 	@$(call expect_failure,netlist_gate,$(EQUIV_DIFFERENT),$(SLICE_EQUIV_FAULT))
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Hand-off package
 # ----------------------------------------------------------------------------
-# Each level's GDS, abstract LEF, one Liberty view for each corner (each
-# written in a session of its own from an SDC without driving cells), the
-# routed netlist, its extracted SPEF and the sign-off SDCs.
-HANDOFF_DIR := $(BUILD)/handoff
+# Each level's GDS (the top's merged with the slice's), abstract LEF, one
+# Liberty view for each corner (flow.mk writes each in a session of its
+# own from an SDC whose driving cells are skipped), the routed netlist and
+# database, the SPEF for each corner and the SDC for each mode, then what
+# chip integration takes over: the H-tree script, the slice budgets in the
+# eight placements and the pin order of the slice's spine edge.
+HANDOFF_DIR  := $(BUILD)/handoff
+HANDOFF_LIST := $(HANDOFF_DIR)/contents.txt
 
-.PHONY: handoff hrs_slice-handoff hrs_top-handoff
-handoff: hrs_slice-handoff hrs_top-handoff
+# Layouts in build/, by their names in runs/runs.rst
+SLICE_LAYOUT_RUN := R12
+TOP_LAYOUT_RUN   := R26
+
+# The kit's extraction rules have one process corner, so the SPEF of each
+# timing corner is the same extraction under the corner's name.
+SPEF_CORNERS := slow fast
+
+# The final stage writes the netlist and SPEF beside its database.
+$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef: $(SLICE_RESULTS)/6_final.odb ;
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb ;
+
+# Flat timing ends FAIL while a budget misses, and its budget files are
+# still written, so only their presence is required here.
+HANDOFF_BUDGETS := $(addsuffix /budgets.csv,$(addprefix $(FLAT_RUN_DIR)/,$(FLAT_TIMING_RUNS)))
+
+$(HANDOFF_BUDGETS) &: $(FLAT_INPUTS)
+	-$(MAKE) --no-print-directory flat-timing
+	@for file in $(HANDOFF_BUDGETS); do \
+	    [ -s $$file ] || { echo "handoff: flat timing wrote no $$file" >&2; exit 1; }; \
+	done
+
+.PHONY: handoff hrs_slice-handoff hrs_top-handoff handoff-integration
+handoff: hrs_slice-handoff hrs_top-handoff handoff-integration
+	python3 scripts/handoff_list.py $(HANDOFF_DIR) --skip $(notdir $(HANDOFF_LIST)) --skip $(notdir $(HANDOFF_LIST)).partial \
+	    --source "$$(git describe --always --dirty 2>/dev/null || echo unknown)" \
+	    --origin 'hrs_slice/hrs_slice.gds=slice final stage, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/hrs_slice.odb=slice final stage, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/hrs_slice.v=slice final stage, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/hrs_slice_*.spef=slice final stage extraction, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/hrs_slice.lef=slice routed views, slow session, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/hrs_slice_*.lib=slice routed views, own session, $(SLICE_LAYOUT_RUN)' \
+	    --origin 'hrs_slice/*.sdc=constraints/ of the source commit' \
+	    --origin 'hrs_top/hrs_top.gds=top final stage with the slice GDS, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/hrs_top.odb=top final stage, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/hrs_top.v=top final stage, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/hrs_top_*.spef=top final stage extraction, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/hrs_top.lef=top routed views, slow session, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/hrs_top_*.lib=top routed views, own session, $(TOP_LAYOUT_RUN)' \
+	    --origin 'hrs_top/*.sdc=constraints/ of the source commit' \
+	    --origin 'integration/clock_tree.tcl=flow/hrs_top/ of the source commit, built $(TOP_LAYOUT_RUN)' \
+	    --origin 'integration/slice_budgets.rst=flat timing of $(TOP_LAYOUT_RUN)' \
+	    --origin 'integration/slice_pin_order.csv=slice routed LEF, $(SLICE_LAYOUT_RUN)' \
+	    > $(HANDOFF_LIST).partial
+	mv $(HANDOFF_LIST).partial $(HANDOFF_LIST)
+	cat $(HANDOFF_LIST)
 
 hrs_slice-handoff: hrs_slice-final
+	rm -rf $(HANDOFF_DIR)/hrs_slice
 	mkdir -p $(HANDOFF_DIR)/hrs_slice
 	cp $(SLICE_FINAL)/hrs_slice.gds $(SLICE_VIEWS)/hrs_slice.lef $(SLICE_VIEWS)/hrs_slice_*.lib \
 	    $(HANDOFF_DIR)/hrs_slice/
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/hrs_slice/hrs_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/hrs_slice/hrs_slice.spef
+	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF_DIR)/hrs_slice/hrs_slice.odb
+	for corner in $(SPEF_CORNERS); do \
+	    cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/hrs_slice/hrs_slice_$$corner.spef; \
+	done
 	cp constraints/hrs_slice_func.sdc constraints/hrs_slice_shift.sdc constraints/hrs_slice_common.sdc \
 	    $(HANDOFF_DIR)/hrs_slice/
 
 hrs_top-handoff: hrs_top-final $(TOP_VIEW_DIR)/routed.done
+	rm -rf $(HANDOFF_DIR)/hrs_top
 	mkdir -p $(HANDOFF_DIR)/hrs_top
 	cp $(TOP_FINAL)/hrs_top.gds $(TOP_VIEW_DIR)/hrs_top.lef $(TOP_VIEW_DIR)/hrs_top_*.lib $(HANDOFF_DIR)/hrs_top/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/hrs_top/hrs_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/hrs_top/hrs_top.spef
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF_DIR)/hrs_top/hrs_top.odb
+	for corner in $(SPEF_CORNERS); do \
+	    cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/hrs_top/hrs_top_$$corner.spef; \
+	done
 	cp constraints/hrs_top_func.sdc constraints/hrs_top_shift.sdc $(HANDOFF_DIR)/hrs_top/
+
+handoff-integration: $(HANDOFF_BUDGETS) $(SLICE_VIEWS)/routed.done $(TOP_RESULTS)/6_final.spef
+	rm -rf $(HANDOFF_DIR)/integration
+	mkdir -p $(HANDOFF_DIR)/integration
+	cp flow/hrs_top/clock_tree.tcl $(HANDOFF_DIR)/integration/
+	python3 scripts/slice_budgets.py $(FLAT_RUN_DIR) --common-sdc constraints/hrs_slice_common.sdc \
+	    --top-spef $(TOP_RESULTS)/6_final.spef --run "$(TOP_LAYOUT_RUN) (slice $(SLICE_LAYOUT_RUN))" \
+	    > $(HANDOFF_DIR)/integration/slice_budgets.rst
+	python3 scripts/slice_pin_order.py $(SLICE_VIEWS)/hrs_slice.lef > $(HANDOFF_DIR)/integration/slice_pin_order.csv
 
 # ----------------------------------------------------------------------------
 # Physical figures

@@ -471,16 +471,60 @@ port, so a change of ``PORT_EP`` before link-up admits the port's new
 endpoint. The 4-bit epoch wraps after 16 containments of one endpoint,
 which neither model checks (three epochs in one, no wrap in the other).
 
-4 Not Covered
-=============
+4 Runs and What They Leave Open
+===============================
 
-The points below are not covered by any test or run.
+Both levels have been taken to GDS and judged by the sign-off command. The
+slice's whole run R25 (layout R12) ends ``SIGNOFF PASS``, and the top's
+whole run R27 (layout R26, with the slice's GDS merged) ends ``SIGNOFF
+OPEN`` with only its two drop rows open. The runs that cover the design as
+built are listed below, each with its main figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - What was run
+     - Run
+     - Result
+   * - scan stitching of both levels, 64 core chains and the APB chain
+     - R12, R26
+     - longest chain 662 flops against 800
+   * - scan flush and four-state simulation of the final netlists
+     - R26 (slice R12)
+     - every chain shifts with its exact length (65 chains, 41,461 flops),
+       and no control output of the top is unknown after reset
+   * - clock trees and routing of both levels
+     - R12, R26
+     - no router or sign-off DRC marker, H-tree check passes on 17 nets
+   * - flat timing of both levels, both modes, SS and FF
+     - R26
+     - setup +2.0 ps (func, SS), hold +15.7 ps (func, FF) and +4.1 ps
+       (shift, FF), every scan hop at least +87.5 ps in shift at FF
+   * - clock figures, flat
+     - R26
+     - tap spread 3.20 ps, skew 87.9 ps, insertion 486.6 ps at SS
+   * - static drop at sign-off
+     - R25, R27
+     - slice 0.44%, top 2.77% and 2.44% in the sign-off analysis
+   * - static drop with each slice's current spread over its pins
+     - R26 (``make ir-spread``)
+     - 1.31% (VDD) and 1.43% (VSS) against 1.5%
+   * - bench, equivalence, gate-level simulation, mutants
+     - R25, R27
+     - all pass, mutants 26 of 30 (slice) and 27 of 30 (top)
+
+With these runs, the statements in section 1 that flat timing and global
+routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
+paths of R8 are timed flat, and their pin-to-setup figure reads 460.4 ps
+in every placement, which has not been traced. The spine cut of R10 routes
+without a marker, but the occupancy of the crossbar faces has not been
+read from the global route.
+
+The points below are still not covered by any test or run, or stay open
+with the figure given.
 
 * No test can put every cell into one bank pair (R4).
-* Scan is not tested. No chain is stitched and no shift has been simulated.
-* No clock tree, routing, flat timing or IR drop at sign-off has been run.
-  Every placed figure uses ideal clocks, and R8, R10 and R11 rest on
-  placement alone.
 * The sweep's marking of tail and free cells is checked only through its
   effects (S3).
 * The sweep join at a chosen word (D1), M1, M2 and M4 are not forced at
@@ -488,6 +532,16 @@ The points below are not covered by any test or run.
   core reset (D3).
 * The 2,048-cell readmission load is derived, not run (R12), and the sweeps
   of later containments during a drain are open (D9).
+* The slice budgets miss in the eight placements (D17). Flat timing of R26
+  gives 2,379 functional outputs over 150 ps at SS (worst 162.7 ps), 488
+  scan outputs over 150 ps from the falling edge (worst 168.4 ps) and 1,161
+  outputs that change earlier than 30 ps at FF (least 16.1 ps), while the
+  top meets setup and hold flat.
+* The top's sign-off drop reads 2.77% and 2.44% (R27) because the analysis
+  feeds each slice's current in along its centre column (D16). The
+  project's own analysis stands in for it.
+* The top's hold buffers are 11.05% of its own cell area in R26, against
+  under 10% (8.69% with the slices).
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).
 * Epoch wrap and a ``PORT_EP`` change before link-up are open.

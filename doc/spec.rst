@@ -17,20 +17,51 @@ endpoint, removes its stale traffic from the core and readmits it.
 
 The kit is ASAP7 and the core clock is 1.125 GHz (888.9 ps). The slice is
 hardened once and placed eight times, so the hierarchy has two levels. The
-levels are listed below with the names that sign-off uses and their
-synthesized size.
+levels are listed below with the names that sign-off uses, their planned
+size and their synthesized size in the sign-off runs R25 (slice) and R27
+(top).
 
-=========== ========== ======================== ======= ================== ========
-Level       Module     Instances                Planned Synthesized        Macros
-=========== ========== ======================== ======= ================== ========
-Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  18,911 cells (R04) 7
-Top         hrs_top    1                        20,000  27,966 cells       8 slices
-=========== ========== ======================== ======= ================== ========
+=========== ========== ======================== ======= ============= ========
+Level       Module     Instances                Planned Synthesized   Macros
+=========== ========== ======================== ======= ============= ========
+Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  18,741 cells  7
+Top         hrs_top    1                        20,000  27,765 cells  8 slices
+=========== ========== ======================== ======= ============= ========
 
 The slice count includes the seven memories and the 64 lock-up latches and
-has 4,810 registers. The top count is that of the top with the pipelined
-allocator (section 4.2) and has 3,538 registers. Neither count was padded
-toward the plan.
+has 4,810 registers. The top count leaves out the slices and has 3,562
+registers. Neither count was padded toward the plan.
+
+The cell ceiling of this specification is twice the planned size: 44,000
+cells for the slice and 40,000 for the top. These are the ``cells`` figures
+of the locked limits. The ceiling is twice the plan because synthesis
+settings alone move a count by about half, so a count within it says
+nothing about the design's function. Both synthesized counts are well
+inside it, and the slice is 15% under its planned size with ``NUM_TC`` at
+its largest value (run R01).
+
+The requirements put the core at about 196,000 cells and 56 SRAM macros as
+placed, which is the planned 8 x 22,000 + 20,000 cells. The routed layouts
+hold the counts below, read from the final DEF of each level (slice R12,
+top R26). Standard cells include the scan flops, clock tree, hold and
+repair buffers. Physical cells are the taps, decaps and fillers.
+
+=========================== ======== ============= =============== ======
+Level                       Copies   Standard      Physical        SRAM
+=========================== ======== ============= =============== ======
+``hrs_slice`` (R12)         8        25,873        42,431          7
+``hrs_top`` (R26)           1        71,196        407,415         0
+hierarchy                            278,180       746,863         56
+=========================== ======== ============= =============== ======
+
+Synthesized, the hierarchy is 177,693 cells with its 56 macros (8 x 18,741
++ 27,765), 91% of the requirements' figure. As placed it is 278,180
+standard cells, 42% over it, with the 56 SRAM macros of the plan. Layout
+adds 7,139 cells to each slice (hold buffers, port buffers and repair) and
+43,431 to the top, most
+of them buffers on the spine's long nets (17,225 slew repair, 11,263
+rebuffer and 10,283 hold buffers), which the plan's cell estimate did not
+count.
 
 The sizes below are fixed in ``hrs_pkg``.
 
@@ -786,15 +817,24 @@ H-tree reaches eight taps: a horizontal M6 run to the two half nodes (x =
 92.0, 277.0, 462.0 and 647.0), and from each column node a vertical M7 run
 north and south to a tap buffer beside each slice's ``clk`` pin at the
 center of its spine edge. Every node is a buffer on the spine's center line,
-so each tap sees the same cells and the same lengths of wire. The tree's
-nets carry a rule of double spacing on M6 and M7. A double width can't be
-drawn, since those layers take only the widths 0.032, 0.16 um and up, and
-the 0.16 um trunk of run R15 broke M7's rectangle and spacing rules where
-it jogged into the buffer pins. ``flow/hrs_top/clock_tree.tcl`` builds the
-tree, finding the slice clock pins by query, and ``scripts/check_htree.py``
-checks on the routed DEF that each tree net has the rule, its horizontal
-wire on M6 and its vertical wire on M7, and that the nets of one level
-match in length.
+so each tap sees the same cells and the same lengths of wire.
+
+Every net of the tree, from the clock pin to the slices' clock pins, is
+held to M6 (horizontal) and M7 (vertical) and drawn at the layers' own
+width of 0.032 um with double spacing (0.064 um), under the non-default
+rule ``clock_trunk``. The plan asked for double width as well, but M6 and M7
+take only the widths 0.032, 0.16, 0.288 um and up, so 0.064 um can't be
+drawn. The next legal width, 0.16 um, was built in runs R14 and R15, and
+the sign-off routing check of R15 found it breaking M7's rectangle and
+spacing rules where the trunk jogged into the buffer pins. The tree keeps
+the layers' own width from R20 on.
+
+``flow/hrs_top/clock_tree.tcl`` builds the tree, finding the slice clock
+pins by query, and ``scripts/check_htree.py`` checks on the routed DEF that
+each tree net has the rule, its horizontal wire on M6 and its vertical wire
+on M7, and that the nets of one level match in length. On R26 it passes on
+all 17 nets, with the half nets at 185.4 um each and the column nets
+within 1.3% of each other.
 
 The ninth branch starts at a buffer beside the root, and the tree builder
 builds it out to the top's 3,500 or so registers. Delay buffers in front of
@@ -827,6 +867,9 @@ The clock targets and their budgets at SS are listed below.
    * - insertion delay
      - 595 ps
      - 370 ps pin to tap, 190 ps tap to register, margin 35 ps
+   * - H-tree wiring
+     - M6 and M7
+     - 0.032 um width, 0.064 um spacing, rule ``clock_trunk``
 
 ``flow/common/clock_figures.tcl`` measures them on the routed top with both
 levels linked flat and each level's extracted parasitics, one corner a
@@ -843,9 +886,11 @@ insertion delay            486.6 ps  305.1 ps  to the top's reset synchronizer
 =========================  ========  ========  ================================
 
 The skew at SS is mostly the offset between the top's registers and the
-slices'. The branch is matched at the tree stage to the taps' late
-arrival, estimated at 308 ps, while the routed taps arrive earlier (281 ps
-in R22), so the top's registers sit about 40 ps after the slices' mean.
+slices'. The branch is matched at the tree stage to an estimate of the
+taps' arrival, and the routed taps arrive earlier (268.7 to 271.9 ps at SS
+in R26). Linked flat, the top's registers arrive at 476.3 ps on average and
+each slice's at 407.5 to 410.7 ps, so the top's registers sit about 67 ps
+after the slices'.
 
 7.3 Slice Ports and the Spine
 -----------------------------

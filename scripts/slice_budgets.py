@@ -1,0 +1,259 @@
+#!/usr/bin/env python3
+# ============================================================================
+# slice_budgets.py : slice port budgets in the eight placements
+# ============================================================================
+#   slice_budgets.py FLAT_DIR --common-sdc constraints/hrs_slice_common.sdc \
+#       --top-spef TOP.spef [--run NAME] > slice_budgets.rst
+#
+# Exit 0 when the table is written, whatever the budgets' verdicts, and 2
+# when an input is missing or can't be read.
+
+import argparse
+import collections
+import csv
+import re
+import sys
+
+SLICES = [f"u_slice_{index}" for index in range(8)]
+RUNS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+BIT = re.compile(r"^(\w+?)(\[\d+\])?$")
+MAPPED = re.compile(r"^\*\d+\s")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def read_budgets(flat_dir):
+    """Returns {run: {(slice, port, figure): ps}}."""
+    figures = {}
+    for run in RUNS:
+        path = f"{flat_dir}/{run}/budgets.csv"
+        try:
+            rows = list(csv.DictReader(open(path)))
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error.strerror}")
+        if not rows or set(rows[0]) != {"slice", "port", "figure", "ps"}:
+            raise Unreadable(f"{path}: expected the columns slice, port, figure, ps")
+        table = {}
+        for row in rows:
+            if row["slice"] not in SLICES:
+                raise Unreadable(f"{path}: unknown slice {row['slice']}")
+            try:
+                table[(row["slice"], row["port"], row["figure"])] = float(row["ps"])
+            except ValueError:
+                raise Unreadable(f"{path}: '{row['ps']}' is no figure")
+        figures[run] = table
+    return figures
+
+
+def read_limits(flat_dir, run):
+    """The budgets that the flat timing used, from its summary."""
+    path = f"{flat_dir}/{run}/summary.rpt"
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    found = re.search(r"output ([\d.]+), input ([\d.]+), clock to output at least ([\d.]+)", text)
+    if not found:
+        raise Unreadable(f"{path}: no budget line")
+    return tuple(float(value) for value in found.groups())
+
+
+def read_environment(path):
+    """Driver and load at which the slice is timed alone."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    driver = re.search(r"^set port_driver\s+(\S+)", text, re.M)
+    load = re.search(r"^set port_load\s+([\d.]+)", text, re.M)
+    if not driver or not load:
+        raise Unreadable(f"{path}: no port_driver or port_load")
+    return driver.group(1), float(load.group(1))
+
+
+def read_context(path):
+    """Wire capacitance (fF) of each slice output net and the driving cell
+    of each slice input net in the top, from its SPEF."""
+    names = {}
+    loads = {}
+    drivers = {}
+    scale = 1000.0
+    try:
+        spef = open(path)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    section = None
+    total = 0.0
+    connections = []
+    for line in spef:
+        if line.startswith("*C_UNIT"):
+            value, unit = line.split()[1:3]
+            scale = float(value) * {"PF": 1000.0, "FF": 1.0}[unit.upper()]
+        elif line.startswith("*NAME_MAP"):
+            section = "names"
+        elif line.startswith("*D_NET"):
+            section = "net"
+            total = float(line.split()[2])
+            connections = []
+        elif line.startswith("*CONN"):
+            section = "conn"
+        elif line.startswith("*CAP") or line.startswith("*RES"):
+            if section == "conn":
+                note_net(connections, total * scale, loads, drivers)
+            section = "rc"
+        elif section == "names" and MAPPED.match(line):
+            key, name = line.split(maxsplit=1)
+            names[key] = name.strip()
+        elif section == "names" and line.startswith("*"):
+            section = None
+        elif section == "conn" and line.startswith("*I "):
+            fields = line.split()
+            instance, pin = fields[1].rsplit(":", 1)
+            cell = fields[fields.index("*D") + 1] if "*D" in fields else ""
+            connections.append((names.get(instance, instance), pin, fields[2], cell))
+        elif section == "conn" and line.startswith("*P "):
+            fields = line.split()
+            connections.append(("", names.get(fields[1], fields[1]), fields[2], "top port"))
+    if not names or not (loads or drivers):
+        raise Unreadable(f"{path}: no slice pins found")
+    return loads, drivers
+
+
+def note_net(connections, wire_ff, loads, drivers):
+    source = [cell for instance, pin, direction, cell in connections
+              if direction in ("O", "B") and instance not in SLICES]
+    for instance, pin, direction, cell in connections:
+        if instance not in SLICES:
+            continue
+        if direction == "O":
+            loads[(instance, pin)] = wire_ff
+        elif direction == "I":
+            drivers[(instance, pin)] = source[0] if source else "none"
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+def group_of(port):
+    return BIT.match(port).group(1)
+
+
+def short_cell(cell):
+    return re.sub(r"_ASAP7_75t_", "_", cell)
+
+
+def rows_for(figures, run, figure, worst, context, limit):
+    """Rows of one check: group, bits, context, budget, the worst of each
+    slice and the figures of every bit."""
+    groups = collections.OrderedDict()
+    for (slice_name, port, name), value in sorted(figures[run].items()):
+        if name != figure:
+            continue
+        groups.setdefault(group_of(port), {}).setdefault(slice_name, []).append((port, value))
+    rows = []
+    for group, by_slice in groups.items():
+        bits = len(by_slice[SLICES[0]]) if SLICES[0] in by_slice else 0
+        values = [worst(value for _, value in by_slice.get(slice_name, [])) if slice_name in by_slice else None
+                  for slice_name in SLICES]
+        rows.append((group, bits, context(group, by_slice), limit, values, by_slice))
+    return rows
+
+
+def wire_range(loads):
+    def context(group, by_slice):
+        caps = [loads[(slice_name, port)] for slice_name, ports in by_slice.items()
+                for port, _ in ports if (slice_name, port) in loads]
+        if not caps:
+            return "n/a"
+        return f"{min(caps):.1f} to {max(caps):.1f}"
+    return context
+
+
+def driver_cells(drivers):
+    def context(group, by_slice):
+        cells = collections.Counter(short_cell(drivers[(slice_name, port)])
+                                    for slice_name, ports in by_slice.items()
+                                    for port, _ in ports if (slice_name, port) in drivers)
+        if not cells:
+            return "n/a"
+        common = cells.most_common(2)
+        text = ", ".join(cell for cell, _ in common)
+        return text + (f" +{len(cells) - 2}" if len(cells) > 2 else "")
+    return context
+
+
+def table(title, intro, heading, rows, misses):
+    width_group = max(len("Port group"), *(len(row[0]) + 4 for row in rows))
+    width_context = max(len(heading), *(len(row[2]) for row in rows))
+    columns = [width_group, 4, width_context, 6] + [9] * 8 + [6]
+    rule = "  ".join("=" * width for width in columns)
+    header = ["Port group", "Bits", heading, "Budget"] + \
+             [name.replace("u_slice_", "slice ") for name in SLICES] + ["Miss"]
+    lines = [title, "-" * len(title), "", intro, "", rule,
+             "  ".join(text.ljust(width) for text, width in zip(header, columns)).rstrip(), rule]
+    for group, bits, context, limit, values, by_slice in rows:
+        missed = sum(1 for ports in by_slice.values() for _, value in ports if misses(value, limit))
+        cells = [f"``{group}``", str(bits), context, f"{limit:g}"] + \
+                [f"{value:.1f}" if value is not None else "n/a" for value in values] + [str(missed)]
+        lines.append("  ".join(text.ljust(width) for text, width in zip(cells, columns)).rstrip())
+    lines += [rule, ""]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flat_dir")
+    parser.add_argument("--common-sdc", required=True)
+    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--run", default="the current layouts")
+    arguments = parser.parse_args()
+
+    try:
+        figures = read_budgets(arguments.flat_dir)
+        output_budget, input_budget, least_output = read_limits(arguments.flat_dir, "func_slow")
+        shift_input_budget = read_limits(arguments.flat_dir, "shift_slow")[1]
+        driver, load = read_environment(arguments.common_sdc)
+        loads, drivers = read_context(arguments.top_spef)
+    except Unreadable as error:
+        print(f"SLICE BUDGETS ERROR: {error}", file=sys.stderr)
+        return 2
+
+    title = "Slice port budgets in the eight placements"
+    lines = ["=" * len(title), title, "=" * len(title), "",
+             f"Flat timing of {arguments.run}, both levels linked with their extracted",
+             "parasitics. Each figure is the worst bit of the group in that placement, in ps.",
+             f"Alone, the slice is timed with {load:g} fF on every output and {driver} driving",
+             "every input. The context columns give the top's wire capacitance on each",
+             "output (fF, pin capacitance not included) and the top's commonest driving",
+             "cells of each input. Miss counts the bits over the budget in all eight",
+             "placements together.", ""]
+
+    outputs = rows_for(figures, "func_slow", "clock_to_pin", max, wire_range(loads), output_budget)
+    lines += table("Outputs, clock to pin at SS",
+                   "Function mode, from the mean register clock arrival, in ps. "
+                   "``scan_out`` counts from the falling edge.",
+                   "Top wire (fF)", outputs, lambda value, limit: value > limit)
+
+    early = rows_for(figures, "func_fast", "min_clock_to_output", min, wire_range(loads), least_output)
+    lines += table("Outputs, least clock to output at FF",
+                   "Function mode. Every output must hold its value for at least the budget after the clock.",
+                   "Top wire (fF)", early, lambda value, limit: value < limit)
+
+    inputs = rows_for(figures, "func_slow", "pin_to_setup", max, driver_cells(drivers), input_budget)
+    scan_inputs = [row for row in rows_for(figures, "shift_slow", "pin_to_setup", max, driver_cells(drivers),
+                                           shift_input_budget) if row[0] == "scan_in"]
+    lines += table("Inputs, pin to setup at SS",
+                   "Function mode, and shift mode for ``scan_in``, which function mode does not time.",
+                   "Top driver", inputs + scan_inputs, lambda value, limit: value > limit)
+
+    print("\n".join(lines), end="")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
