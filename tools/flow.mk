@@ -257,7 +257,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_STAMP)
 TOP_FINAL := $(TOP_DIR)/final
 
 TOP_CTS_STAMP   := $(call content_stamp,$(TOP_STAMPS)/cts,$(TOP_CONFIG) tools/hooks/top_pre_cts.tcl \
-    $(addprefix flow/hrs_top/,clock_tree.tcl cts_repair.tcl))
+    tools/hooks/top_pre_grt.tcl $(addprefix flow/hrs_top/,clock_tree.tcl cts_repair.tcl route_layers.tcl))
 TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_STAMPS)/route,$(TOP_CONFIG) tools/hooks/top_pre_grt.tcl \
     flow/hrs_top/route_layers.tcl)
 TOP_DRT_STAMP   := $(call content_stamp,$(TOP_STAMPS)/detail_route,tools/hooks/top_route_repair.tcl \
