@@ -61,6 +61,7 @@ export TOP_POWER_SOURCES = $(HRS_ROOT)/build/hrs_top/power_sources.toml
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SIGNAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -90,6 +91,7 @@ export PRE_CTS_TCL            = $(HRS_ROOT)/tools/hooks/top_pre_cts.tcl
 export CLOCK_TREE_TCL         = $(HRS_ROOT)/flow/hrs_top/clock_tree.tcl
 export POST_CTS_TCL           = $(HRS_ROOT)/flow/hrs_top/cts_repair.tcl
 export TREE_SDC_FILE          = $(HRS_ROOT)/constraints/hrs_top_flow.sdc
+export TREE_ROUTE_TCL         = $(HRS_ROOT)/tools/hooks/top_pre_grt.tcl
 export SLICE_LATENCY_FILE     = $(SLICE_VIEWS)/clock_latency.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
