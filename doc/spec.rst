@@ -1124,6 +1124,23 @@ by markers placed after its last sweep, and every stale cell of the earlier
 rounds has been marked by that sweep or leaves with the drop bit whether or
 not the slot is still valid. ``model/recovery_msgs.m`` checks this rule.
 
+The epoch has four bits, so the sixteenth containment in a row brings an
+endpoint's epoch back to the value stamped in cells that were queued before
+the first. Such a cell is still dropped, and the endpoint is readmitted only
+after it has left. A sweep that reads the cell while the slot holds a
+different epoch marks it, and the mark is cleared only when the cell is
+allocated again, so the cell leaves with the drop bit even when the slot's
+epoch equals its own. The slot cannot be freed while the cell is queued,
+because a marker of the slot lies behind it, either one of the last round or
+an earlier one that the last round waits for. A cell would escape its mark
+only if all sixteen updates ended before any sweep read its word, which
+needs sixteen containments within about one sweep (525 cycles). Sixteen
+``CONTAIN`` writes alone take about 1,100 cycles, so only link faults
+repeated that fast could reach it.
+``+test=multi`` holds one such cell in each of two queues whose MACs return
+no credit, releases the first under the wrapped epoch and the second after a
+seventeenth containment.
+
 12.5 Sweep Budget
 -----------------
 

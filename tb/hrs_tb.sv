@@ -408,19 +408,24 @@ module hrs_tb;
   bit     gap_record;
   longint gap_cycles[$];
   int     gap_threshold;
-  int     watch_endpoint;
-  int     watch_epoch;
-  longint watch_after;
-  longint watch_first_sent;
   int     reset_age;
 
-  initial begin
-    watch_endpoint   = -1;
-    watch_first_sent = -1;
-  end
+  // First flit of an endpoint with a given epoch, sent after a given cycle
+  // and delivered, by its receive cycle
+  int     watch_epoch      [NUM_ENDPOINTS];
+  longint watch_after      [NUM_ENDPOINTS];
+  longint watch_first_sent [NUM_ENDPOINTS];
+
+  initial
+    for (int e = 0; e < NUM_ENDPOINTS; e++) begin
+      watch_epoch[e]      = -1;
+      watch_after[e]      = 0;
+      watch_first_sent[e] = -1;
+    end
 
   always @(posedge clk) begin
     int idle;
+    int endpoint;
     longint sent;
     if (mac_enable) begin
       for (int p = 0; p < NUM_PORTS; p++)
@@ -439,11 +444,12 @@ module hrs_tb;
           last_delivery = cycle;
           if (meter_on)
             meter_tx[p]++;
-          sent = cycle - model.last_latency;
-          if (int'(mac_tx_sideband[p*SIDEBAND_W +: ENDPOINT_W]) == watch_endpoint &&
-              int'(mac_tx_sideband[p*SIDEBAND_W + SB_EPOCH_LO +: EPOCH_W]) == watch_epoch &&
-              sent >= watch_after && (watch_first_sent < 0 || sent < watch_first_sent))
-            watch_first_sent = sent;
+          sent     = cycle - model.last_latency;
+          endpoint = int'(mac_tx_sideband[p*SIDEBAND_W +: ENDPOINT_W]);
+          if (int'(mac_tx_sideband[p*SIDEBAND_W + SB_EPOCH_LO +: EPOCH_W]) == watch_epoch[endpoint] &&
+              sent >= watch_after[endpoint] &&
+              (watch_first_sent[endpoint] < 0 || sent < watch_first_sent[endpoint]))
+            watch_first_sent[endpoint] = sent;
         end
         if (!mac_tx_valid[p])
           idle++;
@@ -1095,80 +1101,6 @@ module hrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // readmit: all buffers full for one output, new traffic of the other class
-  // --------------------------------------------------------------------------
-  // readmit_cycles runs from the first cycle of the CONTAIN write (setup
-  // phase, so the APB crossing is included) to the receive edge of the first
-  // probe flit for the endpoint that is delivered with its new epoch. The
-  // probe port offers one every four cycles, so the figure is at most four
-  // cycles late.
-  task automatic run_readmit();
-    bit [31:0] value;
-    int     stale;
-    int     out;
-    int     endpoint;
-    int     other;
-    longint start;
-    longint deadline;
-    int     figure;
-    reset_all();
-    program_routes();
-    out      = 2;
-    endpoint = endpoint_of(out, 0);
-    other    = endpoint_of(out, 1);
-    for (int p = 0; p < NUM_PORTS; p++)
-      if (p != out)
-        set_mode(p, GEN_FIXED, out, 0);
-    repeat (900) @(posedge clk);
-
-    // Markers go behind full class 0 queues, class 1 traffic follows them
-    for (int p = 0; p < NUM_PORTS; p++)
-      if (p != out) begin
-        gen_tc[p] = 1;
-        gen_endpoints[p].push_back(other);
-      end
-    start            = cycle;
-    watch_endpoint   = endpoint;
-    watch_epoch      = model.epoch_after(endpoint);
-    watch_after      = start;
-    watch_first_sent = -1;
-    probe_endpoint[out] = endpoint;
-    probe_interval[out] = 4;
-    probe_next[out]     = cycle;
-    contain(endpoint);
-    deadline = start + 2 * READMIT_GOAL;
-    while (watch_first_sent < 0 && cycle < deadline)
-      @(posedge clk);
-    figure = watch_first_sent < 0 ? 2 * READMIT_GOAL : int'(watch_first_sent - start);
-    $display("FIGURE readmit_cycles %0d", figure);
-    if (figure > READMIT_GOAL)
-      fail($sformatf("readmission after %0d cycles, limit %0d", figure, READMIT_GOAL));
-    probe_interval[out] = 0;
-    wait_readmitted(endpoint, 2000);
-    for (int s = 0; s < NUM_PORTS; s += 3)
-      check_entry(endpoint, s, 1);
-    drain();
-
-    // Stale cells were queued for the one output, and every one freed at
-    // dequeue must reach that output's egress as a dropped flit.
-    stale = 0;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      read_reg(REG_STALE_FREE + 12'(4 * p), value);
-      stale += int'(value[15:0]);
-    end
-    read_reg(REG_TX_DROP + 12'(4 * out), value);
-    note($sformatf("%0d stale cells freed, %0d flits dropped at egress %0d", stale, value[15:0], out));
-    if (stale == 0)
-      fail("no stale cell freed after a containment at full load");
-    if (int'(value[15:0]) < stale)
-      fail($sformatf("TX_DROP[%0d] = %0d below the %0d stale cells freed", out, value[15:0], stale));
-    for (int p = 0; p < NUM_PORTS; p++)
-      gen_endpoints[p].delete();
-    check_credits();
-    check_counters(0);
-  endtask
-
-  // --------------------------------------------------------------------------
   // link: held link fault, four links down while a fifth endpoint recovers,
   // a link fault followed by an APB containment of the same endpoint
   // --------------------------------------------------------------------------
@@ -1605,7 +1537,8 @@ module hrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // multi: two recoveries sharing a tail cell, stale cells for a busy output
+  // multi: two recoveries sharing a tail cell, stale cells for a busy output,
+  // an epoch wrap with cells held in blocked queues
   // --------------------------------------------------------------------------
   task automatic run_multi();
     int first;
@@ -1680,6 +1613,7 @@ module hrs_tb;
     drain();
     slow_markers(4, 6);
     stale_tails(3, 7);
+    epoch_wrap(0, 5, 6);
     check_credits();
     check_counters(0);
   endtask
@@ -1739,6 +1673,8 @@ module hrs_tb;
     drain();
   endtask
 
+  `include "hrs_tb_recovery.svh"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1788,7 +1724,7 @@ module hrs_tb;
     case (test)
       "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
-      "readmit":     max_cycles = 20000;
+      "readmit":     max_cycles = 30000;
       "link":        max_cycles = 40000;
       "multi":       max_cycles = 60000;
       "random":      max_cycles = 45000;
