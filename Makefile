@@ -360,9 +360,12 @@ signoff: hrs_slice-signoff hrs_top-signoff
 	-$(MAKE) --no-print-directory ir-spread
 	$(MAKE) --no-print-directory signoff-verdicts
 
+# SIGNOFF_FLAGS passes --record or --release to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 hrs_slice-signoff hrs_top-signoff: %-signoff: %-handoff
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log \
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$* 2>&1 | tee $(SIGNOFF_DIR)/$*.log \
 	    || true
 
 hrs_top-signoff: | hrs_slice-signoff
