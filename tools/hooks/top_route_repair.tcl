@@ -3,8 +3,9 @@
 # ============================================================================
 # As route_repair.tcl, with -all_gains: on run R15 the rounds stopped at
 # -0.5 ps of setup because a round fell short of the target, although a
-# further round could still gain.
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -all_gains \
+# further round could still gain. The setup margin covers flat timing,
+# which read 2.6 ps worse than the slice views on run R29.
+repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) -all_gains \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 foreach corner $::env(CORNERS) {
