@@ -104,6 +104,7 @@ export ROUTE_LAYERS_TCL       = $(HRS_ROOT)/flow/hrs_top/route_layers.tcl
 export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/top_route_repair.tcl
 export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_top/route_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
+export ROUTED_SETUP_MARGIN    = 5
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -7,7 +7,7 @@
 # moves. A round that costs hold at FF below the margin is taken back.
 
 set db           [ord::get_db]
-set setup_target 1.0
+set setup_target $::env(ROUTED_SETUP_MARGIN)
 set hold_floor   3.0
 
 proc low_vt_twin {master_name} {
