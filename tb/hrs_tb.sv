@@ -1090,6 +1090,7 @@ module hrs_tb;
     wait_readmitted(endpoint, 4000);
     repeat (300) @(posedge clk);
     drain();
+    lone_slow_marker(2, 1, 2, endpoint_of(1, 1), endpoint_of(5, 1));
     check_credits();
     check_counters(0);
   endtask
@@ -1599,6 +1600,7 @@ module hrs_tb;
     drain();
     for (int s = 0; s < NUM_PORTS; s++)
       check_entry(endpoint, s, 1);
+    sweep_epoch_wrap(endpoint, 2, 3, endpoint_of(7, 1));
     gen_endpoints[5].delete();
     check_credits();
     check_counters(0);
@@ -1712,32 +1714,40 @@ module hrs_tb;
   endtask
 
   // A long, slow queue ends in a cell of an endpoint that is contained next,
-  // and the sweep must mark that tail and nothing else. The containment is
-  // repeated on a new stale tail each time, which restarts the same slot.
+  // and the sweep must mark that tail and nothing else. Each round puts the
+  // flit of a new endpoint at the tail and contains it in the next slot, and
+  // a last round restarts the first slot. Every slot's marker waits behind
+  // the slow queue, so no endpoint may leave recovery before it drains.
   task automatic stale_tails(input int source, input int out);
-    int stale;
+    int group[$];
     int healthy;
-    stale   = endpoint_of(out, 0);
     healthy = endpoint_of(out, 4);
     route(healthy, out);
     drain_interval[out] = 32;
     gen_endpoints[source] = '{healthy};
     set_mode(source, GEN_FIXED, out, 0);
     repeat (500) @(posedge clk);
-    for (int round = 0; round < 6; round++) begin
-      gen_mode[source] = GEN_IDLE;
-      send_one(source, stale, 0);
-      while (directed[source].size() > 0 || offer_valid[source])
-        @(posedge clk);
-      repeat (20) @(posedge clk);
-      contain(stale);
+    gen_mode[source] = GEN_IDLE;
+    for (int round = 0; round <= NUM_SLOTS; round++) begin
+      if (round < NUM_SLOTS) begin
+        group.push_back(endpoint_of(out, round));
+        send_one(source, group[round], 0);
+        while (directed[source].size() > 0 || offer_valid[source])
+          @(posedge clk);
+        repeat (20) @(posedge clk);
+      end
+      contain(group[round % NUM_SLOTS]);
       repeat (700) @(posedge clk);
     end
+    expect_in_slots(group, "its marker waits behind a slow queue");
     gen_endpoints[source].delete();
     drain_interval[out] = 1;
-    wait_readmitted(stale, 6000);
+    foreach (group[i])
+      wait_readmitted(group[i], 6000);
     drain();
   endtask
+
+  `include "hrs_tb_mutants.svh"
 
   // ==========================================================================
   // Main
