@@ -164,18 +164,23 @@ the edge that samples it. The timing of each group is given below.
        changes only at the end of an update. The stale check and the sweep
        use them one edge after the slice samples them.
    * - ``ctl_sweep_start``, ``sts_sweep_busy``
-     - ``ctl_sweep_start`` is a pulse that resets the word counter.
-       ``sts_sweep_busy`` is launched high at the second edge after the edge
-       that launched the start and stays high until the mark of word 127 is
-       written. The top keeps a copy of it and first looks at the slices'
-       flag in the cycle after the fourth edge from the start.
+     - ``ctl_sweep_start`` is a pulse, launched to all slices at one edge,
+       that resets the word counter. ``sts_sweep_busy`` is launched high at
+       the second edge after the edge that launched the start and stays high
+       until the mark of word 127 is written, which in slice ``s`` comes
+       ``s mod 4`` cycles after slice 0's. The top keeps a copy of it for
+       each phase group (slices ``s`` and ``s + 4``) and first looks at the
+       slices' flag in the cycle after the fourth edge from the start.
    * - ``ctl_sweep_slot``
-     - A pulse launched at the edge at which the top would register a grant,
-       every fourth cycle while any sweep runs, the first one four edges after
-       the start. The top registers no grant for any slice at that edge. The
-       slice registers the pulse at the next edge and reads both descriptor
-       memories at the edge after. A pulse that comes after the read of word
-       127 is ignored.
+     - A pulse launched at the edge at which the top would register a grant
+       for the slice. With ``S`` the edge that launched the start, slice
+       ``s`` takes a pulse at ``S + 4 + (s mod 4) + 4k`` for ``k`` from 0
+       while any sweep runs, so slices ``s`` and ``s + 4`` take the same
+       pulses and no pulse comes at edges ``S`` to ``S + 3``. The top
+       registers no grant for the slice at the edge of its pulse, and the
+       other slices are granted as usual. The slice registers the pulse at
+       the next edge and reads both descriptor memories at the edge after. A
+       pulse that comes after the read of word 127 is ignored.
    * - ``ctl_marker_place``, ``sts_marker_pending``
      - ``ctl_marker_place[s]`` is a pulse. A placement launched at edge ``n``
        is applied to the queues at ``n + 2`` and shows in
@@ -484,10 +489,10 @@ below, or the order is stated to be free.
        the head's descriptor from the tail flops and the new cell becomes
        the head. A queue with no cell is never granted.
    * - a sweep and the pointer chase on one descriptor memory
-     - Never in one cycle. In a sweep slot no slice is granted, so dequeue
-       skips that cycle and the sweep reads both memories. The chase never
-       reads a word written at the same edge, because the head's descriptor
-       is then still in the tail flops.
+     - Never in one cycle. A slice is not granted in its sweep slot, so its
+       dequeue skips that cycle and the sweep reads both memories. The chase
+       never reads a word written at the same edge, because the head's
+       descriptor is then still in the tail flops.
    * - a sweep read and a descriptor write of one word at one edge
      - The sweep judges the written value.
    * - a sweep mark and a dequeue or allocation of the cell

@@ -321,10 +321,11 @@ allocator spent. ``sts_stale_free`` pulses for it.
 ``ctl_sweep_start`` and ``ctl_sweep_slot`` are registered at the slice pin.
 The start clears the sweep's word counter, and ``sts_sweep_busy`` rises at
 the second edge after the edge that launched the start. While any sweep
-runs, the top sends ``ctl_sweep_slot`` every fourth cycle, timed like a
-grant, and grants nothing to any slice at those edges. In each slot the
-sweep reads word ``i`` of both descriptor memories (cells ``i`` and
-``128 + i``) and judges each cell as follows:
+runs, the top sends the slice ``ctl_sweep_slot`` every fourth cycle, timed
+like a grant, and grants nothing to that slice at those edges. The slices
+take their slots in four phases (section 4.4), which a slice does not see.
+In each slot the sweep reads word ``i`` of both descriptor memories (cells
+``i`` and ``128 + i``) and judges each cell as follows:
 
 * A free cell is skipped.
 * For a cell that is the tail of a queue, the tail flops are compared.
@@ -439,9 +440,17 @@ pointers move at the grant edge and the stage-1 pointers one cycle after
 the grant register, so a queue can win three times in a row before its
 pointer passes it.
 
-Two edges before the edge that launches ``ctl_sweep_slot``, the sequencer
-closes every output-open hint for one cycle. Stage 1 then offers nothing, and
-no grant is registered at the slot's edge.
+A sweep slot closes only its own source. For a pulse launched to slice
+``s`` at edge ``L``, bit ``s`` of the sequencer's ``sweep_block_next`` is
+high in the cycle that ends at ``L - 2``, and source ``s``'s copy of the
+output-open hints is registered closed at that edge. Stage 1 of the source
+offers nothing in the next cycle, the stage-1 register holds no offer from it
+at ``L - 1``, and no grant for that slice is registered at ``L``. The bit
+leads the sequencer's decision to send the pulse, made in the cycle that ends
+at ``L - 1``, by one cycle. Stage 2, the exact credit state and the other
+sources are not affected. Slots go to two slices a cycle (section 4.4), so at
+most two sources are closed in any cycle, and an output loses no grant
+cycle to a sweep while slices of two or more phase groups offer to it.
 
 The pipeline has the costs below, none of which lowers the line rate of a
 permutation.
@@ -450,8 +459,9 @@ permutation.
 * At the last credit of an output a source can lose one offer.
 * After a cycle without a grant, an output's hint needs two credits to
   reopen. A deep queue still uses all 16.
-* The last block of a sweep can fall on a cycle without a slot, which costs
-  one grant cycle at the end of each sweep.
+* The sequencer sees the end of a sweep late, so after its last read a
+  slice can lose up to two more grant cycles of the sweep, one with a slot
+  pulse that it ignores and one without a pulse.
 * The request register has no reset. The slices hold their reports at zero
   through a core reset, and the hints are cleared, so no queue is eligible
   in the first cycle after it.
@@ -493,10 +503,41 @@ broadcast goes to all eight slices, and the next operation waits for every
 
 The sequencer runs one sweep at a time. It starts a sweep while a slot waits
 for one or a slot still has words to see, and ends it when every slice's
-``sts_sweep_busy`` is low. It keeps a copy of the slices' word counter, fed
-by the same start and slot pulses at the same edges, so it knows which slot
-pulses read a word. An assertion checks that the copy's busy flag equals
-``sts_sweep_busy`` of every slice.
+``sts_sweep_busy`` is low. One ``ctl_sweep_start`` goes to all slices, and
+each slice has its own ``ctl_sweep_slot``. Slice ``s`` belongs to phase
+group ``s mod 4`` and takes its slots in that group's cycle of every four.
+With ``S`` the edge that launches the start, the slot pulses of the groups
+are launched at the edges below, for ``k`` from 0 while the sweep runs.
+
+===== =========== ====================
+Group Slices      Pulse edges
+===== =========== ====================
+0     0 and 4     ``S + 4 + 4k``
+1     1 and 5     ``S + 5 + 4k``
+2     2 and 6     ``S + 6 + 4k``
+3     3 and 7     ``S + 7 + 4k``
+===== =========== ====================
+
+No pulse goes to any slice at edges ``S`` to ``S + 3``, so the first slot of
+every slice comes at least four edges after the start and after its busy
+flag has risen. The ``k``-th pulses of the four groups make up round ``k``.
+Every slice reads word ``k`` in round ``k``, group 0 first and group 3 three
+cycles later, so the slices of group ``g`` lag group 0 by ``g`` cycles in
+every read and in the fall of ``sts_sweep_busy``. The pulses of a group go
+on every fourth cycle until the sequencer sees every slice's busy flag low,
+so each group can take a pulse after its word 127, which it ignores (M5).
+
+The sequencer keeps a copy of the word counter and busy flag of each group,
+fed by the start and by that group's slot pulses at the same edges as the
+slices, so it knows which pulses read a word. An assertion checks that the
+busy flag of each copy equals ``sts_sweep_busy`` of both slices of its
+group. A slot that joins a sweep (section 12.2) counts the rounds whose read
+in group 0 comes after the edge at which it joined. It has seen all 128
+words in every slice once group 3 has judged the word of the 128th such
+round. Groups 1 to 3 read the word of a round after group 0, so in the
+counted rounds every slice reads each of the 128 words after the join. A
+round never spans two passes, because the next pass starts only after every
+slice has read word 127, and the pulses in between read nothing.
 
 4.5 APB Bridge and Registers
 ----------------------------
@@ -1078,11 +1119,11 @@ A containment runs these steps in its slot.
    the new epoch from slice 0's read data. The slot contents go to the slices
    from the end of this step.
 3. Sweep. If a sweep runs, or starts in that cycle, the slot joins it at its
-   current word and stays until it has seen 128 words, wrapping into a new
-   pass if the sweep ends first. Otherwise the slot starts a sweep. Every
-   flit looked up with the old entry is written before the first word that
-   the slot counts is read, so its 128 words see every stale cell of the
-   endpoint.
+   current round and stays until every slice has read 128 words for it,
+   wrapping into a new pass if the sweep ends first (section 4.4). Otherwise
+   the slot starts a sweep. Every flit looked up with the old entry is
+   written before the first word that the slot counts is read in any slice,
+   so its 128 words see every stale cell of the endpoint.
 4. Drain. Once no slice reports ``sts_marker_pending[s]`` for an earlier
    round of this slot, marker ``s`` is placed in every slice (M1). The slot
    then waits until no slice reports ``sts_marker_pending[s]``.
@@ -1127,18 +1168,23 @@ not the slot is still valid. ``model/recovery_msgs.m`` checks this rule.
 12.5 Sweep Budget
 -----------------
 
-A sweep reads 128 words in each memory, one word a slot, and a slot comes
-every fourth cycle, so it takes 128 x 4 = 512 cycles. The start, the
-alignment to the first slot and the last mark add about 4 cycles. The
-bench measures 516 cycles against the limit of 600 (``+test=sweep``).
+A slice reads 128 words in each memory, one word a slot, and its slots come
+every fourth cycle, so its sweep takes 128 x 4 = 512 cycles. The start, the
+alignment to the first slot and the last mark add about 4 cycles. Groups 1
+to 3 take their slots one to three cycles after group 0, so the sweep ends
+with group 3 about 519 cycles after the start, against the limit of 600. The
+bench measured 516 cycles (``+test=sweep``) on the RTL in which every slice
+took its slots in the same cycle.
 
-A slot that joins a running sweep at word ``w`` sees words ``w`` to 127 and
-then words 0 to ``w - 1`` of a new pass. The restart between the passes
-(the sequencer sees busy low, starts again and waits for the first slot)
-adds about 9 cycles, so the slot spends about 525 cycles in its sweep
-wherever it joins. The bank choice cannot starve the sweep, because the
-sweep owns both read ports in its slots however the cells are spread over
-the two memories.
+A slot that joins a running sweep in round ``w`` sees words ``w`` to 127 and
+then words 0 to ``w - 1`` of a new pass, in every slice. The restart between
+the passes (the sequencer sees every slice's busy flag low, starts again and
+waits for the first slot) adds about 12 cycles, three more than with one
+slot cycle for all slices, because a pass ends only when group 3 is done.
+The slot therefore spends about 531 cycles in its sweep wherever it joins.
+The bank choice cannot starve the sweep, because the sweep owns both read
+ports of its slice in its slots however the cells are spread over the two
+memories.
 
 12.6 Readmission Budget
 -----------------------
@@ -1154,16 +1200,16 @@ Step                                                            Cycles
 request seen in the core to slot taken                          3
 update broadcast (pin register, holding buffer drain up to 16,  22
 read, write, done)
-sweep, joined at any word                                       about 525
+sweep, joined in any round                                      about 531
 end of the sweep to the first sample of ``pending``             6
 drain of 2,048 cells for one output                             2,048
 last marker granted to the slot freed                           5
 ``TBL_ADMIT`` broadcast                                         22
-total                                                           about 2,630
+total                                                           about 2,640
 =============================================================== ==========
 
-This leaves about 370 cycles against the limit of 3,000. Steps 1 to 3 take
-about 550 cycles, within the 920 that the drain leaves. The drain preference
+This leaves about 360 cycles against the limit of 3,000. Steps 1 to 3 take
+about 560 cycles, within the 920 that the drain leaves. The drain preference
 keeps new traffic of another class behind the markers from slowing the
 queues that hold them. Before the sweep join, a containment whose update
 ended just after another slot's sweep had started waited up to about 520
@@ -1171,16 +1217,70 @@ more cycles for the next sweep, about 3,140 in all (D1). With the join that
 containment takes the same path as any other, so the total above is the
 worst case of a single containment.
 
-A sweep started for a later containment while this drain runs closes one
-grant cycle in four for every output, which adds 128 cycles a sweep. Two such
-sweeps bring the total to about 2,890 cycles. Three, which need three
-further containments spread over the 2,048 cycles of the drain, bring it to
-about 3,020. This case is open (D9).
+Later containments can start sweeps while this drain runs. A slot that joins
+a sweep just after it starts keeps it running for a second pass, so such
+sweeps can follow one another through the whole drain. Each slice is then
+closed one grant cycle in four, but in a different cycle from the slices of
+the other groups, so the output loses a grant cycle only when every slice
+that still holds its cells is in one group. With 256 cells in each slice,
+the round robin of stage 2 shares the output evenly among the eight sources,
+the slices empty within a few cycles of each other, and the sweeps add only
+a few cycles however many run.
 
-The bench's ``+test=readmit`` fills seven buffers for one output (1,792
-cells), because the eighth port sends the probe flits that time the
-readmission, and measures 2,326 cycles from the ``CONTAIN`` write, APB
-crossing included.
+The bound does not rest on the round robin. When the output's remaining
+cells are all in the two slices of one group, three cycles in four still
+carry a grant, and at most 512 cells can be left there, so the sweeps cost
+at most 512 / 3 = 171 cycles. The containment is then readmitted within
+about 2,810 cycles, 190 below the limit, whatever the number of later
+sweeps. The same argument bounds a drain of ``N`` cells spread in any way
+over the slices by ``N + 171`` cycles, and ``N`` is at most 2,048, so no
+distribution does worse. A load concentrated in fewer slices is smaller and
+drains sooner. The cases are compared below, and the last column gives the
+containment's figure with the staggered slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Load of the output
+     - Drain, one slot cycle
+     - Drain, staggered
+     - Containment, staggered
+   * - 2,048 cells, 256 in each slice, no later sweep
+     - 2,048
+     - 2,048
+     - about 2,640
+   * - 2,048 cells, 256 in each slice, three later sweeps
+     - 2,432
+     - about 2,050
+     - about 2,640
+   * - 2,048 cells, 256 in each slice, sweeps through the drain
+     - 2,731
+     - about 2,050
+     - about 2,640
+   * - 2,048 cells, sweeps through the drain, worst order of grants
+     - 2,731
+     - 2,219
+     - about 2,810
+   * - 512 cells, all in slices 0 and 4, sweeps through the drain
+     - 683
+     - 683
+     - about 1,270
+   * - 1,280 cells, slices 0 and 4 full, 128 in each other slice,
+       sweeps through the drain
+     - 1,707
+     - about 1,370
+     - about 1,960
+
+With one slot cycle for all slices, every sweep closed every output one
+cycle in four, so three later sweeps brought the containment to about 3,020
+cycles (D9) and sweeps through the whole drain to about 3,320. The
+staggered slots are not yet in the RTL, and ``+test=readmit`` is to cover
+D9 with three later containments during the drain. That run fills seven
+buffers for one output (1,792 cells), because the eighth port sends the
+probe flits that time the readmission, and measured 2,326 cycles from the
+``CONTAIN`` write, APB crossing included, on the RTL with one slot cycle for
+all slices and no later containment.
 
 13 Cases Found by the Reviews and the Models
 ============================================
@@ -1213,7 +1313,7 @@ S3     sweep compares tail flops, skips free cells             3.8
 S4     one marker bit per slot                                 3.9
 S5     stale cells leave with the drop bit                     3.7, 3.8
 S6     ``mac_core_ready`` through reset and walk               10.1
-D1     a late slot joins the running sweep                     12.2, 12.5
+D1     a late slot joins the running sweep                     4.4, 12.2, 12.5
 D2     a containment cancels a waiting readmission             12.2
 D3     APB read data held through a core reset                 4.5
 D4     allocator over three edges, first flit 13               4.2, 5.1
@@ -1221,7 +1321,7 @@ D5     allocator cells not fenced                              6.3
 D6     a flop at every slice input                             3.10
 D7     table word built from constant entry slices             3.4
 D8     APB bridge waits for its synchronizers after reset      4.5, 10.2
-D9     sweeps of later containments during a drain, open       12.6
+D9     staggered sweep slots, to be built (``+test=readmit``)  4.2, 4.4, 12.6
 M1     new markers only after the earlier ones are home        12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
