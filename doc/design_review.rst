@@ -208,7 +208,8 @@ stated in its row and collected in section 4.
 
 Deriving the specification's budgets turned up D1 to D3 and D9. Synthesis,
 placement, routing, the sign-off command's checks, flat timing and the bench
-turned up D4 to D8 and D10 to D17.
+turned up D4 to D8 and D10 to D17. The review of the staggered sweep slots
+that fix D9 turned up D18 and D19.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +320,17 @@ turned up D4 to D8 and D10 to D17.
        128 cycles each, so three of them bring that containment to about
        3,020 cycles.
      - serious
-     - Open.
-     - none. The case is derived in section 12.6 of the specification.
+     - Fixed by staggered sweep slots. Slice ``s`` takes its slots in phase
+       group ``s mod 4``, each slice has its own ``ctl_sweep_slot`` and
+       only its own source is closed. An output loses no grant cycle to a
+       sweep while slices of two or more groups offer to it. The sequencer
+       keeps one copy of the word counter per group and counts a join by
+       rounds. Sweeps through a drain then cost at most 171 cycles
+       (specification section 12.6).
+     - ``sweep`` (519 cycles from the first gap of group 0 to the last of
+       group 3, the groups one cycle apart) and the per-group busy
+       assertion. ``readmit`` is to run the readmission with later sweeps
+       during the drain.
    * - D10
      - The routed slice missed setup by 12.4 ps on 139 input paths at SS
        with a 120 ps input budget, while its outputs held only 6.4 ps.
@@ -402,6 +412,28 @@ turned up D4 to D8 and D10 to D17.
        path fails; the slice should be characterized at the top's loads, or
        the top should buffer its long slice nets at the pins.
      - flat timing of the final top (``make flat-timing``).
+   * - D18
+     - ``alloc_drain`` is the OR over the slots, so the markers of a later
+       containment set it on more queues of the same output, and the drain
+       preference no longer favours the earlier slot. With the R6 load
+       (class 1 traffic behind the markers) and a second containment whose
+       markers land 1,000 cycles into the first drain, the first
+       readmission takes about 3,640 cycles in a cycle model of the
+       allocator, and up to about 4,090.
+     - serious
+     - Open. The slice must report its drain per slot or take a slot mask
+       at its pins. That changes the pins of the hardened slice, so it is
+       left for the next hardening.
+     - none. The case is derived in section 12.6 of the specification.
+   * - D19
+     - Table updates go before readmissions, so the updates of later
+       containments hold back a slot's ``TBL_ADMIT``, by about 88 cycles
+       with three other slots. Containments of the other slots' endpoints
+       repeated once every 22 cycles hold it back indefinitely.
+     - minor
+     - Open. A readmission that has waited for one update could be served
+       before the next update.
+     - none. The case is derived in section 12.6 of the specification.
 
 3 Findings of the Protocol Models
 =================================
@@ -530,8 +562,10 @@ with the figure given.
 * The sweep join at a chosen word (D1), M1, M2 and M4 are not forced at
   cycle level, and neither is an acknowledge still in the synchronizer at a
   core reset (D3).
-* The 2,048-cell readmission load is derived, not run (R12), and the sweeps
-  of later containments during a drain are open (D9).
+* The 2,048-cell readmission load is derived, not run (R12), and no run
+  yet has later sweeps during a drain (D9).
+* The drain preference with later markers on the same output (D18) and
+  updates that hold back a readmission (D19) are open.
 * The slice budgets miss in the eight placements (D17). Flat timing of R26
   gives 2,379 functional outputs over 150 ps at SS (worst 162.7 ps), 488
   scan outputs over 150 ps from the falling edge (worst 168.4 ps) and 1,161

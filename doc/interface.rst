@@ -474,8 +474,9 @@ below, or the order is stated to be free.
      - Both are cancelled, and the endpoint takes a slot as a new
        containment.
    * - a containment whose update ends while a sweep runs
-     - The slot joins the sweep at its current word and leaves after 128
-       words, wrapping into a new pass if needed.
+     - The slot joins the sweep and counts the rounds whose group 0 read
+       follows the join. It leaves once every slice has read 128 words for
+       it, wrapping into a new pass if needed.
    * - a fifth endpoint with four slots busy
      - It waits, in the APB request register (``STATUS.contain_wait``) or in
        its port's pending flag, and stays admitted meanwhile. When a slot is

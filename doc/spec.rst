@@ -1163,9 +1163,9 @@ A containment runs these steps in its slot.
 2. Update. ``TBL_CONTAIN`` is broadcast to all eight tables, and the slot takes
    the new epoch from slice 0's read data. The slot contents go to the slices
    from the end of this step.
-3. Sweep. If a sweep runs, or starts in that cycle, the slot joins it at its
-   current round and stays until every slice has read 128 words for it,
-   wrapping into a new pass if the sweep ends first (section 4.4). Otherwise
+3. Sweep. If a sweep runs, or starts in that cycle, the slot joins it,
+   counts rounds as in section 4.4 and stays until every slice has read 128
+   words for it, wrapping into a new pass if the sweep ends first. Otherwise
    the slot starts a sweep. Every flit looked up with the old entry is
    written before the first word that the slot counts is read in any slice,
    so its 128 words see every stale cell of the endpoint.
@@ -1218,8 +1218,9 @@ every fourth cycle, so its sweep takes 128 x 4 = 512 cycles. The start, the
 alignment to the first slot and the last mark add about 4 cycles. Groups 1
 to 3 take their slots one to three cycles after group 0, so the sweep ends
 with group 3 about 519 cycles after the start, against the limit of 600. The
-bench measured 516 cycles (``+test=sweep``) on the RTL in which every slice
-took its slots in the same cycle.
+bench measures 519 cycles from the first gap of group 0 to the last gap of
+group 3 (``+test=sweep``). With every slice in the same slot cycle it
+measured 516.
 
 A slot that joins a running sweep in round ``w`` sees words ``w`` to 127 and
 then words 0 to ``w - 1`` of a new pass, in every slice. The restart between
@@ -1275,11 +1276,12 @@ a few cycles however many run.
 The bound does not rest on the round robin. When the output's remaining
 cells are all in the two slices of one group, three cycles in four still
 carry a grant, and at most 512 cells can be left there, so the sweeps cost
-at most 512 / 3 = 171 cycles. The containment is then readmitted within
-about 2,810 cycles, 190 below the limit, whatever the number of later
-sweeps. The same argument bounds a drain of ``N`` cells spread in any way
-over the slices by ``N + 171`` cycles, and ``N`` is at most 2,048, so no
-distribution does worse. A load concentrated in fewer slices is smaller and
+at most 512 / 3 = 171 cycles. Against the sweeps alone, the containment is
+then readmitted within about 2,810 cycles, 190 below the limit. The later
+containments also place markers and make table updates, which this bound
+leaves out (D18 and D19 below). The same argument bounds a drain of ``N``
+cells spread in any way over the slices by ``N + 171`` cycles, and ``N`` is
+at most 2,048, so no distribution does worse. A load concentrated in fewer slices is smaller and
 drains sooner. The cases are compared below, and the last column gives the
 containment's figure with the staggered slots.
 
@@ -1320,20 +1322,46 @@ containment's figure with the staggered slots.
 With one slot cycle for all slices, every sweep closed every output one
 cycle in four, so three later sweeps brought the containment to about 3,020
 cycles (D9) and sweeps through the whole drain to about 3,320. The
-staggered slots are not yet in the RTL, and ``+test=readmit`` is to cover
-D9 with three later containments during the drain. That run fills seven
-buffers for one output (1,792 cells), because the eighth port sends the
-probe flits that time the readmission, and measured 2,326 cycles from the
-``CONTAIN`` write, APB crossing included, on the RTL with one slot cycle for
-all slices and no later containment.
+staggered slots fix this. ``+test=readmit`` fills seven buffers for one
+output (1,792 cells), because the eighth port sends the probe flits that
+time the readmission, and measures 2,330 cycles from the ``CONTAIN`` write,
+APB crossing included, with no later containment (2,326 with one slot cycle
+for all slices). The run is to add three later containments during the
+drain, so that it covers D9.
+
+Two cases with later containments are open. The first (D18) comes from the
+drain preference. ``alloc_drain`` is the OR of a queue's pending bits over
+the slots, so the markers of a later containment set it on more queues of
+the same output, and the preference no longer favours the queues that hold
+the earlier slot's markers. With the load of R6 (all eight slices full for
+the output in class 0, class 1 traffic for it behind the markers), the
+markers of a second containment that land 1,000 cycles into the first
+drain find about 1,000 cells in the class 1 queues. Both classes are then
+preferred alike, and the output is shared between them. In a cycle model
+of the allocator the first containment is readmitted after about 3,640
+cycles, and after up to about 4,090 when the second markers land about
+1,450 cycles into the drain. The staggered slots play no part, and with one
+traffic class, or with the new traffic for another output, nothing is lost.
+A fix needs the slice to report its drain per slot, or to take a slot mask
+at its pins. Either changes the pins of the hardened slice, so the fix is
+left for its next hardening.
+
+The second (D19) comes from the table arbiter, which serves updates before
+readmissions (section 4.4). The updates of later containments therefore go
+ahead of a slot's ``TBL_ADMIT``. Three other slots put about 88 cycles of
+updates ahead of it, about 2,900 cycles in all with the sweeps above, which
+is within the limit. When the endpoints of the other slots are contained
+again at least once every 22 cycles, an update always waits, and the
+readmission is held back for as long as that lasts.
 
 13 Cases Found by the Reviews and the Models
 ============================================
 
 The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
 faults were found while the budgets of this specification were derived (D1
-to D3), in synthesis, placement and the bench (D4 to D8), and by the
-protocol models (M1 to M5). Each case is listed below with the section that
+to D3 and D9), in synthesis, placement and the bench (D4 to D8), by the
+review of the staggered sweep slots (D18 and D19), and by the protocol
+models (M1 to M5). Each case is listed below with the section that
 holds its rule. The design review gives each case's failing example, its
 fix and the test or run that covers it.
 
@@ -1366,7 +1394,9 @@ D5     allocator cells not fenced                              6.3
 D6     a flop at every slice input                             3.10
 D7     table word built from constant entry slices             3.4
 D8     APB bridge waits for its synchronizers after reset      4.5, 10.2
-D9     staggered sweep slots, to be built (``+test=readmit``)  4.2, 4.4, 12.6
+D9     staggered sweep slots, fixed                            4.2, 4.4, 12.6
+D18    drain preference with later markers, open               12.6
+D19    updates ahead of a readmission, open                    12.6
 M1     new markers only after the earlier ones are home        12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
@@ -1406,8 +1436,10 @@ more, and a check of the drop counters. The twelve runs are listed below.
      - register map, holes and read-only registers, lone flits from every
        port (``first_flit_cycles``), unrouted flits dropped and counted
    * - ``+test=sweep``
-     - containment under full load, sweep span from the gaps that the sweep
-       slots leave in every output (``sweep_cycles``)
+     - containment under full load, the gaps that each phase group's slots
+       leave in the outputs that it feeds, spaced four apart in every group
+       and one cycle apart between groups, sweep span from the first gap of
+       group 0 to the last gap of group 3 (``sweep_cycles``)
    * - ``+test=readmit``
      - seven ports fill their buffers for one output in class 0, class 1
        traffic follows the markers, APB containment of that output's
@@ -1446,16 +1478,16 @@ more, and a check of the drop counters. The twelve runs are listed below.
 
 The testbench prints the figures below, which the sign-off limits hold as
 goals. Each was measured by the run named, within ``signoff run
-signoff/hrs_top.toml --only lock,design,bench`` on the RTL of commit
-01463af, in which all twelve runs pass.
+signoff/hrs_top.toml --only lock,design,bench`` on the RTL with staggered
+sweep slots, in which all twelve runs pass.
 
 ======================== ========= ============ ========================
 Figure line              Goal      Measured     Run
 ======================== ========= ============ ========================
 ``line_rate_pct``        >= 99.0   100.00       ``+test=workload``
 ``first_flit_cycles``    <= 13     13           ``+test=first_flit``
-``sweep_cycles``         <= 600    516          ``+test=sweep``
-``readmit_cycles``       <= 3,000  2,326        ``+test=readmit``
+``sweep_cycles``         <= 600    519          ``+test=sweep``
+``readmit_cycles``       <= 3,000  2,330        ``+test=readmit``
 ======================== ========= ============ ========================
 
 14.3 Protocol Models
@@ -1533,8 +1565,8 @@ of a bench build with assertions enabled.
    * - ``recovery_seq``
      - one table operation at a time, done only from a slice in the
        operation, no ``CONTAIN`` taken while one waits, no slot both
-       restarted and taken, the sweep copy's busy equal to every slice's
-       ``sts_sweep_busy``
+       restarted and taken, the busy flag of each phase group's sweep copy
+       equal to ``sts_sweep_busy`` of both slices of the group
 
 14.5 Layout
 -----------
@@ -1610,7 +1642,16 @@ The items below are open.
    * - ``PORT_EP[p]`` changed while a readmission waits on port ``p``
        (section 12.3)
      - a rule that keeps the endpoint with the pending readmission
-   * - sweeps of later containments during a drain (D9, section 12.6)
-     - to be decided
+   * - a readmission with later sweeps during its drain in the bench (D9,
+       fixed by the staggered sweep slots and covered by ``+test=sweep``)
+     - ``+test=readmit`` with later containments during the drain
+   * - later markers on the same output remove the drain preference (D18,
+       section 12.6)
+     - drain reported per slot, or a slot mask at the slice pins, at the
+       next hardening of the slice
+   * - updates of later containments hold back a readmission (D19,
+       section 12.6)
+     - a rule that serves a readmission before further updates once it has
+       waited for one
    * - M1, M2 and M4 at cycle level in the bench
      - directed runs (section 13 of the design review)

@@ -407,7 +407,7 @@ module hrs_tb;
   longint last_delivery;
   bit     gap_record;
   longint gap_cycles[$];
-  int     gap_threshold;
+  bit [NUM_PORTS-1:0] gap_idle[$];
   int     watch_endpoint;
   int     watch_epoch;
   longint watch_after;
@@ -420,7 +420,7 @@ module hrs_tb;
   end
 
   always @(posedge clk) begin
-    int idle;
+    bit [NUM_PORTS-1:0] idle;
     longint sent;
     if (mac_enable) begin
       for (int p = 0; p < NUM_PORTS; p++)
@@ -431,7 +431,7 @@ module hrs_tb;
             meter_rx[p]++;
         end
 
-      idle = 0;
+      idle = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (mac_tx_valid[p] && mac_core_ready[p] && !mac_link_fault[p]) begin
           model.deliver(p, mac_tx_data[p*DATA_W +: DATA_W],
@@ -445,11 +445,12 @@ module hrs_tb;
               sent >= watch_after && (watch_first_sent < 0 || sent < watch_first_sent))
             watch_first_sent = sent;
         end
-        if (!mac_tx_valid[p])
-          idle++;
+        idle[p] = !mac_tx_valid[p];
       end
-      if (gap_record && idle >= gap_threshold)
+      if (gap_record && idle != '0) begin
         gap_cycles.push_back(cycle);
+        gap_idle.push_back(idle);
+      end
       if (meter_on)
         meter_cycles++;
     end
@@ -996,41 +997,70 @@ module hrs_tb;
   // --------------------------------------------------------------------------
   // sweep: containment under a full-load permutation
   // --------------------------------------------------------------------------
-  // The sweep owns the descriptor read ports one cycle in four, and the top
-  // grants nothing in those cycles, so at full load every output shows a
-  // one-cycle gap at the same cycle every fourth cycle while a sweep runs.
-  // sweep_cycles is the span of the longest run of such common gaps, spaced
-  // exactly four apart, plus the last period. The register poll of
-  // SLOT[s].step is printed beside it as a coarse cross-check.
+  // A sweep owns a slice's descriptor read ports one cycle in four, and the
+  // top grants that slice nothing in those cycles. Slices s and s + 4 form
+  // phase group s mod 4 and share that cycle, group g one cycle after group
+  // g - 1, so at full load the outputs fed by a group show a common
+  // one-cycle gap every fourth cycle. A cycle in which every output is idle,
+  // such as the bubble that the table update leaves, is not a sweep gap.
+  // Each group's gaps are taken from its longest run spaced exactly four
+  // apart, and sweep_cycles runs from the first gap of group 0 to the last
+  // gap of group 3, plus the last period.
+  // The register poll of SLOT[s].step is printed beside it as a coarse
+  // cross-check.
+  localparam int SWEEP_GROUPS = 4;
+
   task automatic measure_sweep(output int span);
-    int best_len;
-    int best_first;
-    int best_last;
-    int len;
-    int first;
-    best_len = 0;
+    bit [NUM_PORTS-1:0] outputs;
+    int                 best_len   [SWEEP_GROUPS];
+    longint             best_first [SWEEP_GROUPS];
+    longint             best_last  [SWEEP_GROUPS];
+    int                 len;
+    longint             first;
+    longint             last;
+    bit                 complete;
     span     = 0;
-    len      = 0;
-    first    = 0;
-    best_first = 0;
-    best_last  = 0;
-    for (int i = 0; i < gap_cycles.size(); i++) begin
-      if (i > 0 && gap_cycles[i] - gap_cycles[i-1] == 4)
-        len++;
-      else begin
-        len   = 1;
-        first = i;
+    complete = 1;
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      outputs = '0;
+      for (int p = g; p < NUM_PORTS; p += SWEEP_GROUPS)
+        outputs[gen_dest[p]] = 1;
+      best_len[g]   = 0;
+      best_first[g] = 0;
+      best_last[g]  = 0;
+      len   = 0;
+      first = 0;
+      last  = 0;
+      for (int i = 0; i < gap_cycles.size(); i++) begin
+        if ((gap_idle[i] & outputs) != outputs || gap_idle[i] == '1)
+          continue;
+        if (len > 0 && gap_cycles[i] - last == 4)
+          len++;
+        else begin
+          len   = 1;
+          first = gap_cycles[i];
+        end
+        last = gap_cycles[i];
+        if (len > best_len[g]) begin
+          best_len[g]   = len;
+          best_first[g] = first;
+          best_last[g]  = last;
+        end
       end
-      if (len > best_len) begin
-        best_len   = len;
-        best_first = first;
-        best_last  = i;
-      end
+      note($sformatf("sweep gaps of group %0d: %0d in a row from cycle %0d to %0d",
+                     g, best_len[g], best_first[g], best_last[g]));
+      if (best_len[g] < 16)
+        complete = 0;
     end
-    if (best_len >= 16)
-      span = int'(gap_cycles[best_last] - gap_cycles[best_first]) + 4;
-    note($sformatf("sweep gaps: %0d in a row from cycle %0d", best_len,
-                   best_len > 0 ? gap_cycles[best_first] : 0));
+    if (!complete)
+      return;
+
+    // Each group must start its slots one cycle after the group before.
+    for (int g = 1; g < SWEEP_GROUPS; g++)
+      if (best_first[g] - best_first[0] != longint'(g))
+        fail($sformatf("sweep gaps of group %0d start %0d cycles after group 0, expected %0d",
+                       g, best_first[g] - best_first[0], g));
+    span = int'(best_last[SWEEP_GROUPS-1] - best_first[0]) + 4;
   endtask
 
   task automatic poll_sweep(input int endpoint, output longint first_seen, output longint last_seen);
@@ -1071,8 +1101,8 @@ module hrs_tb;
       set_mode(p, GEN_FIXED, (p + 1) % NUM_PORTS, -1);
     repeat (600) @(posedge clk);
     gap_cycles.delete();
-    gap_threshold = NUM_PORTS - 2;
-    gap_record    = 1;
+    gap_idle.delete();
+    gap_record = 1;
     contain(endpoint);
     poll_sweep(endpoint, first_seen, last_seen);
     repeat (200) @(posedge clk);

@@ -14,8 +14,8 @@ module allocator
   input  logic [NUM_PORTS-1:0]                     link_up,
   input  logic [NUM_PORTS-1:0]                     slice_ready,
 
-  // Set three cycles before a sweep slot
-  input  logic                                     sweep_block_next,
+  // Bit s set two cycles before the sweep slot of slice s
+  input  logic [NUM_PORTS-1:0]                     sweep_block_next,
 
   // Top grant register
   output logic [NUM_PORTS-1:0]                     grant_valid,
@@ -330,8 +330,10 @@ module allocator
       state          <= state_next;
       flush_count    <= flush_next;
       credit_count   <= credit_next;
-      output_open    <= {NUM_PORTS{open_next & {NUM_PORTS{!sweep_block_next}}}};
       output_ready   <= ready_next;
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        output_open[s] <= open_next & {NUM_PORTS{!sweep_block_next[s]}};
+      end
       for (int o = 0; o < NUM_PORTS; o++) begin
         tx_enable[o] <= state_next[o] == OUT_UP;
       end

@@ -70,9 +70,9 @@ module hrs_top
   logic [NUM_SLOTS*ENDPOINT_W-1:0]          ctl_slot_endpoint;
   logic [NUM_SLOTS*EPOCH_W-1:0]             ctl_slot_epoch;
   logic                                     ctl_sweep_start;
-  logic                                     ctl_sweep_slot;
+  logic [NUM_PORTS-1:0]                     ctl_sweep_slot;
   logic [NUM_SLOTS-1:0]                     ctl_marker_place;
-  logic                                     sweep_block_next;
+  logic [NUM_PORTS-1:0]                     sweep_block_next;
   logic [NUM_PORTS-1:0]                     sts_ready;
   logic [NUM_PORTS-1:0]                     sts_link_up;
   logic [NUM_PORTS-1:0]                     sts_tbl_done;
@@ -177,7 +177,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[0]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[0]),
     .sts_ready          (sts_ready[0]),
@@ -227,7 +227,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[1]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[1]),
     .sts_ready          (sts_ready[1]),
@@ -277,7 +277,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[2]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[2]),
     .sts_ready          (sts_ready[2]),
@@ -327,7 +327,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[3]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[3]),
     .sts_ready          (sts_ready[3]),
@@ -377,7 +377,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[4]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[4]),
     .sts_ready          (sts_ready[4]),
@@ -427,7 +427,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[5]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[5]),
     .sts_ready          (sts_ready[5]),
@@ -477,7 +477,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[6]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[6]),
     .sts_ready          (sts_ready[6]),
@@ -527,7 +527,7 @@ module hrs_top
     .ctl_slot_endpoint  (ctl_slot_endpoint),
     .ctl_slot_epoch     (ctl_slot_epoch),
     .ctl_sweep_start    (ctl_sweep_start),
-    .ctl_sweep_slot     (ctl_sweep_slot),
+    .ctl_sweep_slot     (ctl_sweep_slot[7]),
     .ctl_marker_place   (ctl_marker_place),
     .ctl_tx_enable      (tx_enable[7]),
     .sts_ready          (sts_ready[7]),

@@ -43,9 +43,9 @@ module recovery_seq
   output logic [NUM_SLOTS*ENDPOINT_W-1:0]   ctl_slot_endpoint,
   output logic [NUM_SLOTS*EPOCH_W-1:0]      ctl_slot_epoch,
   output logic                              ctl_sweep_start,
-  output logic                              ctl_sweep_slot,
+  output logic [NUM_PORTS-1:0]              ctl_sweep_slot,
   output logic [NUM_SLOTS-1:0]              ctl_marker_place,
-  output logic                              sweep_block_next,
+  output logic [NUM_PORTS-1:0]              sweep_block_next,
   input  logic [NUM_PORTS-1:0]              sts_sweep_busy,
   input  logic [NUM_PORTS*NUM_SLOTS-1:0]    sts_marker_pending,
 
@@ -60,6 +60,9 @@ module recovery_seq
 );
 
   localparam int NUM_REQUESTS = NUM_PORTS + 1;
+
+  // Sweep phase groups, slice s in group s mod 4
+  localparam int NUM_GROUPS   = 4;
 
   // Slot steps as read in SLOT[s]
   localparam logic [2:0] STEP_FREE       = 3'd0;
@@ -194,26 +197,27 @@ module recovery_seq
   logic [1:0]                              sweep_state;
   logic [1:0]                              sweep_state_next;
   logic [1:0]                              sweep_timer;
-  logic [1:0]                              sweep_phase;
-  logic [1:0]                              sweep_phase_next;
+  logic [2:0]                              sweep_phase;
+  logic [2:0]                              sweep_phase_next;
   logic                                    sweep_start_now;
   logic                                    sweep_end_now;
   logic                                    wait_any;
   logic                                    sweep_more;
-  logic                                    sweep_block;
-  logic                                    sweep_slot_next;
+  logic [NUM_GROUPS-1:0]                   group_block_next;
+  logic [NUM_GROUPS-1:0]                   group_slot_next;
+  logic [NUM_GROUPS-1:0]                   group_slot;
   logic [NUM_SLOTS-1:0][7:0]               words_left;
   logic [NUM_SLOTS-1:0]                    sweep_join;
   logic [NUM_SLOTS-1:0]                    sweep_covered;
 
-  // Copy of the slices' sweep counter
+  // Copies of the slices' sweep counter, one per phase group
   logic                                    mirror_start;
-  logic                                    mirror_slot;
-  logic                                    mirror_busy;
-  logic                                    mirror_read;
-  logic                                    mirror_check;
-  logic [6:0]                              mirror_word;
-  logic [6:0]                              mirror_check_word;
+  logic [NUM_GROUPS-1:0]                   mirror_slot;
+  logic [NUM_GROUPS-1:0]                   mirror_busy;
+  logic [NUM_GROUPS-1:0]                   mirror_read;
+  logic [NUM_GROUPS-1:0]                   mirror_check;
+  logic [NUM_GROUPS-1:0][6:0]              mirror_word;
+  logic [NUM_GROUPS-1:0][6:0]              mirror_check_word;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -326,12 +330,14 @@ module recovery_seq
 
     // A slot joins a sweep in progress and stays until it has seen all 128
     // words, wrapping into a new pass if needed. Waiting for the next whole
-    // sweep instead could cost 512 cycles of the readmission budget.
+    // sweep instead could cost 512 cycles of the readmission budget. Rounds
+    // are counted at the read of group 0, and the slot leaves in the cycle
+    // in which group 3 judges the last one, three cycles later.
     wait_any   = 1'b0;
     sweep_more = 1'b0;
     for (int t = 0; t < NUM_SLOTS; t++) begin
       sweep_join[t]    = step[t] == STEP_WAIT_SWEEP && (sweep_state != SWEEP_IDLE || sweep_start_now);
-      sweep_covered[t] = step[t] == STEP_SWEEP && words_left[t] == '0 && !mirror_check;
+      sweep_covered[t] = step[t] == STEP_SWEEP && words_left[t] == '0 && mirror_check[NUM_GROUPS-1];
       wait_any         = wait_any | (step[t] == STEP_WAIT_SWEEP);
       sweep_more       = sweep_more | (step[t] == STEP_SWEEP && words_left[t] != '0);
     end
@@ -389,7 +395,7 @@ module recovery_seq
             STEP_SWEEP: begin
               if (sweep_covered[t]) begin
                 step[t] <= STEP_DRAIN;
-              end else if (mirror_read && words_left[t] != '0) begin
+              end else if (mirror_read[0] && words_left[t] != '0) begin
                 words_left[t] <= words_left[t] - 8'd1;
               end
             end
@@ -589,6 +595,10 @@ module recovery_seq
   // --------------------------------------------------------------------------
   // Sweep and sweep slots
   // --------------------------------------------------------------------------
+  // The phase is 0 in the start cycle, counts to 7 and then repeats 4 to 7.
+  // A decode of its low bits alone would give groups 1 to 3 a slot, and
+  // groups 2 and 3 a block, within four edges of the start, where none may
+  // come, so each decode also has a lower limit on the whole phase.
   always_comb begin
     sweep_start_now  = sweep_state == SWEEP_IDLE && (wait_any || sweep_more);
     sweep_end_now    = sweep_state == SWEEP_RUN && !(|sts_sweep_busy);
@@ -610,29 +620,47 @@ module recovery_seq
         end
       end
     endcase
-    sweep_phase_next = (sweep_state == SWEEP_IDLE) ? 2'd0 : sweep_phase + 2'd1;
-    sweep_slot_next  = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd3;
-    sweep_block_next = sweep_state_next != SWEEP_IDLE && sweep_phase_next == 2'd2;
+
+    if (sweep_state == SWEEP_IDLE) begin
+      sweep_phase_next = 3'd0;
+    end else if (sweep_phase == 3'd7) begin
+      sweep_phase_next = 3'd4;
+    end else begin
+      sweep_phase_next = sweep_phase + 3'd1;
+    end
+
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      group_block_next[g] = sweep_state_next != SWEEP_IDLE && sweep_phase_next >= 3'd2 && sweep_phase_next[1:0] == 2'(g + 2);
+      group_slot_next[g]  = sweep_state_next != SWEEP_IDLE && sweep_phase_next >= 3'd3 && sweep_phase_next[1:0] == 2'(g + 3);
+    end
+
+    for (int s = 0; s < NUM_PORTS; s++) begin
+      sweep_block_next[s] = group_block_next[s % NUM_GROUPS];
+    end
   end
 
-  // sweep_block_next leads sweep_slot_next by one cycle, so the allocator,
-  // which applies it at its first stage, grants nothing at the edge that
-  // raises ctl_sweep_slot. It cannot see the end of a sweep coming, so the
-  // last block of a sweep can fall on a cycle without a slot.
+  // A group's block leads its slot decision by one cycle, so the allocator,
+  // which applies it at the source's first stage, grants that source
+  // nothing at the edge that raises its ctl_sweep_slot. The end of a sweep
+  // cannot be seen coming, so the last block of a group can fall on a cycle
+  // without a slot. Each slice has its own ctl_sweep_slot flop, to be placed
+  // beside it, although slices s and s + 4 take the same pulses.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       sweep_state     <= SWEEP_IDLE;
       sweep_timer     <= '0;
       sweep_phase     <= '0;
-      sweep_block     <= 1'b0;
-      ctl_sweep_slot  <= 1'b0;
+      group_slot      <= '0;
+      ctl_sweep_slot  <= '0;
       ctl_sweep_start <= 1'b0;
     end else begin
       sweep_state     <= sweep_state_next;
       sweep_phase     <= sweep_phase_next;
-      sweep_block     <= sweep_slot_next;
-      ctl_sweep_slot  <= sweep_block;
+      group_slot      <= group_slot_next;
       ctl_sweep_start <= sweep_start_now;
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        ctl_sweep_slot[s] <= group_slot[s % NUM_GROUPS];
+      end
       if (sweep_start_now) begin
         sweep_timer <= SWEEP_SETTLE_CYCLES;
       end else if (sweep_timer != '0) begin
@@ -641,26 +669,29 @@ module recovery_seq
     end
   end
 
-  // The slices apply the same start and slot pulses at the same edges, so
-  // this copy knows which slot pulses read a word.
+  // The slices of a group apply the same start and slot pulses at the same
+  // edges as its copy, so the copies know which slot pulses read a word.
+  // Slice g carries the pulses of group g.
   assign mirror_read = mirror_slot & mirror_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       mirror_start <= 1'b0;
-      mirror_slot  <= 1'b0;
-      mirror_busy  <= 1'b0;
-      mirror_check <= 1'b0;
+      mirror_slot  <= '0;
+      mirror_busy  <= '0;
+      mirror_check <= '0;
       mirror_word  <= '0;
     end else begin
       mirror_start <= ctl_sweep_start;
-      mirror_slot  <= ctl_sweep_slot;
-      mirror_check <= mirror_read & ~mirror_start;
-      mirror_busy  <= mirror_start | (mirror_busy & ~(mirror_check & (mirror_check_word == 7'd127)));
-      if (mirror_start) begin
-        mirror_word <= '0;
-      end else if (mirror_read) begin
-        mirror_word <= mirror_word + 7'd1;
+      mirror_slot  <= ctl_sweep_slot[NUM_GROUPS-1:0];
+      mirror_check <= mirror_read & {NUM_GROUPS{!mirror_start}};
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        mirror_busy[g] <= mirror_start | (mirror_busy[g] & ~(mirror_check[g] & (mirror_check_word[g] == 7'd127)));
+        if (mirror_start) begin
+          mirror_word[g] <= '0;
+        end else if (mirror_read[g]) begin
+          mirror_word[g] <= mirror_word[g] + 7'd1;
+        end
       end
     end
   end
@@ -678,7 +709,9 @@ module recovery_seq
       assert ((sts_tbl_done & ~(op_target & ~op_seen & {NUM_PORTS{op_busy}})) == '0);
       assert (!(contain_write && apb_pending));
       assert ((service_restart & service_take) == '0);
-      assert (!ready_all || sts_sweep_busy == {NUM_PORTS{mirror_busy}});
+      for (int s = 0; s < NUM_PORTS; s++) begin
+        assert (!ready_all || sts_sweep_busy[s] == mirror_busy[s % NUM_GROUPS]);
+      end
     end
   end
 
