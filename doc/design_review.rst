@@ -208,7 +208,7 @@ stated in its row and collected in section 4.
 
 Deriving the specification's budgets turned up D1 to D3 and D9. Synthesis,
 placement, routing, the sign-off command's checks, flat timing and the bench
-turned up D4 to D8 and D10 to D17.
+turned up D4 to D8 and D10 to D18.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +402,29 @@ turned up D4 to D8 and D10 to D17.
        path fails; the slice should be characterized at the top's loads, or
        the top should buffer its long slice nets at the pins.
      - flat timing of the final top (``make flat-timing``).
+   * - D18
+     - The top kept one waiting readmission per port and admitted the
+       endpoint that ``PORT_EP[p]`` held at link-up. A link fault on port 4
+       with ``PORT_EP[4]`` = 4 freed its slot at cycle 2399 with the
+       readmission waiting. ``PORT_EP[4]`` was written to 12 at cycle 3958,
+       the link came up at 4026, and the admission at 4038 was for endpoint
+       12. Endpoint 4 then read not admitted in every slice, and no register
+       showed it. With endpoint 11 held in its drain step by a blocked queue
+       and attached instead, link-up admitted endpoint 11 during its drain.
+     - serious
+     - Fixed. The endpoint is stored with the waiting flag when its slot
+       frees, and link-up admits the stored endpoint. A containment of the
+       stored endpoint clears the flag, and a route write for it leaves it
+       not admitted. A slot freed for another endpoint of the same port
+       while the flag is set admits its endpoint at once.
+     - ``link``: with port 4's readmission waiting, the port is attached to
+       endpoint 12, a route write for endpoint 4 must leave it not
+       admitted, and endpoint 12 is contained and must be admitted when its
+       slot frees. The port is then attached to endpoint 11, held in its
+       drain by a stopped output. Link-up must admit endpoint 4 (slices 0,
+       3 and 6) and leave endpoint 11 not admitted until its slot frees. On
+       the previous RTL the run fails on the entries of endpoints 4, 11 and
+       12. No run contains the stored endpoint after a ``PORT_EP`` change.
 
 3 Findings of the Protocol Models
 =================================

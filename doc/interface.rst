@@ -399,7 +399,7 @@ ignore writes.
      - [31]
      - attached
      - 0
-     - a link fault on port ``p`` contains that endpoint
+     - a later link fault on port ``p`` contains that endpoint
    * - ``SLOT[s]``
      - [9:0]
      - endpoint
@@ -433,6 +433,11 @@ the selected slice and completes with the entry. A write to an
 ``IRQ_STATUS`` bit with 1 clears it, and an event in the same cycle sets it
 again. ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows
 them through a two-flop synchronizer and an ``apb_pclk`` flop.
+
+A write to ``PORT_EP[p]`` changes which endpoint a later link fault on port
+``p`` contains. It never changes a readmission that already waits on the
+port. That readmission keeps the endpoint whose slot set it, and link-up
+admits that endpoint whatever ``PORT_EP[p]`` holds then.
 
 7 Requests That Meet
 ====================
@@ -478,6 +483,15 @@ below, or the order is stated to be free.
    * - a route write for an endpoint in recovery
      - The route changes at once, with ``admitted`` written as 0 and the
        epoch kept.
+   * - a write to ``PORT_EP[p]`` while a readmission waits on port ``p``
+     - The waiting readmission keeps its endpoint. Link-up admits that
+       endpoint, not the one written. A containment of the waiting endpoint
+       cancels the readmission, and a route write for it leaves it not
+       admitted, whatever ``PORT_EP[p]`` holds.
+   * - a slot freed for an endpoint attached to a port whose output is not
+       UP and whose readmission already waits for another endpoint
+     - The port holds one waiting readmission, so the endpoint of the freed
+       slot is readmitted at once and the waiting one is kept.
    * - an enqueue and a dequeue of one queue in one cycle
      - Both take effect and the count is unchanged. With two or more cells
        queued they touch different cells. With one cell, the dequeue takes

@@ -1141,8 +1141,9 @@ slot joins or starts a sweep at once.
 ----------------
 
 When a slot is freed and its endpoint is attached to a port whose output is
-not UP, ``readmit_pending`` of that port is set. The endpoint is readmitted
-(``TBL_ADMIT`` broadcast) when that port's link is up and its output is UP.
+not UP, ``readmit_pending`` of that port is set and the endpoint is stored
+with it. The stored endpoint is readmitted (``TBL_ADMIT`` broadcast) when
+that port's link is up and its output is UP.
 The setting and the clearing of ``readmit_pending`` take effect one cycle
 after their cause, because their logic is too deep for one cycle at the top;
 a clear on its way already masks the readmission, and a set on its way
@@ -1151,11 +1152,15 @@ Otherwise it is readmitted at once. ``IRQ_STATUS.readmitted`` is set when the
 broadcast completes. By then every credit that the endpoint's stale flits
 took has come back through egress, so readmission starts with the credits
 rebuilt and changes no counter. An endpoint is attached to one port at
-most, and the outcome of attaching it to several is not specified. The
-pending readmission is kept per port and is issued for the endpoint that
-``PORT_EP[p]`` holds at that time, so a change of ``PORT_EP[p]`` before the
-link comes up admits the port's new endpoint and leaves the old one not
-admitted. This case is open.
+most, and the outcome of attaching it to several is not specified.
+
+A port holds one waiting readmission, and a later write to ``PORT_EP[p]``
+does not change it. Link-up admits the stored endpoint, a containment of the
+stored endpoint clears the flag whatever ``PORT_EP[p]`` holds, and a route
+write for the stored endpoint leaves it not admitted. When a slot frees for
+another endpoint attached to the port while the readmission waits, that
+endpoint is readmitted at once through the slot's own admission, even though
+the link is down (D18).
 
 12.4 Repeated Containment
 -------------------------

@@ -1101,8 +1101,9 @@ module hrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // link: held link fault, four links down while a fifth endpoint recovers,
-  // a link fault followed by an APB containment of the same endpoint
+  // link: held link fault with the port moved to other endpoints, four links
+  // down while a fifth endpoint recovers, a link fault followed by an APB
+  // containment of the same endpoint
   // --------------------------------------------------------------------------
   task automatic output_rate(input int port, input int window, input int percent);
     longint previous;
@@ -1150,10 +1151,7 @@ module hrs_tb;
       fail("slot of a link fault still held after its markers had time to return");
     expect_reg(REG_STATUS, 32'h1 << 20, 32'h1 << 20);
     check_entry(endpoint_of(4, 0), 3, 0);
-    mac_link_fault[4] <= 0;
-    model.link_up(4, cycle);
-    wait_readmitted(endpoint_of(4, 0), 2000);
-    check_entry(endpoint_of(4, 0), 6, 1);
+    port_moved(4, 3);
     repeat (200) @(posedge clk);
     output_rate(4, 300, 97);
 

@@ -265,3 +265,81 @@
     watch_epoch[endpoint] = -1;
     drain();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Port moved to other endpoints while its readmission waits
+  // --------------------------------------------------------------------------
+  task automatic wait_slot_free(input int endpoint, input int limit);
+    bit [31:0] value;
+    bit        held;
+    longint    deadline;
+    deadline = cycle + limit;
+    do begin
+      held = 0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        read_reg(REG_SLOT + 12'(4 * s), value);
+        held = held | (value[31] && int'(value[9:0]) == endpoint);
+      end
+    end while (held && cycle < deadline);
+    if (held)
+      fail($sformatf("slot of endpoint %0d still busy after %0d cycles", endpoint, limit));
+  endtask
+
+  // The port's link is down and the readmission of its endpoint waits.
+  // The port is then attached to a second endpoint, which is contained and
+  // must be admitted when its own slot frees, since the port holds one
+  // waiting readmission. A third endpoint, held in its drain by a stopped
+  // output, is attached before link-up. Link-up must admit the first
+  // endpoint and leave the third contained until its markers return.
+  task automatic port_moved(input int port, input int stopped);
+    bit [31:0] status;
+    bit        busy;
+    bit        in_slot;
+    int        first;
+    int        second;
+    int        third;
+    longint    deadline;
+    first  = model.port_endpoint[port];
+    second = endpoint_of(port, 1);
+    third  = endpoint_of(stopped, 1);
+
+    // Second endpoint, and a route write for the first
+    attach(port, second);
+    route(first, port);
+    check_entry(first, 5, 0);
+    contain(second);
+    wait_slot_free(second, 3000);
+    repeat (100) @(posedge clk);
+    check_entry(second, 0, 1);
+    model.readmitted(second, apb_end);
+    expect_reg(REG_STATUS, 32'h1 << (16 + port), 32'h1 << (16 + port));
+
+    // Third endpoint held in its drain
+    drain_interval[stopped] = MAC_STOPPED;
+    repeat (100) @(posedge clk);
+    contain(third);
+    wait_step(third, 4, 2000, status);
+    attach(port, third);
+
+    // Link-up admits the first endpoint only
+    mac_link_fault[port] <= 0;
+    model.link_up(port, cycle);
+    deadline = cycle + 2000;
+    do
+      read_reg(REG_STATUS, status);
+    while (status[16 + port] && cycle < deadline);
+    if (status[16 + port])
+      fail($sformatf("readmission on port %0d still waits after link-up", port));
+    for (int s = 0; s < NUM_PORTS; s += 3)
+      check_entry(first, s, 1);
+    model.readmitted(first, apb_end);
+    check_entry(third, 2, 0);
+    recovery_busy(third, busy, in_slot);
+    if (!in_slot)
+      fail($sformatf("slot of endpoint %0d freed with output %0d stopped", third, stopped));
+
+    // Third endpoint once its markers return
+    drain_interval[stopped] = 1;
+    wait_readmitted(third, 3000);
+    check_entry(third, 6, 1);
+  endtask

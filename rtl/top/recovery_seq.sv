@@ -164,6 +164,7 @@ module recovery_seq
   logic [NUM_PORTS-1:0]                    readmit_set;
   logic [NUM_PORTS-1:0]                    readmit_clear_q;
   logic [NUM_PORTS-1:0]                    readmit_set_q;
+  logic [ENDPOINT_W-1:0]                   readmit_endpoint [NUM_PORTS];
 
   // Table operation arbiter
   logic                                    op_busy;
@@ -272,7 +273,7 @@ module recovery_seq
       admit_clear[t] = service_any && admit_endpoint[t] == service_endpoint;
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      readmit_clear[p] = service_any && port_attached[p] && request_endpoint[p+1] == service_endpoint;
+      readmit_clear[p] = service_any && readmit_endpoint[p] == service_endpoint;
     end
   end
 
@@ -314,7 +315,8 @@ module recovery_seq
       slot_release[t]     = step[t] == STEP_DRAIN && marker_placed[t] && marker_timer[t] == '0 && !pending_any[t] && !service_restart[t];
 
       for (int p = 0; p < NUM_PORTS; p++) begin
-        down_match[t][p] = port_attached[p] && !output_up[p] && port_endpoint[p*ENDPOINT_W +: ENDPOINT_W] == slot_endpoint[t];
+        down_match[t][p] = port_attached[p] && !output_up[p] && port_endpoint[p*ENDPOINT_W +: ENDPOINT_W] == slot_endpoint[t]
+                         && !readmit_pending[p] && !readmit_set_q[p];
       end
       admit_set[t] = slot_release[t] && !(|down_match[t]);
     end
@@ -460,6 +462,18 @@ module recovery_seq
     end
   end
 
+  // The waiting endpoint is kept with its flag, since software may attach
+  // another endpoint to the port before its link comes up.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n_q) begin
+        readmit_endpoint[p] <= '0;
+      end else if (readmit_set[p]) begin
+        readmit_endpoint[p] <= port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Table operation arbiter
   // --------------------------------------------------------------------------
@@ -481,7 +495,7 @@ module recovery_seq
                     | (admit_valid[t] && admit_endpoint[t] == route_endpoint);
     end
     for (int p = 0; p < NUM_PORTS; p++) begin
-      route_blocked = route_blocked | ((readmit_pending[p] || readmit_set_q[p]) && port_endpoint[p*ENDPOINT_W +: ENDPOINT_W] == route_endpoint);
+      route_blocked = route_blocked | ((readmit_pending[p] || readmit_set_q[p]) && readmit_endpoint[p] == route_endpoint);
     end
 
     route_pick     = 1'b0;
@@ -514,7 +528,7 @@ module recovery_seq
       issue_owner = OWNER_ADMIT;
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (readmit_pick[p]) begin
-          issue_endpoint = port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+          issue_endpoint = readmit_endpoint[p];
         end
       end
     end else if (route_request) begin
