@@ -1182,8 +1182,9 @@ slot joins or starts a sweep at once.
 ----------------
 
 When a slot is freed and its endpoint is attached to a port whose output is
-not UP, ``readmit_pending`` of that port is set. The endpoint is readmitted
-(``TBL_ADMIT`` broadcast) when that port's link is up and its output is UP.
+not UP, ``readmit_pending`` of that port is set and the endpoint is stored
+with it. The stored endpoint is readmitted (``TBL_ADMIT`` broadcast) when
+that port's link is up and its output is UP.
 The setting and the clearing of ``readmit_pending`` take effect one cycle
 after their cause, because their logic is too deep for one cycle at the top;
 a clear on its way already masks the readmission, and a set on its way
@@ -1192,11 +1193,15 @@ Otherwise it is readmitted at once. ``IRQ_STATUS.readmitted`` is set when the
 broadcast completes. By then every credit that the endpoint's stale flits
 took has come back through egress, so readmission starts with the credits
 rebuilt and changes no counter. An endpoint is attached to one port at
-most, and the outcome of attaching it to several is not specified. The
-pending readmission is kept per port and is issued for the endpoint that
-``PORT_EP[p]`` holds at that time, so a change of ``PORT_EP[p]`` before the
-link comes up admits the port's new endpoint and leaves the old one not
-admitted. This case is open.
+most, and the outcome of attaching it to several is not specified.
+
+A port holds one waiting readmission, and a later write to ``PORT_EP[p]``
+does not change it. Link-up admits the stored endpoint, a containment of the
+stored endpoint clears the flag whatever ``PORT_EP[p]`` holds, and a route
+write for the stored endpoint leaves it not admitted. When a slot frees for
+another endpoint attached to the port while the readmission waits, that
+endpoint is readmitted at once through the slot's own admission, even though
+the link is down (D20).
 
 12.4 Repeated Containment
 -------------------------
@@ -1377,7 +1382,8 @@ readmission is held back for as long as that lasts.
 The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
 faults were found while the budgets of this specification were derived (D1
 to D3 and D9), in synthesis, placement and the bench (D4 to D8), by the
-review of the staggered sweep slots (D18 and D19), and by the protocol
+review of the staggered sweep slots (D18 and D19), by the bench (D20), and
+by the protocol
 models (M1 to M5). Each case is listed below with the section that
 holds its rule. The design review gives each case's failing example, its
 fix and the test or run that covers it.
@@ -1414,6 +1420,7 @@ D8     APB bridge waits for its synchronizers after reset      4.5, 10.2
 D9     staggered sweep slots, fixed                            4.2, 4.4, 12.6
 D18    drain preference with later markers, open               12.6
 D19    updates ahead of a readmission, open                    12.6
+D20    a waiting readmission keeps its endpoint                12.3
 M1     new markers only after the earlier ones are home        12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
