@@ -101,6 +101,20 @@ clock-figures: $(FLAT_INPUTS)
 	for run in $(CLOCK_RUNS); do sed -n '/^Clock figures/,/^$$/p' $(FLAT_RUN_DIR)/$$run/summary.rpt 2>/dev/null || true; done; \
 	[ -z "$$failed" ] || { echo "clock-figures: failed in$$failed" >&2; exit 1; }
 
+# Loads and drivers that the slice pins see in the routed top, by port
+# group, for the slice's boundary model. The input slews come from the last
+# func_slow run of flat-timing, where there is one.
+BOUNDARY_SLEWS := $(wildcard $(FLAT_DIR)/6_final/func_slow/budgets.csv)
+
+.PHONY: boundary-loads
+boundary-loads: $(FLAT_SLICE_NETLIST) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(FLAT_DIR)
+	python3 scripts/boundary_loads.py --slice-netlist $(FLAT_SLICE_NETLIST) \
+	    --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+	    --lib $(FLAT_LIBS_slow) $(if $(BOUNDARY_SLEWS),--slews $(BOUNDARY_SLEWS)) \
+	    --csv $(FLAT_DIR)/boundary_loads.csv > $(FLAT_DIR)/boundary_loads.rpt; \
+	status=$$?; cat $(FLAT_DIR)/boundary_loads.rpt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Fault cases
 # ----------------------------------------------------------------------------
@@ -113,6 +127,16 @@ flat_fault_top_empty    = $(call expect_failure,flat_top_empty,FAIL  flat/annota
     $(call flat_fault,flat_timing.tcl,func,fast,flat_top_empty,FLAT_TOP_SPEF=$(CURDIR)/tests/cases/flat_top_empty.spef))
 flat_fault_budget_tight = $(call expect_failure,flat_budget_tight,FAIL  flat/budget_output, \
     $(call flat_fault,flat_timing.tcl,func,slow,flat_budget_tight,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_tight.sdc))
+flat_fault_budget_input = $(call expect_failure,flat_budget_input,FAIL  flat/budget_input, \
+    $(call flat_fault,flat_timing.tcl,func,slow,flat_budget_input,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_input.sdc))
+flat_fault_budget_reset = $(call expect_failure,flat_budget_reset,FAIL  flat/budget_reset, \
+    $(call flat_fault,flat_timing.tcl,func,slow,flat_budget_reset,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_reset.sdc))
+flat_fault_budget_early = $(call expect_failure,flat_budget_early,FAIL  flat/budget_early, \
+    $(call flat_fault,flat_timing.tcl,func,fast,flat_budget_early,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_early.sdc))
+flat_fault_scan_output  = $(call expect_failure,flat_scan_output,FAIL  flat/budget_scan_output, \
+    $(call flat_fault,flat_timing.tcl,shift,slow,flat_scan_output,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_scan.sdc))
+flat_fault_scan_input   = $(call expect_failure,flat_scan_input,FAIL  flat/budget_scan_input, \
+    $(call flat_fault,flat_timing.tcl,shift,slow,flat_scan_input,FLAT_BUDGET_SDC=$(CURDIR)/tests/cases/flat_budget_scan.sdc))
 flat_fault_hop_hold     = $(call expect_failure,flat_hop_hold,FAIL  flat/scan_hops, \
     $(call flat_fault,flat_timing.tcl,shift,fast,flat_hop_hold,FLAT_SDC=$(CURDIR)/tests/cases/flat_hop_hold.sdc))
 flat_fault_tap_latency  = $(call expect_failure,clock_tap_latency,FAIL  clock/tap_spread, \
@@ -127,6 +151,11 @@ flat-faults: $(FLAT_INPUTS)
 	mkdir -p $(FAULTS_DIR)
 	@$(flat_fault_top_empty)
 	@$(flat_fault_budget_tight)
+	@$(flat_fault_budget_input)
+	@$(flat_fault_budget_reset)
+	@$(flat_fault_budget_early)
+	@$(flat_fault_scan_output)
+	@$(flat_fault_scan_input)
 	@$(flat_fault_hop_hold)
 	@$(flat_fault_tap_latency)
 	@$(flat_fault_unreached)
