@@ -15,6 +15,14 @@ set_clock_uncertainty -hold   8.0 [get_clocks clk]
 set input_budget  5000.0
 set output_budget 5000.0
 
+# A chain crosses from one segment to the next in the half cycle between the
+# falling edge, which opens the lock-up latch behind scan_out, and the next
+# rising edge. Each slice takes 1 ns of those 5 ns, from the falling edge to
+# scan_out and from scan_in to the capture setup. Flat timing reads these;
+# the chains' own constraints below keep the half cycle.
+set scan_output_budget 1000.0
+set scan_input_budget  1000.0
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------

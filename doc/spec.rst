@@ -369,6 +369,8 @@ gate. The rule sets the following details:
   free clock, because a clock-gate enable taken from a valid pin would not
   meet the input budget.
 * ``rst_n`` enters one flop, and the ``test_mode`` bypass follows that flop.
+  The pin has the input budget of 140 ps as a budget of its own, on clocked
+  paths only (section 7.3).
 * ``scan_en`` drives only clock-gate test enables, ``test_mode`` only the
   reset bypass, and ``scan_in`` the lock-up latches.
 
@@ -884,6 +886,71 @@ The allocator in one cycle did not fit this budget (section 13, D4). With
 the request register and the stage-1 register, each cycle crosses the spine
 once, and the placed top meets setup (section 14.5).
 
+An output's delay depends on the load that it drives, and the load of one
+port differs between the eight placements. The heaviest and lightest load
+of each output group in the routed top are given below, with the top's
+wire on the pin's net and the input pins on that net.
+``scripts/boundary_loads.py`` (``make boundary-loads``) takes them from the
+top's netlist and SPEF. The slice layout that is signed off (R12) was
+closed at 5 fF on every output and a ``BUFx4`` driver, which lies below the
+heaviest load of every functional group and above the lightest, so its own
+sign-off does not bound its outputs in every placement. The budgets are
+therefore judged in context, in each of the eight placements, by flat
+timing of both levels. A re-close of the slice at the loads of the last
+column (heaviest for the 150 ps budget, lightest for the 30 ps floor), run
+R32, met the budgets in context bar three early outputs at 29.8 ps, but its
+own sign-off missed output setup by 7.4 ps and output hold by 14.1 ps, and
+it was not taken.
+
+===================================================  =============  ===================================  =============  ==========
+Output group                                         Heaviest (fF)  Port                                 Lightest (fF)  Model (fF)
+===================================================  =============  ===================================  =============  ==========
+``sts_*``                                            13.91          ``u_slice_7/sts_marker_pending[3]``  1.37           14.0 / 1.3
+``mac_tx_*``, ``mac_core_ready``, ``mac_rx_credit``  17.31          ``u_slice_4/mac_tx_sideband[14]``    0.53           17.5 / 0.5
+``alloc_*``                                          14.10          ``u_slice_6/alloc_tx_credit[0]``     0.72           14.5 / 0.7
+``xbar_tx_*``                                        18.70          ``u_slice_0/xbar_tx_data[48]``       0.74           19.0 / 0.7
+``scan_out``                                         1.44           ``u_slice_1/scan_out[23]``           0.76           5.0 / 0.7
+===================================================  =============  ===================================  =============  ==========
+
+Inputs keep ``BUFx4`` as their driving cell. In the top they are driven by
+``BUFx2`` to ``BUFx6`` cells and ``INVx1`` through up to 28 fF, and their
+slew at the pin reaches 138 ps at SS (``xbar_rx_data``). A driving cell
+that gives that slew would also count its own delay, about 100 ps for
+``BUFx2`` at 28 fF, against the slice's input budget, while that delay is
+the top's. The input figures of flat timing carry the real slew.
+
+Flat timing (``make flat-timing``) judges each port in each placement.
+Output figures are taken at the driving cell, so that the top's load is
+included, and count from the mean of the slice's own register arrivals in
+the top, midway between early and late. A late output at SS then also
+carries half the early-to-late spread of the slice's tap, 17.6 ps in R26,
+and an early output at FF half of 24.5 ps. That spread is the top's clock
+variation up to the slice's clock pin, which the top's budget above
+carries, so each figure is judged with it taken out, as the slice's own
+sign-off counts from an ideal clock pin. The reports list both figures.
+Each class of port is judged in its own mode and corner, as listed below.
+
+======================  =====  ======  =========================================  ===========
+Class                   Mode   Corner  Figure                                     Budget (ps)
+======================  =====  ======  =========================================  ===========
+functional outputs      func   SS      register mean to the pin, less tap spread  at most 150
+early outputs           func   FF      register mean to the pin, less tap spread  at least 30
+functional inputs       func   SS      pin to capture setup                        at most 140
+``rst_n``               func   SS      pin to capture setup, clocked paths only    at most 140
+``scan_out``            shift  SS      falling edge to the pin                     at most 1,000
+``scan_in``             shift  SS      pin to capture setup                        at most 1,000
+======================  =====  ======  =========================================  ===========
+
+The top's ``rst_n`` port also reaches each slice's reset flop, through the
+reset synchronizer's ``test_mode`` bypass, which synthesis built with a
+consensus term (``rst_n`` or ``stage[1]``) that case analysis on
+``test_mode`` does not remove. That path is bounded by the top's
+``set_max_delay`` of one period without clock latency, so it has no
+capture clock and is not a budget path. Counted as one, it read 460 ps,
+which is the insertion delay of the capture clock that the bound leaves
+out. The clocked path, from the top's synchronizer through the same
+multiplexer to the slice's pin flop, reads 95 to 98 ps.
+
 7.4 MAC and APB Ports
 ---------------------
 
@@ -947,8 +1014,26 @@ section 2.7.2 (Scan Synthesis). Each segment therefore ends in a lock-up
 latch (``DLLx1`` through the ``lockup_latch`` wrapper), clocked by the
 segment's own branch and open while ``clk`` is low. The next segment's first
 flop sees new data half a shift cycle later, so the shift hold margin on a
-hop is 5 ns less the skew between the two branches. A slice's ``scan_out``
-budget is 150 ps from the falling edge for this reason. Capture uses the
+hop is 5 ns less the skew between the two branches. The same half cycle is
+the setup window of a hop. The last flop of a segment launches at a rising
+edge, the latch passes its data when ``clk`` falls 5 ns later, and the next
+segment's first flop captures at the following rising edge, another 5 ns
+on. The 5 ns from the falling edge to that capture are shared as listed
+below. The slice's sign-off port entries for shift mode and flat timing
+hold its two parts. In
+``func`` the ``scan_out`` constraint stays at 150 ps from the falling edge.
+
+=======================================================  =========
+Part of the shift hop, from the falling edge             ps
+=======================================================  =========
+``scan_out`` of the slice, lock-up latch to pin            1,000
+``scan_in`` of the next slice, pin to capture setup        1,000
+setup uncertainty                                             25
+skew between the two slices' branches, at most              100
+left for the top's wire and scan hop buffers               2,875
+=======================================================  =========
+
+Capture uses the
 functional paths between slices, and the clock skew between two slices must
 stay below such a path's delay plus the launching clock-to-output. This is
 the functional hold check of section 7.3, run in both modes at FF, and

@@ -78,7 +78,15 @@ $reader eval {
     }
 }
 $reader eval [list source $::env(FLAT_BUDGET_SDC)]
-foreach name {input_budget output_budget output_min setup_uncertainty} {
+
+# The reset pin and the scan ports take the mode's budgets unless the
+# constraints set their own.
+foreach {name default} {reset_budget input_budget scan_input_budget input_budget scan_output_budget output_budget} {
+    if {![$reader eval [list info exists ::$name]] && [$reader eval [list info exists ::$default]]} {
+        $reader eval [list set ::$name [$reader eval [list set ::$default]]]
+    }
+}
+foreach name {input_budget output_budget output_min reset_budget scan_input_budget scan_output_budget setup_uncertainty} {
     if {![$reader eval [list info exists ::$name]]} {
         error "flat: $::env(FLAT_BUDGET_SDC) sets no $name"
     }
@@ -87,102 +95,236 @@ foreach name {input_budget output_budget output_min setup_uncertainty} {
 interp delete $reader
 set output_floor [expr {-$output_min}]
 
-# Each figure counts from the mean clock arrival at the slice's own
-# registers in this context, midway between early and late, as the slice
-# constraints count their port delays. Outputs are taken at the driving
-# cell inside the slice, so the top's load is included. An input's figure
-# is its path to capture setup without the setup uncertainty. scan_out
-# leaves a latch that opens on the falling edge, so it counts from there.
+# Port classes, each judged in one mode at one corner: name, mode, corner,
+# ports, figure, budget, and whether the budget is a most or a least.
+# Outputs count from the mean clock arrival at the slice's own registers in
+# this context, midway between early and late, as the slice constraints
+# count their port delays, and are taken at the driving cell inside the
+# slice, so that the top's load is included. scan_out leaves a latch that
+# opens on the falling edge, so it counts from there. An input's figure is
+# its path to capture setup without the setup uncertainty.
+set functional_outputs {alloc_* mac_core_ready mac_rx_credit mac_tx_data* mac_tx_sideband* mac_tx_valid sts_* xbar_tx_*}
+set functional_inputs  {alloc_grant_* ctl_* mac_link_fault mac_rx_* mac_tx_credit xbar_rx_*}
+set classes [list \
+    output      func  slow $functional_outputs late  $output_budget      most  \
+    early       func  fast $functional_outputs early $output_floor       least \
+    input       func  slow $functional_inputs  setup $input_budget       most  \
+    reset       func  slow rst_n               reset $reset_budget       most  \
+    scan_output shift slow scan_out*           late  $scan_output_budget most  \
+    scan_input  shift slow scan_in*            setup $scan_input_budget  most]
+
+set active {}
+foreach {class mode corner patterns figure budget bound} $classes {
+    if {$mode eq $::env(FLAT_MODE) && $corner eq $::env(FLAT_CORNER)} {
+        lappend active $class $patterns $figure $budget $bound
+    }
+}
+
+# Whether a figure lies beyond a limit, or beyond another figure, on the
+# failing side of a budget that is a most or a least.
+proc beyond {value limit bound} {
+    expr {$bound eq "most" ? $value > $limit : $value < $limit}
+}
+
+proc matches {port patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The reset pin's own figure comes from clocked paths alone. The top's
+# rst_n port reaches it as well, bounded by a set_max_delay without clock
+# latency, and that bound would read as about one insertion delay too much.
+proc reset_figure {inner mean} {
+    global period setup_uncertainty
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -through $inner -group_path_count 100 -endpoint_path_count 100] {
+        if {[get_property $end startpoint_clock] eq ""} {
+            continue
+        }
+        foreach point [get_property $end points] {
+            if {[get_full_name [get_property $point pin]] eq [get_full_name $inner]} {
+                set required [expr {[get_property $point arrival] + [get_property $end slack]}]
+                set figure [expr {$period + $mean - $required - $setup_uncertainty}]
+                if {![llength $worst] || $figure > [lindex $worst 0]} {
+                    set worst [list $figure [get_full_name [get_property $end startpoint]] \
+                        [get_full_name [get_property $end endpoint]]]
+                }
+                break
+            }
+        }
+    }
+    return $worst
+}
+
 section "Slice port budgets (ps)"
-note [format "budgets from %s: output %.1f, input %.1f, clock to output at least %.1f" \
-    $::env(FLAT_BUDGET_SDC) $output_budget $input_budget $output_floor]
-note [format "%-10s %8s  %-22s %8s  %-22s %8s  %-22s" slice clk-pin port pin-setup port min-clk port]
+note "budgets from $::env(FLAT_BUDGET_SDC)"
+if {![llength $active]} {
+    note "no port class is judged in $::env(FLAT_MODE) mode at $::env(FLAT_CORNER)"
+}
 
 set registers [register_clock_pins $core_clock $slices]
 set budgets   [open [file join $::env(FLAT_OUT) budgets.csv] w]
-puts $budgets "slice,port,figure,ps"
+puts $budgets "slice,port,figure,ps,budget"
 
-set worst_output ""
-set worst_input  ""
-set worst_floor  ""
-set unmeasured   {}
+# Clock reference of each slice: the mean register arrival, and the early
+# and late arrival at its clock pin, whose spread is the top's share of the
+# clock variation that the figures carry.
+set means  {}
+set halves {}
+note [format "%-10s %10s %10s %10s %10s" slice mean "tap early" "tap late" "tap spread"]
 foreach slice $slices {
     set arrivals [lmap pin [dict get $registers $slice] { mid_arrival $pin }]
     set arrivals [lsearch -all -inline -not -exact $arrivals ""]
     if {![llength $arrivals]} {
+        continue
+    }
+    dict set means $slice [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach inner [inner_pins $slice clk] {
+        if {[get_property $inner direction] ne "input"} {
+            continue
+        }
+        set early [finite [get_property $inner arrival_min_rise]]
+        set late  [finite [get_property $inner arrival_max_rise]]
+        if {$early ne "" && $late ne ""} {
+            note [format "%-10s %10.1f %10.1f %10.1f %10.1f" $slice [dict get $means $slice] $early $late [expr {$late - $early}]]
+            dict set halves $slice [expr {($late - $early) / 2.0}]
+        }
+        break
+    }
+}
+
+# Figures of every active class: {class {slice {port figure}}}
+# An input that no cell reads inside the slice, or an output that no cell
+# drives, has no figure and is listed apart.
+set figures    [dict create]
+set paths      [dict create]
+set unread     [dict create]
+set unmeasured {}
+foreach slice $slices {
+    if {![dict exists $means $slice]} {
         lappend unmeasured "$slice registers"
         continue
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-    set output {-1e30 none}
-    set input  {-1e30 none}
-    set floor  {1e30 none}
+    set mean [dict get $means $slice]
     foreach pin [get_pins $slice/*] {
-        if {[get_property $pin is_clock]} {
-            continue
-        }
         set port  [lindex [split [get_full_name $pin] /] end]
         set shift [expr {[string match scan_out* $port] ? $period / 2.0 : 0.0}]
-        foreach inner [inner_pins $slice $port] {
-            if {[get_property $pin direction] eq "output" && [get_property $inner direction] eq "output"} {
-                set late  [finite [get_property $inner arrival_max]]
-                set early [finite [get_property $inner arrival_min]]
-                if {$late ne ""} {
-                    set figure [expr {$late - $shift - $mean}]
-                    puts $budgets "$slice,$port,clock_to_pin,[format %.2f $figure]"
-                    if {$figure > [lindex $output 0]} {
-                        set output [list $figure $port]
+        set outward [expr {[get_property $pin direction] eq "output"}]
+        foreach {class patterns figure budget bound} $active {
+            if {![matches $port $patterns] || $outward != ($figure in {late early})} {
+                continue
+            }
+            set value ""
+            set reached 0
+            foreach inner [inner_pins $slice $port] {
+                set direction [get_property $inner direction]
+                if {$direction eq [expr {$outward ? "output" : "input"}]} {
+                    incr reached
+                }
+                set here ""
+                if {$figure in {late early} && $direction eq "output"} {
+                    set time [finite [get_property $inner [expr {$figure eq "late" ? "arrival_max" : "arrival_min"}]]]
+                    if {$time ne ""} {
+                        set here [expr {$time - $shift - $mean}]
+                    }
+                } elseif {$figure eq "setup" && $direction eq "input"} {
+                    set time [finite [get_property $inner required_max]]
+                    if {$time ne ""} {
+                        set here [expr {$period + $mean - $time - $setup_uncertainty}]
+                        puts $budgets "$slice,$port,input_slew,[format %.2f [get_property $inner slew_max]],"
+                    }
+                } elseif {$figure eq "reset" && $direction eq "input"} {
+                    set worst [reset_figure $inner $mean]
+                    if {[llength $worst]} {
+                        set here [lindex $worst 0]
+                        dict set paths $slice [lrange $worst 1 2]
                     }
                 }
-                if {$early ne ""} {
-                    set figure [expr {$early - $shift - $mean}]
-                    puts $budgets "$slice,$port,min_clock_to_output,[format %.2f $figure]"
-                    if {$figure < [lindex $floor 0]} {
-                        set floor [list $figure $port]
-                    }
-                }
-            } elseif {[get_property $pin direction] eq "input" && [get_property $inner direction] eq "input"} {
-                set required [finite [get_property $inner required_max]]
-                if {$required ne ""} {
-                    set figure [expr {$period + $mean - $required - $setup_uncertainty}]
-                    puts $budgets "$slice,$port,pin_to_setup,[format %.2f $figure]"
-                    if {$figure > [lindex $input 0]} {
-                        set input [list $figure $port]
-                    }
+                if {$here ne "" && ($value eq "" || [beyond $here $value $bound])} {
+                    set value $here
                 }
             }
+            if {!$reached} {
+                dict lappend unread $class $slice/$port
+                continue
+            }
+            if {$value eq ""} {
+                lappend unmeasured "$slice/$port $class"
+                continue
+            }
+            dict set figures $class $slice $port $value
+            puts $budgets "$slice,$port,$class,[format %.2f $value],$budget"
         }
-    }
-
-    foreach {kind value} [list output $output input $input floor $floor] {
-        if {[lindex $value 1] eq "none"} {
-            lappend unmeasured "$slice $kind"
-        }
-    }
-    note [format "%-10s %8.1f  %-22s %8.1f  %-22s %8.1f  %-22s" $slice \
-        [lindex $output 0] [lindex $output 1] [lindex $input 0] [lindex $input 1] [lindex $floor 0] [lindex $floor 1]]
-    if {$worst_output eq "" || [lindex $output 0] > [lindex $worst_output 0]} {
-        set worst_output [list [lindex $output 0] $slice/[lindex $output 1]]
-    }
-    if {$worst_input eq "" || [lindex $input 0] > [lindex $worst_input 0]} {
-        set worst_input [list [lindex $input 0] $slice/[lindex $input 1]]
-    }
-    if {$worst_floor eq "" || [lindex $floor 0] < [lindex $worst_floor 0]} {
-        set worst_floor [list [lindex $floor 0] $slice/[lindex $floor 1]]
     }
 }
 close $budgets
 
-verdict flat/budget_measured [expr {[llength $unmeasured] == 0}] [string trim "[llength $unmeasured] figures without a path [lrange $unmeasured 0 3]"]
-if {$worst_output ne ""} {
-    verdict flat/budget_output [expr {[lindex $worst_output 0] <= $output_budget}] \
-        [format "worst clock to pin %.1f ps at %s, budget %.1f ps" {*}$worst_output $output_budget]
-    verdict flat/budget_input [expr {[lindex $worst_input 0] <= $input_budget}] \
-        [format "worst pin to setup %.1f ps at %s, budget %.1f ps" {*}$worst_input $input_budget]
-    verdict flat/budget_hold [expr {[lindex $worst_floor 0] >= $output_floor}] \
-        [format "least clock to output %.1f ps at %s, at least %.1f ps" {*}$worst_floor $output_floor]
+# One table and one verdict for each class. A slice's figures are its own
+# when half the tap's early-to-late spread is taken out: that spread is the
+# top's clock variation up to the slice's clock pin, which the top's budget
+# carries. The verdict is on those figures; the raw ones are listed too.
+foreach {class patterns figure budget bound} $active {
+    set sign [expr {$bound eq "most" ? -1.0 : 1.0}]
+    note ""
+    note [format "%s: %s, %s %.1f ps" $class [join $patterns " "] [expr {$bound eq "most" ? "at most" : "at least"}] $budget]
+    note [format "%-10s %8s %6s %9s  %-24s %6s %8s" slice "raw over" ports "raw worst" port over worst]
+    set over_all  0
+    set ports_all 0
+    set inner_all 0
+    set worst_all {}
+    foreach slice $slices {
+        if {![dict exists $figures $class $slice]} {
+            note [format "%-10s %8s %6d %9s" $slice - 0 -]
+            continue
+        }
+        set half  [expr {[dict exists $halves $slice] ? [dict get $halves $slice] : 0.0}]
+        set over  0
+        set inner 0
+        set worst {}
+        dict for {port value} [dict get $figures $class $slice] {
+            set own [expr {$value + $sign * $half}]
+            if {[beyond $value $budget $bound]} {
+                incr over
+            }
+            if {[beyond $own $budget $bound]} {
+                incr inner
+            }
+            if {![llength $worst] || [beyond $own [lindex $worst 0] $bound]} {
+                set worst [list $own $port $value]
+            }
+        }
+        set ports [dict size [dict get $figures $class $slice]]
+        note [format "%-10s %8d %6d %9.1f  %-24s %6d %8.1f" $slice $over $ports [lindex $worst 2] [lindex $worst 1] $inner \
+            [lindex $worst 0]]
+        if {$class eq "reset" && [dict exists $paths $slice]} {
+            note [format "%-10s path %s -> %s" "" {*}[dict get $paths $slice]]
+        }
+        incr over_all  $over
+        incr inner_all $inner
+        incr ports_all $ports
+        if {![llength $worst_all] || [beyond [lindex $worst 0] [lindex $worst_all 0] $bound]} {
+            set worst_all [list [lindex $worst 0] $slice/[lindex $worst 1] [lindex $worst 2]]
+        }
+    }
+    if {[dict exists $unread $class]} {
+        set ports [dict get $unread $class]
+        note [format "%d ports without a cell on the inside, such as %s" [llength $ports] [join [lrange $ports 0 3] " "]]
+    }
+    if {![llength $worst_all]} {
+        verdict flat/budget_$class 0 "no figure"
+        continue
+    }
+    note "$over_all over with the top's clock variation up to the pin included"
+    verdict flat/budget_$class [expr {$inner_all == 0}] \
+        [format "%d of %d over, worst %.1f ps at %s (%.1f ps with the tap's variation), %s %.1f ps" \
+            $inner_all $ports_all {*}$worst_all [expr {$bound eq "most" ? "at most" : "at least"}] $budget]
 }
+verdict flat/budget_measured [expr {[llength $unmeasured] == 0}] \
+    [string trim "[llength $unmeasured] ports without a figure [lrange $unmeasured 0 3]"]
 
 # ----------------------------------------------------------------------------
 # Scan hops
