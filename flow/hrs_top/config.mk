@@ -93,6 +93,10 @@ export POST_CTS_TCL           = $(HRS_ROOT)/flow/hrs_top/cts_repair.tcl
 export TREE_SDC_FILE          = $(HRS_ROOT)/constraints/hrs_top_flow.sdc
 export TREE_ROUTE_TCL         = $(HRS_ROOT)/tools/hooks/top_pre_grt.tcl
 export SLICE_LATENCY_FILE     = $(SLICE_VIEWS)/clock_latency.tcl
+# Routed, the top's registers came 15 to 17 ps later against the slices'
+# than the tree step's global-route estimate (R30: 7.4 ps early there,
+# 14.0 ps late flat; R31: 1.3 ps early, 16.0 ps late).
+export BRANCH_ROUTE_OFFSET    = 16
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 

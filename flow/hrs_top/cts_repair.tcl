@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 # tap's slew, which the slice's latency report gives. Both are taken midway
 # between early and late, as the port budgets take the mean. The SDC
 # derates late delays by 5% from a clock source of no latency, so the
-# midway tap arrival is the late one over 1.05.
+# midway tap arrival is the late one over 1.05. Detailed routing put the
+# top's registers later than this estimate, so the branch aims that much
+# early (BRANCH_ROUTE_OFFSET).
 # The flow sources this file inside a procedure, and the procedures below
 # share these.
 global slice_register_latency latency_slews late_derate
@@ -61,13 +63,13 @@ proc slice_register_mean {} {
     set slews    [lmap pin $pins { get_property $pin slew_max }]
     set tap  [expr {[tcl::mathop::+ {*}$arrivals] / 8.0}]
     set slew [expr {[tcl::mathop::+ {*}$slews] / 8.0}]
-    list $tap $slew [expr {$tap + [slice_latency $slew]}]
+    list $tap $slew [expr {$tap + [slice_latency $slew] - $::env(BRANCH_ROUTE_OFFSET)}]
 }
 
 proc branch_report {added} {
     lassign [slice_register_mean] tap slew target
     set top [mean_clock_arrival clk slow]
-    utl::info FLW 914 [format "Branch: top mean %.1f ps, slice mean %.1f ps (tap %.1f ps, slew %.1f ps), %d delay buffers" \
+    utl::info FLW 914 [format "Branch: top mean %.1f ps, aim %.1f ps (tap %.1f ps, slew %.1f ps), %d delay buffers" \
         $top $target $tap $slew $added]
     expr {$target - $top}
 }
@@ -139,7 +141,7 @@ foreach inst $tuned master [lindex $choice 1] {
 }
 estimate_parasitics -global_routing
 set deficit [branch_report $added]
-utl::info FLW 918 [format "Branch: last delay buffers %s, %.1f ps from the slice mean" [lindex $choice 1] $deficit]
+utl::info FLW 918 [format "Branch: last delay buffers %s, %.1f ps from the aim" [lindex $choice 1] $deficit]
 global_connect
 global_route -start_incremental
 detailed_placement
@@ -162,5 +164,5 @@ foreach corner $::env(CORNERS) {
         [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 lassign [slice_register_mean] tap slew target
-utl::info FLW 916 [format "Tap arrival %.1f ps, slice register mean %.1f ps, top register mean %.1f ps at SS" \
+utl::info FLW 916 [format "Tap arrival %.1f ps, branch aim %.1f ps, top register mean %.1f ps at SS" \
     $tap $target [mean_clock_arrival clk slow]]
