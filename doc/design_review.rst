@@ -14,9 +14,14 @@ The last column names what covers each case on the design as built: bench
 runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
-twelve bench runs pass in ``signoff run signoff/hrs_top.toml --only
-lock,design,bench`` on the RTL of commit 01463af. What a case still lacks is
-stated in its row and collected in section 4.
+twelve bench runs pass in the sign-off command's bench check (``signoff run
+signoff/hrs_top.toml --only bench``) on the RTL and testbench of commit
+e5b4078, the current design. Bench figures in the rows come from that
+check unless a run is named. The whole sign-off runs R25 (slice) and R27
+(top) ran the bench of the earlier RTL, before the staggered sweep slots
+and the present ``readmit``, and recorded a sweep of 516 cycles and a
+readmission of 2,326 cycles with seven full buffers. What a case still
+lacks is stated in its row and collected in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +71,8 @@ stated in its row and collected in section 4.
      - serious
      - The sweep owns both read ports one cycle in four and dequeue skips
        that cycle, so a sweep takes 512 cycles.
-     - ``sweep`` (516 cycles), assertion ``no_grant_in_sweep_slot``. The
+     - ``sweep`` (519 cycles, 516 in R25 and R27 with one slot cycle for
+       all slices), assertion ``no_grant_in_sweep_slot``. The
        bench cannot force every cell into one bank pair, and
        ``model/ingress_dequeue.m`` has no banks, so the failing load itself
        is not run.
@@ -88,8 +94,10 @@ stated in its row and collected in section 4.
      - serious
      - While a drain is pending, both allocator stages prefer queues whose
        marker has not returned.
-     - ``readmit`` (seven ports to one output, class 1 behind the markers,
-       2,326 cycles)
+     - ``readmit`` (all eight ports fill their buffers for one output in
+       class 0, class 1 traffic follows, 2,583 cycles for one containment
+       and at most 2,597 with three later ones, where R25 and R27 recorded
+       2,326 with seven buffers)
    * - R7
      - Slots held until the link cleared let four long link faults block
        every other containment, and an APB containment of an endpoint with
@@ -141,8 +149,11 @@ stated in its row and collected in section 4.
        to 3 about 900 cycles rather than 1,000.
      - minor
      - The readmission budget was corrected.
-     - ``readmit`` (2,326 cycles with 1,792 cells). The 2,048-cell load is
-       derived only (about 2,630 cycles, specification section 12.6).
+     - ``readmit``, with eight full buffers and 2,036 flits held for the
+       output at the containment: 2,583 cycles alone and at most 2,597 with
+       three later containments, against about 2,640 derived for 2,048
+       cells (specification section 12.6). R25 and R27 recorded 2,326 with
+       seven buffers (1,792 cells).
    * - S1
      - A flit sent on a credit reaches its write cycle when the only free
        cells are in the bank being read, so the write or the granted read is
@@ -229,8 +240,9 @@ slots that fix D9 turned up D18 and D19.
      - Fixed. A slot whose update ends during a sweep joins it at the
        current word and leaves after 128 words, wrapping into a new pass.
        The top mirrors the slices' word counter to count them. The worst
-       single containment is now about 2,630 cycles.
-     - ``link``, ``multi`` and ``random +seed=1``, in which several
+       single containment is now about 2,640 cycles.
+     - ``readmit``, whose three later slots join a running sweep near its
+       end, and ``link``, ``multi`` and ``random +seed=1``, in which several
        updates end inside a running sweep, and the assertion that the
        sequencer's copy of the sweep flag equals every slice's. No run
        places the join at a chosen word, and neither model contains the
@@ -242,8 +254,11 @@ slots that fix D9 turned up D18 and D19.
      - serious
      - A containment cancels a waiting readmission of the same endpoint,
        and also an admission queued for the table (M2).
-     - ``model/recovery_msgs.m``. No bench run contains an endpoint while
-       its readmission waits, so the case is open at cycle level.
+     - ``model/recovery_msgs.m``. ``link`` holds a waiting readmission
+       through a ``PORT_EP`` change, a route write for the stored endpoint
+       and the containment of another endpoint (D20), but no run contains
+       the stored endpoint while its readmission waits, so the case is
+       still open at cycle level.
    * - D3
      - An APB read acknowledged just before a core reset can complete with
        cleared read data and no error, because the acknowledge is still in
@@ -328,9 +343,15 @@ slots that fix D9 turned up D18 and D19.
        rounds. Sweeps through a drain then cost at most 171 cycles
        (specification section 12.6).
      - ``sweep`` (519 cycles from the first gap of group 0 to the last of
-       group 3, the groups one cycle apart) and the per-group busy
-       assertion. ``readmit`` is to run the readmission with later sweeps
-       during the drain.
+       group 3, the groups one cycle apart), the per-group busy assertion,
+       and ``readmit``, whose second round contains three more endpoints
+       512 cycles apart during a drain of 2,035 flits. With one slot cycle
+       for all slices the first endpoint took 2,971 cycles in that round
+       against 2,587 alone, 384 cycles more, as derived. With the staggered
+       slots it takes 2,581 against 2,583 alone, and the round's worst is
+       2,597. The run passes on the previous RTL as well, since 2,971 is
+       within 3,000, so it shows D9 only as that rise in its figure and
+       cannot show a readmission beyond the limit.
    * - D10
      - The routed slice missed setup by 12.4 ps on 139 input paths at SS
        with a 120 ps input budget, while its outputs held only 6.4 ps.
@@ -425,6 +446,9 @@ slots that fix D9 turned up D18 and D19.
        at its pins. That changes the pins of the hardened slice, so it is
        left for the next hardening.
      - none. The case is derived in section 12.6 of the specification.
+       ``readmit`` has later containments during a drain but does not show
+       it. Unlike this case, its class 1 traffic starts before the first
+       markers are placed.
    * - D19
      - Table updates go before readmissions, so the updates of later
        containments hold back a slot's ``TBL_ADMIT``, by about 88 cycles
@@ -433,7 +457,8 @@ slots that fix D9 turned up D18 and D19.
      - minor
      - Open. A readmission that has waited for one update could be served
        before the next update.
-     - none. The case is derived in section 12.6 of the specification.
+     - none. The case is derived in section 12.6 of the specification. In
+       ``readmit`` the later updates end long before the readmissions.
    * - D20
      - The top kept one waiting readmission per port and admitted the
        endpoint that ``PORT_EP[p]`` held at link-up. A link fault on port 4
@@ -521,10 +546,13 @@ rule of the specification and of the RTL.
        ``multi``, ``random +seed=1``), with the assertion that the
        sequencer's copy of the sweep flag equals every slice's
 
-Two cases stay open after the models. A pending readmission is kept per
-port, so a change of ``PORT_EP`` before link-up admits the port's new
-endpoint. The 4-bit epoch wraps after 16 containments of one endpoint,
-which neither model checks (three epochs in one, no wrap in the other).
+Neither model contains a change of ``PORT_EP`` or the wrap of the 4-bit
+epoch (three epochs in one, no wrap in the other). A change of ``PORT_EP``
+before link-up admitted the port's new endpoint, which is now fixed as D20
+and run by ``link``. The epoch wrap is bounded in section 12.4 of the
+specification and run by ``multi`` and ``idle_update``. It stays open for
+sixteen containments of one endpoint within about one sweep, which only
+repeated link faults can reach.
 
 4 Runs and What They Leave Open
 ===============================
@@ -532,8 +560,10 @@ which neither model checks (three epochs in one, no wrap in the other).
 Both levels have been taken to GDS and judged by the sign-off command. The
 slice's whole run R25 (layout R12) ends ``SIGNOFF PASS``, and the top's
 whole run R27 (layout R26, with the slice's GDS merged) ends ``SIGNOFF
-OPEN`` with only its two drop rows open. The runs that cover the design as
-built are listed below, each with its main figures.
+OPEN`` with only its two drop rows open. R26 and R27 were built and judged
+from the top's RTL before the staggered sweep slots (D9) and D20, which
+change only the top. The slice's RTL is unchanged since R25. The runs that
+cover the design are listed below, each with its main figures.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +597,12 @@ built are listed below, each with its main figures.
      - 1.31% (VDD) and 1.43% (VSS) against 1.5%
    * - bench, equivalence, gate-level simulation, mutants
      - R25, R27
-     - all pass, mutants 26 of 30 (slice) and 27 of 30 (top)
+     - all pass, mutants 26 of 30 (slice) and 27 of 30 (top), sweep 516
+       and readmission 2,326 cycles on the earlier RTL
+   * - bench on the current RTL and testbench
+     - bench check, commit e5b4078
+     - 16 of 16 items, line rate 100.00%, first flit 13, sweep 519 and
+       readmission 2,597 cycles
 
 With these runs, the statements in section 1 that flat timing and global
 routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
@@ -585,10 +620,16 @@ with the figure given.
 * The sweep join at a chosen word (D1), M1, M2 and M4 are not forced at
   cycle level, and neither is an acknowledge still in the synchronizer at a
   core reset (D3).
-* The 2,048-cell readmission load is derived, not run (R12), and no run
-  yet has later sweeps during a drain (D9).
-* The drain preference with later markers on the same output (D18) and
-  updates that hold back a readmission (D19) are open.
+* The readmission run holds 2,036 flits for the output, close to the
+  2,048 cells of R12, and its later containments show the cost of D9 only
+  as a figure, because the previous RTL also passes it (2,971 cycles).
+* The drain preference with later markers on the same output (D18, about
+  3,640 to 4,090 cycles in a cycle model of the allocator) and updates
+  that hold back a readmission (D19, about 88 cycles with three other
+  slots) are open, and no run shows either.
+* No run contains an endpoint while its readmission waits (D2, M2).
+* The top has not been laid out or signed off on its current RTL, with the
+  staggered sweep slots and D20.
 * The slice budgets miss in the eight placements (D17). Flat timing of R26
   gives 2,379 functional outputs over 150 ps at SS (worst 162.7 ps), 488
   scan outputs over 150 ps from the falling edge (worst 168.4 ps) and 1,161
@@ -601,4 +642,5 @@ with the figure given.
   under 10% (8.69% with the slices).
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).
-* Epoch wrap and a ``PORT_EP`` change before link-up are open.
+* The epoch wrap is open only for sixteen containments of one endpoint
+  within about one sweep, which only repeated link faults can reach.

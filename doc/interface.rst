@@ -264,7 +264,8 @@ only ones.
      - ``PSLVERR``
    * - address not in the map, including one not word aligned
      - ``PSLVERR``, no effect
-   * - write to ``CONTAIN`` while an earlier containment waits for a slot
+   * - write to ``CONTAIN`` while an earlier ``CONTAIN`` write waits for a
+       slot
      - ``PSLVERR``, the write is dropped
 
 A write to a read-only register is ignored without error. A read of a
@@ -329,7 +330,7 @@ ignore writes.
      - [5]
      - contain_wait
      - 0
-     - an APB containment waits for a slot
+     - a containment, from ``CONTAIN`` or a link fault, waits to be served
    * -
      - [15:8]
      - link_up
@@ -483,9 +484,9 @@ below, or the order is stated to be free.
        follows the join. It leaves once every slice has read 128 words for
        it, wrapping into a new pass if needed.
    * - a fifth endpoint with four slots busy
-     - It waits, in the APB request register (``STATUS.contain_wait``) or in
-       its port's pending flag, and stays admitted meanwhile. When a slot is
-       freed, the APB request goes first, then ports 0 to 7.
+     - It waits in the APB request register or in its port's pending flag
+       (``STATUS.contain_wait``), and stays admitted meanwhile. When a slot
+       is freed, the APB request goes first, then ports 0 to 7.
    * - a route write for an endpoint in recovery
      - The route changes at once, with ``admitted`` written as 0 and the
        epoch kept.

@@ -1181,19 +1181,20 @@ slot joins or starts a sweep at once.
 12.3 Readmission
 ----------------
 
-When a slot is freed and its endpoint is attached to a port whose output is
-not UP, ``readmit_pending`` of that port is set and the endpoint is stored
-with it. The stored endpoint is readmitted (``TBL_ADMIT`` broadcast) when
-that port's link is up and its output is UP.
+When a slot is freed, its endpoint is readmitted at once (``TBL_ADMIT``
+broadcast) unless it is attached to a port whose output is not UP. In that
+case ``readmit_pending`` of the port is set and the endpoint is stored with
+it, and the stored endpoint is readmitted when the port's link is up and its
+output is UP. ``IRQ_STATUS.readmitted`` is set when the broadcast completes.
+By then every credit that the endpoint's stale flits took has come back
+through egress, so readmission starts with the credits rebuilt and changes
+no counter. An endpoint is attached to one port at most, and the outcome of
+attaching it to several is not specified.
+
 The setting and the clearing of ``readmit_pending`` take effect one cycle
-after their cause, because their logic is too deep for one cycle at the top;
-a clear on its way already masks the readmission, and a set on its way
+after their cause, because their logic is too deep for one cycle at the top.
+A clear on its way already masks the readmission, and a set on its way
 already blocks a route write for the endpoint.
-Otherwise it is readmitted at once. ``IRQ_STATUS.readmitted`` is set when the
-broadcast completes. By then every credit that the endpoint's stale flits
-took has come back through egress, so readmission starts with the credits
-rebuilt and changes no counter. An endpoint is attached to one port at
-most, and the outcome of attaching it to several is not specified.
 
 A port holds one waiting readmission, and a later write to ``PORT_EP[p]``
 does not change it. Link-up admits the stored endpoint, a containment of the
@@ -1344,12 +1345,43 @@ containment's figure with the staggered slots.
 With one slot cycle for all slices, every sweep closed every output one
 cycle in four, so three later sweeps brought the containment to about 3,020
 cycles (D9) and sweeps through the whole drain to about 3,320. The
-staggered slots fix this. ``+test=readmit`` fills seven buffers for one
-output (1,792 cells), because the eighth port sends the probe flits that
-time the readmission, and measures 2,330 cycles from the ``CONTAIN`` write,
-APB crossing included, with no later containment (2,326 with one slot cycle
-for all slices). The run is to add three later containments during the
-drain, so that it covers D9.
+staggered slots fix this.
+
+``+test=readmit`` measures the readmission at the ports. All eight ports
+fill their buffers for output 2 in class 0, which leaves 2,036 flits held
+for the output when the containment is written. Class 1 traffic for another
+endpoint of the output follows at full rate. For each contained endpoint,
+one port other than port 2 sends a probe flit every fourth cycle, which
+ingress drops until the endpoint is admitted again. A readmission is timed
+from the first cycle of the ``CONTAIN`` write, APB crossing included, to the
+edge at which the source slice samples the first probe that is delivered
+with the endpoint's new epoch, so it is at most four cycles late. The run
+has two rounds. The first contains output 2's endpoint alone. The second
+contains it again and then the endpoints of outputs 5, 6 and 7, at 512,
+1,024 and 1,536 cycles after it, so that each later slot joins the running
+sweep near its end and sweeps run through most of the first drain.
+``readmit_cycles`` is the worst readmission of both rounds. The bench's
+figures are given below for the current RTL and for the RTL with one slot
+cycle for all slices.
+
+=============================================== ========== ============== ==========
+Containment                                     Written at One slot cycle Staggered
+=============================================== ========== ============== ==========
+output 2's endpoint alone                       0          2,587          2,583
+output 2's endpoint, three later containments   0          2,971          2,581
+output 5's endpoint                             512        2,850          2,589
+output 6's endpoint                             1,024      2,717          2,586
+output 7's endpoint                             1,536      2,611          2,597
+``readmit_cycles``                                         2,971          2,597
+=============================================== ========== ============== ==========
+
+With one slot cycle for all slices, the three later sweeps cost the first
+endpoint 384 cycles, which are the 3 x 128 grant cycles derived above. With
+the staggered slots they cost it nothing, and the run covers D9 through this
+figure. The run also passes on the previous RTL, because 2,971 cycles is
+within the limit. It therefore shows the loss of D9 only as the rise in its
+figure and cannot show a readmission beyond 3,000 cycles. The 3,020 cycles
+of D9 rest on the derived budget for 2,048 cells, and no run reaches them.
 
 Two cases with later containments are open. The first (D18) comes from the
 drain preference. ``alloc_drain`` is the OR of a queue's pending bits over
@@ -1376,17 +1408,22 @@ is within the limit. When the endpoints of the other slots are contained
 again at least once every 22 cycles, an update always waits, and the
 readmission is held back for as long as that lasts.
 
+``+test=readmit`` shows neither case. Unlike the load of D18, its class 1
+traffic starts with the first containment, before the first markers are
+placed, and the updates of its later containments end long before any of
+its readmissions.
+
 13 Cases Found by the Reviews and the Models
 ============================================
 
 The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
 faults were found while the budgets of this specification were derived (D1
-to D3 and D9), in synthesis, placement and the bench (D4 to D8), by the
-review of the staggered sweep slots (D18 and D19), by the bench (D20), and
-by the protocol
-models (M1 to M5). Each case is listed below with the section that
-holds its rule. The design review gives each case's failing example, its
-fix and the test or run that covers it.
+to D3 and D9), in synthesis, placement and the bench (D4 to D8 and D20), by
+the review of the staggered sweep slots (D18 and D19) and by the protocol
+models (M1 to M5). Each case is listed below with the section that holds
+its rule. The design review gives each case's failing example, its fix and
+the test or run that covers it, and also lists D10 to D17, the cases of
+layout, sign-off and timing closure.
 
 ====== ======================================================= ===========
 Case   Rule                                                    Section
@@ -1455,64 +1492,95 @@ more, and a check of the drop counters. The twelve runs are listed below.
    * - ``+test=workload``
      - every MAC offers a flit each cycle to a permutation that changes every
        1,024 flits, all four classes, 10,240 cycles after a 400-cycle warm-up
-       (``line_rate_pct``)
+       (``line_rate_pct``), then 16 route writes at full load, around which
+       no port may wait more than 8 cycles in all for a receive credit
    * - ``+test=first_flit``
-     - register map, holes and read-only registers, lone flits from every
-       port (``first_flit_cycles``), unrouted flits dropped and counted
+     - register map, holes, read-only registers and ignored strobes, route
+       entries read back, two lone flits from every port
+       (``first_flit_cycles``), unrouted flits dropped and counted
    * - ``+test=sweep``
      - containment under full load, the gaps that each phase group's slots
        leave in the outputs that it feeds, spaced four apart in every group
        and one cycle apart between groups, sweep span from the first gap of
-       group 0 to the last gap of group 3 (``sweep_cycles``)
+       group 0 to the last gap of group 3 (``sweep_cycles``). Then a lone
+       marker: one queue behind an output that takes a flit every 64 cycles
+       holds the only cells when another endpoint is contained, and the
+       slot must stay busy until that queue has drained.
    * - ``+test=readmit``
-     - seven ports fill their buffers for one output in class 0, class 1
-       traffic follows the markers, APB containment of that output's
-       endpoint (``readmit_cycles``), ``TX_DROP`` at least the stale cells
-       freed
+     - all eight ports fill their buffers for one output in class 0 (2,036
+       flits held), class 1 traffic follows, and probe flits time each
+       readmission at the ports. One APB containment alone, then four 512
+       cycles apart (``readmit_cycles``, section 12.6). Entries read back,
+       ``TX_DROP`` at least the stale cells freed.
    * - ``+test=link``
-     - held fault on a busy port with its interrupt, four links down while a
-       fifth endpoint is contained over APB (a second ``CONTAIN`` refused),
-       a link fault followed by an APB containment of the same endpoint
+     - held fault on a busy port with its interrupt, readmission waiting.
+       The port is then attached to a second endpoint, which is contained
+       and must be readmitted when its slot frees, a route write for the
+       waiting endpoint must leave it not admitted, and a third endpoint,
+       held in its drain by a stopped output, is attached before link-up,
+       which must admit the waiting endpoint only (D20). Four links down
+       while a fifth endpoint is contained over APB (a second ``CONTAIN``
+       refused), and a link fault followed by an APB containment of the
+       same endpoint.
    * - ``+test=core_reset``
-     - ``rst_n`` alone in mid-traffic, in mid-recovery and with
-       ``test_mode`` high, an access in flight and one in the first cycle
-       after the release, MAC credits dropped, routes reprogrammed
+     - a shift through every scan chain, ``rst_n`` alone in mid-traffic, in
+       mid-recovery and with ``test_mode`` high, an access in flight and
+       one in the first cycle after the release, MAC credits dropped,
+       registers at their reset values, routes reprogrammed
    * - ``+test=apb_reset``
      - ``apb_presetn`` alone in a transfer, between transfers with an access
        at once after the release, and during table accesses, interrupts
        cleared by writing ones
    * - ``+test=random +seed=1``
      - random traffic and rates, unrouted flits, a random epoch field from
-       the MAC, slow MACs, three rounds of up to three containments
+       the MAC, slow MACs, three rounds of up to three APB containments
    * - ``+test=spread``
      - one MAC over four outputs, one flit every fourth cycle per queue,
        then mixed patterns
    * - ``+test=congest``
-     - seven ports into a slow output and a fast one, buffers full
+     - seven ports into a slow output and a fast one, buffers full, then
+       seven sources sharing one output, each within a tenth of its share
    * - ``+test=idle_update``
      - containment with every MAC idle and holding 16 credits, then five
-       containments with flits racing the update at different offsets
+       containments with flits racing the update at different offsets.
+       Then an epoch wrap from 15 to 0 in slot 1, beside another endpoint in
+       slot 0: six flits with epoch 15 wait behind a stopped output through
+       the sweep, and each must be freed as stale and dropped at egress.
    * - ``+test=multi``
      - two slots' markers on one tail cell of a slow queue, a second marker
        behind the first, twenty containments with stale cells for a busy
-       output
+       output, and the markers of all four slots behind one slow queue.
+       Four stale tails in a row: each round puts a flit of a new endpoint
+       at the tail of a long slow queue and contains it in the next slot,
+       and a fifth round restarts the first slot. An epoch wrap with a cell
+       held behind each of two stopped outputs (section 12.4).
 
 14.2 Figures
 ------------
 
 The testbench prints the figures below, which the sign-off limits hold as
-goals. Each was measured by the run named, within ``signoff run
-signoff/hrs_top.toml --only lock,design,bench`` on the RTL with staggered
-sweep slots, in which all twelve runs pass.
+goals. The measured column comes from the sign-off command's bench check
+(``signoff run signoff/hrs_top.toml --only bench``) on the RTL and testbench
+of commit e5b4078, the current design, in which all twelve runs and the
+command's four other bench items pass (16 of 16). The last whole sign-off
+runs, R25 of the slice and R27 of the top, ran the bench of the earlier RTL
+and testbench, before the staggered sweep slots and the present
+``+test=readmit``, and recorded the figures of the last column.
 
-======================== ========= ============ ========================
-Figure line              Goal      Measured     Run
-======================== ========= ============ ========================
-``line_rate_pct``        >= 99.0   100.00       ``+test=workload``
-``first_flit_cycles``    <= 13     13           ``+test=first_flit``
-``sweep_cycles``         <= 600    519          ``+test=sweep``
-``readmit_cycles``       <= 3,000  2,330        ``+test=readmit``
-======================== ========= ============ ========================
+======================== ========= ========== ============ ======================
+Figure line              Goal      Measured   R25 and R27  Run
+======================== ========= ========== ============ ======================
+``line_rate_pct``        >= 99.0   100.00     100.00       ``+test=workload``
+``first_flit_cycles``    <= 13     13         13           ``+test=first_flit``
+``sweep_cycles``         <= 600    519        516          ``+test=sweep``
+``readmit_cycles``       <= 3,000  2,597      2,326        ``+test=readmit``
+======================== ========= ========== ============ ======================
+
+The sweep figure rose by three cycles because group 3 ends its sweep three
+cycles after group 0 (section 12.5). The readmission figures are not
+comparable. R25 and R27 timed one containment with seven full buffers
+(1,792 cells) for the output, while the present run holds 2,036 flits and
+adds three later containments (section 12.6).
 
 14.3 Protocol Models
 --------------------
@@ -1619,24 +1687,31 @@ latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
 only the mutant score (25 of 30) open. Its clock skew is 15.8 ps with 152.5 ps of
 insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
 17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
-power is the stated figure). The top has no clock tree yet, so the tap
-spread, skew and insertion delay of the H-tree, and flat timing of both
-levels, are still to be measured. In R11 the stitched scan hops between
-slices miss by 25.8 ps in func mode, a half-cycle path that only shift mode
-uses. The top floorplan has 10 um plain channels.
+power is the stated figure). The routed top's clock figures (R26) are in
+section 7.2. Flat timing of both levels on R26 meets setup at SS (+2.0 ps,
+func) and hold at FF (+15.7 ps in func, +4.1 ps in shift). In R11 the
+stitched scan hops between slices missed by 25.8 ps in func mode, a
+half-cycle path that only shift mode uses and that func mode now leaves
+untimed (section 9). The top floorplan has 10 um plain channels.
 
 15 Limits at RTL Freeze
 =======================
 
-The slice outline (175.109 x 109.848 um, 54% utilization at ``NUM_TC`` 4)
-and the top die (740.436 x 369.696 um, spine from y = 114.848 to 254.848,
-``clk`` at x = 370.2 on the north edge) join the limits when the RTL is
-frozen. The RTL has not been frozen.
+The RTL was frozen at commit 51461f0. The slice outline as laid out
+(175.131 x 109.862 um, 54% utilization at ``NUM_TC`` 4, section 6.1) and the
+top die derived from it (740.524 x 369.724 um, section 6.3) then joined the
+limits as ``die_area_um2`` goals of at most 19,241 um2 and 273,790 um2.
+Two later changes reached the RTL, each for a case of the design review:
+the staggered sweep slots (D9) and the waiting readmission kept with its
+endpoint (D20). Both change only the top's sequencer, allocator and slot
+wiring. The slice's RTL, its ports and the outline are unchanged.
 
 16 Open Items
 =============
 
-The items below are open.
+The items below are open. The layout items refer to the routed top R26 and
+its whole sign-off run R27, which were built from the top's RTL before the
+two changes of section 15.
 
 .. list-table::
    :header-rows: 1
@@ -1644,38 +1719,49 @@ The items below are open.
 
    * - Item
      - Closed by
-   * - RTL freeze, after which the outline and die become limits
-     - declaration of the freeze
-   * - scan stitching, ``K`` and chain lengths, shift simulation
-     - first scan insertion
-   * - clock trees of both levels, tap spread, skew, insertion delay, hold
-       buffers
-     - clock tree synthesis
-   * - routing of both levels, overflow, DRC, the spine cut of at most 64%
-     - first global and detailed route
-   * - flat timing of both levels in every mode and corner, including the
-       ``rst_n`` paths
-     - the project's flat timing on extracted parasitics
-   * - static IR drop at sign-off
-     - sign-off run of each level
+   * - layout and whole sign-off of the top on the current RTL, with the
+       staggered sweep slots and D20
+     - a top run from the current RTL and its sign-off run
+   * - static IR drop of the top in the sign-off analysis, 2.77% (VDD) and
+       2.44% (VSS) at the slices' terminals in R27, against 1.5%. The
+       analysis feeds each slice's current in along its centre column. The
+       project's own analysis, with the current spread over the slice's
+       supply pins, reads 1.31% and 1.43% (section 8).
+     - an analysis that takes each slice's current at its supply pins
+       (tool rows in ``signoff/pending``)
+   * - slice port budgets in the eight placements (D17), which flat timing
+       of R26 misses on some outputs while the top meets setup and hold
+     - the slice characterized at the top's loads, or the top buffering its
+       long slice nets at the pins
+   * - hold buffers of the top, 11.05% of its own cell area in R26 (8.69%
+       with the slices), against under 10%
+     - hold repair of the top within the share
+   * - H-tree at the plan's double width, drawn at the layers' own width
+       because M6 and M7 take no 0.064 um width (section 7.1)
+     - a legal width that passes the routing checks, or a revised rule
+   * - occupancy of the spine cut at the crossbar faces (at most 64%). R26
+       routes without a marker, but the figure has not been read from the
+       global route.
+     - the global route's congestion at the crossbar faces
    * - figures through the SRAM macros (typical-only views, 10% derate)
      - views at SS and FF, otherwise they remain estimates
-   * - epoch wrap (4-bit epoch, not checked by either model)
-     - a model with the full epoch range, or a bound on the containments
-       of one endpoint within a recovery
-   * - ``PORT_EP[p]`` changed while a readmission waits on port ``p``
-       (section 12.3)
-     - a rule that keeps the endpoint with the pending readmission
-   * - a readmission with later sweeps during its drain in the bench (D9,
-       fixed by the staggered sweep slots and covered by ``+test=sweep``)
-     - ``+test=readmit`` with later containments during the drain
+   * - epoch wrap. Section 12.4 bounds it, ``+test=multi`` and
+       ``+test=idle_update`` run a wrap, and neither model has the full
+       epoch range. A cell still escapes its mark if sixteen containments
+       of its endpoint end within about one sweep, which only link faults
+       repeated that fast can reach.
+     - a bound on the link-fault containments of one endpoint, or a model
+       with the full epoch range
    * - later markers on the same output remove the drain preference (D18,
-       section 12.6)
+       section 12.6), about 3,640 to 4,090 cycles in a cycle model of the
+       allocator
      - drain reported per slot, or a slot mask at the slice pins, at the
        next hardening of the slice
-   * - updates of later containments hold back a readmission (D19,
-       section 12.6)
+   * - updates of later containments hold back a readmission (D19, section
+       12.6), about 88 cycles with three other slots, and for as long as
+       their endpoints are contained again every 22 cycles
      - a rule that serves a readmission before further updates once it has
        waited for one
-   * - M1, M2 and M4 at cycle level in the bench
-     - directed runs (section 13 of the design review)
+   * - M1, M2, M4 and D2 (a containment of an endpoint whose readmission
+       waits on a port) at cycle level in the bench
+     - directed runs (section 4 of the design review)
