@@ -2,8 +2,8 @@ name,figure,value
 hrs_slice,bench_cycles,12131
 hrs_slice,bench_first_flit_cycles,13
 hrs_slice,bench_line_rate_pct,100
-hrs_slice,bench_readmit_cycles,2326
-hrs_slice,bench_sweep_cycles,516
+hrs_slice,bench_readmit_cycles,2597
+hrs_slice,bench_sweep_cycles,519
 hrs_slice,cell_area_um2,3716.84
 hrs_slice,core_area_um2,18890.5
 hrs_slice,die_area_um2,19240.2
