@@ -1543,6 +1543,7 @@ D9     staggered sweep slots, fixed                            4.2, 4.4, 12.6
 D18    drain preference with later markers, open               12.6
 D19    updates ahead of a readmission, open                    12.6
 D20    a waiting readmission keeps its endpoint                12.3
+D21    a waiting port containment keeps no endpoint, open      12.1
 M1     new markers only after the earlier ones are home        12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
@@ -1847,6 +1848,11 @@ two changes of section 15.
        their endpoints are contained again every 22 cycles
      - a rule that serves a readmission before further updates once it has
        waited for one
+   * - a link-fault containment that waits for a free slot is served for
+       the endpoint that ``PORT_EP[p]`` holds then (D21), so a ``PORT_EP``
+       write in the wait contains the new endpoint
+     - the waiting request storing its endpoint, as the waiting readmission
+       does (D20)
    * - M1, M2, M4 and D2 (a containment of an endpoint whose readmission
        waits on a port) at cycle level in the bench
      - directed runs (section 4 of the design review)
