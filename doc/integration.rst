@@ -13,10 +13,13 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R12 and top R26. The slice is signed off
-(run R25, ``SIGNOFF PASS``). The top is not: its whole run R27 ends
-``SIGNOFF OPEN`` on its two drop rows alone (section 9). ``make handoff``
-builds the package (section 10).
+The layouts handed over are slice R12 and top R33. The slice is signed off
+by its whole run R34 (commit bcc8176), which ends ``SIGNOFF PASS`` with 28
+checks passed. The top is not: its whole run R27 ends ``SIGNOFF OPEN`` on
+its two drop rows alone (section 9). R27 judged layout R26. R33 is routed
+from the current RTL, with the staggered sweep slots and the fix of case
+D20 (``doc/design_review.rst``), and its whole run R35 has not ended.
+``make handoff`` builds the package (section 10).
 
 2 Placement and Pins
 ====================
@@ -27,7 +30,7 @@ builds the package (section 10).
 The top's die is 740.524 x 369.724 um, and the core sits 2.16 um inside it.
 The eight slices (175.131 x 109.862 um each) stand in two rows of four about
 a horizontal spine from y = 114.862 to 254.862 um, with 10 um channels
-between columns and a 5 um edge. Their placements in R26 are given below as
+between columns and a 5 um edge. Their placements in R33 are given below as
 DEF origins in the die frame.
 
 =========== =========== ============ ============= =============
@@ -53,7 +56,7 @@ outline moves every figure of this section.
 ------------
 
 The top's signal pins sit on three edges. They are listed below as placed
-in R26.
+in R33.
 
 ======================================= ====== ============ ======================
 Group                                   Pins   Edge         Span (um)
@@ -102,7 +105,7 @@ An entry buffer at the pin drives the trunk down the channel on M7 to the
 root in the spine's center. From the root an H-tree runs on M6 to two half
 nodes and four column nodes on the spine's center line, and from each column
 node on M7 north and south to a tap buffer beside each slice's ``clk`` pin.
-The buffers of R26 are listed below with the origins of their cells.
+The buffers of R33 are listed below with the origins of their cells.
 
 ======================== ========================== ======== =================
 Node                     Cell                       Count    Origin (um)
@@ -116,7 +119,8 @@ Node                     Cell                       Count    Origin (um)
 ``clk_htree_tap_*``      BUFx12f_ASAP7_75t_L        8        beside each
                                                              slice ``clk``
 ``clk_branch_root``      BUFx24_ASAP7_75t_L         1        369.5, 183.6
-``clk_branch_delay_*``   BUFx4_ASAP7_75t_R          4        beside the root
+``clk_branch_delay_0``   BUFx2_ASAP7_75t_R          1        368.8, 183.6
+``clk_branch_delay_1``   BUFx12f_ASAP7_75t_R        1        367.8, 183.6
 ======================== ========================== ======== =================
 
 Every tree net, from the pin to the slices' ``clk`` pins, is held to M6
@@ -126,49 +130,110 @@ Every tree net, from the pin to the slices' ``clk`` pins, is held to M6
 width (0.16 um) broke M7's rectangle and spacing rules at the pin jogs
 (specification, section 7.1). The tree's cells and nets are fixed and
 marked so that repair leaves them alone. ``scripts/check_htree.py`` passes
-on the routed top with the two half nets equal in length and the four
-column nets within 1.3% of each other.
+on the routed top on all 17 nets, with the two half nets within 0.5% of
+each other (185.4 and 186.2 um) and the four column nets within 1.6%
+(138.6 to 140.8 um).
 
 3.2 Latency and Spread
 ----------------------
 
 The figures below are measured with both levels linked flat and each
-level's extracted parasitics (``make clock-figures``, run R26). Latency is
+level's extracted parasitics (``make clock-figures``, run R33). Latency is
 from the ``clk`` pin.
 
 ================================= ================== ==================
 Figure                            SS                 FF
 ================================= ================== ==================
-tap latency                       268.7 to 271.9 ps  188.1 to 190.7 ps
-tap arrival spread                3.20 ps            2.61 ps
-slice register latency, mean      407.5 to 410.7 ps  278.3 to 280.9 ps
-top register latency, mean        476.3 ps           295.5 ps
-skew over all registers           87.9 ps            33.4 ps
-insertion delay                   486.6 ps           305.1 ps
+tap latency                       264.7 to 269.3 ps  184.2 to 188.6 ps
+tap arrival spread                4.60 ps            4.43 ps
+slice register latency, mean      403.5 to 408.0 ps  274.5 to 278.9 ps
+top register latency, mean        401.1 ps           254.0 ps
+skew over all registers           28.8 ps            41.3 ps
+insertion delay                   416.5 ps           285.2 ps
 ================================= ================== ==================
 
 The limits are 20 ps of spread, 100 ps of skew and 595 ps of insertion
-delay, all met. The skew at SS is mostly the offset of the top's registers
-from the slices' (section 3.3).
+delay, all met. At SS the skew is the spread of the top's own 3,590
+registers (387.7 to 416.5 ps), which lie around the slices' registers
+(394.6 to 415.0 ps). The branch is matched at SS (section 3.3), so at FF
+the top's registers arrive 20.5 to 24.9 ps before each slice's mean, and
+the skew lies between a top register and a slice register.
 
 3.3 Ninth Branch
 ----------------
 
-The top's own 3,482 ``clk`` registers hang on a branch that starts at
+The top's own 3,590 ``clk`` registers hang on a branch that starts at
 ``clk_branch_root`` beside the root and is built out by the clock tree
-builder. Delay buffers in front of it bring the top's mean register
-latency to the mean tap latency plus the slice's own mean register latency
-(151.9 ps at SS), both estimated at the tree stage. In R26 four buffers
-took the top's mean to 474.3 ps against a target of 460.0 ps. The routed
-taps arrive about 38 ps earlier than that stage estimated, so linked flat
-the top's registers sit about 67 ps after the slices'. The MAC ports are
-timed from the register nearest the mean clock arrival, which is earlier
-when both levels are linked flat than when the top is timed with the slice
-views, so chip-level timing of the MAC paths must link the levels flat. R26
-meets flat setup by 2.0 ps.
-``apb_pclk`` has a tree of its own from the tree builder.
+builder, and ``apb_pclk`` has a tree of its own from the same builder.
+``flow/hrs_top/cts_repair.tcl`` then matches the branch's mean
+register latency to the slices' mean register latency as flat timing sees
+it, in the steps below.
 
-3.4 Re-running the H-Tree Script
+1. The design is routed globally at the tree step, with the H-tree on its
+   own layers through the global-route hook, and the wires are estimated
+   from that route.
+2. The taps' arrival is taken midway between early and late, as the port
+   budgets take the mean arrival.
+3. The slice's own mean register latency is read at the taps' slew from a
+   table that ``flow/hrs_slice/report_latency.tcl`` writes for the routed
+   slice, by clock pin slew from 5 to 60 ps and without the SDC's driving
+   cell, since a tap buffer and not that cell drives the pin in the top.
+4. Delay buffers go in front of ``clk_branch_root`` until the top's mean is
+   no longer early against the taps' arrival plus that latency, less
+   ``BRANCH_ROUTE_OFFSET``.
+5. One buffer is a step of about 30 ps, so the last two delay buffers are
+   then sized from BUFx2 to BUFx12f for the least gap.
+
+``BRANCH_ROUTE_OFFSET`` is 16 ps (``flow/hrs_top/config.mk``). Detailed
+routing put the top's registers later against the slices' than the tree
+step's estimate, by 14.0 ps in R30 and 16.0 ps in R31, so the branch aims
+that much early. The figures of the tree step of R33 at SS are given
+below, from its log (``4_1_cts.log``) and the slice's latency table.
+
+======================================= ==================================
+Figure                                  R33
+======================================= ==================================
+mean tap arrival, midway                265.9 ps
+slew at the taps                        12.0 ps
+slice register latency at that slew     140.0 ps
+branch aim                              389.9 ps
+delay buffers                           2, sized BUFx2 and BUFx12f
+gap to the aim after sizing             0.5 ps late
+top register mean after repair          390.3 ps, against an aim of 389.6 ps
+======================================= ==================================
+
+Linked flat after routing, the top's registers arrive at 401.1 ps on
+average at SS and each slice's at 403.5 to 408.0 ps. The top's hold
+buffers take 7.03% of its own cell area (6,460 cells, 546.8 of
+7,775.7 um2) and 7.85% of the whole design's, against the limit of 10%.
+
+The MAC ports are timed from the register nearest the mean clock arrival of
+the core's registers (``at_mean_arrival``). Timed with the slice views, as
+the flow and the sign-off command time the top, that mean counts only the
+top's own registers, and linked flat it counts the slices' registers as
+well. Chip-level timing of the MAC paths must therefore link both levels
+flat, as every figure of this document does. R33 meets flat setup by
+12.8 ps (function mode, SS) and flat hold by 18.4 ps (function mode, FF)
+and 4.1 ps (shift mode, FF).
+
+3.4 Sweep Slots
+---------------
+
+Each slice takes its own ``ctl_sweep_slot`` from the top. Slice ``s``
+belongs to phase group ``s mod 4``, so slices ``s`` and ``s + 4`` share a
+group. With ``S`` the edge that launches ``ctl_sweep_start``, the pulses of
+slice ``s`` are launched at ``S + 4 + (s mod 4) + 4k`` for ``k`` from 0
+while a sweep runs, and none comes at edges ``S`` to ``S + 3``. The pulse is
+launched at the edge at which the top would register a grant for the
+slice, and the top registers no grant for that slice then. The slice
+registers the pulse at the next edge and reads both descriptor memories at
+the edge after (``doc/interface.rst``, section 3). In any cycle only the
+two slices of one group are closed to the allocator, so a sweep costs an
+output a grant cycle only when all its cells lie in the slices of one group
+(specification, section 12.6). The slot pins are timed with the other
+``ctl_*`` inputs (section 4.2).
+
+3.5 Re-running the H-Tree Script
 --------------------------------
 
 ``flow/hrs_top/clock_tree.tcl`` builds the tree on a placed top database in
@@ -179,11 +244,12 @@ the taps, the column x from the pins, the half nodes and the root from the
 midpoints, and each buffer goes to the nearest free site in the row at that
 height. A changed floorplan therefore needs no edit as long as the slices
 stay in two mirrored rows of four with the clock pin above the root. After
-the script, ``flow/hrs_top/cts_repair.tcl`` adds the branch's delay buffers
-against the slice latency that ``flow/hrs_slice/report_latency.tcl``
-writes, and the routing stage holds the tree's nets to M6 and M7 with a
-per-net layer range. The checks to run afterwards are
-``scripts/check_htree.py`` on the routed DEF and ``make clock-figures``.
+the script, ``flow/hrs_top/cts_repair.tcl`` matches the branch (section
+3.3), and the routing stage holds the tree's nets to M6 and M7 with a
+per-net layer range. The tree step is run again when the global-route hook
+or the route layers change, because it routes globally. The checks to run
+afterwards are ``scripts/check_htree.py`` on the routed DEF and
+``make clock-figures``.
 
 4 Slice Budgets
 ===============
@@ -205,50 +271,92 @@ least clock to output change, FF   30 ps       covers the top's hold
 ================================== =========== ================================
 
 The split leaves the top about 510 ps for its wire, crossbar and allocator
-(specification, section 7.3). The slice meets these budgets alone in R25,
+(specification, section 7.3). The slice meets these budgets alone in R34,
 driven by BUFx4_ASAP7_75t_R on every input and with 5 fF on every output
-(``constraints/hrs_slice_common.sdc``). In shift mode each side of a port
-takes half of the 10 ns cycle.
+(``constraints/hrs_slice_common.sdc``). In shift mode each side of a
+functional port takes half of the 10 ns cycle, and ``scan_out`` and
+``scan_in`` take 1,000 ps each of the 5 ns that a scan hop has from the
+falling edge (specification, section 9).
 
 4.2 Eight Placements
 --------------------
 
-``make flat-timing`` reads each budget in every placement of the linked
-hierarchy, and ``slice_budgets.rst`` in the package gives the worst figure
-of each port group in each placement, with the top's wire capacitance on
-each output and the top's driving cells of each input. The summary of R26
-is given below.
+``make flat-timing`` judges each class of slice port in every placement of
+the linked hierarchy, in its own mode and corner. Output figures are taken
+at the driving cell, so that the top's load is included, and count from the
+mean of the slice's own register arrivals in the top. A figure counted
+that way also carries half the early-to-late spread of the slice's tap
+(17.2 to 17.5 ps at SS and 11.9 to 12.2 ps at FF in R33), which is the
+top's clock variation up to the slice pin and lies in the top's budget.
+Each figure is therefore judged without it, as the slice's own sign-off
+counts from an ideal clock pin, and the raw figure is listed beside it. The figures of R33 are given below, in
+ps.
 
-==================================== ============ =============== ==================
-Budget                               Worst        Bits missing    Worst port
-==================================== ============ =============== ==================
-functional outputs, SS               162.7 ps     2,379 of 5,648  ``xbar_tx_data``
-``scan_out``, SS                     168.4 ps     488 of 512      ``scan_out[44]``
-inputs except ``rst_n``, SS          132.5 ps     none            ``mac_rx_data``
-``rst_n``, SS                        460.4 ps     8 of 8          ``rst_n``
-least clock to output, FF            16.1 ps      1,161 of 6,160  ``mac_tx_data[188]``
-==================================== ============ =============== ==================
+=================== =========== ============== ======= ======= ============== ===============================
+Class               Mode        Budget         Worst   Raw     Ports missing  Worst port
+=================== =========== ============== ======= ======= ============== ===============================
+functional outputs  func, SS    at most 150    144.4   161.8   0 of 5,648     ``u_slice_1/xbar_tx_data[152]``
+early outputs       func, FF    at least 30    28.3    16.4    28 of 5,648    ``u_slice_6/mac_tx_data[188]``
+functional inputs   func, SS    at most 140    113.7   131.2   0 of 5,088     ``u_slice_3/mac_rx_data[194]``
+``rst_n``           func, SS    at most 140    79.4    96.8    0 of 8         ``u_slice_3/rst_n``
+``scan_out``        shift, SS   at most 1,000  150.2   167.7   0 of 512       ``u_slice_0/scan_out[44]``
+``scan_in``         shift, SS   at most 1,000  102.1   119.6   0 of 512       ``u_slice_0/scan_in[14]``
+=================== =========== ============== ======= ======= ============== ===============================
 
-The misses come from the top's loads, which reach 18 fF of wire on the
-crossbar and MAC outputs against the 5 fF at which the slice is timed
-alone. The ``rst_n`` figure has not been traced. The top still meets setup
-and hold flat (+2.0 ps at SS, +15.7 ps at FF in function mode), so no path
-of the hierarchy fails, but the budgets are open (section 9).
+The 28 early outputs are all bits of ``mac_tx_data``, led by bit 188 in
+every slice, and stay open (section 9). The top still meets hold flat
+(+18.4 ps at FF in function mode), so no path of the hierarchy fails. The
+``rst_n`` figure counts the clocked path from the top's reset synchronizer
+through its ``test_mode`` bypass multiplexer to the slice's pin flop. The
+top's ``set_max_delay`` path through the same multiplexer has no capture
+clock and is not a budget path (specification, section 7.3).
+``slice_budgets.rst`` in the package lists the figures by port group and
+placement.
 
-.. note::
+4.3 Boundary Model
+------------------
 
-   Placeholder. The boundary model of the slice ports, with the loads and
-   drivers of the eight placements, is being derived from the flat timing
-   of R26. It will replace the 5 fF and BUFx4_ASAP7_75t_R environment in
-   this section.
+The slice that is signed off (R12) was closed alone at 5 fF on every output
+and with BUFx4_ASAP7_75t_R driving every input. The heaviest and lightest
+load of each output group in R26's context are given below, with the top's
+wire on the pin's net and the input pins on that net
+(``make boundary-loads``, from the top's netlist and SPEF).
+
+===================================================  =============  ===================================  =============
+Output group                                         Heaviest (fF)  Port                                 Lightest (fF)
+===================================================  =============  ===================================  =============
+``sts_*``                                            13.91          ``u_slice_7/sts_marker_pending[3]``  1.37
+``mac_tx_*``, ``mac_core_ready``, ``mac_rx_credit``  17.31          ``u_slice_4/mac_tx_sideband[14]``    0.53
+``alloc_*``                                          14.10          ``u_slice_6/alloc_tx_credit[0]``     0.72
+``xbar_tx_*``                                        18.70          ``u_slice_0/xbar_tx_data[48]``       0.74
+``scan_out``                                         1.44           ``u_slice_1/scan_out[23]``           0.76
+===================================================  =============  ===================================  =============
+
+The 5 fF of the model lie below the heaviest load of every functional group
+and above the lightest, so the slice's own sign-off does not bound its
+outputs in every placement. Each class is therefore judged in context, in
+all eight placements, by flat timing of both levels (section 4.2). Inputs
+keep BUFx4 as their driving cell. In R26's context they are driven by
+``BUFx2`` to ``BUFx6`` and ``INVx1`` cells through up to 28 fF, with a slew
+of up to 138 ps at SS on ``xbar_rx_data``. A driving cell that gave that
+slew would also count its own delay against the slice's input budget,
+while that delay is the top's, and the input figures of flat timing carry
+the real slew.
+
+A re-close of the slice at these loads, run R32, took the heaviest load of
+each group for the 150 ps budget and the lightest for the 30 ps floor. It
+met the budgets in R26's context bar three early outputs, but missed its
+own sign-off timing (output setup by 7.4 ps, output hold by 14.1 ps), and
+was not taken. R12 stays the slice, and its 28 early outputs in R33's
+context remain open.
 
 5 Scan
 ======
 
 The core clock has 64 chains and ``apb_pclk`` one. Core chain ``k`` runs
-from ``scan_in[k]`` through the top's own segment (52 to 54 flops) and then
+from ``scan_in[k]`` through the top's own segment (54 or 56 flops) and then
 through the slices in the order 0, 2, 4, 6, 7, 5, 3, 1 (74 or 76 flops each)
-to ``scan_out[k]``, 644 to 662 flops in all against a limit of 800. The APB
+to ``scan_out[k]``, 646 to 664 flops in all against a limit of 800. The APB
 chain holds the 77 ``apb_pclk`` flops from ``scan_apb_in`` to
 ``scan_apb_out``. The four flops of the two reset synchronizers are not
 scanned. Every scan port is on the west edge.
@@ -257,27 +365,27 @@ Each segment ends in a lock-up latch (DLLx1_ASAP7_75t_R) clocked by its own
 branch and open while ``clk`` is low, so the next segment's first flop takes
 the data half a shift cycle later. Shift runs every clock at 10 ns with
 ``scan_en`` and ``test_mode`` high. The shift-mode hold slack of each hop,
-from flat timing of R26 (``scan_hops.csv``), is given below, worst and best
+from flat timing of R33 (``scan_hops.csv``), is given below, worst and best
 over the 64 chains.
 
 =================== ============= ====================== ======================
 From                To            FF (ps)                SS (ps)
 =================== ============= ====================== ======================
-top segment         u_slice_0     5,052.7 to 5,397.8     5,170.9 to 5,874.7
-u_slice_0           u_slice_2     5,164.4 to 5,220.0     5,325.9 to 5,447.0
-u_slice_2           u_slice_4     5,176.7 to 5,223.2     5,350.5 to 5,454.7
-u_slice_4           u_slice_6     5,164.4 to 5,216.6     5,313.9 to 5,443.5
-u_slice_6           u_slice_7     5,116.1 to 5,150.3     5,220.6 to 5,301.9
-u_slice_7           u_slice_5     5,166.5 to 5,218.8     5,318.5 to 5,441.5
-u_slice_5           u_slice_3     5,178.5 to 5,223.1     5,341.8 to 5,455.5
-u_slice_3           u_slice_1     5,174.8 to 5,223.9     5,343.9 to 5,450.1
-u_slice_1           ``scan_out``  87.5 to 123.5          202.0 to 280.3
+top segment         u_slice_0     4,996.2 to 5,374.1     5,049.3 to 5,798.4
+u_slice_0           u_slice_2     5,174.0 to 5,229.2     5,330.6 to 5,464.2
+u_slice_2           u_slice_4     5,187.1 to 5,236.4     5,365.6 to 5,484.7
+u_slice_4           u_slice_6     5,166.1 to 5,230.5     5,317.5 to 5,467.2
+u_slice_6           u_slice_7     5,118.0 to 5,158.0     5,224.2 to 5,304.7
+u_slice_7           u_slice_5     5,161.1 to 5,207.0     5,312.3 to 5,427.4
+u_slice_5           u_slice_3     5,174.2 to 5,242.0     5,344.9 to 5,506.0
+u_slice_3           u_slice_1     5,178.4 to 5,243.6     5,343.5 to 5,502.0
+u_slice_1           ``scan_out``  110.0 to 129.3         214.5 to 257.3
 =================== ============= ====================== ======================
 
 The last hop ends at the top's ``scan_out`` port, timed against the shift
 SDC's output delay, so its margin depends on the chip's path to the
-tester. The scan flush simulation of R26's final netlists shifts every
-chain with its exact length.
+tester. The scan flush simulation of R33's final netlists shifts every
+chain with its exact length (65 chains, 41,569 flops, the longest 664).
 
 6 Power Grid
 ============
@@ -331,7 +439,7 @@ given below.
 ===================================================== ============== ======== ========
 Measurement                                           Run            VDD      VSS
 ===================================================== ============== ======== ========
-slice alone, sign-off analysis                        R25            0.44%    0.43%
+slice alone, sign-off analysis                        R34            0.44%    0.43%
 top, sign-off analysis                                R27            2.77%    2.44%
 top, slice current spread over its pins, worst        R26            1.31%    1.43%
 top, slice current spread, at the slices' terminals   R26            0.22%    0.16%
@@ -349,7 +457,8 @@ the cells draw it. It needs the top's sign-off power report and the
 slice's sign-off report in ``build/signoff``. The top's worst points are at
 the spine's corners at the die's ends, where the MAC input and hold buffers
 stand. Added up, a slice cell sees about 0.66% and a spine corner cell
-1.43%, both within 2%.
+1.43%, both within 2%. R33 has the grid and feed points of R26, and its
+drop has not been measured.
 
 7 Reset and Readiness
 =====================
@@ -388,7 +497,7 @@ no layout for them. The figures below rest on those views and are
 estimates.
 
 * Every timing figure through an SRAM, with a 10% derate at SS and FF: the
-  slice's setup and hold slack in R25 (+2.1 ps, +1.1 ps) and the pointer
+  slice's setup and hold slack in R34 (+2.1 ps, +1.1 ps) and the pointer
   chase.
 * The macro powers (6, 3 and 2 mW) and so the slice's 74.6 mW, the core's
   638 mW and every drop figure of section 6.3.
@@ -403,22 +512,31 @@ supply it.
 The design carries the open rows of ``signoff/pending`` below, each with its
 figure and run.
 
-===================== ========================================================== =========
-Row                   Figure                                                     Run
-===================== ========================================================== =========
-``hrs_top:ir:drop``   2.77% (VDD) and 2.44% (VSS) in the sign-off analysis,      R27, R26
-                      1.31% and 1.43% in ``make ir-spread``, limit 1.5% (tool
-                      rows)
-``slice-budgets``     outputs 162.7 ps at SS (limit 150), ``scan_out``           R26
-                      168.4 ps, least clock to output 16.1 ps at FF (limit 30),
-                      ``rst_n`` 460.4 ps (limit 140)
-``top-hold-share``    hold buffers 11.05% of the top's own cell area, 8.69%      R26
-                      with the slices, limit under 10%
-``htree-width``       double spacing at the layers' own width, now the rule of   R26
-                      the specification (section 7.1)
-``planned-cells``     slice 18,741 and top 27,765 cells against a ceiling of     R25, R27
-                      44,000 and 40,000, now stated in the specification
-===================== ========================================================== =========
+========================= ======================================================== ========
+Row                       Figure                                                   Run
+========================= ======================================================== ========
+``hrs_top:ir:drop``       2.77% (VDD) and 2.44% (VSS) in the sign-off analysis,    R27, R26
+                          1.31% and 1.43% in ``make ir-spread``, limit 1.5% (tool
+                          rows)
+``slice-budgets``         flat timing judges the slice budgets by class in all     R33
+                          eight placements, without the top's clock variation up
+                          to the slice pin. Functional outputs (worst 144.4 ps of
+                          150), inputs (113.7 of 140), ``rst_n`` on clocked paths
+                          (79.4 of 140) and the scan ports in shift (150.2 and
+                          102.1 of 1,000) pass. 28 of 5,648 outputs change earlier
+                          than 30 ps at FF (least 28.3 ps,
+                          ``u_slice_6/mac_tx_data[188]``). The re-close R32 at the
+                          top's loads missed its own sign-off timing and was not
+                          taken (section 4.3).
+``readmit-later-markers`` a second containment's markers set ``alloc_drain`` on    R34
+                          more queues of the same output, so the drain preference
+                          stops favouring the earlier slot (case D18). A cycle
+                          model of the allocator gives about 3,640 cycles for the
+                          first readmission, and up to about 4,090, against 3,000.
+                          No bench run builds the case (``+test=readmit`` reads
+                          2,597). The fix needs the drain reported per slot at the
+                          slice's pins, a change of the hardened slice.
+========================= ======================================================== ========
 
 10 Package
 ==========
@@ -437,15 +555,15 @@ File                                            Contents                        
 ``hrs_slice/hrs_slice.odb``                     routed database                          R12
 ``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R12
 ``hrs_slice/hrs_slice_{func,shift,common}.sdc`` constraints by mode                      source
-``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R26
-``hrs_top/hrs_top.lef``                         top abstract                             R26
-``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R26
-``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R26
-``hrs_top/hrs_top.odb``                         routed database                          R26
-``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R26
+``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R33
+``hrs_top/hrs_top.lef``                         top abstract                             R33
+``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R33
+``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R33
+``hrs_top/hrs_top.odb``                         routed database                          R33
+``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R33
 ``hrs_top/hrs_top_{func,shift}.sdc``            constraints by mode                      source
-``integration/clock_tree.tcl``                  the H-tree script                        R26
-``integration/slice_budgets.rst``               budgets in the eight placements          R26
+``integration/clock_tree.tcl``                  the H-tree script                        R33
+``integration/slice_budgets.rst``               budgets in the eight placements          R33
 ``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R12
 =============================================== ======================================== ========
 
