@@ -15,7 +15,9 @@ import re
 import sys
 
 SLICES = [f"u_slice_{index}" for index in range(8)]
-RUNS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+RUNS = ["func_slow", "func_fast", "shift_slow"]
+CLASSES = {"output": "most", "early": "least", "input": "most", "reset": "most",
+           "scan_output": "most", "scan_input": "most"}
 BIT = re.compile(r"^(\w+?)(\[\d+\])?$")
 MAPPED = re.compile(r"^\*\d+\s")
 
@@ -28,39 +30,33 @@ class Unreadable(Exception):
 # Inputs
 # ----------------------------------------------------------------------------
 def read_budgets(flat_dir):
-    """Returns {run: {(slice, port, figure): ps}}."""
+    """Returns {run: {(slice, port, class): ps}}, each figure without the
+    top's clock variation up to the slice pin, and {class: budget}."""
     figures = {}
+    budgets = {}
     for run in RUNS:
         path = f"{flat_dir}/{run}/budgets.csv"
         try:
             rows = list(csv.DictReader(open(path)))
         except OSError as error:
             raise Unreadable(f"cannot read {path}: {error.strerror}")
-        if not rows or set(rows[0]) != {"slice", "port", "figure", "ps"}:
-            raise Unreadable(f"{path}: expected the columns slice, port, figure, ps")
+        if not rows or set(rows[0]) != {"slice", "port", "figure", "ps", "budget", "own_ps"}:
+            raise Unreadable(f"{path}: expected the columns slice, port, figure, ps, budget, own_ps")
         table = {}
         for row in rows:
             if row["slice"] not in SLICES:
                 raise Unreadable(f"{path}: unknown slice {row['slice']}")
+            if row["figure"] not in CLASSES and row["figure"] != "input_slew":
+                raise Unreadable(f"{path}: unknown figure {row['figure']}")
+            if row["figure"] == "input_slew":
+                continue
             try:
-                table[(row["slice"], row["port"], row["figure"])] = float(row["ps"])
+                table[(row["slice"], row["port"], row["figure"])] = float(row["own_ps"])
+                budgets[row["figure"]] = float(row["budget"])
             except ValueError:
-                raise Unreadable(f"{path}: '{row['ps']}' is no figure")
+                raise Unreadable(f"{path}: '{row['own_ps']}' or '{row['budget']}' is no figure")
         figures[run] = table
-    return figures
-
-
-def read_limits(flat_dir, run):
-    """The budgets that the flat timing used, from its summary."""
-    path = f"{flat_dir}/{run}/summary.rpt"
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error.strerror}")
-    found = re.search(r"output ([\d.]+), input ([\d.]+), clock to output at least ([\d.]+)", text)
-    if not found:
-        raise Unreadable(f"{path}: no budget line")
-    return tuple(float(value) for value in found.groups())
+    return figures, budgets
 
 
 def read_environment(path):
@@ -214,9 +210,10 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        figures = read_budgets(arguments.flat_dir)
-        output_budget, input_budget, least_output = read_limits(arguments.flat_dir, "func_slow")
-        shift_input_budget = read_limits(arguments.flat_dir, "shift_slow")[1]
+        figures, budgets = read_budgets(arguments.flat_dir)
+        missing = [name for name in ("output", "early", "input", "scan_input") if name not in budgets]
+        if missing:
+            raise Unreadable(f"{arguments.flat_dir}: no figures of {', '.join(missing)}")
         driver, load = read_environment(arguments.common_sdc)
         loads, drivers = read_context(arguments.top_spef)
     except Unreadable as error:
@@ -226,29 +223,29 @@ def main():
     title = "Slice port budgets in the eight placements"
     lines = ["=" * len(title), title, "=" * len(title), "",
              f"Flat timing of {arguments.run}, both levels linked with their extracted",
-             "parasitics. Each figure is the worst bit of the group in that placement, in ps.",
+             "parasitics. Each figure is the worst bit of the group in that placement, in ps,",
+             "without the top's clock variation up to the slice pin (half its tap's",
+             "early-to-late spread), as the budgets count.",
              f"Alone, the slice is timed with {load:g} fF on every output and {driver} driving",
              "every input. The context columns give the top's wire capacitance on each",
              "output (fF, pin capacitance not included) and the top's commonest driving",
              "cells of each input. Miss counts the bits over the budget in all eight",
              "placements together.", ""]
 
-    outputs = rows_for(figures, "func_slow", "clock_to_pin", max, wire_range(loads), output_budget)
+    outputs = rows_for(figures, "func_slow", "output", max, wire_range(loads), budgets["output"])
     lines += table("Outputs, clock to pin at SS",
-                   "Function mode, from the mean register clock arrival, in ps. "
-                   "``scan_out`` counts from the falling edge.",
+                   "Function mode, from the mean register clock arrival, in ps.",
                    "Top wire (fF)", outputs, lambda value, limit: value > limit)
 
-    early = rows_for(figures, "func_fast", "min_clock_to_output", min, wire_range(loads), least_output)
+    early = rows_for(figures, "func_fast", "early", min, wire_range(loads), budgets["early"])
     lines += table("Outputs, least clock to output at FF",
                    "Function mode. Every output must hold its value for at least the budget after the clock.",
                    "Top wire (fF)", early, lambda value, limit: value < limit)
 
-    inputs = rows_for(figures, "func_slow", "pin_to_setup", max, driver_cells(drivers), input_budget)
-    scan_inputs = [row for row in rows_for(figures, "shift_slow", "pin_to_setup", max, driver_cells(drivers),
-                                           shift_input_budget) if row[0] == "scan_in"]
+    inputs = rows_for(figures, "func_slow", "input", max, driver_cells(drivers), budgets["input"])
+    scan_inputs = rows_for(figures, "shift_slow", "scan_input", max, driver_cells(drivers), budgets["scan_input"])
     lines += table("Inputs, pin to setup at SS",
-                   "Function mode, and shift mode for ``scan_in``, which function mode does not time.",
+                   "Function mode, and shift mode for ``scan_in`` against its own budget.",
                    "Top driver", inputs + scan_inputs, lambda value, limit: value > limit)
 
     print("\n".join(lines), end="")

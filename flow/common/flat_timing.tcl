@@ -168,7 +168,7 @@ if {![llength $active]} {
 
 set registers [register_clock_pins $core_clock $slices]
 set budgets   [open [file join $::env(FLAT_OUT) budgets.csv] w]
-puts $budgets "slice,port,figure,ps,budget"
+puts $budgets "slice,port,figure,ps,budget,own_ps"
 
 # Clock reference of each slice: the mean register arrival, and the early
 # and late arrival at its clock pin, whose spread is the top's share of the
@@ -235,7 +235,7 @@ foreach slice $slices {
                     set time [finite [get_property $inner required_max]]
                     if {$time ne ""} {
                         set here [expr {$period + $mean - $time - $setup_uncertainty}]
-                        puts $budgets "$slice,$port,input_slew,[format %.2f [get_property $inner slew_max]],"
+                        puts $budgets "$slice,$port,input_slew,[format %.2f [get_property $inner slew_max]],,"
                     }
                 } elseif {$figure eq "reset" && $direction eq "input"} {
                     set worst [reset_figure $inner $mean]
@@ -257,7 +257,9 @@ foreach slice $slices {
                 continue
             }
             dict set figures $class $slice $port $value
-            puts $budgets "$slice,$port,$class,[format %.2f $value],$budget"
+            set half [expr {[dict exists $halves $slice] ? [dict get $halves $slice] : 0.0}]
+            set own  [expr {$value + ($bound eq "most" ? -$half : $half)}]
+            puts $budgets "$slice,$port,$class,[format %.2f $value],$budget,[format %.4f $own]"
         }
     }
 }
