@@ -875,16 +875,22 @@ the layers' own width from R20 on.
 ``flow/hrs_top/clock_tree.tcl`` builds the tree, finding the slice clock
 pins by query, and ``scripts/check_htree.py`` checks on the routed DEF that
 each tree net has the rule, its horizontal wire on M6 and its vertical wire
-on M7, and that the nets of one level match in length. On R26 it passes on
-all 17 nets, with the half nets at 185.4 um each and the column nets
-within 1.3% of each other.
+on M7, and that the nets of one level match in length. On R33 it passes on
+all 17 nets, with the half nets at 185.4 and 186.2 um and the column nets
+at 138.6 to 140.8 um.
 
 The ninth branch starts at a buffer beside the root, and the tree builder
-builds it out to the top's 3,500 or so registers. Delay buffers in front of
+builds it out to the top's 3,600 or so registers. Delay buffers in front of
 it then bring the top's mean register arrival to the slices' mean register
-arrival, which is the mean tap arrival plus the slice's own mean register
-latency of 151.9 ps at SS (``flow/hrs_slice/report_latency.tcl`` on the
-routed slice). The tree's buffers are LVT, since the top has no SLVT cells.
+arrival as linked flat. At the tree step the design is routed globally, with
+the H-tree on its own layers, and the target is the mean tap arrival, midway
+between early and late, plus the slice's own mean register latency at the
+taps' slew. ``flow/hrs_slice/report_latency.tcl`` gives that latency on the
+routed slice for pin slews of 5 to 60 ps, without the SDC's driving cell
+(140.0 ps at the taps' 12 ps at SS). The last two delay buffers are sized
+for the least gap, and the branch aims 16 ps early, the lateness that
+detailed routing added to the top's registers against the estimate in runs
+R30 and R31 (``BRANCH_ROUTE_OFFSET`` in ``flow/hrs_top/config.mk``). The tree's buffers are LVT, since the top has no SLVT cells.
 The MAC buses keep to M4 and M6, and M7 is left to the clock and power where
 they cross. Inside the slice, the SRAM clock pins are on an early branch.
 
@@ -917,23 +923,23 @@ The clock targets and their budgets at SS are listed below.
 ``flow/common/clock_figures.tcl`` measures them on the routed top with both
 levels linked flat and each level's extracted parasitics, one corner a
 session, from the midpoint of early and late arrival. The figures of run
-R26 are listed below.
+R33 are listed below.
 
-=========================  ========  ========  ================================
-Figure                     SS        FF        between (SS)
-=========================  ========  ========  ================================
-tap arrival spread         3.20 ps   2.61 ps   ``u_slice_5`` and ``u_slice_2``
-skew, all registers flat   87.9 ps   33.4 ps   a slice's egress register and
-                                               the top's reset synchronizer
-insertion delay            486.6 ps  305.1 ps  to the top's reset synchronizer
-=========================  ========  ========  ================================
+=========================  ========  ========
+Figure                     SS        FF
+=========================  ========  ========
+tap arrival spread         4.60 ps   4.43 ps
+skew, all registers flat   28.8 ps   41.3 ps
+insertion delay            416.5 ps  285.2 ps
+=========================  ========  ========
 
-The skew at SS is mostly the offset between the top's registers and the
-slices'. The branch is matched at the tree stage to an estimate of the
-taps' arrival, and the routed taps arrive earlier (268.7 to 271.9 ps at SS
-in R26). Linked flat, the top's registers arrive at 476.3 ps on average and
-each slice's at 407.5 to 410.7 ps, so the top's registers sit about 67 ps
-after the slices'.
+Linked flat, the top's registers arrive at 401.1 ps on average at SS and
+each slice's at 403.5 to 408.0 ps. Before the branch was matched to the flat
+arrivals (R26), the top's registers sat 67 ps after the slices' (476.3
+against 407.5 to 410.7 ps) and the skew at SS was 87.9 ps, because the
+target took the taps' late arrival from a placement estimate (308 ps against
+271 ps routed) and the slice's latency with the SDC's driving cell
+(151.9 ps against 138.8 ps in context).
 
 7.3 Slice Ports and the Spine
 -----------------------------
@@ -1773,9 +1779,9 @@ latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
 only the mutant score (25 of 30) open. Its clock skew is 15.8 ps with 152.5 ps of
 insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
 17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
-power is the stated figure). The routed top's clock figures (R26) are in
-section 7.2. Flat timing of both levels on R26 meets setup at SS (+2.0 ps,
-func) and hold at FF (+15.7 ps in func, +4.1 ps in shift). In R11 the
+power is the stated figure). The routed top's clock figures (R33) are in
+section 7.2. Flat timing of both levels on R33 meets setup at SS (+12.8 ps,
+func) and hold at FF (+18.4 ps in func, +4.1 ps in shift). In R11 the
 stitched scan hops between slices missed by 25.8 ps in func mode, a
 half-cycle path that only shift mode uses and that func mode now leaves
 untimed (section 9). The top floorplan has 10 um plain channels.
