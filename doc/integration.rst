@@ -440,13 +440,13 @@ given below.
 Measurement                                           Run            VDD      VSS
 ===================================================== ============== ======== ========
 slice alone, sign-off analysis                        R34            0.44%    0.43%
-top, sign-off analysis                                R27            2.77%    2.44%
-top, slice current spread over its pins, worst        R26            1.31%    1.43%
-top, slice current spread, at the slices' terminals   R26            0.22%    0.16%
+top, sign-off analysis                                R35            2.77%    2.44%
+top, slice current spread over its pins, worst        R33            1.62%    1.61%
+top, slice current spread, at the slices' terminals   R33            0.22%    0.16%
 ===================================================== ============== ======== ========
 
 The slice's worst points are at its descriptor memories. The top's figures
-use the instance powers of R27's power report
+use the instance powers of R35's power report
 and each slice's 74.6 mW. The sign-off analysis ties each slice's current
 to the middle of its M6 straps, which cross the whole slice, so all of it
 enters the top grid along the slice's centre column. This is the tool row
@@ -455,10 +455,11 @@ analysis on the same layout, feed points and powers with each slice strap
 cut into pieces of at most 6 um, so that the current leaves the grid where
 the cells draw it. It needs the top's sign-off power report and the
 slice's sign-off report in ``build/signoff``. The top's worst points are at
-the spine's corners at the die's ends, where the MAC input and hold buffers
-stand. Added up, a slice cell sees about 0.66% and a spine corner cell
-1.43%, both within 2%. R33 has the grid and feed points of R26, and its
-drop has not been measured.
+the spine's east corners, where the MAC input and hold buffers stand, and
+there the top misses its 1.5% by about 0.12 points. Added up, a slice cell
+sees about 0.66% and a spine corner cell 1.62%, both within 2%. A trial with
+the spine's M5 straps every 5.4 um instead of 10.8 um (R36, not signed off)
+read 0.59% where R33 read 1.44% with the same powers.
 
 7 Reset and Readiness
 =====================
@@ -515,9 +516,9 @@ figure and run.
 ========================= ======================================================== ========
 Row                       Figure                                                   Run
 ========================= ======================================================== ========
-``hrs_top:ir:drop``       2.77% (VDD) and 2.44% (VSS) in the sign-off analysis,    R27, R26
-                          1.31% and 1.43% in ``make ir-spread``, limit 1.5% (tool
-                          rows)
+``hrs_top:ir:drop``       2.77% (VDD) and 2.44% (VSS) in the sign-off analysis     R35, R33
+                          (its model of a slice), and 1.62% and 1.61% at the
+                          spine's east corners in ``make ir-spread``, limit 1.5%
 ``slice-budgets``         flat timing judges the slice budgets by class in all     R33
                           eight placements, without the top's clock variation up
                           to the slice pin. Functional outputs (worst 144.4 ps of

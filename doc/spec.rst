@@ -1076,10 +1076,15 @@ slice 74.6 mW from its own run). In R24, with M6 every 21.6 um, the top
 dropped 4.0% on VDD and 3.9% on VSS at the spine's corners at the die's
 ends, whose rows within 22 um of the spine's edge were fed only by M5. With
 the edge pairs (R26) the project's drop analysis, which spreads each
-slice's current over its supply pins, reads 1.31% on VDD and 1.43% on VSS,
-still worst at those corners; the slice's own drop is 0.44%. The sign-off
-analysis of R26 (run R27) reads 2.77% and 2.44% at the slices' terminals,
-because it feeds each slice's current in along the slice's centre column
+slice's current over its supply pins, read 1.31% on VDD and 1.43% on VSS,
+still worst at those corners. On R33 with the powers of its sign-off run
+R35 it reads 1.62% and 1.61% at the spine's east corners, over the top's
+1.5%, and 0.22% and 0.16% at the slices' terminals; the slice's own drop is
+0.44%. A trial with the M5 straps every 5.4 um (R36) took the worst drop
+from 1.44% to 0.59% with the same powers for both layouts
+(``runs/r07_clock_reference.rst``, section 6.2). The sign-off analysis of
+R33 (run R35) reads 2.77% and 2.44% at the slices' terminals, because it
+feeds each slice's current in along the slice's centre column
 (``runs/r06_spine_grid.rst``, section 3).
 
 9 Test
@@ -1801,9 +1806,8 @@ wiring. The slice's RTL, its ports and the outline are unchanged.
 16 Open Items
 =============
 
-The items below are open. The layout items refer to the routed top R26 and
-its whole sign-off run R27, which were built from the top's RTL before the
-two changes of section 15.
+The items below are open. The layout items refer to the routed top R33 and
+its whole sign-off run R35, and to the slice R12 and its run R34.
 
 .. list-table::
    :header-rows: 1
@@ -1811,27 +1815,19 @@ two changes of section 15.
 
    * - Item
      - Closed by
-   * - layout and whole sign-off of the top on the current RTL, with the
-       staggered sweep slots and D20
-     - a top run from the current RTL and its sign-off run
-   * - static IR drop of the top in the sign-off analysis, 2.77% (VDD) and
-       2.44% (VSS) at the slices' terminals in R27, against 1.5%. The
-       analysis feeds each slice's current in along its centre column. The
-       project's own analysis, with the current spread over the slice's
-       supply pins, reads 1.31% and 1.43% (section 8).
-     - an analysis that takes each slice's current at its supply pins
-       (tool rows in ``signoff/pending``)
-   * - slice port budgets in the eight placements (D17), which flat timing
-       of R26 misses on some outputs while the top meets setup and hold
-     - the slice characterized at the top's loads, or the top buffering its
-       long slice nets at the pins
-   * - hold buffers of the top, 11.05% of its own cell area in R26 (8.69%
-       with the slices), against under 10%
-     - hold repair of the top within the share
-   * - H-tree at the plan's double width, drawn at the layers' own width
-       because M6 and M7 take no 0.064 um width (section 7.1)
-     - a legal width that passes the routing checks, or a revised rule
-   * - occupancy of the spine cut at the crossbar faces (at most 64%). R26
+   * - static IR drop of the top: 1.62% (VDD) and 1.61% (VSS) at the
+       spine's east corners in the project's spread analysis of R33, and
+       2.77% and 2.44% at the slices' terminals in the sign-off analysis
+       (R35), which feeds each slice's current in along its centre column
+       (section 8)
+     - M5 straps every 5.4 um (trial R36: 0.59% against R33's 1.44% with
+       the same powers) signed off, and an analysis that takes each slice's
+       current at its supply pins (rows in ``signoff/pending``)
+   * - 28 slice outputs (``mac_tx_data``) change 28.3 to 29.97 ps after the
+       clock at FF in the eight placements, against 30 ps (D17, section 7.3)
+     - the slice closed at the loads of section 7.3 with its own sign-off
+       passing (trial R32 missed it)
+   * - occupancy of the spine cut at the crossbar faces (at most 64%). R33
        routes without a marker, but the figure has not been read from the
        global route.
      - the global route's congestion at the crossbar faces
