@@ -620,6 +620,12 @@ cover the design are listed below, each with its main figures.
      - bench check, commit e5b4078
      - 16 of 16 items, line rate 100.00%, first flit 13, sweep 519 and
        readmission 2,597 cycles
+   * - slice and top on the current RTL and testbench
+     - R34 (slice R12, commit bcc8176) and R35 (top R33, commit b7c9eea),
+       whole sign-off runs
+     - R34 ``SIGNOFF PASS`` (28 checks, mutants 28 of 30); R35
+       ``SIGNOFF OPEN`` (28 checks passed, ``ir`` open, slack +13.0 and
+       +7.9 ps, mutants 28 of 30)
 
 With these runs, the statements in section 1 that flat timing and global
 routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
@@ -644,8 +650,9 @@ with the figure given.
   that hold back a readmission (D19, about 88 cycles with three other
   slots) are open, and no run shows either.
 * No run contains an endpoint while its readmission waits (D2, M2).
-* The top has not been laid out or signed off on its current RTL, with the
-  staggered sweep slots and D20.
+* The top's drop misses 1.5% at the spine's east corners in the project's
+  spread analysis of R33 (1.62% and 1.61%), beside the sign-off analysis's
+  reading of the slices' centre columns (R35, 2.77% and 2.44%).
 * The slice budgets miss in the eight placements on 28 early outputs
   (D17): flat timing of R33 gives 28 of 5,648 outputs that change earlier
   than 30 ps at FF (least 28.3 ps), while every other class passes and the

@@ -45,6 +45,14 @@ R25    hrs_slice  sign-off      +2.1        0.0          +1.1           0       
 R26    hrs_top    route         +2.4        0.0          +10.4          n/a       0         M6 pairs at the spine's edges
 R27    hrs_top    sign-off      +13.1       0.0          +10.0          n/a       0         7,939 (R26), OPEN on ir (tool)
 R28    hrs_top    route         +1.5        0.0          +11.1          n/a       0         R26 with M5 every 5.4 um, trial
+R29    hrs_top    route         +1.8        0.0          +9.2           n/a       0         branch matched to flat mean
+R30    hrs_top    route         +11.2       0.0          +10.1          n/a       0         staggered sweep slots (D9)
+R31    hrs_top    route         +7.0        0.0          +8.6           n/a       0         D20, routed setup margin 5 ps
+R32    hrs_slice  route         -1.8        -11.4        -24.8          n/a       n/a       boundary loads, trial, not taken
+R33    hrs_top    route         +7.1        0.0          +8.2           n/a       0         branch aimed 16 ps early
+R34    hrs_slice  sign-off      +2.1        0.0          +1.1           0         0         R12 layout, current bench, PASS
+R35    hrs_top    sign-off      +13.0       0.0          +7.9           n/a       0         7,776 (R33), OPEN on ir
+R36    hrs_top    route         +7.9        0.0          +9.8           n/a       0         R33 with M5 every 5.4 um, trial
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -67,6 +75,6 @@ The records below give the cause and fix of each run that decided
 something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r03_top_allocator.rst`` (R03, R05 to R08), ``r04_slice_signoff.rst``
 (R09 to R12), ``r05_top_layout.rst`` (R13 to R24) and
-``r06_spine_grid.rst`` (R25 to R28). ``signoff.csv`` holds the main figures
-of R23 and R24, written by the sign-off command's ``--record``; the
-``record`` checks of R25 and R27 compared their figures with it.
+``r06_spine_grid.rst`` (R25 to R28) and ``r07_clock_reference.rst`` (R29
+to R36). ``signoff.csv`` holds the main figures of R34 and R35, written by
+the sign-off command's ``--record``.

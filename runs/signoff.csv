@@ -19,18 +19,18 @@ hrs_slice,wire_length_um,308278
 hrs_top,bench_cycles,12131
 hrs_top,bench_first_flit_cycles,13
 hrs_top,bench_line_rate_pct,100
-hrs_top,bench_readmit_cycles,2326
-hrs_top,bench_sweep_cycles,516
-hrs_top,cell_area_um2,7982.42
+hrs_top,bench_readmit_cycles,2597
+hrs_top,bench_sweep_cycles,519
+hrs_top,cell_area_um2,7775.66
 hrs_top,core_area_um2,268935
 hrs_top,die_area_um2,273789
-hrs_top,excepted_endpoints,4307
+hrs_top,excepted_endpoints,4415
 hrs_top,exceptions,16
-hrs_top,hold_slack_ns,0.010293
+hrs_top,hold_slack_ns,0.007923
 hrs_top,max_delays_ns,0.8889
 hrs_top,period_ns,0.8889
-hrs_top,power_mw,638.286
-hrs_top,setup_slack_ns,0.012968
-hrs_top,synth_cells,27765
-hrs_top,timed_endpoints,25926
-hrs_top,wire_length_um,2.07906e+06
+hrs_top,power_mw,638.313
+hrs_top,setup_slack_ns,0.013027
+hrs_top,synth_cells,28267
+hrs_top,timed_endpoints,26250
+hrs_top,wire_length_um,2.07765e+06
