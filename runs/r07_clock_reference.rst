@@ -292,7 +292,8 @@ session. It is the candidate for the drop rows.
   only compare with R33's under the same powers.
 - The branch aim of 16 ps comes from R30 and R31. R33 came out 4.7 ps early
   against the slices, and the aim was not measured again.
-- ``runs/hrs_top_htree.png`` still shows R26: the layout viewer's image
-  writer fails on this machine (``GUI-0078``, for R26's DEF too), and the
-  GDS picture of ``scripts/gds_picture.py`` cannot pick the clock nets.
+- The layout viewer's image writer fails on this machine (``GUI-0078``,
+  for R26's DEF too), so R33's pictures come from klayout:
+  ``scripts/gds_picture.py`` (the merged GDS) and ``scripts/clock_picture.py``
+  (the clock nets' M6 and M7 wiring read from the DEF).
 - D18, D19 and D21 have no run (``doc/design_review.rst``).

@@ -60,13 +60,17 @@ R36    hrs_top    route         +7.9        0.0          +9.8           n/a     
 
 ``hrs_slice_place.png`` shows the placed slice of R04,
 ``hrs_slice_routed.png`` the routed slice of R10 (R12 differs only in the
-Vt of 60 cells), ``hrs_top_place.png`` the placed top of R08 and
-``hrs_top_routed.png`` the routed top of R26, each drawn from the run's DEF
-by ``scripts/layout_picture.tcl``. ``hrs_top_htree.png``, drawn by
-``scripts/htree_picture.tcl`` from R26's DEF, shows only the clock wiring on
-M6 (blue) and M7 (red): the trunk from the north pin, the H-tree along the
-spine's center line with its four column runs, and the upper levels of the
-top's own branch.
+Vt of 60 cells) and ``hrs_top_place.png`` the placed top of R08, each drawn
+from the run's DEF by ``scripts/layout_picture.tcl``. The layout viewer's
+image writer fails on this machine from R33 on, so the two pictures of R33
+are drawn with klayout: ``hrs_top_routed.png`` from the merged GDS by
+``scripts/gds_picture.py`` (M4 green, M5 gold, M6 blue, M7 red, the slices
+as outlines), and ``hrs_top_htree.png`` from the DEF by
+``scripts/clock_picture.py``, with only the clock nets' wiring on M6 (blue)
+and M7 (red) over the slice outlines: the trunk from the north pin, the
+H-tree along the spine's centre line with its four column runs to the
+taps, the upper levels of the top's own branch, and ``apb_pclk`` from the
+west edge.
 
 3. Records
 ==========
