@@ -113,4 +113,4 @@ export ROUTED_SETUP_MARGIN    = 5
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-export PRE_FINAL_REPORT_TCL = $(HRS_ROOT)/flow/hrs_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(HRS_ROOT)/flow/hrs_top/final_flavor.tcl

@@ -26,7 +26,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+# M5 pairs every 5.4 um: with 10.8 um (R33) the spine's east corners, whose
+# rows the M5 runs between two M6 pairs feed, read 1.62% (VDD) and 1.61%
+# (VSS) of drop in the spread analysis (make ir-spread), against 1.5%. The
+# trial at 5.4 um (R36) read 0.59% there with the same powers.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 2.7
 # M6 pairs every 12.4 um put one pair just inside each edge of the spine
 # (y = 114.848 to 254.848; the slices' halos end 1 um inside it) and none
 # on its centre line, where the H-tree's trunk runs. With a 21.6 um pitch
