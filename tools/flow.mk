@@ -262,7 +262,8 @@ TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_STAMPS)/route,$(TOP_CONFIG) tools/
     flow/hrs_top/route_layers.tcl)
 TOP_DRT_STAMP   := $(call content_stamp,$(TOP_STAMPS)/detail_route,tools/hooks/top_route_repair.tcl \
     flow/hrs_top/route_flavor.tcl)
-TOP_FINAL_STAMP := $(call content_stamp,$(TOP_STAMPS)/final,$(TOP_CONFIG) flow/hrs_top/layer_rc.tcl)
+TOP_FINAL_STAMP := $(call content_stamp,$(TOP_STAMPS)/final,$(TOP_CONFIG) flow/hrs_top/layer_rc.tcl \
+    flow/hrs_top/final_flavor.tcl flow/hrs_top/route_flavor.tcl)
 
 TOP_TREE_SDC_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/$(TOP_SDC) >
 
