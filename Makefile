@@ -111,7 +111,7 @@ HANDOFF_LIST := $(HANDOFF_DIR)/contents.txt
 
 # Layouts in build/, by their names in runs/runs.rst
 SLICE_LAYOUT_RUN := R12
-TOP_LAYOUT_RUN   := R33
+TOP_LAYOUT_RUN   := R37
 
 # The kit's extraction rules have one process corner, so the SPEF of each
 # timing corner is the same extraction under the corner's name.
@@ -199,15 +199,22 @@ PHYSICAL_REPORT := python3 scripts/physical_report.py
 .PHONY: physical hrs_slice-physical hrs_top-physical hrs_top-channels check-physical-faults
 physical: hrs_slice-physical hrs_top-physical
 
+# The top's own drop comes from the spread analysis, which stands in for the
+# sign-off drop item (a tool row in signoff/pending).
+hrs_top-physical: PHYSICAL_ARGS = --drop-spread $(IR_SPREAD_DIR)
+
 hrs_slice-physical hrs_top-physical: %-physical:
 	mkdir -p $(BUILD)/$*
-	$(PHYSICAL_REPORT) $* > $(BUILD)/$*/physical.rpt; \
+	$(PHYSICAL_REPORT) $* $(PHYSICAL_ARGS) > $(BUILD)/$*/physical.rpt; \
 	status=$$?; cat $(BUILD)/$*/physical.rpt; exit $$status
 
 hrs_top-channels: $(TOP_RESULTS)/3_place.def
 	$(PHYSICAL_REPORT) hrs_top --def $< --only channels
 
 PHYSICAL_CASE := $(PHYSICAL_REPORT) hrs_slice --def tests/cases/phys_slice.def
+PHYSICAL_TOP_IR_CASE := $(PHYSICAL_REPORT) hrs_top --def tests/cases/phys_channel_wide.def \
+    --slice-lef tests/cases/phys_slice.lef --slice-def tests/cases/phys_slice.def \
+    --slice-signoff tests/cases/phys_ir_high --only ir
 IR_SPREAD_CASE := python3 scripts/ir_spread_report.py --limits signoff/hrs_top.limits.toml --volts 0.7 --rail VDD
 
 check-physical-faults:
@@ -228,6 +235,12 @@ check-physical-faults:
 	    $(PHYSICAL_CASE) --signoff tests/cases/phys_ir_partial --only ir)
 	@$(call expect_failure,phys_def_unparsed,PHYSICAL ERROR: .*cannot read the placement, \
 	    $(PHYSICAL_REPORT) hrs_slice --def tests/cases/phys_def_unparsed.def --only hold)
+	@$(call expect_failure,phys_spread_high,missed .ir_drop_VDD_top, \
+	    $(PHYSICAL_TOP_IR_CASE) --drop-spread tests/cases/phys_spread_high)
+	@$(call expect_failure,phys_spread_other,PHYSICAL ERROR: .*the analysis read tests/cases/phys_slice.def, \
+	    $(PHYSICAL_TOP_IR_CASE) --drop-spread tests/cases/phys_spread_other)
+	@$(call expect_failure,phys_spread_stale,PHYSICAL ERROR: .*another version of tests/cases/phys_channel_wide.def, \
+	    $(PHYSICAL_TOP_IR_CASE) --drop-spread tests/cases/phys_spread_stale)
 	@$(call expect_failure,phys_channel_wide,missed (channel_width), \
 	    $(PHYSICAL_REPORT) hrs_top --def tests/cases/phys_channel_wide.def --slice-lef tests/cases/phys_slice.lef --only channels)
 	@$(call expect_failure,ir_spread_high,missed (ir_spread_VDD), \
@@ -260,6 +273,7 @@ IR_SPREAD_ENV   = IR_TECH_LEF=$(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 ir-spread:
 	rm -rf $(IR_SPREAD_DIR)
 	mkdir -p $(IR_SPREAD_DIR)
+	sha256sum $(TOP_FINAL)/hrs_top.def > $(IR_SPREAD_DIR)/def.sha256
 	python3 scripts/split_supply_pins.py $(SLICE_VIEWS)/hrs_slice.lef $(IR_SPREAD_DIR)/hrs_slice_split.lef
 	slice_w=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"] / 1000.0)' \
 	    $(SIGNOFF_DIR)/hrs_slice/report.json) || exit 2; \
@@ -354,10 +368,11 @@ clean-hrs_slice:
 SIGNOFF_DIR := $(BUILD)/signoff
 
 signoff: hrs_slice-signoff hrs_top-signoff
+	-$(MAKE) --no-print-directory ir-spread
 	-$(MAKE) --no-print-directory physical
 	-$(MAKE) --no-print-directory scan-checks
-	-$(MAKE) --no-print-directory flat-timing clock-figures
-	-$(MAKE) --no-print-directory ir-spread
+	-$(MAKE) --no-print-directory flat-timing
+	-$(MAKE) --no-print-directory clock-figures
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # SIGNOFF_FLAGS passes --record or --release to both levels' runs.

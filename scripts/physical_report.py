@@ -580,6 +580,49 @@ def read_drop(folder, layout):
     return figures
 
 
+# The sign-off analysis ties each slice's current to the middle of each of
+# its supply straps (a tool limit, listed in signoff/pending), so the top's
+# own drop is read from the spread analysis (make ir-spread) where one is
+# given. It must have read exactly the DEF reported here: its rail logs name
+# the file, and def.sha256 beside them holds the content's digest.
+SPREAD_LINE = re.compile(r"^(PASS|FAIL)\s+ir_spread/drop/(\w+)\s+([\d.]+) %, ([\d.]+) mV")
+
+
+def read_spread(folder, layout):
+    report_path = os.path.join(folder, "report.rpt")
+    try:
+        text = open(report_path).read()
+    except OSError as error:
+        raise Unreadable(f"{report_path}: {error.strerror}")
+    sha_path = os.path.join(folder, "def.sha256")
+    try:
+        words = open(sha_path).read().split()
+    except OSError as error:
+        raise Unreadable(f"{sha_path}: {error.strerror}")
+    if not words or words[0] != layout.sha256:
+        raise Unreadable(f"{sha_path}: the analysis read another version of {layout.path}")
+    figures = {}
+    for line in text.splitlines():
+        match = SPREAD_LINE.match(line)
+        if match and match.group(2) in RAILS:
+            figures[match.group(2)] = (float(match.group(3)), float(match.group(4)))
+    for rail in RAILS:
+        if rail not in figures:
+            raise Unreadable(f"{report_path}: no ir_spread/drop/{rail} line")
+        log_path = os.path.join(folder, f"{rail}.log")
+        try:
+            log = open(log_path).read()
+        except OSError as error:
+            raise Unreadable(f"{log_path}: {error.strerror}")
+        match = re.search(r"Reading DEF file: (\S+)", log)
+        if not match:
+            raise Unreadable(f"{log_path}: no DEF read")
+        read = match.group(1) if os.path.isabs(match.group(1)) else os.path.join(ROOT, match.group(1))
+        if os.path.realpath(read) != os.path.realpath(layout.path):
+            raise Unreadable(f"{log_path}: the analysis read {match.group(1)}, not {layout.path}")
+    return figures
+
+
 def drop_limit(level):
     path = os.path.join(ROOT, "signoff", f"{level}.limits.toml")
     try:
@@ -688,9 +731,13 @@ def report_top(options, only, report):
     if "ir" in only:
         limit = drop_limit("hrs_top")
         slice_figures = read_drop(options.slice_signoff, slice_layout)
-        for rail, (percent, millivolts) in read_drop(options.signoff, layout).items():
+        if options.drop_spread:
+            top_figures, source = read_spread(options.drop_spread, layout), "spread analysis in"
+        else:
+            top_figures, source = read_drop(options.signoff, layout), "sign-off run"
+        for rail, (percent, millivolts) in top_figures.items():
             report.judge(f"ir_drop_{rail}_top", f"{percent:.3f} %", f"at most {limit:g} %", within(percent, limit),
-                         f"{millivolts:.2f} mV worst, static, from {shown(options.signoff)}")
+                         f"{millivolts:.2f} mV worst, static, from the {source} {shown(options.drop_spread or options.signoff)}")
             total = percent + slice_figures[rail][0]
             report.judge(f"ir_drop_{rail}", f"{total:.3f} %", f"at most {IR_TOTAL_PCT:g} %", within(total, IR_TOTAL_PCT),
                          f"top {percent:.3f} % and slice {slice_figures[rail][0]:.3f} %")
@@ -713,6 +760,8 @@ def arguments(argv):
     parser.add_argument("--slice-lef", help="the slice's abstract, read at the top")
     parser.add_argument("--slice-chains", help="the slice's scan chain file, read at the top")
     parser.add_argument("--slice-signoff", help="the slice's sign-off output folder, read at the top")
+    parser.add_argument("--drop-spread", help="the top's spread drop analysis folder (make ir-spread), read "
+                        "for the top's own drop instead of the sign-off run's")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF (may repeat)")
     parser.add_argument("--only", help="comma-separated checks: " + ", ".join(sorted(set(sum(CHECKS.values(), ())))))
     parser.add_argument("--report-only", action="store_true",
