@@ -116,8 +116,8 @@ lacks is stated in its row and collected in section 4.
      - serious
      - ``rst_n`` is registered at the slice pin and spread through
        registered copies.
-     - R04 (placed slice, 0.0 ps), and flat timing of R33: the clocked
-       ``rst_n`` paths take 79.4 ps of the 140 ps budget in every placement.
+     - R04 (placed slice, 0.0 ps), and flat timing of R37: the clocked
+       ``rst_n`` paths take 79.9 ps of the 140 ps budget in every placement.
    * - R9
      - A core reset during recovery cleared the slots but not the tables,
        leaving the endpoint unadmitted for good or the eight tables with
@@ -416,11 +416,15 @@ slots that fix D9 turned up D18 and D19.
      - M7 straps every 6 um instead of 12, M8 and M9 straps every 6.4 um
        instead of 25, took it to 4.0% and 3.9% (R24), worst at the spine's
        corners; M6 pairs at both edges of the spine took those to 1.31% and
-       1.43% (R26). Open as a tool row: the sign-off analysis feeds each
-       slice's current in along its centre column and reads 2.77% and
-       2.44% at the slices' terminals (R27).
-     - sign-off ``ir`` of R15, R24 and R27; ``make ir-spread`` on R22 and
-       R26.
+       1.43% (R26). With them R33 still read 1.62% and 1.61% at the spine's
+       east corners, and M5 straps every 5.4 um instead of 10.8 um took the
+       top's worst to 0.59% and 0.66% (R37, with R35's powers). Open as a
+       tool row: the sign-off analysis feeds each slice's current in along
+       its centre column and reads 2.77% and 2.44% at the slices' terminals
+       (R27).
+     - sign-off ``ir`` of R15, R24 and R27; ``make ir-spread`` on R22,
+       R26, R33 and R37, and ``make physical`` on R37, which judges the
+       top's drop from the spread analysis.
    * - D17
      - Flat timing checks the slice budgets in all eight placements. In R26,
        2,379 functional outputs reached their pins after the 150 ps budget
@@ -436,9 +440,9 @@ slots that fix D9 turned up D18 and D19.
        without the top's clock variation, ``rst_n`` on clocked paths, and
        the scan ports against 1 ns each in shift. A re-close of the slice at
        the top's loads (R32) missed its own sign-off and was not taken. In
-       R33, 28 of 5,648 outputs still change earlier than 30 ps at FF (least
-       28.3 ps), and every other class passes.
-     - flat timing of R33 (``make flat-timing``), fault cases of
+       R37, 32 of 5,648 outputs still change earlier than 30 ps at FF (least
+       28.1 ps), and every other class passes.
+     - flat timing of R37 (``make flat-timing``), fault cases of
        ``make flat-faults``
    * - D18
      - ``alloc_drain`` is the OR over the slots, so the markers of a later
@@ -610,8 +614,9 @@ cover the design are listed below, each with its main figures.
      - R25, R27
      - slice 0.44%, top 2.77% and 2.44% in the sign-off analysis
    * - static drop with each slice's current spread over its pins
-     - R26 (``make ir-spread``)
-     - 1.31% (VDD) and 1.43% (VSS) against 1.5%
+     - R37 (``make ir-spread``, R35's instance powers)
+     - 0.59% (VDD) and 0.66% (VSS) against 1.5%, and with the slice's own
+       drop 1.03% and 1.09% against 2% (``make physical``)
    * - bench, equivalence, gate-level simulation, mutants
      - R25, R27
      - all pass, mutants 26 of 30 (slice) and 27 of 30 (top), sweep 516
@@ -629,7 +634,7 @@ cover the design are listed below, each with its main figures.
 
 With these runs, the statements in section 1 that flat timing and global
 routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
-paths of R8 are timed flat (79.4 ps of 140 in R33). The spine cut of R10
+paths of R8 are timed flat (79.9 ps of 140 in R37). The spine cut of R10
 routes without a marker, but the occupancy of the crossbar faces has not
 been read from the global route.
 
@@ -650,12 +655,12 @@ with the figure given.
   that hold back a readmission (D19, about 88 cycles with three other
   slots) are open, and no run shows either.
 * No run contains an endpoint while its readmission waits (D2, M2).
-* The top's drop misses 1.5% at the spine's east corners in the project's
-  spread analysis of R33 (1.62% and 1.61%), beside the sign-off analysis's
+* The top's drop meets 1.5% in the project's spread analysis of R37
+  (0.59% and 0.66%), which stands in for the sign-off analysis's
   reading of the slices' centre columns (R35, 2.77% and 2.44%).
-* The slice budgets miss in the eight placements on 28 early outputs
-  (D17): flat timing of R33 gives 28 of 5,648 outputs that change earlier
-  than 30 ps at FF (least 28.3 ps), while every other class passes and the
+* The slice budgets miss in the eight placements on 32 early outputs
+  (D17): flat timing of R37 gives 32 of 5,648 outputs that change earlier
+  than 30 ps at FF (least 28.1 ps), while every other class passes and the
   top meets setup and hold flat.
 * The top's sign-off drop reads 2.77% and 2.44% (R27) because the analysis
   feeds each slice's current in along its centre column (D16). The

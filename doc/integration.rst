@@ -13,13 +13,18 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R12 and top R33. The slice is signed off
+The layouts handed over are slice R12 and top R37. The slice is signed off
 by its whole run R34 (commit bcc8176), which ends ``SIGNOFF PASS`` with 28
 checks passed. The top is not: its whole run R27 ends ``SIGNOFF OPEN`` on
 its two drop rows alone (section 9). R27 judged layout R26. R33 is routed
 from the current RTL, with the staggered sweep slots and the fix of case
 D20 (``doc/design_review.rst``), and its whole run R35 has not ended.
-``make handoff`` builds the package (section 10).
+R37 is R33's flow with the spine's M5 straps every 5.4 um instead of
+10.8 um (section 6) and a low-Vt swap on the final extraction, which moved
+7 cells to low Vt ahead of the final report. That report gives a worst
+setup slack of 5.3 ps at SS and a worst hold slack of 9.8 ps at FF. No
+whole sign-off run has judged R37 yet. ``make handoff`` builds the package
+(section 10).
 
 2 Placement and Pins
 ====================
@@ -30,7 +35,7 @@ D20 (``doc/design_review.rst``), and its whole run R35 has not ended.
 The top's die is 740.524 x 369.724 um, and the core sits 2.16 um inside it.
 The eight slices (175.131 x 109.862 um each) stand in two rows of four about
 a horizontal spine from y = 114.862 to 254.862 um, with 10 um channels
-between columns and a 5 um edge. Their placements in R33 are given below as
+between columns and a 5 um edge. Their placements in R37 are given below as
 DEF origins in the die frame.
 
 =========== =========== ============ ============= =============
@@ -56,7 +61,7 @@ outline moves every figure of this section.
 ------------
 
 The top's signal pins sit on three edges. They are listed below as placed
-in R33.
+in R37.
 
 ======================================= ====== ============ ======================
 Group                                   Pins   Edge         Span (um)
@@ -105,7 +110,7 @@ An entry buffer at the pin drives the trunk down the channel on M7 to the
 root in the spine's center. From the root an H-tree runs on M6 to two half
 nodes and four column nodes on the spine's center line, and from each column
 node on M7 north and south to a tap buffer beside each slice's ``clk`` pin.
-The buffers of R33 are listed below with the origins of their cells.
+The buffers of R37 are listed below with the origins of their cells.
 
 ======================== ========================== ======== =================
 Node                     Cell                       Count    Origin (um)
@@ -119,8 +124,8 @@ Node                     Cell                       Count    Origin (um)
 ``clk_htree_tap_*``      BUFx12f_ASAP7_75t_L        8        beside each
                                                              slice ``clk``
 ``clk_branch_root``      BUFx24_ASAP7_75t_L         1        369.5, 183.6
-``clk_branch_delay_0``   BUFx2_ASAP7_75t_R          1        368.8, 183.6
-``clk_branch_delay_1``   BUFx12f_ASAP7_75t_R        1        367.8, 183.6
+``clk_branch_delay_0``   BUFx6f_ASAP7_75t_R         1        368.7, 183.6
+``clk_branch_delay_1``   BUFx4_ASAP7_75t_R          1        367.9, 183.6
 ======================== ========================== ======== =================
 
 Every tree net, from the pin to the slices' ``clk`` pins, is held to M6
@@ -130,34 +135,34 @@ Every tree net, from the pin to the slices' ``clk`` pins, is held to M6
 width (0.16 um) broke M7's rectangle and spacing rules at the pin jogs
 (specification, section 7.1). The tree's cells and nets are fixed and
 marked so that repair leaves them alone. ``scripts/check_htree.py`` passes
-on the routed top on all 17 nets, with the two half nets within 0.5% of
-each other (185.4 and 186.2 um) and the four column nets within 1.6%
-(138.6 to 140.8 um).
+on the routed top R37 on all 17 nets, with the two half nets within 1.1% of
+each other (185.3 and 187.5 um) and the four column nets within 1.5%
+(138.6 to 140.7 um).
 
 3.2 Latency and Spread
 ----------------------
 
 The figures below are measured with both levels linked flat and each
-level's extracted parasitics (``make clock-figures``, run R33). Latency is
+level's extracted parasitics (``make clock-figures``, run R37). Latency is
 from the ``clk`` pin.
 
 ================================= ================== ==================
 Figure                            SS                 FF
 ================================= ================== ==================
-tap latency                       264.7 to 269.3 ps  184.2 to 188.6 ps
-tap arrival spread                4.60 ps            4.43 ps
-slice register latency, mean      403.5 to 408.0 ps  274.5 to 278.9 ps
-top register latency, mean        401.1 ps           254.0 ps
-skew over all registers           28.8 ps            41.3 ps
-insertion delay                   416.5 ps           285.2 ps
+tap latency                       267.7 to 270.5 ps  187.5 to 190.0 ps
+tap arrival spread                2.86 ps            2.52 ps
+slice register latency, mean      406.5 to 409.3 ps  277.8 to 280.3 ps
+top register latency, mean        401.4 ps           253.7 ps
+skew over all registers           31.0 ps            41.6 ps
+insertion delay                   416.3 ps           286.6 ps
 ================================= ================== ==================
 
 The limits are 20 ps of spread, 100 ps of skew and 595 ps of insertion
-delay, all met. At SS the skew is the spread of the top's own 3,590
-registers (387.7 to 416.5 ps), which lie around the slices' registers
-(394.6 to 415.0 ps). The branch is matched at SS (section 3.3), so at FF
-the top's registers arrive 20.5 to 24.9 ps before each slice's mean, and
-the skew lies between a top register and a slice register.
+delay, all met. The top's own 3,590 registers arrive at 385.3 to 413.6 ps
+at SS and the slices' registers at 397.6 to 416.3 ps, so the skew lies
+between the top's earliest register (a lock-up latch) and the slices'
+latest, at both corners. The branch is matched at SS (section 3.3), so at
+FF the top's registers arrive 24.1 to 26.6 ps before each slice's mean.
 
 3.3 Ninth Branch
 ----------------
@@ -187,33 +192,33 @@ it, in the steps below.
 ``BRANCH_ROUTE_OFFSET`` is 16 ps (``flow/hrs_top/config.mk``). Detailed
 routing put the top's registers later against the slices' than the tree
 step's estimate, by 14.0 ps in R30 and 16.0 ps in R31, so the branch aims
-that much early. The figures of the tree step of R33 at SS are given
+that much early. The figures of the tree step of R37 at SS are given
 below, from its log (``4_1_cts.log``) and the slice's latency table.
 
 ======================================= ==================================
-Figure                                  R33
+Figure                                  R37
 ======================================= ==================================
-mean tap arrival, midway                265.9 ps
+mean tap arrival, midway                270.6 ps
 slew at the taps                        12.0 ps
 slice register latency at that slew     140.0 ps
-branch aim                              389.9 ps
-delay buffers                           2, sized BUFx2 and BUFx12f
-gap to the aim after sizing             0.5 ps late
-top register mean after repair          390.3 ps, against an aim of 389.6 ps
+branch aim                              394.6 ps
+delay buffers                           2, sized BUFx6f and BUFx4
+gap to the aim after sizing             1.0 ps early
+top register mean after repair          393.6 ps, against an aim of 394.6 ps
 ======================================= ==================================
 
-Linked flat after routing, the top's registers arrive at 401.1 ps on
-average at SS and each slice's at 403.5 to 408.0 ps. The top's hold
-buffers take 7.03% of its own cell area (6,460 cells, 546.8 of
-7,775.7 um2) and 7.85% of the whole design's, against the limit of 10%.
+Linked flat after routing, the top's registers arrive at 401.4 ps on
+average at SS and each slice's at 406.5 to 409.3 ps. The top's hold
+buffers take 7.18% of its own cell area (6,483 cells, 560.1 of
+7,800.9 um2) and 7.88% of the whole design's, against the limit of 10%.
 
 The MAC ports are timed from the register nearest the mean clock arrival of
 the core's registers (``at_mean_arrival``). Timed with the slice views, as
 the flow and the sign-off command time the top, that mean counts only the
 top's own registers, and linked flat it counts the slices' registers as
 well. Chip-level timing of the MAC paths must therefore link both levels
-flat, as every figure of this document does. R33 meets flat setup by
-12.8 ps (function mode, SS) and flat hold by 18.4 ps (function mode, FF)
+flat, as every figure of this document does. R37 meets flat setup by
+5.8 ps (function mode, SS) and flat hold by 15.8 ps (function mode, FF)
 and 4.1 ps (shift mode, FF).
 
 3.4 Sweep Slots
@@ -286,26 +291,26 @@ the linked hierarchy, in its own mode and corner. Output figures are taken
 at the driving cell, so that the top's load is included, and count from the
 mean of the slice's own register arrivals in the top. A figure counted
 that way also carries half the early-to-late spread of the slice's tap
-(17.2 to 17.5 ps at SS and 11.9 to 12.2 ps at FF in R33), which is the
+(17.6 to 17.8 ps at SS and 12.2 to 12.4 ps at FF in R37), which is the
 top's clock variation up to the slice pin and lies in the top's budget.
 Each figure is therefore judged without it, as the slice's own sign-off
-counts from an ideal clock pin, and the raw figure is listed beside it. The figures of R33 are given below, in
-ps.
+counts from an ideal clock pin, and the raw figure is listed beside it.
+The figures of R37 are given below, in ps.
 
 =================== =========== ============== ======= ======= ============== ===============================
 Class               Mode        Budget         Worst   Raw     Ports missing  Worst port
 =================== =========== ============== ======= ======= ============== ===============================
-functional outputs  func, SS    at most 150    144.4   161.8   0 of 5,648     ``u_slice_1/xbar_tx_data[152]``
-early outputs       func, FF    at least 30    28.3    16.4    28 of 5,648    ``u_slice_6/mac_tx_data[188]``
-functional inputs   func, SS    at most 140    113.7   131.2   0 of 5,088     ``u_slice_3/mac_rx_data[194]``
-``rst_n``           func, SS    at most 140    79.4    96.8    0 of 8         ``u_slice_3/rst_n``
-``scan_out``        shift, SS   at most 1,000  150.2   167.7   0 of 512       ``u_slice_0/scan_out[44]``
-``scan_in``         shift, SS   at most 1,000  102.1   119.6   0 of 512       ``u_slice_0/scan_in[14]``
+functional outputs  func, SS    at most 150    147.2   165.0   0 of 5,648     ``u_slice_3/mac_tx_data[15]``
+early outputs       func, FF    at least 30    28.1    15.9    32 of 5,648    ``u_slice_7/mac_tx_data[188]``
+functional inputs   func, SS    at most 140    115.1   132.9   0 of 5,088     ``u_slice_3/mac_rx_data[45]``
+``rst_n``           func, SS    at most 140    79.9    97.6    0 of 8         ``u_slice_3/rst_n``
+``scan_out``        shift, SS   at most 1,000  150.3   168.1   0 of 512       ``u_slice_2/scan_out[44]``
+``scan_in``         shift, SS   at most 1,000  104.6   122.4   0 of 512       ``u_slice_0/scan_in[7]``
 =================== =========== ============== ======= ======= ============== ===============================
 
-The 28 early outputs are all bits of ``mac_tx_data``, led by bit 188 in
+The 32 early outputs are all bits of ``mac_tx_data``, led by bit 188 in
 every slice, and stay open (section 9). The top still meets hold flat
-(+18.4 ps at FF in function mode), so no path of the hierarchy fails. The
+(+15.8 ps at FF in function mode), so no path of the hierarchy fails. The
 ``rst_n`` figure counts the clocked path from the top's reset synchronizer
 through its ``test_mode`` bypass multiplexer to the slice's pin flop. The
 top's ``set_max_delay`` path through the same multiplexer has no capture
@@ -347,7 +352,7 @@ A re-close of the slice at these loads, run R32, took the heaviest load of
 each group for the 150 ps budget and the lightest for the 30 ps floor. It
 met the budgets in R26's context bar three early outputs, but missed its
 own sign-off timing (output setup by 7.4 ps, output hold by 14.1 ps), and
-was not taken. R12 stays the slice, and its 28 early outputs in R33's
+was not taken. R12 stays the slice, and its 32 early outputs in R37's
 context remain open.
 
 5 Scan
@@ -365,21 +370,21 @@ Each segment ends in a lock-up latch (DLLx1_ASAP7_75t_R) clocked by its own
 branch and open while ``clk`` is low, so the next segment's first flop takes
 the data half a shift cycle later. Shift runs every clock at 10 ns with
 ``scan_en`` and ``test_mode`` high. The shift-mode hold slack of each hop,
-from flat timing of R33 (``scan_hops.csv``), is given below, worst and best
+from flat timing of R37 (``scan_hops.csv``), is given below, worst and best
 over the 64 chains.
 
 =================== ============= ====================== ======================
 From                To            FF (ps)                SS (ps)
 =================== ============= ====================== ======================
-top segment         u_slice_0     4,996.2 to 5,374.1     5,049.3 to 5,798.4
-u_slice_0           u_slice_2     5,174.0 to 5,229.2     5,330.6 to 5,464.2
-u_slice_2           u_slice_4     5,187.1 to 5,236.4     5,365.6 to 5,484.7
-u_slice_4           u_slice_6     5,166.1 to 5,230.5     5,317.5 to 5,467.2
-u_slice_6           u_slice_7     5,118.0 to 5,158.0     5,224.2 to 5,304.7
-u_slice_7           u_slice_5     5,161.1 to 5,207.0     5,312.3 to 5,427.4
-u_slice_5           u_slice_3     5,174.2 to 5,242.0     5,344.9 to 5,506.0
-u_slice_3           u_slice_1     5,178.4 to 5,243.6     5,343.5 to 5,502.0
-u_slice_1           ``scan_out``  110.0 to 129.3         214.5 to 257.3
+top segment         u_slice_0     4,997.9 to 5,377.5     5,064.6 to 5,807.6
+u_slice_0           u_slice_2     5,161.6 to 5,214.1     5,320.3 to 5,431.1
+u_slice_2           u_slice_4     5,185.6 to 5,232.7     5,367.6 to 5,459.4
+u_slice_4           u_slice_6     5,167.7 to 5,229.2     5,329.6 to 5,451.4
+u_slice_6           u_slice_7     5,115.0 to 5,154.9     5,224.0 to 5,313.3
+u_slice_7           u_slice_5     5,146.0 to 5,222.4     5,295.7 to 5,452.5
+u_slice_5           u_slice_3     5,181.9 to 5,242.1     5,354.5 to 5,495.0
+u_slice_3           u_slice_1     5,177.1 to 5,239.9     5,338.8 to 5,493.7
+u_slice_1           ``scan_out``  85.0 to 121.5          173.1 to 254.4
 =================== ============= ====================== ======================
 
 The last hop ends at the top's ``scan_out`` port, timed against the shift
@@ -409,13 +414,13 @@ M6      0.288        5.4          straps, the slice's supply pins
 
 The top's grid covers the die and reaches the slices' M6 pins from its M7
 straps. Its layers are given below, each with a VDD and a VSS strap per
-pitch.
+pitch. The M5 pairs stand every 5.4 um from R37 on (10.8 um up to R33).
 
 ======= ============ ============ =================================================
 Layer   Width (um)   Pitch (um)   Use
 ======= ============ ============ =================================================
 M1, M2  0.018        0.54         rails of the spine's rows
-M5      0.120        10.8         spine straps
+M5      0.120        5.4          spine straps
 M6      0.288        12.4         spine straps, a pair just inside each spine edge
 M7      0.544        6.0          over the whole die, down onto the slices' M6 pins
 M8      1.600        6.4          mesh
@@ -441,25 +446,39 @@ Measurement                                           Run            VDD      VS
 ===================================================== ============== ======== ========
 slice alone, sign-off analysis                        R34            0.44%    0.43%
 top, sign-off analysis                                R35            2.77%    2.44%
-top, slice current spread over its pins, worst        R33            1.62%    1.61%
-top, slice current spread, at the slices' terminals   R33            0.22%    0.16%
+top, slice current spread over its pins, worst        R37            0.59%    0.66%
+top, slice current spread, at the slices' terminals   R37            0.22%    0.16%
+worst of top and slice added (``make physical``)      R37, R34       1.03%    1.09%
 ===================================================== ============== ======== ========
 
-The slice's worst points are at its descriptor memories. The top's figures
-use the instance powers of R35's power report
-and each slice's 74.6 mW. The sign-off analysis ties each slice's current
-to the middle of its M6 straps, which cross the whole slice, so all of it
-enters the top grid along the slice's centre column. This is the tool row
-of section 9. ``make ir-spread`` stands in for it: it runs the same static
-analysis on the same layout, feed points and powers with each slice strap
-cut into pieces of at most 6 um, so that the current leaves the grid where
-the cells draw it. It needs the top's sign-off power report and the
-slice's sign-off report in ``build/signoff``. The top's worst points are at
-the spine's east corners, where the MAC input and hold buffers stand, and
-there the top misses its 1.5% by about 0.12 points. Added up, a slice cell
-sees about 0.66% and a spine corner cell 1.62%, both within 2%. A trial with
-the spine's M5 straps every 5.4 um instead of 10.8 um (R36, not signed off)
-read 0.59% where R33 read 1.44% with the same powers.
+The slice's worst points are at its descriptor memories. The sign-off
+analysis ties each slice's current to the middle of its M6 straps, which
+cross the whole slice, so all of it enters the top grid along the slice's
+centre column. Its two drop items are therefore tool rows (section 9), and
+R35 judged the previous layout R33. ``make ir-spread`` stands in for them:
+it runs the same static analysis on the same layout, feed points and
+powers with each slice strap cut into pieces of at most 6 um, so that the
+current leaves the grid where the cells draw it. It needs the top's
+sign-off power report and the slice's sign-off report in
+``build/signoff``, and it records the digest of the DEF that it reads.
+``make physical`` judges the top's own drop from it, and fails unless the
+analysis read the DEF that it reports, by path and by digest. ``make
+signoff`` runs the spread analysis before ``make physical``.
+
+The figures of R37 use the instance powers of R35's power report for the
+instances present in R37, with each slice at 74.6 mW, 620.5 mW in all. The
+fill and decap cells renamed by the new layout carry no power. The top's
+worst VDD point is a hold buffer at the spine's east end (``hold39427``, at
+738.1, 248.7 um), and its worst VSS point is in the spine's centre (370.4,
+184.7 um), where the H-tree's trunk runs and no M6 pair is placed. Both lie
+within the top's 1.5%. On VDD a slice cell sees its own 0.44% and the
+top's 0.22%, and ``make physical`` adds the top's worst to the slice's
+worst (1.033% on VDD, 1.086% on VSS), which bounds every cell of either
+level, against 2%.
+With the M5 straps every 10.8 um (R33) the spread analysis read 1.62% (VDD)
+and 1.61% (VSS) at the spine's east corners, whose rows the M5 runs between
+two M6 pairs feed. The trial R36 with M5 every 5.4 um read 0.59% there
+where R33 read 1.44% with the same powers, and R37 keeps that grid.
 
 7 Reset and Readiness
 =====================
@@ -511,24 +530,40 @@ supply it.
 ============
 
 The design carries the open rows of ``signoff/pending`` below, each with its
-figure and run.
+figure and run. The two drop rows are tool rows, which the file marks
+``tool:``.
 
 ========================= ======================================================== ========
 Row                       Figure                                                   Run
 ========================= ======================================================== ========
-``hrs_top:ir:drop``       2.77% (VDD) and 2.44% (VSS) in the sign-off analysis     R35, R33
-                          (its model of a slice), and 1.62% and 1.61% at the
-                          spine's east corners in ``make ir-spread``, limit 1.5%
-``slice-budgets``         flat timing judges the slice budgets by class in all     R33
+``hrs_top:ir:drop/VDD``   tool row. The drop analysis ties each slice's current    R35, R37
+                          to the middle of each of its supply straps, which cross
+                          the whole slice, so a slice's 74.6 mW enters the top
+                          grid along its centre column (R35 read 2.77% at
+                          ``u_slice_1`` that way on layout R33). The spread
+                          analysis (``make ir-spread``) stands in. It reads the
+                          same layout, feed points and powers with the straps
+                          cut into 6 um pieces, and on R37 with R35's instance
+                          powers it reads 0.59% at worst (``hold39427``, at the
+                          spine's east end) and 0.22% at the slices' terminals,
+                          against 1.5%. ``make physical`` judges the top's drop
+                          from it.
+``hrs_top:ir:drop/VSS``   tool row, as ``drop/VDD`` for each slice's ground        R35, R37
+                          current (R35 read 2.44% at ``u_slice_0`` on layout
+                          R33). The spread analysis of R37 with R35's instance
+                          powers reads 0.66% at worst (the spine's centre) and
+                          0.16% at the slices' terminals, against 1.5%.
+``slice-budgets``         flat timing judges the slice budgets by class in all     R37
                           eight placements, without the top's clock variation up
-                          to the slice pin. Functional outputs (worst 144.4 ps of
-                          150), inputs (113.7 of 140), ``rst_n`` on clocked paths
-                          (79.4 of 140) and the scan ports in shift (150.2 and
-                          102.1 of 1,000) pass. 28 of 5,648 outputs change earlier
-                          than 30 ps at FF (least 28.3 ps,
-                          ``u_slice_6/mac_tx_data[188]``). The re-close R32 at the
+                          to the slice pin. Functional outputs (worst 147.2 ps of
+                          150), inputs (115.1 of 140), ``rst_n`` on clocked paths
+                          (79.9 of 140) and the scan ports in shift (150.3 and
+                          104.6 of 1,000) pass. 32 of 5,648 outputs change earlier
+                          than 30 ps at FF (least 28.1 ps,
+                          ``u_slice_7/mac_tx_data[188]``). The re-close R32 at the
                           top's loads missed its own sign-off timing and was not
-                          taken (section 4.3).
+                          taken (section 4.3). The top still meets hold flat
+                          (+15.8 ps in function mode, +4.1 ps in shift, at FF).
 ``readmit-later-markers`` a second containment's markers set ``alloc_drain`` on    R34
                           more queues of the same output, so the drain preference
                           stops favouring the earlier slot (case D18). A cycle
@@ -556,15 +591,15 @@ File                                            Contents                        
 ``hrs_slice/hrs_slice.odb``                     routed database                          R12
 ``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R12
 ``hrs_slice/hrs_slice_{func,shift,common}.sdc`` constraints by mode                      source
-``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R33
-``hrs_top/hrs_top.lef``                         top abstract                             R33
-``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R33
-``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R33
-``hrs_top/hrs_top.odb``                         routed database                          R33
-``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R33
+``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R37
+``hrs_top/hrs_top.lef``                         top abstract                             R37
+``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R37
+``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R37
+``hrs_top/hrs_top.odb``                         routed database                          R37
+``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R37
 ``hrs_top/hrs_top_{func,shift}.sdc``            constraints by mode                      source
-``integration/clock_tree.tcl``                  the H-tree script                        R33
-``integration/slice_budgets.rst``               budgets in the eight placements          R33
+``integration/clock_tree.tcl``                  the H-tree script                        R37
+``integration/slice_budgets.rst``               budgets in the eight placements          R37
 ``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R12
 =============================================== ======================================== ========
 

@@ -875,9 +875,9 @@ the layers' own width from R20 on.
 ``flow/hrs_top/clock_tree.tcl`` builds the tree, finding the slice clock
 pins by query, and ``scripts/check_htree.py`` checks on the routed DEF that
 each tree net has the rule, its horizontal wire on M6 and its vertical wire
-on M7, and that the nets of one level match in length. On R33 it passes on
-all 17 nets, with the half nets at 185.4 and 186.2 um and the column nets
-at 138.6 to 140.8 um.
+on M7, and that the nets of one level match in length. On R37 it passes on
+all 17 nets, with the half nets at 185.3 and 187.5 um and the column nets
+at 138.6 to 140.7 um.
 
 The ninth branch starts at a buffer beside the root, and the tree builder
 builds it out to the top's 3,600 or so registers. Delay buffers in front of
@@ -923,18 +923,18 @@ The clock targets and their budgets at SS are listed below.
 ``flow/common/clock_figures.tcl`` measures them on the routed top with both
 levels linked flat and each level's extracted parasitics, one corner a
 session, from the midpoint of early and late arrival. The figures of run
-R33 are listed below.
+R37 are listed below.
 
 =========================  ========  ========
 Figure                     SS        FF
 =========================  ========  ========
-tap arrival spread         4.60 ps   4.43 ps
-skew, all registers flat   28.8 ps   41.3 ps
-insertion delay            416.5 ps  285.2 ps
+tap arrival spread         2.86 ps   2.52 ps
+skew, all registers flat   31.0 ps   41.6 ps
+insertion delay            416.3 ps  286.6 ps
 =========================  ========  ========
 
-Linked flat, the top's registers arrive at 401.1 ps on average at SS and
-each slice's at 403.5 to 408.0 ps. Before the branch was matched to the flat
+Linked flat, the top's registers arrive at 401.4 ps on average at SS and
+each slice's at 406.5 to 409.3 ps. Before the branch was matched to the flat
 arrivals (R26), the top's registers sat 67 ps after the slices' (476.3
 against 407.5 to 410.7 ps) and the skew at SS was 87.9 ps, because the
 target took the taps' late arrival from a placement estimate (308 ps against
@@ -1041,7 +1041,7 @@ consensus term (``rst_n`` or ``stage[1]``) that case analysis on
 capture clock and is not a budget path. Counted as one, it read 460 ps,
 which is the insertion delay of the capture clock that the bound leaves
 out. The clocked path, from the top's synchronizer through the same
-multiplexer to the slice's pin flop, reads 95 to 98 ps.
+multiplexer to the slice's pin flop, reads 94 to 98 ps in R37.
 
 7.4 MAC and APB Ports
 ---------------------
@@ -1068,24 +1068,30 @@ at points every 50 um along each M9 strap of each rail, which stand for the
 chip grid's via drops, and these points are the sources for sign-off.
 
 As built, the top has M7 straps of 0.544 um every 6 um for each rail and M8
-and M9 straps of 1.6 um every 6.4 um, which cover half the die, over
-spine straps of 0.12 um on M5 every 10.8 um and 0.288 um on M6 every 12.4
-um, with one M6 pair just inside each edge of the spine; that gives 912
-(VDD) and 920 (VSS) feed points. Sign-off reads 638 mW for the core (each
-slice 74.6 mW from its own run). In R24, with M6 every 21.6 um, the top
-dropped 4.0% on VDD and 3.9% on VSS at the spine's corners at the die's
-ends, whose rows within 22 um of the spine's edge were fed only by M5. With
-the edge pairs (R26) the project's drop analysis, which spreads each
-slice's current over its supply pins, read 1.31% on VDD and 1.43% on VSS,
-still worst at those corners. On R33 with the powers of its sign-off run
-R35 it reads 1.62% and 1.61% at the spine's east corners, over the top's
-1.5%, and 0.22% and 0.16% at the slices' terminals; the slice's own drop is
-0.44%. A trial with the M5 straps every 5.4 um (R36) took the worst drop
-from 1.44% to 0.59% with the same powers for both layouts
-(``runs/r07_clock_reference.rst``, section 6.2). The sign-off analysis of
-R33 (run R35) reads 2.77% and 2.44% at the slices' terminals, because it
+and M9 straps of 1.6 um every 6.4 um, which cover half the die, over spine
+straps of 0.12 um on M5 every 5.4 um and 0.288 um on M6 every 12.4 um, with
+one M6 pair just inside each edge of the spine and none on its centre line,
+where the H-tree's trunk runs. That gives 912 (VDD) and 920 (VSS) feed
+points. Sign-off reads 638 mW for the core (each slice 74.6 mW from its own
+run). In R24, with M6 every 21.6 um, the top dropped 4.0% on VDD and 3.9% on
+VSS at the spine's corners at the die's ends, whose rows within 22 um of the
+spine's edge were fed only by M5. With the edge pairs (R26) the project's
+drop analysis, which spreads each slice's current over its supply pins, read
+1.31% on VDD and 1.43% on VSS, still worst at those corners. With M5 every
+10.8 um, R33 read 1.62% and 1.61% there with the powers of its sign-off run
+R35, over the top's 1.5%, and the trial R36 with M5 every 5.4 um read 0.59%
+where R33 read 1.44% with the same powers (``runs/r07_clock_reference.rst``,
+section 6.2). R37 keeps that pitch, and with R35's instance powers the
+analysis reads 0.59% on VDD (a hold buffer at the spine's east end) and
+0.66% on VSS (the spine's centre), and 0.22% and 0.16% at the slices'
+terminals. The slice's own drop is 0.44% (VDD) and 0.43% (VSS), so the two
+levels add to at most 1.03% on VDD and 1.09% on VSS. The sign-off analysis
+of R33 (run R35) reads 2.77% and 2.44% at the slices' terminals, because it
 feeds each slice's current in along the slice's centre column
-(``runs/r06_spine_grid.rst``, section 3).
+(``runs/r06_spine_grid.rst``, section 3). Its drop items are therefore tool
+rows in ``signoff/pending``, and ``make physical`` judges the top's drop
+from the spread analysis (``make ir-spread``), which must have read the same
+DEF, checked by its path and digest.
 
 9 Test
 ======
@@ -1136,16 +1142,17 @@ stay below such a path's delay plus the launching clock-to-output. This is
 the functional hold check of section 7.3, run in both modes at FF, and
 shift-mode hold is listed for every slice-to-slice hop.
 
-The top's own segment of each chain holds 52 to 54 of its flops, stitched
-by location after the first placement in strips from west to east, and the
-77 ``apb_pclk`` flops form the APB chain. The four flops of the two reset
+The top's own segment of each chain holds 54 or 56 of its flops, stitched by
+location after the first placement in strips from west to east, and the 77
+``apb_pclk`` flops form the APB chain. The four flops of the two reset
 synchronizers have an asynchronous reset and no scan twin, and stay out of
 scan, since ``test_mode`` bypasses them. A slice's segment holds 74 or 76
-flops, so a core chain is 644 to 662 flops long, against the limit of 800. In the RTL each of the top's
-lock-up latches still takes ``scan_in``, and the layout inserts the top's
-segment ahead of it. The flops' SI pins and the slices' ``scan_in`` pins are
-false paths in function mode, where ``scan_en`` is low and every scan flop
-takes D; shift mode times them at the 10 ns shift clock.
+flops, so a core chain is 646 to 664 flops long, against the limit of 800.
+In the RTL each of the top's lock-up latches still takes ``scan_in``, and
+the layout inserts the top's segment ahead of it. The flops' SI pins and the
+slices' ``scan_in`` pins are false paths in function mode, where ``scan_en``
+is low and every scan flop takes D; shift mode times them at the 10 ns shift
+clock.
 
 Scan shift is verified by a simulation of the project's own through every
 chain of the final netlists (``make scan-checks``), with a flush pattern
@@ -1784,9 +1791,11 @@ latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
 only the mutant score (25 of 30) open. Its clock skew is 15.8 ps with 152.5 ps of
 insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
 17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
-power is the stated figure). The routed top's clock figures (R33) are in
-section 7.2. Flat timing of both levels on R33 meets setup at SS (+12.8 ps,
-func) and hold at FF (+18.4 ps in func, +4.1 ps in shift). In R11 the
+power is the stated figure). The routed top's clock figures (R37) are in
+section 7.2. Flat timing of both levels on R37 meets setup at SS (+5.8 ps,
+func) and hold at FF (+15.8 ps in func, +4.1 ps in shift). R37's own
+final report, after a low-Vt swap of 7 cells on its final extraction, reads
+setup +5.3 ps at SS and hold +9.8 ps at FF. In R11 the
 stitched scan hops between slices missed by 25.8 ps in func mode, a
 half-cycle path that only shift mode uses and that func mode now leaves
 untimed (section 9). The top floorplan has 10 um plain channels.
@@ -1806,8 +1815,9 @@ wiring. The slice's RTL, its ports and the outline are unchanged.
 16 Open Items
 =============
 
-The items below are open. The layout items refer to the routed top R33 and
-its whole sign-off run R35, and to the slice R12 and its run R34.
+The items below are open. The layout items refer to the routed top R37,
+to the whole sign-off run R35 of the previous layout R33, and to the slice
+R12 and its run R34.
 
 .. list-table::
    :header-rows: 1
@@ -1815,19 +1825,19 @@ its whole sign-off run R35, and to the slice R12 and its run R34.
 
    * - Item
      - Closed by
-   * - static IR drop of the top: 1.62% (VDD) and 1.61% (VSS) at the
-       spine's east corners in the project's spread analysis of R33, and
-       2.77% and 2.44% at the slices' terminals in the sign-off analysis
-       (R35), which feeds each slice's current in along its centre column
-       (section 8)
-     - M5 straps every 5.4 um (trial R36: 0.59% against R33's 1.44% with
-       the same powers) signed off, and an analysis that takes each slice's
-       current at its supply pins (rows in ``signoff/pending``)
-   * - 28 slice outputs (``mac_tx_data``) change 28.3 to 29.97 ps after the
+   * - static IR drop of the top in the sign-off analysis: 2.77% and 2.44%
+       at the slices' terminals (R35), which feeds each slice's current in
+       along its centre column (section 8). The project's spread analysis
+       stands in and reads 0.59% (VDD) and 0.66% (VSS) on R37, against
+       1.5%.
+     - an analysis that takes each slice's current at its supply pins
+       (the tool rows ``hrs_top:ir:drop/VDD`` and ``drop/VSS`` in
+       ``signoff/pending``)
+   * - 32 slice outputs (``mac_tx_data``) change 28.1 to 29.98 ps after the
        clock at FF in the eight placements, against 30 ps (D17, section 7.3)
      - the slice closed at the loads of section 7.3 with its own sign-off
        passing (trial R32 missed it)
-   * - occupancy of the spine cut at the crossbar faces (at most 64%). R33
+   * - occupancy of the spine cut at the crossbar faces (at most 64%). R37
        routes without a marker, but the figure has not been read from the
        global route.
      - the global route's congestion at the crossbar faces
