@@ -1127,6 +1127,11 @@ module hrs_tb;
     repeat (300) @(posedge clk);
     drain();
     lone_slow_marker(2, 1, 2, endpoint_of(1, 1), endpoint_of(5, 1));
+
+    // The same from the east end: a marker held by one class 1 queue of
+    // slice 7, and drop bits from slice 7 to output 5 and on to output 1
+    lone_slow_marker(7, 5, 1, endpoint_of(5, 0), endpoint_of(3, 1));
+    epoch_wrap(7, 5, 1, 1);
     check_credits();
     check_counters(0);
   endtask
@@ -1482,17 +1487,23 @@ module hrs_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       gen_endpoints[p].delete();
     share_output(5, 1400);
+
+    // A slow output leaves cycles without a grant, and its pointer must
+    // hold over them
+    share_output(7, 1400, 2);
     check_credits();
     check_counters(1);
   endtask
 
   // Every other source sends to one output at full rate, and each must get
-  // its fair share of the output within a tenth.
-  task automatic share_output(input int out, input int window);
+  // its fair share of the output within a tenth. The output's MAC takes a
+  // flit every interval cycles.
+  task automatic share_output(input int out, input int window, input int interval = 1);
     int start  [NUM_PORTS];
     int taken  [NUM_PORTS];
     int total;
     int fair;
+    drain_interval[out] = interval;
     for (int p = 0; p < NUM_PORTS; p++)
       if (p != out)
         set_mode(p, GEN_FIXED, out, -1);
@@ -1509,7 +1520,7 @@ module hrs_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       if (p != out)
         note($sformatf("output %0d: %0d flits from source %0d", out, taken[p], p));
-    if (total * 100 < window * 98)
+    if (total * 100 * interval < window * 98)
       fail($sformatf("output %0d took %0d flits in %0d cycles from %0d sources", out, total, window,
                      NUM_PORTS - 1));
     for (int p = 0; p < NUM_PORTS; p++)

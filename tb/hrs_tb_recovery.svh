@@ -187,8 +187,8 @@
   // cells, and then a seventeenth time. The first output is released while
   // the slot holds that wrapped epoch, so only the mark of the first sweep
   // can drop its cell, and the marker behind the second cell must hold the
-  // slot until the second output is released.
-  task automatic epoch_wrap(input int source, input int first_out, input int second_out);
+  // slot until the second output is released. Every flit goes in class tc.
+  task automatic epoch_wrap(input int source, input int first_out, input int second_out, input int tc = 0);
     bit [31:0] value;
     bit [31:0] stale_before;
     bit [31:0] drop_before;
@@ -197,6 +197,8 @@
     int        endpoint;
     int        stamped;
     endpoint = endpoint_of(first_out, 2);
+    if (!model.route_valid[endpoint] || model.route_port[endpoint] != first_out)
+      route(endpoint, first_out);
     stamped  = model.epoch[endpoint];
     watch(endpoint, stamped);
     drain_interval[first_out]  = MAC_STOPPED;
@@ -204,14 +206,14 @@
 
     // One cell behind a full transmit buffer at each output
     for (int i = 0; i < TX_CREDITS; i++)
-      send_one(source, endpoint_of(first_out, 0), 0);
-    send_one(source, endpoint, 0);
+      send_one(source, endpoint_of(first_out, 0), tc);
+    send_one(source, endpoint, tc);
     repeat (150) @(posedge clk);
     route(endpoint, second_out);
     repeat (80) @(posedge clk);
     for (int i = 0; i < TX_CREDITS; i++)
-      send_one(source, endpoint_of(second_out, 0), 0);
-    send_one(source, endpoint, 0);
+      send_one(source, endpoint_of(second_out, 0), tc);
+    send_one(source, endpoint, tc);
     repeat (150) @(posedge clk);
     if (mac_tx_fill[first_out] != TX_CREDITS || mac_tx_fill[second_out] != TX_CREDITS)
       fail("transmit buffers not full before the epoch wrap");
