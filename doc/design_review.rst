@@ -14,14 +14,12 @@ The last column names what covers each case on the design as built: bench
 runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
-twelve bench runs pass in the sign-off command's bench check (``signoff run
-signoff/hrs_top.toml --only bench``) on the RTL and testbench of commit
-e5b4078, the current design. Bench figures in the rows come from that
-check unless a run is named. The whole sign-off runs R25 (slice) and R27
-(top) ran the bench of the earlier RTL, before the staggered sweep slots
-and the present ``readmit``, and recorded a sweep of 516 cycles and a
-readmission of 2,326 cycles with seven full buffers. What a case still
-lacks is stated in its row and collected in section 4.
+twelve bench runs pass in the bench check of the release sign-off runs R38
+(slice) and R39 (top) on the RTL and testbench of commit 06e76cc. The RTL
+has not changed since, and the testbench has only gained the mutant checks
+of section 4. Bench figures in the rows come from those runs unless a run
+is named. What a case still lacks is stated in its row and collected in
+section 4.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +69,7 @@ lacks is stated in its row and collected in section 4.
      - serious
      - The sweep owns both read ports one cycle in four and dequeue skips
        that cycle, so a sweep takes 512 cycles.
-     - ``sweep`` (519 cycles, 516 in R25 and R27 with one slot cycle for
-       all slices), assertion ``no_grant_in_sweep_slot``. The
+     - ``sweep`` (519 cycles), assertion ``no_grant_in_sweep_slot``. The
        bench cannot force every cell into one bank pair, and
        ``model/ingress_dequeue.m`` has no banks, so the failing load itself
        is not run.
@@ -96,8 +93,7 @@ lacks is stated in its row and collected in section 4.
        marker has not returned.
      - ``readmit`` (all eight ports fill their buffers for one output in
        class 0, class 1 traffic follows, 2,583 cycles for one containment
-       and at most 2,597 with three later ones, where R25 and R27 recorded
-       2,326 with seven buffers)
+       and at most 2,597 with three later ones)
    * - R7
      - Slots held until the link cleared let four long link faults block
        every other containment, and an APB containment of an endpoint with
@@ -152,8 +148,7 @@ lacks is stated in its row and collected in section 4.
      - ``readmit``, with eight full buffers and 2,036 flits held for the
        output at the containment: 2,583 cycles alone and at most 2,597 with
        three later containments, against about 2,640 derived for 2,048
-       cells (specification section 12.6). R25 and R27 recorded 2,326 with
-       seven buffers (1,792 cells).
+       cells (specification section 12.6).
    * - S1
      - A flit sent on a credit reaches its write cycle when the only free
        cells are in the bank being read, so the write or the granted read is
@@ -376,7 +371,8 @@ slots that fix D9 turned up D18 and D19.
      - minor
      - After the routed repair, those cells are swapped for their low-Vt
        twins of the same outline, so no wire moves.
-     - sign-off slack of R12 (setup +2.1 ps, hold +1.1 ps).
+     - sign-off slack of R12 and of its release run R38 (setup +2.1 ps,
+       hold +1.1 ps).
    * - D13
      - With the slices stitched, the scan hops between slices are real
        half-cycle paths, which miss by 25.8 ps at SS in func mode although
@@ -418,11 +414,12 @@ slots that fix D9 turned up D18 and D19.
        corners; M6 pairs at both edges of the spine took those to 1.31% and
        1.43% (R26). With them R33 still read 1.62% and 1.61% at the spine's
        east corners, and M5 straps every 5.4 um instead of 10.8 um took the
-       top's worst to 0.59% and 0.66% (R37, with R35's powers). Open as a
-       tool row: the sign-off analysis feeds each slice's current in along
-       its centre column and reads 2.77% and 2.44% at the slices' terminals
-       (R27).
-     - sign-off ``ir`` of R15, R24 and R27; ``make ir-spread`` on R22,
+       top's worst to 0.72% and 0.84% (R37, with the powers of its release
+       run R39), both in the spine's centre. Open as a tool row: the
+       sign-off analysis feeds each slice's current in along its centre
+       column and reads 2.77% and 2.44% at the slices' terminals (R27, and
+       R39 on R37), the only items that fail R39.
+     - sign-off ``ir`` of R15, R24, R27 and R39; ``make ir-spread`` on R22,
        R26, R33 and R37, and ``make physical`` on R37, which judges the
        top's drop from the spread analysis.
    * - D17
@@ -578,13 +575,14 @@ repeated link faults can reach.
 4 Runs and What They Leave Open
 ===============================
 
-Both levels have been taken to GDS and judged by the sign-off command. The
-slice's whole run R25 (layout R12) ends ``SIGNOFF PASS``, and the top's
-whole run R27 (layout R26, with the slice's GDS merged) ends ``SIGNOFF
-OPEN`` with only its two drop rows open. R26 and R27 were built and judged
-from the top's RTL before the staggered sweep slots (D9) and D20, which
-change only the top. The slice's RTL is unchanged since R25. The runs that
-cover the design are listed below, each with its main figures.
+Both levels were rebuilt from the RTL of commit 06e76cc in a clean clone
+by one ``make signoff`` with the sign-off command's release runs, which took
+2 h 59 min on 8 threads. The slice's DEF and the top's came out identical to
+R12 and R37. The slice's release run R38 ends ``SIGNOFF PASS`` with 29
+checks. The top's release run R39 passes 29 checks and ends
+``SIGNOFF FAIL`` on ``ir`` alone, whose two drop items are the tool rows of
+D16. A release run takes no open item, so the top is not signed off. The
+runs that cover the design are listed below, each with its main figures.
 
 .. list-table::
    :header-rows: 1
@@ -594,43 +592,51 @@ cover the design are listed below, each with its main figures.
      - Run
      - Result
    * - scan stitching of both levels, 64 core chains and the APB chain
-     - R12, R26
-     - longest chain 662 flops against 800
+     - R12, R37
+     - longest chain 664 flops against 800
    * - scan flush and four-state simulation of the final netlists
-     - R26 (slice R12)
-     - every chain shifts with its exact length (65 chains, 41,461 flops),
-       and no control output of the top is unknown after reset
+     - R12, R37, in the ``make signoff`` of commit 06e76cc
+     - every chain shifts with its exact length (slice 64 chains, 4,746
+       flops, top 65 chains, 41,569 flops, longest 664), and no control
+       output of either level is unknown after reset
    * - clock trees and routing of both levels
-     - R12, R26
-     - no router or sign-off DRC marker, H-tree check passes on 17 nets
+     - R12, R37, judged by R38 and R39
+     - no router marker, no sign-off DRC violation and no LVS fault,
+       H-tree check passes on 17 nets
    * - flat timing of both levels, both modes, SS and FF
-     - R26
-     - setup +2.0 ps (func, SS), hold +15.7 ps (func, FF) and +4.1 ps
-       (shift, FF), every scan hop at least +87.5 ps in shift at FF
+     - R37, in the ``make signoff`` of commit 06e76cc
+     - setup +5.8 ps (func, SS), hold +15.8 ps (func, FF) and +4.1 ps
+       (shift, FF), every scan hop at least +85.0 ps in shift at FF. It
+       fails only on the 32 early outputs of D17.
    * - clock figures, flat
-     - R26
-     - tap spread 3.20 ps, skew 87.9 ps, insertion 486.6 ps at SS
+     - R37, in the same run
+     - tap spread 2.86 ps, skew 31.0 ps, insertion 416.3 ps at SS
    * - static drop at sign-off
-     - R25, R27
-     - slice 0.44%, top 2.77% and 2.44% in the sign-off analysis
+     - R38, R39
+     - slice 0.44% and 0.43%, top 2.77% and 2.44% in the sign-off analysis
    * - static drop with each slice's current spread over its pins
-     - R37 (``make ir-spread``, R35's instance powers)
-     - 0.59% (VDD) and 0.66% (VSS) against 1.5%, and with the slice's own
-       drop 1.03% and 1.09% against 2% (``make physical``)
-   * - bench, equivalence, gate-level simulation, mutants
-     - R25, R27
-     - all pass, mutants 26 of 30 (slice) and 27 of 30 (top), sweep 516
-       and readmission 2,326 cycles on the earlier RTL
-   * - bench on the current RTL and testbench
-     - bench check, commit e5b4078
-     - 16 of 16 items, line rate 100.00%, first flit 13, sweep 519 and
-       readmission 2,597 cycles
-   * - slice and top on the current RTL and testbench
-     - R34 (slice R12, commit bcc8176) and R35 (top R33, commit b7c9eea),
-       whole sign-off runs
-     - R34 ``SIGNOFF PASS`` (28 checks, mutants 28 of 30); R35
-       ``SIGNOFF OPEN`` (28 checks passed, ``ir`` open, slack +13.0 and
-       +7.9 ps, mutants 28 of 30)
+     - R37 (``make ir-spread``, R39's instance powers, 638.9 mW)
+     - 0.72% (VDD) and 0.84% (VSS) against 1.5%, and with the slice's own
+       drop 1.16% and 1.27% against 2% (``make physical``)
+   * - bench, equivalence, gate-level simulation, coverage, mutants
+     - R38, R39
+     - all pass, 16 of 16 bench items in R39, line rate 100.00%, first
+       flit 13, sweep 519 and readmission 2,597 cycles. Coverage of lines
+       and branches 100% and 99.3% (slice), 99.5% and 98.3% (top). Mutants
+       28 of 30 at both levels, and 18 of 20 (slice) and 15 of 20 (top) in
+       control logic.
+   * - bench checks for the top's surviving control mutants 94, 95, 103
+       and 109
+     - testbench after R39
+     - Each check fails with its mutant applied by hand. Mutant 105 changes
+       no output and stays a survivor.
+   * - release sign-off of the layouts handed over
+     - R38 (slice R12) and R39 (top R37), commit 06e76cc
+     - R38 ``SIGNOFF PASS`` (29 checks, setup +2.1 ps at SS, hold +1.1 ps
+       at FF). R39 ``SIGNOFF FAIL`` (29 checks passed, ``ir`` failed, setup
+       +13.6 ps, hold +9.6 ps, 638.9 mW), with ``levels`` and ``record``
+       passing. R39 took about 2 h 11 min, and its DRC, the last check to
+       end, took 7,850 s.
 
 With these runs, the statements in section 1 that flat timing and global
 routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
@@ -655,16 +661,21 @@ with the figure given.
   that hold back a readmission (D19, about 88 cycles with three other
   slots) are open, and no run shows either.
 * No run contains an endpoint while its readmission waits (D2, M2).
-* The top's drop meets 1.5% in the project's spread analysis of R37
-  (0.59% and 0.66%), which stands in for the sign-off analysis's
-  reading of the slices' centre columns (R35, 2.77% and 2.44%).
+* The top is not signed off. Its release run R39 fails on the sign-off
+  analysis's drop, 2.77% and 2.44%, which it reads at the slices' centre
+  columns because it feeds each slice's current in there (D16). The
+  project's spread analysis stands in and reads 0.72% and 0.84% on R37
+  with R39's powers, against 1.5%.
 * The slice budgets miss in the eight placements on 32 early outputs
   (D17): flat timing of R37 gives 32 of 5,648 outputs that change earlier
   than 30 ps at FF (least 28.1 ps), while every other class passes and the
   top meets setup and hold flat.
-* The top's sign-off drop reads 2.77% and 2.44% (R27) because the analysis
-  feeds each slice's current in along its centre column (D16). The
-  project's own analysis stands in for it.
+* The sign-off DRC of R38 and R39 ran on a sample of windows, 40 of the
+  slice's 198 and 555 of the top's 2,775, so the rest of each die was not
+  checked in these runs.
+* The bench checks for the top's control mutants 94, 95, 103 and 109 came
+  after R39, and no sign-off run has counted them yet. Mutants 6 and 10
+  survive among all of the top's mutants.
 * A link-fault containment that waits for a free slot stores no
   endpoint, and is served for the endpoint that ``PORT_EP[p]`` holds then,
   so a ``PORT_EP`` write in that wait contains the new endpoint and not the

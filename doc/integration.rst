@@ -13,18 +13,22 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R12 and top R37. The slice is signed off
-by its whole run R34 (commit bcc8176), which ends ``SIGNOFF PASS`` with 28
-checks passed. The top is not: its whole run R27 ends ``SIGNOFF OPEN`` on
-its two drop rows alone (section 9). R27 judged layout R26. R33 is routed
-from the current RTL, with the staggered sweep slots and the fix of case
-D20 (``doc/design_review.rst``), and its whole run R35 has not ended.
-R37 is R33's flow with the spine's M5 straps every 5.4 um instead of
-10.8 um (section 6) and a low-Vt swap on the final extraction, which moved
-7 cells to low Vt ahead of the final report. That report gives a worst
-setup slack of 5.3 ps at SS and a worst hold slack of 9.8 ps at FF. No
-whole sign-off run has judged R37 yet. ``make handoff`` builds the package
-(section 10).
+The layouts handed over are slice R12 and top R37. R37 is routed from the
+current RTL, with the staggered sweep slots and the fix of case D20
+(``doc/design_review.rst``). It keeps the flow of the earlier top R33 with
+the spine's M5 straps every 5.4 um instead of 10.8 um (section 6) and a
+low-Vt swap on the final extraction, which moved 7 cells to low Vt ahead of
+the final report. That report gives a worst setup slack of 5.3 ps at SS and
+a worst hold slack of 9.8 ps at FF.
+
+Both levels were rebuilt from the RTL of commit 06e76cc in a clean clone by
+one ``make signoff`` with the sign-off command's release runs, and the
+slice's DEF and the top's came out identical to R12 and R37. The slice's
+release run R38 ends ``SIGNOFF PASS`` with 29 checks passed, so the slice is
+signed off. The top's release run R39 passes 29 checks and ends
+``SIGNOFF FAIL`` on ``ir`` alone, whose two drop items are the tool rows of
+section 9. A release run takes no open item, so the top is not signed off.
+The package of section 10 was built in the same clone after those runs.
 
 2 Placement and Pins
 ====================
@@ -276,11 +280,11 @@ least clock to output change, FF   30 ps       covers the top's hold
 ================================== =========== ================================
 
 The split leaves the top about 510 ps for its wire, crossbar and allocator
-(specification, section 7.3). The slice meets these budgets alone in R34,
-driven by BUFx4_ASAP7_75t_R on every input and with 5 fF on every output
-(``constraints/hrs_slice_common.sdc``). In shift mode each side of a
-functional port takes half of the 10 ns cycle, and ``scan_out`` and
-``scan_in`` take 1,000 ps each of the 5 ns that a scan hop has from the
+(specification, section 7.3). The slice meets these budgets alone in its
+release run R38, driven by BUFx4_ASAP7_75t_R on every input and with 5 fF
+on every output (``constraints/hrs_slice_common.sdc``). In shift mode each
+side of a functional port takes half of the 10 ns cycle, and ``scan_out``
+and ``scan_in`` take 1,000 ps each of the 5 ns that a scan hop has from the
 falling edge (specification, section 9).
 
 4.2 Eight Placements
@@ -389,8 +393,11 @@ u_slice_1           ``scan_out``  85.0 to 121.5          173.1 to 254.4
 
 The last hop ends at the top's ``scan_out`` port, timed against the shift
 SDC's output delay, so its margin depends on the chip's path to the
-tester. The scan flush simulation of R33's final netlists shifts every
-chain with its exact length (65 chains, 41,569 flops, the longest 664).
+tester. The scan flush simulation of the final netlists of R12 and R37,
+run by the ``make signoff`` of section 1, shifts every chain with its exact
+length, in the slice alone (64 chains, 4,746 flops, the longest 76) and in
+the top (65 chains, 41,569 flops, the longest 664). The four-state runs of
+both levels pass in the same run.
 
 6 Power Grid
 ============
@@ -444,19 +451,19 @@ given below.
 ===================================================== ============== ======== ========
 Measurement                                           Run            VDD      VSS
 ===================================================== ============== ======== ========
-slice alone, sign-off analysis                        R34            0.44%    0.43%
-top, sign-off analysis                                R35            2.77%    2.44%
-top, slice current spread over its pins, worst        R37            0.59%    0.66%
+slice alone, sign-off analysis                        R38            0.44%    0.43%
+top, sign-off analysis                                R39            2.77%    2.44%
+top, slice current spread over its pins, worst        R37            0.72%    0.84%
 top, slice current spread, at the slices' terminals   R37            0.22%    0.16%
-worst of top and slice added (``make physical``)      R37, R34       1.03%    1.09%
+worst of top and slice added (``make physical``)      R37, R38       1.16%    1.27%
 ===================================================== ============== ======== ========
 
 The slice's worst points are at its descriptor memories. The sign-off
 analysis ties each slice's current to the middle of its M6 straps, which
 cross the whole slice, so all of it enters the top grid along the slice's
 centre column. Its two drop items are therefore tool rows (section 9), and
-R35 judged the previous layout R33. ``make ir-spread`` stands in for them:
-it runs the same static analysis on the same layout, feed points and
+they are the only items that fail R39. ``make ir-spread`` stands in for
+them: it runs the same static analysis on the same layout, feed points and
 powers with each slice strap cut into pieces of at most 6 um, so that the
 current leaves the grid where the cells draw it. It needs the top's
 sign-off power report and the slice's sign-off report in
@@ -465,16 +472,14 @@ sign-off power report and the slice's sign-off report in
 analysis read the DEF that it reports, by path and by digest. ``make
 signoff`` runs the spread analysis before ``make physical``.
 
-The figures of R37 use the instance powers of R35's power report for the
-instances present in R37, with each slice at 74.6 mW, 620.5 mW in all. The
-fill and decap cells renamed by the new layout carry no power. The top's
-worst VDD point is a hold buffer at the spine's east end (``hold39427``, at
-738.1, 248.7 um), and its worst VSS point is in the spine's centre (370.4,
-184.7 um), where the H-tree's trunk runs and no M6 pair is placed. Both lie
-within the top's 1.5%. On VDD a slice cell sees its own 0.44% and the
-top's 0.22%, and ``make physical`` adds the top's worst to the slice's
-worst (1.033% on VDD, 1.086% on VSS), which bounds every cell of either
-level, against 2%.
+The spread figures of R37 use the instance powers of R39's power report,
+638.9 mW in all, with each slice at the 74.57 mW of R38. The top's worst
+point on each rail lies in the spine's centre, under the H-tree's trunk,
+where no M6 pair is placed. On VDD it is ``_33197_`` at 370.2, 185.0 um,
+and on VSS ``FILLER_675_6817`` at 370.4, 184.7 um. Both lie within the
+top's 1.5%. On VDD a slice cell sees its own 0.44% and the top's 0.22%, and
+``make physical`` adds the top's worst to the slice's worst (1.163% on VDD,
+1.266% on VSS), which bounds every cell of either level, against 2%.
 With the M5 straps every 10.8 um (R33) the spread analysis read 1.62% (VDD)
 and 1.61% (VSS) at the spine's east corners, whose rows the M5 runs between
 two M6 pairs feed. The trial R36 with M5 every 5.4 um read 0.59% there
@@ -517,10 +522,10 @@ no layout for them. The figures below rest on those views and are
 estimates.
 
 * Every timing figure through an SRAM, with a 10% derate at SS and FF: the
-  slice's setup and hold slack in R34 (+2.1 ps, +1.1 ps) and the pointer
+  slice's setup and hold slack in R38 (+2.1 ps, +1.1 ps) and the pointer
   chase.
-* The macro powers (6, 3 and 2 mW) and so the slice's 74.6 mW, the core's
-  638 mW and every drop figure of section 6.3.
+* The macro powers (6, 3 and 2 mW) and so the slice's 74.57 mW (R38), the
+  core's 638.9 mW (R39) and every drop figure of section 6.3.
 
 The GDS of both levels references the three SRAM macros by name without a
 layout for them, since the kit has none. A chip that streams out must
@@ -531,28 +536,29 @@ supply it.
 
 The design carries the open rows of ``signoff/pending`` below, each with its
 figure and run. The two drop rows are tool rows, which the file marks
-``tool:``.
+``tool:``, and they are the only items that fail the top's release run
+R39.
 
 ========================= ======================================================== ========
 Row                       Figure                                                   Run
 ========================= ======================================================== ========
-``hrs_top:ir:drop/VDD``   tool row. The drop analysis ties each slice's current    R35, R37
+``hrs_top:ir:drop/VDD``   tool row. The drop analysis ties each slice's current    R39, R37
                           to the middle of each of its supply straps, which cross
                           the whole slice, so a slice's 74.6 mW enters the top
-                          grid along its centre column (R35 read 2.77% at
-                          ``u_slice_1`` that way on layout R33). The spread
+                          grid along its centre column (R39 reads 2.77% at
+                          ``u_slice_1`` that way on layout R37). The spread
                           analysis (``make ir-spread``) stands in. It reads the
                           same layout, feed points and powers with the straps
-                          cut into 6 um pieces, and on R37 with R35's instance
-                          powers it reads 0.59% at worst (``hold39427``, at the
-                          spine's east end) and 0.22% at the slices' terminals,
+                          cut into 6 um pieces, and on R37 with R39's instance
+                          powers it reads 0.72% at worst (``_33197_``, in the
+                          spine's centre) and 0.22% at the slices' terminals,
                           against 1.5%. ``make physical`` judges the top's drop
                           from it.
-``hrs_top:ir:drop/VSS``   tool row, as ``drop/VDD`` for each slice's ground        R35, R37
-                          current (R35 read 2.44% at ``u_slice_0`` on layout
-                          R33). The spread analysis of R37 with R35's instance
-                          powers reads 0.66% at worst (the spine's centre) and
-                          0.16% at the slices' terminals, against 1.5%.
+``hrs_top:ir:drop/VSS``   tool row, as ``drop/VDD`` for each slice's ground        R39, R37
+                          current (R39 reads 2.44% at ``u_slice_0``). The
+                          spread analysis of R37 with R39's instance powers
+                          reads 0.84% at worst (the spine's centre) and 0.16%
+                          at the slices' terminals, against 1.5%.
 ``slice-budgets``         flat timing judges the slice budgets by class in all     R37
                           eight placements, without the top's clock variation up
                           to the slice pin. Functional outputs (worst 147.2 ps of
@@ -564,7 +570,7 @@ Row                       Figure                                                
                           top's loads missed its own sign-off timing and was not
                           taken (section 4.3). The top still meets hold flat
                           (+15.8 ps in function mode, +4.1 ps in shift, at FF).
-``readmit-later-markers`` a second containment's markers set ``alloc_drain`` on    R34
+``readmit-later-markers`` a second containment's markers set ``alloc_drain`` on    R39
                           more queues of the same output, so the drain preference
                           stops favouring the earlier slot (case D18). A cycle
                           model of the allocator gives about 3,640 cycles for the
@@ -579,7 +585,10 @@ Row                       Figure                                                
 
 ``make handoff`` builds the package in ``build/handoff`` from the layouts in
 ``build/`` and writes ``contents.txt`` with the size, origin and SHA-256 of
-every file. The files are listed below with the run that made them.
+every file. The package handed over was built at commit 06e76cc, in the
+clean clone whose ``make signoff`` gave R38 and R39, so its files come from
+the layouts that those runs judged. The files are listed below with the run
+that made them.
 
 =============================================== ======================================== ========
 File                                            Contents                                 Run

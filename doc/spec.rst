@@ -18,18 +18,18 @@ endpoint, removes its stale traffic from the core and readmits it.
 The kit is ASAP7 and the core clock is 1.125 GHz (888.9 ps). The slice is
 hardened once and placed eight times, so the hierarchy has two levels. The
 levels are listed below with the names that sign-off uses, their planned
-size and their synthesized size in the sign-off runs R25 (slice) and R27
-(top).
+size and their synthesized size in the release sign-off runs R38 (slice)
+and R39 (top).
 
 =========== ========== ======================== ======= ============= ========
 Level       Module     Instances                Planned Synthesized   Macros
 =========== ========== ======================== ======= ============= ========
 Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  18,741 cells  7
-Top         hrs_top    1                        20,000  27,765 cells  8 slices
+Top         hrs_top    1                        20,000  28,267 cells  8 slices
 =========== ========== ======================== ======= ============= ========
 
 The slice count includes the seven memories and the 64 lock-up latches and
-has 4,810 registers. The top count leaves out the slices and has 3,562
+has 4,810 registers. The top count leaves out the slices and has 3,670
 registers. Neither count was padded toward the plan.
 
 The cell ceiling of this specification is twice the planned size: 44,000
@@ -43,25 +43,24 @@ its largest value (run R01).
 The requirements put the core at about 196,000 cells and 56 SRAM macros as
 placed, which is the planned 8 x 22,000 + 20,000 cells. The routed layouts
 hold the counts below, read from the final DEF of each level (slice R12,
-top R26). Standard cells include the scan flops, clock tree, hold and
+top R37). Standard cells include the scan flops, clock tree, hold and
 repair buffers. Physical cells are the taps, decaps and fillers.
 
 =========================== ======== ============= =============== ======
 Level                       Copies   Standard      Physical        SRAM
 =========================== ======== ============= =============== ======
 ``hrs_slice`` (R12)         8        25,873        42,431          7
-``hrs_top`` (R26)           1        71,196        407,415         0
-hierarchy                            278,180       746,863         56
+``hrs_top`` (R37)           1        68,570        408,870         0
+hierarchy                            275,554       748,318         56
 =========================== ======== ============= =============== ======
 
-Synthesized, the hierarchy is 177,693 cells with its 56 macros (8 x 18,741
-+ 27,765), 91% of the requirements' figure. As placed it is 278,180
-standard cells, 42% over it, with the 56 SRAM macros of the plan. Layout
+Synthesized, the hierarchy is 178,195 cells with its 56 macros (8 x 18,741
++ 28,267), 91% of the requirements' figure. As placed it is 275,554
+standard cells, 41% over it, with the 56 SRAM macros of the plan. Layout
 adds 7,139 cells to each slice (hold buffers, port buffers and repair) and
-43,431 to the top, most
-of them buffers on the spine's long nets (17,225 slew repair, 11,263
-rebuffer and 10,283 hold buffers), which the plan's cell estimate did not
-count.
+40,303 to the top, most of them buffers on the spine's long nets (14,834
+slew repair, 14,073 rebuffer and 6,483 hold buffers), which the plan's cell
+estimate did not count.
 
 The sizes below are fixed in ``hrs_pkg``.
 
@@ -1072,24 +1071,25 @@ and M9 straps of 1.6 um every 6.4 um, which cover half the die, over spine
 straps of 0.12 um on M5 every 5.4 um and 0.288 um on M6 every 12.4 um, with
 one M6 pair just inside each edge of the spine and none on its centre line,
 where the H-tree's trunk runs. That gives 912 (VDD) and 920 (VSS) feed
-points. Sign-off reads 638 mW for the core (each slice 74.6 mW from its own
-run). In R24, with M6 every 21.6 um, the top dropped 4.0% on VDD and 3.9% on
-VSS at the spine's corners at the die's ends, whose rows within 22 um of the
-spine's edge were fed only by M5. With the edge pairs (R26) the project's
-drop analysis, which spreads each slice's current over its supply pins, read
-1.31% on VDD and 1.43% on VSS, still worst at those corners. With M5 every
-10.8 um, R33 read 1.62% and 1.61% there with the powers of its sign-off run
-R35, over the top's 1.5%, and the trial R36 with M5 every 5.4 um read 0.59%
-where R33 read 1.44% with the same powers (``runs/r07_clock_reference.rst``,
-section 6.2). R37 keeps that pitch, and with R35's instance powers the
-analysis reads 0.59% on VDD (a hold buffer at the spine's east end) and
-0.66% on VSS (the spine's centre), and 0.22% and 0.16% at the slices'
-terminals. The slice's own drop is 0.44% (VDD) and 0.43% (VSS), so the two
-levels add to at most 1.03% on VDD and 1.09% on VSS. The sign-off analysis
-of R33 (run R35) reads 2.77% and 2.44% at the slices' terminals, because it
-feeds each slice's current in along the slice's centre column
-(``runs/r06_spine_grid.rst``, section 3). Its drop items are therefore tool
-rows in ``signoff/pending``, and ``make physical`` judges the top's drop
+points. The top's release run R39 reads 638.9 mW for the core, with each
+slice at the 74.57 mW of its own run R38. In R24, with M6 every 21.6 um,
+the top dropped 4.0% on VDD and 3.9% on VSS at the spine's corners at the
+die's ends, whose rows within 22 um of the spine's edge were fed only by
+M5. With the edge pairs (R26) the project's drop analysis, which spreads
+each slice's current over its supply pins, read 1.31% on VDD and 1.43% on
+VSS, still worst at those corners. With M5 every 10.8 um, R33 read 1.62%
+and 1.61% there with the powers of its sign-off run R35, over the top's
+1.5%, and the trial R36 with M5 every 5.4 um read 0.59% where R33 read
+1.44% with the same powers (``runs/r07_clock_reference.rst``, section 6.2).
+R37 keeps that pitch. With R39's instance powers the analysis reads 0.72%
+on VDD and 0.84% on VSS, both in the spine's centre under the H-tree's
+trunk, and 0.22% and 0.16% at the slices' terminals. The slice's own drop
+is 0.44% (VDD) and 0.43% (VSS), so the two levels add to at most 1.16% on
+VDD and 1.27% on VSS. The sign-off analysis of R37 (run R39) reads 2.77%
+and 2.44% at the slices' terminals, because it feeds each slice's current
+in along the slice's centre column (``runs/r06_spine_grid.rst``, section
+3). Its drop items are therefore tool rows in ``signoff/pending``, and they
+are the only items that fail R39. ``make physical`` judges the top's drop
 from the spread analysis (``make ir-spread``), which must have read the same
 DEF, checked by its path and digest.
 
@@ -1609,7 +1609,10 @@ more, and a check of the drop counters. The twelve runs are listed below.
        group 0 to the last gap of group 3 (``sweep_cycles``). Then a lone
        marker: one queue behind an output that takes a flit every 64 cycles
        holds the only cells when another endpoint is contained, and the
-       slot must stay busy until that queue has drained.
+       slot must stay busy until that queue has drained. The same follows
+       from the east end with a class 1 queue of slice 7, and then an epoch
+       wrap (as in ``+test=idle_update``) from slice 7 through outputs 5
+       and 1 in class 1, with the drop counters read.
    * - ``+test=readmit``
      - all eight ports fill their buffers for one output in class 0 (2,036
        flits held), class 1 traffic follows, and probe flits time each
@@ -1643,7 +1646,9 @@ more, and a check of the drop counters. The twelve runs are listed below.
        then mixed patterns
    * - ``+test=congest``
      - seven ports into a slow output and a fast one, buffers full, then
-       seven sources sharing one output, each within a tenth of its share
+       seven sources sharing one output, each within a tenth of its share,
+       first at a full-rate output and then at one whose MAC takes a flit
+       every second cycle
    * - ``+test=idle_update``
      - containment with every MAC idle and holding 16 credits, then five
        containments with flits racing the update at different offsets.
@@ -1663,28 +1668,28 @@ more, and a check of the drop counters. The twelve runs are listed below.
 ------------
 
 The testbench prints the figures below, which the sign-off limits hold as
-goals. The measured column comes from the sign-off command's bench check
-(``signoff run signoff/hrs_top.toml --only bench``) on the RTL and testbench
-of commit e5b4078, the current design, in which all twelve runs and the
-command's four other bench items pass (16 of 16). The last whole sign-off
-runs, R25 of the slice and R27 of the top, ran the bench of the earlier RTL
-and testbench, before the staggered sweep slots and the present
-``+test=readmit``, and recorded the figures of the last column.
+goals. The measured column comes from the bench check of the release
+sign-off runs R38 (slice) and R39 (top) on the RTL and testbench of commit
+06e76cc. In R39 all twelve runs and the command's four other bench items
+pass (16 of 16), and R38 tests the slice through the same runs and reads
+the same figures.
 
-======================== ========= ========== ============ ======================
-Figure line              Goal      Measured   R25 and R27  Run
-======================== ========= ========== ============ ======================
-``line_rate_pct``        >= 99.0   100.00     100.00       ``+test=workload``
-``first_flit_cycles``    <= 13     13         13           ``+test=first_flit``
-``sweep_cycles``         <= 600    519        516          ``+test=sweep``
-``readmit_cycles``       <= 3,000  2,597      2,326        ``+test=readmit``
-======================== ========= ========== ============ ======================
+======================== ========= ========== ======================
+Figure line              Goal      Measured   Run
+======================== ========= ========== ======================
+``line_rate_pct``        >= 99.0   100.00     ``+test=workload``
+``first_flit_cycles``    <= 13     13         ``+test=first_flit``
+``sweep_cycles``         <= 600    519        ``+test=sweep``
+``readmit_cycles``       <= 3,000  2,597      ``+test=readmit``
+======================== ========= ========== ======================
 
-The sweep figure rose by three cycles because group 3 ends its sweep three
-cycles after group 0 (section 12.5). The readmission figures are not
-comparable. R25 and R27 timed one containment with seven full buffers
-(1,792 cells) for the output, while the present run holds 2,036 flits and
-adds three later containments (section 12.6).
+The sweep figure includes the three cycles by which group 3 ends its sweep
+after group 0 (section 12.5). The readmission figure is the worst of one
+containment alone and four containments 512 cycles apart, with 2,036 flits
+held for the output (section 12.6). The checks that ``+test=sweep`` and
+``+test=congest`` gained for the top's surviving mutants (section 14.5)
+came after R38 and R39, and the clean RTL passes them with the same
+figures.
 
 14.3 Protocol Models
 --------------------
@@ -1767,11 +1772,12 @@ of a bench build with assertions enabled.
 14.5 Layout
 -----------
 
-The placed figures are given below. Setup is at SS with 5% OCV in the
-``func`` constraints, and hold at FF. They leave out the paths through the
-unstitched lock-up latches (section 9), which the stitched design does not
-have. The slice figures include paths through the SRAM macros and are
-estimates, because the macro views are typical only and carry a 10% derate.
+The placed and routed figures are given below. Setup is at SS with 5% OCV
+in the ``func`` constraints, and hold at FF. They leave out the paths
+through the unstitched lock-up latches (section 9), which the stitched
+design does not have. The slice figures include paths through the SRAM
+macros and are estimates, because the macro views are typical only and
+carry a 10% derate.
 
 ================================= ============ ============ =============================
 Level and run                     Setup WNS    Hold WNS     Note
@@ -1782,23 +1788,47 @@ top, R08 (placed)                 0.0 ps       -3.0 ps      worst real path +27.
 slice, R10 (routed, sign-off)     -5.3 ps      +1.1 ps      10 ``scan_out`` ports miss
 slice, R12 (routed, sign-off)     +2.1 ps      +1.1 ps      ``SIGNOFF OPEN``, mutants
 top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
+slice, R38 (R12, release)         +2.1 ps      +1.1 ps      ``SIGNOFF PASS``, 29 checks
+top, R39 (R37, release)           +13.6 ps     +9.6 ps      ``SIGNOFF FAIL`` on ``ir``
 ================================= ============ ============ =============================
 
 The placed figures use ideal clocks. R10 and R12 are the sign-off command's
 whole runs of the routed slice. In R10 slack failed only on ten
 ``scan_out`` ports (func mode, timed from the falling edge of their lock-up
 latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
-only the mutant score (25 of 30) open. Its clock skew is 15.8 ps with 152.5 ps of
-insertion at SS, hold buffers are 8.1% of the cell area, the SLVT share is
-17.0% of cells, and the static IR drop is 0.44% (an estimate, since the SRAM
-power is the stated figure). The routed top's clock figures (R37) are in
-section 7.2. Flat timing of both levels on R37 meets setup at SS (+5.8 ps,
-func) and hold at FF (+15.8 ps in func, +4.1 ps in shift). R37's own
-final report, after a low-Vt swap of 7 cells on its final extraction, reads
-setup +5.3 ps at SS and hold +9.8 ps at FF. In R11 the
-stitched scan hops between slices missed by 25.8 ps in func mode, a
-half-cycle path that only shift mode uses and that func mode now leaves
-untimed (section 9). The top floorplan has 10 um plain channels.
+only the mutant score (25 of 30) open.
+
+R38 and R39 are the release runs of the layouts handed over, slice R12 and
+top R37, both rebuilt from the RTL of commit 06e76cc. R38 ends
+``SIGNOFF PASS`` with 29 checks, ``record`` among them. The slice's clock
+skew is 15.8 ps with 152.5 ps of insertion at SS, hold buffers are 8.1% of
+the cell area and the SLVT share is 17.0% of cells. Its static IR drop is
+0.44% (VDD) and 0.43% (VSS) at 74.57 mW, both estimates, since the SRAM
+power is the stated figure. Coverage reaches 100% of lines and 99.3% of
+branches, and the mutant check catches 28 of 30 mutants and 18 of 20 in
+control logic.
+
+R39 times the top with the slices' views. It passes 29 checks, among them
+DRC and LVS of the merged GDS, ``levels`` (the slice's run passes) and
+``record`` (20 of 20 figures within 2% of ``runs/signoff.csv``). It fails
+only ``ir``, on the two tool rows of section 8, so the top is not signed
+off. Its DRC found no violation of its 258 rules, but it ran on 555 of the
+die's 2,775 windows, a sample that ``--seed`` draws anew. R39 reads
+638.9 mW, and its mutant check catches 28 of 30 mutants and 15 of 20 in
+control logic. Of all mutants 6 and 10 survive, and of the control mutants
+94, 95, 103, 105 and 109. The checks that ``+test=sweep`` and
+``+test=congest`` gained after R39 fail with mutant 94, 95, 103 or 109
+applied by hand, and no sign-off run has counted them yet. Mutant 105 adds
+descriptor reads in slice 0 and changes no output.
+
+The routed top's clock figures (R37) are in section 7.2. Flat timing of
+both levels on R37 meets setup at SS (+5.8 ps, func) and hold at FF
+(+15.8 ps in func, +4.1 ps in shift). R37's own final report, after a
+low-Vt swap of 7 cells on its final extraction, reads setup +5.3 ps at SS
+and hold +9.8 ps at FF. In R11 the stitched scan hops between slices
+missed by 25.8 ps in func mode, a half-cycle path that only shift mode uses
+and that func mode now leaves untimed (section 9). The top floorplan has
+10 um plain channels.
 
 15 Limits at RTL Freeze
 =======================
@@ -1815,9 +1845,9 @@ wiring. The slice's RTL, its ports and the outline are unchanged.
 16 Open Items
 =============
 
-The items below are open. The layout items refer to the routed top R37,
-to the whole sign-off run R35 of the previous layout R33, and to the slice
-R12 and its run R34.
+The items below are open. The layout items refer to the routed top R37 and
+its release run R39, and to the slice R12 and its release run R38. The top
+is not signed off, because R39 fails on the first item.
 
 .. list-table::
    :header-rows: 1
@@ -1826,10 +1856,10 @@ R12 and its run R34.
    * - Item
      - Closed by
    * - static IR drop of the top in the sign-off analysis: 2.77% and 2.44%
-       at the slices' terminals (R35), which feeds each slice's current in
+       at the slices' terminals (R39), which feeds each slice's current in
        along its centre column (section 8). The project's spread analysis
-       stands in and reads 0.59% (VDD) and 0.66% (VSS) on R37, against
-       1.5%.
+       stands in and reads 0.72% (VDD) and 0.84% (VSS) on R37 with R39's
+       powers, against 1.5%.
      - an analysis that takes each slice's current at its supply pins
        (the tool rows ``hrs_top:ir:drop/VDD`` and ``drop/VSS`` in
        ``signoff/pending``)

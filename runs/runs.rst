@@ -53,6 +53,9 @@ R33    hrs_top    route         +7.1        0.0          +8.2           n/a     
 R34    hrs_slice  sign-off      +2.1        0.0          +1.1           0         0         R12 layout, current bench, PASS
 R35    hrs_top    sign-off      +13.0       0.0          +7.9           n/a       0         7,776 (R33), OPEN on ir
 R36    hrs_top    route         +7.9        0.0          +9.8           n/a       0         R33 with M5 every 5.4 um, trial
+R37    hrs_top    route         +5.3        0.0          +9.8           n/a       0         M5 every 5.4 um, final swap
+R38    hrs_slice  sign-off      +2.1        0.0          +1.1           0         0         R12, release run, PASS
+R39    hrs_top    sign-off      +13.6       0.0          +9.6           n/a       0         R37, release, FAIL on ir (tool)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -62,8 +65,8 @@ R36    hrs_top    route         +7.9        0.0          +9.8           n/a     
 ``hrs_slice_routed.png`` the routed slice of R10 (R12 differs only in the
 Vt of 60 cells) and ``hrs_top_place.png`` the placed top of R08, each drawn
 from the run's DEF by ``scripts/layout_picture.tcl``. The layout viewer's
-image writer fails on this machine from R33 on, so the two pictures of R33
-are drawn with klayout: ``hrs_top_routed.png`` from the merged GDS by
+image writer fails on this machine from R33 on, so the two pictures of the
+top's last layout, R37, are drawn with klayout: ``hrs_top_routed.png`` from the merged GDS by
 ``scripts/gds_picture.py`` (M4 green, M5 gold, M6 blue, M7 red, the slices
 as outlines), and ``hrs_top_htree.png`` from the DEF by
 ``scripts/clock_picture.py``, with only the clock nets' wiring on M6 (blue)
@@ -78,7 +81,8 @@ west edge.
 The records below give the cause and fix of each run that decided
 something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r03_top_allocator.rst`` (R03, R05 to R08), ``r04_slice_signoff.rst``
-(R09 to R12), ``r05_top_layout.rst`` (R13 to R24) and
-``r06_spine_grid.rst`` (R25 to R28) and ``r07_clock_reference.rst`` (R29
-to R36). ``signoff.csv`` holds the main figures of R34 and R35, written by
-the sign-off command's ``--record``.
+(R09 to R12), ``r05_top_layout.rst`` (R13 to R24),
+``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
+to R36) and ``r08_release.rst`` (R37 to R39). ``signoff.csv`` holds the
+main figures of R34 and R35, written by the sign-off command's
+``--record``; the release runs R38 and R39 compared their figures with it.
