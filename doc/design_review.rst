@@ -674,8 +674,9 @@ with the figure given.
   slice's 198 and 555 of the top's 2,775, so the rest of each die was not
   checked in these runs.
 * The bench checks for the top's control mutants 94, 95, 103 and 109 came
-  after R39, and no sign-off run has counted them yet. Mutants 6 and 10
-  survive among all of the top's mutants.
+  after R39. No release run has counted them; the function run of CI at
+  commit c589c61 counts 19 of 20 in control logic (105 survives). Mutants
+  6 and 10 survive among all of the top's mutants.
 * A link-fault containment that waits for a free slot stores no
   endpoint, and is served for the endpoint that ``PORT_EP[p]`` holds then,
   so a ``PORT_EP`` write in that wait contains the new endpoint and not the

@@ -1818,8 +1818,9 @@ die's 2,775 windows, a sample that ``--seed`` draws anew. R39 reads
 control logic. Of all mutants 6 and 10 survive, and of the control mutants
 94, 95, 103, 105 and 109. The checks that ``+test=sweep`` and
 ``+test=congest`` gained after R39 fail with mutant 94, 95, 103 or 109
-applied by hand, and no sign-off run has counted them yet. Mutant 105 adds
-descriptor reads in slice 0 and changes no output.
+applied by hand. No release run has counted them; the function run of CI
+at commit c589c61 catches 28 of 30 and 19 of 20 in control logic. Mutant
+105 adds descriptor reads in slice 0 and changes no output.
 
 The routed top's clock figures (R37) are in section 7.2. Flat timing of
 both levels on R37 meets setup at SS (+5.8 ps, func) and hold at FF

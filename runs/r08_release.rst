@@ -195,5 +195,7 @@ in R38 or R39.
   samples them; the other windows were not checked in this run.
 - The 32 early slice outputs (row slice-budgets) stay open; no slice
   re-close was made in this release.
-- The mutant check was not rerun with the new bench checks; the scores
-  above are R39's. The checks were seen to catch their mutants by hand.
+- No release run includes the new bench checks; the scores above are
+  R39's. The function run of CI at commit c589c61 (mutant check only, not
+  a release run) caught 28 of 30 and 19 of 20 in control logic on the top,
+  with 6, 10 and 105 surviving.
