@@ -335,7 +335,7 @@ ci-slice-gpl:     hrs_slice-gpl
 ci-slice-targets: hrs_slice-targets
 ci-slice-equiv:   hrs_slice-equiv
 ci-faults:        check-faults
-ci-physical-faults: check-physical-faults
+ci-physical-faults: check-physical-faults check-verdict-faults
 
 ci-slice-early: $(SLICE_GPL_DEF)
 	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)
@@ -363,16 +363,18 @@ clean-hrs_slice:
 
 # make signoff builds both levels to GDS and runs the sign-off command on
 # each, the slice first since the top's level check reads its run, then the
-# project's own scripts. A FAIL from one step lets the others run, and the
-# last step fails the target.
-SIGNOFF_DIR := $(BUILD)/signoff
+# project's own scripts. A failing step lets the others run. Each step's exit
+# status goes to steps.txt, and the last step fails the target if any step
+# failed or left no status.
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_STEPS := ir-spread physical scan-checks flat-timing clock-figures
 
 signoff: hrs_slice-signoff hrs_top-signoff
-	-$(MAKE) --no-print-directory ir-spread
-	-$(MAKE) --no-print-directory physical
-	-$(MAKE) --no-print-directory scan-checks
-	-$(MAKE) --no-print-directory flat-timing
-	-$(MAKE) --no-print-directory clock-figures
+	rm -f $(SIGNOFF_DIR)/steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step; \
+	    echo "$$step $$?" >> $(SIGNOFF_DIR)/steps.txt; \
+	done
 	$(MAKE) --no-print-directory signoff-verdicts
 
 # SIGNOFF_FLAGS passes --record or --release to both levels' runs.
@@ -385,16 +387,47 @@ hrs_slice-signoff hrs_top-signoff: %-signoff: %-handoff
 
 hrs_top-signoff: | hrs_slice-signoff
 
-# Each sign-off run must end OPEN or PASS, and each own script must pass.
+# Each sign-off run must end OPEN or PASS, each physical report must pass,
+# and each step of SIGNOFF_STEPS must have exited 0. The fault cases give it
+# a folder of their own (VERDICT_DIR) and report paths.
+VERDICT_DIR      ?= $(SIGNOFF_DIR)
+VERDICT_PHYSICAL ?= $(BUILD)/hrs_slice/physical.rpt $(BUILD)/hrs_top/physical.rpt
+
 signoff-verdicts:
 	@status=0; \
 	for level in hrs_slice hrs_top; do \
-	    verdict=$$(tail -n 1 $(SIGNOFF_DIR)/$$level.log 2>/dev/null); \
+	    verdict=$$(tail -n 1 $(VERDICT_DIR)/$$level.log 2>/dev/null); \
 	    echo "$$level: $${verdict:-no sign-off run}"; \
 	    case "$$verdict" in "SIGNOFF PASS "*|"SIGNOFF OPEN "*) ;; *) status=1 ;; esac; \
 	done; \
-	for report in $(BUILD)/hrs_slice/physical.rpt $(BUILD)/hrs_top/physical.rpt; do \
+	for report in $(VERDICT_PHYSICAL); do \
 	    echo "$$report: $$(tail -n 1 $$report 2>/dev/null)"; \
 	    grep -q '^PHYSICAL PASS' $$report 2>/dev/null || status=1; \
 	done; \
+	for step in $(SIGNOFF_STEPS); do \
+	    code=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(VERDICT_DIR)/steps.txt 2>/dev/null | tail -n 1); \
+	    case "$$code" in \
+	        0) echo "$$step: passed" ;; \
+	        "") echo "$$step: FAILED, no exit status"; status=1 ;; \
+	        *) echo "$$step: FAILED, exit status $$code"; status=1 ;; \
+	    esac; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAILED"; else echo "signoff: passed"; fi; \
 	exit $$status
+
+# Verdicts of a finished run with every step passed, then with one failing
+# step and with one step missing, each of which must fail.
+VERDICT_CASES := tests/cases/verdicts
+
+.PHONY: check-verdict-faults
+check-verdict-faults:
+	mkdir -p $(FAULTS_DIR)
+	@$(MAKE) --no-print-directory signoff-verdicts VERDICT_DIR=$(VERDICT_CASES)/passed \
+	    VERDICT_PHYSICAL="$(VERDICT_CASES)/physical_pass.rpt" > $(FAULTS_DIR)/verdicts_passed.log 2>&1 || { \
+	    echo "check-verdict-faults: the passing run failed, see $(FAULTS_DIR)/verdicts_passed.log" >&2; exit 1; }
+	@$(call expect_failure,verdicts_step_failed,flat-timing: FAILED.*exit status 2, \
+	    $(MAKE) --no-print-directory signoff-verdicts VERDICT_DIR=$(VERDICT_CASES)/step_failed \
+	        VERDICT_PHYSICAL="$(VERDICT_CASES)/physical_pass.rpt")
+	@$(call expect_failure,verdicts_step_missing,clock-figures: FAILED.*no exit status, \
+	    $(MAKE) --no-print-directory signoff-verdicts VERDICT_DIR=$(VERDICT_CASES)/step_missing \
+	        VERDICT_PHYSICAL="$(VERDICT_CASES)/physical_pass.rpt")
