@@ -893,6 +893,39 @@ R30 and R31 (``BRANCH_ROUTE_OFFSET`` in ``flow/hrs_top/config.mk``). The tree's 
 The MAC buses keep to M4 and M6, and M7 is left to the clock and power where
 they cross. Inside the slice, the SRAM clock pins are on an early branch.
 
+The requirements put the H-tree on M7, but its horizontal levels run on M6,
+the layer below. The ASAP7 technology LEF makes M7 vertical and M6
+horizontal, both 0.032 um wide on a 0.064 um pitch, and marks both as
+rectangle-only with wires on the grid in the preferred direction. The router
+draws wires only in a layer's preferred direction, and no net of the routed
+top R37 has a wrong-way segment. A horizontal M7 run would also cross the
+M7 straps of ``flow/hrs_top/pdn.tcl``, which run vertically over the whole
+die, a pair every 6 um. Between the outer column nodes the spine's centre
+line is crossed by 184 M7 straps and 1,127 vertical M7 signal wires. M8 lies
+above the routing range of ``flow/hrs_top/config.mk`` (M2 to M7) and carries
+the power mesh, with a VDD strap over the centre line. The M6 straps leave
+11.7 um clear around the centre line, so the horizontal levels run there.
+
+The cost of the choice is small. The Elmore wire delays of one root arm
+(185.1 um) and one half arm (92.5 um) into a 2.27 fF buffer input are listed
+below, with the resistance and capacitance per um of the platform's
+``setRC.tcl`` (M8's resistance from ``flow/hrs_top/layer_rc.tcl``, with
+M6's capacitance, since the platform gives M8 none).
+
+==================  ===========  ===========  ==========  ==========
+Layer               R (ohm/um)   C (fF/um)    Root (ps)   Half (ps)
+==================  ===========  ===========  ==========  ==========
+M6, as built        11.86        0.176        40.8        11.4
+M7, wrong way       12.53        0.147        36.8        10.5
+M8                  8.4          0.176        28.9        8.1
+==================  ===========  ===========  ==========  ==========
+
+Extracted at SS on R37, the M6 arms take 31.1 to 32.0 ps and 9.4 to
+11.4 ps. Both arms of a level share their layer, so the choice adds no skew
+or tap spread, and wrong-way M7, were it drawn, would save about 5 ps of
+insertion delay against the 595 ps target. Each change of M6 track adds two
+V6 cuts and an M7 stub (6, 5 and 1 on the root and half nets of R37).
+
 7.2 Clock Budgets
 -----------------
 
