@@ -1139,7 +1139,8 @@ module hrs_tb;
   // --------------------------------------------------------------------------
   // link: held link fault with the port moved to other endpoints, four links
   // down while a fifth endpoint recovers, a link fault followed by an APB
-  // containment of the same endpoint
+  // containment of the same endpoint, link faults that wait for a slot while
+  // PORT_EP changes
   // --------------------------------------------------------------------------
   task automatic output_rate(input int port, input int window, input int percent);
     longint previous;
@@ -1237,6 +1238,12 @@ module hrs_tb;
     check_entry(endpoint_of(6, 0), 4, 1);
 
     drain();
+
+    // A link fault that waits for a slot, with the port attached to another
+    // endpoint and then detached during the wait
+    waiting_port_fault(5, endpoint_of(5, 1), 1, 3, 2);
+    waiting_port_fault(6, 0, 0, 3, 2);
+
     check_credits();
     check_counters(0);
   endtask
@@ -1579,7 +1586,8 @@ module hrs_tb;
 
   // --------------------------------------------------------------------------
   // multi: two recoveries sharing a tail cell, stale cells for a busy output,
-  // an epoch wrap with cells held in blocked queues
+  // an epoch wrap with cells held in blocked queues, a readmission behind
+  // repeated table updates
   // --------------------------------------------------------------------------
   task automatic run_multi();
     int first;
@@ -1655,6 +1663,7 @@ module hrs_tb;
     slow_markers(4, 6);
     stale_tails(3, 7);
     epoch_wrap(0, 5, 6);
+    readmit_behind_updates();
     check_credits();
     check_counters(0);
   endtask
@@ -1772,9 +1781,9 @@ module hrs_tb;
     case (test)
       "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
-      "readmit":     max_cycles = 30000;
-      "link":        max_cycles = 40000;
-      "multi":       max_cycles = 60000;
+      "readmit":     max_cycles = 45000;
+      "link":        max_cycles = 50000;
+      "multi":       max_cycles = 75000;
       "random":      max_cycles = 45000;
       default:       max_cycles = 25000;
     endcase

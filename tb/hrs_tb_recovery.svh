@@ -1,5 +1,5 @@
 // ============================================================================
-// hrs_tb_recovery.svh : readmission budget and epoch wrap cases
+// hrs_tb_recovery.svh : readmission, waiting containment and epoch wrap cases
 // ============================================================================
 
   localparam int PROBE_INTERVAL = 4;
@@ -35,34 +35,15 @@
   // fourth cycle between the flits of ports other than the output's own,
   // so the figure is at most four cycles late.
   task automatic readmit_round(input int out, input int group[$], input int spacing, output int worst);
-    int     other;
-    int     port;
-    int     figure;
-    bit     waiting;
     longint start;
-    longint deadline;
-    other = endpoint_of(out, 1);
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      gen_endpoints[p].delete();
-      set_mode(p, GEN_FIXED, out, 0);
-    end
-    repeat (FILL_CYCLES) @(posedge clk);
-    note($sformatf("%0d flits held for output %0d before the containment", queued_for(out), out));
+    fill_for(out);
 
     // New traffic, probes
     for (int p = 0; p < NUM_PORTS; p++) begin
       gen_tc[p]        = 1;
-      gen_endpoints[p] = '{other};
+      gen_endpoints[p] = '{endpoint_of(out, 1)};
     end
-    port = 0;
-    foreach (group[i]) begin
-      if (port == out)
-        port++;
-      probe_endpoint[port] = group[i];
-      probe_interval[port] = PROBE_INTERVAL;
-      probe_next[port]     = cycle;
-      port++;
-    end
+    start_probes(out, group);
 
     // Containments
     start = cycle;
@@ -72,7 +53,39 @@
       watch(group[i], model.epoch_after(group[i]));
       contain(group[i]);
     end
+    readmit_figures(group, worst);
+  endtask
 
+  // Every port fills its buffer for the output in class 0.
+  task automatic fill_for(input int out);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_endpoints[p].delete();
+      set_mode(p, GEN_FIXED, out, 0);
+    end
+    repeat (FILL_CYCLES) @(posedge clk);
+    note($sformatf("%0d flits held for output %0d before the containment", queued_for(out), out));
+  endtask
+
+  // One probing port for each endpoint of the group, skipping the output
+  function automatic void start_probes(int out, int group[$]);
+    int port;
+    port = 0;
+    foreach (group[i]) begin
+      if (port == out)
+        port++;
+      probe_endpoint[port] = group[i];
+      probe_interval[port] = PROBE_INTERVAL;
+      probe_next[port]     = cycle;
+      port++;
+    end
+  endfunction
+
+  // Wait for the first probe of each endpoint with its new epoch, and
+  // return the worst readmission of the group
+  task automatic readmit_figures(input int group[$], output int worst);
+    int     figure;
+    bit     waiting;
+    longint deadline;
     deadline = cycle + 2 * READMIT_GOAL;
     do begin
       @(posedge clk);
@@ -103,8 +116,94 @@
   endtask
 
   // --------------------------------------------------------------------------
-  // readmit: eight full buffers for one output, alone and with three more
-  // sweeps over the drain
+  // Later markers on the same output
+  // --------------------------------------------------------------------------
+  // Poll the slot registers until the endpoint holds a slot.
+  task automatic find_slot(input int endpoint, input int limit, output int slot);
+    bit [31:0] value;
+    longint    deadline;
+    slot     = -1;
+    deadline = cycle + limit;
+    while (slot < 0 && cycle < deadline)
+      for (int s = 0; s < NUM_SLOTS && slot < 0; s++) begin
+        read_reg(REG_SLOT + 12'(4 * s), value);
+        if (value[31] && int'(value[9:0]) == endpoint)
+          slot = s;
+      end
+  endtask
+
+  // Poll one slot until it shows the step for the endpoint, and return the
+  // first cycle of the read that saw it, or -1.
+  task automatic poll_slot_step(input int slot, input int endpoint, input int step, input int limit,
+                                output longint seen);
+    bit [31:0] value;
+    longint    deadline;
+    seen     = -1;
+    deadline = cycle + limit;
+    while (seen < 0 && cycle < deadline) begin
+      read_reg(REG_SLOT + 12'(4 * slot), value);
+      if (value[31] && int'(value[9:0]) == endpoint && int'(value[18:16]) == step)
+        seen = apb_begin;
+    end
+  endtask
+
+  // Class 0 traffic keeps all eight buffers full for the output until the
+  // first slot has placed its markers, so 2,048 cells lie ahead of them.
+  // Class 1 traffic for the output then follows behind the markers. The
+  // second containment comes LATER_CONTAIN cycles after the first, so its
+  // markers land about 1,000 cycles into the first drain and find about as
+  // many cells in the class 1 queues. The first readmission must still come
+  // within the budget.
+  localparam int LATER_CONTAIN = 1000;
+  localparam int STEP_DRAIN    = 4;
+
+  task automatic later_markers_round(input int out, input int first, input int second, output int worst);
+    int     group[$];
+    int     slot;
+    longint first_placed;
+    longint second_placed;
+    drain();
+    fill_for(out);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p] = '{endpoint_of(out, 1)};
+    group = '{first, second};
+    start_probes(out, group);
+    watch(first, model.epoch_after(first));
+    contain(first);
+
+    // Class 1 traffic once the first markers are placed
+    find_slot(first, 400, slot);
+    if (slot < 0)
+      fail($sformatf("D18: endpoint %0d never took a slot", first));
+    else
+      poll_slot_step(slot, first, STEP_DRAIN, 1500, first_placed);
+    if (slot >= 0 && first_placed < 0)
+      fail($sformatf("D18: slot %0d of endpoint %0d never reached its drain", slot, first));
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_tc[p] = 1;
+    note($sformatf("D18: first markers placed by %0d, %0d cycles after the containment",
+                   first_placed, first_placed - contain_cycle[first]));
+
+    // Second containment
+    while (cycle < contain_cycle[first] + LATER_CONTAIN)
+      @(posedge clk);
+    watch(second, model.epoch_after(second));
+    contain(second);
+    find_slot(second, 400, slot);
+    second_placed = -1;
+    if (slot >= 0)
+      poll_slot_step(slot, second, STEP_DRAIN, 1500, second_placed);
+    if (second_placed < 0)
+      fail($sformatf("D18: endpoint %0d never reached its drain", second));
+    else
+      note($sformatf("D18: second markers placed by %0d, %0d cycles into the first drain",
+                     second_placed, second_placed - first_placed));
+    readmit_figures(group, worst);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // readmit: eight full buffers for one output, alone, with three more
+  // sweeps over the drain, and with a second slot's markers in the drain
   // --------------------------------------------------------------------------
   // The three later containments are spaced by a sweep, so that each slot
   // joins the running sweep near its end and the sweeps close one grant
@@ -112,10 +211,12 @@
   task automatic run_readmit();
     bit [31:0] value;
     int        stale;
+    int        dropped;
     int        out;
     int        group[$];
     int        alone;
     int        joined;
+    int        later;
     int        figure;
     reset_all();
     program_routes();
@@ -129,25 +230,35 @@
     readmit_round(out, group, SWEEP_SPACING, joined);
     note($sformatf("four containments: worst readmission after %0d cycles", joined));
 
+    later_markers_round(out, endpoint_of(out, 0), endpoint_of(5, 0), later);
+    note($sformatf("D18: worst readmission after %0d cycles", later));
+    if (later > READMIT_GOAL)
+      fail($sformatf("D18: readmission after %0d cycles with a second slot's markers in the first drain and class 1 traffic behind the first markers, limit %0d",
+                     later, READMIT_GOAL));
+
     figure = alone > joined ? alone : joined;
+    figure = later > figure ? later : figure;
     $display("FIGURE readmit_cycles %0d", figure);
     if (figure > READMIT_GOAL)
       fail($sformatf("readmission after %0d cycles, limit %0d", figure, READMIT_GOAL));
     drain();
 
-    // Stale cells were queued for the one output, and every one freed at
-    // dequeue must reach that output's egress as a dropped flit.
+    // Stale cells were queued for the contained endpoints' outputs, probes
+    // included, and every one freed at dequeue must leave an egress as a
+    // dropped flit.
     stale = 0;
+    dropped = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       read_reg(REG_STALE_FREE + 12'(4 * p), value);
       stale += int'(value[15:0]);
+      read_reg(REG_TX_DROP + 12'(4 * p), value);
+      dropped += int'(value[15:0]);
     end
-    read_reg(REG_TX_DROP + 12'(4 * out), value);
-    note($sformatf("%0d stale cells freed, %0d flits dropped at egress %0d", stale, value[15:0], out));
+    note($sformatf("%0d stale cells freed, %0d flits dropped at the egresses", stale, dropped));
     if (stale == 0)
       fail("no stale cell freed after a containment at full load");
-    if (int'(value[15:0]) < stale)
-      fail($sformatf("TX_DROP[%0d] = %0d below the %0d stale cells freed", out, value[15:0], stale));
+    if (dropped < stale)
+      fail($sformatf("TX_DROP over all outputs = %0d below the %0d stale cells freed", dropped, stale));
     for (int p = 0; p < NUM_PORTS; p++)
       gen_endpoints[p].delete();
     check_credits();
@@ -344,4 +455,263 @@
     drain_interval[stopped] = 1;
     wait_readmitted(third, 3000);
     check_entry(third, 6, 1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Port fault that waits for a slot while PORT_EP changes
+  // --------------------------------------------------------------------------
+  // The slots of four endpoints are held in their drain by a stopped output,
+  // so the containment from a link fault waits for a slot. PORT_EP of the
+  // port is written during the wait, to attach another endpoint or to
+  // detach the port. The endpoint whose link failed must be the one
+  // contained when a slot frees, and the endpoint named by the write must
+  // keep its epoch and stay admitted.
+  localparam int HELD_CELLS      = 8;
+  localparam int BEHIND_CELLS    = 64;
+  localparam int BEHIND_INTERVAL = 16;
+
+  task automatic waiting_port_fault(input int port, input int written, input bit attached,
+                                    input int held_out, input int source);
+    bit [31:0] value;
+    int        group[$];
+    int        failed;
+    int        seen;
+    string     what;
+    longint    deadline;
+    failed = model.port_endpoint[port];
+    what   = attached ? $sformatf("attached to endpoint %0d", written) : "detached";
+    group  = '{endpoint_of(0, 1), endpoint_of(1, 1), endpoint_of(2, 1), endpoint_of(7, 1)};
+
+    // Four slots held by one stopped output
+    drain_interval[held_out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS + HELD_CELLS; i++)
+      send_one(source, endpoint_of(held_out, 0), 0);
+    repeat (200) @(posedge clk);
+    foreach (group[i])
+      contain(group[i]);
+    repeat (800) @(posedge clk);
+    expect_in_slots(group, $sformatf("its markers wait behind stopped output %0d", held_out));
+
+    // Link fault, then the PORT_EP write while it waits
+    mac_link_fault[port] <= 1;
+    model.link_fault(port, cycle);
+    contain_cycle[failed] = cycle;
+    repeat (20) @(posedge clk);
+    read_reg(REG_STATUS, value);
+    if (!value[5])
+      fail($sformatf("D21: link fault on port %0d with four slots busy does not wait (STATUS %h)", port, value));
+    attach(port, written, attached);
+    read_reg(REG_STATUS, value);
+    if (!value[5])
+      fail($sformatf("D21: containment for port %0d no longer waits after the PORT_EP write", port));
+
+    // A slot frees, and the failed endpoint must take it. The output then
+    // runs slowly, and the cells queued behind the four slots' markers hold
+    // the new slot in its drain while the tables are read.
+    for (int i = 0; i < BEHIND_CELLS; i++)
+      send_one(source, endpoint_of(held_out, 0), 0);
+    repeat (100) @(posedge clk);
+    drain_interval[held_out] = BEHIND_INTERVAL;
+    seen     = -1;
+    deadline = cycle + 3000;
+    while (seen < 0 && cycle < deadline)
+      for (int s = 0; s < NUM_SLOTS && seen < 0; s++) begin
+        read_reg(REG_SLOT + 12'(4 * s), value);
+        if (value[31] && value[18:16] >= 2 && !(int'(value[9:0]) inside {group}))
+          seen = int'(value[9:0]);
+      end
+    if (seen < 0)
+      fail($sformatf("D21: link fault on port %0d, %s during the wait for a slot, contained no endpoint within 3000 cycles",
+                     port, what));
+    else if (seen != failed)
+      fail($sformatf("D21: link fault on port %0d, %s during the wait for a slot, contained endpoint %0d instead of endpoint %0d whose link failed",
+                     port, what, seen, failed));
+    for (int s = 0; s < NUM_PORTS; s += 3)
+      d21_entry(failed, s, 0, $sformatf("endpoint %0d whose link failed on port %0d", failed, port));
+    for (int s = 0; s < NUM_PORTS; s += 3)
+      d21_entry(written, s, 1, $sformatf("endpoint %0d named by the PORT_EP write", written));
+    drain_interval[held_out] = 1;
+
+    // The failed endpoint is no longer attached to the port, so no register
+    // shows a readmission waiting for it. Its entry is read once the link is
+    // up again.
+    foreach (group[i])
+      wait_readmitted(group[i], 3000);
+    wait_readmitted(failed, 3000);
+    mac_link_fault[port] <= 0;
+    model.link_up(port, cycle);
+    repeat (100) @(posedge clk);
+    check_entry(failed, 4, 1);
+    check_entry(written, 4, 1);
+    attach(port, failed);
+    drain();
+  endtask
+
+  task automatic d21_entry(input int endpoint, input int slice, input bit admitted, input string what);
+    bit [31:0] value;
+    write_reg(REG_ROUTE_SEL, (32'(slice) << 16) | 32'(endpoint));
+    read_reg(REG_ROUTE_ENTRY, value);
+    if (value[15:0] !== model.entry(endpoint, admitted))
+      fail($sformatf("D21: slice %0d entry of %s is %h, expected %h", slice, what, value[15:0],
+                     model.entry(endpoint, admitted)));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Readmission behind repeated table updates
+  // --------------------------------------------------------------------------
+  // Endpoints attached to three ports hold the other three slots, and a
+  // fourth endpoint on a healthy port is contained over APB. A stopped
+  // output holds all four slots in their drain until it is released. The
+  // readmission of the fourth endpoint is timed from the release to the
+  // first probe sent with its new epoch, once alone and once while the
+  // three links fail again and again. Each of the three endpoints is then
+  // contained every REPEAT_SPACING cycles, the ports in turn, so its slot
+  // restarts and asks for a table update, and the updates queue up without
+  // a gap. With the traffic of this case an update takes 5 to 11 cycles.
+  // A waiting readmission may be held back by the update under way and by
+  // one update asked for after it began to wait, two updates or 44 cycles
+  // at the longest update of 22 cycles. The readmission may come at most
+  // REPEAT_MARGIN cycles after the one without repeats, which also covers
+  // the probe spacing, the sweep slots that slow the held queue and, with
+  // the updates of this case, every update that already waits going first
+  // (five updates, 55 cycles).
+  localparam int REPEAT_SPACING = 22;
+  localparam int REPEAT_PERIODS = 46;
+  localparam int REPEAT_LEAD    = 200;
+  localparam int REPEAT_MARGIN  = 64;
+  localparam int REPEAT_LIMIT   = 3000;
+
+  bit repeats_busy = 0;
+
+  // A fault falls for two cycles and rises again, on each port at its own
+  // offset in every period.
+  task automatic fault_repeats(input int ports[$]);
+    int phase;
+    int offset;
+    repeats_busy = 1;
+    for (int t = 0; t < REPEAT_PERIODS * REPEAT_SPACING; t++) begin
+      phase = t % REPEAT_SPACING;
+      foreach (ports[i]) begin
+        offset = i * REPEAT_SPACING / ports.size();
+        if (phase == offset) begin
+          mac_link_fault[ports[i]] <= 0;
+          model.link_up(ports[i], cycle);
+        end else if (phase == offset + 2) begin
+          mac_link_fault[ports[i]] <= 1;
+          model.link_fault(ports[i], cycle);
+        end
+      end
+      @(posedge clk);
+    end
+    repeats_busy = 0;
+  endtask
+
+  // The specification does not say whether a containment that restarts a
+  // slot whose update has not been sent yet advances the epoch once more,
+  // so after the repeats the epoch is read from slice 0's table.
+  task automatic take_epoch(input int endpoint);
+    bit [31:0]     value;
+    epoch_change_t change;
+    write_reg(REG_ROUTE_SEL, 32'(endpoint));
+    read_reg(REG_ROUTE_ENTRY, value);
+    if (int'(value[11:8]) != model.epoch[endpoint]) begin
+      note($sformatf("endpoint %0d has epoch %0d after the repeats, one step a containment gives %0d",
+                     endpoint, value[11:8], model.epoch[endpoint]));
+      model.epoch[endpoint] = int'(value[11:8]);
+      change.request  = apb_begin;
+      change.deadline = apb_begin;
+      change.epoch    = int'(value[11:8]);
+      model.changes[endpoint].push_back(change);
+    end
+  endtask
+
+  task automatic readmit_behind_updates();
+    int     ports[$];
+    int     group[$];
+    int     endpoint;
+    int     held_out;
+    int     delay [2];
+    longint released;
+    longint deadline;
+    ports    = '{1, 2, 3};
+    endpoint = endpoint_of(5, 1);
+    held_out = 7;
+    foreach (ports[i])
+      attach(ports[i], endpoint_of(ports[i], 0));
+    group = '{endpoint};
+    foreach (ports[i])
+      group.push_back(endpoint_of(ports[i], 0));
+
+    // Steady traffic between healthy ports, probes from port 7
+    set_mode(0, GEN_FIXED, 4, 0);
+    set_mode(4, GEN_FIXED, 0, 0);
+    set_mode(5, GEN_FIXED, 6, 0);
+    set_mode(6, GEN_FIXED, 5, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p] = '{endpoint_of(gen_dest[p], 0)};
+    probe_endpoint[7] = endpoint;
+
+    for (int round = 0; round < 2; round++) begin
+      drain_interval[held_out] = MAC_STOPPED;
+      for (int i = 0; i < TX_CREDITS + HELD_CELLS; i++)
+        send_one(3, endpoint_of(held_out, 0), 0);
+      repeat (200) @(posedge clk);
+      probe_interval[7] = PROBE_INTERVAL;
+      probe_next[7]     = cycle;
+      watch(endpoint, model.epoch_after(endpoint));
+      contain(endpoint);
+      foreach (ports[i]) begin
+        mac_link_fault[ports[i]] <= 1;
+        model.link_fault(ports[i], cycle);
+        contain_cycle[endpoint_of(ports[i], 0)] = cycle;
+      end
+      repeat (900) @(posedge clk);
+      expect_in_slots(group, $sformatf("its markers wait behind stopped output %0d", held_out));
+
+      if (round == 1) begin
+        repeats_busy = 1;
+        fork
+          fault_repeats(ports);
+        join_none
+        repeat (REPEAT_LEAD) @(posedge clk);
+      end
+      released = cycle;
+      drain_interval[held_out] = 1;
+      deadline = cycle + REPEAT_LIMIT;
+      while (watch_first_sent[endpoint] < 0 && cycle < deadline)
+        @(posedge clk);
+      delay[round] = watch_first_sent[endpoint] < 0 ? REPEAT_LIMIT : int'(watch_first_sent[endpoint] - released);
+      if (delay[round] >= REPEAT_LIMIT)
+        note($sformatf("D19: endpoint %0d not readmitted within %0d cycles of the release", endpoint, REPEAT_LIMIT));
+      else if (round == 0)
+        note($sformatf("D19: endpoint %0d readmitted %0d cycles after the release", endpoint, delay[round]));
+      else
+        note($sformatf("D19: endpoint %0d readmitted %0d cycles after the release, with repeated containments",
+                       endpoint, delay[round]));
+      while (repeats_busy)
+        @(posedge clk);
+
+      probe_interval[7] = 0;
+      foreach (ports[i]) begin
+        mac_link_fault[ports[i]] <= 0;
+        model.link_up(ports[i], cycle);
+      end
+      if (round == 1) begin
+        repeat (100) @(posedge clk);
+        foreach (ports[i])
+          take_epoch(endpoint_of(ports[i], 0));
+      end
+      foreach (group[i])
+        wait_readmitted(group[i], 3000);
+    end
+
+    if (delay[1] >= REPEAT_LIMIT)
+      fail($sformatf("D19: endpoint %0d not readmitted within %0d cycles of its slot's release while the other slots' endpoints were contained every %0d cycles",
+                     endpoint, REPEAT_LIMIT, REPEAT_SPACING));
+    else if (delay[1] > delay[0] + REPEAT_MARGIN)
+      fail($sformatf("D19: readmission %0d cycles after its slot's release while the other slots' endpoints were contained every %0d cycles, %0d without, at most %0d more allowed",
+                     delay[1], REPEAT_SPACING, delay[0], REPEAT_MARGIN));
+    drain();
+    foreach (ports[i])
+      attach(ports[i], 0, 0);
   endtask
