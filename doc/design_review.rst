@@ -15,11 +15,12 @@ runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
 twelve bench runs pass in the bench check of the release sign-off runs R38
-(slice) and R39 (top) on the RTL and testbench of commit 06e76cc. The RTL
-has not changed since, and the testbench has only gained the mutant checks
-of section 4. Bench figures in the rows come from those runs unless a run
-is named. What a case still lacks is stated in its row and collected in
-section 4.
+(slice) and R39 (top) on the RTL and testbench of commit 06e76cc. Since
+then the RTL has changed only for the rows D18, D19, D21, D23, D24 and D27
+of section 2, and the testbench has gained the mutant checks of section 4
+and the directed phases named in those rows. Bench figures in the rows come
+from those runs unless a run is named. What a case still lacks is stated in
+its row and collected in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +197,8 @@ section 4.
      - A stale cell still crosses the crossbar with its drop bit set, and
        egress discards it and returns the credit.
      - ``multi`` (output at 98% or more after 20 containments), ``readmit``
-       (``TX_DROP`` at least the stale cells freed), the credit check at the
-       end of every run
+       (the sum of ``TX_DROP`` over all outputs at least the stale cells
+       freed), the credit check at the end of every run
    * - S6
      - After a core reset alone the MAC still holds receive credits and
        transmit flits that the core has forgotten, so flits are lost or the
@@ -216,6 +217,15 @@ Deriving the specification's budgets turned up D1 to D3 and D9. Synthesis,
 placement, routing, the sign-off command's checks, flat timing and the bench
 turned up D4 to D8, D10 to D17, D20 and D21. The review of the staggered sweep
 slots that fix D9 turned up D18 and D19.
+
+The rules for D18, D19 and D21 were read against the requirements before
+the RTL was built by a reviewer who did not write them. The review worked a
+third containment, a slot freed and reused within one drain, a core reset
+in mid-drain and a ``PORT_EP`` write in every wait state through the rules,
+and found D22 to D26. The RTL of the rules then turned up D27, a fault of
+the released arbiter. Each rule was changed as its row states, except for
+D22, which stays open, and D26, which is kept with a procedure for
+software.
 
 .. list-table::
    :header-rows: 1
@@ -450,23 +460,32 @@ slots that fix D9 turned up D18 and D19.
        readmission takes about 3,640 cycles in a cycle model of the
        allocator, and up to about 4,090.
      - serious
-     - Open. The slice must report its drain per slot or take a slot mask
-       at its pins. That changes the pins of the hardened slice, so it is
-       left for the next hardening.
-     - none. The case is derived in section 12.6 of the specification.
-       ``readmit`` has later containments during a drain but does not show
-       it. Unlike this case, its class 1 traffic starts before the first
-       markers are placed.
+     - Fixed. The sequencer keeps the drain order of the slots by the edge
+       of their placement and sends its first slot to the slices as a
+       one-hot mask on four new input pins, ``ctl_drain_slots``.
+       ``alloc_drain`` marks only the queues that hold a marker of that
+       slot, so the preference serves one drain at a time. Both
+       readmissions of the case are derived at about 2,640 cycles
+       (specification section 12.6).
+     - directed phase of ``+test=readmit``, and the assertions that at most
+       one bit of ``ctl_drain_slots`` is set and only for a slot with
+       markers out
    * - D19
      - Table updates go before readmissions, so the updates of later
        containments hold back a slot's ``TBL_ADMIT``, by about 88 cycles
        with three other slots. Containments of the other slots' endpoints
        repeated once every 22 cycles hold it back indefinitely.
      - minor
-     - Open. A readmission that has waited for one update could be served
-       before the next update.
-     - none. The case is derived in section 12.6 of the specification. In
-       ``readmit`` the later updates end long before the readmissions.
+     - Fixed. Updates and admissions alternate while both wait (D24), and
+       updates are served round robin (D23). A lone readmission is done
+       within about 66 cycles of its request however often other endpoints
+       are contained, about 2,850 cycles in all with the worst order of
+       grants and sweeps. If the other slots' endpoints are also contained
+       again while the containment's own update waits, that update waits up
+       to 154 cycles and the worst-case sum reaches about 3,010, which
+       stays open (section 4).
+     - directed phase of ``+test=multi``, and the assertion that no update
+       is issued right after another while an admission can be issued
    * - D20
      - The top kept one waiting readmission per port and admitted the
        endpoint that ``PORT_EP[p]`` held at link-up. A link fault on port 4
@@ -497,9 +516,103 @@ slots that fix D9 turned up D18 and D19.
        wait contains the new endpoint, and not the endpoint whose link
        failed. The detach case was not read.
      - minor
-     - Open. The waiting request could store its endpoint as the waiting
-       readmission does (D20).
-     - none. Found by reading the RTL against the interface.
+     - Fixed. Each port stores the endpoint that ``PORT_EP[p]`` attaches in
+       the cycle before the fault is seen, and the containment is for the
+       stored endpoint whatever ``PORT_EP[p]`` holds when a slot frees.
+     - directed phase of ``+test=link``, with a ``PORT_EP`` write that
+       attaches another endpoint and one that detaches the port during the
+       wait
+   * - D22
+     - A containment repeated 10 cycles after its slot placed markers
+       behind 2,048 cells at full load places its new markers only when the
+       earlier ones are home (M1), about 2,040 cycles later and behind
+       about 2,048 more cells. It is readmitted about 4,120 cycles after
+       the repeat, and by the worst-case sum after about 4,560 cycles with
+       the update wait that the review took, or about 4,670 with the
+       arbiter's bound of D24.
+     - serious
+     - Open. A two-bit count of marker cells per queue and slot in the
+       slice, about 128 flops, would let a restarted slot place its new
+       round as soon as its new sweep ends, about 2,640 cycles after the
+       repeat. It changes the marker rule, and both models would have to
+       be rerun with it.
+     - none
+   * - D23
+     - Updates were served lowest slot first. With slots 0 to 2 busy and
+       port 0's link failing every 4 cycles, each fault restarts slot 0,
+       which asks for a new update while its last one runs. A containment
+       that takes slot 3 then never gets its update, so its endpoint has no
+       sweep, no markers and no readmission while the link flaps. Four
+       containments seen in one cycle also left slot 3's update behind
+       three updates and the operation in progress, about 88 cycles.
+     - serious
+     - Fixed. Updates are served round robin from the slot after the one
+       served last, so a waiting update follows at most one update of
+       each other slot.
+     - none. No run makes a slot's update wait while another slot is
+       restarted again and again.
+   * - D24
+     - An update set the aged flag of every waiting admission, and all
+       aged admissions went before the next update. With seven port
+       readmissions waiting on links that came up together and two
+       containments 20 cycles apart, the second update waited about 151
+       cycles (173 behind a route access) against the 44 of the derived
+       budget, and the worst-case sum of a fourth containment reached about
+       3,040 to 3,060 cycles.
+     - serious
+     - Fixed. The aged flags are replaced by alternation. After an update
+       the next operation is one admission if one can be issued, and after
+       an admission an update if one waits. An update then waits for at
+       most the operation in progress, three updates and three admissions,
+       154 cycles at full load. With that bound the worst-case sums reach
+       about 3,030 cycles for a third containment and about 3,010 for a
+       single containment whose update waits behind repeats of the other
+       slots, which stays open (section 4).
+     - none. The assertion that no update is issued right after another
+       while an admission can be issued holds in all twelve runs, but no
+       run has several admissions wait with an update.
+   * - D25
+     - The interface gave about 66 cycles from a freed slot or an UP output
+       to ``IRQ_STATUS.readmitted`` for every readmission, which holds only
+       for a lone admission. Two slots freed at one edge, with an update in
+       progress and another waiting, left the second ``TBL_ADMIT`` done
+       after 88 cycles, and eight outputs reaching UP in one cycle left
+       port 7's after about 176. The derived budget of a third containment
+       left out an admission of a lower slot freed at the same edge.
+     - minor
+     - Fixed in the documents. An admission with ``k`` admissions ahead of
+       it is done within ``22 x (3 + 2k)`` cycles at full load
+       (specification section 4.4, interface section 6), and the third
+       containment's budget counts the lower slots freed with it.
+     - directed phase of ``+test=multi`` for a lone admission. No run puts
+       admissions ahead of another.
+   * - D26
+     - With all four slots busy, port 3's fault stores endpoint E1.
+       Software then attaches E2 to port 3, and the link comes up and fails
+       again. The second fault is merged into the waiting containment, so
+       E2 is not contained, and its cells queued during the fault are
+       delivered with its unchanged epoch once the link is up. Software
+       sees one ``link_fault`` bit for all ports and one ``contain_wait``
+       bit for all sources, and cannot tell a merged fault from a new one.
+     - minor
+     - Kept as a known weakness. Section 6 of the interface gives the
+       procedure: after attaching an endpoint to a port while
+       ``STATUS.contain_wait`` is 1, software writes ``CONTAIN`` for it on
+       each later link fault of the port until ``contain_wait`` falls.
+     - none
+   * - D27
+     - The released arbiter cleared a waiting admission whenever it issued
+       another operation in its place: a freed slot's admission under an
+       update, and a port's readmission under an update or a slot's
+       admission. The endpoint then stayed not admitted in every table
+       until its route was written again. Found while the RTL of D19 was
+       built.
+     - serious
+     - Fixed. The clears of a slot's admission and of a port's waiting
+       readmission, and the mark of an issued update, follow the operation
+       actually issued.
+     - directed phase of ``+test=multi``, a readmission behind repeated
+       updates
 
 3 Findings of the Protocol Models
 =================================
@@ -656,10 +769,19 @@ with the figure given.
 * The readmission run holds 2,036 flits for the output, close to the
   2,048 cells of R12, and its later containments show the cost of D9 only
   as a figure, because the previous RTL also passes it (2,971 cycles).
-* The drain preference with later markers on the same output (D18, about
-  3,640 to 4,090 cycles in a cycle model of the allocator) and updates
-  that hold back a readmission (D19, about 88 cycles with three other
-  slots) are open, and no run shows either.
+* The fixes of D18, D19, D21, D23, D24 and D27 are in the RTL of release
+  1.1, and no release run has tested them yet.
+* With the arbiter's bounds the worst-case sums of the readmission budget
+  exceed 3,000 cycles: about 3,030 for a third containment (up to about
+  3,070 with the fourth slot freed with it) and about 3,010 for a single
+  containment, both when the endpoints of the other slots are contained
+  again during its update wait (D24). Without those repeats a third
+  containment is within about 2,940.
+* A containment repeated early in its slot's drain is readmitted about
+  4,120 cycles after the repeat, and up to about 4,670 by the worst-case
+  sum (D22).
+* No run builds D23, D24, D26 or an admission with others ahead of it
+  (D25).
 * No run contains an endpoint while its readmission waits (D2, M2).
 * The top is not signed off. Its release run R39 fails on the sign-off
   analysis's drop, 2.77% and 2.44%, which it reads at the slices' centre
@@ -677,10 +799,9 @@ with the figure given.
   after R39. No release run has counted them; the function run of CI at
   commit c589c61 counts 19 of 20 in control logic (105 survives). Mutants
   6 and 10 survive among all of the top's mutants.
-* A link-fault containment that waits for a free slot stores no
-  endpoint, and is served for the endpoint that ``PORT_EP[p]`` holds then,
-  so a ``PORT_EP`` write in that wait contains the new endpoint and not the
-  one whose link failed (D21). No run builds it.
+* A second link fault merged into a port's waiting containment does not
+  contain an endpoint attached since the first, and software must follow
+  the procedure of section 6 of the interface (D26).
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).
 * The epoch wrap is open only for sixteen containments of one endpoint

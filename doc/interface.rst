@@ -79,7 +79,7 @@ Port                         Dir   Width  Function
 ``xbar_rx_drop``             in    1      drop bit of that flit
 ``xbar_rx_data``             in    272    data and stamped sideband
 ``alloc_count``              out   96     ``min(7, count)`` of queue ``q`` at ``[3q+2:3q]``
-``alloc_drain``              out   32     queue ``q`` holds a pending drain marker
+``alloc_drain``              out   32     queue ``q`` holds a marker of the named drain slot
 ``alloc_grant_valid``        in    1      a grant for this slice
 ``alloc_grant_queue``        in    5      queue granted
 ``alloc_tx_credit``          out   2      transmit credits returned for this output, 0 to 2
@@ -92,6 +92,7 @@ Port                         Dir   Width  Function
 ``ctl_slot_epoch``           in    16     epoch of slot ``s`` at ``[4s +: 4]``
 ``ctl_sweep_start``          in    1      start a sweep, pulse
 ``ctl_sweep_slot``           in    1      sweep read slot, pulse
+``ctl_drain_slots``          in    4      oldest drain slot, one-hot or zero, registered at the pin
 ``ctl_marker_place``         in    4      place marker ``s``, pulse
 ``ctl_tx_enable``            in    1      the output is UP
 ``sts_ready``                out   1      slice out of reset and table walk
@@ -134,8 +135,9 @@ the edge that samples it. The timing of each group is given below.
        ``n + 3``. The allocator counts the grants that the report cannot yet
        show as in flight (specification, section 4.2).
    * - ``alloc_drain``
-     - Launched from a slice flop, OR of ``pending[q][s]`` over the slots.
-       The top registers it with ``alloc_count``.
+     - Launched from a slice flop, OR over the slots of ``pending[q][s]``
+       AND bit ``s`` of the registered ``ctl_drain_slots``. The top
+       registers it with ``alloc_count``.
    * - ``alloc_grant_valid``, ``alloc_grant_queue``
      - Launched from the top grant register (E7) and loaded into the slice
        grant register (E8). The bank and descriptor memory sample the head
@@ -186,6 +188,16 @@ the edge that samples it. The timing of each group is given below.
        is applied to the queues at ``n + 2`` and shows in
        ``sts_marker_pending[s]`` from ``n + 3``, which the top first uses in
        the cycle after that edge.
+   * - ``ctl_drain_slots``
+     - Level from one top flop, broadcast to all slices, with at most one
+       bit set. It is registered at the slice pin. A mask launched at edge
+       ``n`` is in ``alloc_drain`` from ``n + 2``, in the top's request
+       register at ``n + 3`` and in the grants registered from ``n + 5``.
+       It changes at the edge at which the first slot of the drain order
+       leaves it (specification, section 4.4), which for a slot in its
+       drain step is the edge that frees it, five edges after its last
+       marker is granted. With no marker out, it changes at the edge that
+       launches the next placement.
    * - ``ctl_tx_enable``
      - Level from a top flop, 1 only while the output is UP. Egress uses it
        one edge after sampling it.
@@ -441,9 +453,52 @@ again. ``apb_irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows
 them through a two-flop synchronizer and an ``apb_pclk`` flop.
 
 A write to ``PORT_EP[p]`` changes which endpoint a later link fault on port
-``p`` contains. It never changes a readmission that already waits on the
-port. That readmission keeps the endpoint whose slot set it, and link-up
-admits that endpoint whatever ``PORT_EP[p]`` holds then.
+``p`` contains. It never changes a containment or a readmission that
+already waits on the port. A link-fault containment keeps the endpoint that
+``PORT_EP[p]`` attached in the cycle before the sequencer saw the fault,
+which is the third edge after the slice sampled ``mac_link_fault[p]``, and
+that endpoint is contained when a slot frees, even if the port has been
+detached or attached to another endpoint since. A waiting readmission keeps
+the endpoint whose slot set it, and link-up admits that endpoint whatever
+``PORT_EP[p]`` holds then. ``PORT_EP[p]`` as it stands when a slot frees
+decides whether that slot's endpoint waits for a link (specification,
+section 12.3).
+
+A link fault on a port whose containment still waits for a slot is merged
+into it, and contains only the endpoint stored with the first fault
+(specification, section 12.1). An endpoint that software attaches to the
+port while the containment waits is therefore not contained by a later
+fault, and no register shows whether a fault was merged. Software that
+attaches an endpoint to port ``p`` while ``STATUS.contain_wait`` is 1
+follows this procedure until ``STATUS.contain_wait`` reads 0:
+
+1. On each later ``IRQ_STATUS.link_fault`` with ``STATUS.link_up[p]`` at 0,
+   it writes ``CONTAIN`` with the new endpoint, if that endpoint must be
+   contained.
+2. A ``CONTAIN`` write that completes with ``PSLVERR``, because an earlier
+   one still waits, is repeated until it completes without.
+
+If the fault was merged, the write is the new endpoint's only containment.
+If it was not, the write meets the port's own request for the same
+endpoint and the two are served as one containment, or, once that request
+has taken a slot, the write restarts the slot. A restart loses no flit, but
+costs a second epoch step and a new sweep and drain, and can delay the
+readmission beyond 3,000 cycles (specification, section 12.4). This is a
+known weakness of the design (specification, section 16).
+
+The rules of release 1.1 change no register and no field.
+``IRQ_STATUS.link_fault`` and ``STATUS.contain_wait`` keep their timing.
+Updates and admissions alternate at the table arbiter (specification,
+section 4.4). ``IRQ_STATUS.readmitted`` is set when the ``TBL_ADMIT``
+broadcast is done. At full load that is at most ``22 x (3 + 2k)`` cycles
+after the slot is freed, or after the port's output is UP for a
+readmission that waited for a link, where ``k`` is the number of
+admissions issued ahead of it. A freed slot's admission has only lower
+freed slots ahead of it, and a port's readmission every freed slot and the
+lower ports. A lone admission is done within 66 cycles however often other
+endpoints are contained. ``SLOT[s].step`` reads 1 for at most about 176 cycles
+at full load from the cycle in which the slot is taken or restarted, and
+about 198 when the slot is restarted while its own update runs.
 
 7 Requests That Meet
 ====================
@@ -465,9 +520,14 @@ below, or the order is stated to be free.
        between the read and the write, and the other three entries of the
        word are written back unchanged.
    * - two table operations
-     - One at a time. Sequencer updates go first, then readmissions, then
-       APB route accesses. A broadcast completes in all eight slices before
-       the next operation starts.
+     - One at a time, and one in progress is never cut short. Updates are
+       served round robin over the slots. Admissions go in order, freed
+       slots by slot and then ports waiting for a link by port. While
+       updates and admissions both wait they alternate, one admission
+       after each update and one update after each admission. An APB route
+       access goes only when no update or admission waits, so it delays
+       them by the operation in progress at most. A broadcast completes in
+       all eight slices before the next operation starts.
    * - an APB containment and a link fault for one endpoint in one cycle
      - One containment, one epoch step, one slot.
    * - a containment of an endpoint already in a slot
@@ -485,8 +545,22 @@ below, or the order is stated to be free.
        it, wrapping into a new pass if needed.
    * - a fifth endpoint with four slots busy
      - It waits in the APB request register or in its port's pending flag
+       with the endpoint stored when the fault was seen
        (``STATUS.contain_wait``), and stays admitted meanwhile. When a slot
        is freed, the APB request goes first, then ports 0 to 7.
+   * - a write to ``PORT_EP[p]`` while a link-fault containment waits on
+       port ``p``
+     - The waiting containment keeps its stored endpoint, whether the write
+       attaches another endpoint or detaches the port, and that endpoint is
+       contained when a slot frees. A write that takes effect at the edge
+       at which the fault is seen is not seen by it.
+   * - a rising ``mac_link_fault[p]`` while a containment already waits on
+       port ``p``
+     - Merged into the waiting containment, which keeps its endpoint.
+       ``IRQ_STATUS.link_fault`` is set again. An endpoint attached to the
+       port since the first fault is not contained by it, and software
+       contains it through ``CONTAIN`` (section 6). A fault seen at the
+       edge at which the waiting containment is served starts a new one.
    * - a route write for an endpoint in recovery
      - The route changes at once, with ``admitted`` written as 0 and the
        epoch kept.

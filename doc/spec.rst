@@ -380,8 +380,19 @@ edge empties, and any other empty queue, takes no marker (M4). A dequeue of
 a cell that carries bit ``s`` clears ``pending[q][s]``. Between these rules,
 ``pending[q][s]`` is set exactly while a cell of queue ``q`` carries bit
 ``s``. ``sts_marker_pending[s]`` is the registered OR of ``pending[q][s]``
-over the queues, and ``alloc_drain[q]`` is the registered OR of
-``pending[q][s]`` over the slots.
+over the queues.
+
+``ctl_drain_slots`` names the slot whose drain the allocator prefers
+(section 4.4). It has one bit per slot, at most one of them set, and is
+registered at the slice pin like every ``ctl_`` input. ``alloc_drain[q]`` is
+the registered OR over the slots of ``pending[q][s]`` AND bit ``s`` of that
+pin register, so it is set only for queues that hold a marker of the named
+slot. The markers of other slots set nothing in ``alloc_drain``. The mask
+takes effect in ``alloc_drain`` one edge after the slice samples it. A mask
+launched at edge ``n`` is in the pin register from ``n + 1`` and in
+``alloc_drain`` from ``n + 2``. The top registers it at ``n + 3`` (section
+4.2), so the first grant decided with it is registered at ``n + 5``. The pin
+register resets to 0, and ``alloc_drain`` stays 0 through a core reset.
 
 3.10 Slice Pins
 ---------------
@@ -405,9 +416,9 @@ gate. The rule sets the following details:
 * ``scan_en`` drives only clock-gate test enables, ``test_mode`` only the
   reset bypass, and ``scan_in`` the lock-up latches.
 
-The costs are one cycle on table operations (section 3.4) and on the start
-of a sweep (section 3.8), and a registered copy of the slot contents in the
-stale check and the sweep.
+The costs are one cycle on table operations (section 3.4), on the start of
+a sweep (section 3.8) and on a change of the drain mask (section 3.9), and a
+registered copy of the slot contents in the stale check and the sweep.
 
 4 Top Level
 ===========
@@ -464,13 +475,21 @@ Stage 1 of each source picks one eligible queue by round robin and stage 2
 of each output picks one of the sources that offer to it, also by round
 robin. While a drain is pending, stage 1 prefers queues whose
 ``alloc_drain`` is set and stage 2 prefers sources whose offer is such a
-queue. Stage 2 checks the output's transmit credit exactly, from the next
-counter value less the grant being decided. Stage 1 uses the output-open
-hint, which is registered with the same timing but assumes a grant, so it
-can be one grant optimistic, and stage 2 then rejects the offer. The stage-2
-pointers move at the grant edge and the stage-1 pointers one cycle after
-the grant register, so a queue can win three times in a row before its
-pointer passes it.
+queue. ``alloc_drain`` marks only the queues that hold a marker of the
+oldest drain (sections 3.9 and 4.4), so the preference serves one slot at a
+time. It is a priority only. A queue without the bit is offered and granted
+by round robin whenever its source has no eligible queue with the bit and
+its output no offer of one. Note that a source whose preferred queue loses
+at stage 2 offers nothing else in that cycle, so while the first slot
+drains, the source's traffic for other outputs waits behind its preferred
+queues, even for an idle output. Such cells can then be caught by a later
+containment and leave as stale cells. Stage 2 checks the output's transmit
+credit exactly, from the next counter value less the grant being decided.
+Stage 1 uses the output-open hint, which is registered with the same timing
+but assumes a grant, so it can be one grant optimistic, and stage 2 then
+rejects the offer. The stage-2 pointers move at the grant edge and the
+stage-1 pointers one cycle after the grant register, so a queue can win
+three times in a row before its pointer passes it.
 
 A sweep slot closes only its own source. For a pulse launched to slice
 ``s`` at edge ``L``, bit ``s`` of the sequencer's ``sweep_block_next`` is
@@ -527,11 +546,85 @@ and a step. Containment, its steps and readmission are described in section
 12. The slot contents go to every slice on ``ctl_slot_*`` from the end of the
 slot's table update until the slot is freed.
 
-The table operations of all slices are issued by one arbiter, one at a time.
-It serves sequencer updates first, then readmissions (those that follow a
-drain before those that waited for a link), then APB route accesses. A
-broadcast goes to all eight slices, and the next operation waits for every
-``sts_tbl_done``.
+The table operations of all slices are issued by one arbiter, one at a
+time, and an operation runs to its end once issued. A broadcast goes to all
+eight slices and a route read to one, and the next operation waits for
+every ``sts_tbl_done`` of the one in progress. The arbiter serves three
+kinds of request: sequencer updates, admissions and APB route accesses.
+Updates are served round robin over the slots, starting from the slot after
+the one whose update was issued last (D23). Admissions are the readmissions
+of freed slots (lowest slot first) and then the readmissions that waited
+for a link (lowest port first). A slot's admission waits from the cycle
+after the slot is freed. A port's readmission can be issued only while its
+link is up, its output is UP and no clear of it is on its way (section
+12.3).
+
+While updates and admissions both wait, they alternate (D19, D24). After an
+update is issued, the next operation is an admission if one can be issued.
+After an admission or a route access, the next operation is an update if
+one waits. A request leaves the arbiter only when it is issued itself or
+cancelled (section 12.2), and never because another operation was issued in
+its place (D27). A route access is issued only when no update or admission
+waits, so it delays them by the operation in progress at most. It has no
+bound of its own, because it waits for as long as updates and admissions
+follow one another.
+
+The bounds that follow from these rules are given below, counted in table
+operations. An operation takes about 22 cycles at full load (section 12.6).
+The round robin serves every other slot at most once ahead of a waiting
+update, and each admission is counted once, because within these bounds no
+slot can be freed again and no port's readmission can be set again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Request
+     - Issued after at most
+     - Done within
+   * - update
+     - the operation in progress, three updates of other slots and three
+       admissions
+     - 8 (176)
+   * - update of a slot restarted while its own update is in progress
+     - that update, three updates of other slots and four admissions
+     - 9 (198)
+   * - admission with ``k`` admissions ahead of it
+     - the operation in progress, ``k`` admissions and ``k + 1`` updates
+     - ``2k + 3`` (``22 x (3 + 2k)``)
+
+The last column counts operations from the request, with cycles at full
+load in parentheses. ``k`` counts the admissions issued ahead of the one
+considered while it waits. For a freed slot's admission they can only be
+the admissions of lower freed slots, so ``k`` is at most 3 (198 cycles).
+For the readmission of port ``p`` they can be the admissions of all four
+slots and the readmissions of lower ports, so ``k`` is at most ``4 + p``
+(550 cycles for port 7). A lone admission is done within 66 cycles however
+often other endpoints are contained.
+
+The sequencer keeps the drain order, which is the order in which the slots
+placed the markers that are still out. A slot joins the end of the order at
+the edge that launches its ``ctl_marker_place`` pulse, and slots that place
+at the same edge join in slot order. It leaves the order at the edge after
+which none of its markers is out. For a slot in its drain step that is the
+edge that frees it. A slot restarted by a repeated containment keeps its
+place while markers of its earlier round are out. It leaves once no slice
+reports ``sts_marker_pending`` for it, judged from the cycle after the third
+edge that follows its placement, when the placement first shows in the
+reports. It joins the end again when it places its new markers (section
+12.4). ``ctl_drain_slots`` is launched from one top flop to all eight
+slices and names the first slot of the order, or no slot while no marker is
+out. It changes at the edge at which the first slot leaves or, with an
+empty order, joins. The slices then prefer the queues of that slot alone
+(section 3.9).
+
+The order follows the placements, and not the entries into the drain step,
+because every cell ahead of a slot's markers is then also ahead of the
+markers of every slot later in the order. While the first slot is
+preferred, each grant that the preference steers serves a cell that all the
+later drains wait for. A slot that enters its drain step with markers of an
+earlier round still out keeps the age of those markers, which lie ahead of
+every later placement.
 
 The sequencer runs one sweep at a time. It starts a sweep while a slot waits
 for one or a slot still has words to see, and ends it when every slice's
@@ -744,22 +837,33 @@ Group                                          Pins
 ``mac_link_fault``, ``mac_core_ready``         2
 ``xbar_tx_*`` and ``xbar_rx_*``                548
 ``alloc_*``                                    136
-``ctl_*``                                      85
+``ctl_*``                                      89
 ``sts_*``                                      27
 scan and ``test_mode``                         130
 ``clk``, ``rst_n``                             2
-total                                          1,478
+total                                          1,482
 ============================================== =======
 
 The wide interfaces (MAC, crossbar and allocator) take 1,232 pins. At two
-tracks of M5 (96 nm) a pin, all 1,478 pins need 142 um of the 175 um edge.
+tracks of M5 (96 nm) a pin, all 1,482 pins need 142 um of the 175 um edge.
 ``clk`` sits at the center of the edge, and the other pins form two groups
 at the same spacing. The west group runs from the MAC end in this order:
 ``mac_rx_*`` in byte-lane order, ``mac_tx_*``, ``mac_link_fault``,
 ``mac_core_ready``, ``rst_n``, ``ctl_*``, ``sts_*``, ``test_mode``,
-``scan_en``, ``scan_in`` and ``scan_out`` (793 pins, 76 um of the 87 um
+``scan_en``, ``scan_in`` and ``scan_out`` (797 pins, 77 um of the 87 um
 half). The east group holds ``alloc_*``, then ``xbar_rx_*`` and ``xbar_tx_*``
 in crossbar bit order, and ends at the crossbar corner (684 pins).
+
+The ``ctl_*`` group lies in name order with each bus's low bit nearest the
+MAC end, so the four ``ctl_drain_slots`` pins that release 1.1 adds are the
+first pins of the group, after ``rst_n`` and before ``ctl_marker_place``, in
+slot order. The pins west of them keep their places, the west group's pins
+east of them move 0.384 um (eight tracks at the two-track step) toward the
+centre, and ``clk`` and the east group do not move. ``ctl_drain_slots`` is
+a functional input with the budget of every other ``ctl_`` input, 140 ps
+from the pin to the capture setup (section 7.3). At the top it is one broadcast bus from the
+sequencer's flop to all eight slices, as ``ctl_marker_place`` is, and its
+path lies within the top's share of section 7.3.
 
 6.3 Top Placement
 -----------------
@@ -828,17 +932,17 @@ allocator pin taken to the face.
        (29), 713 a slice
      - 2,852
    * - broadcast control (``ctl_tbl_*`` fields, ``ctl_slot_*``, sweep and
-       marker commands), shared by the slices
-     - 83
+       marker commands, drain mask), shared by the slices
+     - 87
    * - scan hops (chain input, top segment to slice 0, slice 2 to 4, slice 5
        to 3)
      - 256
    * - APB crossing to the core side
      - 80
    * - total, about
-     - 3,270
+     - 3,275
 
-About 3,270 nets on 5,103 tracks fill 64% of M4 and M6 at the cut. This is
+About 3,275 nets on 5,103 tracks fill 64% of M4 and M6 at the cut. This is
 an upper bound, because stage 1 of the allocator sits beside its slice and
 only the offers (33 nets a source), the grants and the credit returns reach
 the center. The MAC buses run on M4 and M6 along the spine ends and do not
@@ -1206,8 +1310,9 @@ cycles, so every route is invalid afterwards. Through the reset and the walk,
 ``mac_core_ready``, ``sts_ready`` and ``STATUS.core_ready`` are low, no receive
 credit is issued and no table operation is accepted. The top waits for
 ``sts_ready`` from all eight slices. Flits that the MAC sends in this time are
-not taken. The recovery slots, pending containments and readmissions, the
-registers and the counters are lost with the reset, and software reprograms
+not taken. The recovery slots, pending containments with their stored
+endpoints, readmissions, the drain order and its mask, the registers and
+the counters are lost with the reset, and software reprograms
 the routes and ``PORT_EP``.
 
 While ``mac_core_ready`` is low, the MAC sends nothing, discards the receive
@@ -1264,7 +1369,7 @@ the allocator moves the output to DOWN as soon as ``sts_link_up[p]`` falls. In
 DOWN the counter is zero, the output's queues are granted without credit and
 egress discards what arrives, so no queue waits on a dead link. A rising
 fault also sets ``IRQ_STATUS.link_fault`` and, when ``PORT_EP[p]`` is attached,
-contains that endpoint (section 12).
+contains the endpoint that it attaches when the fault is seen (section 12.1).
 
 When the fault falls, ``sts_link_up[p]`` rises and the output passes FLUSH for
 eight cycles, in which nothing is granted to it, and then enters UP with 16
@@ -1280,10 +1385,36 @@ that waits on this port, if any, follows when the output is UP.
 An endpoint is contained by an APB write to ``CONTAIN`` or by a rising
 ``mac_link_fault[p]`` when ``PORT_EP[p]`` attaches it to port ``p``. The APB
 source has one request register, and a second ``CONTAIN`` write while the first
-still waits completes with ``PSLVERR``. Each port has a pending flag. When a
-slot can be taken, requests are served in this order: APB, then ports 0 to 7,
-one containment a cycle. Requests for one endpoint that wait at the same time
-are served as one containment.
+still waits completes with ``PSLVERR``. Each port has a pending flag and an
+endpoint store. When a slot can be taken, requests are served in this
+order: APB, then ports 0 to 7, one containment a cycle. Requests for one
+endpoint that wait at the same time are served as one containment.
+
+A port's request stores its endpoint when the fault is seen (D21). The
+sequencer sees a rising fault at the third edge after the edge at which the
+slice's pin register samples it, because ``sts_link_up`` falls one edge
+later and the top registers it twice. At that edge, if ``PORT_EP[p]`` is
+attached, the pending flag is set and the store takes the endpoint that
+``PORT_EP[p]`` attaches in the cycle before it. A ``PORT_EP[p]`` write that
+takes effect at that edge or later is not seen. The containment, when a
+slot is taken or restarted for it, is for the stored endpoint. A write to
+``PORT_EP[p]`` while the request waits changes neither the request nor its
+endpoint, whether it attaches another endpoint or detaches the port.
+
+A port holds one waiting containment. A further rising fault on the port
+while it waits is merged into it and keeps the stored endpoint, and it sets
+``IRQ_STATUS.link_fault`` again. If ``PORT_EP[p]`` attaches another
+endpoint by then, that endpoint is not contained by the fault, and software
+must contain it through ``CONTAIN`` (D26). No register shows whether a
+fault was merged, so the interface specification (section 6) gives the
+procedure. A fault seen at the edge at which the waiting request is served,
+or merged into a containment of the same endpoint from another source,
+starts a new request, with the endpoint attached in the cycle before. A
+core reset clears every flag and store (section 10.1). The readmission of
+the stored endpoint follows section 12.3 with ``PORT_EP`` as it stands when
+its slot frees, so an endpoint detached or replaced in the wait is
+readmitted when its slot frees, whatever the state of the link of port
+``p``.
 
 12.2 Steps
 ----------
@@ -1306,8 +1437,9 @@ A containment runs these steps in its slot.
    written before the first word that the slot counts is read in any slice,
    so its 128 words see every stale cell of the endpoint.
 4. Drain. Once no slice reports ``sts_marker_pending[s]`` for an earlier
-   round of this slot, marker ``s`` is placed in every slice (M1). The slot
-   then waits until no slice reports ``sts_marker_pending[s]``.
+   round of this slot, marker ``s`` is placed in every slice (M1), and the
+   slot joins the end of the drain order (section 4.4). The slot then waits
+   until no slice reports ``sts_marker_pending[s]``.
 5. The slot is freed and ``IRQ_STATUS.slot_done`` is set.
 
 ``SLOT[s].step`` shows the step (0 free, 1 update, 2 wait for sweep,
@@ -1340,6 +1472,11 @@ another endpoint attached to the port while the readmission waits, that
 endpoint is readmitted at once through the slot's own admission, even though
 the link is down (D20).
 
+An admission waits for the table arbiter, which bounds its wait by the
+number of admissions ahead of it (section 4.4). A lone admission waits for
+the operation in progress and one update at most, against none with the
+arbiter free.
+
 12.4 Repeated Containment
 -------------------------
 
@@ -1351,6 +1488,31 @@ otherwise clear the bit of a new one (M1). The slot is therefore freed only
 by markers placed after its last sweep, and every stale cell of the earlier
 rounds has been marked by that sweep or leaves with the drop bit whether or
 not the slot is still valid. ``model/recovery_msgs.m`` checks this rule.
+
+A restarted slot keeps its place in the drain order while the markers of
+its earlier round are out (section 4.4), so they keep the preference that
+they had and come home as fast as in a single drain. The new markers follow
+once the new sweep has ended and the earlier markers are home, and the new
+round then drains every cell queued at that edge. A containment repeated
+while the earlier markers still need ``R`` cycles to come home is therefore
+readmitted after about max(556, ``R``) + 2,085 cycles at full load. That is
+within 3,000 cycles while ``R`` is at most about 910.
+
+A repeat that comes just after the earlier markers were placed misses the
+limit (D22). With the markers placed at ``P`` and the repeat at ``P + 10``,
+the earlier round is home and the new markers are placed at about
+``P + 2,053``, behind about 2,048 cells, and the ``TBL_ADMIT`` is done at
+about ``P + 4,128``. That is about 4,120 cycles after the repeat in the even
+case, and up to about 4,130 by the formula above. With the waits of section
+4.4 and the sweeps of section 12.6 at their bounds (154 cycles of update
+wait, 171 cycles of sweeps in each of the two drains, one change of the
+mask and 44 cycles of admission wait) the sum is about 4,670. The cost
+comes from the rule of M1, not from the drain preference, and is an open
+item (section 16). A fix replaces the pending bit of each queue and slot by
+a two-bit count of the cells that carry the slot's marker, about 128 flops
+in the slice, so that a restarted slot can place its new round as soon as
+its new sweep ends. It changes the marker rule, so both models must be
+rerun with it.
 
 The epoch has four bits, so the sixteenth containment in a row brings an
 endpoint's epoch back to the value stamped in cells that were queued before
@@ -1437,8 +1599,8 @@ cells are all in the two slices of one group, three cycles in four still
 carry a grant, and at most 512 cells can be left there, so the sweeps cost
 at most 512 / 3 = 171 cycles. Against the sweeps alone, the containment is
 then readmitted within about 2,810 cycles, 190 below the limit. The later
-containments also place markers and make table updates, which this bound
-leaves out (D18 and D19 below). The same argument bounds a drain of ``N``
+containments also place markers and make table updates, which are taken
+up below (D18 and D19). The same argument bounds a drain of ``N``
 cells spread in any way over the slices by ``N + 171`` cycles, and ``N`` is
 at most 2,048, so no distribution does worse. A load concentrated in fewer slices is smaller and
 drains sooner. The cases are compared below, and the last column gives the
@@ -1519,30 +1681,133 @@ within the limit. It therefore shows the loss of D9 only as the rise in its
 figure and cannot show a readmission beyond 3,000 cycles. The 3,020 cycles
 of D9 rest on the derived budget for 2,048 cells, and no run reaches them.
 
-Two cases with later containments are open. The first (D18) comes from the
-drain preference. ``alloc_drain`` is the OR of a queue's pending bits over
-the slots, so the markers of a later containment set it on more queues of
-the same output, and the preference no longer favours the queues that hold
-the earlier slot's markers. With the load of R6 (all eight slices full for
-the output in class 0, class 1 traffic for it behind the markers), the
-markers of a second containment that land 1,000 cycles into the first
-drain find about 1,000 cells in the class 1 queues. Both classes are then
-preferred alike, and the output is shared between them. In a cycle model
-of the allocator the first containment is readmitted after about 3,640
-cycles, and after up to about 4,090 when the second markers land about
-1,450 cycles into the drain. The staggered slots play no part, and with one
-traffic class, or with the new traffic for another output, nothing is lost.
-A fix needs the slice to report its drain per slot, or to take a slot mask
-at its pins. Either changes the pins of the hardened slice, so the fix is
-left for its next hardening.
+The markers of later containments (D18) were a fault of release 1.0, in
+which ``alloc_drain`` was the OR of a queue's pending bits over all slots.
+The markers of a later containment set it on more queues of the same
+output, and the preference no longer favoured the queues that held the
+earlier slot's markers. With the load of R6 (all eight slices full for the
+output in class 0, class 1 traffic for it behind the markers), the markers
+of a second containment that land 1,000 cycles into the first drain find
+about 1,000 cells in the class 1 queues. Both classes were then preferred
+alike, and in a cycle model of the allocator the first containment was
+readmitted after about 3,640 cycles, and after up to about 4,090 when the
+second markers landed about 1,450 cycles into the drain.
 
-The second (D19) comes from the table arbiter, which serves updates before
-readmissions (section 4.4). The updates of later containments therefore go
-ahead of a slot's ``TBL_ADMIT``. Three other slots put about 88 cycles of
-updates ahead of it, about 2,900 cycles in all with the sweeps above, which
-is within the limit. When the endpoints of the other slots are contained
-again at least once every 22 cycles, an update always waits, and the
-readmission is held back for as long as that lasts.
+With the drain mask (sections 3.9 and 4.4) the first slot stays first in the
+drain order through its whole drain, and the class 1 queues, which hold only
+the second slot's markers, are not preferred. The case is derived below,
+with ``P`` the edge at which the first markers are placed, about 562 cycles
+after the first containment, and the second containment written at about
+``P + 438``.
+
+================================================================ =============
+Event                                                            Cycle
+================================================================ =============
+first markers placed, 2,048 class 0 cells ahead of them          ``P``
+second markers placed, 1,048 class 0 and about 1,000 class 1     ``P + 1,000``
+cells ahead of them
+last class 0 cell granted, the first slot's last marker          ``P + 2,048``
+first slot freed, the mask names the second slot                 ``P + 2,053``
+first ``TBL_ADMIT`` done                                         ``P + 2,075``
+last of the 1,000 class 1 cells granted, the second slot's last  ``P + 3,048``
+marker
+second ``TBL_ADMIT`` done                                        ``P + 3,075``
+================================================================ =============
+
+The first containment is readmitted after about 2,640 cycles and the second
+after about 2,640 cycles of its own, the figure of a single containment.
+When the second markers land 1,450 cycles into the drain, the second slot
+finds 598 class 0 and about 1,450 class 1 cells ahead of its markers, and
+both figures stay at about 2,640. The change of mask costs the second slot
+nothing in this case, because once the class 0 queues are empty the class
+1 queues are the only queues of the output, and their oldest cells are the
+ones ahead of the second markers.
+
+The bound of a later slot rests on the cells ahead of its markers. Take a
+slot C whose markers are placed while two slots earlier in the drain order,
+A and B, still drain. Every queue that holds a cell at that edge takes C's
+marker behind it, so the cells ahead of C's markers are the cells queued
+then, at most 2,048, and no later cell gets ahead of them. C's drain runs in
+three phases, in which A, B and C in turn are first in the order. In each
+phase the preferred queues hold only cells ahead of the first slot's
+markers, which are also ahead of C's, and the phase lasts as long as the
+first slot's cells for its slowest output take. The cells that set the
+length of a phase are served in it and are not counted in another, so the
+three phases together take no longer than the 2,048 cells of the budget
+above on one output. The mask changes five edges after a slot's last marker
+is granted and steers the grants from five edges after that, so each change
+leaves about ten grant cycles that round robin can give to cells behind
+C's markers. The worst case of a third containment is given below, with
+the waits for the table arbiter of section 4.4 and the sweeps of the worst
+order of grants at their bounds.
+
+=============================================================== ====== ======
+Step                                                            Even   Worst
+=============================================================== ====== ======
+request seen in the core to slot taken                          3      3
+update waits for the operation in progress, three updates of    0      154
+other slots and three admissions
+update broadcast                                                22     22
+sweep, joined in any round                                      531    531
+end of the sweep to the first sample of ``pending``             6      6
+drain of the cells ahead of C's markers, three phases           2,048  2,048
+two changes of the mask                                         20     20
+later sweeps during the drain                                   0      171
+last marker granted to the slot freed                           5      5
+``TBL_ADMIT`` waits for the operation in progress and an update 0      44
+``TBL_ADMIT`` broadcast                                         22     22
+total, about                                                    2,660  3,030
+=============================================================== ====== ======
+
+The worst case exceeds the limit of 3,000 by about 30 cycles, and is an
+open item (section 16). It needs three other updates in C's update wait,
+which with A and B draining means that the endpoints of both are contained
+again and the fourth slot is taken, while three admissions wait. Without
+those repeats, C's update waits at most for the operation in progress, the
+fourth slot's update and one admission, 66 cycles, and the total is about
+2,940. A lower slot freed at the edge that frees C, and whose admission
+still waits, goes ahead of C's admission and adds 44 cycles. Slots whose
+markers lie on the same tail cells are freed at the same edge, and that is
+the case when no cell is queued between their placements. The fourth slot,
+placed after C with no new traffic, can therefore be freed with C, and the
+worst case then reaches about 3,070. A fourth containment, with three
+drains ahead of it, adds one more change of the mask, about ten cycles. A
+third containment that lands during the second drain, after the first slot
+is freed, has one drain ahead of it and one change of the mask fewer.
+
+The preference for one slot cannot starve the others, because it is a
+priority only (section 4.2). A queue without ``alloc_drain`` is still
+granted by round robin whenever its source and its output have no eligible
+preferred queue. While a slot is first, its preferred queues only lose
+cells, since no cell joins a queue ahead of a marker. With no queue
+blocked, the first slot's drain therefore ends within the budget above, and
+the slot leaves the order. Every slot joins the order at its end, so no
+later slot passes it, and each slot is first after at most three drains. A
+blocked queue (an output whose MAC returns no credit) can hold the first
+slot, and the mask with it, for as long as it stays blocked. The other
+drains then run by round robin alone and still end, but the limit of 3,000
+cycles holds only when no queue is blocked.
+
+The updates of later containments (D19) were the second fault of release
+1.0, in which the arbiter served every update before any readmission. Three
+other slots put about 88 cycles of updates ahead of a slot's ``TBL_ADMIT``,
+and when their endpoints were contained again at least once every 22 cycles
+an update always waited and the readmission was held back for as long as
+that lasted. In the RTL of release 1.0 the fault was worse. The arbiter
+cleared a waiting admission whenever it issued another operation in its
+place (a slot's admission under an update, a port's readmission under an
+update or a slot's admission), so the endpoint stayed not admitted in every
+table until its route was written again (D27). With the alternation of
+section 4.4 a lone readmission goes after at most the operation in progress
+and one update, so its ``TBL_ADMIT`` is done within about 66 cycles of its
+request however often the other endpoints are contained. That is 44 cycles
+more than the budget above allows for it, about 2,850 cycles in all with
+the worst order of grants and sweeps. If the other slots' endpoints are
+also contained again while the containment's own update waits, that update
+waits up to 154 cycles (section 4.4), and the sum reaches about 3,010,
+above the limit (section 16). Updates are served round robin, so the
+repeated updates of one slot cannot hold back the update of another
+(D23).
 
 ``+test=readmit`` shows neither case. Unlike the load of D18, its class 1
 traffic starts with the first containment, before the first markers are
@@ -1555,7 +1820,9 @@ its readmissions.
 The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
 faults were found while the budgets of this specification were derived (D1
 to D3 and D9), in synthesis, placement and the bench (D4 to D8 and D20), by
-the review of the staggered sweep slots (D18 and D19) and by the protocol
+the review of the staggered sweep slots (D18 and D19), by reading the RTL
+against the interface (D21), by the review of the rules that fix D18, D19
+and D21 (D22 to D26), in the RTL of those rules (D27) and by the protocol
 models (M1 to M5). Each case is listed below with the section that holds
 its rule. The design review gives each case's failing example, its fix and
 the test or run that covers it, and also lists D10 to D17, the cases of
@@ -1591,10 +1858,16 @@ D6     a flop at every slice input                             3.10
 D7     table word built from constant entry slices             3.4
 D8     APB bridge waits for its synchronizers after reset      4.5, 10.2
 D9     staggered sweep slots, fixed                            4.2, 4.4, 12.6
-D18    drain preference with later markers, open               12.6
-D19    updates ahead of a readmission, open                    12.6
+D18    drain mask of the oldest drain, fixed                   3.9, 4.2, 4.4, 12.6
+D19    updates and admissions alternate, fixed                 4.4, 12.3, 12.6
 D20    a waiting readmission keeps its endpoint                12.3
-D21    a waiting port containment keeps no endpoint, open      12.1
+D21    a waiting port containment stores its endpoint, fixed   12.1
+D22    a repeat early in a drain waits for the earlier round   12.4, 12.6
+D23    updates round robin over the slots, fixed               4.4
+D24    one admission at most between two updates, fixed        4.4, 12.6
+D25    admission bound counts the admissions ahead             4.4, 12.3
+D26    a merged fault does not contain a new endpoint          12.1
+D27    a request stays until it is issued itself, fixed        4.4
 M1     new markers only after the earlier ones are home        12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
@@ -1651,7 +1924,9 @@ more, and a check of the drop counters. The twelve runs are listed below.
        flits held), class 1 traffic follows, and probe flits time each
        readmission at the ports. One APB containment alone, then four 512
        cycles apart (``readmit_cycles``, section 12.6). Entries read back,
-       ``TX_DROP`` at least the stale cells freed.
+       and the sum of ``TX_DROP`` over all outputs at least the stale cells
+       freed, because stale cells of the probes to the later endpoints
+       leave through their own outputs.
    * - ``+test=link``
      - held fault on a busy port with its interrupt, readmission waiting.
        The port is then attached to a second endpoint, which is contained
@@ -1800,7 +2075,9 @@ of a bench build with assertions enabled.
      - one table operation at a time, done only from a slice in the
        operation, no ``CONTAIN`` taken while one waits, no slot both
        restarted and taken, the busy flag of each phase group's sweep copy
-       equal to ``sts_sweep_busy`` of both slices of the group
+       equal to ``sts_sweep_busy`` of both slices of the group, at most one
+       bit of ``ctl_drain_slots`` and only for a slot with markers out, no
+       update issued right after another while an admission can be issued
 
 14.5 Layout
 -----------
@@ -1874,7 +2151,11 @@ limits as ``die_area_um2`` goals of at most 19,241 um2 and 273,790 um2.
 Two later changes reached the RTL, each for a case of the design review:
 the staggered sweep slots (D9) and the waiting readmission kept with its
 endpoint (D20). Both change only the top's sequencer, allocator and slot
-wiring. The slice's RTL, its ports and the outline are unchanged.
+wiring, and leave the slice's RTL and ports as frozen. Release 1.1 changes
+the slice for D18. It adds the four ``ctl_drain_slots`` input pins (section
+6.2) and their pin register, and ``alloc_drain`` takes the mask (section
+3.9). The fixes of D19 and D21 change only the sequencer. The outline and
+the pin order of the other pins are unchanged.
 
 16 Open Items
 =============
@@ -1914,21 +2195,28 @@ is not signed off, because R39 fails on the first item.
        repeated that fast can reach.
      - a bound on the link-fault containments of one endpoint, or a model
        with the full epoch range
-   * - later markers on the same output remove the drain preference (D18,
-       section 12.6), about 3,640 to 4,090 cycles in a cycle model of the
-       allocator
-     - drain reported per slot, or a slot mask at the slice pins, at the
-       next hardening of the slice
-   * - updates of later containments hold back a readmission (D19, section
-       12.6), about 88 cycles with three other slots, and for as long as
-       their endpoints are contained again every 22 cycles
-     - a rule that serves a readmission before further updates once it has
-       waited for one
-   * - a link-fault containment that waits for a free slot is served for
-       the endpoint that ``PORT_EP[p]`` holds then (D21), so a ``PORT_EP``
-       write in the wait contains the new endpoint
-     - the waiting request storing its endpoint, as the waiting readmission
-       does (D20)
+   * - a directed run of each of D18, D19 and D21 on the RTL of release
+       1.1
+     - the three runs passing
+   * - a containment repeated early in its slot's drain is readmitted about
+       4,120 cycles after the repeat at full load, and up to about 4,670 by
+       the worst-case sum (D22, section 12.4), because its new markers wait
+       for the earlier ones (M1)
+     - a count of marker cells per queue and slot in the slice, with the
+       marker rule of section 12.4 changed and both models rerun
+   * - the worst-case sums of section 12.6 with the arbiter's bounds of
+       section 4.4. They are about 3,030 cycles for a third containment, up
+       to about 3,070 with the fourth slot freed with it, and about 3,010
+       for a single containment whose update waits behind repeated
+       containments of the other slots. Without repeats of the earlier slots during its
+       update wait, a third containment is within about 2,940.
+     - an arbiter rule under which an update waits for fewer operations,
+       or a tighter derivation of the sums
+   * - a second fault on a port, merged into the port's waiting
+       containment, does not contain an endpoint attached since the first
+       (D26, section 12.1), and no register shows the merge
+     - software follows the procedure of the interface specification
+       (section 6), or each port keeps a second endpoint store
    * - M1, M2, M4 and D2 (a containment of an endpoint whose readmission
        waits on a port) at cycle level in the bench
      - directed runs (section 4 of the design review)
