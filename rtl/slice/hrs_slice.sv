@@ -49,6 +49,7 @@ module hrs_slice
   input  logic                          ctl_sweep_start,
   input  logic                          ctl_sweep_slot,
   input  logic [NUM_SLOTS-1:0]          ctl_marker_place,
+  input  logic [NUM_SLOTS-1:0]          ctl_drain_slots,
   input  logic                          ctl_tx_enable,
 
   // Status to the top
@@ -323,6 +324,7 @@ module hrs_slice
     .update_head          (update_head),
     .update_markers       (update_markers),
     .ctl_marker_place     (ctl_marker_place),
+    .ctl_drain_slots      (ctl_drain_slots),
     .desc_write           (desc_write),
     .desc_write_address   (desc_write_address),
     .desc_write_data      (desc_write_data),

@@ -29,6 +29,7 @@ module voq
 
   // Drain markers
   input  logic [NUM_SLOTS-1:0]             ctl_marker_place,
+  input  logic [NUM_SLOTS-1:0]             ctl_drain_slots,
 
   // Descriptor write port
   output logic [1:0]                       desc_write,
@@ -104,13 +105,16 @@ module voq
   // Head, tail and tail descriptor
   // ==========================================================================
   logic [NUM_SLOTS-1:0]  place;
+  logic [NUM_SLOTS-1:0]  drain_mask;
   logic [NUM_QUEUES-1:0] take_marker;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      place <= '0;
+      place      <= '0;
+      drain_mask <= '0;
     end else begin
-      place <= ctl_marker_place;
+      place      <= ctl_marker_place;
+      drain_mask <= ctl_drain_slots;
     end
   end
 
@@ -219,7 +223,7 @@ module voq
         alloc_count[REPORT_W*q +: REPORT_W] <= report_next[q];
         pending[q]                          <= (pending[q] & ~(update_hit[q] ? update_markers : '0))
                                              | (take_marker[q] ? place : '0);
-        alloc_drain[q]                      <= |pending[q];
+        alloc_drain[q]                      <= |(pending[q] & drain_mask);
       end
     end
   end

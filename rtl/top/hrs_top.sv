@@ -72,6 +72,7 @@ module hrs_top
   logic                                     ctl_sweep_start;
   logic [NUM_PORTS-1:0]                     ctl_sweep_slot;
   logic [NUM_SLOTS-1:0]                     ctl_marker_place;
+  logic [NUM_SLOTS-1:0]                     ctl_drain_slots;
   logic [NUM_PORTS-1:0]                     sweep_block_next;
   logic [NUM_PORTS-1:0]                     sts_ready;
   logic [NUM_PORTS-1:0]                     sts_link_up;
@@ -179,6 +180,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[0]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[0]),
     .sts_ready          (sts_ready[0]),
     .sts_link_up        (sts_link_up[0]),
@@ -229,6 +231,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[1]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[1]),
     .sts_ready          (sts_ready[1]),
     .sts_link_up        (sts_link_up[1]),
@@ -279,6 +282,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[2]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[2]),
     .sts_ready          (sts_ready[2]),
     .sts_link_up        (sts_link_up[2]),
@@ -329,6 +333,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[3]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[3]),
     .sts_ready          (sts_ready[3]),
     .sts_link_up        (sts_link_up[3]),
@@ -379,6 +384,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[4]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[4]),
     .sts_ready          (sts_ready[4]),
     .sts_link_up        (sts_link_up[4]),
@@ -429,6 +435,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[5]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[5]),
     .sts_ready          (sts_ready[5]),
     .sts_link_up        (sts_link_up[5]),
@@ -479,6 +486,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[6]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[6]),
     .sts_ready          (sts_ready[6]),
     .sts_link_up        (sts_link_up[6]),
@@ -529,6 +537,7 @@ module hrs_top
     .ctl_sweep_start    (ctl_sweep_start),
     .ctl_sweep_slot     (ctl_sweep_slot[7]),
     .ctl_marker_place   (ctl_marker_place),
+    .ctl_drain_slots    (ctl_drain_slots),
     .ctl_tx_enable      (tx_enable[7]),
     .sts_ready          (sts_ready[7]),
     .sts_link_up        (sts_link_up[7]),
@@ -608,6 +617,7 @@ module hrs_top
     .ctl_sweep_start     (ctl_sweep_start),
     .ctl_sweep_slot      (ctl_sweep_slot),
     .ctl_marker_place    (ctl_marker_place),
+    .ctl_drain_slots     (ctl_drain_slots),
     .sweep_block_next    (sweep_block_next),
     .sts_sweep_busy      (sts_sweep_busy),
     .sts_marker_pending  (sts_marker_pending),

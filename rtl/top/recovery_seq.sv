@@ -45,6 +45,7 @@ module recovery_seq
   output logic                              ctl_sweep_start,
   output logic [NUM_PORTS-1:0]              ctl_sweep_slot,
   output logic [NUM_SLOTS-1:0]              ctl_marker_place,
+  output logic [NUM_SLOTS-1:0]              ctl_drain_slots,
   output logic [NUM_PORTS-1:0]              sweep_block_next,
   input  logic [NUM_PORTS-1:0]              sts_sweep_busy,
   input  logic [NUM_PORTS*NUM_SLOTS-1:0]    sts_marker_pending,
@@ -98,6 +99,20 @@ module recovery_seq
     return result;
   endfunction
 
+  function automatic logic [NUM_SLOTS-1:0] next_slot(input logic [NUM_SLOTS-1:0] value, input logic [1:0] start);
+    logic [NUM_SLOTS-1:0] result;
+    logic                 seen;
+    logic [1:0]           slot;
+    result = '0;
+    seen   = 1'b0;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      slot         = start + 2'(i);
+      result[slot] = value[slot] & !seen;
+      seen         = seen | value[slot];
+    end
+    return result;
+  endfunction
+
   function automatic logic [NUM_PORTS-1:0] lowest_port(input logic [NUM_PORTS-1:0] value);
     logic [NUM_PORTS-1:0] result;
     logic                 seen;
@@ -135,12 +150,23 @@ module recovery_seq
   logic [NUM_SLOTS-1:0][1:0]               marker_timer;
   logic [NUM_SLOTS-1:0]                    pending_any;
   logic [NUM_SLOTS-1:0]                    marker_place_now;
+  logic [NUM_SLOTS-1:0]                    marker_launch;
   logic [NUM_SLOTS-1:0]                    slot_release;
+
+  // Drain order, by the edge of each slot's placement
+  logic [NUM_SLOTS-1:0]                    markers_out;
+  logic [NUM_SLOTS-1:0]                    markers_home;
+  logic [NUM_SLOTS-1:0]                    markers_out_next;
+  logic [NUM_SLOTS-1:0][NUM_SLOTS-1:0]     placed_before;
+  logic [NUM_SLOTS-1:0][NUM_SLOTS-1:0]     placed_before_next;
+  logic [NUM_SLOTS-1:0]                    drain_first;
 
   // Containment requests, APB first, then ports 0 to 7
   logic                                    apb_pending;
   logic [ENDPOINT_W-1:0]                   apb_endpoint;
   logic [NUM_PORTS-1:0]                    port_pending;
+  logic [NUM_PORTS-1:0][ENDPOINT_W-1:0]    port_request_endpoint;
+  logic [NUM_PORTS-1:0]                    port_request_new;
   logic [NUM_PORTS-1:0]                    link_up_q;
   logic [NUM_PORTS-1:0]                    link_up_q2;
   logic [NUM_PORTS-1:0]                    link_fell;
@@ -168,6 +194,7 @@ module recovery_seq
   logic [NUM_PORTS-1:0]                    readmit_clear_q;
   logic [NUM_PORTS-1:0]                    readmit_set_q;
   logic [ENDPOINT_W-1:0]                   readmit_endpoint [NUM_PORTS];
+  logic [NUM_PORTS-1:0]                    readmit_ready;
 
   // Table operation arbiter
   logic                                    op_busy;
@@ -180,8 +207,14 @@ module recovery_seq
   logic                                    op_free;
   logic [NUM_SLOTS-1:0]                    update_want;
   logic [NUM_SLOTS-1:0]                    update_pick;
+  logic [1:0]                              update_next;
+  logic                                    update_last;
   logic [NUM_SLOTS-1:0]                    admit_pick;
   logic [NUM_PORTS-1:0]                    readmit_pick;
+  logic                                    admit_turn;
+  logic                                    update_go;
+  logic                                    admit_go;
+  logic                                    readmit_go;
   logic                                    route_pick;
   logic                                    issue;
   logic [NUM_PORTS-1:0]                    issue_target;
@@ -243,7 +276,7 @@ module recovery_seq
     request_endpoint[0] = apb_endpoint;
     for (int p = 0; p < NUM_PORTS; p++) begin
       request[p+1]          = port_pending[p];
-      request_endpoint[p+1] = port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+      request_endpoint[p+1] = port_request_endpoint[p];
     end
 
     free_slot = lowest_slot(~slot_busy);
@@ -301,6 +334,20 @@ module recovery_seq
     end
   end
 
+  // A port's request keeps the endpoint attached when its fault was seen.
+  // A fault seen as the waiting request is served starts a new one.
+  assign port_request_new = link_fell & port_attached & ~(port_pending & ~request_clear[NUM_REQUESTS-1:1]);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n_q) begin
+        port_request_endpoint[p] <= '0;
+      end else if (port_request_new[p]) begin
+        port_request_endpoint[p] <= port_endpoint[p*ENDPOINT_W +: ENDPOINT_W];
+      end
+    end
+  end
+
   assign contain_waiting     = apb_pending;
   assign containment_waiting = apb_pending || (|port_pending);
 
@@ -316,6 +363,7 @@ module recovery_seq
 
       // Markers of an earlier pass of this slot must be home before a new one
       marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && !pending_any[t];
+      marker_launch[t]    = marker_place_now[t] && !service_restart[t];
       slot_release[t]     = step[t] == STEP_DRAIN && marker_placed[t] && marker_timer[t] == '0 && !pending_any[t] && !service_restart[t];
 
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -359,8 +407,18 @@ module recovery_seq
       ctl_marker_place <= '0;
       event_slot_done  <= 1'b0;
     end else begin
-      ctl_marker_place <= marker_place_now & ~service_restart;
+      ctl_marker_place <= marker_launch;
       event_slot_done  <= |slot_release;
+
+      // The timer runs in every step, so that a restarted slot still
+      // judges the markers of its earlier round
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (marker_launch[t]) begin
+          marker_timer[t] <= MARKER_SETTLE;
+        end else if (marker_timer[t] != '0) begin
+          marker_timer[t] <= marker_timer[t] - 2'd1;
+        end
+      end
 
       for (int t = 0; t < NUM_SLOTS; t++) begin
         if (service_restart[t]) begin
@@ -378,7 +436,7 @@ module recovery_seq
         end else begin
           case (step[t])
             STEP_UPDATE: begin
-              if (issue && update_pick[t]) begin
+              if (issue && update_go && update_pick[t]) begin
                 update_issued[t] <= 1'b1;
               end
               if (op_complete && op_owner == OWNER_UPDATE && op_slot == 2'(t) && update_issued[t]) begin
@@ -404,9 +462,6 @@ module recovery_seq
             STEP_DRAIN: begin
               if (marker_place_now[t]) begin
                 marker_placed[t] <= 1'b1;
-                marker_timer[t]  <= MARKER_SETTLE;
-              end else if (marker_timer[t] != '0) begin
-                marker_timer[t] <= marker_timer[t] - 2'd1;
               end else if (slot_release[t]) begin
                 slot_busy[t]     <= 1'b0;
                 slot_armed[t]    <= 1'b0;
@@ -433,6 +488,52 @@ module recovery_seq
   assign ctl_slot_valid = slot_armed;
 
   // --------------------------------------------------------------------------
+  // Drain order
+  // --------------------------------------------------------------------------
+  // A slot stays in the order while markers of any of its rounds are out,
+  // and joins its end again at each placement. The mask is decided from the
+  // order after the edge, so it changes at the edge at which the first slot
+  // leaves.
+  always_comb begin
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      markers_home[t]     = markers_out[t] && marker_timer[t] == '0 && !pending_any[t];
+      markers_out_next[t] = marker_launch[t] || (markers_out[t] && !markers_home[t]);
+    end
+
+    // Slots that place at the same edge join in slot order
+    for (int a = 0; a < NUM_SLOTS; a++) begin
+      for (int b = 0; b < NUM_SLOTS; b++) begin
+        if (a == b) begin
+          placed_before_next[a][b] = 1'b0;
+        end else if (marker_launch[a] && marker_launch[b]) begin
+          placed_before_next[a][b] = a < b;
+        end else begin
+          placed_before_next[a][b] = marker_launch[b] || (placed_before[a][b] && !marker_launch[a]);
+        end
+      end
+    end
+
+    for (int a = 0; a < NUM_SLOTS; a++) begin
+      drain_first[a] = markers_out_next[a];
+      for (int b = 0; b < NUM_SLOTS; b++) begin
+        drain_first[a] = drain_first[a] && !(markers_out_next[b] && placed_before_next[b][a]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      markers_out     <= '0;
+      placed_before   <= '0;
+      ctl_drain_slots <= '0;
+    end else begin
+      markers_out     <= markers_out_next;
+      placed_before   <= placed_before_next;
+      ctl_drain_slots <= drain_first;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Readmission
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -445,11 +546,11 @@ module recovery_seq
         if (admit_set[t]) begin
           admit_valid[t]    <= 1'b1;
           admit_endpoint[t] <= slot_endpoint[t];
-        end else if (admit_clear[t] || (issue && admit_pick[t])) begin
+        end else if (admit_clear[t] || (issue && admit_go && admit_pick[t])) begin
           admit_valid[t] <= 1'b0;
         end
       end
-      readmit_pending <= (readmit_pending & ~readmit_clear_q & ~(readmit_pick & {NUM_PORTS{issue}})) | readmit_set_q;
+      readmit_pending <= (readmit_pending & ~readmit_clear_q & ~(readmit_pick & {NUM_PORTS{issue && readmit_go}})) | readmit_set_q;
     end
   end
 
@@ -489,9 +590,20 @@ module recovery_seq
     for (int t = 0; t < NUM_SLOTS; t++) begin
       update_want[t] = step[t] == STEP_UPDATE && !update_issued[t];
     end
-    update_pick  = lowest_slot(update_want);
-    admit_pick   = lowest_slot(admit_valid);
-    readmit_pick = lowest_port(readmit_pending & ~readmit_clear_q & link_up_q & output_up);
+    // Updates are served round robin from the slot after the last one
+    // served, so a slot restarted again and again cannot hold back the
+    // update of another slot.
+    readmit_ready = readmit_pending & ~readmit_clear_q & link_up_q & output_up;
+    update_pick   = next_slot(update_want, update_next);
+    admit_pick    = lowest_slot(admit_valid);
+    readmit_pick  = lowest_port(readmit_ready);
+
+    // After an update, an admission that can be issued goes next. After an
+    // admission or a route access, a waiting update goes first.
+    admit_turn = update_last && ((|admit_pick) || (|readmit_pick));
+    update_go  = (|update_pick) && !admit_turn;
+    admit_go   = !update_go && (|admit_pick);
+    readmit_go = !update_go && !admit_go && (|readmit_pick);
 
     // A route write for an endpoint in recovery leaves it not admitted
     route_blocked = 1'b0;
@@ -513,15 +625,15 @@ module recovery_seq
     issue_slot     = '0;
     issue_source   = '0;
 
-    // Priority: update, readmission after a drain, readmission at link-up, APB
-    if (|update_pick) begin
+    // Operation issued
+    if (update_go) begin
       for (int t = 0; t < NUM_SLOTS; t++) begin
         if (update_pick[t]) begin
           issue_endpoint = slot_endpoint[t];
           issue_slot     = 2'(t);
         end
       end
-    end else if (|admit_pick) begin
+    end else if (admit_go) begin
       issue_op    = TBL_ADMIT;
       issue_owner = OWNER_ADMIT;
       for (int t = 0; t < NUM_SLOTS; t++) begin
@@ -529,7 +641,7 @@ module recovery_seq
           issue_endpoint = admit_endpoint[t];
         end
       end
-    end else if (|readmit_pick) begin
+    end else if (readmit_go) begin
       issue_op    = TBL_ADMIT;
       issue_owner = OWNER_ADMIT;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -563,6 +675,8 @@ module recovery_seq
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       op_busy          <= 1'b0;
+      update_next      <= '0;
+      update_last      <= 1'b0;
       op_owner         <= OWNER_UPDATE;
       op_slot          <= '0;
       op_source        <= '0;
@@ -582,6 +696,7 @@ module recovery_seq
       event_readmitted <= op_complete && op_owner == OWNER_ADMIT;
 
       if (issue) begin
+        update_last      <= update_go;
         op_busy          <= 1'b1;
         op_owner         <= issue_owner;
         op_slot          <= issue_slot;
@@ -598,6 +713,10 @@ module recovery_seq
         if (op_complete) begin
           op_busy <= 1'b0;
         end
+      end
+
+      if (issue && update_go) begin
+        update_next <= issue_slot + 2'd1;
       end
 
       if (op_complete && op_owner == OWNER_ROUTE) begin
@@ -723,6 +842,9 @@ module recovery_seq
       assert ((sts_tbl_done & ~(op_target & ~op_seen & {NUM_PORTS{op_busy}})) == '0);
       assert (!(contain_write && apb_pending));
       assert ((service_restart & service_take) == '0);
+      assert ((ctl_drain_slots & (ctl_drain_slots - 1'b1)) == '0);
+      assert ((ctl_drain_slots & ~markers_out) == '0);
+      assert (!(issue && issue_op == TBL_CONTAIN && ctl_tbl_op == TBL_CONTAIN && ((|admit_valid) || (|readmit_ready))));
       for (int s = 0; s < NUM_PORTS; s++) begin
         assert (!ready_all || sts_sweep_busy[s] == mirror_busy[s % NUM_GROUPS]);
       end

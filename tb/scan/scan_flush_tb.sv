@@ -90,6 +90,7 @@ module scan_flush_tb;
     .ctl_sweep_start    (1'b0),
     .ctl_sweep_slot     (1'b0),
     .ctl_marker_place   ('0),
+    .ctl_drain_slots    ('0),
     .ctl_tx_enable      (1'b0),
     .sts_ready          (),
     .sts_link_up        (),

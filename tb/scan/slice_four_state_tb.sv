@@ -75,6 +75,7 @@ module slice_four_state_tb;
     .ctl_sweep_start    (1'b0),
     .ctl_sweep_slot     (1'b0),
     .ctl_marker_place   ('0),
+    .ctl_drain_slots    ('0),
     .ctl_tx_enable      (1'b0),
     .sts_ready          (sts_ready),
     .sts_link_up        (sts_link_up),
