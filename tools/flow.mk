@@ -33,7 +33,7 @@ SLICE_NETLIST := $(SLICE_DIR)/synth/hrs_slice.v
 SLICE_RESULTS := $(SLICE_DIR)/results/asap7/hrs_slice/base
 SLICE_REPORTS := $(SLICE_DIR)/reports/asap7/hrs_slice/base
 SLICE_RTL     := rtl/hrs_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/slice/*.sv)
-SLICE_SDC     := constraints/hrs_slice_flow.sdc constraints/hrs_slice_common.sdc
+SLICE_SDC     := constraints/hrs_slice_flow.sdc constraints/hrs_slice_common.sdc constraints/hrs_slice_boundary.sdc
 SLICE_CONFIG  := flow/hrs_slice/config.mk
 
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,7 +42,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_FLOORPLAN_HOOKS := $(addprefix flow/hrs_slice/,pins.tcl scan_swap.tcl macros.tcl \
     tapcell.tcl pdn.tcl write_floorplan_def.tcl)
-SLICE_PLACE_HOOKS := $(addprefix flow/hrs_slice/,place_repair.tcl write_place_def.tcl)
+SLICE_PLACE_HOOKS := $(addprefix flow/hrs_slice/,place_repair.tcl output_drivers.tcl write_place_def.tcl)
 
 # Sources of each stage
 SLICE_STAMPS          := $(SLICE_DIR)/stamps
@@ -86,7 +86,7 @@ SLICE_GPL_DEF     := $(SLICE_RESULTS)/3_3_place_gp.def
 SLICE_GPL_NETLIST := $(SLICE_RESULTS)/3_3_place_gp.v
 SLICE_GPL_CHECKS  := $(SLICE_REPORTS)/3_3_place_checks.rpt
 SLICE_GPL_TARGETS := $(SLICE_REPORTS)/3_3_floorplan_targets.rpt
-SLICE_CHECK_SDC   := constraints/hrs_slice_func.sdc constraints/hrs_slice_common.sdc
+SLICE_CHECK_SDC   := constraints/hrs_slice_func.sdc constraints/hrs_slice_common.sdc constraints/hrs_slice_boundary.sdc
 
 EXPORT_STAMP        := $(call content_stamp,$(SLICE_STAMPS)/export,scripts/export_stage.tcl)
 SLICE_CHECKS_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/place_checks,flow/common/place_checks.tcl $(SLICE_CHECK_SDC))
@@ -150,19 +150,24 @@ SLICE_FINAL := $(SLICE_DIR)/final
 
 SLICE_SCAN_STAMP  := $(call content_stamp,$(SLICE_STAMPS)/scan,flow/hrs_slice/scan_stitch.tcl)
 SLICE_SEN_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/scan_enable,flow/hrs_slice/scan_enable_tree.tcl)
-SLICE_CTS_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/cts,$(SLICE_CONFIG) \
+SLICE_CTS_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/cts,$(SLICE_CONFIG) tools/hooks/output_reference.tcl \
     $(addprefix flow/hrs_slice/,cts_prepare.tcl cts_repair.tcl))
-SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_STAMPS)/route,$(SLICE_CONFIG))
+SLICE_ROUTE_STAMP := $(call content_stamp,$(SLICE_STAMPS)/route,$(SLICE_CONFIG) flow/hrs_slice/grt_constraints.tcl)
 SLICE_DRT_STAMP   := $(call content_stamp,$(SLICE_STAMPS)/detail_route,tools/hooks/route_repair.tcl \
-    flow/hrs_slice/scan_out_flavor.tcl)
+    flow/hrs_slice/output_flavor.tcl)
 SLICE_FINAL_STAMP := $(call content_stamp,$(SLICE_STAMPS)/final,$(SLICE_CONFIG))
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_SCAN_STAMP)
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_SEN_STAMP)
 
-SLICE_TREE_SDC_STUB = printf 'set ::clock_tree_built 1\nsource %s\n' $(CURDIR)/constraints/hrs_slice_flow.sdc >
+# laypnr reads an output delay's reference pin otherwise than sign-off, so
+# output_reference.tcl is sourced ahead of the SDC in these stages. The
+# repair after the tree reads tree.sdc.
+SLICE_TREE_SDC_STUB = printf 'set ::clock_tree_built 1\nsource %s\nsource %s\n' \
+    $(CURDIR)/tools/hooks/output_reference.tcl $(CURDIR)/constraints/hrs_slice_flow.sdc >
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_STAMP)
+	$(SLICE_TREE_SDC_STUB) $(SLICE_DIR)/tree.sdc
 	$(SLICE_FLOW) do-cts
 	$(SLICE_TREE_SDC_STUB) $(@D)/4_cts.sdc
 

@@ -3,7 +3,13 @@
 # ============================================================================
 # The estimates before routing read port hold and short scan hops a few ps
 # apart from extraction, in both directions, so the last repair works on
-# extracted parasitics and routes what it changes.
+# extracted parasitics and routes what it changes. The output delays take
+# the tree's arrivals as the constraints are read (output_reference.tcl), so
+# they are read again on the extracted wires first.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_sdc $::env(TREE_SDC_FILE)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
