@@ -167,7 +167,7 @@ hrs_slice-handoff: hrs_slice-final
 	    cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/hrs_slice/hrs_slice_$$corner.spef; \
 	done
 	cp constraints/hrs_slice_func.sdc constraints/hrs_slice_shift.sdc constraints/hrs_slice_common.sdc \
-	    $(HANDOFF_DIR)/hrs_slice/
+	    constraints/hrs_slice_boundary.sdc $(HANDOFF_DIR)/hrs_slice/
 
 hrs_top-handoff: hrs_top-final $(TOP_VIEW_DIR)/routed.done
 	rm -rf $(HANDOFF_DIR)/hrs_top
@@ -188,6 +188,20 @@ handoff-integration: $(HANDOFF_BUDGETS) $(SLICE_VIEWS)/routed.done $(TOP_RESULTS
 	    --top-spef $(TOP_RESULTS)/6_final.spef --run "$(TOP_LAYOUT_RUN) (slice $(SLICE_LAYOUT_RUN))" \
 	    > $(HANDOFF_DIR)/integration/slice_budgets.rst
 	python3 scripts/slice_pin_order.py $(SLICE_VIEWS)/hrs_slice.lef > $(HANDOFF_DIR)/integration/slice_pin_order.csv
+
+# ----------------------------------------------------------------------------
+# Slice boundary model
+# ----------------------------------------------------------------------------
+# Each slice output's heaviest and lightest load in the routed top, with
+# margins, for the slice's own constraints. The file is committed, so it
+# changes only when this target is run on a routed top.
+BOUNDARY_RUN ?= top $(TOP_LAYOUT_RUN) (slice $(SLICE_LAYOUT_RUN))
+
+.PHONY: boundary-model
+boundary-model: boundary-loads
+	python3 scripts/boundary_model.py $(FLAT_DIR)/boundary_loads.csv --rtl rtl/slice/hrs_slice.sv \
+	    --run "$(BOUNDARY_RUN)" > $(FLAT_DIR)/hrs_slice_boundary.sdc
+	mv $(FLAT_DIR)/hrs_slice_boundary.sdc constraints/hrs_slice_boundary.sdc
 
 # ----------------------------------------------------------------------------
 # Physical figures

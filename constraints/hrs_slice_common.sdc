@@ -7,11 +7,13 @@
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------
+# Each output carries its own heaviest and lightest load of the routed top.
+# Inputs keep a driving cell, since sign-off takes an input's slew only at a
+# pad, and flat timing carries the top's own slew at every slice pin.
 set port_driver BUFx4_ASAP7_75t_R
-set port_load   5.0
 
-set_load $port_load [all_outputs]
 set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+source [file join [file dirname [info script]] hrs_slice_boundary.sdc]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -814,7 +814,10 @@ slice as laid out is 175.131 x 109.862 um, with a core of 174.042 x
 108.540 um. The synthesized netlist fills 54.1% of that core, the scan
 flops take it to 56.0% and the routed slice, with the clock tree, hold
 buffers and port buffers, to 59.3%. This outline is the one that the RTL
-freeze of the README fixes, and it can join the limits. The placed slice
+freeze of the README fixes, and it can join the limits. The flow takes it as
+laid out (``DIE_AREA`` and ``CORE_AREA`` in ``flow/hrs_slice/config.mk``)
+rather than from the utilization, so that a later netlist keeps the outline,
+the macro places and the pins. The placed slice
 of R04 held 23,867 instances at 57.7% placed utilization.
 
 In the slice's own frame the spine edge is the south edge. Banks 0 and 1 are
@@ -1115,37 +1118,63 @@ the request register and the stage-1 register, each cycle crosses the spine
 once, and the placed top meets setup (section 14.5).
 
 An output's delay depends on the load that it drives, and the load of one
-port differs between the eight placements. The heaviest and lightest load
-of each output group in the routed top are given below, with the top's
-wire on the pin's net and the input pins on that net.
-``scripts/boundary_loads.py`` (``make boundary-loads``) takes them from the
-top's netlist and SPEF. The slice layout that is signed off (R12) was
-closed at 5 fF on every output and a ``BUFx4`` driver, which lies below the
-heaviest load of every functional group and above the lightest, so its own
-sign-off does not bound its outputs in every placement. The budgets are
-therefore judged in context, in each of the eight placements, by flat
-timing of both levels. A re-close of the slice at the loads of the last
-column (heaviest for the 150 ps budget, lightest for the 30 ps floor), run
-R32, met the budgets in context bar three early outputs at 29.8 ps, but its
-own sign-off missed output setup by 7.4 ps and output hold by 14.1 ps, and
-it was not taken.
+port differs between the eight placements. The slice is closed at each
+output's own heaviest load in the routed top plus 25%, for setup at SS, and
+at its own lightest load less 20%, for hold at FF.
+``scripts/boundary_loads.py`` (``make boundary-loads``) takes the loads from
+the top's netlist and SPEF, with the top's wire on the pin's net and the
+input pins on that net, and ``make boundary-model`` writes them into
+``constraints/hrs_slice_boundary.sdc``, which the common constraints read.
+A port that the loads do not list takes the worst load of its family (the
+ports that share its name up to the first underscore), and a port of no
+listed family stops the step. The margins cover a top that is routed again
+around a new slice, since from R26 to R37 the heaviest load of an output
+group moved by up to 25% (``alloc_tx_credit``, 14.10 to 17.69 fF). The
+loads of R37 and the range of the model are given below for each group.
 
-===================================================  =============  ===================================  =============  ==========
+===================================================  =============  ===================================  =============  ============
 Output group                                         Heaviest (fF)  Port                                 Lightest (fF)  Model (fF)
-===================================================  =============  ===================================  =============  ==========
-``sts_*``                                            13.91          ``u_slice_7/sts_marker_pending[3]``  1.37           14.0 / 1.3
-``mac_tx_*``, ``mac_core_ready``, ``mac_rx_credit``  17.31          ``u_slice_4/mac_tx_sideband[14]``    0.53           17.5 / 0.5
-``alloc_*``                                          14.10          ``u_slice_6/alloc_tx_credit[0]``     0.72           14.5 / 0.7
-``xbar_tx_*``                                        18.70          ``u_slice_0/xbar_tx_data[48]``       0.74           19.0 / 0.7
-``scan_out``                                         1.44           ``u_slice_1/scan_out[23]``           0.76           5.0 / 0.7
-===================================================  =============  ===================================  =============  ==========
+===================================================  =============  ===================================  =============  ============
+``sts_*``                                            15.67          ``u_slice_4/sts_marker_pending[0]``  0.75           0.59 - 19.59
+``mac_tx_*``, ``mac_core_ready``, ``mac_rx_credit``  17.60          ``u_slice_2/mac_core_ready``         0.83           0.66 - 22.01
+``alloc_*``                                          17.69          ``u_slice_6/alloc_tx_credit[0]``     0.73           0.58 - 22.11
+``xbar_tx_*``                                        18.19          ``u_slice_0/xbar_tx_data[175]``      0.74           0.59 - 22.74
+``scan_out``                                         1.44           ``u_slice_0/scan_out[53]``           0.77           0.61 - 1.81
+===================================================  =============  ===================================  =============  ============
+
+Every functional output is driven by an SLVT ``BUFx12f``, and the MAC
+transmit data and sideband by an SLVT ``BUFx24``
+(``flow/hrs_slice/output_drivers.tcl``). At 20 fF a ``BUFx12f`` takes about
+22 ps at SS, against 43 ps for a ``BUFx3``, and on 1 fF at FF it is no
+faster, so the late and early figures of one output lie close enough for
+the hold delay that its lightest load needs to fit within the setup budget
+at its heaviest. The MAC transmit registers sit behind the transmit clock
+gate, which clocks them 3 to 7 ps before the mean at FF, and their
+``BUFx24`` adds about 5 ps at FF for 5 ps at SS. After the routed repair,
+the buffers and inverters between an output and its register are swapped
+for twins of another threshold voltage where that helps
+(``flow/hrs_slice/output_flavor.tcl``): slower ones on an output short of
+hold at FF, while its setup at SS allows, and a faster one for a
+``scan_out`` hold cell that has hold to spare.
+
+A re-close at the loads of each group's extremes, R32, missed its own
+sign-off by 7.4 ps of output setup and 14.1 ps of output hold. The runs of
+the present model found two causes that apply to it. The layout tool read
+an output delay's reference pin otherwise than sign-off, each output
+22.6 ps later at SS and 12.9 ps earlier at FF (``tools/README.rst``), so its
+repair aimed at a narrower window than sign-off judges. And with the
+``BUFx2`` to ``BUFx6f`` port buffers that the flow then chose (R12), the
+late and early figures of one output lay too far apart for the smallest
+step of a hold cell, which costs about 2.4 ps at SS for each ps at FF.
 
 Inputs keep ``BUFx4`` as their driving cell. In the top they are driven by
 ``BUFx2`` to ``BUFx6`` cells and ``INVx1`` through up to 28 fF, and their
-slew at the pin reaches 138 ps at SS (``xbar_rx_data``). A driving cell
-that gives that slew would also count its own delay, about 100 ps for
-``BUFx2`` at 28 fF, against the slice's input budget, while that delay is
-the top's. The input figures of flat timing carry the real slew.
+slew at the pin reaches 138 ps at SS (``xbar_rx_data``, R26; 99 ps in R37).
+Sign-off takes an input's slew (``set_input_transition``) in place of a
+driving cell only at a pad, and a driving cell that gives that slew would
+also count its own delay, about 100 ps for ``BUFx2`` at 28 fF, against the
+slice's input budget, while that delay is the top's. The input figures of
+flat timing carry the real slew.
 
 Flat timing (``make flat-timing``) judges each port in each placement.
 Output figures are taken at the driving cell, so that the top's load is

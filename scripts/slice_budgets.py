@@ -11,6 +11,7 @@
 import argparse
 import collections
 import csv
+import os
 import re
 import sys
 
@@ -60,16 +61,20 @@ def read_budgets(flat_dir):
 
 
 def read_environment(path):
-    """Driver and load at which the slice is timed alone."""
+    """Input driver at which the slice is timed alone, and the range of its
+    output loads, lightest and heaviest, from the boundary model that the
+    common constraints source."""
+    model = os.path.join(os.path.dirname(path), "hrs_slice_boundary.sdc")
     try:
         text = open(path).read()
+        loads = [(float(heavy), float(light)) for heavy, light in
+                 re.findall(r"^\s+\{\S+\}\s+([\d.]+)\s+([\d.]+)\s*$", open(model).read(), re.M)]
     except OSError as error:
-        raise Unreadable(f"cannot read {path}: {error.strerror}")
+        raise Unreadable(f"cannot read {error.filename}: {error.strerror}")
     driver = re.search(r"^set port_driver\s+(\S+)", text, re.M)
-    load = re.search(r"^set port_load\s+([\d.]+)", text, re.M)
-    if not driver or not load:
-        raise Unreadable(f"{path}: no port_driver or port_load")
-    return driver.group(1), float(load.group(1))
+    if not driver or not loads:
+        raise Unreadable(f"{path}: no port_driver, or no output loads in {model}")
+    return driver.group(1), min(light for _, light in loads), max(heavy for heavy, _ in loads)
 
 
 def read_context(path):
@@ -214,7 +219,7 @@ def main():
         missing = [name for name in ("output", "early", "input", "scan_input") if name not in budgets]
         if missing:
             raise Unreadable(f"{arguments.flat_dir}: no figures of {', '.join(missing)}")
-        driver, load = read_environment(arguments.common_sdc)
+        driver, lightest, heaviest = read_environment(arguments.common_sdc)
         loads, drivers = read_context(arguments.top_spef)
     except Unreadable as error:
         print(f"SLICE BUDGETS ERROR: {error}", file=sys.stderr)
@@ -226,7 +231,8 @@ def main():
              "parasitics. Each figure is the worst bit of the group in that placement, in ps,",
              "without the top's clock variation up to the slice pin (half its tap's",
              "early-to-late spread), as the budgets count.",
-             f"Alone, the slice is timed with {load:g} fF on every output and {driver} driving",
+             "Alone, the slice is timed with each output's own heaviest and lightest load of",
+             f"the routed top, with margins ({lightest:g} to {heaviest:g} fF), and {driver} driving",
              "every input. The context columns give the top's wire capacitance on each",
              "output (fF, pin capacitance not included) and the top's commonest driving",
              "cells of each input. Miss counts the bits over the budget in all eight",

@@ -25,14 +25,24 @@ sdc  = ["constraints/hrs_slice_shift.sdc"]
 # Port budgets (the slice's own, met in all eight placements)
 # ----------------------------------------------------------------------------
 # func: 140 ps from an input pin to capture, 150 ps from the mean clock
-# arrival to an output pin, and no output change earlier than 30 ps
+# arrival to an output pin, and no output change earlier than 30 ps. Each
+# output carries its own heaviest load in the routed top with a margin
+# (constraints/hrs_slice_boundary.sdc), so load_ff is a floor under the
+# lightest of those, 2.06 fF on a functional output and 1.36 fF on scan_out,
+# which shift mode holds to the lower one.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [-0.030, 0.7389]
+load_ff   = 1
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.030, 0.7489]
 output_ns = [-0.030, 0.7389]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 2
 
 # shift: half the 10 ns cycle on each side of a port, and 1 ns for a scan
 # port, whose chain crosses to the next segment in the half cycle after the
@@ -43,7 +53,7 @@ modes     = ["shift"]
 input_ns  = [0.030, 5.0]
 output_ns = [-0.030, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
+load_ff   = 1
 
 [[timing.port]]
 name      = "scan_in*"
@@ -55,7 +65,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [-0.030, 9.0]
-load_ff   = 5
+load_ff   = 1
 
 # ----------------------------------------------------------------------------
 # Memories

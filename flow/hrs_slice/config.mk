@@ -38,11 +38,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline at 1.6:1 with the long edge on the spine, from the synthesized area
-# of cells and macros at 54% utilization.
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 0.54
+# Outline at 1.6:1 with the long edge on the spine, sized at RTL freeze from
+# the synthesized area of cells and macros at 54% utilization and snapped to
+# the rows. It is given here as laid out, so that another netlist keeps the
+# outline, the macro places and the pin order that the top is built on.
+export DIE_AREA  = 0 0 175.131 109.862
+export CORE_AREA = 0.54 0.54 174.582 109.080
 
 export FOOTPRINT_TCL       = $(HRS_ROOT)/flow/hrs_slice/pins.tcl
 export POST_FLOORPLAN_TCL  = $(HRS_ROOT)/flow/hrs_slice/scan_swap.tcl
@@ -85,13 +86,14 @@ export CTS_ARGS               = -max_skew 30 -max_sink_slew 50 -buf_list {$(CTS_
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HRS_ROOT)/flow/hrs_slice/cts_prepare.tcl
 export POST_CTS_TCL           = $(HRS_ROOT)/flow/hrs_slice/cts_repair.tcl
-export TREE_SDC_FILE          = $(HRS_ROOT)/constraints/hrs_slice_flow.sdc
+export TREE_SDC_FILE          = $(WORK_HOME)/tree.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(HRS_ROOT)/flow/hrs_slice/grt_constraints.tcl
 export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/route_repair.tcl
-export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/scan_out_flavor.tcl
+export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/output_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3

@@ -9,8 +9,10 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 # The SDC measures the port delays from the mean register clock arrival
-# once the tree is built, so it is read again now.
+# once the tree is built, so it is read again now, with the tree's wires
+# estimated on both sides of it.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 
@@ -22,11 +24,13 @@ estimate_parasitics -placement
 # the mean register. That covers half of the 50 ps hold of its inputs and
 # leaves the SRAM-to-SRAM pointer chase unchanged. The buffer stands beside
 # the branch's driver and keeps the long wire to the SRAM off the branch.
-set sram_lead      25.0
-set buffer_delay   20.0
-set buffer_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set mean_arrival   [mean_clock_arrival clk slow]
-set latest_branch  [expr {$mean_arrival - $sram_lead - $buffer_delay}]
+set sram_lead        25.0
+set buffer_delay     20.0
+set buffer_master    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set branch_window    40.0
+set repeat_distance  40.0
+set mean_arrival     [mean_clock_arrival clk slow]
+set latest_branch    [expr {$mean_arrival - $sram_lead - $buffer_delay}]
 
 proc clock_buffer {inst} {
     regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]
@@ -59,14 +63,19 @@ while {[llength $pending]} {
     }
     lappend pending {*}$children
 }
+# A branch much earlier than that, such as the root net, would clock the
+# SRAM far ahead of its input registers and cost hundreds of hold buffers,
+# so the branches are taken from a window below the latest.
+set earliest_branch [expr {$latest_branch - $branch_window}]
 set early_branches {}
 foreach branch $branches {
-    if {[lindex $branch 1] <= $latest_branch} {
+    set arrival [lindex $branch 1]
+    if {$arrival <= $latest_branch && $arrival >= $earliest_branch} {
         lappend early_branches $branch
     }
 }
 if {![llength $early_branches]} {
-    error "cts_repair.tcl: no branch of the clock tree arrives by $latest_branch ps"
+    error "cts_repair.tcl: no branch of the clock tree arrives between $earliest_branch and $latest_branch ps"
 }
 
 set sram_pins {}
@@ -96,11 +105,28 @@ dict for {inst_name pin_names} $sram_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $net
+
+    # An SRAM clock pin takes 25 fF. At the end of a wire of 100 um or more
+    # that made the SRAM see the clock up to 100 ps late, which cost thousands
+    # of hold buffers at its inputs, so a far SRAM gets a second buffer
+    # beside its clock pin.
+    set repeated [expr {$best_distance > $repeat_distance * $dbu}]
+    if {$repeated} {
+        set repeater [odb::dbInst_create $block $buffer_master ${name}_pin]
+        $repeater setLocation $pin_x $pin_y
+        $repeater setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block ${name}_pin_net]
+        $pin_net setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $pin_net
+        set net $pin_net
+    }
     foreach pin_name $pin_names {
         [$sram findITerm $pin_name] connect $net
     }
-    utl::info FLW 907 [format "%s clock from %s (%.1f ps, mean %.1f ps), %.1f um away" $inst_name \
-        [$nearest getName] $best_arrival $mean_arrival [expr {double($best_distance) / $dbu}]]
+    utl::info FLW 907 [format "%s clock from %s (%.1f ps, mean %.1f ps), %.1f um away%s" $inst_name \
+        [$nearest getName] $best_arrival $mean_arrival [expr {double($best_distance) / $dbu}] \
+        [expr {$repeated ? ", second buffer at the pin" : ""}]]
 }
 global_connect
 estimate_parasitics -placement

@@ -4,7 +4,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# Each corner takes the extracted parasitics of its own RC corner.
+# Each corner takes the extracted parasitics of its own RC corner. The
+# output delays take the tree's arrivals as the constraints are read, so
+# they are read again on the extracted wires.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+read_sdc $::env(RESULTS_DIR)/6_final.sdc
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

@@ -1,0 +1,138 @@
+# ============================================================================
+# output_flavor.tcl : threshold voltage of the cells ahead of each output
+# ============================================================================
+# The routed repair leaves a few outputs just short of hold at FF, where the
+# next hold cell would cost more setup at SS than the output has, and puts
+# more delay than the pin needs in front of some scan_out pins, which costs
+# setup at SS. Swapping a cell for its twin of another threshold voltage
+# moves its delay by a few ps and no wire, so the buffers and inverters
+# between each output and its register or latch are trimmed here, on exact
+# extraction. An output short of hold gets slower twins, from the pin back,
+# while its setup stays above the routed hold margin. A scan_out hold cell
+# gets its faster twin where the pin's hold stays above that margin.
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set margin $::env(ROUTED_HOLD_MARGIN)
+
+extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
+
+# Twins in order of speed. The flow sources this file inside a procedure,
+# so what the procedures below share stands in the global namespace.
+set ::output_flavors {SL L R}
+
+proc twin {master step} {
+    set flavors $::output_flavors
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavor]} {
+        return NULL
+    }
+    set at [expr {[lsearch -exact $flavors $flavor] + $step}]
+    if {$at < 0 || $at >= [llength $flavors]} {
+        return NULL
+    }
+    [ord::get_db] findMaster $stem[lindex $flavors $at]
+}
+
+# Buffers and inverters from the pin back to the first cell that is
+# neither, each driving the next stage alone, and a scan_out's lock-up latch.
+proc stages {bterm} {
+    set found {}
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || $sinks + [llength [$net getBTerms]] != 1} {
+            break
+        }
+        if {[string match DLL* [[$driver getMaster] getName]]} {
+            lappend found $driver
+            break
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend found $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $found
+}
+
+# The output drivers are dont_touch against sizing, which a twin keeps.
+proc swap {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+
+proc hold_slack {port} {
+    get_property [get_ports $port] slack_min
+}
+
+# Setup at the pin, and at the latch's data pin, whose setup a slower latch
+# raises.
+proc setup_slack {port inst} {
+    set slack [get_property [get_ports $port] slack_max]
+    set data [get_pins -quiet [$inst getName]/D]
+    if {[llength $data]} {
+        set slack [expr {min($slack, [get_property $data slack_max], [get_property $data slack_min])}]
+    }
+    return $slack
+}
+
+set slower 0
+set faster 0
+set short {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+
+    # Outputs short of hold
+    if {[hold_slack $port] < $margin} {
+        foreach inst [stages $bterm] {
+            while {[hold_slack $port] < $margin} {
+                set master [$inst getMaster]
+                set slow [twin $master 1]
+                if {$slow eq "NULL"} break
+                swap $inst $slow
+                if {[setup_slack $port $inst] < $margin} {
+                    swap $inst $master
+                    break
+                }
+                incr slower
+            }
+        }
+        if {[hold_slack $port] < $margin} {
+            lappend short $port
+        }
+        continue
+    }
+
+    # scan_out hold cells with hold to spare
+    if {![string match scan_out* $port]} continue
+    foreach inst [stages $bterm] {
+        if {![string match hold* [$inst getName]]} continue
+        set master [$inst getMaster]
+        set fast [twin $master -1]
+        if {$fast eq "NULL"} continue
+        swap $inst $fast
+        if {[hold_slack $port] < $margin} {
+            swap $inst $master
+        } else {
+            incr faster
+        }
+    }
+}
+utl::info FLW 910 "Output stages: $slower swaps to a slower twin, $faster scan_out hold cells to a faster one, [llength $short] outputs still short of hold [lrange $short 0 3]"
+
+foreach corner $::env(CORNERS) {
+    utl::info FLW 911 [format "After the output twins, %s: setup wns %.1f, hold wns %.1f" $corner \
+        [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
