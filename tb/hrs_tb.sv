@@ -416,12 +416,23 @@ module hrs_tb;
   longint watch_after      [NUM_ENDPOINTS];
   longint watch_first_sent [NUM_ENDPOINTS];
 
-  initial
+  // Last flit of an endpoint still stamped with a given epoch, by its send
+  // cycle, and the last delivery at each port
+  int     watch_old_epoch  [NUM_ENDPOINTS];
+  longint watch_last_old   [NUM_ENDPOINTS];
+  longint tx_seen          [NUM_PORTS];
+
+  initial begin
     for (int e = 0; e < NUM_ENDPOINTS; e++) begin
       watch_epoch[e]      = -1;
       watch_after[e]      = 0;
       watch_first_sent[e] = -1;
+      watch_old_epoch[e]  = -1;
+      watch_last_old[e]   = -1;
     end
+    for (int p = 0; p < NUM_PORTS; p++)
+      tx_seen[p] = -1;
+  end
 
   always @(posedge clk) begin
     bit [NUM_PORTS-1:0] idle;
@@ -450,6 +461,10 @@ module hrs_tb;
               sent >= watch_after[endpoint] &&
               (watch_first_sent[endpoint] < 0 || sent < watch_first_sent[endpoint]))
             watch_first_sent[endpoint] = sent;
+          if (int'(mac_tx_sideband[p*SIDEBAND_W + SB_EPOCH_LO +: EPOCH_W]) == watch_old_epoch[endpoint] &&
+              sent > watch_last_old[endpoint])
+            watch_last_old[endpoint] = sent;
+          tx_seen[p] = cycle;
         end
         idle[p] = !mac_tx_valid[p];
       end
@@ -1243,6 +1258,7 @@ module hrs_tb;
     // endpoint and then detached during the wait
     waiting_port_fault(5, endpoint_of(5, 1), 1, 3, 2);
     waiting_port_fault(6, 0, 0, 3, 2);
+    update_behind_flapping();
 
     check_credits();
     check_counters(0);
@@ -1664,6 +1680,7 @@ module hrs_tb;
     stale_tails(3, 7);
     epoch_wrap(0, 5, 6);
     readmit_behind_updates();
+    update_among_admissions();
     check_credits();
     check_counters(0);
   endtask

@@ -715,3 +715,255 @@
     foreach (ports[i])
       attach(ports[i], 0, 0);
   endtask
+
+  // --------------------------------------------------------------------------
+  // Table updates timed by probes
+  // --------------------------------------------------------------------------
+  // Probes of an admitted endpoint are stamped with its present epoch until
+  // its update takes effect, and are dropped at ingress after it, so the
+  // last probe delivered with that epoch dates the update.
+  localparam int TABLE_OP = 22;
+
+  task automatic watch_update(input int endpoint);
+    watch_old_epoch[endpoint] = model.epoch[endpoint];
+    watch_last_old[endpoint]  = -1;
+  endtask
+
+  function automatic int update_seen(int endpoint, longint request, string what);
+    if (watch_last_old[endpoint] < 0) begin
+      fail($sformatf("%s: no probe of endpoint %0d delivered with epoch %0d", what, endpoint,
+                     watch_old_epoch[endpoint]));
+      return 0;
+    end
+    return int'(watch_last_old[endpoint] - request);
+  endfunction
+
+  // A fault raised for two cycles in every FLAP_PERIOD, starting at once
+  localparam int FLAP_PERIOD = 4;
+
+  bit flapping = 0;
+
+  task automatic flap_link(input int port, input int length);
+    flapping = 1;
+    for (int t = 0; t < length; t++) begin
+      if (t % FLAP_PERIOD == 0) begin
+        mac_link_fault[port] <= 1;
+        model.link_fault(port, cycle);
+      end else if (t % FLAP_PERIOD == 2) begin
+        mac_link_fault[port] <= 0;
+        model.link_up(port, cycle);
+      end
+      @(posedge clk);
+    end
+    flapping = 0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Update behind a slot restarted by a flapping link
+  // --------------------------------------------------------------------------
+  // The endpoint of port 0 holds slot 0, and its link rises and falls every
+  // FLAP_PERIOD cycles, so slot 0 asks for a new update during each of its
+  // own. Slots 1 and 2 are held in their drain by a stopped output, and an
+  // endpoint of a healthy port is then contained into slot 3. Updates go
+  // round robin from the slot after the last one served and no admission
+  // waits, so its update is issued after at most the operation in progress
+  // and one update of slot 0, two operations or 44 cycles at full load.
+  // Its update is timed from its CONTAIN write, once with the arbiter idle
+  // and once while the link flaps, and may come at most that bound later.
+  localparam int FLAP_CYCLES  = 1000;
+  localparam int FLAP_LEAD    = 100;
+  localparam int FLAP_BOUND   = 2 * TABLE_OP;
+
+  task automatic update_behind_flapping();
+    int group[$];
+    int flapped;
+    int victim;
+    int held_out;
+    int slot;
+    int figure [2];
+    flapped  = endpoint_of(0, 0);
+    victim   = endpoint_of(5, 1);
+    held_out = 3;
+    attach(0, flapped);
+
+    // Traffic between two healthy ports, probes of the victim
+    set_mode(4, GEN_FIXED, 7, 0);
+    set_mode(7, GEN_FIXED, 4, 0);
+    gen_endpoints[4]  = '{endpoint_of(7, 0)};
+    gen_endpoints[7]  = '{endpoint_of(4, 0)};
+    probe_endpoint[6] = victim;
+    probe_interval[6] = PROBE_INTERVAL;
+    probe_next[6]     = cycle;
+    repeat (200) @(posedge clk);
+
+    // Victim alone
+    watch(victim, model.epoch_after(victim));
+    watch_update(victim);
+    contain(victim);
+    repeat (300) @(posedge clk);
+    figure[0] = update_seen(victim, contain_cycle[victim], "D23");
+    wait_readmitted(victim, 3000);
+
+    // Slot 0 by a link fault, slots 1 and 2 over APB, all held by one
+    // stopped output
+    drain_interval[held_out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS + HELD_CELLS; i++)
+      send_one(2, endpoint_of(held_out, 0), 0);
+    repeat (200) @(posedge clk);
+    mac_link_fault[0] <= 1;
+    model.link_fault(0, cycle);
+    contain_cycle[flapped] = cycle;
+    repeat (20) @(posedge clk);
+    mac_link_fault[0] <= 0;
+    model.link_up(0, cycle);
+    group = '{flapped, endpoint_of(1, 1), endpoint_of(2, 1)};
+    contain(group[1]);
+    contain(group[2]);
+    repeat (800) @(posedge clk);
+    expect_in_slots(group, $sformatf("its markers wait behind stopped output %0d", held_out));
+    find_slot(flapped, 200, slot);
+    if (slot != 0)
+      note($sformatf("D23: flapping endpoint %0d took slot %0d", flapped, slot));
+
+    // Victim while the link flaps. Its probes may carry the old epoch for
+    // as long as the flapping lasts, so its window is widened for the
+    // model and the bound is checked here.
+    fork
+      flap_link(0, FLAP_CYCLES);
+    join_none
+    repeat (FLAP_LEAD) @(posedge clk);
+    watch(victim, model.epoch_after(victim));
+    watch_update(victim);
+    contain(victim, 2 * FLAP_CYCLES);
+    while (flapping)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    figure[1] = update_seen(victim, contain_cycle[victim], "D23");
+    find_slot(victim, 200, slot);
+    if (slot != 3)
+      note($sformatf("D23: victim endpoint %0d took slot %0d", victim, slot));
+    note($sformatf("D23: update of endpoint %0d seen %0d cycles after its CONTAIN with the arbiter idle, %0d with slot 0 restarted every %0d cycles",
+                   victim, figure[0], figure[1], FLAP_PERIOD));
+    if (figure[1] > figure[0] + FLAP_BOUND + PROBE_INTERVAL)
+      fail($sformatf("D23: update of slot 3 waited %0d cycles behind the updates of a flapping slot 0, limit %0d",
+                     figure[1] - figure[0], FLAP_BOUND + PROBE_INTERVAL));
+
+    // Release
+    probe_interval[6] = 0;
+    take_epoch(flapped);
+    drain_interval[held_out] = 1;
+    group.push_back(victim);
+    foreach (group[i])
+      wait_readmitted(group[i], 3000);
+    check_entry(flapped, 5, 1);
+    check_entry(victim, 2, 1);
+    drain();
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Update while port readmissions wait
+  // --------------------------------------------------------------------------
+  // Six ports hold readmissions that wait for their links, and the links
+  // come up together, so six admissions wait at the table arbiter. Seven
+  // ports send at 90% of the line rate, which keeps receive credits out at
+  // the MACs and so makes every table operation wait for ingress to empty,
+  // and output 1 takes only the probes. Once every output delivers again, a
+  // link fault on port 0 contains a first endpoint, and F2_GAP cycles later
+  // a second endpoint, on output 1, is contained over APB. When the second update is asked for,
+  // at most one other update (the first) can be ahead of it. Updates and
+  // admissions alternate, so it is issued after at most the operation in
+  // progress, that update and one admission, three operations or 66 cycles
+  // at full load. Its update is timed from its CONTAIN write, once with the
+  // arbiter idle and once in this case, and may come at most that bound
+  // later.
+  localparam int F2_GAP    = 15;
+  localparam int F2_BOUND  = 3 * TABLE_OP;
+
+  function automatic bit outputs_since(longint start);
+    for (int p = 2; p < NUM_PORTS; p++)
+      if (tx_seen[p] <= start)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic update_among_admissions();
+    bit [31:0] value;
+    int        second;
+    int        group[$];
+    int        figure [2];
+    longint    link_up;
+    longint    deadline;
+    second = endpoint_of(1, 2);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p != 1) begin
+        attach(p, endpoint_of(p, 1));
+        group.push_back(endpoint_of(p, 1));
+      end
+      set_mode(p, p == 7 ? GEN_IDLE : GEN_FIXED, (p + 2) % NUM_PORTS, 0, 90);
+      gen_endpoints[p] = '{endpoint_of((p + 2) % NUM_PORTS, 0)};
+    end
+    group.push_back(second);
+    probe_endpoint[5] = second;
+    probe_interval[5] = PROBE_INTERVAL;
+    probe_next[5]     = cycle;
+    repeat (300) @(posedge clk);
+
+    // Second endpoint alone
+    watch_update(second);
+    contain(second);
+    repeat (300) @(posedge clk);
+    figure[0] = update_seen(second, contain_cycle[second], "D24");
+    wait_readmitted(second, 3000);
+
+    // Six readmissions waiting for their links
+    for (int p = 2; p < NUM_PORTS; p++) begin
+      mac_link_fault[p] <= 1;
+      model.link_fault(p, cycle);
+      contain_cycle[endpoint_of(p, 1)] = cycle;
+    end
+    deadline = cycle + 5000;
+    do begin
+      repeat (100) @(posedge clk);
+      read_reg(REG_STATUS, value);
+    end while (value[23:18] != 6'h3f && cycle < deadline);
+    if (value[23:18] != 6'h3f)
+      fail($sformatf("D24: readmit pending %b for ports 2 to 7 with their links down", value[23:16]));
+
+    // Links up together, then the two containments
+    link_up = cycle;
+    for (int p = 2; p < NUM_PORTS; p++) begin
+      mac_link_fault[p] <= 0;
+      model.link_up(p, cycle);
+    end
+    deadline = cycle + 400;
+    do
+      @(posedge clk);
+    while (!outputs_since(link_up) && cycle < deadline);
+    if (!outputs_since(link_up))
+      fail("D24: an output gave no flit within 400 cycles of its link-up");
+    mac_link_fault[0] <= 1;
+    model.link_fault(0, cycle);
+    contain_cycle[endpoint_of(0, 1)] = cycle;
+    repeat (2) @(posedge clk);
+    mac_link_fault[0] <= 0;
+    model.link_up(0, cycle);
+    repeat (F2_GAP - 2) @(posedge clk);
+    watch_update(second);
+    contain(second);
+    repeat (500) @(posedge clk);
+    figure[1] = update_seen(second, contain_cycle[second], "D24");
+    note($sformatf("D24: update of endpoint %0d seen %0d cycles after its CONTAIN with the arbiter idle, %0d among six admissions and one update",
+                   second, figure[0], figure[1]));
+    if (figure[1] > figure[0] + F2_BOUND + PROBE_INTERVAL)
+      fail($sformatf("D24: update waited %0d cycles among six waiting admissions, limit %0d",
+                     figure[1] - figure[0], F2_BOUND + PROBE_INTERVAL));
+
+    probe_interval[5] = 0;
+    foreach (group[i])
+      wait_readmitted(group[i], 3000);
+    drain();
+    for (int p = 0; p < NUM_PORTS; p++)
+      attach(p, 0, 0);
+  endtask
