@@ -97,3 +97,4 @@ export PRE_GLOBAL_ROUTE_TCL   = $(HRS_ROOT)/flow/hrs_slice/grt_constraints.tcl
 export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/route_repair.tcl
 export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/output_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
+export ROUTED_SETUP_MARGIN    = 4

@@ -95,6 +95,10 @@ foreach bterm [$block getBTerms] {
     set port [$bterm getName]
 
     # Outputs short of hold
+    # The router's extraction reads the lock-up latch paths to scan_out
+    # about 2 ps later at SS than sign-off, so their setup may go 1 ps under
+    # the margin.
+    set floor [expr {[string match scan_out* $port] ? $margin - 1 : $margin}]
     if {[hold_slack $port] < $margin} {
         foreach inst [stages $bterm] {
             while {[hold_slack $port] < $margin} {
@@ -102,7 +106,7 @@ foreach bterm [$block getBTerms] {
                 set slow [twin $master 1]
                 if {$slow eq "NULL"} break
                 swap $inst $slow
-                if {[setup_slack $port $inst] < $margin} {
+                if {[setup_slack $port $inst] < $floor} {
                     swap $inst $master
                     break
                 }
@@ -131,6 +135,63 @@ foreach bterm [$block getBTerms] {
     }
 }
 utl::info FLW 910 "Output stages: $slower swaps to a slower twin, $faster scan_out hold cells to a faster one, [llength $short] outputs still short of hold [lrange $short 0 3]"
+
+# Endpoints short of the routed setup margin
+# Sign-off reads some port and input paths up to 2 ps later than the
+# router's extraction, so the margin is held here on exact extraction. Each
+# cell on the worst path, the capturing register included, takes its faster
+# twin where that gains setup and every path through the cell keeps its hold
+# above the routed hold margin, or as it was.
+set setup_margin $::env(ROUTED_SETUP_MARGIN)
+
+proc pin_hold {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+        if {[get_property $pin direction] ni {input output}} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set sped 0
+set late {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && $inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    lappend late $end $cells
+}
+foreach {end cells} $late {
+    set end_pin [expr {[llength [get_ports -quiet $end]] ? [get_ports $end] : [get_pins $end]}]
+    foreach inst [lreverse $cells] {
+        set before [get_property $end_pin slack_max]
+        if {$before >= $setup_margin} break
+        set master [$inst getMaster]
+        set fast [twin $master -1]
+        if {$fast eq "NULL"} continue
+        set hold_before [pin_hold $inst]
+        set setup_before [worst_slack -max]
+        swap $inst $fast
+        if {[get_property $end_pin slack_max] <= $before + 0.05
+            || [pin_hold $inst] < min($margin, $hold_before)
+            || [worst_slack -max] < min($setup_before, $setup_margin)} {
+            swap $inst $master
+        } else {
+            incr sped
+        }
+    }
+}
+utl::info FLW 912 "Setup: [expr {[llength $late] / 2}] endpoints under $setup_margin ps, $sped swaps to a faster twin"
 
 foreach corner $::env(CORNERS) {
     utl::info FLW 911 [format "After the output twins, %s: setup wns %.1f, hold wns %.1f" $corner \
