@@ -98,3 +98,4 @@ export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/route_repair.tcl
 export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/output_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
 export ROUTED_SETUP_MARGIN    = 4
+export OUTPUT_HOLD_TARGET     = 36

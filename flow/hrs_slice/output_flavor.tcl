@@ -99,9 +99,10 @@ foreach bterm [$block getBTerms] {
     # about 2 ps later at SS than sign-off, so their setup may go 1 ps under
     # the margin.
     set floor [expr {[string match scan_out* $port] ? $margin - 1 : $margin}]
-    if {[hold_slack $port] < $margin} {
+    set target [expr {[string match scan_out* $port] ? $margin : $::env(OUTPUT_HOLD_TARGET)}]
+    if {[hold_slack $port] < $target} {
         foreach inst [stages $bterm] {
-            while {[hold_slack $port] < $margin} {
+            while {[hold_slack $port] < $target} {
                 set master [$inst getMaster]
                 set slow [twin $master 1]
                 if {$slow eq "NULL"} break
@@ -116,7 +117,7 @@ foreach bterm [$block getBTerms] {
         if {[hold_slack $port] < $margin} {
             lappend short $port
         }
-        continue
+        if {![string match scan_out* $port]} continue
     }
 
     # scan_out hold cells with hold to spare
@@ -192,6 +193,37 @@ foreach {end cells} $late {
     }
 }
 utl::info FLW 912 "Setup: [expr {[llength $late] / 2}] endpoints under $setup_margin ps, $sped swaps to a faster twin"
+
+# scan_out still short of hold
+# Where the flavours have run out, a BUFx4 in place of the BUFx2 at the pin
+# is slower at FF on the light scan_out load and faster at SS. The larger
+# cell is legalized and its nets are routed again.
+set resized {}
+foreach port $short {
+    if {![string match scan_out* $port]} continue
+    set first [lindex [stages [$block findBTerm $port]] 0]
+    if {$first eq ""} continue
+    if {![regexp {^BUFx2_ASAP7_75t_(SL|L|R)$} [[$first getMaster] getName] -> flavor]} continue
+    lappend resized $first [$db findMaster BUFx4_ASAP7_75t_$flavor]
+}
+if {[llength $resized]} {
+    global_route -start_incremental
+    foreach {inst master} $resized {
+        swap $inst $master
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+    extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
+    set still {}
+    foreach {inst master} $resized {
+        set port [[lindex [[[$inst findITerm Y] getNet] getBTerms] 0] getName]
+        if {[hold_slack $port] < $margin} {
+            lappend still $port
+        }
+    }
+    utl::info FLW 913 "scan_out drivers one size up: [expr {[llength $resized] / 2}], still short of hold: [llength $still] $still"
+}
 
 foreach corner $::env(CORNERS) {
     utl::info FLW 911 [format "After the output twins, %s: setup wns %.1f, hold wns %.1f" $corner \
