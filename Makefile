@@ -213,6 +213,10 @@ PHYSICAL_REPORT := python3 scripts/physical_report.py
 .PHONY: physical hrs_slice-physical hrs_top-physical hrs_top-channels check-physical-faults
 physical: hrs_slice-physical hrs_top-physical
 
+# The top's own drop comes from the spread analysis, which stands in for the
+# sign-off drop item (a tool row in signoff/pending).
+hrs_top-physical: PHYSICAL_ARGS = --drop-spread $(IR_SPREAD_DIR)
+
 hrs_slice-physical hrs_top-physical: %-physical:
 	mkdir -p $(BUILD)/$*
 	$(PHYSICAL_REPORT) $* $(PHYSICAL_ARGS) > $(BUILD)/$*/physical.rpt; \
@@ -265,12 +269,12 @@ check-physical-faults:
 # ----------------------------------------------------------------------------
 # Top drop with the slices' current spread over their pins
 # ----------------------------------------------------------------------------
-# A cross-check of the sign-off drop analysis, outside make signoff. It reads
+# The sign-off drop analysis feeds each slice's current in at the middle of
+# each of its supply straps, which cross the whole slice, so all of it
+# enters the top grid along the slice's centre column. This analysis reads
 # the same layout, feed points and powers (the top's sign-off power report
-# and the slice's own power figure) with each slice supply strap cut into
-# pieces of at most 6 um (scripts/split_supply_pins.py), one terminal each.
-# It stood in for the sign-off analysis while that fed each slice's current
-# in along the slice's centre column.
+# and the slice's own power figure) with each strap cut into pieces of at
+# most 6 um (scripts/split_supply_pins.py), one terminal each.
 IR_SPREAD_DIR  := $(BUILD)/ir_spread
 IR_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 IR_SPREAD_ENV   = IR_TECH_LEF=$(IR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -377,7 +381,7 @@ clean-hrs_slice:
 # status goes to steps.txt, and the last step fails the target if any step
 # failed or left no status.
 SIGNOFF_DIR   := $(BUILD)/signoff
-SIGNOFF_STEPS := physical scan-checks flat-timing clock-figures
+SIGNOFF_STEPS := ir-spread physical scan-checks flat-timing clock-figures
 
 signoff: hrs_slice-signoff hrs_top-signoff
 	rm -f $(SIGNOFF_DIR)/steps.txt
