@@ -427,10 +427,12 @@ software.
        top's worst to 0.72% and 0.84% (R37, with the powers of its release
        run R39), both in the spine's centre. Open as a tool row: the
        sign-off analysis feeds each slice's current in along its centre
-       column and reads 2.77% and 2.44% at the slices' terminals (R27, and
-       R39 on R37), the only items that fail R39.
-     - sign-off ``ir`` of R15, R24, R27 and R39; ``make ir-spread`` on R22,
-       R26, R33 and R37, and ``make physical`` on R37, which judges the
+       column and reads 2.77% and 2.44% at the slices' terminals (R27, R39
+       on R37) and 2.82% and 2.49% (R43 on R41). A retry on R37 that read
+       0.72% and 0.84% had no slice sign-off run beside it, so it left the
+       slices' power out.
+     - sign-off ``ir`` of R15, R24, R27, R39 and R43; ``make ir-spread`` on
+       R22, R26, R33, R37 and R41, and ``make physical``, which judges the
        top's drop from the spread analysis.
    * - D17
      - Flat timing checks the slice budgets in all eight placements. In R26,
@@ -443,13 +445,20 @@ software.
        through the top's unclocked reset bound, and the scan outputs were
        held to the functional 150 ps in shift.
      - minor
-     - Partly fixed. Each class is judged in its own mode and corner
-       without the top's clock variation, ``rst_n`` on clocked paths, and
-       the scan ports against 1 ns each in shift. A re-close of the slice at
-       the top's loads (R32) missed its own sign-off and was not taken. In
-       R37, 32 of 5,648 outputs still change earlier than 30 ps at FF (least
-       28.1 ps), and every other class passes.
-     - flat timing of R37 (``make flat-timing``), fault cases of
+     - Fixed. Each class is judged in its own mode and corner without the
+       top's clock variation, ``rst_n`` on clocked paths, and the scan ports
+       against 1 ns each in shift. A re-close at the top's loads (R32)
+       missed its own sign-off, because the router timed the output budgets
+       against the other edge of the reference's arrival window (22.6 ps at
+       SS, 12.9 ps at FF on R12) and the outputs' small drivers left no room
+       for a hold cell. With the constraints converted to the sign-off
+       reference, BUFx12 and BUFx24 output drivers, slower twins on the
+       output stages after routed repair and a scan_out driver one size up
+       where the twins run out, slice R40 closes at the boundary model of
+       R37's loads, and in R41 every class passes in all eight placements
+       (least early output 33.5 ps). R41's own loads leave that model for
+       14 output families, which stays open as ``slice-boundary-model``.
+     - flat timing of R41 (``make flat-timing``), fault cases of
        ``make flat-faults``
    * - D18
      - ``alloc_drain`` is the OR over the slots, so the markers of a later
@@ -549,8 +558,10 @@ software.
      - Fixed. Updates are served round robin from the slot after the one
        served last, so a waiting update follows at most one update of
        each other slot.
-     - none. No run makes a slot's update wait while another slot is
-       restarted again and again.
+     - directed phase of ``+test=link``: a containment into slot 3 while
+       port 0's link flaps every 4 cycles for 1,000 cycles. It waits 6
+       cycles over the idle figure on the current RTL and 894 on the
+       lowest-slot-first arbiter, against 48.
    * - D24
      - An update set the aged flag of every waiting admission, and all
        aged admissions went before the next update. With seven port
@@ -568,9 +579,13 @@ software.
        about 3,030 cycles for a third containment and about 3,010 for a
        single containment whose update waits behind repeats of the other
        slots, which stays open (section 4).
-     - none. The assertion that no update is issued right after another
-       while an admission can be issued holds in all twelve runs, but no
-       run has several admissions wait with an update.
+     - directed phase of ``+test=multi`` with six port readmissions
+       waiting and two updates: 11 cycles over the idle figure, against
+       70. The phase also passes on the aged-flag arbiter (62 cycles),
+       because its table operations take 6 to 23 cycles rather than 22, so
+       it does not show the fault. The assertion that no update is issued
+       right after another while an admission can be issued holds in all
+       twelve runs.
    * - D25
      - The interface gave about 66 cycles from a freed slot or an UP output
        to ``IRQ_STATUS.readmitted`` for every readmission, which holds only

@@ -1062,18 +1062,19 @@ The clock targets and their budgets at SS are listed below.
 ``flow/common/clock_figures.tcl`` measures them on the routed top with both
 levels linked flat and each level's extracted parasitics, one corner a
 session, from the midpoint of early and late arrival. The figures of run
-R37 are listed below.
+R41 (release 1.1) are listed below, with release 1.0's R37 in brackets.
 
-=========================  ========  ========
-Figure                     SS        FF
-=========================  ========  ========
-tap arrival spread         2.86 ps   2.52 ps
-skew, all registers flat   31.0 ps   41.6 ps
-insertion delay            416.3 ps  286.6 ps
-=========================  ========  ========
+=========================  ==================  ==================
+Figure                     SS                  FF
+=========================  ==================  ==================
+tap arrival spread         1.27 ps (2.86)      1.20 ps (2.52)
+skew, all registers flat   23.2 ps (31.0)      38.2 ps (41.6)
+insertion delay            418.5 ps (416.3)    284.5 ps (286.6)
+=========================  ==================  ==================
 
-Linked flat, the top's registers arrive at 401.4 ps on average at SS and
-each slice's at 406.5 to 409.3 ps. Before the branch was matched to the flat
+Linked flat, the top's registers of R41 arrive at 406.3 ps on average at SS
+and each slice's at 408.7 to 410.0 ps (R37: 401.4 against 406.5 to
+409.3 ps). Before the branch was matched to the flat
 arrivals (R26), the top's registers sat 67 ps after the slices' (476.3
 against 407.5 to 410.7 ps) and the skew at SS was 87.9 ps, because the
 target took the taps' late arrival from a placement estimate (308 ps against
@@ -1838,10 +1839,26 @@ above the limit (section 16). Updates are served round robin, so the
 repeated updates of one slot cannot hold back the update of another
 (D23).
 
-``+test=readmit`` shows neither case. Unlike the load of D18, its class 1
-traffic starts with the first containment, before the first markers are
-placed, and the updates of its later containments end long before any of
-its readmissions.
+Each case has a directed phase in the bench. The third round of
+``+test=readmit`` builds D18. The buffers are emptied, all eight ports fill
+them for output 2 in class 0, endpoint 2 is contained, and class 1 traffic
+for the output starts once a ``SLOT`` read shows the first slot in its
+drain, 534 cycles after the containment. Endpoint 5 is contained 1,000
+cycles after endpoint 2, and its markers land 1,003 cycles into the first
+drain. On the RTL of release 1.0 the first readmission took 3,491 cycles,
+below the cycle model's 3,640 because the class 1 traffic starts up to one
+``SLOT`` read after the markers, so about 940 class 1 cells lie ahead of the
+second markers rather than 1,000. On the current RTL it takes 2,586 cycles,
+which is the bench's ``readmit_cycles``. The last phase of ``+test=multi``
+builds D19. Endpoint 13 on a healthy port is readmitted when a stopped
+output is released, once alone and once while the endpoints of the other
+three slots are contained by link faults every 22 cycles each. The second
+readmission may be at most 64 cycles later than the first (two table
+operations and the probe spacing). On the RTL of release 1.0 it never came,
+and it now comes 6 cycles later. ``+test=link`` ends with the D21 cases, a
+``PORT_EP`` write that attaches another endpoint and one that detaches the
+port while a link-fault containment waits for a slot. Both contained the
+written endpoint on the RTL of release 1.0.
 
 13 Cases Found by the Reviews and the Models
 ============================================
@@ -1952,7 +1969,9 @@ more, and a check of the drop counters. The twelve runs are listed below.
      - all eight ports fill their buffers for one output in class 0 (2,036
        flits held), class 1 traffic follows, and probe flits time each
        readmission at the ports. One APB containment alone, then four 512
-       cycles apart (``readmit_cycles``, section 12.6). Entries read back,
+       cycles apart, then the D18 round of section 12.6 with a second slot's
+       markers in the first drain (``readmit_cycles``, the worst of the
+       three rounds). Entries read back,
        and the sum of ``TX_DROP`` over all outputs at least the stale cells
        freed, because stale cells of the probes to the later endpoints
        leave through their own outputs.
@@ -1965,7 +1984,11 @@ more, and a check of the drop counters. The twelve runs are listed below.
        which must admit the waiting endpoint only (D20). Four links down
        while a fifth endpoint is contained over APB (a second ``CONTAIN``
        refused), and a link fault followed by an APB containment of the
-       same endpoint.
+       same endpoint. Then the D21 cases (a link-fault containment waiting
+       for a slot with its port attached elsewhere or detached during the
+       wait) and D23 (a slot's update while port 0's link flaps every 4
+       cycles, at most 48 cycles over the same containment with the table
+       arbiter idle).
    * - ``+test=core_reset``
      - a shift through every scan chain, ``rst_n`` alone in mid-traffic, in
        mid-recovery and with ``test_mode`` high, an access in flight and
@@ -1999,17 +2022,23 @@ more, and a check of the drop counters. The twelve runs are listed below.
        Four stale tails in a row: each round puts a flit of a new endpoint
        at the tail of a long slow queue and contains it in the next slot,
        and a fifth round restarts the first slot. An epoch wrap with a cell
-       held behind each of two stopped outputs (section 12.4).
+       held behind each of two stopped outputs (section 12.4). Then D24 (an
+       update among six port readmissions whose links come up together,
+       at most 70 cycles over the idle figure) and the D19 phase of section
+       12.6. The D24 phase reads 11 cycles on the current RTL but also
+       passes, at 62, on an arbiter that lets one update age every waiting
+       admission, because its table operations take 6 to 23 cycles rather
+       than 22, so it does not tell the two rules apart.
 
 14.2 Figures
 ------------
 
 The testbench prints the figures below, which the sign-off limits hold as
-goals. The measured column comes from the bench check of the release
-sign-off runs R38 (slice) and R39 (top) on the RTL and testbench of commit
-06e76cc. In R39 all twelve runs and the command's four other bench items
-pass (16 of 16), and R38 tests the slice through the same runs and reads
-the same figures.
+goals. The measured column comes from the bench check of the sign-off
+runs R44 (slice) and R45 (top) on the RTL and testbench of commit 889a026.
+In R45 all twelve runs and the command's four other bench items pass (16
+of 16), and R44 tests the slice through the same runs and reads the same
+figures.
 
 ======================== ========= ========== ======================
 Figure line              Goal      Measured   Run
@@ -2017,16 +2046,13 @@ Figure line              Goal      Measured   Run
 ``line_rate_pct``        >= 99.0   100.00     ``+test=workload``
 ``first_flit_cycles``    <= 13     13         ``+test=first_flit``
 ``sweep_cycles``         <= 600    519        ``+test=sweep``
-``readmit_cycles``       <= 3,000  2,597      ``+test=readmit``
+``readmit_cycles``       <= 3,000  2,586      ``+test=readmit``
 ======================== ========= ========== ======================
 
 The sweep figure includes the three cycles by which group 3 ends its sweep
 after group 0 (section 12.5). The readmission figure is the worst of one
-containment alone and four containments 512 cycles apart, with 2,036 flits
-held for the output (section 12.6). The checks that ``+test=sweep`` and
-``+test=congest`` gained for the top's surviving mutants (section 14.5)
-came after R38 and R39, and the clean RTL passes them with the same
-figures.
+containment alone, four containments 512 cycles apart, with 2,036 flits
+held for the output, and the D18 round (section 12.6).
 
 14.3 Protocol Models
 --------------------
@@ -2129,6 +2155,8 @@ slice, R12 (routed, sign-off)     +2.1 ps      +1.1 ps      ``SIGNOFF OPEN``, mu
 top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
 slice, R38 (R12, release)         +2.1 ps      +1.1 ps      ``SIGNOFF PASS``, 29 checks
 top, R39 (R37, release)           +13.6 ps     +9.6 ps      ``SIGNOFF FAIL`` on ``ir``
+slice, R44 (R40, release 1.1)     +1.1 ps      +0.9 ps      ``SIGNOFF PASS``, 28 checks
+top, R45 (R41, release 1.1)       +10.1 ps     +9.0 ps      ``SIGNOFF OPEN`` on ``ir``
 ================================= ============ ============ =============================
 
 The placed figures use ideal clocks. R10 and R12 are the sign-off command's
@@ -2161,6 +2189,19 @@ applied by hand. No release run has counted them; the function run of CI
 at commit c589c61 catches 28 of 30 and 19 of 20 in control logic. Mutant
 105 adds descriptor reads in slice 0 and changes no output.
 
+R44 and R45 are the sign-off runs of release 1.1, slice R40 and top R41,
+both rebuilt from the RTL of commit 889a026 with ``--record``. R44 ends
+``SIGNOFF PASS`` with 28 checks. The slice's clock skew is 17.8 ps with
+153.7 ps of insertion at SS, its static IR drop is 0.44% at 76.06 mW (an
+estimate, since the SRAM power is the stated figure), coverage reaches
+100% of lines and 99.3% of branches, and the mutant check catches 28 of 30
+mutants and 18 of 20 in control logic. R45 times the top with
+the slices' views and ends ``SIGNOFF OPEN`` with 28 checks passed, among
+them DRC on 555 of the die's 2,775 windows and LVS of the merged GDS. Only
+``ir`` is open, on the two tool rows of section 8 (2.82% and 2.49%), so the
+top is not signed off. It reads 649.0 mW, and its mutant check catches 28
+of 30 mutants and 19 of 20 in control logic (survivors 6, 10 and 105).
+
 The routed top's clock figures (R37) are in section 7.2. Flat timing of
 both levels on R37 meets setup at SS (+5.8 ps, func) and hold at FF
 (+15.8 ps in func, +4.1 ps in shift). R37's own final report, after a
@@ -2189,9 +2230,8 @@ the pin order of the other pins are unchanged.
 16 Open Items
 =============
 
-The items below are open. The layout items refer to the routed top R37 and
-its release run R39, and to the slice R12 and its release run R38. The top
-is not signed off, because R39 fails on the first item.
+The items below are open. The layout items refer to the routed top R41 and
+the slice R40 of release 1.1 and their sign-off runs R43 and R42.
 
 .. list-table::
    :header-rows: 1
@@ -2199,18 +2239,20 @@ is not signed off, because R39 fails on the first item.
 
    * - Item
      - Closed by
-   * - static IR drop of the top in the sign-off analysis: 2.77% and 2.44%
-       at the slices' terminals (R39), which feeds each slice's current in
+   * - static IR drop of the top in the sign-off analysis: 2.82% and 2.49%
+       at the slices' terminals (R43), which feeds each slice's current in
        along its centre column (section 8). The project's spread analysis
-       stands in and reads 0.72% (VDD) and 0.84% (VSS) on R37 with R39's
-       powers, against 1.5%.
+       stands in (``make ir-spread``).
      - an analysis that takes each slice's current at its supply pins
        (the tool rows ``hrs_top:ir:drop/VDD`` and ``drop/VSS`` in
        ``signoff/pending``)
-   * - 32 slice outputs (``mac_tx_data``) change 28.1 to 29.98 ps after the
-       clock at FF in the eight placements, against 30 ps (D17, section 7.3)
-     - the slice closed at the loads of section 7.3 with its own sign-off
-       passing (trial R32 missed it)
+   * - the slice's boundary model (section 7.3) holds the loads of top R37.
+       The re-routed top R41 loads 529 of the 770 output bits above their
+       model and 37 below it, so the slice's own sign-off does not bound
+       every placement. Flat timing of R41 passes every class in all eight
+       placements.
+     - a model that covers every routed top with the slice still closing
+       its own sign-off (a family-wide model missed it on ``scan_out``)
    * - occupancy of the spine cut at the crossbar faces (at most 64%). R37
        routes without a marker, but the figure has not been read from the
        global route.
@@ -2224,9 +2266,6 @@ is not signed off, because R39 fails on the first item.
        repeated that fast can reach.
      - a bound on the link-fault containments of one endpoint, or a model
        with the full epoch range
-   * - a directed run of each of D18, D19 and D21 on the RTL of release
-       1.1
-     - the three runs passing
    * - a containment repeated early in its slot's drain is readmitted about
        4,120 cycles after the repeat at full load, and up to about 4,670 by
        the worst-case sum (D22, section 12.4), because its new markers wait
