@@ -56,24 +56,36 @@ R36    hrs_top    route         +7.9        0.0          +9.8           n/a     
 R37    hrs_top    route         +5.3        0.0          +9.8           n/a       0         M5 every 5.4 um, final swap
 R38    hrs_slice  sign-off      +2.1        0.0          +1.1           0         0         R12, release run, PASS
 R39    hrs_top    sign-off      +13.6       0.0          +9.6           n/a       0         R37, release, FAIL on ir (tool)
+R40    hrs_slice  route         +1.1        0.0          +0.9           n/a       0         D18/D19/D21 RTL, boundary model
+R41    hrs_top    route         +6.3        0.0          +9.5           n/a       0         R37's flow on slice R40
+R42    hrs_slice  sign-off      +1.1        0.0          +0.9           0         0         R40, clean clone 86a7f71, PASS
+R43    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R41, FAIL on ir, stopped in DRC
+R44    hrs_slice  sign-off      +1.1        0.0          +0.9           0         0         R40, clean clone 889a026, PASS
+R45    hrs_top    sign-off      +10.1       0.0          +9.0           n/a       0         R41, OPEN on ir (tool rows)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
 ===========
 
-``hrs_slice_place.png`` shows the placed slice of R04,
-``hrs_slice_routed.png`` the routed slice of R10 (R12 differs only in the
-Vt of 60 cells) and ``hrs_top_place.png`` the placed top of R08, each drawn
-from the run's DEF by ``scripts/layout_picture.tcl``. The layout viewer's
-image writer fails on this machine from R33 on, so the two pictures of the
-top's last layout, R37, are drawn with klayout: ``hrs_top_routed.png`` from the merged GDS by
-``scripts/gds_picture.py`` (M4 green, M5 gold, M6 blue, M7 red, the slices
-as outlines), and ``hrs_top_htree.png`` from the DEF by
-``scripts/clock_picture.py``, with only the clock nets' wiring on M6 (blue)
-and M7 (red) over the slice outlines: the trunk from the north pin, the
-H-tree along the spine's centre line with its four column runs to the
-taps, the upper levels of the top's own branch, and ``apb_pclk`` from the
-west edge.
+``hrs_slice_place.png`` shows the placed slice of R04 and
+``hrs_top_place.png`` the placed top of R08, each drawn from the run's DEF
+by ``scripts/layout_picture.tcl``. The layout viewer's image writer fails
+on this machine from R33 on, so the pictures of the layouts of release 1.1
+are drawn with klayout. ``hrs_slice_routed.png`` (slice R40, M4 green, M5
+gold, M6 blue) and ``hrs_top_routed.png`` (top R41, M4 to M7, M7 red, the
+slices as outlines) come from the GDS by ``scripts/gds_picture.py``, and
+``hrs_top_htree.png`` from R41's DEF by ``scripts/clock_picture.py``, with
+only the clock nets' wiring on M6 (blue) and M7 (red) over the slice
+outlines: the trunk from the north pin, the H-tree along the spine's centre
+line with its four column runs to the taps, the upper levels of the top's
+own branch, and ``apb_pclk`` from the west edge. The commands are::
+
+    $PYTHON_EXE scripts/gds_picture.py build/hrs_top/final/hrs_top.gds runs/hrs_top_routed.png \
+        --width 1000 --layers 40/0:#2e8b57 50/0:#d4a017 60/0:#1f5fbf 70/0:#c0392b
+    $PYTHON_EXE scripts/gds_picture.py build/hrs_slice/final/hrs_slice.gds runs/hrs_slice_routed.png \
+        --width 1000 --layers 40/0:#2e8b57 50/0:#d4a017 60/0:#1f5fbf
+    $PYTHON_EXE scripts/clock_picture.py build/hrs_top/final/hrs_top.def runs/hrs_top_htree.png \
+        --width 1200 --slice-size 175.131 109.862
 
 3. Records
 ==========
@@ -83,6 +95,6 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r03_top_allocator.rst`` (R03, R05 to R08), ``r04_slice_signoff.rst``
 (R09 to R12), ``r05_top_layout.rst`` (R13 to R24),
 ``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
-to R36) and ``r08_release.rst`` (R37 to R39). ``signoff.csv`` holds the
-main figures of R34 and R35, written by the sign-off command's
-``--record``; the release runs R38 and R39 compared their figures with it.
+to R36), ``r08_release.rst`` (R37 to R39) and ``r09_release_1_1.rst``
+(R40 to R45). ``signoff.csv`` holds the main figures of R44 and R45,
+written by the sign-off command's ``--record``.

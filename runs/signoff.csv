@@ -2,35 +2,35 @@ name,figure,value
 hrs_slice,bench_cycles,12131
 hrs_slice,bench_first_flit_cycles,13
 hrs_slice,bench_line_rate_pct,100
-hrs_slice,bench_readmit_cycles,2597
+hrs_slice,bench_readmit_cycles,2586
 hrs_slice,bench_sweep_cycles,519
-hrs_slice,cell_area_um2,3716.84
+hrs_slice,cell_area_um2,3756.92
 hrs_slice,core_area_um2,18890.5
 hrs_slice,die_area_um2,19240.2
 hrs_slice,excepted_endpoints,0
 hrs_slice,exceptions,4
-hrs_slice,hold_slack_ns,0.001113
+hrs_slice,hold_slack_ns,0.000895
 hrs_slice,period_ns,0.8889
-hrs_slice,power_mw,74.5704
-hrs_slice,setup_slack_ns,0.002116
-hrs_slice,synth_cells,18741
-hrs_slice,timed_endpoints,23100
-hrs_slice,wire_length_um,308278
+hrs_slice,power_mw,76.0553
+hrs_slice,setup_slack_ns,0.001127
+hrs_slice,synth_cells,18752
+hrs_slice,timed_endpoints,23116
+hrs_slice,wire_length_um,306591
 hrs_top,bench_cycles,12131
 hrs_top,bench_first_flit_cycles,13
 hrs_top,bench_line_rate_pct,100
-hrs_top,bench_readmit_cycles,2597
+hrs_top,bench_readmit_cycles,2586
 hrs_top,bench_sweep_cycles,519
-hrs_top,cell_area_um2,7775.66
+hrs_top,cell_area_um2,7832.74
 hrs_top,core_area_um2,268935
 hrs_top,die_area_um2,273789
-hrs_top,excepted_endpoints,4415
+hrs_top,excepted_endpoints,4518
 hrs_top,exceptions,16
-hrs_top,hold_slack_ns,0.007923
+hrs_top,hold_slack_ns,0.008979
 hrs_top,max_delays_ns,0.8889
 hrs_top,period_ns,0.8889
-hrs_top,power_mw,638.313
-hrs_top,setup_slack_ns,0.013027
-hrs_top,synth_cells,28267
-hrs_top,timed_endpoints,26250
-hrs_top,wire_length_um,2.07765e+06
+hrs_top,power_mw,648.988
+hrs_top,setup_slack_ns,0.010101
+hrs_top,synth_cells,29056
+hrs_top,timed_endpoints,26623
+hrs_top,wire_length_um,2.08156e+06
