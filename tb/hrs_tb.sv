@@ -1798,9 +1798,11 @@ module hrs_tb;
     case (test)
       "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
-      "readmit":     max_cycles = 45000;
+      "readmit":     max_cycles = 100000;
       "link":        max_cycles = 50000;
       "multi":       max_cycles = 75000;
+      "repeat":      max_cycles = 60000;
+      "worst_sum":   max_cycles = 25000;
       "random":      max_cycles = 45000;
       default:       max_cycles = 25000;
     endcase
@@ -1819,6 +1821,8 @@ module hrs_tb;
       "congest":     run_congest();
       "idle_update": run_idle_update();
       "multi":       run_multi();
+      "repeat":      run_repeat();
+      "worst_sum":   run_worst_sum();
       default:       fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

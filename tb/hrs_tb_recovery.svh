@@ -203,7 +203,8 @@
 
   // --------------------------------------------------------------------------
   // readmit: eight full buffers for one output, alone, with three more
-  // sweeps over the drain, and with a second slot's markers in the drain
+  // sweeps over the drain, with a second slot's markers in the drain, with
+  // a repeated containment, and behind repeated updates
   // --------------------------------------------------------------------------
   // The three later containments are spaced by a sweep, so that each slot
   // joins the running sweep near its end and the sweeps close one grant
@@ -235,6 +236,8 @@
     if (later > READMIT_GOAL)
       fail($sformatf("D18: readmission after %0d cycles with a second slot's markers in the first drain and class 1 traffic behind the first markers, limit %0d",
                      later, READMIT_GOAL));
+    repeat_points(out);
+    worst_sum(out);
 
     figure = alone > joined ? alone : joined;
     figure = later > figure ? later : figure;
@@ -966,4 +969,313 @@
     drain();
     for (int p = 0; p < NUM_PORTS; p++)
       attach(p, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Containment repeated in a draining slot
+  // --------------------------------------------------------------------------
+  // Every port fills its buffer for the output in class 0 as in readmit, and
+  // class 1 traffic keeps the buffers full behind the markers. The endpoint
+  // of the output is contained, and contained again at one point of its
+  // slot's round: early in the sweep, near its end, just after the markers
+  // are placed (D22), in the middle of the drain, or a few cycles before the
+  // slot is freed. The sweep and the drain are found from SLOT reads, the
+  // end of the sweep from a first round that contains the endpoint once,
+  // and the end of the drain from the class 0 cells still owed to the
+  // output. A repeat that follows a SLOT read comes up to one read after
+  // the step changed. The readmission is timed from the first cycle of the
+  // repeated CONTAIN write to the first probe delivered with the newest
+  // epoch, and must come within the budget at every point.
+  localparam int STEP_SWEEP     = 3;
+  localparam int SWEEP_END_LEAD = 100;
+  localparam int MID_DRAIN      = 1000;
+  localparam int FREE_CELLS     = 30;
+
+  typedef enum int {
+    REPEAT_NONE,
+    REPEAT_SWEEP_EARLY,
+    REPEAT_SWEEP_END,
+    REPEAT_PLACED,
+    REPEAT_MID_DRAIN,
+    REPEAT_BEFORE_FREE
+  } repeat_point_e;
+
+  function automatic string repeat_name(repeat_point_e point);
+    case (point)
+      REPEAT_SWEEP_EARLY: return "early in the sweep";
+      REPEAT_SWEEP_END:   return "at the end of the sweep";
+      REPEAT_PLACED:      return "just after the markers were placed";
+      REPEAT_MID_DRAIN:   return "in the middle of the drain";
+      REPEAT_BEFORE_FREE: return "just before the slot was freed";
+      default:            return "not repeated";
+    endcase
+  endfunction
+
+  // Flits of one class still owed to an output. Stale cells are not
+  // counted, so with two endpoints in the fill about twice as many cells of
+  // the class are still queued.
+  function automatic int ahead_of_markers(int port, int tc);
+    int count;
+    count = 0;
+    foreach (model.flits[id])
+      if (model.flits[id].dest == port && model.flits[id].tc == tc && model.flits[id].fate == FATE_DELIVER)
+        count++;
+    return count;
+  endfunction
+
+  // Poll one slot until the endpoint no longer holds it, and return the
+  // first cycle of the read that saw it free.
+  task automatic poll_slot_free(input int slot, input int endpoint, input int limit, output longint freed);
+    bit [31:0] value;
+    longint    deadline;
+    freed    = -1;
+    deadline = cycle + limit;
+    while (freed < 0 && cycle < deadline) begin
+      read_reg(REG_SLOT + 12'(4 * slot), value);
+      if (!(value[31] && int'(value[9:0]) == endpoint))
+        freed = apb_begin;
+    end
+  endtask
+
+  task automatic repeat_round(input int out, input int endpoint, input repeat_point_e point,
+                              inout longint placed_after, inout longint freed_after,
+                              output int figure);
+    bit [31:0] value;
+    int        group[$];
+    int        slot;
+    longint    first;
+    longint    seen;
+    longint    freed;
+    longint    target;
+    drain();
+    fill_for(out);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_tc[p]        = 1;
+      gen_endpoints[p] = '{endpoint_of(out, 1)};
+    end
+    group = '{endpoint};
+    start_probes(out, group);
+    watch(endpoint, model.epoch_after(endpoint));
+    contain(endpoint);
+    first = contain_cycle[endpoint];
+    find_slot(endpoint, 400, slot);
+    if (slot < 0) begin
+      fail($sformatf("D22: endpoint %0d never took a slot", endpoint));
+      readmit_figures(group, figure);
+      return;
+    end
+
+    // Point of the repeat
+    seen = -1;
+    case (point)
+      REPEAT_NONE: begin
+        poll_slot_step(slot, endpoint, STEP_DRAIN, 1500, seen);
+        if (seen >= 0)
+          poll_slot_free(slot, endpoint, 4000, freed);
+        if (seen < 0 || freed < 0)
+          fail($sformatf("D22: slot %0d of endpoint %0d not seen in its drain and then free", slot, endpoint));
+        else begin
+          placed_after = seen - first;
+          freed_after  = freed - seen;
+          note($sformatf("D22: drain step first seen %0d cycles after the CONTAIN write, slot free %0d cycles later",
+                         placed_after, freed_after));
+        end
+      end
+      REPEAT_SWEEP_EARLY: begin
+        poll_slot_step(slot, endpoint, STEP_SWEEP, 400, seen);
+      end
+      REPEAT_SWEEP_END: begin
+        target = first + placed_after - SWEEP_END_LEAD;
+        while (cycle < target - 100)
+          @(posedge clk);
+        read_reg(REG_SLOT + 12'(4 * slot), value);
+        if (int'(value[18:16]) == STEP_SWEEP)
+          seen = apb_begin;
+        while (cycle < target)
+          @(posedge clk);
+      end
+      REPEAT_PLACED: begin
+        poll_slot_step(slot, endpoint, STEP_DRAIN, 1500, seen);
+      end
+      REPEAT_MID_DRAIN: begin
+        poll_slot_step(slot, endpoint, STEP_DRAIN, 1500, seen);
+        while (seen >= 0 && cycle < seen + MID_DRAIN)
+          @(posedge clk);
+      end
+      REPEAT_BEFORE_FREE: begin
+        poll_slot_step(slot, endpoint, STEP_DRAIN, 1500, seen);
+        write_reg(REG_IRQ_STATUS, 32'h1 << IRQ_SLOT_DONE);
+        while (seen >= 0 && cycle < seen + freed_after && ahead_of_markers(out, 0) > FREE_CELLS)
+          repeat (4) @(posedge clk);
+      end
+      default: ;
+    endcase
+    if (point != REPEAT_NONE && seen < 0)
+      fail($sformatf("D22: slot %0d of endpoint %0d never showed the step of the point %s", slot, endpoint,
+                     repeat_name(point)));
+
+    // Repeat
+    if (point != REPEAT_NONE) begin
+      watch(endpoint, model.epoch_after(endpoint));
+      contain(endpoint);
+      note($sformatf("D22: repeated %0d cycles after the first CONTAIN write, %0d after the SLOT read that showed the point began",
+                     contain_cycle[endpoint] - first, contain_cycle[endpoint] - seen));
+      if (point == REPEAT_BEFORE_FREE) begin
+        read_reg(REG_IRQ_STATUS, value);
+        if (value[IRQ_SLOT_DONE])
+          fail("D22: the slot was freed before the repeat that was to come just before its free");
+      end
+    end
+    readmit_figures(group, figure);
+    note($sformatf("D22 %s: readmit_cycles %0d", repeat_name(point), figure));
+    if (figure > READMIT_GOAL)
+      fail($sformatf("D22: containment repeated %s readmitted %0d cycles after the repeat, limit %0d",
+                     repeat_name(point), figure, READMIT_GOAL));
+  endtask
+
+  task automatic repeat_points(input int out);
+    longint placed_after;
+    longint freed_after;
+    int     figure;
+    placed_after = 0;
+    freed_after  = 0;
+    for (int point = REPEAT_NONE; point <= REPEAT_BEFORE_FREE; point++)
+      repeat_round(out, endpoint_of(out, 0), repeat_point_e'(point), placed_after, freed_after, figure);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Third containment behind repeated updates
+  // --------------------------------------------------------------------------
+  // The worst sum of the readmission budget for a slot C whose markers land
+  // while two earlier slots A and B drain. Three ports hold readmissions
+  // that wait for their links. All eight ports fill their buffers for the
+  // output, a first endpoint W takes slot 0, and A and B take slots 1 and 2
+  // WAIT_SECOND cycles later, so their markers lie behind cells queued after
+  // W's. When W's slot is freed the three links come up, and in one cycle
+  // link faults on four ports contain the endpoint of a fourth slot D, A and
+  // B again, and C. The sequencer serves them one a cycle in port order, so
+  // D's update runs while A's, B's and C's wait, updates go round robin from
+  // the slot after D's, and an admission goes after each update. C's update
+  // waits for D's, A's, B's and three admissions, and its markers then lie
+  // behind full buffers and the markers of D, A and B.
+  localparam int WAIT_SECOND = 600;
+
+  task automatic worst_sum(input int out);
+    bit [31:0] value;
+    int        waiting_ports[$];
+    int        burst_ports[$];
+    int        burst_endpoints[$];
+    int        group[$];
+    int        first;
+    int        slot;
+    int        figure;
+    longint    freed;
+    longint    deadline;
+    first           = endpoint_of(6, 0);
+    waiting_ports   = '{5, 6, 7};
+    burst_ports     = '{0, 1, 3, 4};
+    burst_endpoints = '{endpoint_of(0, 0), endpoint_of(1, 0), endpoint_of(3, 0), endpoint_of(out, 0)};
+    drain();
+
+    // Readmissions waiting for their links
+    foreach (waiting_ports[i]) begin
+      attach(waiting_ports[i], endpoint_of(waiting_ports[i], 1));
+      mac_link_fault[waiting_ports[i]] <= 1;
+      model.link_fault(waiting_ports[i], cycle);
+      contain_cycle[endpoint_of(waiting_ports[i], 1)] = cycle;
+    end
+    foreach (burst_ports[i])
+      attach(burst_ports[i], burst_endpoints[i]);
+    deadline = cycle + 4000;
+    do begin
+      repeat (100) @(posedge clk);
+      read_reg(REG_STATUS, value);
+    end while (value[23:21] != 3'h7 && cycle < deadline);
+    if (value[23:21] != 3'h7)
+      fail($sformatf("worst sum: readmit pending %b for ports 5 to 7 with their links down", value[23:16]));
+
+    // Full buffers, W, then A and B
+    fill_for(out);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_tc[p]        = 1;
+      gen_endpoints[p] = '{endpoint_of(out, 1)};
+    end
+    group = '{burst_endpoints[3]};
+    start_probes(out, group);
+    contain(first);
+    find_slot(first, 400, slot);
+    while (cycle < contain_cycle[first] + WAIT_SECOND)
+      @(posedge clk);
+    contain(burst_endpoints[1]);
+    contain(burst_endpoints[2]);
+    freed = -1;
+    if (slot >= 0)
+      poll_slot_free(slot, first, 4000, freed);
+    if (freed < 0)
+      fail($sformatf("worst sum: slot of endpoint %0d not freed", first));
+
+    // Links up, then the four containments in one cycle
+    watch(burst_endpoints[3], model.epoch_after(burst_endpoints[3]));
+    foreach (waiting_ports[i]) begin
+      mac_link_fault[waiting_ports[i]] <= 0;
+      model.link_up(waiting_ports[i], cycle);
+    end
+    foreach (burst_ports[i]) begin
+      mac_link_fault[burst_ports[i]] <= 1;
+      model.link_fault(burst_ports[i], cycle);
+      contain_cycle[burst_endpoints[i]] = cycle;
+    end
+    repeat (2) @(posedge clk);
+    foreach (burst_ports[i]) begin
+      mac_link_fault[burst_ports[i]] <= 0;
+      model.link_up(burst_ports[i], cycle);
+    end
+    note($sformatf("worst sum: containments at %0d, %0d cycles after slot %0d of endpoint %0d was seen free",
+                   contain_cycle[burst_endpoints[3]], contain_cycle[burst_endpoints[3]] - freed, slot, first));
+    foreach (burst_endpoints[i]) begin
+      find_slot(burst_endpoints[i], 400, slot);
+      note($sformatf("worst sum: endpoint %0d in slot %0d", burst_endpoints[i], slot));
+    end
+
+    // C's readmission
+    readmit_figures(group, figure);
+    note($sformatf("worst sum: readmit_cycles %0d for the third containment, derived about 2,660 even and 3,030 worst",
+                   figure));
+    if (figure > READMIT_GOAL)
+      fail($sformatf("worst sum: third containment behind repeated updates readmitted after %0d cycles, limit %0d",
+                     figure, READMIT_GOAL));
+
+    // Release
+    wait_readmitted(first, 3000);
+    for (int i = 0; i < 3; i++)
+      wait_readmitted(burst_endpoints[i], 6000);
+    foreach (waiting_ports[i])
+      wait_readmitted(endpoint_of(waiting_ports[i], 1), 3000);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+    drain();
+    for (int p = 0; p < NUM_PORTS; p++)
+      attach(p, 0, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // repeat and worst_sum: the cases above alone
+  // --------------------------------------------------------------------------
+  task automatic run_repeat();
+    reset_all();
+    program_routes();
+    repeat_points(2);
+    check_credits();
+    check_counters(0);
+  endtask
+
+  task automatic run_worst_sum();
+    reset_all();
+    program_routes();
+    worst_sum(2);
+    check_credits();
+    check_counters(0);
   endtask
