@@ -100,7 +100,7 @@ Port                         Dir   Width  Function
 ``sts_tbl_done``             out   1      table operation finished, pulse
 ``sts_tbl_rdata``            out   16     entry after the last operation
 ``sts_sweep_busy``           out   1      sweep running
-``sts_marker_pending``       out   4      some queue holds marker ``s``
+``sts_marker_pending``       out   4      some queue holds a cell with marker ``s``
 ``sts_rx_drop``              out   1      a flit was dropped at ingress, pulse
 ``sts_stale_free``           out   1      a marked cell was freed at dequeue, pulse
 ``sts_tx_drop``              out   1      a drop-bit or stale flit was discarded, pulse
@@ -135,9 +135,9 @@ the edge that samples it. The timing of each group is given below.
        ``n + 3``. The allocator counts the grants that the report cannot yet
        show as in flight (specification, section 4.2).
    * - ``alloc_drain``
-     - Launched from a slice flop, OR over the slots of ``pending[q][s]``
-       AND bit ``s`` of the registered ``ctl_drain_slots``. The top
-       registers it with ``alloc_count``.
+     - Launched from a slice flop, OR over the slots of
+       ``marker_count[q][s] != 0`` AND bit ``s`` of the registered
+       ``ctl_drain_slots``. The top registers it with ``alloc_count``.
    * - ``alloc_grant_valid``, ``alloc_grant_queue``
      - Launched from the top grant register (E7) and loaded into the slice
        grant register (E8). The bank and descriptor memory sample the head
@@ -187,7 +187,13 @@ the edge that samples it. The timing of each group is given below.
      - ``ctl_marker_place[s]`` is a pulse. A placement launched at edge ``n``
        is applied to the queues at ``n + 2`` and shows in
        ``sts_marker_pending[s]`` from ``n + 3``, which the top first uses in
-       the cycle after that edge.
+       the cycle after that edge. A placement can come while markers of an
+       earlier placement of the same slot are still queued. Each queue
+       counts its cells that carry bit ``s`` (``marker_count[q][s]``, 0 to
+       7), and ``sts_marker_pending[s]`` is the registered OR over the
+       queues of a count that is not zero, so it stays high until the
+       markers of every placement of the slot have left. The top never
+       sends a placement that would take a count above 7.
    * - ``ctl_drain_slots``
      - Level from one top flop, broadcast to all slices, with at most one
        bit set. It is registered at the slice pin. A mask launched at edge
@@ -196,8 +202,11 @@ the edge that samples it. The timing of each group is given below.
        It changes at the edge at which the first slot of the drain order
        leaves it (specification, section 4.4), which for a slot in its
        drain step is the edge that frees it, five edges after its last
-       marker is granted. With no marker out, it changes at the edge that
-       launches the next placement.
+       marker is granted. It also changes at the edge that launches a
+       placement of the first slot while other slots have markers out,
+       because the placing slot moves to the end of the order. With no
+       marker out, it changes at the edge that launches the next
+       placement.
    * - ``ctl_tx_enable``
      - Level from a top flop, 1 only while the output is UP. Egress uses it
        one edge after sampling it.
@@ -482,11 +491,18 @@ If the fault was merged, the write is the new endpoint's only containment.
 If it was not, the write meets the port's own request for the same
 endpoint and the two are served as one containment, or, once that request
 has taken a slot, the write restarts the slot. A restart loses no flit, but
-costs a second epoch step and a new sweep and drain, and can delay the
-readmission beyond 3,000 cycles (specification, section 12.4). This is a
-known weakness of the design (specification, section 16).
+costs a second epoch step and a new sweep and drain. The new markers are
+placed as soon as the new sweep ends, and the endpoint is readmitted about
+2,640 cycles after the restart at full load. By the worst-case sums of the
+table arbiter's bounds the readmission can exceed 3,000 cycles
+(specification, sections 12.4 and 12.6). This is a known weakness of the
+design (specification, section 16).
 
-The rules of release 1.1 change no register and no field.
+The rules of release 1.1 change no register and no field, and neither does
+the marker rule of release 1.2. ``SLOT[s].step`` reads 4 (drain) from the
+end of the slot's sweep, also while a placement waits because seven of the
+slot's rounds of markers are out, which happens only behind a blocked queue
+or after repeats of the endpoint faster than one in about 2,260 cycles.
 ``IRQ_STATUS.link_fault`` and ``STATUS.contain_wait`` keep their timing.
 Updates and admissions alternate at the table arbiter (specification,
 section 4.4). ``IRQ_STATUS.readmitted`` is set when the ``TBL_ADMIT``
@@ -533,8 +549,9 @@ below, or the order is stated to be free.
    * - a containment of an endpoint already in a slot
      - Served at once, even with all slots busy. The slot restarts at its
        update, the epoch advances again, and a full sweep follows. New
-       markers are placed only after every marker of the earlier round has
-       returned, so only the new markers can free the slot.
+       markers are placed as soon as that sweep ends, also while markers of
+       the earlier round are queued, and the slot is freed only when no
+       marker of any of its rounds is queued.
    * - a containment of an endpoint whose admission is queued for the
        table or whose readmission waits on a port
      - Both are cancelled, and the endpoint takes a slot as a new
@@ -599,8 +616,17 @@ below, or the order is stated to be free.
        every cell that the sweep saw.
    * - a marker placement and the dequeue of the queue's last cell at that
        edge
-     - The queue takes no marker. ``pending[q][s]`` stays set exactly while
-       a cell of the queue carries bit ``s`` after the edge.
+     - The queue takes no marker. ``marker_count[q][s]`` stays equal to the
+       number of cells of the queue that carry bit ``s`` after the edge.
+   * - a marker placement for a slot whose earlier marker is on the
+       queue's tail
+     - The tail is the same cell and keeps the bit, so the count stays.
+       The new round's marker leaves with that cell.
+   * - a marker placement and the dequeue of a cell that carries bit ``s``
+       at one edge
+     - Both apply. The count rises by one for a tail that takes the bit and
+       falls by one for the cell that leaves, so it stays equal to the
+       cells that carry the bit.
    * - a credit return and a grant for one output in one cycle
      - Both apply, so the counter changes by the return less one. The
        counter takes a grant off one cycle after the grant register, and

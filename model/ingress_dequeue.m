@@ -4,14 +4,19 @@
 -- ============================================================================
 
 -- One slice with one queue, four cells in two descriptor words per memory,
--- two endpoints and two recovery slots. Each endpoint is contained at most
--- once, so epochs do not wrap, and endpoint 1 is contained only after
--- endpoint 0 because the two are symmetric. The top may give the sweep any
--- read slot (a superset of one in four). Left out:
--- bank steering, the crossbar and egress (a stale flit that leaves unmarked
--- must meet a valid slot, which egress drops), the allocator's count delay,
--- a second queue (markers in several queues), and slot reuse, which
--- recovery_msgs.m covers.
+-- two endpoints and two recovery slots. Endpoint 0 is contained twice, and
+-- endpoint 1 once while endpoint 0's slot drains. model.mk also checks a
+-- second size with endpoint 0 contained three times and endpoint 1 never,
+-- which reaches the stop on rounds out, modelled at 2, not 7. Liveness is
+-- proved in the second size only, because the first does not finish it in
+-- the time limit. Epochs do not wrap. The top may give the sweep any read slot (a superset of one
+-- in four) and places at the first edge after the sweep ends. Left
+-- out: bank steering, the crossbar and egress (a stale flit that leaves
+-- unmarked must meet a valid slot, which egress drops), the allocator's
+-- count delay and drain preference, a second queue (markers in several
+-- queues), a repeat before the slot's drain step (which restarts a slot
+-- with no round out, as in release 1.1), the sweep join, and slot reuse.
+-- recovery_msgs.m has repeats at every step and slot reuse.
 
 const
   CELLS:      4;
@@ -21,6 +26,10 @@ const
   SLOTS:      2;
   HOLD:       2;
   RX_CREDITS: 2;
+  EPOCHS:     3;
+  REPEATS:    1;
+  ROUNDS:     2;
+  SECOND:     1;
 
 type
   cell_t:   0..CELLS-1;
@@ -28,16 +37,19 @@ type
   queue_t:  0..QUEUES-1;
   ep_t:     0..ENDPOINTS-1;
   slot_t:   0..SLOTS-1;
-  epoch_t:  0..1;
+  epoch_t:  0..EPOCHS-1;
   depth_t:  0..CELLS;
   hold_t:   0..HOLD;
   credit_t: 0..RX_CREDITS;
   half_t:   0..1;
+  rounds_t: 0..ROUNDS;
+  rank_t:   0..SLOTS;
 
   op_t:     enum { OP_NONE, OP_CONTAIN, OP_ADMIT };
   phase_t:  enum { PENDING, READ };
   read_t:   enum { RD_NONE, RD_QUEUE, RD_SWEEP };
-  step_t:   enum { IDLE, UPDATE, WAIT_SWEEP, SWEEP, PLACE, DRAIN, ADMIT, DONE };
+  step_t:   enum { IDLE, UPDATE, WAIT_SWEEP, SWEEP, PLACE, DRAIN, FREED, ADMIT,
+                   DONE };
 
   flit_r: record
     endpoint: ep_t;
@@ -77,9 +89,13 @@ type
   end;
 
   slot_r: record
-    step:  step_t;
-    valid: boolean;
-    epoch: epoch_t;
+    step:    step_t;
+    valid:   boolean;
+    epoch:   epoch_t;
+    repeats: 0..REPEATS;
+    rounds:  rounds_t;
+    seen:    boolean;
+    rank:    rank_t;
   end;
 
   slice_r: record
@@ -106,8 +122,9 @@ type
     head:        array [queue_t] of cell_t;
     tail:        array [queue_t] of cell_t;
     tail_desc:   array [queue_t] of desc_r;
-    pending:     array [queue_t] of array [slot_t] of boolean;
+    markers:     array [queue_t] of array [slot_t] of rounds_t;
     order:       array [queue_t] of array [0..CELLS-1] of cell_t;
+    reported:    array [slot_t] of boolean;
 
     -- read port owner for the next edge
     read:        read_t;
@@ -168,13 +185,49 @@ begin
   return s.slot[e].valid & s.slot[e].epoch != epoch;
 end;
 
-function marker_queued(s: slice_r; q: queue_t; k: slot_t): boolean;
+-- marker bit k of the cell at position j of queue q
+function marked_at(s: slice_r; q: queue_t; j: depth_t; k: slot_t): boolean;
 begin
-  return (s.count[q] > 0 & s.tail_desc[q].marker[k])
-    | exists c: cell_t do
-        s.used[c] & !tail_of(s, c) & s.desc[c].marker[k]
-        & exists j: 0..CELLS-1 do j < s.count[q] & s.order[q][j] = c end
-      end;
+  if j >= s.count[q] then
+    return false;
+  elsif j + 1 = s.count[q] then
+    return s.tail_desc[q].marker[k];
+  else
+    return s.desc[s.order[q][j]].marker[k];
+  end;
+end;
+
+function carried(s: slice_r; q: queue_t; k: slot_t): depth_t;
+var n: depth_t;
+begin
+  n := 0;
+  for j: 0..CELLS-1 do
+    if marked_at(s, q, j, k) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- every cell that carries marker a has a marker b at or behind it
+function behind(s: slice_r; a: slot_t; b: slot_t): boolean;
+begin
+  return forall q: queue_t do forall j: 0..CELLS-1 do
+    !marked_at(s, q, j, a)
+    | exists i: 0..CELLS-1 do i >= j & marked_at(s, q, i, b) end
+  end end;
+end;
+
+function ordered(s: slice_r): rank_t;
+var n: rank_t;
+begin
+  n := 0;
+  for k: slot_t do
+    if s.slot[k].rank != 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -211,9 +264,10 @@ begin
   for q: queue_t do
     st.count[q] := 0;
     for k: slot_t do
-      st.pending[q][k] := false;
+      st.markers[q][k] := 0;
     end;
   end;
+  undefine st.reported;
   undefine st.head;
   undefine st.tail;
   undefine st.tail_desc;
@@ -233,6 +287,10 @@ begin
     st.slot[k].step := IDLE;
     st.slot[k].valid := false;
     undefine st.slot[k].epoch;
+    st.slot[k].repeats := 0;
+    st.slot[k].rounds := 0;
+    undefine st.slot[k].seen;
+    st.slot[k].rank := 0;
   end;
 end;
 
@@ -242,10 +300,11 @@ end;
 
 -- send: 0 idle, else a flit for endpoint send-1
 -- grant: 0 none, 1..QUEUES queue grant, QUEUES+1 sweep slot
--- action: 0 none, 1..2 contain endpoint, 3 sweep start, 4 place, 5 admit
+-- action: 0 none, 1..2 contain endpoint (a repeat for endpoint 0 in its
+-- drain step), 3 sweep start, 4 admit
 -- No sweep slot follows the one that reads the last word. The slice has no
 -- word left to read then, so such a slot would leave the read port idle.
-ruleset send: 0..2; grant: 0..2; action: 0..5 do
+ruleset send: 0..2; grant: 0..2; action: 0..4 do
   rule "edge"
     (send = 0 | st.mac_credits > 0)
     & (grant = 0
@@ -255,16 +314,15 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
        | (grant = QUEUES + 1 & st.sweep_left
           & !(st.read = RD_SWEEP & st.sweep_word = WORDS - 1)))
     & (action = 0
-       | (action <= 2 & st.op = OP_NONE & st.slot[action - 1].step = IDLE
-          & (action = 1 | st.slot[0].step != IDLE))
+       | (action <= 1 + SECOND & st.op = OP_NONE
+          & st.slot[action - 1].step = IDLE
+          & (action = 1 | st.slot[0].step = DRAIN))
+       | (action = 1 & st.op = OP_NONE & st.slot[0].repeats < REPEATS
+          & st.slot[0].step = DRAIN)
        | (action = 3 & !st.sweep_busy
           & exists k: slot_t do st.slot[k].step = WAIT_SWEEP end)
-       | (action = 4 & exists k: slot_t do st.slot[k].step = PLACE end)
-       | (action = 5 & st.op = OP_NONE
-          & exists k: slot_t do
-              st.slot[k].step = DRAIN
-              & !exists q: queue_t do st.pending[q][k] end
-            end))
+       | (action = 4 & st.op = OP_NONE
+          & exists k: slot_t do st.slot[k].step = FREED end))
   ==>
   var o: slice_r;
   var h: cell_t;
@@ -284,21 +342,31 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
   var f: flit_r;
   var n: depth_t;
   var e: ep_t;
+  var r: rank_t;
   begin
     o := st;
 
-    -- marker place pulse
+    -- marker place pulse at the first edge after the sweep ends, for every
+    -- slot below the stop, joining the drain order in slot order
     for k: slot_t do
       placing[k] := false;
     end;
-    if action = 4 then
-      found := false;
-      for k: slot_t do
-        if !found & o.slot[k].step = PLACE then
-          found := true;
-          placing[k] := true;
-          st.slot[k].step := DRAIN;
+    for k: slot_t do
+      if o.slot[k].step = PLACE & o.slot[k].rounds < ROUNDS then
+        placing[k] := true;
+        st.slot[k].step := DRAIN;
+        st.slot[k].rounds := o.slot[k].rounds + 1;
+        st.slot[k].seen := false;
+        r := st.slot[k].rank;
+        if r != 0 then
+          for x: slot_t do
+            if st.slot[x].rank > r then
+              st.slot[x].rank := st.slot[x].rank - 1;
+            end;
+          end;
         end;
+        st.slot[k].rank := 0;
+        st.slot[k].rank := ordered(st) + 1;
       end;
     end;
 
@@ -339,7 +407,8 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
 
       for k: slot_t do
         if d.marker[k] then
-          st.pending[q][k] := false;
+          assert o.markers[q][k] > 0 "marker dequeued with its count at zero";
+          st.markers[q][k] := o.markers[q][k] - 1;
         end;
       end;
 
@@ -453,15 +522,57 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
     -- A place pulse acts on the queue as it stands after this edge. The bit
     -- goes into the next tail flops (the new cell when one is enqueued now),
     -- and a queue whose last cell leaves now takes no marker. Otherwise the
-    -- bit is lost and the pending flag never clears.
+    -- bit is lost and the count never returns to zero. A tail that already
+    -- carries the bit is the same cell, so the count stays.
     for k: slot_t do
       if placing[k] then
         for p: queue_t do
-          if st.count[p] > 0 then
-            st.pending[p][k] := true;
+          if st.count[p] > 0 & !st.tail_desc[p].marker[k] then
+            assert st.markers[p][k] < ROUNDS "marker count passes the stop";
+            st.markers[p][k] := st.markers[p][k] + 1;
             st.tail_desc[p].marker[k] := true;
           end;
         end;
+      end;
+    end;
+
+    -- Rounds out are judged from the report loaded after the edge that
+    -- applied the latest placement. Clearing them frees a draining slot.
+    for k: slot_t do
+      if o.slot[k].rounds != 0 & !placing[k] then
+        if !o.slot[k].seen then
+          st.slot[k].seen := true;
+        elsif !o.reported[k] then
+          st.slot[k].rounds := 0;
+          undefine st.slot[k].seen;
+          r := st.slot[k].rank;
+          for x: slot_t do
+            if st.slot[x].rank > r then
+              st.slot[x].rank := st.slot[x].rank - 1;
+            end;
+          end;
+          st.slot[k].rank := 0;
+          if o.slot[k].step = DRAIN then
+            assert o.markers[0][k] = 0 "slot freed with its marker queued";
+            for x: cell_t do
+              assert !(o.used[x] & o.bank[x].endpoint = k & is_stale(o, x)
+                       & !o.mark[x])
+                "slot freed with an unmarked stale flit queued";
+            end;
+            st.slot[k].step := FREED;
+            st.slot[k].valid := false;
+            undefine st.slot[k].epoch;
+          end;
+        end;
+      end;
+    end;
+
+    -- registered sts_marker_pending, kept only while the slot looks at it
+    for k: slot_t do
+      if st.slot[k].rounds != 0 then
+        st.reported[k] := exists p: queue_t do o.markers[p][k] != 0 end;
+      else
+        undefine st.reported[k];
       end;
     end;
 
@@ -483,16 +594,14 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
         port_busy := true;
         e := o.op_endpoint;
         if o.op = OP_CONTAIN then
-          st.table[e].epoch := (o.table[e].epoch + 1) % 2;
+          st.table[e].epoch := (o.table[e].epoch + 1) % EPOCHS;
           st.table[e].admitted := false;
           st.slot[e].valid := true;
-          st.slot[e].epoch := (o.table[e].epoch + 1) % 2;
+          st.slot[e].epoch := (o.table[e].epoch + 1) % EPOCHS;
           st.slot[e].step := WAIT_SWEEP;
         else
           st.table[e].admitted := true;
           st.slot[e].step := DONE;
-          st.slot[e].valid := false;
-          undefine st.slot[e].epoch;
         end;
         st.op := OP_NONE;
         undefine st.op_endpoint;
@@ -575,6 +684,9 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
       st.op := OP_CONTAIN;
       st.op_endpoint := e;
       st.op_phase := PENDING;
+      if o.slot[e].step != IDLE then
+        st.slot[e].repeats := o.slot[e].repeats + 1;
+      end;
       st.slot[e].step := UPDATE;
     elsif action = 3 then
       for k: slot_t do
@@ -585,11 +697,10 @@ ruleset send: 0..2; grant: 0..2; action: 0..5 do
       st.sweep_busy := true;
       st.sweep_left := true;
       st.sweep_word := 0;
-    elsif action = 5 then
+    elsif action = 4 then
       found := false;
       for k: slot_t do
-        if !found & o.slot[k].step = DRAIN
-           & !exists p: queue_t do o.pending[p][k] end then
+        if !found & o.slot[k].step = FREED then
           found := true;
           for x: cell_t do
             assert !(o.used[x] & o.bank[x].endpoint = k & is_stale(o, x)
@@ -613,9 +724,29 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "pending marker is queued"
+invariant "marker count equals the cells that carry the marker"
   forall q: queue_t do forall k: slot_t do
-    !st.pending[q][k] | marker_queued(st, q, k)
+    st.markers[q][k] = carried(st, q, k)
+  end end;
+
+invariant "no marker count above the rounds out"
+  forall q: queue_t do forall k: slot_t do
+    st.markers[q][k] <= st.slot[k].rounds
+  end end;
+
+invariant "drain order holds the slots with rounds out"
+  forall k: slot_t do
+    (st.slot[k].rank != 0) = (st.slot[k].rounds != 0)
+    & st.slot[k].rank <= ordered(st)
+    & forall x: slot_t do
+        k = x | st.slot[k].rank = 0 | st.slot[k].rank != st.slot[x].rank
+      end
+  end;
+
+invariant "markers of an earlier drain lie ahead of every later drain"
+  forall a: slot_t do forall b: slot_t do
+    a = b | st.slot[a].rank = 0 | st.slot[b].rank <= st.slot[a].rank
+    | behind(st, a, b)
   end end;
 
 invariant "cells are conserved"
@@ -625,4 +756,23 @@ invariant "credited flits have cells"
   st.mac_credits + unwritten(st) <= free_cells(st);
 
 liveness "every slot is readmitted"
-  forall k: slot_t do st.slot[k].step = IDLE | st.slot[k].step = DONE end;
+  SECOND = 1
+  | forall k: slot_t do st.slot[k].step = IDLE | st.slot[k].step = DONE end;
+
+-- A cover that the chosen size cannot reach holds at once for that size.
+cover "a repeat while an earlier round is out"
+  st.slot[0].rounds != 0
+  & (st.slot[0].step = UPDATE | st.slot[0].step = WAIT_SWEEP
+     | st.slot[0].step = SWEEP);
+
+cover "two rounds of one slot in the queue"
+  st.markers[0][0] = ROUNDS;
+
+cover "a placement held at the stop"
+  REPEATS < ROUNDS
+  | (st.slot[0].step = PLACE & st.slot[0].rounds = ROUNDS);
+
+cover "a slot with two rounds out behind another drain"
+  SECOND = 0
+  | (st.slot[0].rounds = ROUNDS & st.slot[1].rank != 0
+     & st.slot[1].rank < st.slot[0].rank);

@@ -5,7 +5,7 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
-MODEL_NAMES   := recovery_msgs ingress_dequeue
+MODEL_NAMES   := recovery_msgs ingress_dequeue ingress_dequeue_stop
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 
@@ -20,6 +20,17 @@ model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.log)
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
+
+# The slice model with endpoint 0 contained three times and endpoint 1 never,
+# which reaches the stop on rounds out. Both sizes together do not finish in
+# the time limit.
+$(MODEL_BUILD)/ingress_dequeue_stop.m: $(MODEL_DIR)/ingress_dequeue.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EPOCHS: .*/  EPOCHS:     4;/' -e 's/^  REPEATS: .*/  REPEATS:    2;/' \
+	    -e 's/^  SECOND: .*/  SECOND:     0;/' $< > $@
+
+$(MODEL_BUILD)/ingress_dequeue_stop.c: $(MODEL_BUILD)/ingress_dequeue_stop.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c

@@ -13,16 +13,22 @@
 -- Their timing is checked in ingress_dequeue.m. A run holds at most three
 -- containment events (APB writes and link faults). Left out: routing writes
 -- from APB, changes of PORT_EP, resets, the allocator's round robin and
--- drain preference, and epoch wrap (3 epochs here, 16 in the design).
+-- drain preference, and epoch wrap (4 epochs here, 16 in the design).
+
+-- The stop on rounds out is modelled at 2, not 7, so three containments of
+-- one endpoint reach it. sts_marker_pending is read as a level once every
+-- slice has applied the slot's latest placement, which stands for the
+-- three-edge latency rule.
 
 const
   SLICES:     2;
   SLOTS:      2;
   ENDPOINTS:  3;
   CELLS:      2;
-  EPOCHS:     3;
+  EPOCHS:     4;
   TX_CREDITS: 1;
   EVENTS:     3;
+  ROUNDS:     2;
 
 type
   slice_t:  0..SLICES-1;
@@ -33,6 +39,8 @@ type
   depth_t:  0..CELLS;
   pos_t:    0..CELLS-1;
   credit_t: 0..TX_CREDITS;
+  rounds_t: 0..ROUNDS;
+  rank_t:   0..SLOTS;
 
   step_t:   enum { FREE, UPDATE, WAIT_SWEEP, SWEEP, PLACE, DRAIN };
   op_t:     enum { OP_NONE, OP_CONTAIN, OP_ADMIT };
@@ -50,7 +58,7 @@ type
   queue_r: record
     count:   depth_t;
     cell:    array [pos_t] of cell_r;
-    pending: array [slot_t] of boolean;
+    markers: array [slot_t] of rounds_t;
   end;
 
   entry_r: record
@@ -68,7 +76,6 @@ type
     done:        boolean;
     done_epoch:  epoch_t;
     sweep_done:  boolean;
-    returned:    array [slot_t] of boolean;
   end;
 
   slot_r: record
@@ -77,7 +84,8 @@ type
     epoch:    epoch_t;
     valid:    boolean;
     restart:  boolean;
-    waiting:  array [slice_t] of boolean;
+    rounds:   rounds_t;
+    rank:     rank_t;
   end;
 
 var
@@ -150,7 +158,65 @@ end;
 
 function slice_pending(i: slice_t; s: slot_t): boolean;
 begin
-  return exists q: port_t do slice[i].queue[q].pending[s] end;
+  return exists q: port_t do slice[i].queue[q].markers[s] != 0 end;
+end;
+
+function place_in_flight(s: slot_t): boolean;
+begin
+  return exists i: slice_t do slice[i].place[s] end;
+end;
+
+function markers_out(s: slot_t): boolean;
+begin
+  return exists i: slice_t do slice_pending(i, s) end;
+end;
+
+function carried(i: slice_t; q: port_t; s: slot_t): depth_t;
+var n: depth_t;
+begin
+  n := 0;
+  for k: pos_t do
+    if k < slice[i].queue[q].count & slice[i].queue[q].cell[k].marker[s] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- every cell that carries marker a has a marker b at or behind it
+function behind(a: slot_t; b: slot_t): boolean;
+begin
+  return forall i: slice_t do forall q: port_t do forall k: pos_t do
+    !(k < slice[i].queue[q].count & slice[i].queue[q].cell[k].marker[a])
+    | exists j: pos_t do
+        j >= k & j < slice[i].queue[q].count
+        & slice[i].queue[q].cell[j].marker[b]
+      end
+  end end end;
+end;
+
+function ordered(): rank_t;
+var n: rank_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if slot[s].rank != 0 then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure leave_order(s: slot_t);
+begin
+  if slot[s].rank != 0 then
+    for t: slot_t do
+      if slot[t].rank > slot[s].rank then
+        slot[t].rank := slot[t].rank - 1;
+      end;
+    end;
+    slot[s].rank := 0;
+  end;
 end;
 
 -- unmarked stale cells would be delivered once the endpoint is admitted
@@ -169,14 +235,6 @@ begin
   return exists i: slice_t do exists q: port_t do exists k: pos_t do
     k < slice[i].queue[q].count & slice[i].queue[q].cell[k].marker[s]
   end end end;
-end;
-
-procedure send_return(i: slice_t; s: slot_t);
-begin
-  if slice[i].returned[s] then
-    error "marker return sent while one is in flight";
-  end;
-  slice[i].returned[s] := true;
 end;
 
 -- A new containment cancels a readmission of the same endpoint that has not
@@ -231,7 +289,7 @@ begin
       slice[i].queue[q].count := 0;
       undefine slice[i].queue[q].cell;
       for s: slot_t do
-        slice[i].queue[q].pending[s] := false;
+        slice[i].queue[q].markers[s] := 0;
       end;
     end;
     slice[i].op := OP_NONE;
@@ -242,7 +300,6 @@ begin
     slice[i].sweep_done := false;
     for s: slot_t do
       slice[i].place[s] := false;
-      slice[i].returned[s] := false;
     end;
     op_wait[i] := false;
     sweep_wait[i] := false;
@@ -254,9 +311,8 @@ begin
     undefine slot[s].epoch;
     slot[s].valid := false;
     slot[s].restart := false;
-    for i: slice_t do
-      slot[s].waiting[i] := false;
-    end;
+    slot[s].rounds := 0;
+    slot[s].rank := 0;
   end;
 
   op_kind := OP_NONE;
@@ -328,11 +384,11 @@ ruleset i: slice_t; q: port_t do
     undefine slice[i].queue[q].cell[slice[i].queue[q].count];
 
     for s: slot_t do
-      if head.marker[s] & slice[i].queue[q].pending[s] then
-        slice[i].queue[q].pending[s] := false;
-        if !slice_pending(i, s) then
-          send_return(i, s);
+      if head.marker[s] then
+        if slice[i].queue[q].markers[s] = 0 then
+          error "marker dequeued with its count at zero";
         end;
+        slice[i].queue[q].markers[s] := slice[i].queue[q].markers[s] - 1;
       end;
     end;
 
@@ -608,55 +664,32 @@ end;
 -- Drain markers
 -- ----------------------------------------------------------------------------
 
--- Markers of a slot that restarted in its drain can still be queued, and
--- the slice keeps one pending bit per queue and slot. The slot therefore
--- places new markers only when every earlier one has returned.
+-- A restarted slot places as soon as its sweep ends, with earlier rounds
+-- still out, and moves to the end of the drain order. It stops while its
+-- rounds out are at the limit.
 ruleset s: slot_t do
   rule "marker place"
-    slot[s].step = PLACE
-    & !exists i: slice_t do slot[s].waiting[i] end
+    slot[s].step = PLACE & slot[s].rounds < ROUNDS & !place_in_flight(s)
   ==>
   begin
     slot[s].step := DRAIN;
+    slot[s].rounds := slot[s].rounds + 1;
+    leave_order(s);
+    slot[s].rank := ordered() + 1;
     for i: slice_t do
-      assert !slice[i].place[s] "marker place while one is in flight";
       slice[i].place[s] := true;
-      slot[s].waiting[i] := true;
-    end;
-  end;
-end;
-
-ruleset i: slice_t; s: slot_t do
-  rule "slice marker place"
-    slice[i].place[s]
-  ==>
-  var n: depth_t;
-  begin
-    slice[i].place[s] := false;
-    for q: port_t do
-      n := slice[i].queue[q].count;
-      if n > 0 then
-        slice[i].queue[q].cell[n - 1].marker[s] := true;
-        slice[i].queue[q].pending[s] := true;
-      end;
-    end;
-    if !slice_pending(i, s) then
-      send_return(i, s);
     end;
   end;
 
-  rule "marker return"
-    slice[i].returned[s]
+  -- the slot sees no marker of any round out after its latest placement
+  rule "markers home"
+    slot[s].rounds != 0 & !place_in_flight(s) & !markers_out(s)
   ==>
   var e: ep_t;
   begin
-    if !slot[s].waiting[i] then
-      error "unexpected marker return";
-    end;
-    slice[i].returned[s] := false;
-    slot[s].waiting[i] := false;
-
-    if slot[s].step = DRAIN & !exists j: slice_t do slot[s].waiting[j] end then
+    slot[s].rounds := 0;
+    leave_order(s);
+    if slot[s].step = DRAIN then
       e := slot[s].endpoint;
       assert !marker_queued(s) "slot freed with its marker still queued";
       if attached(e) & !link_seen[e] then
@@ -668,6 +701,32 @@ ruleset i: slice_t; s: slot_t do
       undefine slot[s].endpoint;
       undefine slot[s].epoch;
       slot[s].valid := false;
+    end;
+  end;
+end;
+
+-- Every placement lands a fixed two edges after its launch, so a slice
+-- applies them in launch order. A tail that already carries the bit is the
+-- same cell, so its count stays.
+ruleset i: slice_t; s: slot_t do
+  rule "slice marker place"
+    slice[i].place[s]
+    & !exists t: slot_t do slice[i].place[t] & slot[t].rank < slot[s].rank end
+  ==>
+  var n: depth_t;
+  begin
+    slice[i].place[s] := false;
+    for q: port_t do
+      n := slice[i].queue[q].count;
+      if n > 0 then
+        if !slice[i].queue[q].cell[n - 1].marker[s] then
+          if slice[i].queue[q].markers[s] = ROUNDS then
+            error "marker count passes the stop";
+          end;
+          slice[i].queue[q].markers[s] := slice[i].queue[q].markers[s] + 1;
+        end;
+        slice[i].queue[q].cell[n - 1].marker[s] := true;
+      end;
     end;
   end;
 end;
@@ -690,5 +749,48 @@ invariant "transmit credits conserved"
 invariant "queue fits in the buffer"
   forall i: slice_t do used_cells(i) <= CELLS end;
 
+invariant "marker count equals the cells that carry the marker"
+  forall i: slice_t do forall q: port_t do forall s: slot_t do
+    slice[i].queue[q].markers[s] = carried(i, q, s)
+  end end end;
+
+invariant "no marker count above the rounds out"
+  forall i: slice_t do forall q: port_t do forall s: slot_t do
+    slice[i].queue[q].markers[s] <= slot[s].rounds
+  end end end;
+
+invariant "drain order holds the slots with rounds out"
+  forall s: slot_t do
+    (slot[s].rank != 0) = (slot[s].rounds != 0)
+    & slot[s].rank <= ordered()
+    & forall t: slot_t do s = t | slot[s].rank = 0 | slot[s].rank != slot[t].rank end
+  end;
+
+invariant "markers of an earlier drain lie ahead of every later drain"
+  forall a: slot_t do forall b: slot_t do
+    a = b | slot[a].rank = 0 | slot[b].rank <= slot[a].rank
+    | place_in_flight(a) | place_in_flight(b) | behind(a, b)
+  end end;
+
 liveness "every containment is readmitted"
   !exists e: ep_t do recovering[e] end;
+
+cover "a repeat while an earlier round is out"
+  exists s: slot_t do
+    slot[s].rounds != 0
+    & (slot[s].step = UPDATE | slot[s].step = WAIT_SWEEP | slot[s].step = SWEEP)
+  end;
+
+cover "two rounds of one slot in one queue"
+  exists i: slice_t do exists q: port_t do exists s: slot_t do
+    slice[i].queue[q].markers[s] = ROUNDS
+  end end end;
+
+cover "a placement held at the stop"
+  exists s: slot_t do slot[s].step = PLACE & slot[s].rounds = ROUNDS end;
+
+cover "a slot with two rounds out behind another drain"
+  exists s: slot_t do exists t: slot_t do
+    s != t & slot[s].rounds = ROUNDS & slot[t].rank != 0
+    & slot[t].rank < slot[s].rank
+  end end;
