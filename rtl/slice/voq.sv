@@ -47,17 +47,18 @@ module voq
   output logic [NUM_QUEUES*SIDEBAND_W-1:0] queue_tail_sideband
 );
 
-  localparam int COUNT_W = CELL_W + 1;
+  localparam int COUNT_W  = CELL_W + 1;
+  localparam int MARKER_W = 3;
 
   // ==========================================================================
   // Queue state
   // ==========================================================================
-  logic [CELL_W-1:0]     head        [NUM_QUEUES];
-  logic [CELL_W-1:0]     tail        [NUM_QUEUES];
-  logic [SIDEBAND_W-1:0] tail_sb     [NUM_QUEUES];
-  logic [NUM_SLOTS-1:0]  tail_marker [NUM_QUEUES];
-  logic [COUNT_W-1:0]    count       [NUM_QUEUES];
-  logic [NUM_SLOTS-1:0]  pending     [NUM_QUEUES];
+  logic [CELL_W-1:0]     head         [NUM_QUEUES];
+  logic [CELL_W-1:0]     tail         [NUM_QUEUES];
+  logic [SIDEBAND_W-1:0] tail_sb      [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0]  tail_marker  [NUM_QUEUES];
+  logic [COUNT_W-1:0]    count        [NUM_QUEUES];
+  logic [MARKER_W-1:0]   marker_count [NUM_QUEUES][NUM_SLOTS];
 
   // Enqueue event register, counted one cycle after the write
   logic                  enq_seen;
@@ -197,7 +198,7 @@ module voq
   end
 
   // ==========================================================================
-  // Counts, markers and allocator report
+  // Counts and allocator report
   // ==========================================================================
   localparam int REPORT_MAX = (1 << REPORT_W) - 1;
 
@@ -216,14 +217,57 @@ module voq
       if (!rst_n) begin
         count[q]                            <= '0;
         alloc_count[REPORT_W*q +: REPORT_W] <= '0;
-        pending[q]                          <= '0;
-        alloc_drain[q]                      <= 1'b0;
       end else begin
         count[q]                            <= count_next[q];
         alloc_count[REPORT_W*q +: REPORT_W] <= report_next[q];
-        pending[q]                          <= (pending[q] & ~(update_hit[q] ? update_markers : '0))
-                                             | (take_marker[q] ? place : '0);
-        alloc_drain[q]                      <= |(pending[q] & drain_mask);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Marker counts
+  // ==========================================================================
+  // A tail that already carries the bit of an earlier round is the same
+  // cell, so it adds nothing. The step values are formed from the count
+  // flops alone, and the late marker bits of the dequeued cell only select.
+  logic [NUM_SLOTS-1:0] marker_rise [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0] marker_fall [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0] marker_held [NUM_QUEUES];
+  logic [MARKER_W-1:0]  marker_up   [NUM_QUEUES][NUM_SLOTS];
+  logic [MARKER_W-1:0]  marker_down [NUM_QUEUES][NUM_SLOTS];
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        marker_rise[q][s] = take_marker[q] & place[s] & (enq_hit[q] | ~tail_marker[q][s]);
+        marker_fall[q][s] = update_hit[q] & update_markers[s];
+        marker_held[q][s] = marker_count[q][s] != '0;
+        marker_up[q][s]   = marker_count[q][s] + MARKER_W'(1);
+        marker_down[q][s] = marker_count[q][s] - MARKER_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (!rst_n) begin
+          marker_count[q][s] <= '0;
+        end else if (marker_rise[q][s] & ~marker_fall[q][s]) begin
+          marker_count[q][s] <= marker_up[q][s];
+        end else if (marker_fall[q][s] & ~marker_rise[q][s]) begin
+          marker_count[q][s] <= marker_down[q][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (!rst_n) begin
+        alloc_drain[q] <= 1'b0;
+      end else begin
+        alloc_drain[q] <= |(marker_held[q] & drain_mask);
       end
     end
   end
@@ -236,7 +280,7 @@ module voq
         logic any;
         any = 1'b0;
         for (int q = 0; q < NUM_QUEUES; q++) begin
-          any = any | pending[q][s];
+          any = any | marker_held[q][s];
         end
         sts_marker_pending[s] <= any;
       end
@@ -259,6 +303,12 @@ module voq
   always_ff @(posedge clk) begin
     if (rst_n && check_rst_n) begin
       grant_to_busy_queue: assert (!(read_valid) || (!read_empty));
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        for (int s = 0; s < NUM_SLOTS; s++) begin
+          marker_count_no_wrap: assert (!(marker_rise[q][s] && !marker_fall[q][s] && marker_count[q][s] == '1));
+          marker_count_no_underflow: assert (!(marker_fall[q][s] && !marker_rise[q][s] && marker_count[q][s] == '0));
+        end
+      end
     end
   end
 

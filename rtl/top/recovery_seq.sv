@@ -154,6 +154,8 @@ module recovery_seq
   logic [NUM_SLOTS-1:0]                    slot_release;
 
   // Drain order, by the edge of each slot's placement
+  logic [NUM_SLOTS-1:0][2:0]               rounds_out;
+  logic [NUM_SLOTS-1:0][2:0]               rounds_out_next;
   logic [NUM_SLOTS-1:0]                    markers_out;
   logic [NUM_SLOTS-1:0]                    markers_home;
   logic [NUM_SLOTS-1:0]                    markers_out_next;
@@ -361,8 +363,9 @@ module recovery_seq
         pending_any[t] = pending_any[t] | sts_marker_pending[p*NUM_SLOTS+t];
       end
 
-      // Markers of an earlier pass of this slot must be home before a new one
-      marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && !pending_any[t];
+      // Earlier rounds may still be out. The stop at seven keeps every
+      // slice's marker count from wrapping while a queue is blocked.
+      marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && rounds_out[t] != 3'd7;
       marker_launch[t]    = marker_place_now[t] && !service_restart[t];
       slot_release[t]     = step[t] == STEP_DRAIN && marker_placed[t] && marker_timer[t] == '0 && !pending_any[t] && !service_restart[t];
 
@@ -491,13 +494,27 @@ module recovery_seq
   // Drain order
   // --------------------------------------------------------------------------
   // A slot stays in the order while markers of any of its rounds are out,
-  // and joins its end again at each placement. The mask is decided from the
-  // order after the edge, so it changes at the edge at which the first slot
-  // leaves.
+  // and joins its end again at each placement, leaving its earlier place.
+  // The mask is decided from the order after the edge, so it changes at the
+  // edge at which the first slot leaves.
   always_comb begin
     for (int t = 0; t < NUM_SLOTS; t++) begin
+      markers_out[t]      = rounds_out[t] != '0;
       markers_home[t]     = markers_out[t] && marker_timer[t] == '0 && !pending_any[t];
       markers_out_next[t] = marker_launch[t] || (markers_out[t] && !markers_home[t]);
+    end
+
+    // Rounds that may still be out
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      if (marker_launch[t] && markers_out[t] && !markers_home[t]) begin
+        rounds_out_next[t] = rounds_out[t] + 3'd1;
+      end else if (marker_launch[t]) begin
+        rounds_out_next[t] = 3'd1;
+      end else if (markers_home[t]) begin
+        rounds_out_next[t] = '0;
+      end else begin
+        rounds_out_next[t] = rounds_out[t];
+      end
     end
 
     // Slots that place at the same edge join in slot order
@@ -523,11 +540,11 @@ module recovery_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      markers_out     <= '0;
+      rounds_out      <= '0;
       placed_before   <= '0;
       ctl_drain_slots <= '0;
     end else begin
-      markers_out     <= markers_out_next;
+      rounds_out      <= rounds_out_next;
       placed_before   <= placed_before_next;
       ctl_drain_slots <= drain_first;
     end
@@ -847,6 +864,26 @@ module recovery_seq
       assert (!(issue && issue_op == TBL_CONTAIN && ctl_tbl_op == TBL_CONTAIN && ((|admit_valid) || (|readmit_ready))));
       for (int s = 0; s < NUM_PORTS; s++) begin
         assert (!ready_all || sts_sweep_busy[s] == mirror_busy[s % NUM_GROUPS]);
+      end
+
+      // No eighth round, so no slice count wraps
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        assert (!(marker_launch[t] && rounds_out[t] == 3'd7 && !markers_home[t]));
+        assert (!markers_out[t] || slot_busy[t]);
+      end
+
+      // Drain order, each busy slot in one place
+      for (int a = 0; a < NUM_SLOTS; a++) begin
+        for (int b = 0; b < NUM_SLOTS; b++) begin
+          if (a != b && markers_out[a] && markers_out[b]) begin
+            assert (placed_before[a][b] != placed_before[b][a]);
+          end
+          for (int c = 0; c < NUM_SLOTS; c++) begin
+            if (a != b && b != c && a != c && markers_out[a] && markers_out[b] && markers_out[c]) begin
+              assert (!(placed_before[a][b] && placed_before[b][c] && placed_before[c][a]));
+            end
+          end
+        end
       end
     end
   end
