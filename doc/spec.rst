@@ -374,21 +374,30 @@ top cannot see the end of a sweep in time to stop its last pulse.
 ``ctl_marker_place[s]`` is registered at the slice pin and is applied to
 each queue as it stands after the edge at which it takes effect. Every
 queue that holds a cell after that edge takes marker bit ``s`` in its tail
-descriptor flops, and ``pending[q][s]`` is set. When a cell is enqueued to
-the queue at that edge, the bit goes to the new tail (M3). A queue that the
-edge empties, and any other empty queue, takes no marker (M4). A dequeue of
-a cell that carries bit ``s`` clears ``pending[q][s]``. Between these rules,
-``pending[q][s]`` is set exactly while a cell of queue ``q`` carries bit
-``s``. ``sts_marker_pending[s]`` is the registered OR of ``pending[q][s]``
-over the queues.
+descriptor flops. When a cell is enqueued to the queue at that edge, the bit
+goes to the new tail (M3). A queue that the edge empties, and any other
+empty queue, takes no marker (M4).
+
+Each queue keeps a 3-bit count ``marker_count[q][s]`` of its cells that
+carry bit ``s``. A placement raises it by one when the tail that takes the
+bit did not already carry it. A tail that still carries bit ``s`` from an
+earlier round of the slot is the same cell, so the count stays. A dequeue of
+a cell that carries bit ``s`` lowers the count by one, and a placement and
+such a dequeue at one edge net out. The count is therefore exactly the
+number of cells of queue ``q`` that carry bit ``s``, and it never passes 7
+because a slot never has more than seven rounds out (section 4.4).
+``sts_marker_pending[s]`` is the registered OR over the queues of
+``marker_count[q][s] != 0``. With ``NUM_TC`` at 4 the counts take 384 flops
+in place of the 128 pending bits of release 1.1.
 
 ``ctl_drain_slots`` names the slot whose drain the allocator prefers
 (section 4.4). It has one bit per slot, at most one of them set, and is
 registered at the slice pin like every ``ctl_`` input. ``alloc_drain[q]`` is
-the registered OR over the slots of ``pending[q][s]`` AND bit ``s`` of that
-pin register, so it is set only for queues that hold a marker of the named
-slot. The markers of other slots set nothing in ``alloc_drain``. The mask
-takes effect in ``alloc_drain`` one edge after the slice samples it. A mask
+the registered OR over the slots of ``marker_count[q][s] != 0`` AND bit
+``s`` of that pin register, so it is set only for queues that hold a marker
+of the named slot, of any of its rounds. The markers of other slots set
+nothing in ``alloc_drain``. The mask takes effect in ``alloc_drain`` one
+edge after the slice samples it. A mask
 launched at edge ``n`` is in the pin register from ``n + 1`` and in
 ``alloc_drain`` from ``n + 2``. The top registers it at ``n + 3`` (section
 4.2), so the first grant decided with it is registered at ``n + 5``. The pin
@@ -602,29 +611,42 @@ slots and the readmissions of lower ports, so ``k`` is at most ``4 + p``
 (550 cycles for port 7). A lone admission is done within 66 cycles however
 often other endpoints are contained.
 
-The sequencer keeps the drain order, which is the order in which the slots
-placed the markers that are still out. A slot joins the end of the order at
-the edge that launches its ``ctl_marker_place`` pulse, and slots that place
-at the same edge join in slot order. It leaves the order at the edge after
-which none of its markers is out. For a slot in its drain step that is the
-edge that frees it. A slot restarted by a repeated containment keeps its
-place while markers of its earlier round are out. It leaves once no slice
-reports ``sts_marker_pending`` for it, judged from the cycle after the third
-edge that follows its placement, when the placement first shows in the
-reports. It joins the end again when it places its new markers (section
-12.4). ``ctl_drain_slots`` is launched from one top flop to all eight
-slices and names the first slot of the order, or no slot while no marker is
-out. It changes at the edge at which the first slot leaves or, with an
-empty order, joins. The slices then prefer the queues of that slot alone
-(section 3.9).
+Each slot counts its rounds of markers that may still be out. A placement
+sets the count to 1 when it is 0 and raises it by one otherwise. The count
+is cleared when no slice reports ``sts_marker_pending[s]``, judged from the
+cycle after the third edge that follows the slot's latest placement, when
+that placement first shows in the reports. A slot does not place while its
+count is 7, so no slice count can pass 7 (section 3.9). The stop holds a
+slot whose markers wait behind a blocked queue. With no queue blocked it is
+not reached while the endpoint is contained at most once in 2,260 cycles,
+and for faster repeats the bound is open (section 12.4). ``SLOT[s].step``
+reads 4 (drain) while a placement is held at the stop.
+
+The sequencer keeps the drain order, which is the order of the latest
+placements of the slots that have markers out. A slot joins the end of the
+order at the edge that launches its ``ctl_marker_place`` pulse, and slots
+that place at the same edge join in slot order. A slot that is already in
+the order, because markers of an earlier round are out, leaves its earlier
+place at that edge. A slot leaves the order at the edge at which its round
+count is cleared, when none of its markers is out. For a slot in its drain
+step that is the edge that frees it. ``ctl_drain_slots`` is launched from
+one top flop to all eight slices and names the first slot of the order, or
+no slot while no marker is out. It changes at the edge at which the first
+slot leaves or, with an empty order, joins. The slices then prefer the
+queues that hold a marker of that slot, of any round (section 3.9).
 
 The order follows the placements, and not the entries into the drain step,
 because every cell ahead of a slot's markers is then also ahead of the
 markers of every slot later in the order. While the first slot is
 preferred, each grant that the preference steers serves a cell that all the
-later drains wait for. A slot that enters its drain step with markers of an
-earlier round still out keeps the age of those markers, which lie ahead of
-every later placement.
+later drains wait for. A restarted slot moves to the end when it places
+again for the same reason. Every queue that holds a marker of its earlier
+round at that edge also took the marker of every slot that placed in
+between, so the preference of those slots still serves the earlier markers.
+A restarted slot that kept its earlier place would be preferred ahead of
+those slots with new markers that lie behind theirs. ``model/recovery_msgs.m``
+checks the order against the queues, and fails when a restarted slot keeps
+its place (section 14.3).
 
 The sequencer runs one sweep at a time. It starts a sweep while a slot waits
 for one or a slot still has words to see, and ends it when every slice's
@@ -1119,29 +1141,55 @@ the request register and the stage-1 register, each cycle crosses the spine
 once, and the placed top meets setup (section 14.5).
 
 An output's delay depends on the load that it drives, and the load of one
-port differs between the eight placements. The slice is closed at each
-output's own heaviest load in the routed top plus 25%, for setup at SS, and
-at its own lightest load less 20%, for hold at FF.
-``scripts/boundary_loads.py`` (``make boundary-loads``) takes the loads from
-the top's netlist and SPEF, with the top's wire on the pin's net and the
-input pins on that net, and ``make boundary-model`` writes them into
-``constraints/hrs_slice_boundary.sdc``, which the common constraints read.
-A port that the loads do not list takes the worst load of its family (the
-ports that share its name up to the first underscore), and a port of no
-listed family stops the step. The margins cover a top that is routed again
-around a new slice, since from R26 to R37 the heaviest load of an output
-group moved by up to 25% (``alloc_tx_credit``, 14.10 to 17.69 fF). The
-loads of R37 and the range of the model are given below for each group.
+port would differ between the eight placements if the top's first cell on
+it could stand anywhere. The top therefore gives every signal pin of every
+slice except ``clk`` a buffer of its own (``flow/hrs_top/pin_buffers.tcl``).
+It is placed on the spine side of the pin, at the pin's position along the
+edge, and the net between pin and buffer is marked dont_touch, so no repair
+adds to it. Neighbouring pins take six depths in turn, 2.6 to 8.0 um from
+the edge, because a single row of 1,417 buffers and their pins along one
+edge overflowed the global route. An input's buffer is a ``BUFx4`` that is
+also dont_touch, so it is the slice's driving cell in every placement. An
+output's buffer starts as a ``BUFx12f``, because it drives the top's long
+wire, and repair may resize it. ``scan_out`` keeps its scan hop buffer
+(section 9), a ``BUFx6f`` kept from sizing and placed 1 to 2 um from the
+edge, so that its output has the narrow load range that the lock-up latch's
+setup at SS and hold at FF need. After detailed placement the top's flow
+stops when a pin buffer stands more than 12 um from its pin, or a hop buffer
+more than 6 um, centre to centre (``flow/hrs_top/pin_buffer_check.tcl``).
+The routed net is allowed 24 um and 8 um. The bounds below follow from
+these rules, with the input pins of the kit's buffers and the capacitance
+of the extraction rules, and do not come from a routed top.
 
-===================================================  =============  ===================================  =============  ============
-Output group                                         Heaviest (fF)  Port                                 Lightest (fF)  Model (fF)
-===================================================  =============  ===================================  =============  ============
-``sts_*``                                            15.67          ``u_slice_4/sts_marker_pending[0]``  0.75           0.59 - 19.59
-``mac_tx_*``, ``mac_core_ready``, ``mac_rx_credit``  17.60          ``u_slice_2/mac_core_ready``         0.83           0.66 - 22.01
-``alloc_*``                                          17.69          ``u_slice_6/alloc_tx_credit[0]``     0.73           0.58 - 22.11
-``xbar_tx_*``                                        18.19          ``u_slice_0/xbar_tx_data[175]``      0.74           0.59 - 22.74
-``scan_out``                                         1.44           ``u_slice_0/scan_out[53]``           0.77           0.61 - 1.81
-===================================================  =============  ===================================  =============  ============
+================================================================== ===============
+Item                                                               Bound
+================================================================== ===============
+input pin of an output's buffer, ``BUFx2`` to ``BUFx24``, any Vt   0.51 to 2.85 fF
+input pin of a hop buffer, ``BUFx6f``, any Vt                      1.12 to 1.45 fF
+wire to a pin buffer, 1 um at 0.15 fF/um to 24 um at 0.19 fF/um    0.15 to 4.56 fF
+wire to a hop buffer, 1 um at 0.15 fF/um to 8 um at 0.19 fF/um     0.15 to 1.52 fF
+functional output load                                             0.66 to 7.41 fF
+``scan_out`` load                                                  1.27 to 2.97 fF
+input driver                                                       one ``BUFx4``, any Vt
+input wire                                                         at most 4.56 fF
+================================================================== ===============
+
+The capacitances are the least at SS and the most at FF over RVT, LVT and
+SLVT, and the wire's are those of M3 (lightest) and M4 (heaviest) in the
+kit's extraction rules.
+
+``constraints/hrs_slice_boundary.sdc`` sets these figures on every port,
+and the common constraints keep ``BUFx4`` as the driving cell. Flat timing
+(``make flat-timing``) holds each placement to them: ``scripts/boundary_loads.py``
+reads the top's netlist and SPEF and fails when an output's net has another
+receiver than one buffer or a load outside the range, or when an input is
+not driven by one ``BUFx4`` through at most 4.56 fF of wire
+(``tests/cases/boundary_tight.sdc`` is its fault case). Release 1.1 closed
+the slice at each output's heaviest load in top R37 plus 25% and its
+lightest less 20%. That bound was taken from one route, and the re-routed
+top R41 loaded 529 of the 770 output bits above it (23.6 against 9.3 fF on
+``mac_tx_data[66]``), because the router's first cell on a pin could stand
+anywhere along the top's wire.
 
 Every functional output is driven by an SLVT ``BUFx12f``, and the MAC
 transmit data and sideband by an SLVT ``BUFx24``
@@ -1152,9 +1200,9 @@ the hold delay that its lightest load needs to fit within the setup budget
 at its heaviest. The MAC transmit registers sit behind the transmit clock
 gate, which clocks them 3 to 7 ps before the mean at FF, and their
 ``BUFx24`` adds about 5 ps at FF for 5 ps at SS. After the routed repair,
-the buffers and inverters between an output and its register are swapped
-for twins of another threshold voltage where that helps
-(``flow/hrs_slice/output_flavor.tcl``): slower ones on an output short of
+the buffers and inverters between an output and its register get Vt swaps,
+to the cell of the same footprint in another threshold voltage, where that
+helps (``flow/hrs_slice/output_flavor.tcl``): slower ones on an output short of
 hold at FF, while its setup at SS allows, and a faster one for a
 ``scan_out`` hold cell that has hold to spare.
 
@@ -1168,14 +1216,12 @@ repair aimed at a narrower window than sign-off judges. And with the
 late and early figures of one output lay too far apart for the smallest
 step of a hold cell, which costs about 2.4 ps at SS for each ps at FF.
 
-Inputs keep ``BUFx4`` as their driving cell. In the top they are driven by
-``BUFx2`` to ``BUFx6`` cells and ``INVx1`` through up to 28 fF, and their
-slew at the pin reaches 138 ps at SS (``xbar_rx_data``, R26; 99 ps in R37).
-Sign-off takes an input's slew (``set_input_transition``) in place of a
-driving cell only at a pad, and a driving cell that gives that slew would
-also count its own delay, about 100 ps for ``BUFx2`` at 28 fF, against the
-slice's input budget, while that delay is the top's. The input figures of
-flat timing carry the real slew.
+Inputs keep ``BUFx4`` as their driving cell, which is now the top's own
+pin buffer. Until release 1.1 they were driven by ``BUFx2`` to ``BUFx6``
+cells and ``INVx1`` through up to 28 fF, with slews at the pin of up to
+138 ps at SS. The slew at the pin buffer's own input is the top's, and
+sign-off takes an input's slew (``set_input_transition``) only at a pad, so
+the input figures of flat timing carry it.
 
 Flat timing (``make flat-timing``) judges each port in each placement.
 Output figures are taken at the driving cell, so that the top's load is
@@ -1312,7 +1358,7 @@ shift-mode hold is listed for every slice-to-slice hop.
 The top's own segment of each chain holds 54 or 56 of its flops, stitched by
 location after the first placement in strips from west to east, and the 77
 ``apb_pclk`` flops form the APB chain. The four flops of the two reset
-synchronizers have an asynchronous reset and no scan twin, and stay out of
+synchronizers have an asynchronous reset and no scan equivalent, and stay out of
 scan, since ``test_mode`` bypasses them. A slice's segment holds 74 or 76
 flops, so a core chain is 646 to 664 flops long, against the limit of 800.
 In the RTL each of the top's lock-up latches still takes ``scan_in``, and
@@ -1466,10 +1512,11 @@ A containment runs these steps in its slot.
    the slot starts a sweep. Every flit looked up with the old entry is
    written before the first word that the slot counts is read in any slice,
    so its 128 words see every stale cell of the endpoint.
-4. Drain. Once no slice reports ``sts_marker_pending[s]`` for an earlier
-   round of this slot, marker ``s`` is placed in every slice (M1), and the
-   slot joins the end of the drain order (section 4.4). The slot then waits
-   until no slice reports ``sts_marker_pending[s]``.
+4. Drain. Marker ``s`` is placed in every slice as soon as the sweep step
+   ends, also while markers of an earlier round of this slot are
+   out (M1), unless the slot has seven rounds out (section 4.4). The slot
+   joins the end of the drain order and waits until no slice reports
+   ``sts_marker_pending[s]``, which covers the markers of every round.
 5. The slot is freed and ``IRQ_STATUS.slot_done`` is set.
 
 ``SLOT[s].step`` shows the step (0 free, 1 update, 2 wait for sweep,
@@ -1512,37 +1559,96 @@ arbiter free.
 
 A containment of an endpoint in a slot advances its epoch again and restarts
 the slot at step 2, so a new sweep follows. The slot places its new markers
-only after every marker of the earlier round has returned, because a slice
-keeps one pending bit per queue and slot and an old marker leaving would
-otherwise clear the bit of a new one (M1). The slot is therefore freed only
-by markers placed after its last sweep, and every stale cell of the earlier
-rounds has been marked by that sweep or leaves with the drop bit whether or
-not the slot is still valid. ``model/recovery_msgs.m`` checks this rule.
+as soon as the new sweep ends, also while markers of its earlier rounds are
+out. The slices count the cells that carry each slot's marker (section
+3.9), so a marker of an earlier round that leaves cannot hide one of the new
+round, and the slot is freed only when no marker of any of its rounds is
+out (M1). Its last round was placed after its last sweep, so every stale
+cell of the earlier rounds has been marked by that sweep or leaves with the
+drop bit whether or not the slot is still valid. Both models check this rule
+(section 14.3).
 
-A restarted slot keeps its place in the drain order while the markers of
-its earlier round are out (section 4.4), so they keep the preference that
-they had and come home as fast as in a single drain. The new markers follow
-once the new sweep has ended and the earlier markers are home, and the new
-round then drains every cell queued at that edge. A containment repeated
-while the earlier markers still need ``R`` cycles to come home is therefore
-readmitted after about max(556, ``R``) + 2,085 cycles at full load. That is
-within 3,000 cycles while ``R`` is at most about 910.
+In every queue that holds a marker of an earlier round, the new marker is
+placed at the tail, behind it, so the earlier rounds are home no later than
+the last one. The readmission therefore depends on the last round alone,
+and the budget of section 12.6 applies from the repeat as from a first
+containment. With ``t`` the cycle in which the repeat is seen in the core,
+the new markers are placed at about ``t + 556``, behind at most 2,048 cells,
+and the ``TBL_ADMIT`` is done at about ``t + 2,640`` at full load. The
+release 1.1 rule placed them only once the earlier round was home, at about
+``t + max(556, R)`` with ``R`` the cycles that the earlier markers still
+needed. The cases are derived below for a repeat at full load, with the
+earlier markers placed at ``P`` behind 2,048 cells. The figures are cycles
+from the repeat to the ``TBL_ADMIT`` done, with no wait at the table arbiter
+and no later sweep.
 
-A repeat that comes just after the earlier markers were placed misses the
-limit (D22). With the markers placed at ``P`` and the repeat at ``P + 10``,
-the earlier round is home and the new markers are placed at about
-``P + 2,053``, behind about 2,048 cells, and the ``TBL_ADMIT`` is done at
-about ``P + 4,128``. That is about 4,120 cycles after the repeat in the even
-case, and up to about 4,130 by the formula above. With the waits of section
-4.4 and the sweeps of section 12.6 at their bounds (154 cycles of update
-wait, 171 cycles of sweeps in each of the two drains, one change of the
-mask and 44 cycles of admission wait) the sum is about 4,670. The cost
-comes from the rule of M1, not from the drain preference, and is an open
-item (section 16). A fix replaces the pending bit of each queue and slot by
-a two-bit count of the cells that carry the slot's marker, about 128 flops
-in the slice, so that a restarted slot can place its new round as soon as
-its new sweep ends. It changes the marker rule, so both models must be
-rerun with it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Repeat seen at
+     - Earlier round out
+     - Release 1.1 rule
+     - Count rule
+   * - early in the first sweep
+     - none
+     - about 2,640
+     - about 2,640
+   * - the end of the first sweep, before ``P``
+     - none
+     - about 2,640
+     - about 2,640
+   * - ``P + 10`` (D22)
+     - 2,048 cells ahead
+     - about 4,130
+     - about 2,640
+   * - ``P + 1,000``, mid-drain
+     - about 1,050 cells ahead
+     - about 3,140
+     - about 2,640
+   * - ``P + 2,045``, a few cycles before the slot is freed
+     - the last marker
+     - about 2,640
+     - about 2,640
+
+In the D22 case the new markers are placed at about ``P + 566``. By then the
+output has sent about 566 of the cells ahead of the earlier markers, and the
+buffers have filled again with traffic of other endpoints, so about 2,048
+cells lie ahead of the new markers. The earlier markers come home at about
+``P + 2,053``, and the new round at about ``P + 2,620``, when the slot is
+freed. The ``TBL_ADMIT`` is done at about ``P + 2,647``, about 2,640 cycles
+after the repeat. A repeat seen mid-drain or just before the slot is freed
+gives the same figure from its own cycle, because only the cells queued when
+the new round is placed count. A third repeat, seen 10 cycles after the
+second round is placed, places a third round about 566 cycles later with
+the first two still out, and the slot is readmitted about 2,640 cycles after
+it. Each repeat adds a round and starts the same count again. The worst-case
+sums with the waits of section 4.4 and the later sweeps at their bounds are
+given in section 12.6. A repeat seen while the slot's own update runs waits
+up to 198 cycles for its new update to be done, 22 more than a first
+containment.
+
+A slot places no round while seven of its rounds are out (section 4.4). Two
+placements of one slot are at least an update and a sweep apart, about 553
+cycles at full load and over 519 in any case. With no queue blocked, the
+latest round of a slot is home within about 2,260 cycles of its placement
+(2,048 cells, 171 cycles of later sweeps, three changes of the mask and the
+11 cycles of section 12.6), and every earlier round lies ahead of it in each
+queue and is home with it. If each round were also home within 2,260
+cycles of its own placement, at most five rounds would be out (five
+placements 519 cycles apart span 2,076 cycles, and a sixth comes after
+2,595), and the stop would not be reached. That holds for the latest round
+of a slot. An earlier round of a slot that has placed again is bounded only
+by the later round, because the preference of slots that placed after it
+can serve cells behind its markers. Seven rounds out therefore need at
+least seven containments of the endpoint, each less than 2,260 cycles after
+the one before, with the first round still out after more than 3,110
+cycles (six spacings of 519). This is not derived to be impossible and is
+an open item (section 16). A slot held at the stop places once all its
+rounds are home, which costs up to about 2,260 more cycles, the cost that
+D22 had. With a blocked queue the eighth containment of the endpoint during
+the blockage reaches the stop, and the slot then waits as every drain
+behind a blocked queue does.
 
 The epoch has four bits, so the sixteenth containment in a row brings an
 endpoint's epoch back to the value stamped in cells that were queued before
@@ -1551,10 +1657,11 @@ after it has left. A sweep that reads the cell while the slot holds a
 different epoch marks it, and the mark is cleared only when the cell is
 allocated again, so the cell leaves with the drop bit even when the slot's
 epoch equals its own. The slot cannot be freed while the cell is queued,
-because a marker of the slot lies behind it, either one of the last round or
-an earlier one that the last round waits for. A cell would escape its mark
-only if all sixteen updates ended before any sweep read its word, which
-needs sixteen containments within about one sweep (525 cycles). Sixteen
+because a marker of the slot lies behind it, of the last round or of an
+earlier one, and the slot is freed only when no marker of any round is out.
+A cell would escape its mark only if all sixteen updates ended before any
+sweep read its word, which needs sixteen containments within about one
+sweep (525 cycles). Sixteen
 ``CONTAIN`` writes alone take about 1,100 cycles, so only link faults
 repeated that fast could reach it.
 ``+test=multi`` holds one such cell in each of two queues whose MACs return
@@ -1789,21 +1896,91 @@ last marker granted to the slot freed                           5      5
 total, about                                                    2,660  3,030
 =============================================================== ====== ======
 
-The worst case exceeds the limit of 3,000 by about 30 cycles, and is an
-open item (section 16). It needs three other updates in C's update wait,
-which with A and B draining means that the endpoints of both are contained
-again and the fourth slot is taken, while three admissions wait. Without
-those repeats, C's update waits at most for the operation in progress, the
-fourth slot's update and one admission, 66 cycles, and the total is about
-2,940. A lower slot freed at the edge that frees C, and whose admission
-still waits, goes ahead of C's admission and adds 44 cycles. Slots whose
-markers lie on the same tail cells are freed at the same edge, and that is
-the case when no cell is queued between their placements. The fourth slot,
-placed after C with no new traffic, can therefore be freed with C, and the
-worst case then reaches about 3,070. A fourth containment, with three
-drains ahead of it, adds one more change of the mask, about ten cycles. A
-third containment that lands during the second drain, after the first slot
-is freed, has one drain ahead of it and one change of the mask fewer.
+The worst case exceeds the limit of 3,000 by about 30 cycles. It needs
+three other updates in C's update wait, which with A and B draining means
+that the endpoints of both are contained again and the fourth slot is
+taken, while three admissions wait. A restarted A or B places its new round
+as soon as its sweep ends and moves to the end of the drain order (section
+4.4). When it places after C it is no longer ahead of C, and when it places
+before C its new markers lie ahead of C's, so the phases above still cover
+it and C has at most three drains ahead in any case. Without those repeats,
+C's update waits at most for the operation in progress, the fourth slot's
+update and one admission, 66 cycles, and the total is about 2,940.
+
+A lower slot freed at the edge that frees C, and whose admission still
+waits, goes ahead of C's admission. Slots whose markers lie on the same
+cells of the queue that empties last are freed at the same edge, which is
+the case when no cell joins that queue between their placements. With
+``k`` lower slots freed with C, C's ``TBL_ADMIT`` is done within
+``22 x (3 + 2k)`` cycles of the edge that frees it (section 4.4). The
+worst-case sums that follow from the bounds of section 4.4 are given below.
+All of them are derived, with the sweeps of the worst order of grants (171
+cycles) and C's update waiting 154 cycles behind repeats of the other slots,
+or 176 cycles for a repeat seen while the slot's own update runs. None has
+been measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Containment
+     - Mask changes
+     - Admission wait
+     - Total, about
+   * - single containment
+     - 0
+     - 44
+     - 3,010
+   * - single containment, repeat seen while its own update runs
+     - 0
+     - 44
+     - 3,030
+   * - third containment (A and B ahead)
+     - 20
+     - 44
+     - 3,030
+   * - fourth containment (three drains ahead)
+     - 30
+     - 44
+     - 3,040
+   * - third containment, one lower slot freed with C
+     - 20
+     - 88
+     - 3,070
+   * - two lower slots freed with C, one drain ahead ends earlier
+     - 10
+     - 132
+     - 3,100
+   * - three lower slots freed with C
+     - 0
+     - 176
+     - 3,140
+   * - three lower slots freed with C, repeat seen while its own update runs
+     - 0
+     - 176
+     - 3,160
+
+Each of these sums exceeds the limit of 3,000 and is an open item (section
+16). They need the other three slots to be contained again inside C's
+update wait of about 150 cycles while three admissions wait, together with
+the worst order of grants. Without repeats in C's update wait (66 cycles),
+a third containment is within about 2,940, or 2,980 with one lower slot
+freed with it, but with three lower slots freed with C the sum is still
+about 3,050. A third containment that lands during the second drain, after
+the first slot is freed, has one drain ahead of it and one change of the
+mask fewer.
+
+No change of the arbiter that brings these sums within 3,000 cycles has
+been found. A lone admission must go after the operation in progress and
+one update at most (D19), so an admission can pass a waiting update after
+every update, and updates must be served round robin (D23), so each of the
+other three slots can go once ahead of C. These two rules alone give C's
+update its bound of seven operations. Sending the admissions of slots freed
+at one edge one after another, without updates between them, cuts C's
+admission wait for ``k = 3`` from 176 to 88 cycles. A waiting update can
+then follow such a group of three admissions as well as one admission
+after each update, up to 198 cycles, and the case still sums to about
+3,090. The sums therefore stay open.
 
 The preference for one slot cannot starve the others, because it is a
 priority only (section 4.2). A queue without ``alloc_drain`` is still
@@ -1811,12 +1988,13 @@ granted by round robin whenever its source and its output have no eligible
 preferred queue. While a slot is first, its preferred queues only lose
 cells, since no cell joins a queue ahead of a marker. With no queue
 blocked, the first slot's drain therefore ends within the budget above, and
-the slot leaves the order. Every slot joins the order at its end, so no
-later slot passes it, and each slot is first after at most three drains. A
-blocked queue (an output whose MAC returns no credit) can hold the first
-slot, and the mask with it, for as long as it stays blocked. The other
-drains then run by round robin alone and still end, but the limit of 3,000
-cycles holds only when no queue is blocked.
+the slot leaves the order, unless it places a new round first. Every slot
+joins the order at its end, so no later slot passes it, and each slot is
+first after at most three drains. A restarted slot leaves its place for the
+end, so it only drops back. A blocked queue (an output whose MAC returns no
+credit) can hold the first slot, and the mask with it, for as long as it
+stays blocked. The other drains then run by round robin alone and still
+end, but the limit of 3,000 cycles holds only when no queue is blocked.
 
 The updates of later containments (D19) were the second fault of release
 1.0, in which the arbiter served every update before any readmission. Three
@@ -1908,13 +2086,13 @@ D18    drain mask of the oldest drain, fixed                   3.9, 4.2, 4.4, 12
 D19    updates and admissions alternate, fixed                 4.4, 12.3, 12.6
 D20    a waiting readmission keeps its endpoint                12.3
 D21    a waiting port containment stores its endpoint, fixed   12.1
-D22    a repeat early in a drain waits for the earlier round   12.4, 12.6
+D22    a restarted slot places at once, marker counts, fixed   3.9, 4.4, 12.4
 D23    updates round robin over the slots, fixed               4.4
 D24    one admission at most between two updates, fixed        4.4, 12.6
 D25    admission bound counts the admissions ahead             4.4, 12.3
 D26    a merged fault does not contain a new endpoint          12.1
 D27    a request stays until it is issued itself, fixed        4.4
-M1     new markers only after the earlier ones are home        12.2, 12.4
+M1     a slot is freed only when no round of it is out         3.9, 12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
 M4     a placement with the last dequeue places nothing        3.9
@@ -2058,44 +2236,106 @@ held for the output, and the D18 round (section 12.6).
 --------------------
 
 The recovery protocol is model-checked in Murphi at the smallest size at
-which requests collide. Both models pass with no error found, and
-``make model`` takes 5 min 15 s. The results are given below.
+which requests collide. The models were rerun with the marker rule of
+release 1.2 (sections 3.9, 4.4 and 12.4): a count of marker cells per queue
+and slot, the sequencer's count of rounds out with its stop, placement as
+soon as the sweep ends, and the move of a restarted slot to the end of the
+drain order. The stop is modelled at 2 rounds, not 7, so that three
+containments of one endpoint reach it. ``make model`` runs three checks,
+each on two threads and each within its limit of five minutes, and took
+3 min 20 s with two checks at a time (``make -j2 model``). The results are
+given below (rumur 2025.02.02, the verifier compiled with ``-O2 -mcx16``).
 
 ==================================== ============ ======= ==============
 Model                                States       Time    Result
 ==================================== ============ ======= ==============
-``model/recovery_msgs.m``            2,615,174    100 s   no error found
-``model/ingress_dequeue.m``          1,175,369    132 s   no error found
+``recovery_msgs.m``                  1,749,216    89 s    no error found
+``ingress_dequeue.m``                3,490,792    155 s   no error found
+``ingress_dequeue.m``, stop size     1,032,242    82 s    no error found
 ==================================== ============ ======= ==============
 
 ``model/recovery_msgs.m`` models the messages between the sequencer and
-the slices with two slices, two slots, three endpoints and two cells a slice,
-and up to three containment events (APB writes and link faults). It checks
-one slot per endpoint, that no stale flit is delivered after readmission and
-no fresh flit is dropped, that no endpoint is readmitted while an unmarked
-stale cell of it is queued, that no slot is freed with its marker queued,
-that transmit credits are conserved, and that every containment ends in a
-readmission. It leaves out route writes from APB, changes of ``PORT_EP``,
-resets, the allocator's round robin and drain preference, and epoch wrap (it
-uses three epochs). Ingress, crossbar, egress and the MAC act in one step,
-and so does a slice's sweep, so the sweep join of section 12.2 is not in
-this model.
+the slices with two slices, two slots, three endpoints, two cells a slice,
+four epochs and up to three containment events (APB writes and link
+faults). It checks one slot per endpoint, that no stale flit is delivered
+after readmission and no fresh flit is dropped, that no endpoint is
+readmitted while an unmarked stale cell of it is queued, that no slot is
+freed with its marker queued, that transmit credits are conserved, and that
+every containment ends in a readmission. For the marker rule it also checks
+that every count equals the cells that carry the marker, that no count
+exceeds the slot's rounds out, that the drain order holds exactly the slots
+with rounds out, and that every marker of a slot earlier in the order has a
+marker of each later slot at or behind it in its queue. Its covers show
+that a repeat while an earlier round is out, two rounds of one slot in one
+queue, a placement held at the stop and a restarted slot behind another
+drain are all reached.
 
 ``model/ingress_dequeue.m`` models one slice cycle by cycle, with one queue,
 four cells in two descriptor words per memory, two endpoints and two slots.
 It covers the holding buffer and the lookup racing an update, the receive
 credit rule, the tail bypass and the one-cycle chase, the sweep's slots
 (any superset of one in four), a sweep reading a word written at the same
-edge, the mark bits and the per-slot markers. It checks that every credited
-flit finds a cell, that no grant reaches an empty queue, queue order, that
-the sweep marks no fresh flit and no cell allocated at the same edge, that a
-pending marker is always queued, and that every slot is readmitted. It
-leaves out bank steering (so the rule of section 3.5 is checked against all
-free cells), the crossbar and egress, the allocator's report delay, a second
-queue, slot reuse and epoch wrap (each endpoint is contained once).
+edge, the mark bits, the marker counts with a placement and a dequeue at
+one edge, the registered ``sts_marker_pending`` and the three-edge rule by
+which the top judges it. It checks that every credited flit finds a cell,
+that no grant reaches an empty queue, queue order, that the sweep marks no
+fresh flit and no cell allocated at the same edge, the count and order
+properties above, that no slot is freed with a marker or an unmarked stale
+flit queued, and that every slot is readmitted. In its first size endpoint
+0 is contained twice and endpoint 1 once while endpoint 0's slot drains.
+The stop size, which ``model/model.mk`` derives from the same file,
+contains endpoint 0 three times and endpoint 1 never.
 
-The models found M1 to M5 (section 13). Each is a rule of this
-specification and of the RTL.
+The models leave out the following, which the bench and the derivations of
+section 12 must cover:
+
+* route writes from APB, changes of ``PORT_EP``, resets and epoch wrap
+  (four epochs at most)
+* the allocator, its round robin and the drain preference. The order of
+  the drains is checked against the markers in the queues, not against
+  the grants, and no figure of section 12 rests on a model.
+* timing in ``recovery_msgs.m``. Ingress, crossbar, egress and the MAC act
+  in one step, and so does a slice's sweep, so the sweep join of section
+  12.2 is not in it, and ``sts_marker_pending`` is read as a level once
+  every slice has applied the slot's latest placement.
+* in ``ingress_dequeue.m``, a second queue, a repeat before the slot's
+  drain step or while its own update runs, the sweep join and slot reuse.
+  Its first size proves no liveness, because that proof does not finish
+  within the limit, and the stop size proves it with one slot.
+* the stop at 7 and the 3-bit count (both models stop at 2), and the bound
+  of five rounds out of section 12.4, which is a timing argument
+
+The rerun found two counterexamples, both of the models' own rules, and a
+third came from a deliberate change of a rule. Each trace is kept as a
+bench phase to be written (section 4 of the design review).
+
+* ``recovery_msgs.m`` let a slice apply the placements of two slots in the
+  other order than they were launched. Slots 0 and 1 placed one after the
+  other, slice 0 applied slot 1's placement, a flit for endpoint 1 was
+  enqueued, and slice 0 then applied slot 0's placement on the new cell,
+  so slot 0, first in the order, had its marker behind slot 1's. The RTL
+  applies every placement two edges after its launch, so the model now
+  applies them in launch order. Bench phase: two slots place a few cycles
+  apart with enqueues between, and every queue must return the first
+  slot's markers no later than the second's.
+* With a restarted slot kept in its place in the order, ``recovery_msgs.m``
+  fails the order check. Endpoints 0 and 2 are contained and swept, slot
+  0 places, a link fault contains endpoint 0 again, slot 1 places, a flit
+  for endpoint 1 is enqueued and slot 0 places its second round on it,
+  behind slot 1's marker while still first. This is why a placing slot
+  moves to the end (section 4.4). Bench phase: the D18 round with the
+  first endpoint contained again after the second slot has placed, and
+  ``ctl_drain_slots`` must name the second slot from the repeat's
+  placement on.
+* With the top judging ``sts_marker_pending`` one edge early,
+  ``ingress_dequeue.m`` frees a slot with its marker queued. A flit for
+  endpoint 1 is queued alone, slot 0 places on it, and the report loaded
+  at the placement edge still shows no marker. Bench phase: a placement on
+  a single queued cell whose output is held, and the slot must stay busy
+  until that cell leaves.
+
+The models of release 1.1 found M1 to M5 (section 13). Each is a rule of
+this specification and of the RTL.
 
 14.4 RTL Assertions
 -------------------
@@ -2162,7 +2402,7 @@ top, R45 (R41, release 1.1)       +10.1 ps     +9.0 ps      ``SIGNOFF OPEN`` on 
 The placed figures use ideal clocks. R10 and R12 are the sign-off command's
 whole runs of the routed slice. In R10 slack failed only on ten
 ``scan_out`` ports (func mode, timed from the falling edge of their lock-up
-latches); R12 gives their hold cells low-Vt twins and passes 26 checks, with
+latches); R12 gives their hold cells low-Vt swaps and passes 26 checks, with
 only the mutant score (25 of 30) open.
 
 R38 and R39 are the release runs of the layouts handed over, slice R12 and
@@ -2266,20 +2506,25 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
        repeated that fast can reach.
      - a bound on the link-fault containments of one endpoint, or a model
        with the full epoch range
-   * - a containment repeated early in its slot's drain is readmitted about
-       4,120 cycles after the repeat at full load, and up to about 4,670 by
-       the worst-case sum (D22, section 12.4), because its new markers wait
-       for the earlier ones (M1)
-     - a count of marker cells per queue and slot in the slice, with the
-       marker rule of section 12.4 changed and both models rerun
    * - the worst-case sums of section 12.6 with the arbiter's bounds of
-       section 4.4. They are about 3,030 cycles for a third containment, up
-       to about 3,070 with the fourth slot freed with it, and about 3,010
-       for a single containment whose update waits behind repeated
-       containments of the other slots. Without repeats of the earlier slots during its
-       update wait, a third containment is within about 2,940.
-     - an arbiter rule under which an update waits for fewer operations,
-       or a tighter derivation of the sums
+       section 4.4, all derived. They are about 3,010 cycles for a single
+       containment whose update waits behind repeated containments of the
+       other slots, 3,030 for a repeat seen while its own update runs and
+       for a third containment, 3,070 with a lower slot freed with it and
+       3,140 with three lower slots freed with it (3,160 for a repeat).
+       Without repeats of the other slots during its update wait, a third
+       containment is within about 2,940 (2,980 with one lower slot freed
+       with it), and with three lower slots freed with it about 3,050.
+     - an arbiter rule under which an update and an admission together
+       wait for fewer operations without breaking D19 and D23, or a
+       tighter derivation of the sums
+   * - the stop at seven rounds out (section 12.4). With no queue blocked
+       it is not reached while a slot's endpoint is contained again at
+       most once in 2,260 cycles. For faster repeats an earlier round is
+       bounded only by the slot's later rounds, and a slot held at the stop
+       waits up to about 2,260 more cycles.
+     - a bound on how long the preference of later slots can hold back an
+       earlier round of a restarted slot
    * - a second fault on a port, merged into the port's waiting
        containment, does not contain an endpoint attached since the first
        (D26, section 12.1), and no register shows the merge
