@@ -1462,7 +1462,8 @@ module hrs_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // spread: one MAC over four outputs, one flit every fourth cycle per queue
+  // spread: one MAC over four outputs, one flit every fourth cycle per queue,
+  // and drain markers placed at the tail read of a single-cell queue
   // --------------------------------------------------------------------------
   task automatic run_spread();
     reset_all();
@@ -1487,6 +1488,8 @@ module hrs_tb;
     spread_dest[0] = '{1, 1, 2, 1, 3};
     repeat (800) @(posedge clk);
     drain();
+    marker_at_tail_read(0, 6, 1, 1, 5, 4, 2, 3, 0);
+    marker_at_tail_read(0, 6, 1, 1, 5, 4, 2, 3, 1);
     check_credits();
     check_counters(1);
   endtask
@@ -1748,6 +1751,7 @@ module hrs_tb;
 
   `include "hrs_tb_recovery.svh"
   `include "hrs_tb_mutants.svh"
+  `include "hrs_tb_checks.svh"
 
   // ==========================================================================
   // Main
@@ -1758,6 +1762,9 @@ module hrs_tb;
     next_id      = 1;
     meter_on     = 0;
     gap_record   = 0;
+    train_on     = 0;
+    train_first  = -1;
+    delivery_armed = 0;
     reset_age    = 0;
     mac_enable   = 0;
     rst_n        = 1;

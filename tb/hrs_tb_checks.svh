@@ -1,0 +1,219 @@
+// ============================================================================
+// hrs_tb_checks.svh : credit and marker checks at exact edges
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Credits around table operations at full load
+  // --------------------------------------------------------------------------
+  // While every MAC sends a flit each cycle, one arrives in every cycle and a
+  // slice issues a credit in every cycle. A table operation that finds the
+  // holding buffer empty takes the port at once and must not hold a credit
+  // back. The first cycles of each window are skipped while the stream
+  // starts.
+  localparam int CREDIT_SETTLE = 8;
+
+  int credit_window_age;
+
+  always @(posedge clk) begin
+    if (!starve_on)
+      credit_window_age <= 0;
+    else
+      credit_window_age <= credit_window_age + 1;
+    if (mac_enable && starve_on && credit_window_age >= CREDIT_SETTLE)
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (mac_rx_credit[p] !== 1'b1)
+          fail($sformatf("port %0d: no receive credit in a cycle of full load around a table operation", p));
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweep gap train at one output
+  // --------------------------------------------------------------------------
+  // A full-rate stream from one slice shows a gap in every fourth cycle while
+  // a sweep runs (see measure_sweep), and other idle cycles fall between
+  // them. Each gap keeps the length and start of the run of gaps spaced four
+  // apart that ends with it. train_first is the start of the first run to
+  // reach TRAIN_MIN gaps.
+  localparam int TRAIN_MIN = 100;
+
+  bit     train_on;
+  int     train_out;
+  int     train_run   [longint];
+  longint train_start [longint];
+  longint train_first;
+
+  always @(posedge clk)
+    if (train_on && mac_enable && !mac_tx_valid[train_out]) begin
+      if (train_run.exists(cycle - 4)) begin
+        train_run[cycle]   = train_run[cycle - 4] + 1;
+        train_start[cycle] = train_start[cycle - 4];
+      end else begin
+        train_run[cycle]   = 1;
+        train_start[cycle] = cycle;
+      end
+      if (train_run[cycle] == TRAIN_MIN && train_first < 0)
+        train_first = train_start[cycle];
+    end
+
+  // First flit that the core hands to the MAC of delivery_out once armed
+  bit     delivery_armed;
+  int     delivery_out;
+  longint delivery_cycle;
+
+  always @(posedge clk)
+    if (delivery_armed && mac_tx_valid[delivery_out]) begin
+      delivery_cycle <= cycle;
+      delivery_armed <= 0;
+    end
+
+  // Cycles from handing a lone flit to its MAC, at a negative edge, to its
+  // delivery at out
+  task automatic lone_latency(input int source, input int out, input int endpoint, input int tc,
+                              output int latency);
+    longint sent;
+    longint deadline;
+    @(negedge clk);
+    delivery_out   = out;
+    delivery_armed = 1;
+    sent           = cycle;
+    send_one(source, endpoint, tc);
+    deadline = cycle + 200;
+    while (delivery_armed && cycle < deadline)
+      @(posedge clk);
+    @(negedge clk);
+    latency = int'(delivery_cycle - sent);
+    if (delivery_armed) begin
+      fail($sformatf("flit from port %0d to output %0d not delivered", source, out));
+      delivery_armed = 0;
+      latency        = -1;
+    end
+  endtask
+
+  task automatic train_begin(input int out);
+    train_run.delete();
+    train_start.delete();
+    train_first = -1;
+    train_out   = out;
+    train_on    = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Marker placed at the tail read of a single-cell queue
+  // --------------------------------------------------------------------------
+  // Queue (source, out, tc) holds one cell A, and the next cell B is written in
+  // the cycle of A's read, which the pointer chase bypasses from the tail
+  // flops. The MAC of out is stopped with two transmit credits left, since an
+  // idle output needs two to reopen (section 4.2), so A is granted at once
+  // and B is then held. offset moves both cells against the placement edge
+  // of slot 2:
+  //   0   B is written at the placement edge, so B carries the marker (M3),
+  //       and the update of A's read, one edge later, must not clear it.
+  //       The slot stays busy while B waits.
+  //   1   A still holds the marker at the placement edge and takes it away
+  //       at its read, and B carries none, so the slot is freed while B
+  //       waits.
+  // The two results together also show that the placement edge was hit. With
+  // offset 0, A must also reach the MAC as fast as a lone flit on an idle
+  // path (lone_out), or its read was late and missed the write of B.
+  // Slots 0 and 1 are held by markers in a stopped queue (holder_source to
+  // holder_out) so that the containment takes slot 2, and are freed during
+  // its sweep. The placement comes PLACE_AFTER_GAP cycles after the first
+  // sweep gap that a full-rate stream from slice 7, in the last phase group,
+  // shows at stream_out. A lone cell is read WRITE_TO_READ cycles after its
+  // write, and SEND_TO_READ cycles after the bench hands it to its MAC.
+  localparam int PLACE_AFTER_GAP = 511;
+  localparam int WRITE_TO_READ   = 6;
+  localparam int SEND_TO_READ    = 10;
+
+  task automatic marker_at_tail_read(input int source, input int out, input int tc, input int filler,
+                                     input int holder_source, input int holder_out,
+                                     input int stream_out, input int lone_out, input int offset);
+    int        held[$];
+    int        third[$];
+    int        first;
+    int        second;
+    int        contained;
+    int        flow;
+    longint    send_at;
+    int        reference;
+    int        latency;
+    bit        busy;
+    bit        in_slot;
+    bit [31:0] value;
+
+    first     = endpoint_of(1, 1);
+    second    = endpoint_of(3, 1);
+    contained = endpoint_of(5, 1);
+    flow      = endpoint_of(out, 0);
+    held      = '{first, second};
+    third     = '{contained};
+
+    // Slots 0 and 1 held behind a stopped queue
+    drain_interval[holder_out] = 1 << 30;
+    for (int i = 0; i < TX_CREDITS + 8; i++)
+      send_one(holder_source, endpoint_of(holder_out, 0), 0);
+    repeat (200) @(posedge clk);
+    contain(first);
+    contain(second);
+    repeat (1000) @(posedge clk);
+    expect_in_slots(held, "its markers wait in a stopped queue");
+
+    lone_latency(source, lone_out, endpoint_of(lone_out, 0), tc, reference);
+
+    // Output out left with two transmit credits
+    drain_interval[out] = 1 << 30;
+    for (int i = 0; i < TX_CREDITS - 2; i++)
+      send_one(filler, flow, tc);
+    repeat (100) @(posedge clk);
+    if (mac_tx_fill[out] != TX_CREDITS - 2)
+      fail($sformatf("MAC %0d holds %0d flits, expected %0d", out, mac_tx_fill[out], TX_CREDITS - 2));
+
+    // Stream that shows the sweep
+    gen_endpoints[7] = '{endpoint_of(stream_out, 0)};
+    set_mode(7, GEN_FIXED, stream_out, 0);
+    repeat (100) @(posedge clk);
+    train_begin(stream_out);
+
+    contain(contained);
+    read_reg(REG_SLOT + 12'(4 * 2), value);
+    if (!value[31] || int'(value[9:0]) != contained)
+      fail($sformatf("the tail read check needs endpoint %0d in SLOT 2, which reads %h", contained, value));
+    drain_interval[holder_out] = 1;
+
+    // Cells A and B, B sent in the cycle that A's write takes to its read
+    while (train_first < 0)
+      @(posedge clk);
+    send_at = train_first + PLACE_AFTER_GAP - SEND_TO_READ + offset;
+    if (cycle >= send_at)
+      fail("the sweep train was found too late to place the tail read");
+    while (cycle < send_at)
+      @(negedge clk);
+    delivery_out   = out;
+    delivery_armed = 1;
+    send_one(source, flow, tc);
+    repeat (WRITE_TO_READ) @(negedge clk);
+    send_one(source, flow, tc);
+    repeat (50) @(posedge clk);
+    latency = delivery_armed ? -1 : int'(delivery_cycle - send_at);
+    delivery_armed = 0;
+    if (offset <= 0 && latency != reference)
+      fail($sformatf("cell A took %0d cycles to output %0d, a lone flit %0d, so its read missed the write of B",
+                     latency, out, reference));
+    train_on   = 0;
+    gen_mode[7] = GEN_IDLE;
+    gen_endpoints[7].delete();
+
+    repeat (400) @(posedge clk);
+    if (offset <= 0)
+      expect_in_slots(third, "its marker waits on a cell written at the placement edge");
+    else begin
+      recovery_busy(contained, busy, in_slot);
+      if (in_slot)
+        fail($sformatf("endpoint %0d holds its slot, but its marker left with the cell read after the placement edge",
+                       contained));
+    end
+    drain_interval[out] = 1;
+    wait_readmitted(first, 3000);
+    wait_readmitted(second, 3000);
+    wait_readmitted(contained, 3000);
+    drain();
+  endtask
