@@ -84,6 +84,8 @@ flat-timing: $(FLAT_INPUTS)
 	    then echo "flat-timing: $(run) passed in $$(( $$(date +%s) - start )) s"; \
 	    else echo "flat-timing: $(run) FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $(run)"; fi;) \
 	$(call flat_verdicts,$(addsuffix /summary.rpt,$(addprefix $(FLAT_RUN_DIR)/,$(FLAT_TIMING_RUNS)))); \
+	if ( $(call boundary_check,$(BOUNDARY_MODEL),$(FLAT_RUN_DIR)/boundary_loads) ); \
+	then echo "flat-timing: boundary model passed"; else failed="$$failed boundary"; fi; \
 	[ -z "$$failed" ] || { echo "flat-timing: failed in$$failed" >&2; exit 1; }
 
 # Tap spread, skew and insertion delay, one corner a session
@@ -102,18 +104,21 @@ clock-figures: $(FLAT_INPUTS)
 	[ -z "$$failed" ] || { echo "clock-figures: failed in$$failed" >&2; exit 1; }
 
 # Loads and drivers that the slice pins see in the routed top, by port
-# group, for the slice's boundary model. The input slews come from the last
-# func_slow run of flat-timing, where there is one.
+# group, held to the slice's boundary model. The input slews come from the
+# last func_slow run of flat-timing, where there is one.
 BOUNDARY_SLEWS := $(wildcard $(FLAT_DIR)/6_final/func_slow/budgets.csv)
+BOUNDARY_MODEL := constraints/hrs_slice_common.sdc constraints/hrs_slice_boundary.sdc
+
+boundary_check = python3 scripts/boundary_loads.py --slice-netlist $(FLAT_SLICE_NETLIST) \
+    --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+    --lib $(FLAT_LIBS_slow) $(if $(BOUNDARY_SLEWS),--slews $(BOUNDARY_SLEWS)) \
+    --model $(1) --csv $(2).csv > $(2).rpt; \
+    status=$$?; cat $(2).rpt; [ $$status -eq 0 ]
 
 .PHONY: boundary-loads
 boundary-loads: $(FLAT_SLICE_NETLIST) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef
 	mkdir -p $(FLAT_DIR)
-	python3 scripts/boundary_loads.py --slice-netlist $(FLAT_SLICE_NETLIST) \
-	    --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
-	    --lib $(FLAT_LIBS_slow) $(if $(BOUNDARY_SLEWS),--slews $(BOUNDARY_SLEWS)) \
-	    --csv $(FLAT_DIR)/boundary_loads.csv > $(FLAT_DIR)/boundary_loads.rpt; \
-	status=$$?; cat $(FLAT_DIR)/boundary_loads.rpt; exit $$status
+	$(call boundary_check,$(BOUNDARY_MODEL),$(FLAT_DIR)/boundary_loads)
 
 # ----------------------------------------------------------------------------
 # Fault cases
@@ -144,6 +149,11 @@ flat_fault_tap_latency  = $(call expect_failure,clock_tap_latency,FAIL  clock/ta
 flat_fault_unreached    = $(call expect_failure,clock_unreached,FAIL  clock/measured, \
     $(call flat_fault,clock_figures.tcl,func,fast,clock_unreached,FLAT_SDC=$(CURDIR)/tests/cases/clock_unreached.sdc))
 
+flat_fault_boundary     = $(call expect_failure,boundary_tight,FAIL  boundary/model, \
+    mkdir -p $(FAULTS_DIR)/boundary_tight; \
+    ( $(call boundary_check,constraints/hrs_slice_common.sdc $(CURDIR)/tests/cases/boundary_tight.sdc,$(FAULTS_DIR)/boundary_tight/boundary_loads) ) \
+    || { cat $(FAULTS_DIR)/boundary_tight/boundary_loads.rpt; false; })
+
 .PHONY: flat-faults
 flat-faults: FAULTS_DIR := $(FLAT_RUN_DIR)/faults
 flat-faults: $(FLAT_INPUTS)
@@ -158,4 +168,5 @@ flat-faults: $(FLAT_INPUTS)
 	@$(flat_fault_scan_input)
 	@$(flat_fault_hop_hold)
 	@$(flat_fault_tap_latency)
+	@$(flat_fault_boundary)
 	@$(flat_fault_unreached)

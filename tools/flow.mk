@@ -227,7 +227,7 @@ TOP_SLICE_VIEWS := $(addprefix $(TOP_VIEWS)/,hrs_slice.lef hrs_slice_slow.lib hr
 
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/hrs_top/,floorplan.tcl scan_swap.tcl pdn.tcl power_sources.tcl)
 TOP_PLACE_HOOKS     := $(addprefix flow/hrs_top/,scan_stitch.tcl scan_enable_tree.tcl scan_hop_buffers.tcl \
-                       place_repair.tcl place_reports.tcl)
+                       pin_buffers.tcl place_repair.tcl place_reports.tcl)
 
 # Sources of each stage
 TOP_STAMPS          := $(TOP_DIR)/stamps

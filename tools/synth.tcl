@@ -38,7 +38,7 @@ read_liberty $macro_libs
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# DFFHQx4 has no scan twin, and the falling-edge, set/reset and scan flops
+# DFFHQx4 has no scan equivalent, and the falling-edge, set/reset and scan flops
 # stay out so that every register can be swapped for SDFH after floorplan.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
