@@ -110,8 +110,8 @@ HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LIST := $(HANDOFF_DIR)/contents.txt
 
 # Layouts in build/, by their names in runs/runs.rst
-SLICE_LAYOUT_RUN := R40
-TOP_LAYOUT_RUN   := R41
+SLICE_LAYOUT_RUN := R50
+TOP_LAYOUT_RUN   := R51
 
 # The kit's extraction rules have one process corner, so the SPEF of each
 # timing corner is the same extraction under the corner's name.
@@ -188,20 +188,6 @@ handoff-integration: $(HANDOFF_BUDGETS) $(SLICE_VIEWS)/routed.done $(TOP_RESULTS
 	    --top-spef $(TOP_RESULTS)/6_final.spef --run "$(TOP_LAYOUT_RUN) (slice $(SLICE_LAYOUT_RUN))" \
 	    > $(HANDOFF_DIR)/integration/slice_budgets.rst
 	python3 scripts/slice_pin_order.py $(SLICE_VIEWS)/hrs_slice.lef > $(HANDOFF_DIR)/integration/slice_pin_order.csv
-
-# ----------------------------------------------------------------------------
-# Slice boundary model
-# ----------------------------------------------------------------------------
-# Each slice output's heaviest and lightest load in the routed top, with
-# margins, for the slice's own constraints. The file is committed, so it
-# changes only when this target is run on a routed top.
-BOUNDARY_RUN ?= top $(TOP_LAYOUT_RUN) (slice $(SLICE_LAYOUT_RUN))
-
-.PHONY: boundary-model
-boundary-model: boundary-loads
-	python3 scripts/boundary_model.py $(FLAT_DIR)/boundary_loads.csv --rtl rtl/slice/hrs_slice.sv \
-	    --run "$(BOUNDARY_RUN)" > $(FLAT_DIR)/hrs_slice_boundary.sdc
-	mv $(FLAT_DIR)/hrs_slice_boundary.sdc constraints/hrs_slice_boundary.sdc
 
 # ----------------------------------------------------------------------------
 # Physical figures

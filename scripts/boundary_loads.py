@@ -165,8 +165,121 @@ def drive(cell):
     return value
 
 
+def placements(rows):
+    return {row["slice"] for row in rows}
+
+
 def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
+
+
+# ----------------------------------------------------------------------------
+# Boundary model
+# ----------------------------------------------------------------------------
+def model_bounds(paths):
+    """Output load range, input wire limit and input driver of the slice's model.
+
+    The constraints set their figures with plain 'set NAME VALUE' lines and
+    'set_load -max|-min FIGURE PORTS' lines, where FIGURE is a number, a
+    variable or an expr sum of them; any other form stops the check.
+    """
+    values = {}
+    rules = []
+    driver = None
+    ports = {}
+
+    def figure(text):
+        text = text.strip()
+        found = re.fullmatch(r"\[expr\s*\{(.*)\}\]", text)
+        if found:
+            text = found.group(1)
+        text = re.sub(r"\$(\w+)", lambda match: repr(values[match.group(1)]), text)
+        if not re.fullmatch(r"[\d.eE+\-*/() ]+", text):
+            raise Unreadable(f"unreadable figure '{text}'")
+        return float(eval(text))
+
+    for path in paths:
+        with open(path) as text:
+            for number, line in enumerate(text, 1):
+                line = line.split("#", 1)[0].strip()
+                try:
+                    found = re.fullmatch(r"set\s+(\w+)\s+([\w.]+)", line)
+                    if found:
+                        name, value = found.groups()
+                        try:
+                            values[name] = float(value)
+                        except ValueError:
+                            values[name] = value
+                        continue
+                    found = re.fullmatch(r"set\s+(\w+)\s+\[get_ports\s+\{(.*)\}\]", line)
+                    if found:
+                        ports[found.group(1)] = found.group(2).split()
+                        continue
+                    found = re.fullmatch(r"set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+\w+\s+\[all_inputs\]", line)
+                    if found:
+                        cell = found.group(1)
+                        driver = values[cell[1:]] if cell.startswith("$") else cell
+                        continue
+                    found = re.fullmatch(r"set_load\s+-(max|min)\s+(\[expr\s*\{.*\}\]|\S+)\s+(\[all_outputs\]|\$\w+)", line)
+                    if found:
+                        kind, value, target = found.groups()
+                        if target == "[all_outputs]":
+                            patterns = ["*"]
+                        elif target[1:] in ports:
+                            patterns = ports[target[1:]]
+                        else:
+                            raise Unreadable(f"set_load on an unknown port list {target}")
+                        rules.append((kind, patterns, figure(value)))
+                        continue
+                    if line.startswith("set_load") or line.startswith("set_driving_cell"):
+                        raise Unreadable(f"unreadable line '{line}'")
+                except (KeyError, SyntaxError, ZeroDivisionError) as error:
+                    raise Unreadable(f"{path}:{number}: cannot evaluate '{line}' ({error})")
+                except Unreadable as error:
+                    raise Unreadable(f"{path}:{number}: {error}")
+    if not rules or driver is None:
+        raise Unreadable(f"{', '.join(paths)}: the model lacks its loads or its driving cell")
+    return rules, driver
+
+
+def bound(rules, kind, port):
+    """The last set_load of this kind that names the port, as SDC applies them."""
+    found = None
+    for rule_kind, patterns, value in rules:
+        if rule_kind == kind and any(re.fullmatch(re.escape(item).replace(r"\*", ".*"), port) for item in patterns):
+            found = value
+    return found
+
+
+def base_cell(cell):
+    return re.sub(r"_ASAP7_75t_(R|L|SL|SRAM)$", "", cell)
+
+
+def model_misses(rows, rules, driver):
+    """Pins whose load or driver lies outside the model."""
+    misses = []
+    for row in rows:
+        where = f"{row['slice']}/{row['port']}"
+        heaviest = bound(rules, "max", row["port"])
+        lightest = bound(rules, "min", row["port"])
+        if heaviest is None:
+            misses.append(f"{where} has no load in the model")
+            continue
+        if row["direction"] == "output":
+            cells = [cell for cell in row["receivers"].split(",") if cell]
+            if len(cells) != 1 or not cells[0].startswith("BUF"):
+                misses.append(f"{where} drives {row['receivers'] or 'nothing'}, not one buffer")
+            if row["load_ff"] > heaviest + 1e-6:
+                misses.append(f"{where} load {row['load_ff']:.2f} fF above {heaviest:.2f}")
+            if lightest is not None and row["load_ff"] < lightest - 1e-6:
+                misses.append(f"{where} load {row['load_ff']:.2f} fF below {lightest:.2f}")
+            continue
+        cells = [cell for cell in row["driver"].split(",") if cell]
+        if len(cells) != 1 or base_cell(cells[0]) != base_cell(driver):
+            misses.append(f"{where} driven by {row['driver'] or 'nothing'}, not one {base_cell(driver)}")
+        if row["load_ff"] > heaviest + 1e-6:
+            misses.append(f"{where} wire {row['load_ff']:.2f} fF above {heaviest:.2f}")
+    return misses
 
 
 # ----------------------------------------------------------------------------
@@ -181,9 +294,11 @@ def main():
     parser.add_argument("--slews", nargs="*", default=[], help="flat timing budgets.csv files with input_slew rows")
     parser.add_argument("--port-load", type=float, default=5.0, help="load on a top output port, fF")
     parser.add_argument("--csv", help="one line a slice pin")
+    parser.add_argument("--model", nargs="+", help="the slice's common and boundary constraints; pins outside them fail")
     options = parser.parse_args()
 
     try:
+        model = model_bounds(options.model) if options.model else None
         ports = slice_ports(options.slice_netlist)
         connections = slice_connections(options.top_netlist, ports)
         nets = spef_nets(options.top_spef, set(connections.values()))
@@ -215,6 +330,7 @@ def main():
             continue
         load = wire
         drivers = []
+        receivers = []
         for other, pin, pin_direction, cell in pins:
             if other == instance:
                 continue
@@ -222,6 +338,7 @@ def main():
                 if (cell, pin) not in caps and cell != "hrs_slice":
                     missing.append(f"{cell}/{pin} in Liberty")
                 load += caps.get((cell, pin), 0.0)
+                receivers.append(cell)
             else:
                 drivers.append(cell)
         load += options.port_load * sum(1 for _, port_direction in top_ports if port_direction == "O")
@@ -229,6 +346,7 @@ def main():
             drivers = ["port"]
         rows.append({"slice": instance, "port": port, "direction": direction, "group": group_of(port),
                      "load_ff": load, "wire_ff": wire, "driver": ",".join(drivers),
+                     "receivers": ",".join(receivers) + ",port" * len(top_ports),
                      "slew_ps": slews.get((instance, port), 0.0)})
 
     if missing:
@@ -260,6 +378,26 @@ def main():
               f"{heavy['load_ff']:7.2f}  {heavy['slice'] + '/' + heavy['port']:<28} "
               f"{light['load_ff']:7.2f}  {light['slice'] + '/' + light['port']:<28} {weakest:<22} "
               f"{slowest:7.1f}")
+
+    if model is None:
+        return 0
+    rules, driver = model
+    misses = model_misses(rows, rules, driver)
+    print()
+    print("Boundary model, load range (fF) of each port group and its receiver or driver:")
+    for (direction, group), members in sorted(groups.items()):
+        port = members[0]["port"]
+        lightest = bound(rules, "min", port)
+        print(f"  {group:<22} {direction[:3]:<4} {lightest if lightest is not None else 0.0:5.2f} to "
+              f"{bound(rules, 'max', port) or 0.0:5.2f}  "
+              f"{'one buffer' if direction == 'output' else 'one ' + base_cell(driver) + ', wire only'}")
+    for miss in misses[:20]:
+        print(f"  outside: {miss}")
+    if misses:
+        pins = {miss.split()[0] for miss in misses}
+        print(f"FAIL  boundary/model  {len(pins)} of {len(rows)} slice pins outside the model ({len(misses)} misses)")
+        return 1
+    print(f"PASS  boundary/model  {len(rows)} slice pins in {len(placements(rows))} placements within the model")
     return 0
 
 

@@ -9,7 +9,7 @@
   scan_flush.py report DIR
 
 netlist writes NETLIST... as one file for simulation, every cell taken to
-its RVT twin. prepare checks the chain files against the netlists and writes
+its RVT equivalent. prepare checks the chain files against the netlists and writes
 the flush stimulus, the flop probes and the expected chains into DIR. report
 reads DIR/sim.log and writes DIR/report.txt.
 
@@ -193,7 +193,7 @@ def command_netlist(args):
             mapped, count = FLAVOR.subn(r"\1R", text)
             handle.write(mapped)
             handle.write("\n")
-            print(f"netlist: {path}: {count} cells taken to their RVT twins")
+            print(f"netlist: {path}: {count} cells taken to their RVT equivalents")
     return 0
 
 

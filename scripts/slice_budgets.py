@@ -15,6 +15,8 @@ import os
 import re
 import sys
 
+import boundary_loads
+
 SLICES = [f"u_slice_{index}" for index in range(8)]
 RUNS = ["func_slow", "func_fast", "shift_slow"]
 CLASSES = {"output": "most", "early": "least", "input": "most", "reset": "most",
@@ -62,19 +64,21 @@ def read_budgets(flat_dir):
 
 def read_environment(path):
     """Input driver at which the slice is timed alone, and the range of its
-    output loads, lightest and heaviest, from the boundary model that the
+    functional and scan output loads, from the boundary model that the
     common constraints source."""
     model = os.path.join(os.path.dirname(path), "hrs_slice_boundary.sdc")
     try:
-        text = open(path).read()
-        loads = [(float(heavy), float(light)) for heavy, light in
-                 re.findall(r"^\s+\{\S+\}\s+([\d.]+)\s+([\d.]+)\s*$", open(model).read(), re.M)]
-    except OSError as error:
-        raise Unreadable(f"cannot read {error.filename}: {error.strerror}")
-    driver = re.search(r"^set port_driver\s+(\S+)", text, re.M)
-    if not driver or not loads:
-        raise Unreadable(f"{path}: no port_driver, or no output loads in {model}")
-    return driver.group(1), min(light for _, light in loads), max(heavy for heavy, _ in loads)
+        rules, driver = boundary_loads.model_bounds([path, model])
+    except (OSError, boundary_loads.Unreadable) as error:
+        raise Unreadable(f"{model}: {error}")
+    ranges = {}
+    for name, port in (("functional", "xbar_tx_data[0]"), ("scan", "scan_out[0]")):
+        lightest = boundary_loads.bound(rules, "min", port)
+        heaviest = boundary_loads.bound(rules, "max", port)
+        if lightest is None or heaviest is None:
+            raise Unreadable(f"{model}: no load range for {port}")
+        ranges[name] = (lightest, heaviest)
+    return driver, ranges
 
 
 def read_context(path):
@@ -219,7 +223,7 @@ def main():
         missing = [name for name in ("output", "early", "input", "scan_input") if name not in budgets]
         if missing:
             raise Unreadable(f"{arguments.flat_dir}: no figures of {', '.join(missing)}")
-        driver, lightest, heaviest = read_environment(arguments.common_sdc)
+        driver, ranges = read_environment(arguments.common_sdc)
         loads, drivers = read_context(arguments.top_spef)
     except Unreadable as error:
         print(f"SLICE BUDGETS ERROR: {error}", file=sys.stderr)
@@ -231,8 +235,9 @@ def main():
              "parasitics. Each figure is the worst bit of the group in that placement, in ps,",
              "without the top's clock variation up to the slice pin (half its tap's",
              "early-to-late spread), as the budgets count.",
-             "Alone, the slice is timed with each output's own heaviest and lightest load of",
-             f"the routed top, with margins ({lightest:g} to {heaviest:g} fF), and {driver} driving",
+             "Alone, the slice is timed at its boundary model: functional outputs carry",
+             f"{ranges['functional'][0]:.2f} to {ranges['functional'][1]:.2f} fF, scan_out "
+             f"{ranges['scan'][0]:.2f} to {ranges['scan'][1]:.2f} fF, and {driver} drives",
              "every input. The context columns give the top's wire capacitance on each",
              "output (fF, pin capacitance not included) and the top's commonest driving",
              "cells of each input. Miss counts the bits over the budget in all eight",

@@ -31,7 +31,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# DFFHQx4 has no scan twin, and the platform's own list would bar the scan
+# DFFHQx4 has no scan equivalent, and the platform's own list would bar the scan
 # flops that replace every register after floorplan.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG*
 
@@ -75,9 +75,10 @@ export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_slice/write_place_def.tcl
 # ----------------------------------------------------------------------------
 # Port delays count from the mean register arrival with no credit for a
 # shared clock path, so the 5% derate falls on the whole insertion delay.
-# SLVT buffers keep that delay short.
-CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
-              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# SLVT buffers keep that delay short. Weak buffers in the tree made some
+# branches late at SS and early at FF against the mean, which the lock-up
+# latches of scan_out could not absorb, so the tree uses BUFx10 and up.
+CTS_BUFFERS = BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # Repair waits for cts_repair.tcl, which reads the SDC again so that the
 # port delays follow the built tree.
@@ -97,5 +98,8 @@ export PRE_GLOBAL_ROUTE_TCL   = $(HRS_ROOT)/flow/hrs_slice/grt_constraints.tcl
 export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/route_repair.tcl
 export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_slice/output_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
-export ROUTED_SETUP_MARGIN    = 4
+export ROUTED_SETUP_MARGIN    = 6
 export OUTPUT_HOLD_TARGET     = 36
+# The router's timing read scan_out hold at FF up to 13 ps above sign-off
+# on the first slice of release 1.2, so scan_out aims that much higher.
+export SCAN_OUT_HOLD_TARGET   = 16

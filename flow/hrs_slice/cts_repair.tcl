@@ -65,8 +65,19 @@ while {[llength $pending]} {
 }
 # A branch much earlier than that, such as the root net, would clock the
 # SRAM far ahead of its input registers and cost hundreds of hold buffers,
-# so the branches are taken from a window below the latest.
-set earliest_branch [expr {$latest_branch - $branch_window}]
+# so the branches are taken from a window below the latest branch that
+# arrives in time. The tree's levels can leave the aim itself between two
+# levels.
+set in_time {}
+foreach branch $branches {
+    if {[lindex $branch 1] <= $latest_branch} {
+        lappend in_time [lindex $branch 1]
+    }
+}
+if {![llength $in_time]} {
+    error "cts_repair.tcl: no branch of the clock tree arrives by $latest_branch ps"
+}
+set earliest_branch [expr {[tcl::mathfunc::max {*}$in_time] - $branch_window}]
 set early_branches {}
 foreach branch $branches {
     set arrival [lindex $branch 1]

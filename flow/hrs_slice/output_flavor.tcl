@@ -4,12 +4,12 @@
 # The routed repair leaves a few outputs just short of hold at FF, where the
 # next hold cell would cost more setup at SS than the output has, and puts
 # more delay than the pin needs in front of some scan_out pins, which costs
-# setup at SS. Swapping a cell for its twin of another threshold voltage
+# setup at SS. A Vt swap, to the cell of the same footprint in another threshold voltage,
 # moves its delay by a few ps and no wire, so the buffers and inverters
 # between each output and its register or latch are trimmed here, on exact
-# extraction. An output short of hold gets slower twins, from the pin back,
+# extraction. An output short of hold gets Vt swaps to slower cells, from the pin back,
 # while its setup stays above the routed hold margin. A scan_out hold cell
-# gets its faster twin where the pin's hold stays above that margin.
+# gets a Vt swap to its faster cell where the pin's hold stays above that margin.
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -17,11 +17,11 @@ set margin $::env(ROUTED_HOLD_MARGIN)
 
 extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
 
-# Twins in order of speed. The flow sources this file inside a procedure,
-# so what the procedures below share stands in the global namespace.
+# Threshold voltages in order of speed. The flow sources this file inside a
+# procedure, so what the procedures below share stands in the global namespace.
 set ::output_flavors {SL L R}
 
-proc twin {master step} {
+proc vt_swap {master step} {
     set flavors $::output_flavors
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavor]} {
         return NULL
@@ -64,7 +64,7 @@ proc stages {bterm} {
     return $found
 }
 
-# The output drivers are dont_touch against sizing, which a twin keeps.
+# The output drivers are dont_touch against sizing, which a Vt swap keeps.
 proc swap {inst master} {
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
@@ -99,12 +99,12 @@ foreach bterm [$block getBTerms] {
     # about 2 ps later at SS than sign-off, so their setup may go 1 ps under
     # the margin.
     set floor [expr {[string match scan_out* $port] ? $margin - 1 : $margin}]
-    set target [expr {[string match scan_out* $port] ? $margin : $::env(OUTPUT_HOLD_TARGET)}]
+    set target [expr {[string match scan_out* $port] ? $::env(SCAN_OUT_HOLD_TARGET) : $::env(OUTPUT_HOLD_TARGET)}]
     if {[hold_slack $port] < $target} {
         foreach inst [stages $bterm] {
             while {[hold_slack $port] < $target} {
                 set master [$inst getMaster]
-                set slow [twin $master 1]
+                set slow [vt_swap $master 1]
                 if {$slow eq "NULL"} break
                 swap $inst $slow
                 if {[setup_slack $port $inst] < $floor} {
@@ -125,7 +125,7 @@ foreach bterm [$block getBTerms] {
     foreach inst [stages $bterm] {
         if {![string match hold* [$inst getName]]} continue
         set master [$inst getMaster]
-        set fast [twin $master -1]
+        set fast [vt_swap $master -1]
         if {$fast eq "NULL"} continue
         swap $inst $fast
         if {[hold_slack $port] < $margin} {
@@ -135,13 +135,13 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-utl::info FLW 910 "Output stages: $slower swaps to a slower twin, $faster scan_out hold cells to a faster one, [llength $short] outputs still short of hold [lrange $short 0 3]"
+utl::info FLW 910 "Output stages: $slower Vt swaps to a slower cell, $faster scan_out hold cells to a faster Vt, [llength $short] outputs still short of hold [lrange $short 0 3]"
 
 # Endpoints short of the routed setup margin
 # Sign-off reads some port and input paths up to 2 ps later than the
 # router's extraction, so the margin is held here on exact extraction. Each
 # cell on the worst path, the capturing register included, takes its faster
-# twin where that gains setup and every path through the cell keeps its hold
+# Vt where that gains setup and every path through the cell keeps its hold
 # above the routed hold margin, or as it was.
 set setup_margin $::env(ROUTED_SETUP_MARGIN)
 
@@ -178,7 +178,7 @@ foreach {end cells} $late {
         set before [get_property $end_pin slack_max]
         if {$before >= $setup_margin} break
         set master [$inst getMaster]
-        set fast [twin $master -1]
+        set fast [vt_swap $master -1]
         if {$fast eq "NULL"} continue
         set hold_before [pin_hold $inst]
         set setup_before [worst_slack -max]
@@ -192,7 +192,7 @@ foreach {end cells} $late {
         }
     }
 }
-utl::info FLW 912 "Setup: [expr {[llength $late] / 2}] endpoints under $setup_margin ps, $sped swaps to a faster twin"
+utl::info FLW 912 "Setup: [expr {[llength $late] / 2}] endpoints under $setup_margin ps, $sped Vt swaps to a faster cell"
 
 # scan_out still short of hold
 # Where the flavours have run out, a BUFx4 in place of the BUFx2 at the pin
@@ -226,6 +226,6 @@ if {[llength $resized]} {
 }
 
 foreach corner $::env(CORNERS) {
-    utl::info FLW 911 [format "After the output twins, %s: setup wns %.1f, hold wns %.1f" $corner \
+    utl::info FLW 911 [format "After the output Vt swaps, %s: setup wns %.1f, hold wns %.1f" $corner \
         [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl : replace every flop with its scan twin
+# scan_swap.tcl : replace every flop with its scan equivalent
 # ============================================================================
 
 set db    [ord::get_db]
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     }
     set scan_master [$db findMaster $scan_name]
     if {$scan_master eq "NULL"} {
-        error "scan_swap.tcl: no scan twin $scan_name for [$inst getName]"
+        error "scan_swap.tcl: no scan equivalent $scan_name for [$inst getName]"
     }
 
     set name [$inst getName]
@@ -54,6 +54,6 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $plain]} {
-    error "scan_swap.tcl: flops without a scan twin: [lrange $plain 0 9]"
+    error "scan_swap.tcl: flops without a scan equivalent: [lrange $plain 0 9]"
 }
 utl::info FLW 901 "Scan swap: $swapped flops now SDFH"

@@ -74,6 +74,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HRS_ROOT)/flow/hrs_top/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(HRS_ROOT)/flow/hrs_top/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_top/place_reports.tcl
 
+# A buffer at each slice signal pin but clk, within the boundary model's
+# reach (pin_buffers.tcl, pin_buffer_check.tcl)
+export PIN_BUFFER_REACH       = 12
+export HOP_BUFFER_REACH       = 2.5
+export PIN_BUFFERS_PER_SLICE  = 1481
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 # (u_recovery_seq.ctl_tbl_op[1] to u_slice_7, ten buffers on long M4 and M5
 # runs, whose coupling the added M5 straps raise). Here the final wires are
 # extracted with the same rules, and route_flavor.tcl swaps the regular-Vt
-# cells on each path under the margin for their low-Vt twins: no wire moves,
+# cells on each path under the margin for their low-Vt equivalents: no wire moves,
 # and the report that follows extracts the same wires again.
 source [file join [file dirname [info script]] layer_rc.tcl]
 

@@ -16,3 +16,4 @@ report_checks -scenes slow -path_delay max -group_path_count 3 \
     -fields {slew capacitance fanout} -digits 1                  >> $report_file
 report_checks -scenes fast -path_delay min -group_path_count 10 -format end >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+source [file join [file dirname [info script]] pin_buffer_check.tcl]

@@ -1,20 +1,20 @@
 # ============================================================================
-# route_flavor.tcl : low-Vt twins on the last setup misses of the top
+# route_flavor.tcl : low-Vt swaps on the last setup misses of the top
 # ============================================================================
 # Routed repair can end a few tenths of a ps short on a path of the top's
 # own logic. The regular-Vt cells on each failing path are swapped for
-# their low-Vt twins, which have the same outline and pins, so no wire
+# their low-Vt equivalents, which have the same outline and pins, so no wire
 # moves. A round that costs hold at FF below the margin is taken back.
 
 set db           [ord::get_db]
 set setup_target $::env(ROUTED_SETUP_MARGIN)
 set hold_floor   3.0
 
-proc low_vt_twin {master_name} {
-    if {![regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} twin]} {
+proc low_vt_master {master_name} {
+    if {![regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} swapped]} {
         return NULL
     }
-    return [[ord::get_db] findMaster $twin]
+    return [[ord::get_db] findMaster $swapped]
 }
 
 proc slacks {} {
@@ -32,7 +32,7 @@ proc failing_path_cells {target} {
                 continue
             }
             set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst ne "NULL" && [low_vt_twin [[$inst getMaster] getName]] ne "NULL"} {
+            if {$inst ne "NULL" && ![$inst isDoNotTouch] && [low_vt_master [[$inst getMaster] getName]] ne "NULL"} {
                 dict set cells [$inst getName] $inst
             }
         }
@@ -53,7 +53,7 @@ for {set round 0} {$round < 5} {incr round} {
     set before {}
     foreach inst $cells {
         lappend before [list $inst [$inst getMaster]]
-        $inst swapMaster [low_vt_twin [[$inst getMaster] getName]]
+        $inst swapMaster [low_vt_master [[$inst getMaster] getName]]
     }
     lassign [slacks] new_setup new_hold
     if {$new_hold < $hold_floor && $new_hold < $hold} {

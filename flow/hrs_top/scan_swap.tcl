@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_swap.tcl : scan twins for the top's registers
+# scan_swap.tcl : scan equivalents for the top's registers
 # ============================================================================
 
 set db    [ord::get_db]
@@ -11,7 +11,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # The two reset synchronizers keep their asynchronous flops, which have no
-# scan twin. test_mode bypasses them, so scan never needs their state.
+# scan equivalent. test_mode bypasses them, so scan never needs their state.
 set unscanned_pattern {u_reset_*.stage*}
 
 set swapped 0
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     }
     set scan_master [$db findMaster $scan_name]
     if {$scan_master eq "NULL"} {
-        error "scan_swap.tcl: no scan twin $scan_name for [$inst getName]"
+        error "scan_swap.tcl: no scan equivalent $scan_name for [$inst getName]"
     }
 
     set name [$inst getName]
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $plain]} {
-    error "scan_swap.tcl: flops without a scan twin: [lrange $plain 0 9]"
+    error "scan_swap.tcl: flops without a scan equivalent: [lrange $plain 0 9]"
 }
 if {[llength $unscanned] != 4} {
     error "scan_swap.tcl: expected the four synchronizer flops outside scan, found: $unscanned"
