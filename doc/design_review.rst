@@ -380,7 +380,7 @@ software.
        delay cell in front of each.
      - minor
      - After the routed repair, those cells are swapped for their low-Vt
-       twins of the same outline, so no wire moves.
+       Vt-swapped cells of the same outline, so no wire moves.
      - sign-off slack of R12 and of its release run R38 (setup +2.1 ps,
        hold +1.1 ps).
    * - D13
@@ -452,9 +452,9 @@ software.
        against the other edge of the reference's arrival window (22.6 ps at
        SS, 12.9 ps at FF on R12) and the outputs' small drivers left no room
        for a hold cell. With the constraints converted to the sign-off
-       reference, BUFx12 and BUFx24 output drivers, slower twins on the
+       reference, BUFx12 and BUFx24 output drivers, Vt swaps to slower cells on the
        output stages after routed repair and a scan_out driver one size up
-       where the twins run out, slice R40 closes at the boundary model of
+       where the Vt swaps run out, slice R40 closes at the boundary model of
        R37's loads, and in R41 every class passes in all eight placements
        (least early output 33.5 ps). R41's own loads leave that model for
        14 output families, which stays open as ``slice-boundary-model``.

@@ -149,7 +149,7 @@ The budgets of section 4.1 are unchanged. The slice is now closed at a
 boundary model taken from the routed top. Each output bit carries its heaviest
 load in the eight placements of top R37 plus 25% for setup and its lightest
 less 20% for hold
-(``constraints/hrs_slice_boundary.sdc``, written by ``make boundary-model``),
+(``constraints/hrs_slice_boundary.sdc``, then written by ``make boundary-model``, which release 1.2 removes),
 and every functional output is driven by a BUFx12 (BUFx24 on
 ``mac_tx_data`` and ``mac_tx_sideband``). Inputs keep the BUFx4 driving
 cell, since the sign-off command accepts an input slew only at pads. In
@@ -197,3 +197,63 @@ to such a port and must contain it writes ``CONTAIN`` for it
 ``make signoff`` now fails when any of its own scripts fails or leaves no
 exit status, which release 1.0 did not. The top's drop rows stay tool rows
 (section 9).
+
+12 Changes from Release 1.1
+===========================
+
+Release 1.2 changes the marker rule of the recovery sequencer and the
+slice, and the boundary at which the slice is closed. The slice is hardened
+again (layout R50) and the top routed again on it (layout R51). The outline,
+the macro placement, the pins and their order, the clock structure, the
+grid and the floorplan of both levels are those of release 1.1.
+
+12.1 Readmission
+----------------
+
+Each slice now counts, for each queue and recovery slot, the cells that
+carry the slot's drain marker, where release 1.1 kept one pending bit. A
+slot whose endpoint is contained again places its new markers as soon as
+its new sweep ends, without waiting for the markers of its earlier round,
+and moves to the end of the drain order. The case is given below.
+
+====== =========================================== ==========================================
+Case   Release 1.1                                 Release 1.2
+====== =========================================== ==========================================
+D22    a containment repeated just after its       the new markers follow the new sweep, so
+       slot placed its markers waited for them,    the endpoint is readmitted about 2,640
+       and was readmitted about 4,120 cycles       cycles after the repeat at any point of
+       after the repeat (4,026 in the bench)       the round (2,581 to 2,608 in the bench)
+====== =========================================== ==========================================
+
+A slot places no new round while seven of its rounds are out.
+``SLOT[s].step`` reads 4 (drain) in that wait. No register, field or pin
+changes (``doc/interface.rst``, section 6).
+
+12.2 Boundary of the Slice
+--------------------------
+
+The slice is closed at a boundary model that follows from the top's
+structure (specification, section 7.3). A top that takes the slice views
+must keep it, and ``make flat-timing`` fails a placement that does not:
+
+* every slice signal pin but ``clk`` and ``scan_out`` meets one buffer of
+  its own within 12 um (centre to centre) and 24 um of routed wire, and the
+  net between them carries nothing else;
+* an input's buffer is a ``BUFx4`` of any threshold voltage, and an
+  output's a buffer of any size and threshold voltage (the flow places a
+  ``BUFx12f`` and keeps it from sizing);
+* ``scan_out`` meets one ``BUFx6f`` in RVT within 2.5 um and 3.5 um of wire.
+
+The resulting load ranges are 0.66 to 7.41 fF on functional outputs and
+1.27 to 2.00 fF on ``scan_out``, and inputs see at most 4.56 fF of wire.
+``flow/hrs_top/pin_buffers.tcl`` and ``flow/hrs_top/scan_hop_buffers.tcl``
+place the buffers and ``flow/hrs_top/pin_buffer_check.tcl`` measures them
+after placement. The budgets of section 4.1 are unchanged. The strong
+output drivers inside the slice stay.
+
+12.3 Size
+---------
+
+The count adds 256 flops to each slice. Synthesis gives 21,533 cells
+(18,752 in release 1.1) and 5,070 registers. The top adds 11,848 pin and
+hop buffers, 1,481 at each slice.

@@ -83,9 +83,9 @@ registers before any clock tree.
 In R10 the routed repair had put a hold buffer or delay cell in front of
 each ``scan_out``, and the ten failing ports lost 0.4 to 5.3 ps of setup to
 it, although their hold slack at FF was at least 11.4 ps. After the repair,
-``flow/hrs_slice/scan_out_flavor.tcl`` swaps each such cell for its low-Vt
-twin of the same outline (60 cells), so no wire moves. The lines below are
-from R12's summary.
+``flow/hrs_slice/scan_out_flavor.tcl`` Vt-swaps each such cell to the
+low-Vt cell of the same outline (60 cells), so no wire moves. The lines
+below are from R12's summary.
 
 .. code-block:: text
 

@@ -9,7 +9,7 @@ R40-R45 Readmission fixes, slice boundary model, 1.1
 Run    Level      Change                                                   Setup (ps)    Hold (ps)
 =====  =========  =======================================================  ============  ===========
 R40    hrs_slice  RTL of D18, D19 and D21, closed at the boundary model    +1.1          +0.9
-                  of R37's loads, output twins and scan_out drivers
+                  of R37's loads, output Vt swaps and scan_out drivers
 R41    hrs_top    R37's flow on slice R40                                  +6.3          +9.5
 R42    hrs_slice  sign-off of R40 from a clean checkout (86a7f71)          +1.1          +0.9
 R43    hrs_top    sign-off of R41 from the same checkout                   n/a           n/a  
@@ -72,10 +72,10 @@ it reads the constraints (a hook under ``tools/hooks``), and reads them
 again after the tree, at global route and before routed repair. Every
 functional output gets a BUFx12 driver, ``mac_tx_data`` and
 ``mac_tx_sideband`` a BUFx24. After routed repair, on exact extraction,
-``flow/hrs_slice/output_flavor.tcl`` gives the output stages slower twins
+``flow/hrs_slice/output_flavor.tcl`` gives the output stages Vt swaps to slower cells
 until the router reads 36 ps of hold at FF, where setup allows, gives
-endpoints under a 4 ps setup margin faster twins on their worst path, and
-gives a ``scan_out`` whose twins have run out a BUFx4 in place of its BUFx2,
+endpoints under a 4 ps setup margin Vt swaps to faster cells on their worst path, and
+gives a ``scan_out`` whose Vt swaps have run out a BUFx4 in place of its BUFx2,
 with its nets routed again. A far SRAM clock pin gets a buffer beside it.
 The trial runs on the release 1.0 RTL and then on the new RTL are listed
 below, with the sign-off command's slack check.
@@ -87,10 +87,10 @@ R12 at the new model                        -17.5        -4.0         475 setup,
 converted output delays                     +0.6         -4.4         242 hold
 BUFx12 output drivers                       +1.7         -2.2         49 hold
 BUFx24 on the MAC transmit outputs          +4.1         -3.3         5 hold
-slower output twins after routed repair     +4.1         +0.4         none
+slower output Vt swaps after routed repair   +4.1         +0.4         none
 SRAM clock pin buffer, whole run            +2.1         +1.0         none
 new RTL                                     -1.6         -1.1         1 setup, 4 hold
-faster twins under 4 ps of setup            +3.6         -0.5         2 hold
+faster Vt swaps under 4 ps of setup          +3.6         -0.5         2 hold
 36 ps output hold aim, scan_out drivers     +1.1         +0.9         none (R40)
 ==========================================  ===========  ===========  ==========================
 
