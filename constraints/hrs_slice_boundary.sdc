@@ -5,7 +5,7 @@
 # own: an input a BUFx4, scan_out a BUFx6f and any other output a buffer
 # (a BUFx12f, bounded here as any size). The pin buffers stand within 12 um
 # of their pins and are routed with at most 24 um of wire, the scan hop
-# buffers within 2.5 um with at most 3.5 um (specification, section 7.3). The
+# buffers within 4 um with at most 5 um (specification, section 7.3). The
 # figures below bound every placement of the top, and flat timing fails a
 # pin that leaves them.
 
@@ -20,9 +20,9 @@ set hop_buffer_cap_min 1.12
 set hop_buffer_cap_max 1.33
 
 # Wire at the heaviest signal layer of the extraction rules (0.19 fF/um,
-# 24 um and 3.5 um), and at least the 1 um halo at the lightest (0.15 fF/um)
+# 24 um and 5 um), and at least the 1 um halo at the lightest (0.15 fF/um)
 set pin_wire_max 4.56
-set hop_wire_max 0.67
+set hop_wire_max 0.95
 set pin_wire_min 0.15
 
 # ----------------------------------------------------------------------------

@@ -540,12 +540,16 @@ software.
        the update wait that the review took, or about 4,670 with the
        arbiter's bound of D24.
      - serious
-     - Open. A two-bit count of marker cells per queue and slot in the
-       slice, about 128 flops, would let a restarted slot place its new
-       round as soon as its new sweep ends, about 2,640 cycles after the
-       repeat. It changes the marker rule, and both models would have to
-       be rerun with it.
-     - none
+     - Fixed in release 1.2. Each slice counts, per queue and slot, the
+       cells that carry the slot's marker (3 bits, 384 flops), a restarted
+       slot places its new round as soon as its new sweep ends and moves to
+       the end of the drain order, and a slot stops placing while seven of
+       its rounds are out. Both models were rerun with the rule. The stop
+       is not derived to be unreachable for seven repeats each less than
+       2,260 cycles apart (``readmit-repeat-fast``, open).
+     - ``+test=readmit`` and ``+test=repeat``: the repeat at five points of
+       the round reads 2,581 to 2,608 cycles (4,026 at D22 and 3,084
+       mid-drain on the release 1.1 RTL); both models pass
    * - D23
      - Updates were served lowest slot first. With slots 0 to 2 busy and
        port 0's link failing every 4 cycles, each fault restarts slot 0,
@@ -581,11 +585,20 @@ software.
        slots, which stays open (section 4).
      - directed phase of ``+test=multi`` with six port readmissions
        waiting and two updates: 11 cycles over the idle figure, against
-       70. The phase also passes on the aged-flag arbiter (62 cycles),
-       because its table operations take 6 to 23 cycles rather than 22, so
-       it does not show the fault. The assertion that no update is issued
-       right after another while an admission can be issued holds in all
-       twelve runs.
+       70. The phase also passes on the aged-flag arbiter (62 cycles). No
+       bench case that times the update from the pins can tell the two
+       arbiters apart: the fault is an order of operations, whose cost is
+       the number of admissions served ahead times the length of an
+       operation, and an operation lasts 22 cycles only when the MACs hold
+       credits at its start. In a run of operations, or with full buffers,
+       they hold none and an operation takes 5 to 23 cycles, so the four or
+       five extra admissions of the aged arbiter cost 40 to 60 cycles,
+       within the 70 allowed. Across link-up leads of 0 to 60 cycles and
+       loads of 70 to 100%, the aged arbiter reached at most 67 cycles over
+       idle and alternation at most 33. Only a count of operations, which
+       no register shows, would show the fault. The assertion that no
+       update is issued right after another while an admission can be
+       issued holds in every run.
    * - D25
      - The interface gave about 66 cycles from a freed slot or an UP output
        to ``IRQ_STATUS.readmitted`` for every readmission, which holds only

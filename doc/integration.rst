@@ -242,10 +242,10 @@ must keep it, and ``make flat-timing`` fails a placement that does not:
 * an input's buffer is a ``BUFx4`` of any threshold voltage, and an
   output's a buffer of any size and threshold voltage (the flow places a
   ``BUFx12f`` and keeps it from sizing);
-* ``scan_out`` meets one ``BUFx6f`` in RVT within 2.5 um and 3.5 um of wire.
+* ``scan_out`` meets one ``BUFx6f`` in RVT within 4 um and 5 um of wire.
 
 The resulting load ranges are 0.66 to 7.41 fF on functional outputs and
-1.27 to 2.00 fF on ``scan_out``, and inputs see at most 4.56 fF of wire.
+1.27 to 2.28 fF on ``scan_out``, and inputs see at most 4.56 fF of wire.
 ``flow/hrs_top/pin_buffers.tcl`` and ``flow/hrs_top/scan_hop_buffers.tcl``
 place the buffers and ``flow/hrs_top/pin_buffer_check.tcl`` measures them
 after placement. The budgets of section 4.1 are unchanged. The strong

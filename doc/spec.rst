@@ -1154,12 +1154,12 @@ in every placement. An output's buffer is a ``BUFx12f``, because it drives
 the top's long wire, and the model bounds it as a buffer of any size, since
 hold repair turned four of them into delay cells while they could still be
 resized. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
-fixed on a free site of the first row at the pin, so that its output has
+fixed on a free site of the rows within 3 um of the pin, so that its output has
 the narrow load range that the lock-up latch's setup at SS and hold at FF
 need. After detailed placement the top's flow stops when a pin buffer stands
-more than 12 um from its pin, or a hop buffer more than 2.5 um, centre to
+more than 12 um from its pin, or a hop buffer more than 4 um, centre to
 centre (``flow/hrs_top/pin_buffer_check.tcl``). The routed net is allowed
-24 um and 3.5 um. The bounds below follow from these rules, with the input
+24 um and 5 um. The bounds below follow from these rules, with the input
 pins of the kit's buffers and the capacitance of the extraction rules, and
 do not come from a routed top.
 
@@ -1169,9 +1169,9 @@ Item                                                               Bound
 input pin of an output's buffer, ``BUFx2`` to ``BUFx24``, any Vt   0.51 to 2.85 fF
 input pin of a hop buffer, ``BUFx6f`` in RVT                       1.12 to 1.33 fF
 wire to a pin buffer, 1 um at 0.15 fF/um to 24 um at 0.19 fF/um    0.15 to 4.56 fF
-wire to a hop buffer, 1 um at 0.15 fF/um to 3.5 um at 0.19 fF/um   0.15 to 0.67 fF
+wire to a hop buffer, 1 um at 0.15 fF/um to 5 um at 0.19 fF/um     0.15 to 0.95 fF
 functional output load                                             0.66 to 7.41 fF
-``scan_out`` load                                                  1.27 to 2.00 fF
+``scan_out`` load                                                  1.27 to 2.28 fF
 input driver                                                       one ``BUFx4``, any Vt
 input wire                                                         at most 4.56 fF
 ================================================================== ===============

@@ -77,7 +77,7 @@ export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_top/place_reports.tcl
 # A buffer at each slice signal pin but clk, within the boundary model's
 # reach (pin_buffers.tcl, pin_buffer_check.tcl)
 export PIN_BUFFER_REACH       = 12
-export HOP_BUFFER_REACH       = 2.5
+export HOP_BUFFER_REACH       = 4
 export PIN_BUFFERS_PER_SLICE  = 1481
 
 # ----------------------------------------------------------------------------

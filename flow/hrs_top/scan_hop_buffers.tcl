@@ -87,7 +87,7 @@ foreach slice [$block getInsts] {
         foreach row [$block getRows] {
             set row_box [$row getBBox]
             set gap [expr {$below ? $edge - [$row_box yMax] : [$row_box yMin] - $edge}]
-            if {$gap >= 0 && $gap <= 2 * $dbu && [$row_box xMin] <= $centre && $centre <= [$row_box xMax]} {
+            if {$gap >= 0 && $gap <= 3 * $dbu && [$row_box xMin] <= $centre && $centre <= [$row_box xMax]} {
                 lappend rows [list $gap $row]
             }
         }
@@ -110,7 +110,7 @@ foreach slice [$block getInsts] {
             if {$placed} break
         }
         if {!$placed} {
-            error "scan_hop_buffers.tcl: no free site within 2 um of [$slice getName]/[[$iterm getMTerm] getName]"
+            error "scan_hop_buffers.tcl: no free site within 3 um of [$slice getName]/[[$iterm getMTerm] getName]"
         }
         set_dont_touch [get_nets ${name}_in]
         set_dont_touch [get_cells $name]
