@@ -641,6 +641,51 @@ software.
        actually issued.
      - directed phase of ``+test=multi``, a readmission behind repeated
        updates
+   * - D28
+     - The sequencer clears a slot's count of rounds out only when none of
+       the slot's markers is out, so the count holds the placements since
+       the slot last had no marker out, and not the rounds still queued.
+       With the output's buffers full a round is home about 2,030 cycles
+       after its placement, so containments of one endpoint less than about
+       2,030 cycles apart never let the count clear, and no queue has to be
+       held back for that. The seventh round sets the count to 7, and the
+       round of the eighth containment waits at the stop until the seventh
+       round is home, as do the rounds of later containments seen before
+       then. On the load of ``+test=readmit`` (2,036 flits held for output
+       2, class 1 traffic behind the markers), endpoint 2 contained eight
+       times 1,000 cycles apart waits about 1,030 cycles at the stop and is
+       readmitted 3,615 cycles after the eighth ``CONTAIN`` write. At 600
+       cycles apart it takes 4,030 cycles, and at 1,600 apart 3,026. With
+       one class (class 0 traffic behind the markers) the 1,000-cycle case
+       takes 3,622. The seventh containment at 1,000 cycles apart takes
+       2,579, and eight containments 2,400 cycles apart never reach the
+       stop (2,586). The bound of five rounds out in
+       section 12.4 of the specification applies to the rounds, not to
+       this count.
+     - serious
+     - Proposed. Each slice reports for each slot whether any queue's
+       ``marker_count[q][s]`` is 7, registered like ``sts_marker_pending``,
+       and a slot does not place while any slice reports it. A placement
+       raises a count at the second edge after its pulse and two placements
+       of a slot are over 519 cycles apart, so the report is current when
+       the next placement is decided. The count of rounds out then only
+       keeps the drain order and saturates at 7. The stop then needs seven
+       cells with the slot's marker in one queue. This costs four slice
+       outputs (32 top inputs) and four flops a slice. A copy of the RTL
+       with this change reads 2,581, 2,583 and 2,602 cycles for the three
+       spacings above, 2,598 for the sixteenth of sixteen containments 600
+       cycles apart without reaching the stop, and passes the twelve bench
+       runs with ``repeat`` and ``worst_sum``. Sections 3.9, 4.4, 12.4 and
+       16 of the specification and sections 2 and 6 of the interface would
+       change with it. A count wide enough for every cell of a queue
+       (9 bits, 1,152 flops a slice) would need no stop and no new pin.
+       Release 1.2 carries neither, and the case stays open
+       (``readmit-repeat-fast``).
+     - none yet. The figures come from a directed run outside the
+       testbench (one endpoint contained a fixed number of times at a fixed
+       spacing on the load of ``readmit``, the last readmission timed as
+       there), which a phase of ``+test=readmit`` or ``+test=repeat``
+       should take over.
 
 3 Findings of the Protocol Models
 =================================
