@@ -501,8 +501,9 @@ design (specification, section 16).
 The rules of release 1.1 change no register and no field, and neither does
 the marker rule of release 1.2. ``SLOT[s].step`` reads 4 (drain) from the
 end of the slot's sweep, also while a placement waits because seven of the
-slot's rounds of markers are out, which happens only behind a blocked queue
-or after repeats of the endpoint faster than one in about 2,260 cycles.
+slot's rounds of markers are out, which happens behind a blocked queue or
+at the eighth of containments of the endpoint less than about 2,030 cycles
+apart (specification, section 12.4).
 ``IRQ_STATUS.link_fault`` and ``STATUS.contain_wait`` keep their timing.
 Updates and admissions alternate at the table arbiter (specification,
 section 4.4). ``IRQ_STATUS.readmitted`` is set when the ``TBL_ADMIT``

@@ -617,9 +617,9 @@ is cleared when no slice reports ``sts_marker_pending[s]``, judged from the
 cycle after the third edge that follows the slot's latest placement, when
 that placement first shows in the reports. A slot does not place while its
 count is 7, so no slice count can pass 7 (section 3.9). The stop holds a
-slot whose markers wait behind a blocked queue. With no queue blocked it is
-not reached while the endpoint is contained at most once in 2,260 cycles,
-and for faster repeats the bound is open (section 12.4). ``SLOT[s].step``
+slot whose markers wait behind a blocked queue, and with no queue blocked
+it is reached by eight containments of one endpoint less than about 2,030
+cycles apart, which is open (section 12.4, D28). ``SLOT[s].step``
 reads 4 (drain) while a placement is held at the stop.
 
 The sequencer keeps the drain order, which is the order of the latest
@@ -1630,27 +1630,23 @@ given in section 12.6. A repeat seen while the slot's own update runs waits
 up to 198 cycles for its new update to be done, 22 more than a first
 containment.
 
-A slot places no round while seven of its rounds are out (section 4.4). Two
-placements of one slot are at least an update and a sweep apart, about 553
-cycles at full load and over 519 in any case. With no queue blocked, the
-latest round of a slot is home within about 2,260 cycles of its placement
-(2,048 cells, 171 cycles of later sweeps, three changes of the mask and the
-11 cycles of section 12.6), and every earlier round lies ahead of it in each
-queue and is home with it. If each round were also home within 2,260
-cycles of its own placement, at most five rounds would be out (five
-placements 519 cycles apart span 2,076 cycles, and a sixth comes after
-2,595), and the stop would not be reached. That holds for the latest round
-of a slot. An earlier round of a slot that has placed again is bounded only
-by the later round, because the preference of slots that placed after it
-can serve cells behind its markers. Seven rounds out therefore need at
-least seven containments of the endpoint, each less than 2,260 cycles after
-the one before, with the first round still out after more than 3,110
-cycles (six spacings of 519). This is not derived to be impossible and is
-an open item (section 16). A slot held at the stop places once all its
-rounds are home, which costs up to about 2,260 more cycles, the cost that
-D22 had. With a blocked queue the eighth containment of the endpoint during
-the blockage reaches the stop, and the slot then waits as every drain
-behind a blocked queue does.
+A slot places no round while its count of rounds out is 7 (section 4.4).
+That count is cleared only when none of the slot's markers is out, so it
+holds the placements since the slot last had no marker out, not the rounds
+still queued. With the output's buffers full a round is home about 2,030
+cycles after its placement, so containments of one endpoint less than
+about 2,030 cycles apart never let the count clear, and the eighth
+containment's round waits at the stop until the seventh round is home
+(D28). On the load of ``+test=readmit`` the eighth of eight containments
+1,000 cycles apart was readmitted 3,615 cycles after its ``CONTAIN`` write,
+4,030 at 600 cycles apart and 3,026 at 1,600, in directed runs outside the
+testbench, against 3,000. No queue has to be blocked for it. This is an open
+item (section 16). The slice counts themselves stay far below 7 in these
+runs, and a fix either reports a full count from the slices or makes the
+count as wide as a queue, so that no stop is needed (``doc/design_review.rst``,
+D28). With a blocked queue the eighth containment of the endpoint during
+the blockage reaches the stop as well, and the slot then waits as every
+drain behind a blocked queue does.
 
 The epoch has four bits, so the sixteenth containment in a row brings an
 endpoint's epoch back to the value stamped in cells that were queued before
@@ -2520,13 +2516,13 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
      - an arbiter rule under which an update and an admission together
        wait for fewer operations without breaking D19 and D23, or a
        tighter derivation of the sums
-   * - the stop at seven rounds out (section 12.4). With no queue blocked
-       it is not reached while a slot's endpoint is contained again at
-       most once in 2,260 cycles. For faster repeats an earlier round is
-       bounded only by the slot's later rounds, and a slot held at the stop
-       waits up to about 2,260 more cycles.
-     - a bound on how long the preference of later slots can hold back an
-       earlier round of a restarted slot
+   * - the stop at a count of seven rounds out (section 12.4, D28). The
+       count clears only when none of the slot's markers is out, so eight
+       containments of one endpoint less than about 2,030 cycles apart
+       reach the stop with no queue blocked, and the eighth was readmitted
+       3,026 to 4,030 cycles after its write in directed runs.
+     - a report of a full count from the slices, or a count as wide as a
+       queue with no stop (``doc/design_review.rst``, D28)
    * - a second fault on a port, merged into the port's waiting
        containment, does not contain an endpoint attached since the first
        (D26, section 12.1), and no register shows the merge
