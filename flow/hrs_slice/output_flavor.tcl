@@ -225,6 +225,31 @@ if {[llength $resized]} {
     utl::info FLW 913 "scan_out drivers one size up: [expr {[llength $resized] / 2}], still short of hold: [llength $still] $still"
 }
 
+# Register inputs still short of hold
+# The routed repair can end with a flop input under its hold margin at SS,
+# whose last round changes nothing (an input pin path of R52, -0.7 ps at
+# sign-off). A BUFx2 at that D pin, about 12 ps at SS, where setup leaves
+# room for it, is placed and routed like the drivers above.
+set delayed {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property $end slack_max] < 20.0} continue
+    set flop [$block findInst [get_full_name [get_cells -of_objects $end]]]
+    if {$flop eq "NULL" || [lsearch -exact $delayed $flop] >= 0} continue
+    set index [llength $delayed]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $end] \
+        -buffer_name hold_eco_$index -net_name hold_eco_net_$index
+    lappend delayed $flop
+}
+if {[llength $delayed]} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+    extract_parasitics -for_timing -exact -ext_model_file $::env(RCX_RULES)
+}
+utl::info FLW 925 "Buffers at register inputs short of hold: [llength $delayed]"
+
 foreach corner $::env(CORNERS) {
     utl::info FLW 911 [format "After the output Vt swaps, %s: setup wns %.1f, hold wns %.1f" $corner \
         [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
