@@ -241,7 +241,7 @@ must keep it, and ``make flat-timing`` fails a placement that does not:
   net between them carries nothing else;
 * an input's buffer is a ``BUFx4`` of any threshold voltage, and an
   output's a buffer of any size and threshold voltage (the flow places a
-  ``BUFx12f`` and keeps it from sizing);
+  ``BUFx12f`` and lets repair resize it);
 * ``scan_out`` meets one ``BUFx6f`` in RVT within 4 um and 5 um of wire.
 
 The resulting load ranges are 0.66 to 7.41 fF on functional outputs and

@@ -1145,15 +1145,18 @@ port would differ between the eight placements if the top's first cell on
 it could stand anywhere. The top therefore gives every signal pin of every
 slice except ``clk`` a buffer of its own (``flow/hrs_top/pin_buffers.tcl``).
 It is placed on the spine side of the pin, at the pin's position along the
-edge, and both the buffer and the net between pin and buffer are marked
-dont_touch, so no repair adds to the net or resizes the buffer. Neighbouring
+edge, and the net between pin and buffer is marked dont_touch, so no
+repair adds to it. Neighbouring
 pins take six depths in turn, 2.6 to 8.0 um from the edge, because a single
 row of 1,417 buffers and their pins along one edge overflowed the global
-route. An input's buffer is a ``BUFx4``, which is the slice's driving cell
-in every placement. An output's buffer is a ``BUFx12f``, because it drives
-the top's long wire, and the model bounds it as a buffer of any size, since
-hold repair turned four of them into delay cells while they could still be
-resized. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
+route. An input's buffer is a ``BUFx4`` kept from sizing, which is the
+slice's driving cell in every placement. An output's buffer starts as a
+``BUFx12f``, because it drives the top's long wire, and repair may resize
+it, so the model bounds it as a buffer of any size. Kept at its first size
+it drew about 15,000 more repair buffers at global route, and the routed
+top missed setup by 151 ps (R55). Repair once made four of them delay cells
+(``HB1xp67``), whose input pin lies below the model, and flat timing fails
+such a pin. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
 fixed on a free site of the rows within 3 um of the pin, so that its output has
 the narrow load range that the lock-up latch's setup at SS and hold at FF
 need. After detailed placement the top's flow stops when a pin buffer stands

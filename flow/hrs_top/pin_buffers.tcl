@@ -4,11 +4,12 @@
 # The slice is closed at a boundary model in which every signal pin meets
 # one top buffer within a few microns (specification, section 7.3). Each
 # pin therefore gets its own buffer on the spine side of the pin, and the
-# short net between them is kept from repair. An output's BUFx12f drives
-# the top's long wire, and an input's BUFx4 is the model's driving cell.
-# Both are kept from sizing, since hold repair once turned an output's
-# buffer into a delay cell. scan_out has its hop buffer already and clk its
-# H-tree tap.
+# short net between them is kept from repair. An input's BUFx4 is the
+# model's driving cell and is kept from sizing. An output's BUFx12f drives
+# the top's long wire and is left to repair: kept at that size, it drew
+# 15,000 more repair buffers at global route and missed setup by 151 ps
+# (R55). Flat timing fails a pin whose buffer leaves the model. scan_out
+# has its hop buffer already and clk its H-tree tap.
 set block         [ord::get_db_block]
 set output_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set input_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -65,7 +66,9 @@ foreach slice [$block getInsts] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         set_dont_touch [get_nets ${name}_net]
-        set_dont_touch [get_cells $name]
+        if {!$output} {
+            set_dont_touch [get_cells $name]
+        }
         incr count
     }
     lappend per_slice $count
