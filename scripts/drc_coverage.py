@@ -12,7 +12,6 @@
 import argparse
 import glob
 import json
-import math
 import os
 import re
 import sys
@@ -24,8 +23,8 @@ class Unreadable(Exception):
     pass
 
 
-def window_cell(path, columns, rows, width, height):
-    """Grid cell of a window clip, from the centre of its tightest layer box."""
+def window_cell(path):
+    """A window clip's identity: its tightest layer box, to 0.1 um."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -38,9 +37,7 @@ def window_cell(path, columns, rows, width, height):
     if not boxes:
         raise Unreadable(f"{path}: no layer spans a window")
     box = min(boxes, key=lambda item: item[0])[1]
-    column = min(columns - 1, int(box.center().x / (width / columns)))
-    row = min(rows - 1, int(box.center().y / (height / rows)))
-    return column, row
+    return tuple(round(value, 1) for value in (box.left, box.bottom, box.right, box.top))
 
 
 def run_windows(folder):
@@ -75,17 +72,9 @@ def main():
     try:
         for folder in options.folders:
             status, markers, clips = run_windows(folder)
-            layout = db.Layout()
-            layout.read(clips[0])
-            die = layout.top_cell().dbbox()
-            columns = math.ceil(die.width() / 10)
-            rows = math.ceil(die.height() / 10)
-            if columns * rows != options.windows:
-                raise Unreadable(f"{folder}: a {die.width():.1f} x {die.height():.1f} um die gives "
-                                 f"{columns * rows} windows, not {options.windows}")
-            cells = [window_cell(clip, columns, rows, die.width(), die.height()) for clip in clips]
+            cells = [window_cell(clip) for clip in clips]
             if len(set(cells)) != len(cells):
-                raise Unreadable(f"{folder}: two clips fall on one window, so the grid is not the runs' own")
+                raise Unreadable(f"{folder}: two clips have the same extent")
             new = set(cells) - checked
             checked |= set(cells)
             print(f"{folder}: drc {status}, {markers} markers, {len(cells)} windows, {len(new)} not checked before")

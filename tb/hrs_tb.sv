@@ -1147,6 +1147,7 @@ module hrs_tb;
     // slice 7, and drop bits from slice 7 to output 5 and on to output 1
     lone_slow_marker(7, 5, 1, endpoint_of(5, 0), endpoint_of(3, 1));
     epoch_wrap(7, 5, 1, 1);
+    marker_count_restart(0, 1, 4, 1, 2, 0, 6, endpoint_of(3, 1), endpoint_of(5, 1));
     check_credits();
     check_counters(0);
   endtask

@@ -217,3 +217,129 @@
     wait_readmitted(contained, 3000);
     drain();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Marker counts across restarted slots
+  // --------------------------------------------------------------------------
+  // Endpoints first and second take slots 0 and 1 while cells wait behind
+  // full transmit buffers at net_out and keep_out. Their first rounds mark
+  // cell X, alone in queue (net_out, net_tc), and cell T, alone in queue
+  // (keep_out, keep_tc).
+  //   second  Restarted while T is still the tail. T carries bit 1 already,
+  //           so it must not be counted again, or slot 1 is never freed
+  //           after T leaves.
+  //   first   Restarted after cells Y and Z have followed X. Two credits are
+  //           returned so that X is read in the cycle before the placement
+  //           edge and Y after it. The update of X and the new marker on Z
+  //           fall on that edge and net out, so slot 0 must stay busy while
+  //           Z waits.
+  // The release of X is timed from a release of two cells at the same output
+  // before the first rounds, and the delivery of X shows that its read came
+  // exactly one cycle before the placement edge.
+  task automatic release_two(input int out, output longint released);
+    delivery_out        = out;
+    delivery_armed      = 1;
+    released            = cycle;
+    drain_interval[out] = 1;
+    repeat (2) @(negedge clk);
+    drain_interval[out] = MAC_STOPPED;
+  endtask
+
+  task automatic marker_count_restart(input int source, input int filler, input int net_out, input int net_tc,
+                                      input int keep_out, input int keep_tc, input int stream_out,
+                                      input int first, input int second);
+    int        group[$];
+    int        flow;
+    int        kept;
+    int        reference;
+    int        release_span;
+    longint    released;
+    longint    target;
+    bit [31:0] value;
+
+    flow  = endpoint_of(net_out, 0);
+    kept  = endpoint_of(keep_out, 0);
+    group = '{first};
+    lone_latency(source, net_out, flow, net_tc, reference);
+
+    // Both outputs stopped behind full transmit buffers
+    drain_interval[net_out]  = MAC_STOPPED;
+    drain_interval[keep_out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS; i++) begin
+      send_one(filler, flow, 0);
+      send_one(filler, kept, 0);
+    end
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[net_out] != TX_CREDITS || mac_tx_fill[keep_out] != TX_CREDITS)
+      fail("transmit buffers not full before the restart check");
+
+    // Release of two waiting cells by two credits
+    send_one(source, flow, net_tc);
+    send_one(source, flow, net_tc);
+    repeat (100) @(negedge clk);
+    release_two(net_out, released);
+    repeat (50) @(posedge clk);
+    release_span   = delivery_armed ? -1 : int'(delivery_cycle - released);
+    delivery_armed = 0;
+    if (release_span < 0)
+      fail($sformatf("two credits at output %0d released no cell", net_out));
+
+    // First rounds mark X and T
+    send_one(source, flow, net_tc);
+    send_one(source, kept, keep_tc);
+    repeat (100) @(posedge clk);
+    contain(first);
+    contain(second);
+    read_reg(REG_SLOT, value);
+    if (!value[31] || int'(value[9:0]) != first)
+      fail($sformatf("the restart check needs endpoint %0d in SLOT 0, which reads %h", first, value));
+    read_reg(REG_SLOT + 12'(4), value);
+    if (!value[31] || int'(value[9:0]) != second)
+      fail($sformatf("the restart check needs endpoint %0d in SLOT 1, which reads %h", second, value));
+    wait_step(first, 4, 2000, value);
+    wait_step(second, 4, 2000, value);
+    repeat (50) @(posedge clk);
+
+    // Second endpoint again while T is the tail
+    contain(second);
+    repeat (100) @(posedge clk);
+    wait_step(second, 4, 2000, value);
+    repeat (50) @(posedge clk);
+
+    // Y and Z behind X
+    send_one(source, flow, net_tc);
+    send_one(source, flow, net_tc);
+    repeat (100) @(posedge clk);
+
+    // First endpoint again, with X read just before its placement edge
+    gen_endpoints[7] = '{endpoint_of(stream_out, 0)};
+    set_mode(7, GEN_FIXED, stream_out, 0);
+    repeat (100) @(posedge clk);
+    train_begin(stream_out);
+    contain(first);
+    while (train_first < 0)
+      @(posedge clk);
+    target = train_first + PLACE_AFTER_GAP - 1 + (reference - SEND_TO_READ);
+    if (cycle >= target - release_span)
+      fail("the sweep train was found too late to release the marked cell");
+    while (cycle < target - release_span)
+      @(negedge clk);
+    release_two(net_out, released);
+    repeat (50) @(posedge clk);
+    if (delivery_armed || delivery_cycle != target)
+      fail($sformatf("cell X reached output %0d at cycle %0d, expected %0d, so its read missed the placement edge",
+                     net_out, delivery_armed ? -1 : delivery_cycle, target));
+    delivery_armed = 0;
+    train_on       = 0;
+    gen_mode[7]    = GEN_IDLE;
+    gen_endpoints[7].delete();
+
+    // T leaves, then Z
+    drain_interval[keep_out] = 1;
+    repeat (300) @(posedge clk);
+    expect_in_slots(group, "a cell that took its restarted marker waits at a stopped output");
+    wait_readmitted(second, 3000);
+    drain_interval[net_out] = 1;
+    wait_readmitted(first, 3000);
+    drain();
+  endtask
