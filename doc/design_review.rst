@@ -14,13 +14,10 @@ The last column names what covers each case on the design as built: bench
 runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
-twelve bench runs pass in the bench check of the release sign-off runs R38
-(slice) and R39 (top) on the RTL and testbench of commit 06e76cc. Since
-then the RTL has changed only for the rows D18, D19, D21, D23, D24 and D27
-of section 2, and the testbench has gained the mutant checks of section 4
-and the directed phases named in those rows. Bench figures in the rows come
-from those runs unless a run is named. What a case still lacks is stated in
-its row and collected in section 4.
+twelve bench runs pass in the bench check of the release 1.2 sign-off
+runs R56 (slice) and R57 (top) on the RTL and testbench of commit 10ec2a9,
+and bench figures in the rows come from those runs unless a run is named.
+What a case still lacks is stated in its row and collected in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -690,10 +687,18 @@ software.
 3 Findings of the Protocol Models
 =================================
 
-The two Murphi models pass (``model/recovery_msgs.m``, 2,615,174 states in
-100 s, and ``model/ingress_dequeue.m``, 1,175,369 states in 132 s). While
-they were written they showed the five cases below, each of which is now a
-rule of the specification and of the RTL.
+The two Murphi models pass with the marker count of release 1.2
+(``model/recovery_msgs.m``, 1,749,216 states in 89 s, and
+``model/ingress_dequeue.m`` in two sizes, 3,490,792 states in 155 s and
+1,032,242 states in 82 s, ``make model``). While they were written they
+showed the five cases below, each of which is now a rule of the
+specification and of the RTL. Rerun with the count, they showed three
+more: a model fault (two slots' placements applied out of launch order,
+which the RTL's fixed latency rules out), and two variants of the rule that
+each fail a check, a restarted slot that keeps its old place in the drain
+order and a judgement of ``sts_marker_pending`` one edge early, which
+confirm the move to the end of the order and the three-edge rule
+(specification, section 14.3).
 
 .. list-table::
    :header-rows: 1
@@ -710,10 +715,14 @@ rule of the specification and of the RTL.
        per queue and slot, so an old marker leaving clears it, and the slot
        can be freed with a new marker still queued.
      - serious
-     - A slot places its markers only after every earlier marker of the
-       slot has returned.
-     - ``model/recovery_msgs.m``. No bench run restarts a slot in its drain
-       with markers queued, so the case is open at cycle level.
+     - Release 1.0 and 1.1: a slot places its markers only after every
+       earlier marker of the slot has returned, which cost D22. Release
+       1.2: the slice counts the cells that carry each slot's marker in
+       each queue, so an old marker leaving lowers the count and the slot
+       is freed only when every count is zero.
+     - ``model/recovery_msgs.m`` and ``model/ingress_dequeue.m`` with the
+       count, and the repeat phases of ``+test=readmit``, which restart a
+       slot in its drain with markers queued.
    * - M2
      - A containment of an endpoint whose admission is queued for the
        table, or whose readmission waits on a port, leaves that admission in
@@ -761,14 +770,16 @@ repeated link faults can reach.
 4 Runs and What They Leave Open
 ===============================
 
-Both levels were rebuilt from the RTL of commit 06e76cc in a clean clone
-by one ``make signoff`` with the sign-off command's release runs, which took
-2 h 59 min on 8 threads. The slice's DEF and the top's came out identical to
-R12 and R37. The slice's release run R38 ends ``SIGNOFF PASS`` with 29
-checks. The top's release run R39 passes 29 checks and ends
-``SIGNOFF FAIL`` on ``ir`` alone, whose two drop items are the tool rows of
-D16. A release run takes no open item, so the top is not signed off. The
-runs that cover the design are listed below, each with its main figures.
+The layouts of release 1.2 are slice R54, built from the RTL of commit
+10ec2a9 in a clean clone by ``make signoff``, and top R57, built in the same
+clone at commit a520487, which changes no input of the slice
+(``runs/r10_release_1_2.rst``). The slice's sign-off run R56 ends
+``SIGNOFF PASS`` with 28 checks, and its release bars R58 ``SIGNOFF PASS``
+with 29. The top's sign-off run R59 had passed or left open every check but ``drc`` when this was committed:
+``slack`` is open at -8.1 ps of setup at SS on two endpoints and ``ir`` on
+the two drop tool rows, and 23 checks pass, mutants (27 of 30 and 17 of
+20) among them. Its DRC was still running. The runs that cover the
+design are listed below, each with its main figures.
 
 .. list-table::
    :header-rows: 1
@@ -777,104 +788,96 @@ runs that cover the design are listed below, each with its main figures.
    * - What was run
      - Run
      - Result
-   * - scan stitching of both levels, 64 core chains and the APB chain
-     - R12, R37
-     - longest chain 664 flops against 800
-   * - scan flush and four-state simulation of the final netlists
-     - R12, R37, in the ``make signoff`` of commit 06e76cc
-     - every chain shifts with its exact length (slice 64 chains, 4,746
-       flops, top 65 chains, 41,569 flops, longest 664), and no control
-       output of either level is unknown after reset
-   * - clock trees and routing of both levels
-     - R12, R37, judged by R38 and R39
-     - no router marker, no sign-off DRC violation and no LVS fault,
-       H-tree check passes on 17 nets
-   * - flat timing of both levels, both modes, SS and FF
-     - R37, in the ``make signoff`` of commit 06e76cc
-     - setup +5.8 ps (func, SS), hold +15.8 ps (func, FF) and +4.1 ps
-       (shift, FF), every scan hop at least +85.0 ps in shift at FF. It
-       fails only on the 32 early outputs of D17.
-   * - clock figures, flat
-     - R37, in the same run
-     - tap spread 2.86 ps, skew 31.0 ps, insertion 416.3 ps at SS
-   * - static drop at sign-off
-     - R38, R39
-     - slice 0.44% and 0.43%, top 2.77% and 2.44% in the sign-off analysis
-   * - static drop with each slice's current spread over its pins
-     - R37 (``make ir-spread``, R39's instance powers, 638.9 mW)
-     - 0.72% (VDD) and 0.84% (VSS) against 1.5%, and with the slice's own
-       drop 1.16% and 1.27% against 2% (``make physical``)
-   * - bench, equivalence, gate-level simulation, coverage, mutants
-     - R38, R39
-     - all pass, 16 of 16 bench items in R39, line rate 100.00%, first
-       flit 13, sweep 519 and readmission 2,597 cycles. Coverage of lines
-       and branches 100% and 99.3% (slice), 99.5% and 98.3% (top). Mutants
-       28 of 30 at both levels, and 18 of 20 (slice) and 15 of 20 (top) in
-       control logic.
-   * - bench checks for the top's surviving control mutants 94, 95, 103
-       and 109
-     - testbench after R39
-     - Each check fails with its mutant applied by hand. Mutant 105 changes
-       no output and stays a survivor.
+   * - repeated containment at five points of the round, D18, D19, D21,
+       D23 and the worst-case sum phase
+     - bench of R56 and R59
+     - repeats 2,581 to 2,608 cycles (4,026 and 3,084 on the release 1.1
+       RTL), readmission figure 2,586, worst-sum phase 2,623
+   * - protocol models with the marker count
+     - ``make model``
+     - 1,749,216, 3,490,792 and 1,032,242 states, no error
+   * - slice sign-off
+     - R56, R58
+     - setup +4.6 ps at SS, hold +0.8 ps at FF, IR 0.44%, 76.41 mW,
+       coverage 100% and 99.4%, mutants 30 of 30 and 17 of 20 in control
+       logic
+   * - bench checks for the slice's survivors 93 and 101
+     - testbench of commit 52c161f
+     - each fails with its mutant applied by hand; a slice mutant run with
+       that testbench counts 30 of 30 and 19 of 20
+   * - the slice boundary model on the routed top
+     - R57, ``scripts/boundary_loads.py``
+     - all 11,848 slice pins of the eight placements within the model;
+       the fault case fails
+   * - top sign-off
+     - R59
+     - setup -8.1 ps at SS on two endpoints (open), hold +9.8 ps at FF, LVS passes, drop 2.84% and 2.51% in the tool rows; mutants 27 of 30 and 17 of 20, survivors 6, 10 and 106 (release 1.1's 105) and 24, 94 and 98 in the count logic, for which no check was written yet; DRC not ended at this commit
    * - release sign-off of the layouts handed over
-     - R38 (slice R12) and R39 (top R37), commit 06e76cc
-     - R38 ``SIGNOFF PASS`` (29 checks, setup +2.1 ps at SS, hold +1.1 ps
-       at FF). R39 ``SIGNOFF FAIL`` (29 checks passed, ``ir`` failed, setup
-       +13.6 ps, hold +9.6 ps, 638.9 mW), with ``levels`` and ``record``
-       passing. R39 took about 2 h 11 min, and its DRC, the last check to
-       end, took 7,850 s.
+     - R58 (slice R54)
+     - ``SIGNOFF PASS``, 29 checks. No release-bar run was made on the top
+       R57.
 
-With these runs, the statements in section 1 that flat timing and global
-routing had not been run (R8, R10, R11) are out of date. The ``rst_n``
-paths of R8 are timed flat (79.9 ps of 140 in R37). The spine cut of R10
-routes without a marker, but the occupancy of the crossbar faces has not
-been read from the global route.
+The bench checks for the survivors of the release 1.1 mutant checks were
+added before R56 and count in it. The survivors of R56's slice mutant check
+are listed below with the test that now answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 93
+     - ``enq_hit`` of queue 8 (output 2, class 0) inverted in the
+       ``marker_rise`` term of slot 1
+     - A placement onto a tail that already carries the bit counts the
+       cell again, so the count never returns to 0 and slot 1 is never
+       freed. The restart check of the ``sweep`` run fails with the
+       mutant (endpoint 13 not readmitted within 3,000 cycles).
+   * - 101
+     - ``marker_rise`` of queue 17 (output 4, class 1), slot 0, read as 0
+       in the decrement condition of ``marker_count``
+     - A placement and the dequeue of a marked cell at one edge lower the
+       count, so slot 0 is freed while a marked cell waits. The same check
+       fails with the mutant (endpoint 11 left its slot).
+   * - 107
+     - the term of ``single`` for a lone cell written at the last edge
+       stuck at 0 (release 1.1's 104)
+     - Changes no output. That cell cannot be granted before its count and
+       report rise, and ``take_marker`` takes the same value through its
+       other arm. It stays a survivor.
+
+The survivors of the release 1.1 runs are answered as follows: slice 18
+fails ``spread`` and slice 95 fails ``workload`` with the mutant applied,
+and slice 30 and 104 and top 6, 10 and 105 change no output. With each of
+those five applied by hand all twelve runs pass and the output pins match
+the unmutated design in every half cycle. In RTL each chain's lock-up
+latches (top 6) behave as the last one, and in the netlist the latch sets
+only the hop's hold margin, which shift-mode timing judges.
 
 The points below are still not covered by any test or run, or stay open
 with the figure given.
 
-* No test can put every cell into one bank pair (R4).
-* The sweep's marking of tail and free cells is checked only through its
-  effects (S3).
-* The sweep join at a chosen word (D1), M1, M2 and M4 are not forced at
-  cycle level, and neither is an acknowledge still in the synchronizer at a
-  core reset (D3).
-* The readmission run holds 2,036 flits for the output, close to the
-  2,048 cells of R12, and its later containments show the cost of D9 only
-  as a figure, because the previous RTL also passes it (2,971 cycles).
-* The fixes of D18, D19, D21, D23, D24 and D27 are in the RTL of release
-  1.1, and no release run has tested them yet.
-* With the arbiter's bounds the worst-case sums of the readmission budget
-  exceed 3,000 cycles: about 3,030 for a third containment (up to about
-  3,070 with the fourth slot freed with it) and about 3,010 for a single
-  containment, both when the endpoints of the other slots are contained
-  again during its update wait (D24). Without those repeats a third
-  containment is within about 2,940.
-* A containment repeated early in its slot's drain is readmitted about
-  4,120 cycles after the repeat, and up to about 4,670 by the worst-case
-  sum (D22).
-* No run builds D23, D24, D26 or an admission with others ahead of it
-  (D25).
-* No run contains an endpoint while its readmission waits (D2, M2).
-* The top is not signed off. Its release run R39 fails on the sign-off
-  analysis's drop, 2.77% and 2.44%, which it reads at the slices' centre
-  columns because it feeds each slice's current in there (D16). The
-  project's spread analysis stands in and reads 0.72% and 0.84% on R37
-  with R39's powers, against 1.5%.
-* The slice budgets miss in the eight placements on 32 early outputs
-  (D17): flat timing of R37 gives 32 of 5,648 outputs that change earlier
-  than 30 ps at FF (least 28.1 ps), while every other class passes and the
-  top meets setup and hold flat.
-* The sign-off DRC of R38 and R39 ran on a sample of windows, 40 of the
-  slice's 198 and 555 of the top's 2,775, so the rest of each die was not
-  checked in these runs.
-* The bench checks for the top's control mutants 94, 95, 103 and 109 came
-  after R39. No release run has counted them; the function run of CI at
-  commit c589c61 counts 19 of 20 in control logic (105 survives). Mutants
-  6 and 10 survive among all of the top's mutants.
-* A second link fault merged into a port's waiting containment does not
-  contain an endpoint attached since the first, and software must follow
-  the procedure of section 6 of the interface (D26).
+* D28: the eighth of containments of one endpoint less than about 2,030
+  cycles apart waits at the stop of seven rounds out and was readmitted
+  3,026 to 4,030 cycles after its write, in directed runs outside the
+  testbench. No bench phase builds it.
+* The worst-case sums of the readmission budget with the arbiter's bounds
+  reach about 3,010 to 3,160 cycles (derived, section 12.6 of the
+  specification); the bench's phase reads 2,623 because its table
+  operations take 5 cycles.
+* D24's phase passes on the arbiter that it should reject, and no bench
+  case timed from the pins can tell the two apart.
+* The top is not signed off. Its setup at SS misses by 8.1 ps on two endpoints from a slice's status pins to the allocator (``hrs_top:slack:setup/func/SS``), and flat timing of R57 misses by 7.8 ps on the same crossings. R59's DRC had not ended at this commit, and no release-bar run was made on the top.
+* The sign-off DRC ran on a sample of windows: on the slice R54 the sign-off run and further seeds 2 to 16 checked 122 of 198 windows (61.6%) with no marker; on the top only R59's own sample was drawn, and that run had not ended at this commit.
+* No test can put every cell into one bank pair (R4), the sweep's marking
+  of tail and free cells is checked only through its effects (S3), and the
+  sweep join at a chosen word (D1), M2 and M4 are not forced at cycle
+  level.
+* No run contains an endpoint while its readmission waits (D2, M2), and no
+  run builds D26, which software handles by the procedure of section 6 of
+  the interface.
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).
 * The epoch wrap is open only for sixteen containments of one endpoint

@@ -13,19 +13,17 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R40 and top R41 of release 1.1. R40 is
-the slice hardened again for the functional change of cases D18, D19 and
-D21, with four new pins and a boundary model from the routed top (section
-11). R41 keeps the flow of release 1.0's top R37 on the new slice, with a
-low-Vt swap of 7 cells on its final extraction. Its final report gives a
-worst setup slack of 6.3 ps at SS and a worst hold slack of 9.5 ps at FF.
-
-Both levels were rebuilt from the RTL of commit 889a026 in a clean clone by
-one ``make signoff`` with ``--record``. The slice's run R44 ends
-``SIGNOFF PASS`` with 28 checks passed, so the slice is signed off. The
-top's run R45 is open only on ``ir``, whose two drop items are the tool
-rows of section 9, so the top is not signed off. The package of section 10
-was built in the same clone.
+The layouts handed over are slice R54 and top R57 of release 1.2. R54 is
+the slice hardened again for the marker count of D22 and closed at the
+boundary model of section 12, and R57 is the top on it with a buffer at
+every slice pin. The slice was built from the RTL of commit 10ec2a9 in a
+clean clone by ``make signoff`` with ``--record``, and its run R56 ends
+``SIGNOFF PASS`` with 28 checks, so the slice is signed off; the release
+bars on it (R58) pass too. The top was built in the same clone at commit
+a520487, which changes no input of the slice, and its run R59 is open on the top's setup at SS (-8.1 ps on two endpoints) and on the drop tool rows; its DRC had not ended when these notes were written, so the top is not signed off.
+The hand-off packages of both levels were built in that clone
+(``make hrs_slice-handoff`` and ``make hrs_top-handoff``);
+``make handoff-integration`` was not run there.
 
 The GDS of both levels references the three SRAM macros by name without a
 layout for them, since the kit has none. A chip that streams out must
@@ -36,34 +34,32 @@ supply it.
 
 The design carries the open rows of ``signoff/pending`` below, each with its
 figure and run. The two drop rows are tool rows, which the file marks
-``tool:``, and they are the only items open in the top's run R45.
+``tool:``.
 
-=========================== ====================================================== ========
-Row                         Figure                                                 Run
-=========================== ====================================================== ========
-``hrs_top:ir:drop/VDD``     tool row. The drop analysis ties each slice's current  R45, R41
-                            to the middle of each of its supply straps, which
-                            cross the whole slice, so a slice's current enters
-                            the top grid along its centre column (2.82% at
-                            ``u_slice_1``). The spread analysis
-                            (``make ir-spread``) stands in, with the straps cut
-                            into 6 um pieces, and reads 0.75% against 1.5%.
-``hrs_top:ir:drop/VSS``     tool row, as ``drop/VDD`` for each slice's ground      R45, R41
-                            current (2.49% at ``u_slice_0``). The spread
-                            analysis reads 0.82%.
-``slice-boundary-model``    the slice's boundary model holds R37's loads, and      R41
-                            R41 loads 529 of 770 output bits above it (up to
-                            23.6 fF against 9.3 fF) and 37 below it. Flat timing
-                            of R41 passes every class in all eight placements.
-                            A family-wide model over both routes missed the
-                            slice's own sign-off on ``scan_out``.
-``readmit-repeat-early``    a containment repeated early in its slot's drain is    derived
-                            readmitted about 4,120 cycles after the repeat, up to
-                            about 4,670 by the worst-case sum (D22).
-``readmit-worst-sums``      the worst-case sums of the arbiter's bounds reach      derived
-                            about 3,030 cycles for a third containment. The
-                            bench's worst readmission is 2,586 cycles.
-=========================== ====================================================== ========
+=============================== ================================================== ========
+Row                             Figure                                             Run
+=============================== ================================================== ========
+``hrs_top:ir:drop/VDD``         tool row. The drop analysis ties each slice's      R59, R57
+                                current to the middle of each of its supply
+                                straps, so a slice's current enters the top grid
+                                along its centre column. The spread analysis
+                                (``make ir-spread``) stands in, with the straps
+                                cut into 6 um pieces. The sign-off analysis
+                                reads 2.84%, the spread analysis 0.82%.
+``hrs_top:ir:drop/VSS``         tool row, as ``drop/VDD`` for each slice's ground  R59, R57
+                                current. The sign-off analysis reads 2.51%,
+                                the spread analysis 0.88%.
+``hrs_top:slack:setup/func/SS`` the top misses setup at SS by 8.1 ps on two        R57, R59
+                                endpoints, from ``u_slice_6/sts_sweep_busy`` to
+                                the allocator's output-open registers; the pin
+                                buffer adds a stage to each crossing
+``readmit-repeat-fast``         the eighth of containments of one endpoint less    directed
+                                than about 2,030 cycles apart waits at the stop
+                                of seven rounds out: 3,026 to 4,030 cycles (D28)
+``readmit-worst-sums``          the worst-case sums of the arbiter's bounds reach  derived
+                                about 3,010 to 3,160 cycles. The bench's phase
+                                for the case reads 2,623 cycles.
+=============================== ================================================== ========
 
 10 Package
 ==========
@@ -81,24 +77,24 @@ are listed below with the run that made them.
 =============================================== ======================================== ========
 File                                            Contents                                 Run
 =============================================== ======================================== ========
-``hrs_slice/hrs_slice.gds``                     slice GDS                                R40
-``hrs_slice/hrs_slice.lef``                     slice abstract                           R40
-``hrs_slice/hrs_slice_{slow,fast,typical}.lib`` slice timing views                       R40
-``hrs_slice/hrs_slice.v``                       routed netlist                           R40
-``hrs_slice/hrs_slice.odb``                     routed database                          R40
-``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R40
+``hrs_slice/hrs_slice.gds``                     slice GDS                                R54
+``hrs_slice/hrs_slice.lef``                     slice abstract                           R54
+``hrs_slice/hrs_slice_{slow,fast,typical}.lib`` slice timing views                       R54
+``hrs_slice/hrs_slice.v``                       routed netlist                           R54
+``hrs_slice/hrs_slice.odb``                     routed database                          R54
+``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R54
 ``hrs_slice/hrs_slice_{func,shift,common}.sdc`` constraints by mode                      source
-``hrs_slice/hrs_slice_boundary.sdc``            the slice's boundary model (section 11)  source
-``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R41
-``hrs_top/hrs_top.lef``                         top abstract                             R41
-``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R41
-``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R41
-``hrs_top/hrs_top.odb``                         routed database                          R41
-``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R41
+``hrs_slice/hrs_slice_boundary.sdc``            the slice's boundary model (section 12)  source
+``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R57
+``hrs_top/hrs_top.lef``                         top abstract                             R57
+``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R57
+``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R57
+``hrs_top/hrs_top.odb``                         routed database                          R57
+``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R57
 ``hrs_top/hrs_top_{func,shift}.sdc``            constraints by mode                      source
-``integration/clock_tree.tcl``                  the H-tree script                        R41
-``integration/slice_budgets.rst``               budgets in the eight placements          R41
-``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R40
+``integration/clock_tree.tcl``                  the H-tree script                        R57
+``integration/slice_budgets.rst``               budgets in the eight placements          R57
+``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R54
 =============================================== ======================================== ========
 
 Each Liberty view is written in a session of its own that loads only its

@@ -62,6 +62,20 @@ R42    hrs_slice  sign-off      +1.1        0.0          +0.9           0       
 R43    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R41, FAIL on ir, stopped in DRC
 R44    hrs_slice  sign-off      +1.1        0.0          +0.9           0         0         R40, clean clone 889a026, PASS
 R45    hrs_top    sign-off      +10.1       0.0          +9.0           n/a       0         R41, OPEN on ir (tool rows)
+R46    hrs_slice  route         +0.9        0.0          -2.0           n/a       0         1.1 RTL, pin-buffer model
+R47    hrs_top    global route  n/a         n/a          n/a            62,600    n/a       pin buffers, one row; six depths
+R48    hrs_slice  route         -4.6        n/a          -5.3           n/a       0         1.2 RTL (marker count)
+R49    hrs_top    route         +6.0        0.0          +9.1           n/a       0         on the second slice trial
+R50    hrs_slice  route         +4.6        0.0          -0.7 (SS)      n/a       0         clean clone 08ecb17
+R51    hrs_top    route         n/a         n/a          n/a            n/a       n/a       on R50, not timed
+R52    hrs_slice  sign-off      +4.6        0.0          -0.7 (SS)      0         0         R50, FAIL on one input's hold
+R53    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R51, stopped after R52
+R54    hrs_slice  route         +4.6        0.0          +0.8           n/a       0         clean clone 10ec2a9, 21,526 cells
+R55    hrs_top    route         -151.4      -195,360     +9.8           n/a       n/a       pin buffers fixed, sign-off stopped
+R56    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         R54, PASS (28 checks)
+R57    hrs_top    route         -8.1        n/a          +7.5           n/a       0         a520487, output buffers resizable
+R58    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         R54, release bars, PASS (29)
+R59    hrs_top    sign-off      -8.1        -9.2         +9.8           n/a       n/a       R57, DRC not ended at commit
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -71,10 +85,10 @@ R45    hrs_top    sign-off      +10.1       0.0          +9.0           n/a     
 ``hrs_top_place.png`` the placed top of R08, each drawn from the run's DEF
 by ``scripts/layout_picture.tcl``. The layout viewer's image writer fails
 on this machine from R33 on, so the pictures of the layouts of release 1.1
-are drawn with klayout. ``hrs_slice_routed.png`` (slice R40, M4 green, M5
-gold, M6 blue) and ``hrs_top_routed.png`` (top R41, M4 to M7, M7 red, the
+are drawn with klayout. ``hrs_slice_routed.png`` (slice R54, M4 green, M5
+gold, M6 blue) and ``hrs_top_routed.png`` (top R57, M4 to M7, M7 red, the
 slices as outlines) come from the GDS by ``scripts/gds_picture.py``, and
-``hrs_top_htree.png`` from R41's DEF by ``scripts/clock_picture.py``, with
+``hrs_top_htree.png`` from R57's DEF by ``scripts/clock_picture.py``, with
 only the clock nets' wiring on M6 (blue) and M7 (red) over the slice
 outlines: the trunk from the north pin, the H-tree along the spine's centre
 line with its four column runs to the taps, the upper levels of the top's
@@ -95,6 +109,7 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r03_top_allocator.rst`` (R03, R05 to R08), ``r04_slice_signoff.rst``
 (R09 to R12), ``r05_top_layout.rst`` (R13 to R24),
 ``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
-to R36), ``r08_release.rst`` (R37 to R39) and ``r09_release_1_1.rst``
-(R40 to R45). ``signoff.csv`` holds the main figures of R44 and R45,
+to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
+(R40 to R45) and ``r10_release_1_2.rst`` (R46 to R59). ``signoff.csv``
+holds the main figures of R56, and of R45 for the top until R59 ends,
 written by the sign-off command's ``--record``.

@@ -4,18 +4,18 @@ hrs_slice,bench_first_flit_cycles,13
 hrs_slice,bench_line_rate_pct,100
 hrs_slice,bench_readmit_cycles,2586
 hrs_slice,bench_sweep_cycles,519
-hrs_slice,cell_area_um2,3756.92
+hrs_slice,cell_area_um2,4035.44
 hrs_slice,core_area_um2,18890.5
 hrs_slice,die_area_um2,19240.2
 hrs_slice,excepted_endpoints,0
 hrs_slice,exceptions,4
-hrs_slice,hold_slack_ns,0.000895
+hrs_slice,hold_slack_ns,0.000813
 hrs_slice,period_ns,0.8889
-hrs_slice,power_mw,76.0553
-hrs_slice,setup_slack_ns,0.001127
-hrs_slice,synth_cells,18752
-hrs_slice,timed_endpoints,23116
-hrs_slice,wire_length_um,306591
+hrs_slice,power_mw,76.4141
+hrs_slice,setup_slack_ns,0.004589
+hrs_slice,synth_cells,21526
+hrs_slice,timed_endpoints,24140
+hrs_slice,wire_length_um,318551
 hrs_top,bench_cycles,12131
 hrs_top,bench_first_flit_cycles,13
 hrs_top,bench_line_rate_pct,100
