@@ -870,7 +870,7 @@ with the figure given.
 * D24's phase passes on the arbiter that it should reject, and no bench
   case timed from the pins can tell the two apart.
 * The top is not signed off. Its setup at SS misses by 8.1 ps on two endpoints from a slice's status pins to the allocator (``hrs_top:slack:setup/func/SS``), and flat timing of R57 misses by 7.8 ps on the same crossings. R59's DRC had not ended at this commit, and no release-bar run was made on the top.
-* The sign-off DRC ran on a sample of windows: on the slice R54 the sign-off run and further seeds 2 to 16 checked 122 of 198 windows (61.6%) with no marker; on the top only R59's own sample was drawn, and that run had not ended at this commit.
+* The sign-off DRC ran on a sample of windows: on the slice R54 the sign-off run and further seeds 2 to 20 checked 129 of 198 windows (65.2%) with no marker; on the top only R59's own sample was drawn, and that run had not ended at this commit.
 * No test can put every cell into one bank pair (R4), the sweep's marking
   of tail and free cells is checked only through its effects (S3), and the
   sweep join at a chosen word (D1), M2 and M4 are not forced at cycle

@@ -210,8 +210,8 @@ utilization target (55.61% against 54% +/- 1%).
 ==============
 
 The sign-off DRC checks a sample of windows of 10 um, and ``--seed`` draws
-others. On the slice R54 the sign-off run R56 and fifteen more runs with
-``--only drc`` and seeds 2 to 16, each with its own ``--out``, found no
+others. On the slice R54 the sign-off run R56 and nineteen more runs with
+``--only drc`` and seeds 2 to 20, each with its own ``--out``, found no
 marker outside the stock rules. ``scripts/drc_coverage.py`` places each
 run's window clips on the die and counts them:
 
@@ -221,7 +221,7 @@ Runs   New windows    Windows checked
 R56    40             40 of 198
 s2     18             58
 s3     17             75
-s2-16  2 to 18 a run  122 (61.6%)
+s2-20  2 to 18 a run  129 (65.2%)
 =====  =============  ================
 
 The draws overlap more with each seed, so the whole die was not reached.
