@@ -22,7 +22,10 @@ export SDC_FILE            = $(HRS_ROOT)/constraints/hrs_top_flow.sdc
 # abstract made from the planned outline while no placed slice exists.
 SLICE_VIEWS ?= $(HRS_ROOT)/build/hrs_slice/views
 
-export ASAP7_USE_VT    = RVT LVT
+# Super-low Vt is loaded for the Vt swap on the routed top alone
+# (route_flavor.tcl); every other repair keeps it out through
+# DONT_USE_CELLS.
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/hrs_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/hrs_slice_slow.lib
@@ -35,7 +38,7 @@ export GDS_ALLOW_EMPTY = fake.*
 SLICE_GDS ?= $(HRS_ROOT)/build/hrs_slice/final/hrs_slice.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -1,27 +1,34 @@
 # ============================================================================
 # route_flavor.tcl : low-Vt swaps on the last setup misses of the top
 # ============================================================================
-# Routed repair can end a few tenths of a ps short on a path of the top's
-# own logic. The regular-Vt cells on each failing path are swapped for
-# their low-Vt equivalents, which have the same outline and pins, so no wire
-# moves. A round that costs hold at FF below the margin is taken back.
+# Routed repair can end a few ps short on a path of the top's own logic.
+# The cells on each failing path are swapped one threshold step faster
+# (regular to low Vt, low to super-low Vt): the Vt swap keeps the outline
+# and pins, so no wire moves. A round that costs hold at FF below the margin
+# is taken back.
 
 set db           [ord::get_db]
 set setup_target $::env(ROUTED_SETUP_MARGIN)
 set hold_floor   3.0
 
+# One threshold step faster on the same footprint: regular to low Vt, and
+# low to super-low Vt. A super-low-Vt master exists only where the flow
+# loaded those libraries (ASAP7_USE_VT); the flow keeps them out of every
+# other repair through DONT_USE_CELLS, so they enter the top only here, on
+# paths that miss setup after routing.
 proc low_vt_master {master_name} {
-    if {![regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} swapped]} {
-        return NULL
+    if {[regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} swapped]
+        || [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} swapped]} {
+        return [[ord::get_db] findMaster $swapped]
     }
-    return [[ord::get_db] findMaster $swapped]
+    return NULL
 }
 
 proc slacks {} {
     list [worst_slack -corner slow -max] [worst_slack -corner fast -min]
 }
 
-# Regular-Vt cells of the data path into each endpoint that misses
+# Cells of the data path into each endpoint that misses that have a faster Vt
 proc failing_path_cells {target} {
     set cells {}
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 20 \
