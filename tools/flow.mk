@@ -331,7 +331,7 @@ $(TOP_VIEW_DIR)/routed.done: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_STAMP)
 .PHONY: check-tools
 check-tools:
 	@missing=0; \
-	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) signoff verilator; do \
+	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) signoff verilator; do \
 	    if ! command -v $$tool >/dev/null; then \
 	        echo "check-tools: $$tool is not installed on this machine" >&2; \
 	        missing=1; \
