@@ -12,6 +12,7 @@ include tools/flow.mk
 -include flow/hrs_top/rules.mk
 -include model/model.mk
 include tools/scan.mk
+include tools/bench.mk
 include tools/flat.mk
 
 STAGES      := synth floorplan place
@@ -292,10 +293,11 @@ ir-spread:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. Each sign-off run
-# has its own output folder under build/ci/.
+# has its own output folder under build/ci/. The known misses go first
+# because they need no build and take seconds.
 CI_DIR          := $(BUILD)/ci
-CI_STEPS        := slice-gpl slice-targets slice-equiv faults physical-faults slice-early top-early \
-                   slice-function top-function
+CI_STEPS        := known-misses slice-gpl slice-targets slice-equiv faults physical-faults slice-early \
+                   top-early slice-function top-function
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # $(call signoff_run,LEVEL,OPTIONS,OUT,VERDICTS): VERDICTS is a case pattern
@@ -336,6 +338,7 @@ ci-slice-targets: hrs_slice-targets
 ci-slice-equiv:   hrs_slice-equiv
 ci-faults:        check-faults
 ci-physical-faults: check-physical-faults check-verdict-faults
+ci-known-misses:  bench-misses check-bench-faults
 
 ci-slice-early: $(SLICE_GPL_DEF)
 	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)

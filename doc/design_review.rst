@@ -678,11 +678,15 @@ software.
        (9 bits, 1,152 flops a slice) would need no stop and no new pin.
        Release 1.2 carries neither, and the case stays open
        (``readmit-repeat-fast``).
-     - none yet. The figures come from a directed run outside the
-       testbench (one endpoint contained a fixed number of times at a fixed
-       spacing on the load of ``readmit``, the last readmission timed as
-       there), which a phase of ``+test=readmit`` or ``+test=repeat``
-       should take over.
+     - ``repeat_fast``, which fails on this RTL: the eighth containment
+       is readmitted 3,622 cycles after its write at 1,000 cycles apart,
+       4,027 at 600 and 3,039 at 1,600, and eight containments 2,400
+       cycles apart read 2,585. Built as the sign-off bench builds it, the
+       run reads 3,634, 4,037 and 3,026. It is kept out of the sign-off
+       bench, and ``make bench-misses`` (in CI) passes only while the run
+       fails on this case alone. The figures of the one-class case and of
+       the seventh containment come from directed runs outside the
+       testbench.
 
 3 Findings of the Protocol Models
 =================================
@@ -860,9 +864,9 @@ The points below are still not covered by any test or run, or stay open
 with the figure given.
 
 * D28: the eighth of containments of one endpoint less than about 2,030
-  cycles apart waits at the stop of seven rounds out and was readmitted
-  3,026 to 4,030 cycles after its write, in directed runs outside the
-  testbench. No bench phase builds it.
+  cycles apart waits at the stop of seven rounds out. ``repeat_fast``
+  reads 3,622, 4,027 and 3,039 cycles after its write at 1,000, 600 and
+  1,600 cycles apart, and stays out of the sign-off bench as a known miss.
 * The worst-case sums of the readmission budget with the arbiter's bounds
   reach about 3,010 to 3,160 cycles (derived, section 12.6 of the
   specification); the bench's phase reads 2,623 because its table

@@ -1810,6 +1810,7 @@ module hrs_tb;
       "link":        max_cycles = 50000;
       "multi":       max_cycles = 75000;
       "repeat":      max_cycles = 60000;
+      "repeat_fast": max_cycles = 80000;
       "worst_sum":   max_cycles = 25000;
       "random":      max_cycles = 45000;
       default:       max_cycles = 25000;
@@ -1830,6 +1831,7 @@ module hrs_tb;
       "idle_update": run_idle_update();
       "multi":       run_multi();
       "repeat":      run_repeat();
+      "repeat_fast": run_repeat_fast();
       "worst_sum":   run_worst_sum();
       default:       fail($sformatf("unknown run %s", test));
     endcase

@@ -1262,12 +1262,71 @@
   endtask
 
   // --------------------------------------------------------------------------
-  // repeat and worst_sum: the cases above alone
+  // Eighth of fast repeated containments
+  // --------------------------------------------------------------------------
+  // The load of readmit, with class 1 traffic behind the markers and no
+  // queue blocked, and the output's endpoint contained FAST_REPEATS times,
+  // spacing cycles apart. Behind full buffers a round is home about 2,030
+  // cycles after its placement, so at a closer spacing the slot always has
+  // markers out and its count of rounds out never clears. The readmission
+  // after the last CONTAIN write is timed as in readmit and must come within
+  // the budget.
+  localparam int FAST_REPEATS = 8;
+
+  task automatic fast_repeats(input int out, input int spacing, output int figure);
+    int     group[$];
+    longint start;
+    drain();
+    fill_for(out);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_tc[p]        = 1;
+      gen_endpoints[p] = '{endpoint_of(out, 1)};
+    end
+    group = '{endpoint_of(out, 0)};
+    start_probes(out, group);
+
+    start = cycle;
+    for (int i = 0; i < FAST_REPEATS; i++) begin
+      while (cycle < start + i * spacing)
+        @(posedge clk);
+      watch(group[0], model.epoch_after(group[0]));
+      contain(group[0]);
+    end
+    readmit_figures(group, figure);
+    note($sformatf("D28: %0d containments %0d cycles apart: readmit_cycles %0d after the last",
+                   FAST_REPEATS, spacing, figure));
+    if (figure > READMIT_GOAL)
+      fail($sformatf("D28: containment %0d of %0d, %0d cycles apart, readmitted %0d cycles after its CONTAIN write, limit %0d",
+                     FAST_REPEATS, FAST_REPEATS, spacing, figure, READMIT_GOAL));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // repeat, repeat_fast and worst_sum: the cases above alone
   // --------------------------------------------------------------------------
   task automatic run_repeat();
     reset_all();
     program_routes();
     repeat_points(2);
+    check_credits();
+    check_counters(0);
+  endtask
+
+  // +spacing=N runs one spacing in place of the three below.
+  task automatic run_repeat_fast();
+    int spacings[$];
+    int spacing;
+    int figure;
+    reset_all();
+    program_routes();
+    if ($value$plusargs("spacing=%d", spacing))
+      spacings = '{spacing};
+    else
+      spacings = '{1000, 600, 1600};
+    foreach (spacings[i])
+      fast_repeats(2, spacings[i], figure);
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+    drain();
     check_credits();
     check_counters(0);
   endtask
