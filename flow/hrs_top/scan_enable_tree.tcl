@@ -65,19 +65,31 @@ foreach inst $old_buffers {
 # Clusters by bisection
 # ----------------------------------------------------------------------------
 # Each cut halves the cluster across its longer side, so clusters come out
-# compact and of nearly equal size.
-proc bisect {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+# compact and of nearly equal size. A cluster whose loads span more than
+# max_span (half perimeter) is cut too, whatever its size: the tree's nets
+# are kept from repair, and one branch of eight leaves spread over 157 x 117
+# um across both halves of the spine reached 461 ps of slew at its far
+# loads, against a limit of 320 ps.
+set max_span [expr {150 * [$block getDbUnitsPerMicron]}]
+
+proc bisect {items limit max_span} {
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && $width + $height <= $max_span)} {
+        return [list $items]
+    }
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
     set half   [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-           [bisect [lrange $sorted $half end] $limit]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $max_span] \
+           [bisect [lrange $sorted $half end] $limit $max_span]
+}
+
+proc span {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
 proc centre {items} {
@@ -109,23 +121,27 @@ proc add_buffer {block master name items} {
 # ----------------------------------------------------------------------------
 # Leaves, then branches
 # ----------------------------------------------------------------------------
+set widest 0
 set leaves {}
 set index 0
-foreach cluster [bisect $sinks $leaf_size] {
+foreach cluster [bisect $sinks $leaf_size $max_span] {
+    set widest [expr {max($widest, [span $cluster])}]
     lappend leaves [add_buffer $block [$db findMaster $leaf_cell] scan_enable_leaf_$index $cluster]
     incr index
 }
 
 set branches {}
 set index 0
-foreach cluster [bisect $leaves $branch_size] {
+foreach cluster [bisect $leaves $branch_size $max_span] {
+    set widest [expr {max($widest, [span $cluster])}]
     lappend branches [add_buffer $block [$db findMaster $branch_cell] scan_enable_branch_$index $cluster]
     incr index
 }
 
 set trunks {}
 set index 0
-foreach cluster [bisect $branches $trunk_size] {
+foreach cluster [bisect $branches $trunk_size $max_span] {
+    set widest [expr {max($widest, [span $cluster])}]
     lappend trunks [add_buffer $block [$db findMaster $trunk_cell] scan_enable_trunk_$index $cluster]
     incr index
 }
@@ -143,4 +159,4 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-utl::info FLW 918 "Scan enable tree: [llength $sinks] loads, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks, [llength $old_buffers] buffers replaced"
+utl::info FLW 918 "Scan enable tree: [llength $sinks] loads, [llength $leaves] leaves, [llength $branches] branches, [llength $trunks] trunks, [llength $old_buffers] buffers replaced, widest cluster [format %.1f [expr {$widest / double([$block getDbUnitsPerMicron])}]] um"
