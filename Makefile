@@ -362,23 +362,29 @@ clean-hrs_slice:
 # ----------------------------------------------------------------------------
 # Every level to GDS, then its whole sign-off run, slice first. The top
 # stops at placement until its clock tree and routing stages exist.
-.PHONY: signoff hrs_slice-signoff hrs_top-signoff signoff-verdicts
+.PHONY: signoff signoff-steps hrs_slice-signoff hrs_top-signoff signoff-verdicts
 
 # make signoff builds both levels to GDS and runs the sign-off command on
 # each, the slice first since the top's level check reads its run, then the
-# project's own scripts. A failing step lets the others run. Each step's exit
+# project's own scripts. A failing step lets the others run (the recipe shell
+# stops at the first failing command, so each step's status is caught). Each step's exit
 # status goes to steps.txt, and the last step fails the target if any step
 # failed or left no status.
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := ir-spread physical scan-checks flat-timing clock-figures
 
 signoff: hrs_slice-signoff hrs_top-signoff
+	$(MAKE) --no-print-directory signoff-steps
+	$(MAKE) --no-print-directory signoff-verdicts
+
+signoff-steps:
+	mkdir -p $(SIGNOFF_DIR)
 	rm -f $(SIGNOFF_DIR)/steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step; \
-	    echo "$$step $$?" >> $(SIGNOFF_DIR)/steps.txt; \
+	    code=0; \
+	    $(MAKE) --no-print-directory $$step || code=$$?; \
+	    echo "$$step $$code" >> $(SIGNOFF_DIR)/steps.txt; \
 	done
-	$(MAKE) --no-print-directory signoff-verdicts
 
 # SIGNOFF_FLAGS passes --record or --release to both levels' runs.
 SIGNOFF_FLAGS ?=
@@ -434,3 +440,17 @@ check-verdict-faults:
 	@$(call expect_failure,verdicts_step_missing,clock-figures: FAILED.*no exit status, \
 	    $(MAKE) --no-print-directory signoff-verdicts VERDICT_DIR=$(VERDICT_CASES)/step_missing \
 	        VERDICT_PHYSICAL="$(VERDICT_CASES)/physical_pass.rpt")
+	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_DIR=$(FAULTS_DIR)/steps \
+	    SIGNOFF_STEPS="step-case-fail step-case-pass" > $(FAULTS_DIR)/steps.log 2>&1 || { \
+	    echo "check-verdict-faults: the step loop stopped, see $(FAULTS_DIR)/steps.log" >&2; exit 1; }
+	@printf 'step-case-fail 2\nstep-case-pass 0\n' | cmp -s - $(FAULTS_DIR)/steps/steps.txt || { \
+	    echo "check-verdict-faults: a failing step kept the next from running or lost its status:" >&2; \
+	    cat $(FAULTS_DIR)/steps/steps.txt >&2; exit 1; }
+	@echo "check-verdict-faults: a failing step is recorded (make's status 2) and the next step runs"
+
+# Two steps for the loop's own case.
+.PHONY: step-case-fail step-case-pass
+step-case-fail:
+	@exit 3
+step-case-pass:
+	@true
