@@ -1156,7 +1156,8 @@ it, so the model bounds it as a buffer of any size. Kept at its first size
 it drew about 15,000 more repair buffers at global route, and the routed
 top missed setup by 151 ps (R55). Repair once made four of them delay cells
 (``HB1xp67``), whose input pin lies below the model, and flat timing fails
-such a pin. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
+such a pin. The routed repair, which made 18 of them delay cells for hold in
+R63, keeps every pin buffer at its size and mends hold after it. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
 fixed on a free site of the rows within 3 um of the pin, so that its output has
 the narrow load range that the lock-up latch's setup at SS and hold at FF
 need. After detailed placement the top's flow stops when a pin buffer stands
