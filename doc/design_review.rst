@@ -852,6 +852,49 @@ are listed below with the test that now answers each.
        report rise, and ``take_marker`` takes the same value through its
        other arm. It stays a survivor.
 
+The top's mutant check of R64, the sign-off of commit 26c125e, left 24, 94
+and 98 in the marker logic of the queues, besides 6, 10 and 106, which
+change no output. Each test below passes on the RTL and fails with its
+mutant applied by hand to a scratch copy of the RTL, in the named slice
+and queue only, in the simulator and under Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 24
+     - bit 2 of the count of queue 3 (output 0, class 3), slot 1, read as
+       0 in ``marker_up`` of slice 3
+     - From the fifth marked cell on, the count starts again from 1, so
+       seven marked cells read 3. It reaches 0 while four of them wait and
+       reads 4 once all have left, so slot 1 is never freed. The count
+       limit check of the ``multi`` run (seven rounds of four slots, all
+       32 queues for output 0 stopped) fails with the mutant (endpoint 29
+       not readmitted within 3,000 cycles).
+   * - 94
+     - ``marker_rise & ~marker_fall`` of queue 2 (output 0, class 2), slot
+       1, stuck at 1 in ``marker_count`` of slice 2
+     - The count steps every cycle, so the queue shows a marker of slot 1
+       in seven cycles of eight. It is preferred whenever slot 1 leads the
+       drain order, and the slot is freed up to seven cycles late. The
+       drain preference check of the ``readmit`` run fails with the
+       mutant, since a class 2 cell of port 2 reached output 0 ahead of
+       the eight cells up to slot 1's only marker.
+   * - 98
+     - ``~empty & ~single`` of queue 23 (output 5, class 3) stuck at 1 in
+       ``take_marker`` of slice 1
+     - The queue takes every placement while it is empty, and counts it
+       unless its tail register already carries the bit. That register
+       has no reset, so the outcome rested on its start value wherever no
+       cell had passed through the queue before the placement.
+       The ``idle_update`` run now passes a cell through every queue of
+       every slice and then contains four endpoints with all queues
+       empty. It fails with the mutant (endpoint 12 not readmitted within
+       3,000 cycles).
+
 The survivors of the release 1.1 runs are answered as follows: slice 18
 fails ``spread`` and slice 95 fails ``workload`` with the mutant applied,
 and slice 30 and 104 and top 6, 10 and 105 change no output. With each of

@@ -1558,11 +1558,12 @@ module hrs_tb;
 
   // --------------------------------------------------------------------------
   // idle_update: an idle MAC holding all credits while tables are updated,
-  // and lookups racing the update
+  // lookups racing the update, and markers placed with every queue empty
   // --------------------------------------------------------------------------
   task automatic run_idle_update();
     int     endpoint;
     int     healthy;
+    int     group[$];
     longint start;
     reset_all();
     program_routes();
@@ -1600,6 +1601,8 @@ module hrs_tb;
       check_entry(endpoint, s, 1);
     sweep_epoch_wrap(endpoint, 2, 3, endpoint_of(7, 1));
     gen_endpoints[5].delete();
+    group = '{endpoint_of(4, 1), endpoint_of(5, 1), endpoint_of(6, 1), endpoint_of(7, 1)};
+    empty_queue_markers(group);
     check_credits();
     check_counters(0);
   endtask
@@ -1607,7 +1610,7 @@ module hrs_tb;
   // --------------------------------------------------------------------------
   // multi: two recoveries sharing a tail cell, stale cells for a busy output,
   // an epoch wrap with cells held in blocked queues, a readmission behind
-  // repeated table updates
+  // repeated table updates, marker counts at their limit
   // --------------------------------------------------------------------------
   task automatic run_multi();
     int first;
@@ -1685,6 +1688,8 @@ module hrs_tb;
     epoch_wrap(0, 5, 6);
     readmit_behind_updates();
     update_among_admissions();
+    group = '{endpoint_of(4, 3), endpoint_of(5, 3), endpoint_of(6, 3), endpoint_of(7, 3)};
+    marker_count_limit(0, 6, group);
     check_credits();
     check_counters(0);
   endtask
@@ -1808,7 +1813,7 @@ module hrs_tb;
       "first_flit":  max_cycles = 12000;
       "readmit":     max_cycles = 100000;
       "link":        max_cycles = 50000;
-      "multi":       max_cycles = 75000;
+      "multi":       max_cycles = 90000;
       "repeat":      max_cycles = 60000;
       "repeat_fast": max_cycles = 80000;
       "worst_sum":   max_cycles = 25000;

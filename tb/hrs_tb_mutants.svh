@@ -105,3 +105,149 @@
       fail($sformatf("%0d flits of endpoint %0d at epoch 15: STALE_FREE[%0d] rose by %0d, TX_DROP[%0d] by %0d",
                      stale, endpoint, source, freed, out, dropped));
   endtask
+
+  // --------------------------------------------------------------------------
+  // Markers with every queue empty
+  // --------------------------------------------------------------------------
+  // Every queue of every slice takes one cell and drains again, so each tail
+  // register holds a departed cell with no marker bit. A round of all four
+  // slots must then place no marker and free every slot.
+  task automatic empty_queue_markers(input int group[$]);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int out = 0; out < NUM_PORTS; out++)
+        for (int tc = 0; tc < NUM_TC; tc++)
+          send_one(p, endpoint_of(out, 0), tc);
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (directed[p].size() > 0 || offer_valid[p])
+        @(posedge clk);
+    drain();
+    foreach (group[i])
+      contain(group[i]);
+    foreach (group[i])
+      wait_readmitted(group[i], READMIT_GOAL);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Marker counts at their limit
+  // --------------------------------------------------------------------------
+  // Before each of seven rounds of the four slots, every source queues one
+  // cell for out in each class, so all 32 queues for out end with seven
+  // cells that carry the bit of every slot. Seven is the most rounds a slot
+  // can have out. The slots must stay busy while out is stopped and be freed
+  // once it drains, and a further round with every queue empty must free
+  // them again, so no count is left behind.
+  localparam int ROUNDS_OUT = 7;
+
+  task automatic marker_count_limit(input int out, input int filler, input int group[$]);
+    int        flow;
+    bit [31:0] value;
+
+    flow = endpoint_of(out, 0);
+    drain_interval[out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS; i++)
+      send_one(filler, flow, 0);
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[out] != TX_CREDITS)
+      fail("transmit buffer not full before the marker count check");
+
+    for (int round = 0; round < ROUNDS_OUT; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int tc = 0; tc < NUM_TC; tc++)
+          send_one(p, flow, tc);
+      repeat (100) @(posedge clk);
+      foreach (group[i])
+        contain(group[i]);
+      repeat (100) @(posedge clk);
+      foreach (group[i])
+        wait_step(group[i], 4, 2000, value);
+    end
+    repeat (300) @(posedge clk);
+    expect_in_slots(group, $sformatf("%0d rounds of its markers wait at stopped output %0d", ROUNDS_OUT, out));
+
+    drain_interval[out] = 1;
+    foreach (group[i])
+      wait_readmitted(group[i], READMIT_GOAL);
+    drain();
+
+    // Every count back at zero
+    foreach (group[i])
+      contain(group[i]);
+    foreach (group[i])
+      wait_readmitted(group[i], READMIT_GOAL);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drain preference of the first slot in the order
+  // --------------------------------------------------------------------------
+  // Queue (source, out, tc) holds PREFER_AHEAD cells, the last of them
+  // carrying the markers of slots 0 and 1, and PREFER_BEHIND more behind
+  // them, so it stays deep enough to offer in every cycle. Queue (other, out,
+  // other_tc) fills only after those markers. Slot 0 then places again and
+  // moves behind slot 1 in the drain order, so slot 1 is preferred and only
+  // the first queue holds its marker. Once out is released, no cell of the
+  // second queue may reach out before the marked cell.
+  localparam int PREFER_AHEAD  = 8;
+  localparam int PREFER_BEHIND = 16;
+
+  bit order_on;
+  int order_out;
+  int order_tc[$];
+
+  always @(posedge clk)
+    if (order_on && mac_tx_valid[order_out] && mac_core_ready[order_out] && !mac_link_fault[order_out])
+      order_tc.push_back(int'(mac_tx_sideband[order_out*SIDEBAND_W + SB_TC_LO +: TC_W]));
+
+  task automatic drain_preference(input int source, input int out, input int tc, input int other,
+                                  input int other_tc, input int filler, input int first, input int second);
+    int        flow;
+    int        ahead;
+    bit [31:0] value;
+
+    flow = endpoint_of(out, 0);
+    drain_interval[out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS; i++)
+      send_one(filler, flow, 0);
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[out] != TX_CREDITS)
+      fail("transmit buffer not full before the drain preference check");
+
+    // Markers of both slots on the last cell ahead
+    for (int i = 0; i < PREFER_AHEAD; i++)
+      send_one(source, flow, tc);
+    repeat (100) @(posedge clk);
+    contain(first);
+    contain(second);
+    read_reg(REG_SLOT + 12'(4), value);
+    if (!value[31] || int'(value[9:0]) != second)
+      fail($sformatf("the preference check needs endpoint %0d in SLOT 1, which reads %h", second, value));
+    wait_step(first, 4, 2000, value);
+    wait_step(second, 4, 2000, value);
+
+    // Cells behind the markers, and the unmarked queue
+    for (int i = 0; i < PREFER_BEHIND; i++) begin
+      send_one(source, flow, tc);
+      send_one(other, flow, other_tc);
+    end
+    repeat (100) @(posedge clk);
+
+    // Slot 0 again, behind slot 1
+    contain(first);
+    repeat (100) @(posedge clk);
+    wait_step(first, 4, 2000, value);
+
+    order_tc.delete();
+    order_out = out;
+    order_on  = 1;
+    drain_interval[out] = 1;
+    wait_readmitted(second, READMIT_GOAL);
+    wait_readmitted(first, READMIT_GOAL);
+    order_on = 0;
+    ahead    = 0;
+    while (ahead < order_tc.size() && order_tc[ahead] == tc)
+      ahead++;
+    note($sformatf("output %0d: %0d cells of class %0d before the first of class %0d", out, ahead, tc, other_tc));
+    if (ahead < PREFER_AHEAD)
+      fail($sformatf("class %0d from port %0d reached output %0d after %0d of the %0d cells up to slot 1's marker in class %0d from port %0d, while only that queue held the marker",
+                     other_tc, other, out, ahead, PREFER_AHEAD, tc, source));
+    drain();
+  endtask

@@ -204,7 +204,8 @@
   // --------------------------------------------------------------------------
   // readmit: eight full buffers for one output, alone, with three more
   // sweeps over the drain, with a second slot's markers in the drain, with
-  // a repeated containment, and behind repeated updates
+  // a repeated containment, and behind repeated updates, then the drain
+  // preference of the first slot in the order
   // --------------------------------------------------------------------------
   // The three later containments are spaced by a sweep, so that each slot
   // joins the running sweep near its end and the sweeps close one grant
@@ -264,6 +265,7 @@
       fail($sformatf("TX_DROP over all outputs = %0d below the %0d stale cells freed", dropped, stale));
     for (int p = 0; p < NUM_PORTS; p++)
       gen_endpoints[p].delete();
+    drain_preference(5, 0, 1, 2, 2, 6, endpoint_of(3, 1), endpoint_of(4, 1));
     check_credits();
     check_counters(0);
   endtask
