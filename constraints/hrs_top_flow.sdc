@@ -94,6 +94,18 @@ set_false_path -setup -through [get_pins u_slice_*/scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 
+# The slice views hide the release's path into the slices' synchronizers:
+# their rst_n setup arcs count the slice's clock insertion, which the bound
+# above ignores, so repair left R65's path to u_slice_0 at -65.4 ps in flat
+# timing. Each slice's rst_n pin buffer must therefore be reached with the
+# slice's 140 ps input budget and 60 ps for the buffer to spare. The tree
+# step reads this file again, after the pin buffers are placed.
+set reset_pin_buffers [get_pins -quiet u_slice_*_rst_n_pin/A]
+if {[llength $reset_pin_buffers]} {
+    set_max_delay [expr {$clk_period - 140 - 60}] -ignore_clock_latency \
+        -from [get_ports rst_n] -to $reset_pin_buffers
+}
+
 # ----------------------------------------------------------------------------
 # apb_pclk: APB ports
 # ----------------------------------------------------------------------------
