@@ -112,7 +112,7 @@ HANDOFF_LIST := $(HANDOFF_DIR)/contents.txt
 
 # Layouts in build/, by their names in runs/runs.rst
 SLICE_LAYOUT_RUN := R54
-TOP_LAYOUT_RUN   := R65
+TOP_LAYOUT_RUN   := R67
 
 # The kit's extraction rules have one process corner, so the SPEF of each
 # timing corner is the same extraction under the corner's name.
