@@ -21,16 +21,16 @@ hrs_top,bench_first_flit_cycles,13
 hrs_top,bench_line_rate_pct,100
 hrs_top,bench_readmit_cycles,2586
 hrs_top,bench_sweep_cycles,519
-hrs_top,cell_area_um2,7832.74
+hrs_top,cell_area_um2,9438.79
 hrs_top,core_area_um2,268935
 hrs_top,die_area_um2,273789
-hrs_top,excepted_endpoints,4518
+hrs_top,excepted_endpoints,4526
 hrs_top,exceptions,16
-hrs_top,hold_slack_ns,0.008979
+hrs_top,hold_slack_ns,0.009028
 hrs_top,max_delays_ns,0.8889
 hrs_top,period_ns,0.8889
-hrs_top,power_mw,648.988
-hrs_top,setup_slack_ns,0.010101
-hrs_top,synth_cells,29056
-hrs_top,timed_endpoints,26623
-hrs_top,wire_length_um,2.08156e+06
+hrs_top,power_mw,663.623
+hrs_top,setup_slack_ns,0.023988
+hrs_top,synth_cells,29015
+hrs_top,timed_endpoints,26647
+hrs_top,wire_length_um,2.23166e+06
