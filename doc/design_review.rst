@@ -876,13 +876,19 @@ and queue only, in the simulator and under Verilator.
        not readmitted within 3,000 cycles).
    * - 94
      - ``marker_rise & ~marker_fall`` of queue 2 (output 0, class 2), slot
-       1, stuck at 1 in ``marker_count`` of slice 2
-     - The count steps every cycle, so the queue shows a marker of slot 1
-       in seven cycles of eight. It is preferred whenever slot 1 leads the
-       drain order, and the slot is freed up to seven cycles late. The
-       drain preference check of the ``readmit`` run fails with the
-       mutant, since a class 2 cell of port 2 reached output 0 ahead of
-       the eight cells up to slot 1's only marker.
+       2, stuck at 1 in ``marker_count`` of slice 2. The whole condition
+       is forced, so the count steps every cycle from reset whatever the
+       queue holds.
+     - The count passes 0 once in eight cycles. Slice 2 then reports
+       ``sts_marker_pending[2]`` low whenever no other of its queues holds
+       a marker of slot 2, so slot 2 is freed up to seven cycles late, or
+       early while its marker still waits in that queue. The drain
+       preference check of ``readmit`` covers slot 1 only and passes.
+       The ``multi`` run now places the markers of all four slots while
+       this queue alone holds cells, at stopped output 0. It fails with
+       the sign-off's own mutated netlist under Verilator and with the
+       mutant applied by hand in the simulator (endpoint 30 left its slot
+       while output 0 is stopped).
    * - 98
      - ``~empty & ~single`` of queue 23 (output 5, class 3) stuck at 1 in
        ``take_marker`` of slice 1

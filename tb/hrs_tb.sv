@@ -1610,7 +1610,8 @@ module hrs_tb;
   // --------------------------------------------------------------------------
   // multi: two recoveries sharing a tail cell, stale cells for a busy output,
   // an epoch wrap with cells held in blocked queues, a readmission behind
-  // repeated table updates, marker counts at their limit
+  // repeated table updates, marker counts at their limit, every slot held
+  // by one queue
   // --------------------------------------------------------------------------
   task automatic run_multi();
     int first;
@@ -1690,6 +1691,7 @@ module hrs_tb;
     update_among_admissions();
     group = '{endpoint_of(4, 3), endpoint_of(5, 3), endpoint_of(6, 3), endpoint_of(7, 3)};
     marker_count_limit(0, 6, group);
+    one_queue_markers(2, 0, 2, 6, group);
     check_credits();
     check_counters(0);
   endtask

@@ -177,6 +177,48 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Every slot held by one stopped queue
+  // --------------------------------------------------------------------------
+  // Queue (source, out, tc) is the only queue of the core that holds cells
+  // when the four slots place their markers, so each slot waits on that one
+  // count alone and no other report can cover a count that falls early. No
+  // slot may be freed while out is stopped.
+  localparam int LONE_CELLS = 4;
+  localparam int LONE_HOLD  = 1500;
+
+  task automatic one_queue_markers(input int source, input int out, input int tc, input int filler,
+                                   input int group[$]);
+    int        flow;
+    bit [31:0] value;
+
+    flow = endpoint_of(out, 0);
+    drain_interval[out] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS; i++)
+      send_one(filler, flow, 0);
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[out] != TX_CREDITS)
+      fail("transmit buffer not full before the one queue marker check");
+
+    for (int i = 0; i < LONE_CELLS; i++)
+      send_one(source, flow, tc);
+    repeat (100) @(posedge clk);
+    foreach (group[i])
+      contain(group[i]);
+    repeat (LONE_HOLD) @(posedge clk);
+    expect_in_slots(group, $sformatf("output %0d is stopped and only its queue of class %0d in slice %0d holds cells",
+                                     out, tc, source));
+
+    // The hold must have reached the drain step of every slot
+    foreach (group[i])
+      wait_step(group[i], 4, 200, value);
+
+    drain_interval[out] = 1;
+    foreach (group[i])
+      wait_readmitted(group[i], READMIT_GOAL);
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Drain preference of the first slot in the order
   // --------------------------------------------------------------------------
   // Queue (source, out, tc) holds PREFER_AHEAD cells, the last of them
