@@ -366,10 +366,11 @@ clean-hrs_slice:
 
 # make signoff builds both levels to GDS and runs the sign-off command on
 # each, the slice first since the top's level check reads its run, then the
-# project's own scripts. A failing step lets the others run (the recipe shell
-# stops at the first failing command, so each step's status is caught). Each step's exit
-# status goes to steps.txt, and the last step fails the target if any step
-# failed or left no status.
+# project's own scripts. The recipe shell stops at the first failing
+# command, so each step's status is caught and the next step runs, and -k
+# lets a step finish its other targets (the slice's physical report must not
+# stop the top's). Each step's exit status goes to steps.txt, and the last
+# step fails the target if any step failed or left no status.
 SIGNOFF_DIR   := $(BUILD)/signoff
 SIGNOFF_STEPS := ir-spread physical scan-checks flat-timing clock-figures
 
@@ -382,7 +383,7 @@ signoff-steps:
 	rm -f $(SIGNOFF_DIR)/steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
 	    code=0; \
-	    $(MAKE) --no-print-directory $$step || code=$$?; \
+	    $(MAKE) --no-print-directory -k $$step || code=$$?; \
 	    echo "$$step $$code" >> $(SIGNOFF_DIR)/steps.txt; \
 	done
 
@@ -440,17 +441,24 @@ check-verdict-faults:
 	@$(call expect_failure,verdicts_step_missing,clock-figures: FAILED.*no exit status, \
 	    $(MAKE) --no-print-directory signoff-verdicts VERDICT_DIR=$(VERDICT_CASES)/step_missing \
 	        VERDICT_PHYSICAL="$(VERDICT_CASES)/physical_pass.rpt")
+	@rm -rf $(FAULTS_DIR)/steps
 	@$(MAKE) --no-print-directory signoff-steps SIGNOFF_DIR=$(FAULTS_DIR)/steps \
-	    SIGNOFF_STEPS="step-case-fail step-case-pass" > $(FAULTS_DIR)/steps.log 2>&1 || { \
+	    SIGNOFF_STEPS="step-case-pair step-case-pass" > $(FAULTS_DIR)/steps.log 2>&1 || { \
 	    echo "check-verdict-faults: the step loop stopped, see $(FAULTS_DIR)/steps.log" >&2; exit 1; }
-	@printf 'step-case-fail 2\nstep-case-pass 0\n' | cmp -s - $(FAULTS_DIR)/steps/steps.txt || { \
+	@printf 'step-case-pair 2\nstep-case-pass 0\n' | cmp -s - $(FAULTS_DIR)/steps/steps.txt || { \
 	    echo "check-verdict-faults: a failing step kept the next from running or lost its status:" >&2; \
 	    cat $(FAULTS_DIR)/steps/steps.txt >&2; exit 1; }
-	@echo "check-verdict-faults: a failing step is recorded (make's status 2) and the next step runs"
+	@[ -f $(FAULTS_DIR)/steps/second_target ] || { \
+	    echo "check-verdict-faults: a step's failing target kept its second target from running" >&2; exit 1; }
+	@echo "check-verdict-faults: a failing step is recorded (make's status 2), its other target and the next step run"
 
-# Two steps for the loop's own case.
-.PHONY: step-case-fail step-case-pass
+# Steps for the loop's own case: a step of two targets whose first fails,
+# as physical is when the slice's report misses, and a passing step.
+.PHONY: step-case-pair step-case-fail step-case-second step-case-pass
+step-case-pair: step-case-fail step-case-second
 step-case-fail:
 	@exit 3
+step-case-second:
+	@touch $(FAULTS_DIR)/steps/second_target
 step-case-pass:
 	@true
