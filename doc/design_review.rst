@@ -14,9 +14,10 @@ The last column names what covers each case on the design as built: bench
 runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
-twelve bench runs pass in the bench check of the release 1.2 sign-off
-runs R56 (slice) and R57 (top) on the RTL and testbench of commit 10ec2a9,
-and bench figures in the rows come from those runs unless a run is named.
+twelve bench runs pass in the bench check of the release 1.2.1 runs R69
+(slice, release bars) and R68 (top) on the RTL and testbench of commit
+f9c1a97, and bench figures in the rows come from those runs unless a run
+is named.
 What a case still lacks is stated in its row and collected in section 4.
 
 .. list-table::
@@ -774,16 +775,14 @@ repeated link faults can reach.
 4 Runs and What They Leave Open
 ===============================
 
-The layouts of release 1.2 are slice R54, built from the RTL of commit
-10ec2a9 in a clean clone by ``make signoff``, and top R57, built in the same
-clone at commit a520487, which changes no input of the slice
-(``runs/r10_release_1_2.rst``). The slice's sign-off run R56 ends
-``SIGNOFF PASS`` with 28 checks, and its release bars R58 ``SIGNOFF PASS``
-with 29. The top's sign-off run R59 had passed or left open every check but ``drc`` when this was committed:
-``slack`` is open at -8.1 ps of setup at SS on two endpoints and ``ir`` on
-the two drop tool rows, and 23 checks pass, mutants (27 of 30 and 17 of
-20) among them. Its DRC was still running. The runs that cover the
-design are listed below, each with its main figures.
+The layouts of release 1.2.1 are slice R54, built from the RTL of commit
+10ec2a9 and rebuilt from the same inputs in a clean clone of 26c125e by
+``make signoff``, and top R67, built in the same clone at commit edd5936,
+which changes only the top's flow and constraints
+(``runs/r11_release_1_2_1.rst``). The slice's sign-off run R66 ends
+``SIGNOFF PASS`` with 28 checks, and its release bars R69 ``SIGNOFF PASS``
+with 29. The top's sign-off run R68 ends ``SIGNOFF OPEN`` with 28 checks, open only on the two drop tool rows. The runs that cover
+the design are listed below, each with its main figures.
 
 .. list-table::
    :header-rows: 1
@@ -794,32 +793,31 @@ design are listed below, each with its main figures.
      - Result
    * - repeated containment at five points of the round, D18, D19, D21,
        D23 and the worst-case sum phase
-     - bench of R56 and R59
+     - bench of R66 and R68
      - repeats 2,581 to 2,608 cycles (4,026 and 3,084 on the release 1.1
        RTL), readmission figure 2,586, worst-sum phase 2,623
    * - protocol models with the marker count
      - ``make model``
-     - 1,749,216, 3,490,792 and 1,032,242 states, no error
+     - 1,749,216, 3,490,792 and 1,032,242 states, no error (release 1.2)
    * - slice sign-off
-     - R56, R58
+     - R66, R69
      - setup +4.6 ps at SS, hold +0.8 ps at FF, IR 0.44%, 76.41 mW,
-       coverage 100% and 99.4%, mutants 30 of 30 and 17 of 20 in control
-       logic
-   * - bench checks for the slice's survivors 93 and 101
-     - testbench of commit 52c161f
-     - each fails with its mutant applied by hand; a slice mutant run with
-       that testbench counts 30 of 30 and 19 of 20
+       coverage 100% and 99.4%, mutants 30 of 30 and 19 of 20 in control
+       logic (survivor 107)
    * - the slice boundary model on the routed top
-     - R57, ``scripts/boundary_loads.py``
+     - R67, ``scripts/boundary_loads.py``
      - all 11,848 slice pins of the eight placements within the model;
        the fault case fails
+   * - flat timing of R67 with R54
+     - ``make flat-timing``
+     - setup +16.5 ps at SS, hold +8.6 ps (func) and +5.5 ps (shift) at
+       FF, every slice budget class met in all eight placements
    * - top sign-off
-     - R59
-     - setup -8.1 ps at SS on two endpoints (open), hold +9.8 ps at FF, LVS passes, drop 2.84% and 2.51% in the tool rows; mutants 27 of 30 and 17 of 20, survivors 6, 10 and 106 (release 1.1's 105) and 24, 94 and 98 in the count logic, for which no check was written yet; DRC not ended at this commit
-   * - release sign-off of the layouts handed over
-     - R58 (slice R54)
-     - ``SIGNOFF PASS``, 29 checks. No release-bar run was made on the top
-       R57.
+     - R68
+     - ``SIGNOFF OPEN``: setup +24.0 ps at SS, hold +18.3 ps (func) and +9.0 ps (shift) at FF, LVS passes, no DRC marker in 555 windows, drop 2.84% and 2.51% in the tool rows (0.90% and 0.92% in the spread analysis of R67); mutants 28 of 30 and 18 of 20, survivors 6, 10, 94 and 106
+   * - release bars
+     - R69 (slice), R70 (top)
+     - slice ``SIGNOFF PASS`` with 29 checks; the top's R70 lacked the slice's sign-off run, so its drop check used Liberty power for the slices, and it was stopped during DRC: no valid release-bar run of the top
 
 The bench checks for the survivors of the release 1.1 mutant checks were
 added before R56 and count in it. The survivors of R56's slice mutant check
@@ -855,8 +853,13 @@ are listed below with the test that now answers each.
 The top's mutant check of R64, the sign-off of commit 26c125e, left 24, 94
 and 98 in the marker logic of the queues, besides 6, 10 and 106, which
 change no output. Each test below passes on the RTL and fails with its
-mutant applied by hand to a scratch copy of the RTL, in the named slice
-and queue only, in the simulator and under Verilator.
+mutant applied by hand to a scratch copy of the RTL, in the named slice,
+queue and slot only, in the simulator and under Verilator. R68 (commit
+edd5936), with the checks for 24, 94 and 98 of commit f9c1a97, caught 24
+and 98 and left 94, whose hand copy had forced slot 1 where the mutant
+forces slot 2. The check for 94 in the ``multi`` run (commit 254b2fb) also
+fails on the sign-off's own mutated netlist with 94 selected, and has not
+yet run inside a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -922,8 +925,15 @@ with the figure given.
   operations take 5 cycles.
 * D24's phase passes on the arbiter that it should reject, and no bench
   case timed from the pins can tell the two apart.
-* The top is not signed off. Its setup at SS misses by 8.1 ps on two endpoints from a slice's status pins to the allocator (``hrs_top:slack:setup/func/SS``), and flat timing of R57 misses by 7.8 ps on the same crossings. R59's DRC had not ended at this commit, and no release-bar run was made on the top.
-* The sign-off DRC ran on a sample of windows: on the slice R54 the sign-off run and further seeds 2 to 20 checked 129 of 198 windows (65.2%) with no marker; on the top only R59's own sample was drawn, and that run had not ended at this commit.
+* The top is not signed off: its sign-off drop rows stay tool rows
+  (2.84% and 2.50% in the sign-off analysis, against 1.5%), for which the
+  spread analysis stands in. The top's sign-off with slice views cannot see
+  the release path of ``rst_n`` into the slices' synchronizers, which only
+  flat timing judges.
+* The sign-off DRC ran on a sample of windows: on the slice R54, R66 and
+  seeds 2, 9, 15 and 21 to 30 checked 115 of 198 windows (58.1%) with no
+  marker; on the top
+  R67 only R68's own sample of 555 of 2,775 windows was drawn.
 * No test can put every cell into one bank pair (R4), the sweep's marking
   of tail and free cells is checked only through its effects (S3), and the
   sweep join at a chosen word (D1), M2 and M4 are not forced at cycle

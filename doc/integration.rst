@@ -13,17 +13,20 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R54 and top R57 of release 1.2. R54 is
-the slice hardened again for the marker count of D22 and closed at the
-boundary model of section 12, and R57 is the top on it with a buffer at
-every slice pin. The slice was built from the RTL of commit 10ec2a9 in a
-clean clone by ``make signoff`` with ``--record``, and its run R56 ends
-``SIGNOFF PASS`` with 28 checks, so the slice is signed off; the release
-bars on it (R58) pass too. The top was built in the same clone at commit
-a520487, which changes no input of the slice, and its run R59 is open on the top's setup at SS (-8.1 ps on two endpoints) and on the drop tool rows; its DRC had not ended when these notes were written, so the top is not signed off.
-The hand-off packages of both levels were built in that clone
-(``make hrs_slice-handoff`` and ``make hrs_top-handoff``);
-``make handoff-integration`` was not run there.
+The layouts handed over are slice R54 and top R67 of release 1.2.1. R54 is
+the slice of release 1.2, hardened for the marker count of D22 and closed
+at the boundary model of section 12, and rebuilt from the same inputs in
+this release. R67 is the top on it with a buffer at every slice pin, built
+with the changes of section 13. Both were built in one clone by ``make
+signoff`` with ``--record``, started at commit 26c125e and carried on at
+0cfc385 and edd5936, which change only the top's flow and constraints. The
+slice's run R66 ends ``SIGNOFF PASS`` with 28 checks and its release bars
+R69 pass too, so the slice is signed off. The top's run R68 ends
+``SIGNOFF OPEN`` with 28 checks, open only on the two drop tool rows, so
+the top is not signed off. Flat timing of R67 with R54 passes in both
+modes at both corners with every slice pin inside the boundary model. The
+hand-off packages of both levels were built in that clone by ``make
+handoff`` at commit 589e163, which changes no build input after edd5936.
 
 The GDS of both levels references the three SRAM macros by name without a
 layout for them, since the kit has none. A chip that streams out must
@@ -39,20 +42,16 @@ figure and run. The two drop rows are tool rows, which the file marks
 =============================== ================================================== ========
 Row                             Figure                                             Run
 =============================== ================================================== ========
-``hrs_top:ir:drop/VDD``         tool row. The drop analysis ties each slice's      R59, R57
+``hrs_top:ir:drop/VDD``         tool row. The drop analysis ties each slice's      R68, R67
                                 current to the middle of each of its supply
                                 straps, so a slice's current enters the top grid
                                 along its centre column. The spread analysis
                                 (``make ir-spread``) stands in, with the straps
                                 cut into 6 um pieces. The sign-off analysis
-                                reads 2.84%, the spread analysis 0.82%.
-``hrs_top:ir:drop/VSS``         tool row, as ``drop/VDD`` for each slice's ground  R59, R57
+                                reads 2.84%, the spread analysis 0.90%.
+``hrs_top:ir:drop/VSS``         tool row, as ``drop/VDD`` for each slice's ground  R68, R67
                                 current. The sign-off analysis reads 2.51%,
-                                the spread analysis 0.88%.
-``hrs_top:slack:setup/func/SS`` the top misses setup at SS by 8.1 ps on two        R57, R59
-                                endpoints, from ``u_slice_6/sts_sweep_busy`` to
-                                the allocator's output-open registers; the pin
-                                buffer adds a stage to each crossing
+                                the spread analysis 0.92%.
 ``readmit-repeat-fast``         the eighth of containments of one endpoint less    directed
                                 than about 2,030 cycles apart waits at the stop
                                 of seven rounds out: 3,026 to 4,030 cycles (D28)
@@ -66,12 +65,9 @@ Row                             Figure                                          
 
 ``make handoff`` builds the package in ``build/handoff`` from the layouts in
 ``build/`` and writes ``contents.txt`` with the size, origin and SHA-256 of
-every file. The package handed over was built at commit 889a026, in the
-clean clone whose ``make signoff`` gave R44 and R45, so its files come from
-the layouts that those runs judged. Its ``contents.txt`` names commit
-889a026 as dirty, because the sign-off runs had written their figures into
-``runs/signoff.csv`` of the clone, and names R12 and R37 in its origin
-column, the layout names that the Makefile held at that commit. The files
+every file. The package handed over was built at commit edd5936 in the
+clone of R66 and R68, after those runs, so its files come from the layouts
+that they judged, and its origin column names R54 and R67. Its ``contents.txt`` is kept as ``runs/handoff_contents_1_2_1.txt``. The files
 are listed below with the run that made them.
 
 =============================================== ======================================== ========
@@ -85,15 +81,15 @@ File                                            Contents                        
 ``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R54
 ``hrs_slice/hrs_slice_{func,shift,common}.sdc`` constraints by mode                      source
 ``hrs_slice/hrs_slice_boundary.sdc``            the slice's boundary model (section 12)  source
-``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R57
-``hrs_top/hrs_top.lef``                         top abstract                             R57
-``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R57
-``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R57
-``hrs_top/hrs_top.odb``                         routed database                          R57
-``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R57
+``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R67
+``hrs_top/hrs_top.lef``                         top abstract                             R67
+``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R67
+``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R67
+``hrs_top/hrs_top.odb``                         routed database                          R67
+``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R67
 ``hrs_top/hrs_top_{func,shift}.sdc``            constraints by mode                      source
-``integration/clock_tree.tcl``                  the H-tree script                        R57
-``integration/slice_budgets.rst``               budgets in the eight placements          R57
+``integration/clock_tree.tcl``                  the H-tree script                        R67
+``integration/slice_budgets.rst``               budgets in the eight placements          R67
 ``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R54
 =============================================== ======================================== ========
 
@@ -199,7 +195,7 @@ exit status, which release 1.0 did not. The top's drop rows stay tool rows
 
 Release 1.2 changes the marker rule of the recovery sequencer and the
 slice, and the boundary at which the slice is closed. The slice is hardened
-again (layout R50) and the top routed again on it (layout R51). The outline,
+again (layout R54) and the top routed again on it (layout R57). The outline,
 the macro placement, the pins and their order, the clock structure, the
 grid and the floorplan of both levels are those of release 1.1.
 
@@ -236,8 +232,9 @@ must keep it, and ``make flat-timing`` fails a placement that does not:
   its own within 12 um (centre to centre) and 24 um of routed wire, and the
   net between them carries nothing else;
 * an input's buffer is a ``BUFx4`` of any threshold voltage, and an
-  output's a buffer of any size and threshold voltage (the flow places a
-  ``BUFx12f`` and lets repair resize it);
+  output's a buffer of any size and threshold voltage, never a delay cell
+  (the flow places a ``BUFx12f``, lets repair resize it before routing and
+  keeps its size in the routed repair);
 * ``scan_out`` meets one ``BUFx6f`` in RVT within 4 um and 5 um of wire.
 
 The resulting load ranges are 0.66 to 7.41 fF on functional outputs and
@@ -253,3 +250,31 @@ output drivers inside the slice stay.
 The count adds 256 flops to each slice. Synthesis gives 21,533 cells
 (18,752 in release 1.1) and 5,070 registers. The top adds 11,848 pin and
 hop buffers, 1,481 at each slice.
+
+13 Changes in Release 1.2.1
+===========================
+
+Release 1.2.1 changes the top's flow only. The slice is layout R54 of
+release 1.2, rebuilt from the same inputs, and its pins, budgets, boundary
+model and views are unchanged. The top is layout R65. Its outline,
+floorplan, H-tree, taps, grid and slice placements are those of release
+1.2, and the changes below move no top pin.
+
+=========================================== ==========================================
+Change                                      Effect
+=========================================== ==========================================
+the routed Vt swap may step from low to     cells on paths still short of setup after
+super-low Vt; other repairs keep            routing can be made faster without moving
+super-low Vt out                            a wire (R65 needed none)
+the scan-enable tree cuts every cluster     no kept branch drives leaves spread wider
+whose loads span more than 150 um           than 150 um (R61 read 461 ps of slew on
+                                            one, against 320)
+the routed repair keeps every slice pin     no output pin buffer becomes a delay cell
+buffer at its size                          (R63 had 18), so every placement stays
+                                            inside the slice's boundary model
+=========================================== ==========================================
+
+A chip that repairs the core's top after hand-off must keep the rule of
+section 12.2 the same way: an output pin buffer may change size or Vt but
+must stay a buffer.
+

@@ -76,6 +76,17 @@ R56    hrs_slice  sign-off      +4.6        0.0          +0.8           0       
 R57    hrs_top    route         -8.1        n/a          +7.5           n/a       0         a520487, output buffers resizable
 R58    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         R54, release bars, PASS (29)
 R59    hrs_top    sign-off      -8.1        -9.2         +9.8           n/a       n/a       R57, DRC not ended at commit
+R60    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         R54 rebuilt (414cb87), PASS (28)
+R61    hrs_top    sign-off      +6.4        0.0          +7.5           n/a       n/a       414cb87, slew 461 ps, stopped
+R62    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         R54 rebuilt (26c125e), PASS (28)
+R63    hrs_top    route         +25.7       0.0          +10.7          n/a       0         26c125e, 18 pin delay cells
+R64    hrs_top    sign-off      +35.8       0.0          +10.5          0         0         R63, OPEN on drop tool rows
+R65    hrs_top    route         +32.3       0.0          +10.7          n/a       0         8f76388, flat rst_n -65.4 ps
+R66    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         0cfc385, PASS (28)
+R67    hrs_top    route         +16.3       0.0          +9.1           n/a       0         edd5936, flat timing passes
+R68    hrs_top    sign-off      +24.0       0.0          +9.0           0         0         R67, OPEN on drop tool rows
+R69    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         release bars f9c1a97, PASS (29)
+R70    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       release bars, invalid, stopped
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -86,9 +97,9 @@ R59    hrs_top    sign-off      -8.1        -9.2         +9.8           n/a     
 by ``scripts/layout_picture.tcl``. The layout viewer's image writer fails
 on this machine from R33 on, so the pictures of the layouts of release 1.1
 are drawn with klayout. ``hrs_slice_routed.png`` (slice R54, M4 green, M5
-gold, M6 blue) and ``hrs_top_routed.png`` (top R57, M4 to M7, M7 red, the
+gold, M6 blue) and ``hrs_top_routed.png`` (top R67, M4 to M7, M7 red, the
 slices as outlines) come from the GDS by ``scripts/gds_picture.py``, and
-``hrs_top_htree.png`` from R57's DEF by ``scripts/clock_picture.py``, with
+``hrs_top_htree.png`` from R67's DEF by ``scripts/clock_picture.py``, with
 only the clock nets' wiring on M6 (blue) and M7 (red) over the slice
 outlines: the trunk from the north pin, the H-tree along the spine's centre
 line with its four column runs to the taps, the upper levels of the top's
@@ -110,6 +121,8 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 (R09 to R12), ``r05_top_layout.rst`` (R13 to R24),
 ``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
 to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
-(R40 to R45) and ``r10_release_1_2.rst`` (R46 to R59). ``signoff.csv``
-holds the main figures of R56, and of R45 for the top until R59 ends,
-written by the sign-off command's ``--record``.
+(R40 to R45), ``r10_release_1_2.rst`` (R46 to R59) and
+``r11_release_1_2_1.rst`` (R60 to R70). ``signoff.csv`` holds the main
+figures of R66 (slice) and R68 (top), written by the sign-off command's
+``--record``. ``drc_windows_slice.csv`` lists the slice's DRC windows that
+sampled runs checked, written by ``scripts/drc_coverage.py --write``.
