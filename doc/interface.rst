@@ -249,9 +249,9 @@ MAC model checks.
        transmit credits. When it rises, the MAC holds no receive credit and
        its buffer is empty.
    * - ``mac_link_fault``
-     - A level, high while the link is down. While it is high the MAC empties
-       its transmit buffer without returning credits. When it falls, the
-       buffer is empty with all 16 entries free.
+     - A level of any length, from one cycle, high while the link is down.
+       While it is high the MAC empties its transmit buffer without returning
+       credits. When it falls, the buffer is empty with all 16 entries free.
 
 The two turnaround limits follow from 16 credits on each loop
 (specification, section 5.3). The receive loop is the MAC's share plus two
@@ -268,6 +268,8 @@ through a request and acknowledge handshake. A transfer completes with
 ``apb_pready`` high for one cycle after some wait cycles. A route access
 waits further for its table operation, which queues behind the sequencer's
 updates and readmissions. ``apb_pstrb`` and ``apb_pprot`` are ignored.
+``apb_pclk`` may stop between transfers, and ``apb_irq`` then keeps its level
+until the clock runs again.
 
 A transfer completes with ``apb_pslverr`` in the cases below, which are the
 only ones.
@@ -318,6 +320,7 @@ Offset                  Name                 Access Function
 0x080 + 4p              ``RX_DROP[p]``       RO     flits dropped at ingress of port ``p``
 0x0A0 + 4p              ``STALE_FREE[p]``    RO     stale cells freed at dequeue in slice ``p``
 0x0C0 + 4p              ``TX_DROP[p]``       RO     drop-bit and stale flits discarded at egress
+                                                    while the output is UP
 ======================= ==================== ====== ==============================================
 
 The fields of each register are given below. Bits not listed read as 0 and
@@ -431,12 +434,12 @@ ignore writes.
      - [9:0]
      - endpoint
      - 0
-     - endpoint of the slot
+     - endpoint of the slot, kept after the slot is freed
    * -
      - [13:10]
      - epoch
      - 0
-     - epoch set by the slot's last update
+     - epoch set by the slot's last update, kept after the slot is freed
    * -
      - [18:16]
      - step
@@ -643,7 +646,10 @@ below, or the order is stated to be free.
 No port accepts a transfer while the logic behind it is in reset. What each
 top port does during a core reset and during an APB reset is given in
 section 10 of the specification. The first APB transfer after the core reset
-is released meets the table walk and completes with ``PSLVERR``. The first
-transfer after the APB reset is released is held with ``apb_pready`` low for
-the two cycles in which the synchronizers settle and then until the core
-side's acknowledge is low, and is then served.
+is released meets the table walk and completes with ``PSLVERR``. A request
+that had reached the core before an APB reset is carried out, except a route
+access that still waits for the table arbiter, which is dropped. Its
+completion is lost. The first transfer after the APB reset is released is
+held with ``apb_pready`` low for the two cycles in which the synchronizers
+settle and then until the core side's acknowledge is low, and is then
+served.

@@ -103,10 +103,12 @@ Name            Kind     Function mode                   Shift mode   Domain
 =============== ======== =============================== ============ ===========================
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1 and every clock runs at 10 ns. Setup uncertainty is
-25 ps and hold uncertainty 8 ps in both modes. Timing holds at SS (0.63 V,
-100 C) with 5% OCV, and hold is also met at FF. No port is on a divided
-clock.
+``test_mode`` are 1 and every clock runs at 10 ns. ``test_mode`` is 0 in
+function mode. At 1 with ``scan_en`` at 0 the function is unchanged and each
+reset bypasses its synchronizer, so its release must meet the clock's setup.
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Timing
+holds at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at FF. No port
+is on a divided clock.
 
 Each reset is asserted asynchronously at its top pin and released through a
 two-flop reset synchronizer of its own domain, which ``test_mode`` bypasses.
@@ -121,8 +123,10 @@ a reset pin when ``test_mode`` bypasses the synchronizer. The slice's
 it as synchronous. It is registered in one flop at the pin (bypassed by
 ``test_mode``) and spread through one registered copy per unit. Because the
 resets act on clock edges, ``clk`` must run while ``rst_n`` is low, and
-``rst_n`` must stay low for at least 16 ``clk`` cycles. ``apb_presetn`` must
-stay low for at least 3 ``apb_pclk`` cycles.
+``rst_n`` must stay low for at least 40 ``clk`` cycles, so that an APB access
+acknowledged just before the reset completes before the core side can serve
+its request again. ``apb_presetn`` must stay low for at least 3 ``apb_pclk``
+cycles.
 
 What each reset does alone is described in section 10.
 
@@ -330,10 +334,10 @@ different epoch), if the port's link fault is raised, or if
 ``ctl_tx_enable`` is low. A discard of a drop-bit or stale flit while the
 output is enabled returns the transmit credit that its grant spent and
 pulses ``sts_tx_drop``. Discards while the output is disabled return
-nothing. ``alloc_tx_credit`` carries the registered ``mac_tx_credit`` plus
-such a returned credit (0 to 2 a cycle). ``sts_link_up`` is the inverted
-``mac_link_fault`` after two flops. The stale check uses the slot contents
-as registered at the slice pin.
+nothing and are not counted. ``alloc_tx_credit`` carries the registered
+``mac_tx_credit`` plus such a returned credit (0 to 2 a cycle).
+``sts_link_up`` is the inverted ``mac_link_fault`` after two flops. The
+stale check uses the slot contents as registered at the slice pin.
 
 3.8 Reclaim Sweep and Marks
 ---------------------------
@@ -699,8 +703,9 @@ two flops, completes the transfer and drops the request, and the core side
 then drops the acknowledge.
 
 An access completes with ``PSLVERR`` without a request while the
-synchronized core-ready flag is low (core in reset or in its table walk). The
-core side takes no request while it is not ready. The held request fields
+synchronized core-ready flag is low (core in reset or in its table walk).
+While it is not ready, the core side answers a request with an error and
+acts on nothing. The held request fields
 change only when a new request starts, and the core side's read data and
 error registers have no reset, so an access that was acknowledged just before
 a core reset completes with the data it read. The APB side's synchronizers
@@ -756,6 +761,13 @@ Each port moves one flit a cycle in each direction, 256 bits at 1.125 GHz or
 one per source, so a permutation of sources to outputs runs at full rate once
 the round robin has settled. During a sweep every slice loses one grant in
 four.
+
+At full rate on every port, a broadcast table operation costs every output
+two cycles when the holding buffers are empty, and the two flits that arrive
+meanwhile stay in each buffer while the rate holds. An operation that finds
+the buffers not empty, as the next one at full rate does, stops the receive
+credits until they have emptied (sections 3.4 and 3.5) and costs every
+output the receive loop of section 5.3, ``s + 2`` cycles, which is 3 to 16.
 
 5.3 Credit Loops
 ----------------
@@ -1420,7 +1432,8 @@ side: its request, its synchronizers and the ``apb_irq`` flop. Traffic,
 recovery and every register keep running and keep their values. While
 ``apb_presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0,
 so no transfer completes. A request that had reached the core before the
-reset is carried out, and its completion is lost. After the release the
+reset is carried out, except a route access that still waits for the table
+arbiter, which is dropped. Its completion is lost. After the release the
 synchronizers need two ``apb_pclk`` cycles to settle. An access in those
 cycles waits with ``PREADY`` low instead of failing, then waits further
 until the core side's acknowledge is low, and is then served normally.
@@ -1437,7 +1450,12 @@ Port                Core reset and table walk                    APB reset
 ``mac_rx_*``        no credit issued, flits not taken            unaffected
 ``mac_tx_*``        ``mac_tx_valid`` 0, credits ignored          unaffected
 ``mac_core_ready``  0                                            unaffected
-``mac_link_fault``  not acted on                                 unaffected
+``mac_link_fault``  nothing is contained. A fault that rises     unaffected
+                    during the walk sets
+                    ``IRQ_STATUS.link_fault``, and one that is
+                    high when ``rst_n`` is released, or rises
+                    within the four cycles after, is not a
+                    rising fault.
 ``apb_*``           ``PSLVERR``, nothing sent to the core        ``PREADY`` 0, nothing accepted
 ``apb_irq``         falls after the synchronizer                 0
 =================== ============================================ ==============================
@@ -1457,6 +1475,8 @@ When the fault falls, ``sts_link_up[p]`` rises and the output passes FLUSH for
 eight cycles, in which nothing is granted to it, and then enters UP with 16
 credits. The MAC must have emptied its transmit buffer by then. The readmission
 that waits on this port, if any, follows when the output is UP.
+
+A fault concerns the port's output only, and its ingress goes on.
 
 12 Containment and Readmission
 ==============================
@@ -1505,7 +1525,7 @@ A containment runs these steps in its slot.
 
 1. If the endpoint holds a slot, that slot restarts at step 2, and its stale
    checks keep the previous epoch until the new update ends. Otherwise the
-   containment takes a free slot, or waits while all four are busy
+   containment takes the lowest free slot, or waits while all four are busy
    (``STATUS.contain_wait``). The endpoint stays admitted while it waits. A
    containment also clears any admission of the same endpoint that is
    queued for the table and any readmission that waits on a port (M2).
@@ -2488,6 +2508,12 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
      - an analysis that takes each slice's current at its supply pins
        (the tool rows ``hrs_top:ir:drop/VDD`` and ``drop/VSS`` in
        ``signoff/pending``)
+   * - H-tree layers. The horizontal root and half arms run on M6, about
+       740 um, where the requirements put the H-tree on M7, because the
+       kit's M7 is vertical and carries the top's power straps (section 7.1)
+     - a horizontal M7 run that leaves the M7 straps and wires clear, or a
+       requirement that allows M6 for the horizontal levels (project row
+       ``htree-layers`` in ``signoff/pending``)
    * - the slice's boundary model (section 7.3) holds the loads of top R37.
        The re-routed top R41 loads 529 of the 770 output bits above their
        model and 37 below it, so the slice's own sign-off does not bound
