@@ -12,7 +12,6 @@ include tools/flow.mk
 -include flow/hrs_top/rules.mk
 -include model/model.mk
 include tools/scan.mk
-include tools/bench.mk
 include tools/flat.mk
 
 STAGES      := synth floorplan place
@@ -293,10 +292,9 @@ ir-spread:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Steps run in this order and stop at the first failure. Each sign-off run
-# has its own output folder under build/ci/. The known misses go first
-# because they need no build and take seconds.
+# has its own output folder under build/ci/.
 CI_DIR          := $(BUILD)/ci
-CI_STEPS        := known-misses slice-gpl slice-targets slice-equiv faults physical-faults slice-early \
+CI_STEPS        := slice-gpl slice-targets slice-equiv faults physical-faults slice-early \
                    top-early slice-function top-function
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -338,7 +336,6 @@ ci-slice-targets: hrs_slice-targets
 ci-slice-equiv:   hrs_slice-equiv
 ci-faults:        check-faults
 ci-physical-faults: check-physical-faults check-verdict-faults
-ci-known-misses:  bench-misses check-bench-faults
 
 ci-slice-early: $(SLICE_GPL_DEF)
 	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)

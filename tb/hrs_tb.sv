@@ -1813,11 +1813,11 @@ module hrs_tb;
     case (test)
       "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
-      "readmit":     max_cycles = 100000;
+      "readmit":     max_cycles = 170000;
       "link":        max_cycles = 50000;
       "multi":       max_cycles = 90000;
       "repeat":      max_cycles = 60000;
-      "repeat_fast": max_cycles = 80000;
+      "repeat_fast": max_cycles = 90000;
       "worst_sum":   max_cycles = 25000;
       "random":      max_cycles = 45000;
       default:       max_cycles = 25000;

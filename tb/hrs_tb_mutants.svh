@@ -130,13 +130,14 @@
   // --------------------------------------------------------------------------
   // Marker counts at their limit
   // --------------------------------------------------------------------------
-  // Before each of seven rounds of the four slots, every source queues one
-  // cell for out in each class, so all 32 queues for out end with seven
-  // cells that carry the bit of every slot. Seven is the most rounds a slot
-  // can have out. The slots must stay busy while out is stopped and be freed
-  // once it drains, and a further round with every queue empty must free
-  // them again, so no count is left behind.
-  localparam int ROUNDS_OUT = 7;
+  // Before each of eight rounds of the four slots, every source queues one
+  // cell for out in each class. After seven rounds all 32 queues for out
+  // hold seven cells that carry the bit of every slot, the most that a
+  // count holds, so the eighth round must wait at its placement until out
+  // drains. The slots must stay busy while out is stopped and be freed once
+  // it drains, and a further round with every queue empty must free them
+  // again, so no count is left behind.
+  localparam int ROUNDS_OUT = 8;
 
   task automatic marker_count_limit(input int out, input int filler, input int group[$]);
     int        flow;
@@ -162,7 +163,7 @@
         wait_step(group[i], 4, 2000, value);
     end
     repeat (300) @(posedge clk);
-    expect_in_slots(group, $sformatf("%0d rounds of its markers wait at stopped output %0d", ROUNDS_OUT, out));
+    expect_in_slots(group, $sformatf("%0d rounds of its markers wait at stopped output %0d", ROUNDS_OUT - 1, out));
 
     drain_interval[out] = 1;
     foreach (group[i])

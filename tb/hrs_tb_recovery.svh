@@ -204,8 +204,8 @@
   // --------------------------------------------------------------------------
   // readmit: eight full buffers for one output, alone, with three more
   // sweeps over the drain, with a second slot's markers in the drain, with
-  // a repeated containment, and behind repeated updates, then the drain
-  // preference of the first slot in the order
+  // a repeated containment, behind repeated updates and after eight fast
+  // containments, then the drain preference of the first slot in the order
   // --------------------------------------------------------------------------
   // The three later containments are spaced by a sweep, so that each slot
   // joins the running sweep near its end and the sweeps close one grant
@@ -239,6 +239,7 @@
                      later, READMIT_GOAL));
     repeat_points(out);
     worst_sum(out);
+    fast_repeat_points(out);
 
     figure = alone > joined ? alone : joined;
     figure = later > figure ? later : figure;
@@ -1269,10 +1270,10 @@
   // The load of readmit, with class 1 traffic behind the markers and no
   // queue blocked, and the output's endpoint contained FAST_REPEATS times,
   // spacing cycles apart. Behind full buffers a round is home about 2,030
-  // cycles after its placement, so at a closer spacing the slot always has
-  // markers out and its count of rounds out never clears. The readmission
-  // after the last CONTAIN write is timed as in readmit and must come within
-  // the budget.
+  // cycles after its placement, so at the spacings from one sweep (about
+  // 531 cycles) up to that the slot still has markers out at every
+  // placement. The readmission after the last CONTAIN write is timed as in
+  // readmit and must come within the budget.
   localparam int FAST_REPEATS = 8;
 
   task automatic fast_repeats(input int out, input int spacing, output int figure);
@@ -1302,6 +1303,28 @@
                      FAST_REPEATS, FAST_REPEATS, spacing, figure, READMIT_GOAL));
   endtask
 
+  // +spacing=N runs one spacing in place of the list.
+  task automatic fast_repeat_points(input int out);
+    int spacings[$];
+    int spacing;
+    int figure;
+    int worst;
+    if ($value$plusargs("spacing=%d", spacing))
+      spacings = '{spacing};
+    else
+      spacings = '{530, 600, 1000, 1600, 2030};
+    worst = 0;
+    foreach (spacings[i]) begin
+      fast_repeats(out, spacings[i], figure);
+      if (figure > worst)
+        worst = figure;
+    end
+    note($sformatf("D28: worst readmission after %0d cycles over %0d spacings", worst, spacings.size()));
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+    drain();
+  endtask
+
   // --------------------------------------------------------------------------
   // repeat, repeat_fast and worst_sum: the cases above alone
   // --------------------------------------------------------------------------
@@ -1313,22 +1336,10 @@
     check_counters(0);
   endtask
 
-  // +spacing=N runs one spacing in place of the three below.
   task automatic run_repeat_fast();
-    int spacings[$];
-    int spacing;
-    int figure;
     reset_all();
     program_routes();
-    if ($value$plusargs("spacing=%d", spacing))
-      spacings = '{spacing};
-    else
-      spacings = '{1000, 600, 1600};
-    foreach (spacings[i])
-      fast_repeats(2, spacings[i], figure);
-    for (int p = 0; p < NUM_PORTS; p++)
-      gen_endpoints[p].delete();
-    drain();
+    fast_repeat_points(2);
     check_credits();
     check_counters(0);
   endtask

@@ -81,7 +81,7 @@ export POST_DETAIL_PLACE_TCL  = $(HRS_ROOT)/flow/hrs_top/place_reports.tcl
 # reach (pin_buffers.tcl, pin_buffer_check.tcl)
 export PIN_BUFFER_REACH       = 12
 export HOP_BUFFER_REACH       = 4
-export PIN_BUFFERS_PER_SLICE  = 1481
+export PIN_BUFFERS_PER_SLICE  = 1485
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -59,6 +59,7 @@ module hrs_slice
   output logic [ENTRY_W-1:0]            sts_tbl_rdata,
   output logic                          sts_sweep_busy,
   output logic [NUM_SLOTS-1:0]          sts_marker_pending,
+  output logic [NUM_SLOTS-1:0]          sts_marker_full,
   output logic                          sts_rx_drop,
   output logic                          sts_stale_free,
   output logic                          sts_tx_drop,
@@ -331,6 +332,7 @@ module hrs_slice
     .alloc_count          (alloc_count),
     .alloc_drain          (alloc_drain),
     .sts_marker_pending   (sts_marker_pending),
+    .sts_marker_full      (sts_marker_full),
     .queue_busy           (queue_busy),
     .queue_tail           (queue_tail),
     .queue_tail_sideband  (queue_tail_sideband)

@@ -40,6 +40,7 @@ module voq
   output logic [REPORT_W*NUM_QUEUES-1:0]   alloc_count,
   output logic [NUM_QUEUES-1:0]            alloc_drain,
   output logic [NUM_SLOTS-1:0]             sts_marker_pending,
+  output logic [NUM_SLOTS-1:0]             sts_marker_full,
 
   // Tails for the sweep
   output logic [NUM_QUEUES-1:0]            queue_busy,
@@ -233,6 +234,7 @@ module voq
   logic [NUM_SLOTS-1:0] marker_rise [NUM_QUEUES];
   logic [NUM_SLOTS-1:0] marker_fall [NUM_QUEUES];
   logic [NUM_SLOTS-1:0] marker_held [NUM_QUEUES];
+  logic [NUM_SLOTS-1:0] marker_full [NUM_QUEUES];
   logic [MARKER_W-1:0]  marker_up   [NUM_QUEUES][NUM_SLOTS];
   logic [MARKER_W-1:0]  marker_down [NUM_QUEUES][NUM_SLOTS];
 
@@ -242,6 +244,7 @@ module voq
         marker_rise[q][s] = take_marker[q] & place[s] & (enq_hit[q] | ~tail_marker[q][s]);
         marker_fall[q][s] = update_hit[q] & update_markers[s];
         marker_held[q][s] = marker_count[q][s] != '0;
+        marker_full[q][s] = marker_count[q][s] == '1;
         marker_up[q][s]   = marker_count[q][s] + MARKER_W'(1);
         marker_down[q][s] = marker_count[q][s] - MARKER_W'(1);
       end
@@ -272,17 +275,24 @@ module voq
     end
   end
 
+  // Reports to the top, which places no marker of a slot while its full
+  // report is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_marker_pending <= '0;
+      sts_marker_full    <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
         logic any;
-        any = 1'b0;
+        logic full;
+        any  = 1'b0;
+        full = 1'b0;
         for (int q = 0; q < NUM_QUEUES; q++) begin
-          any = any | marker_held[q][s];
+          any  = any | marker_held[q][s];
+          full = full | marker_full[q][s];
         end
         sts_marker_pending[s] <= any;
+        sts_marker_full[s]    <= full;
       end
     end
   end
@@ -303,6 +313,12 @@ module voq
   always_ff @(posedge clk) begin
     if (rst_n && check_rst_n) begin
       grant_to_busy_queue: assert (!(read_valid) || (!read_empty));
+
+      // A placement that reaches the queues while the slot's report is
+      // high was decided on a stale report and could take a count past 7
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        marker_place_while_full: assert (!(place[s] && sts_marker_full[s]));
+      end
       for (int q = 0; q < NUM_QUEUES; q++) begin
         for (int s = 0; s < NUM_SLOTS; s++) begin
           marker_count_no_wrap: assert (!(marker_rise[q][s] && !marker_fall[q][s] && marker_count[q][s] == '1));

@@ -80,6 +80,7 @@ module hrs_top
   logic [NUM_PORTS*ENTRY_W-1:0]             sts_tbl_rdata;
   logic [NUM_PORTS-1:0]                     sts_sweep_busy;
   logic [NUM_PORTS*NUM_SLOTS-1:0]           sts_marker_pending;
+  logic [NUM_PORTS*NUM_SLOTS-1:0]           sts_marker_full;
   logic [NUM_PORTS-1:0]                     sts_rx_drop;
   logic [NUM_PORTS-1:0]                     sts_stale_free;
   logic [NUM_PORTS-1:0]                     sts_tx_drop;
@@ -188,6 +189,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[0*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[0]),
     .sts_marker_pending (sts_marker_pending[0*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[0*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[0]),
     .sts_stale_free     (sts_stale_free[0]),
     .sts_tx_drop        (sts_tx_drop[0]),
@@ -239,6 +241,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[1*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[1]),
     .sts_marker_pending (sts_marker_pending[1*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[1*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[1]),
     .sts_stale_free     (sts_stale_free[1]),
     .sts_tx_drop        (sts_tx_drop[1]),
@@ -290,6 +293,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[2*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[2]),
     .sts_marker_pending (sts_marker_pending[2*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[2*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[2]),
     .sts_stale_free     (sts_stale_free[2]),
     .sts_tx_drop        (sts_tx_drop[2]),
@@ -341,6 +345,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[3*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[3]),
     .sts_marker_pending (sts_marker_pending[3*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[3*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[3]),
     .sts_stale_free     (sts_stale_free[3]),
     .sts_tx_drop        (sts_tx_drop[3]),
@@ -392,6 +397,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[4*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[4]),
     .sts_marker_pending (sts_marker_pending[4*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[4*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[4]),
     .sts_stale_free     (sts_stale_free[4]),
     .sts_tx_drop        (sts_tx_drop[4]),
@@ -443,6 +449,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[5*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[5]),
     .sts_marker_pending (sts_marker_pending[5*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[5*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[5]),
     .sts_stale_free     (sts_stale_free[5]),
     .sts_tx_drop        (sts_tx_drop[5]),
@@ -494,6 +501,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[6*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[6]),
     .sts_marker_pending (sts_marker_pending[6*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[6*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[6]),
     .sts_stale_free     (sts_stale_free[6]),
     .sts_tx_drop        (sts_tx_drop[6]),
@@ -545,6 +553,7 @@ module hrs_top
     .sts_tbl_rdata      (sts_tbl_rdata[7*ENTRY_W +: ENTRY_W]),
     .sts_sweep_busy     (sts_sweep_busy[7]),
     .sts_marker_pending (sts_marker_pending[7*NUM_SLOTS +: NUM_SLOTS]),
+    .sts_marker_full    (sts_marker_full[7*NUM_SLOTS +: NUM_SLOTS]),
     .sts_rx_drop        (sts_rx_drop[7]),
     .sts_stale_free     (sts_stale_free[7]),
     .sts_tx_drop        (sts_tx_drop[7]),
@@ -621,6 +630,7 @@ module hrs_top
     .sweep_block_next    (sweep_block_next),
     .sts_sweep_busy      (sts_sweep_busy),
     .sts_marker_pending  (sts_marker_pending),
+    .sts_marker_full     (sts_marker_full),
     .slot_busy           (slot_busy),
     .slot_step           (slot_step),
     .containment_waiting (containment_waiting),

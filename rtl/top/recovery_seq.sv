@@ -49,6 +49,7 @@ module recovery_seq
   output logic [NUM_PORTS-1:0]              sweep_block_next,
   input  logic [NUM_PORTS-1:0]              sts_sweep_busy,
   input  logic [NUM_PORTS*NUM_SLOTS-1:0]    sts_marker_pending,
+  input  logic [NUM_PORTS*NUM_SLOTS-1:0]    sts_marker_full,
 
   // Status and interrupt events
   output logic [NUM_SLOTS-1:0]              slot_busy,
@@ -149,13 +150,12 @@ module recovery_seq
   logic [NUM_SLOTS-1:0]                    marker_placed;
   logic [NUM_SLOTS-1:0][1:0]               marker_timer;
   logic [NUM_SLOTS-1:0]                    pending_any;
+  logic [NUM_SLOTS-1:0]                    marker_full;
   logic [NUM_SLOTS-1:0]                    marker_place_now;
   logic [NUM_SLOTS-1:0]                    marker_launch;
   logic [NUM_SLOTS-1:0]                    slot_release;
 
   // Drain order, by the edge of each slot's placement
-  logic [NUM_SLOTS-1:0][2:0]               rounds_out;
-  logic [NUM_SLOTS-1:0][2:0]               rounds_out_next;
   logic [NUM_SLOTS-1:0]                    markers_out;
   logic [NUM_SLOTS-1:0]                    markers_home;
   logic [NUM_SLOTS-1:0]                    markers_out_next;
@@ -356,6 +356,25 @@ module recovery_seq
   // --------------------------------------------------------------------------
   // Slot steps
   // --------------------------------------------------------------------------
+  // The full reports are registered to keep the slice pins off the drain
+  // order logic. A placement shows here from the fourth edge after its
+  // launch, and two placements of one slot are at least a sweep apart, so
+  // the report is current when the next placement is decided.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      marker_full <= '0;
+    end else begin
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        logic full;
+        full = 1'b0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          full = full | sts_marker_full[p*NUM_SLOTS+t];
+        end
+        marker_full[t] <= full;
+      end
+    end
+  end
+
   always_comb begin
     for (int t = 0; t < NUM_SLOTS; t++) begin
       pending_any[t] = 1'b0;
@@ -363,9 +382,9 @@ module recovery_seq
         pending_any[t] = pending_any[t] | sts_marker_pending[p*NUM_SLOTS+t];
       end
 
-      // Earlier rounds may still be out. The stop at seven keeps every
-      // slice's marker count from wrapping while a queue is blocked.
-      marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && rounds_out[t] != 3'd7;
+      // Earlier rounds may still be out. A slot waits while some queue
+      // holds seven cells with its marker, so no slice count wraps.
+      marker_place_now[t] = step[t] == STEP_DRAIN && !marker_placed[t] && !marker_full[t];
       marker_launch[t]    = marker_place_now[t] && !service_restart[t];
       slot_release[t]     = step[t] == STEP_DRAIN && marker_placed[t] && marker_timer[t] == '0 && !pending_any[t] && !service_restart[t];
 
@@ -499,22 +518,8 @@ module recovery_seq
   // edge at which the first slot leaves.
   always_comb begin
     for (int t = 0; t < NUM_SLOTS; t++) begin
-      markers_out[t]      = rounds_out[t] != '0;
       markers_home[t]     = markers_out[t] && marker_timer[t] == '0 && !pending_any[t];
       markers_out_next[t] = marker_launch[t] || (markers_out[t] && !markers_home[t]);
-    end
-
-    // Rounds that may still be out
-    for (int t = 0; t < NUM_SLOTS; t++) begin
-      if (marker_launch[t] && markers_out[t] && !markers_home[t]) begin
-        rounds_out_next[t] = rounds_out[t] + 3'd1;
-      end else if (marker_launch[t]) begin
-        rounds_out_next[t] = 3'd1;
-      end else if (markers_home[t]) begin
-        rounds_out_next[t] = '0;
-      end else begin
-        rounds_out_next[t] = rounds_out[t];
-      end
     end
 
     // Slots that place at the same edge join in slot order
@@ -540,11 +545,11 @@ module recovery_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      rounds_out      <= '0;
+      markers_out     <= '0;
       placed_before   <= '0;
       ctl_drain_slots <= '0;
     end else begin
-      rounds_out      <= rounds_out_next;
+      markers_out     <= markers_out_next;
       placed_before   <= placed_before_next;
       ctl_drain_slots <= drain_first;
     end
@@ -866,9 +871,8 @@ module recovery_seq
         assert (!ready_all || sts_sweep_busy[s] == mirror_busy[s % NUM_GROUPS]);
       end
 
-      // No eighth round, so no slice count wraps
+      // Markers out only for a busy slot
       for (int t = 0; t < NUM_SLOTS; t++) begin
-        assert (!(marker_launch[t] && rounds_out[t] == 3'd7 && !markers_home[t]));
         assert (!markers_out[t] || slot_busy[t]);
       end
 

@@ -98,6 +98,7 @@ module scan_flush_tb;
     .sts_tbl_rdata      (),
     .sts_sweep_busy     (),
     .sts_marker_pending (),
+    .sts_marker_full    (),
     .sts_rx_drop        (),
     .sts_stale_free     (),
     .sts_tx_drop        (),

@@ -36,6 +36,7 @@ module slice_four_state_tb;
   logic [ENTRY_W-1:0]             sts_tbl_rdata;
   logic                           sts_sweep_busy;
   logic [NUM_SLOTS-1:0]           sts_marker_pending;
+  logic [NUM_SLOTS-1:0]           sts_marker_full;
   logic                           sts_rx_drop;
   logic                           sts_stale_free;
   logic                           sts_tx_drop;
@@ -83,6 +84,7 @@ module slice_four_state_tb;
     .sts_tbl_rdata      (sts_tbl_rdata),
     .sts_sweep_busy     (sts_sweep_busy),
     .sts_marker_pending (sts_marker_pending),
+    .sts_marker_full    (sts_marker_full),
     .sts_rx_drop        (sts_rx_drop),
     .sts_stale_free     (sts_stale_free),
     .sts_tx_drop        (sts_tx_drop),
@@ -155,6 +157,7 @@ module slice_four_state_tb;
     `CONTROL(sts_tbl_rdata);
     `CONTROL(sts_sweep_busy);
     `CONTROL(sts_marker_pending);
+    `CONTROL(sts_marker_full);
     `CONTROL(sts_rx_drop);
     `CONTROL(sts_stale_free);
     `CONTROL(sts_tx_drop);
