@@ -168,6 +168,7 @@ module hrs_tb;
   // --------------------------------------------------------------------------
   logic                  mac_enable;
   int                    drain_interval [NUM_PORTS];
+  int                    credit_delay   [NUM_PORTS];
   logic                  offer_valid    [NUM_PORTS];
   logic [DATA_W-1:0]     offer_data     [NUM_PORTS];
   logic [SIDEBAND_W-1:0] offer_sideband [NUM_PORTS];
@@ -181,6 +182,7 @@ module hrs_tb;
       .clk            (clk),
       .check_enable   (mac_enable),
       .drain_interval (drain_interval[p]),
+      .credit_delay   (credit_delay[p]),
       .offer_valid    (offer_valid[p]),
       .offer_data     (offer_data[p]),
       .offer_sideband (offer_sideband[p]),
@@ -1156,7 +1158,7 @@ module hrs_tb;
   // link: held link fault with the port moved to other endpoints, four links
   // down while a fifth endpoint recovers, a link fault followed by an APB
   // containment of the same endpoint, link faults that wait for a slot while
-  // PORT_EP changes
+  // PORT_EP changes, link faults from one cycle at a loaded output
   // --------------------------------------------------------------------------
   task automatic output_rate(input int port, input int window, input int percent);
     longint previous;
@@ -1260,6 +1262,7 @@ module hrs_tb;
     waiting_port_fault(5, endpoint_of(5, 1), 1, 3, 2);
     waiting_port_fault(6, 0, 0, 3, 2);
     update_behind_flapping();
+    short_faults(2, 5);
 
     check_credits();
     check_counters(0);
@@ -1792,6 +1795,7 @@ module hrs_tb;
       gen_rate[p]       = 100;
       gen_unrouted[p]   = 0;
       drain_interval[p] = 1;
+      credit_delay[p]   = 0;
       offer_valid[p]    = 0;
       offer_data[p]     = '0;
       offer_sideband[p] = '0;
@@ -1814,7 +1818,7 @@ module hrs_tb;
       "workload":    max_cycles = 25000;
       "first_flit":  max_cycles = 12000;
       "readmit":     max_cycles = 170000;
-      "link":        max_cycles = 50000;
+      "link":        max_cycles = 60000;
       "multi":       max_cycles = 90000;
       "repeat":      max_cycles = 60000;
       "repeat_fast": max_cycles = 90000;

@@ -343,3 +343,114 @@
     wait_readmitted(first, 3000);
     drain();
   endtask
+
+  // --------------------------------------------------------------------------
+  // Link faults of one cycle and more at a loaded output
+  // --------------------------------------------------------------------------
+  // Every other port sends to one endpoint of out at full rate, and out is
+  // detached, so no fault contains that endpoint. Each fault meets the output
+  // UP with its credit loop full. The MAC model of out returns each credit
+  // delay edges after it took the flit, and flags a flit taken from the
+  // registered fault until the output is UP again and a flit into a full
+  // buffer. A credit counted on top of the 16 loaded at UP fails the
+  // allocator's own assertion. After each fault the output must run at the
+  // rate of its credit loop, 16 flits in delay + 10 cycles. A long delay
+  // sends bursts, so a window holds one burst more or less, which the
+  // margin of 10 points covers.
+  localparam int SHORT_SETTLE  = 60;
+  localparam int SHORT_AFTER   = 40;
+  localparam int SHORT_WINDOW  = 160;
+  localparam int SHORT_LOOP    = 10;
+  localparam int SHORT_BURST   = 4;
+  localparam int SHORT_MARGIN  = 10;
+  localparam int SHORT_RANDOM  = 16;
+  localparam int SHORT_SOURCES = 3;
+
+  task automatic link_pulse(input int out, input int length);
+    mac_link_fault[out] <= 1;
+    model.link_fault(out, cycle);
+    repeat (length) @(posedge clk);
+    mac_link_fault[out] <= 0;
+    model.link_up(out, cycle);
+  endtask
+
+  task automatic loaded_fault(input int out, input int length, input int delay);
+    int percent;
+    int run;
+    credit_delay[out] = delay;
+    repeat (SHORT_SETTLE) @(posedge clk);
+
+    // A long delay sends bursts of 16, and the fault must fall inside one,
+    // with flits behind it in the pipeline.
+    run = 0;
+    while (run < SHORT_BURST) begin
+      @(posedge clk);
+      run = mac_tx_valid[out] ? run + 1 : 0;
+    end
+    if (verbose)
+      note($sformatf("fault of %0d cycles at output %0d, credit delay %0d", length, out, delay));
+    link_pulse(out, length);
+    repeat (SHORT_AFTER) @(posedge clk);
+    percent = 100 * TX_CREDITS / (delay + SHORT_LOOP);
+    if (percent > 100)
+      percent = 100;
+    output_rate(out, SHORT_WINDOW, percent - SHORT_MARGIN);
+  endtask
+
+  task automatic short_faults(input int out, input int random_out);
+    int     lengths[$];
+    int     delays[$];
+    int     length;
+    int     source;
+    longint start;
+
+    // Directed: one and two cycles against three credit delays
+    start   = cycle;
+    lengths = '{1, 2};
+    delays  = '{5, 6, 20};
+    attach(out, 0, 0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gen_endpoints[p] = '{endpoint_of(out, 0)};
+      if (p != out)
+        set_mode(p, GEN_FIXED, out, -1);
+    end
+    foreach (delays[d])
+      foreach (lengths[l])
+        loaded_fault(out, lengths[l], delays[d]);
+    credit_delay[out] = 0;
+
+    // Random: half the faults of one or two cycles, each after a change of
+    // load and of MAC timing, one MAC in four draining slowly. Three sources
+    // keep the backlog short, and the cells queued for out drain meanwhile.
+    stop_traffic();
+    attach(random_out, 0, 0);
+    for (int i = 1; i <= SHORT_SOURCES; i++) begin
+      source = (random_out + i) % NUM_PORTS;
+      gen_endpoints[source] = '{endpoint_of(random_out, 0), endpoint_of(random_out, 1)};
+      set_mode(source, GEN_FIXED, random_out, -1);
+    end
+    for (int i = 0; i < SHORT_RANDOM; i++) begin
+      if ($urandom_range(3, 0) == 0) begin
+        credit_delay[random_out]   = 0;
+        drain_interval[random_out] = $urandom_range(3, 1);
+      end else begin
+        credit_delay[random_out]   = $urandom_range(24, 2);
+        drain_interval[random_out] = 1;
+      end
+      for (int p = 0; p < NUM_PORTS; p++)
+        gen_rate[p] = $urandom_range(100, 30);
+      repeat ($urandom_range(120, 20)) @(posedge clk);
+      length = $urandom_range(1, 0) == 0 ? $urandom_range(2, 1) : $urandom_range(10, 3);
+      if (verbose)
+        note($sformatf("fault of %0d cycles at output %0d, credit delay %0d, drain interval %0d",
+                       length, random_out, credit_delay[random_out], drain_interval[random_out]));
+      link_pulse(random_out, length);
+    end
+    repeat (SHORT_AFTER) @(posedge clk);
+    credit_delay[random_out] = 0;
+    drain();
+    for (int p = 0; p < NUM_PORTS; p++)
+      gen_endpoints[p].delete();
+    note($sformatf("short faults: %0d at output %0d and %0d at output %0d in %0d cycles",
+                   lengths.size() * delays.size(), out, SHORT_RANDOM, random_out, cycle - start));
+  endtask

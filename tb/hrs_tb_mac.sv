@@ -11,6 +11,7 @@ module hrs_tb_mac
   input  logic                   clk,
   input  logic                   check_enable,
   input  int                     drain_interval,
+  input  int                     credit_delay,
 
   // Flit offered by the testbench
   input  logic                   offer_valid,
@@ -39,7 +40,14 @@ module hrs_tb_mac
   output int                     errors
 );
 
-  int drain_phase;
+  // The output is UP again at the tenth edge after the MAC sees the fault
+  // fall: two flops to sts_link_up and eight cycles of FLUSH.
+  localparam int TX_QUIET = 11;
+
+  int     drain_phase;
+  longint now;
+  longint due[$];
+  int     quiet;
 
   initial begin
     rx_valid    = 0;
@@ -50,7 +58,12 @@ module hrs_tb_mac
     tx_fill     = 0;
     errors      = 0;
     drain_phase = 0;
+    now         = 0;
+    quiet       = 0;
   end
+
+  always @(posedge clk)
+    now <= now + 1;
 
   assign offer_ready = core_ready && rx_credits > 0;
 
@@ -84,37 +97,72 @@ module hrs_tb_mac
   // ------------------------------------------------------------------------
   // Transmit side: 16-entry buffer drained every drain_interval cycles, one
   // credit back per drained flit, flushed while the link is down or the
-  // core is not ready
+  // core is not ready. A credit_delay of 2 or more frees each entry so that
+  // the slice samples its credit that many edges after the MAC took the
+  // flit, whatever drain_interval says.
   // ------------------------------------------------------------------------
   always @(posedge clk) begin
     int fill;
+    int faults;
+    faults = 0;
+    if (!core_ready || !check_enable)
+      quiet <= 0;
+    else if (link_fault)
+      quiet <= TX_QUIET;
+    else if (quiet > 0)
+      quiet <= quiet - 1;
+
     if (!core_ready || link_fault || !check_enable) begin
       tx_fill     <= 0;
       tx_credit   <= 0;
       drain_phase <= 0;
+      due.delete();
     end else begin
       fill = tx_fill;
       tx_credit <= 0;
-      if (fill > 0) begin
-        if (drain_phase + 1 >= drain_interval) begin
+      if (credit_delay > 0) begin
+        // Entries taken before the delay was set are timed from now
+        while (due.size() < fill)
+          due.push_back(now + credit_delay - 1);
+        if (due.size() > 0 && due[0] <= now) begin
+          void'(due.pop_front());
           fill--;
-          tx_credit   <= 1;
-          drain_phase <= 0;
-        end else begin
-          drain_phase <= drain_phase + 1;
+          tx_credit <= 1;
+        end
+      end else begin
+        due.delete();
+        if (fill > 0) begin
+          if (drain_phase + 1 >= drain_interval) begin
+            fill--;
+            tx_credit   <= 1;
+            drain_phase <= 0;
+          end else begin
+            drain_phase <= drain_phase + 1;
+          end
         end
       end
       if (tx_valid) begin
         // A flit into a full buffer had no credit, whatever drains at this edge.
         if (tx_fill >= TX_CREDITS) begin
-          errors <= errors + 1;
+          faults++;
           $display("ERROR mac %0d: transmit buffer overflow", PORT);
         end else begin
           fill++;
+          if (credit_delay > 0)
+            due.push_back(now + credit_delay - 1);
         end
       end
       tx_fill <= fill;
     end
+
+    // Nothing may arrive from the registered fault until the output is UP
+    if (core_ready && check_enable && tx_valid && quiet > 0) begin
+      faults++;
+      $display("ERROR mac %0d cycle %0d: flit taken at edge %0d after the link fault was last seen high, before the output is UP again",
+               PORT, now, TX_QUIET - quiet + 1);
+    end
+    if (faults > 0)
+      errors <= errors + faults;
   end
 
 endmodule

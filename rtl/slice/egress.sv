@@ -94,6 +94,7 @@ module egress
   logic [ENDPOINT_W-1:0] rx_endpoint;
   logic [EPOCH_W-1:0]    rx_epoch;
   logic                  stale;
+  logic                  fault_hold;
   logic                  discard;
   logic                  give_back;
   logic                  check_valid;
@@ -110,8 +111,19 @@ module egress
     end
   end
 
+  // Hold the discard from the registered fault until ctl_tx_enable is seen
+  // low, three edges later. A shorter fault would otherwise pass flits to a
+  // MAC that has emptied its buffer, and their credits come back after UP.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fault_hold <= 1'b1;
+    end else begin
+      fault_hold <= link_fault | (fault_hold & tx_enable);
+    end
+  end
+
   // Drop-bit and stale flits were granted with a credit, so it goes back
-  assign discard   = rx_drop | stale | link_fault | ~tx_enable;
+  assign discard   = rx_drop | stale | link_fault | fault_hold | ~tx_enable;
   assign give_back = rx_valid & tx_enable & (rx_drop | stale);
 
   always_ff @(posedge clk) begin
@@ -138,14 +150,19 @@ module egress
   // ==========================================================================
   // MAC transmit register and credit return
   // ==========================================================================
+  logic tx_keep;
   logic tx_clk;
+
+  // Clear a flit past the stale check while the fault pin or its register
+  // is high. The pin meets only the last gate, to keep its input budget.
+  assign tx_keep = check_valid & ~link_fault;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mac_tx_valid    <= 1'b0;
       alloc_tx_credit <= '0;
     end else begin
-      mac_tx_valid    <= check_valid;
+      mac_tx_valid    <= tx_keep & ~mac_link_fault;
       alloc_tx_credit <= {mac_credit & sts_tx_drop, mac_credit ^ sts_tx_drop};
     end
   end
