@@ -109,6 +109,7 @@ package hrs_model_pkg;
     int                last_recovery [NUM_ENDPOINTS];
     int                slot_endpoint [NUM_SLOTS];
     bit                slot_busy     [NUM_SLOTS];
+    int                slot_steps    [NUM_SLOTS];
     int                waiting[$];
 
     // Ports
@@ -170,6 +171,7 @@ package hrs_model_pkg;
       for (int s = 0; s < NUM_SLOTS; s++) begin
         slot_busy[s]     = 0;
         slot_endpoint[s] = 0;
+        slot_steps[s]    = 0;
       end
       for (int p = 0; p < NUM_PORTS; p++) begin
         port_endpoint[p]    = 0;
@@ -288,7 +290,11 @@ package hrs_model_pkg;
 
     // Containment request (APB write or link fault) for one endpoint. The
     // epoch advances once per request that reaches a slot, and a request for
-    // an endpoint that already holds a slot restarts it.
+    // an endpoint that already holds a slot restarts it. A slot advances the
+    // epoch EPOCHS - 1 times at most in one life, and a later request for
+    // its endpoint is merged into the running containment. Requests that the
+    // core merges into an update still to be issued are counted here as
+    // steps, so after fast repeats the caller reads the epoch back.
     function void contain(int endpoint, longint now, int window = UPDATE_WINDOW);
       epoch_change_t change;
       recovery_t     record;
@@ -302,16 +308,21 @@ package hrs_model_pkg;
         if (slot >= 0) begin
           slot_busy[slot]     = 1;
           slot_endpoint[slot] = endpoint;
+          slot_steps[slot]    = 0;
         end else begin
           waiting.push_back(endpoint);
         end
       end
 
-      epoch[endpoint] = epoch_after(endpoint);
-      change.request  = now;
-      change.deadline = now + window;
-      change.epoch    = epoch[endpoint];
-      changes[endpoint].push_back(change);
+      if (slot < 0 || slot_steps[slot] < EPOCHS - 1) begin
+        if (slot >= 0)
+          slot_steps[slot]++;
+        epoch[endpoint] = epoch_after(endpoint);
+        change.request  = now;
+        change.deadline = now + window;
+        change.epoch    = epoch[endpoint];
+        changes[endpoint].push_back(change);
+      end
 
       if (!in_recovery(endpoint)) begin
         record.endpoint      = endpoint;
@@ -370,6 +381,7 @@ package hrs_model_pkg;
           break;
         slot_busy[slot]     = 1;
         slot_endpoint[slot] = waiting.pop_front();
+        slot_steps[slot]    = 1;
       end
     endfunction
 

@@ -5,7 +5,7 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
-MODEL_NAMES   := recovery_msgs ingress_dequeue ingress_dequeue_stop
+MODEL_NAMES   := recovery_msgs recovery_msgs_faults ingress_dequeue ingress_dequeue_stop
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 
@@ -31,6 +31,17 @@ $(MODEL_BUILD)/ingress_dequeue_stop.m: $(MODEL_DIR)/ingress_dequeue.m
 	    -e 's/^  SECOND: .*/  SECOND:     0;/' $< > $@
 
 $(MODEL_BUILD)/ingress_dequeue_stop.c: $(MODEL_BUILD)/ingress_dequeue_stop.m
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
+
+# The message model with four link faults and no APB write, so that a slot
+# makes its last update and a further fault is merged. One slot is used, so
+# the cover of a second drain goes.
+$(MODEL_BUILD)/recovery_msgs_faults.m: $(MODEL_DIR)/recovery_msgs.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  EVENTS: .*/  EVENTS:     4;/' -e 's/^  APB_EVENTS: .*/  APB_EVENTS: 0;/' \
+	    -e '/^cover "a slot with two rounds out behind another drain"/,/^  end end;/d' $< > $@
+
+$(MODEL_BUILD)/recovery_msgs_faults.c: $(MODEL_BUILD)/recovery_msgs_faults.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c

@@ -13,7 +13,9 @@
 -- Their timing is checked in ingress_dequeue.m. A run holds at most three
 -- containment events (APB writes and link faults). Left out: routing writes
 -- from APB, changes of PORT_EP, resets, the allocator's round robin and
--- drain preference, and epoch wrap (4 epochs here, 16 in the design).
+-- drain preference. A slot makes at most EPOCHS - 1 updates in one life (3
+-- here, 15 in the design), and a later containment of its endpoint is merged
+-- into the running one. Only the link-fault size (model.mk) reaches that.
 
 -- The stop on rounds out is modelled at 2, not 7, so three containments of
 -- one endpoint reach it. sts_marker_pending is read as a level once every
@@ -28,6 +30,7 @@ const
   EPOCHS:     4;
   TX_CREDITS: 1;
   EVENTS:     3;
+  APB_EVENTS: 3;
   ROUNDS:     2;
 
 type
@@ -40,6 +43,7 @@ type
   pos_t:    0..CELLS-1;
   credit_t: 0..TX_CREDITS;
   rounds_t: 0..ROUNDS;
+  steps_t:  0..EPOCHS-1;
   rank_t:   0..SLOTS;
 
   step_t:   enum { FREE, UPDATE, WAIT_SWEEP, SWEEP, PLACE, DRAIN };
@@ -86,6 +90,7 @@ type
     restart:  boolean;
     rounds:   rounds_t;
     rank:     rank_t;
+    steps:    steps_t;
   end;
 
 var
@@ -237,8 +242,32 @@ begin
   end end end;
 end;
 
+-- An update still to be issued for the slot, which a restart would join
+function update_wanted(s: slot_t): boolean;
+begin
+  if slot[s].step != UPDATE then
+    return false;
+  elsif op_kind = OP_CONTAIN then
+    return op_slot != s | slot[s].restart;
+  else
+    return true;
+  end;
+end;
+
+-- The slot has made its last update of this life, or has it still to issue
+function merged(s: slot_t): boolean;
+begin
+  if update_wanted(s) then
+    return slot[s].steps + 1 = EPOCHS - 1;
+  else
+    return slot[s].steps = EPOCHS - 1;
+  end;
+end;
+
 -- A new containment cancels a readmission of the same endpoint that has not
 -- been sent yet, or the endpoint is admitted in the middle of its recovery.
+-- A containment of an endpoint whose slot has made its last update is
+-- merged into the running containment and changes nothing in the slot.
 procedure accept(e: ep_t);
 var found: boolean;
 begin
@@ -251,9 +280,11 @@ begin
   for s: slot_t do
     if !found & slot[s].step != FREE & slot[s].endpoint = e then
       found := true;
-      slot[s].step := UPDATE;
-      if op_kind = OP_CONTAIN & op_slot = s then
-        slot[s].restart := true;
+      if !merged(s) then
+        slot[s].step := UPDATE;
+        if op_kind = OP_CONTAIN & op_slot = s then
+          slot[s].restart := true;
+        end;
       end;
     end;
   end;
@@ -264,6 +295,7 @@ begin
       slot[s].endpoint := e;
       slot[s].valid := false;
       undefine slot[s].epoch;
+      slot[s].steps := 0;
     end;
   end;
   assert found "containment accepted with no slot";
@@ -313,6 +345,7 @@ begin
     slot[s].restart := false;
     slot[s].rounds := 0;
     slot[s].rank := 0;
+    undefine slot[s].steps;
   end;
 
   op_kind := OP_NONE;
@@ -405,6 +438,8 @@ ruleset i: slice_t; q: port_t do
     elsif output[q] = UP & link[q] then
       assert !(head.stale & !recovering[head.endpoint])
         "stale flit delivered after readmission";
+      assert !(head.stale & exists s: slot_t do slot[s].valid & slot[s].endpoint = head.endpoint end)
+        "stale flit delivered under its slot's own epoch";
       tx_credit[q] := tx_credit[q] + 1;
     end;
   end;
@@ -465,7 +500,7 @@ end;
 
 ruleset e: ep_t do
   rule "apb contain write"
-    !apb_request & events < EVENTS
+    !apb_request & events < APB_EVENTS
   ==>
   begin
     events := events + 1;
@@ -503,6 +538,8 @@ ruleset s: slot_t do
     op_kind = OP_NONE & slot[s].step = UPDATE
   ==>
   begin
+    assert slot[s].steps < EPOCHS - 1 "update beyond the last of the slot life";
+    slot[s].steps := slot[s].steps + 1;
     op_kind := OP_CONTAIN;
     op_slot := s;
     op_endpoint := slot[s].endpoint;
@@ -700,6 +737,7 @@ ruleset s: slot_t do
       slot[s].step := FREE;
       undefine slot[s].endpoint;
       undefine slot[s].epoch;
+      undefine slot[s].steps;
       slot[s].valid := false;
     end;
   end;
@@ -785,6 +823,9 @@ cover "two rounds of one slot in one queue"
   exists i: slice_t do exists q: port_t do exists s: slot_t do
     slice[i].queue[q].markers[s] = ROUNDS
   end end end;
+
+cover "a slot with its last update made or due"
+  exists s: slot_t do slot[s].step != FREE & merged(s) end;
 
 cover "a placement held at the stop"
   exists s: slot_t do slot[s].step = PLACE & slot[s].rounds = ROUNDS end;

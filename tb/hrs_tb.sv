@@ -1612,9 +1612,9 @@ module hrs_tb;
 
   // --------------------------------------------------------------------------
   // multi: two recoveries sharing a tail cell, stale cells for a busy output,
-  // an epoch wrap with cells held in blocked queues, a readmission behind
-  // repeated table updates, marker counts at their limit, every slot held
-  // by one queue
+  // seventeen containments in one slot life with cells held in blocked
+  // queues, a readmission behind repeated table updates, marker counts at
+  // their limit, every slot held by one queue, sixteen fast link faults
   // --------------------------------------------------------------------------
   task automatic run_multi();
     int first;
@@ -1695,6 +1695,7 @@ module hrs_tb;
     group = '{endpoint_of(4, 3), endpoint_of(5, 3), endpoint_of(6, 3), endpoint_of(7, 3)};
     marker_count_limit(0, 6, group);
     one_queue_markers(2, 0, 2, 6, group);
+    fault_wrap(1, 2, 4, 0);
     check_credits();
     check_counters(0);
   endtask

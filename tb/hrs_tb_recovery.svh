@@ -298,13 +298,35 @@
       fail($sformatf("%s went from %0d to %0d, expected %0d more", what, previous[15:0], value[15:0], step));
   endtask
 
+  // A containment of an endpoint whose slot has made its fifteen updates
+  // must be merged: no wait (STATUS.contain_wait), and the slot keeps its
+  // drain step and epoch.
+  task automatic expect_merged(input int endpoint, input int epoch, input string what);
+    bit [31:0] value;
+    int        slot;
+    read_reg(REG_STATUS, value);
+    if (value[5])
+      fail($sformatf("%s of endpoint %0d waits (STATUS.contain_wait)", what, endpoint));
+    repeat (100) @(posedge clk);
+    find_slot(endpoint, 200, slot);
+    if (slot < 0) begin
+      fail($sformatf("endpoint %0d left its slot after the %s", endpoint, what));
+      return;
+    end
+    read_reg(REG_SLOT + 12'(4 * slot), value);
+    if (int'(value[18:16]) != STEP_DRAIN || int'(value[13:10]) != epoch)
+      fail($sformatf("%s of endpoint %0d not merged: SLOT %0d step %0d epoch %0d, expected step %0d epoch %0d",
+                     what, endpoint, slot, value[18:16], value[13:10], STEP_DRAIN, epoch));
+  endtask
+
   // One cell of an endpoint waits in each of two queues whose MACs take
-  // nothing, so neither queue can drain. The endpoint is contained sixteen
-  // times, which brings its 4-bit epoch back to the value stamped in both
-  // cells, and then a seventeenth time. The first output is released while
-  // the slot holds that wrapped epoch, so only the mark of the first sweep
-  // can drop its cell, and the marker behind the second cell must hold the
-  // slot until the second output is released. Every flit goes in class tc.
+  // nothing, so neither queue can drain. The endpoint is contained fifteen
+  // times in one slot life, which takes its 4-bit epoch to one step short of
+  // the value stamped in both cells, and then a sixteenth and a seventeenth
+  // time, which are merged into the running containment. The first output
+  // is released while the slot is busy, and the marker behind the second
+  // cell must hold the slot until the second output is released. Every flit
+  // goes in class tc.
   task automatic epoch_wrap(input int source, input int first_out, input int second_out, input int tc = 0);
     bit [31:0] value;
     bit [31:0] stale_before;
@@ -313,10 +335,12 @@
     bit        in_slot;
     int        endpoint;
     int        stamped;
+    int        spent;
     endpoint = endpoint_of(first_out, 2);
     if (!model.route_valid[endpoint] || model.route_port[endpoint] != first_out)
       route(endpoint, first_out);
     stamped  = model.epoch[endpoint];
+    spent    = (stamped + EPOCHS - 1) % EPOCHS;
     watch(endpoint, stamped);
     drain_interval[first_out]  = MAC_STOPPED;
     drain_interval[second_out] = MAC_STOPPED;
@@ -333,26 +357,34 @@
     send_one(source, endpoint, tc);
     repeat (150) @(posedge clk);
     if (mac_tx_fill[first_out] != TX_CREDITS || mac_tx_fill[second_out] != TX_CREDITS)
-      fail("transmit buffers not full before the epoch wrap");
+      fail("transmit buffers not full before the epoch steps");
 
     // First containment: its sweep marks both cells
     contain(endpoint);
-    wait_step(endpoint, 4, 2000, value);
+    wait_step(endpoint, STEP_DRAIN, 2000, value);
 
-    // Fifteen more bring the epoch back to the stamped value
-    for (int i = 1; i < EPOCHS; i++)
+    // Fourteen more spend the slot's updates
+    for (int i = 2; i < EPOCHS; i++)
       contain(endpoint);
-    wait_step(endpoint, 4, 2000, value);
-    if (model.epoch[endpoint] != stamped || int'(value[13:10]) != stamped)
+    wait_step(endpoint, STEP_DRAIN, 2000, value);
+    if (model.epoch[endpoint] != spent || int'(value[13:10]) != spent)
       fail($sformatf("slot epoch %0d after %0d containments, cells stamped %0d",
-                     value[13:10], EPOCHS, stamped));
+                     value[13:10], EPOCHS - 1, stamped));
     check_entry(endpoint, 4, 0);
-    repeat (400) @(posedge clk);
+
+    // A route write while the endpoint holds its slot leaves it not admitted
+    route(endpoint, second_out);
+    check_entry(endpoint, 4, 0);
+
+    // Sixteenth containment
+    contain(endpoint);
+    expect_merged(endpoint, spent, "sixteenth containment");
+    repeat (300) @(posedge clk);
     recovery_busy(endpoint, busy, in_slot);
     if (!in_slot)
       fail("slot freed while both cells of the endpoint were queued");
 
-    // First output released under the wrapped epoch
+    // First output released
     read_reg(REG_STALE_FREE + 12'(4 * source), stale_before);
     read_reg(REG_TX_DROP + 12'(4 * first_out), drop_before);
     drain_interval[first_out] = 1;
@@ -365,15 +397,15 @@
 
     // Seventeenth containment, then the second output
     contain(endpoint);
-    wait_step(endpoint, 4, 2000, value);
-    repeat (400) @(posedge clk);
+    expect_merged(endpoint, spent, "seventeenth containment");
+    repeat (300) @(posedge clk);
     recovery_busy(endpoint, busy, in_slot);
     if (!in_slot)
       fail("slot freed after the seventeenth containment with a cell still queued");
     read_reg(REG_STALE_FREE + 12'(4 * source), stale_before);
     read_reg(REG_TX_DROP + 12'(4 * second_out), drop_before);
     drain_interval[second_out] = 1;
-    wait_readmitted(endpoint, 3000);
+    wait_readmitted(endpoint, READMIT_GOAL);
     counter_step(REG_STALE_FREE + 12'(4 * source), stale_before, 1, "STALE_FREE");
     counter_step(REG_TX_DROP + 12'(4 * second_out), drop_before, 1, "TX_DROP");
     check_entry(endpoint, 2, 1);
@@ -382,6 +414,99 @@
       fail($sformatf("cell of endpoint %0d with epoch %0d delivered after %0d containments",
                      endpoint, stamped, EPOCHS + 1));
     watch_epoch[endpoint] = -1;
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sixteen fast link faults in one slot life
+  // --------------------------------------------------------------------------
+  // One cell of the endpoint waits behind a full transmit buffer, and the
+  // link of the port that attaches it faults sixteen times within 192
+  // cycles, far less than a sweep. The slot makes fifteen updates and the
+  // sixteenth containment is merged, so the epoch stays one step short of
+  // the cell's stamp. The cell must leave with the drop bit once the output
+  // drains. Probes of the endpoint from probe_port time its readmission
+  // from the sixteenth fault, which must come within the budget.
+  localparam int FAULT_HIGH = 6;
+  localparam int FAULT_LOW  = 6;
+
+  task automatic fault_wrap(input int source, input int out, input int port, input int probe_port);
+    bit [31:0] value;
+    bit [31:0] stale_before;
+    bit [31:0] drop_before;
+    int        endpoint;
+    int        other;
+    int        stamped;
+    int        spent;
+    int        figure;
+    longint    last_fault;
+    endpoint = endpoint_of(out, 2);
+    other    = endpoint_of(out, 0);
+    attach(port, endpoint);
+    stamped = model.epoch[endpoint];
+    spent   = (stamped + EPOCHS - 1) % EPOCHS;
+    watch_update(endpoint);
+    drain_interval[out] = MAC_STOPPED;
+
+    // Seventeen cells, the endpoint's cell, four more
+    for (int i = 0; i <= TX_CREDITS; i++)
+      send_one(source, other, 0);
+    send_one(source, endpoint, 0);
+    for (int i = 0; i < 4; i++)
+      send_one(source, other, 0);
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[out] != TX_CREDITS)
+      fail("transmit buffer not full before the link faults");
+    read_reg(REG_STALE_FREE + 12'(4 * source), stale_before);
+    read_reg(REG_TX_DROP + 12'(4 * out), drop_before);
+
+    // Sixteen faults
+    contain_cycle[endpoint] = cycle;
+    for (int i = 0; i < EPOCHS; i++) begin
+      last_fault = cycle;
+      mac_link_fault[port] <= 1;
+      model.link_fault(port, cycle);
+      repeat (FAULT_HIGH) @(posedge clk);
+      mac_link_fault[port] <= 0;
+      model.link_up(port, cycle);
+      repeat (FAULT_LOW) @(posedge clk);
+    end
+    watch(endpoint, spent);
+    probe_endpoint[probe_port] = endpoint;
+    probe_interval[probe_port] = PROBE_INTERVAL;
+    probe_next[probe_port]     = cycle;
+    read_reg(REG_STATUS, value);
+    if (value[5])
+      fail($sformatf("sixteenth fast containment of endpoint %0d waits (STATUS.contain_wait)", endpoint));
+
+    // Drain step with the fifteenth epoch
+    wait_step(endpoint, STEP_DRAIN, 3000, value);
+    if (int'(value[13:10]) != spent || model.epoch[endpoint] != spent)
+      fail($sformatf("slot epoch %0d after %0d fast link faults, cells stamped %0d, expected %0d",
+                     value[13:10], EPOCHS, stamped, spent));
+
+    drain_interval[out] = 1;
+    wait_readmitted(endpoint, READMIT_GOAL);
+    probe_interval[probe_port] = 0;
+    if (watch_first_sent[endpoint] < 0) begin
+      fail($sformatf("no probe of endpoint %0d delivered with epoch %0d", endpoint, spent));
+    end else begin
+      figure = int'(watch_first_sent[endpoint] - last_fault);
+      note($sformatf("endpoint %0d readmitted %0d cycles after the last of %0d fast link faults",
+                     endpoint, figure, EPOCHS));
+      if (figure > READMIT_GOAL)
+        fail($sformatf("endpoint %0d readmitted %0d cycles after the last of %0d fast link faults, limit %0d",
+                       endpoint, figure, EPOCHS, READMIT_GOAL));
+    end
+    counter_step(REG_STALE_FREE + 12'(4 * source), stale_before, 1, "STALE_FREE");
+    counter_step(REG_TX_DROP + 12'(4 * out), drop_before, 1, "TX_DROP");
+    check_entry(endpoint, out, 1);
+    if (watch_last_old[endpoint] >= 0)
+      fail($sformatf("cell of endpoint %0d with epoch %0d delivered after %0d fast link faults",
+                     endpoint, stamped, EPOCHS));
+    watch_epoch[endpoint]     = -1;
+    watch_old_epoch[endpoint] = -1;
+    attach(port, 0, 0);
     drain();
   endtask
 
@@ -580,7 +705,9 @@
   // REPEAT_MARGIN cycles after the one without repeats, which also covers
   // the probe spacing, the sweep slots that slow the held queue and, with
   // the updates of this case, every update that already waits going first
-  // (five updates, 55 cycles).
+  // (five updates, 55 cycles). A slot makes at most 15 updates in one life,
+  // so the repeats ask for updates for about 300 cycles, past the release
+  // REPEAT_LEAD cycles after they start.
   localparam int REPEAT_SPACING = 22;
   localparam int REPEAT_PERIODS = 46;
   localparam int REPEAT_LEAD    = 200;
@@ -612,9 +739,9 @@
     repeats_busy = 0;
   endtask
 
-  // The specification does not say whether a containment that restarts a
-  // slot whose update has not been sent yet advances the epoch once more,
-  // so after the repeats the epoch is read from slice 0's table.
+  // A containment that restarts a slot whose update has not been issued yet
+  // adds no epoch step, which the model cannot time, so after the repeats
+  // the epoch is read from slice 0's table.
   task automatic take_epoch(input int endpoint);
     bit [31:0]     value;
     epoch_change_t change;
@@ -776,8 +903,10 @@
   // and one update of slot 0, two operations or 44 cycles at full load.
   // Its update is timed from its CONTAIN write, once with the arbiter idle
   // and once while the link flaps, and may come at most that bound later.
+  // A slot makes at most 15 updates in one life, so slot 0 asks for only
+  // about 14 more, in the first 120 cycles or so of the flapping, and the
+  // victim's CONTAIN write therefore starts with the flapping.
   localparam int FLAP_CYCLES  = 1000;
-  localparam int FLAP_LEAD    = 100;
   localparam int FLAP_BOUND   = 2 * TABLE_OP;
 
   task automatic update_behind_flapping();
@@ -837,7 +966,6 @@
     fork
       flap_link(0, FLAP_CYCLES);
     join_none
-    repeat (FLAP_LEAD) @(posedge clk);
     watch(victim, model.epoch_after(victim));
     watch_update(victim);
     contain(victim, 2 * FLAP_CYCLES);

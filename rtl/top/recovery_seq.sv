@@ -83,6 +83,9 @@ module recovery_seq
   localparam logic [1:0] SWEEP_SETTLE = 2'd1;
   localparam logic [1:0] SWEEP_RUN    = 2'd2;
 
+  // Updates that a slot may make in one life
+  localparam logic [EPOCH_W-1:0] STEP_LIMIT = '1;
+
   // Cycles from a marker pulse to the first valid pending report, and from
   // a sweep start to the first valid busy report
   localparam logic [1:0] MARKER_SETTLE       = 2'd3;
@@ -184,6 +187,11 @@ module recovery_seq
   logic [NUM_SLOTS-1:0]                    free_slot;
   logic [NUM_SLOTS-1:0]                    service_restart;
   logic [NUM_SLOTS-1:0]                    service_take;
+
+  // Updates issued since the slot was taken
+  logic [NUM_SLOTS-1:0][EPOCH_W-1:0]       epoch_steps;
+  logic [NUM_SLOTS-1:0]                    update_issue;
+  logic [NUM_SLOTS-1:0]                    epoch_spent;
 
   // Readmission
   logic [NUM_SLOTS-1:0]                    admit_valid;
@@ -299,7 +307,7 @@ module recovery_seq
       service_endpoint = service_endpoint | (request_endpoint[i] & {ENDPOINT_W{service[i]}});
       service_hit      = service_hit | (request_hit[i] & {NUM_SLOTS{service[i]}});
     end
-    service_restart = service_hit;
+    service_restart = service_hit & ~epoch_spent;
     service_take    = (|service_hit || !service_any) ? '0 : free_slot;
 
     // Requests for the same endpoint merge into this containment
@@ -352,6 +360,36 @@ module recovery_seq
 
   assign contain_waiting     = apb_pending;
   assign containment_waiting = apb_pending || (|port_pending);
+
+  // --------------------------------------------------------------------------
+  // Epoch steps in one slot life
+  // --------------------------------------------------------------------------
+  // The entry stays not admitted from the slot's first update until the
+  // slot frees, so every stale cell of the endpoint carries the epoch from
+  // before that update. After 15 updates, counting one still to be issued, a
+  // containment of the endpoint is merged into the running one, because a
+  // sixteenth would bring the epoch back to that stamp. The sweep after the
+  // 15th update marks every such cell.
+  always_comb begin
+    for (int t = 0; t < NUM_SLOTS; t++) begin
+      update_issue[t] = issue && update_go && update_pick[t];
+      epoch_spent[t]  = epoch_steps[t] == STEP_LIMIT || (epoch_steps[t] == STEP_LIMIT - 1'b1 && update_want[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      epoch_steps <= '0;
+    end else begin
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        if (service_take[t]) begin
+          epoch_steps[t] <= '0;
+        end else if (update_issue[t]) begin
+          epoch_steps[t] <= epoch_steps[t] + 1'b1;
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Slot steps
@@ -888,6 +926,13 @@ module recovery_seq
             end
           end
         end
+      end
+
+      // Updates and admissions in a slot life
+      for (int t = 0; t < NUM_SLOTS; t++) begin
+        assert (!(update_issue[t] && epoch_steps[t] == STEP_LIMIT));
+        assert (!(issue && slot_busy[t] && issue_endpoint == slot_endpoint[t]
+                  && (issue_op == TBL_ADMIT || (issue_op == TBL_ROUTE && issue_wdata[0]))));
       end
     end
   end
