@@ -114,6 +114,7 @@ export HOLD_SLACK_MARGIN      = 5
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(HRS_ROOT)/tools/hooks/top_pre_grt.tcl
 export ROUTE_LAYERS_TCL       = $(HRS_ROOT)/flow/hrs_top/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(HRS_ROOT)/flow/hrs_top/grt_reroute.tcl
 export POST_DETAIL_ROUTE_TCL  = $(HRS_ROOT)/tools/hooks/top_route_repair.tcl
 export POST_ROUTED_REPAIR_TCL = $(HRS_ROOT)/flow/hrs_top/route_flavor.tcl
 export ROUTED_HOLD_MARGIN     = 3
