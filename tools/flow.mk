@@ -242,6 +242,15 @@ $(TOP_NETLIST): $(TOP_SYNTH_STAMP)
 
 TOP_SDC_STUB = echo "source $(CURDIR)/$(TOP_SDC)" >
 
+# The routed slice views replace the placed ones in the same folder, so a
+# top on the slice's own views waits for them, and they follow the placed
+# ones. A top built after the slice's placement alone had a clk pin of
+# 1,800 fF in its views and an H-tree tap of 1.1 ns.
+ifeq ($(TOP_VIEWS),$(SLICE_VIEWS))
+TOP_SLICE_VIEWS += $(SLICE_VIEWS)/routed.done
+$(SLICE_VIEWS)/routed.done: | $(SLICE_VIEWS)/hrs_slice_slow.lib
+endif
+
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DATABASE_STAMP) $(TOP_SLICE_VIEWS)
 	mkdir -p $(@D)
 	cp $(TOP_NETLIST) $(@D)/1_2_yosys.v
@@ -264,7 +273,7 @@ TOP_FINAL := $(TOP_DIR)/final
 TOP_CTS_STAMP   := $(call content_stamp,$(TOP_STAMPS)/cts,$(TOP_CONFIG) tools/hooks/top_pre_cts.tcl \
     tools/hooks/top_pre_grt.tcl $(addprefix flow/hrs_top/,clock_tree.tcl cts_repair.tcl route_layers.tcl))
 TOP_ROUTE_STAMP := $(call content_stamp,$(TOP_STAMPS)/route,$(TOP_CONFIG) tools/hooks/top_pre_grt.tcl \
-    flow/hrs_top/route_layers.tcl)
+    flow/hrs_top/route_layers.tcl flow/hrs_top/grt_reroute.tcl)
 TOP_DRT_STAMP   := $(call content_stamp,$(TOP_STAMPS)/detail_route,tools/hooks/top_route_repair.tcl \
     flow/hrs_top/route_flavor.tcl)
 TOP_FINAL_STAMP := $(call content_stamp,$(TOP_STAMPS)/final,$(TOP_CONFIG) flow/hrs_top/layer_rc.tcl \
