@@ -17,7 +17,9 @@ run table, and the placement of the top with the pipelined allocator). All
 twelve bench runs pass in the bench check of the release 1.2.1 runs R69
 (slice, release bars) and R68 (top) on the RTL and testbench of commit
 f9c1a97, and bench figures in the rows come from those runs unless a run
-is named.
+is named. The rows of D28 to D30 take theirs from the bench at commit
+6963db0, in the simulator and in the sign-off command's bench check, where
+all twelve runs pass (section 4).
 What a case still lacks is stated in its row and collected in section 4.
 
 .. list-table::
@@ -221,9 +223,11 @@ the RTL was built by a reviewer who did not write them. The review worked a
 third containment, a slot freed and reused within one drain, a core reset
 in mid-drain and a ``PORT_EP`` write in every wait state through the rules,
 and found D22 to D26. The RTL of the rules then turned up D27, a fault of
-the released arbiter. Each rule was changed as its row states, except for
-D22, which stays open, and D26, which is kept with a procedure for
-software.
+the released arbiter. D28 is a stop of the marker rule of D22, and D29 and
+D30 are link faults that are short or repeated fast. D30 is the epoch wrap
+that section 12.4 of the specification had left open. Each rule was
+changed as its row states, except for D26, which is kept with a procedure
+for software.
 
 .. list-table::
    :header-rows: 1
@@ -539,12 +543,11 @@ software.
        arbiter's bound of D24.
      - serious
      - Fixed in release 1.2. Each slice counts, per queue and slot, the
-       cells that carry the slot's marker (3 bits, 384 flops), a restarted
-       slot places its new round as soon as its new sweep ends and moves to
-       the end of the drain order, and a slot stops placing while seven of
-       its rounds are out. Both models were rerun with the rule. The stop
-       is not derived to be unreachable for seven repeats each less than
-       2,260 cycles apart (``readmit-repeat-fast``, open).
+       cells that carry the slot's marker (3 bits, 384 flops), and a
+       restarted slot places its new round as soon as its new sweep ends
+       and moves to the end of the drain order. Both models were rerun with the rule.
+       The stop at seven rounds out that came with it was replaced by the
+       full report of D28.
      - ``+test=readmit`` and ``+test=repeat``: the repeat at five points of
        the round reads 2,581 to 2,608 cycles (4,026 at D22 and 3,084
        mid-drain on the release 1.1 RTL); both models pass
@@ -560,9 +563,11 @@ software.
      - Fixed. Updates are served round robin from the slot after the one
        served last, so a waiting update follows at most one update of
        each other slot.
-     - directed phase of ``+test=link``: a containment into slot 3 while
-       port 0's link flaps every 4 cycles for 1,000 cycles. It waits 6
-       cycles over the idle figure on the current RTL and 894 on the
+     - directed phase of ``+test=link``: a containment into slot 3 asked
+       for as port 0's link starts to flap every 4 cycles for 1,000 cycles,
+       because slot 0 makes at most 15 updates in its life (D30). It waits
+       13 cycles over the idle figure on the current RTL in the simulator
+       (14 in the sign-off command's bench) and 109 on the
        lowest-slot-first arbiter, against 48.
    * - D24
      - An update set the aged flag of every waiting admission, and all
@@ -657,53 +662,103 @@ software.
        one class (class 0 traffic behind the markers) the 1,000-cycle case
        takes 3,622. The seventh containment at 1,000 cycles apart takes
        2,579, and eight containments 2,400 cycles apart never reach the
-       stop (2,586). The bound of five rounds out in
-       section 12.4 of the specification applies to the rounds, not to
-       this count.
+       stop (2,586).
      - serious
-     - Proposed. Each slice reports for each slot whether any queue's
-       ``marker_count[q][s]`` is 7, registered like ``sts_marker_pending``,
-       and a slot does not place while any slice reports it. A placement
-       raises a count at the second edge after its pulse and two placements
-       of a slot are over 519 cycles apart, so the report is current when
-       the next placement is decided. The count of rounds out then only
-       keeps the drain order and saturates at 7. The stop then needs seven
-       cells with the slot's marker in one queue. This costs four slice
-       outputs (32 top inputs) and four flops a slice. A copy of the RTL
-       with this change reads 2,581, 2,583 and 2,602 cycles for the three
-       spacings above, 2,598 for the sixteenth of sixteen containments 600
-       cycles apart without reaching the stop, and passes the twelve bench
-       runs with ``repeat`` and ``worst_sum``. Sections 3.9, 4.4, 12.4 and
-       16 of the specification and sections 2 and 6 of the interface would
-       change with it. A count wide enough for every cell of a queue
-       (9 bits, 1,152 flops a slice) would need no stop and no new pin.
-       Release 1.2 carries neither, and the case stays open
-       (``readmit-repeat-fast``).
-     - ``repeat_fast``, which fails on this RTL: the eighth containment
-       is readmitted 3,622 cycles after its write at 1,000 cycles apart,
-       4,027 at 600 and 3,039 at 1,600, and eight containments 2,400
-       cycles apart read 2,585. Built as the sign-off bench builds it, the
-       run reads 3,634, 4,037 and 3,026. It is kept out of the sign-off
-       bench, and ``make bench-misses`` (in CI) passes only while the run
-       fails on this case alone. The figures of the one-class case and of
-       the seventh containment come from directed runs outside the
-       testbench.
+     - Fixed. Each slice reports ``sts_marker_full[s]``, the registered OR
+       over its queues of ``marker_count[q][s] = 7``. The sequencer
+       registers the OR of the eight reports and places no round of slot
+       ``s`` while it is high. The count of rounds out and its stop are
+       gone, and a flag per slot keeps the drain order. A placement shows
+       in the registered report four edges after its launch, and two
+       placements of a slot are at least 512 cycles apart, so the report is
+       current at every decision. The wait needs one queue to keep a marked
+       cell through seven placements (at least 3,072 cycles), so it is not
+       reached with no queue blocked. The change costs four slice outputs
+       and four flops a slice. The top takes 32 inputs and has four
+       registers fewer.
+     - ``readmit``: eight containments at 530, 600, 1,000, 1,600 and 2,030
+       cycles apart are readmitted 2,580 to 2,610 cycles after the eighth
+       write, against 4,099, 4,017, 3,615, 3,025 and 2,610 on the release
+       1.2.1 RTL, and the marker counts reach at most 4. ``multi`` holds
+       the eighth round at a full count with every slot busy. With the
+       report ignored it fails, and ``marker_place_while_full`` fires.
+       ``+test=repeat_fast`` runs the phase alone.
+   * - D29
+     - A link fault of one or two cycles at a loaded output. Egress
+       discarded only while the registered fault was high, and
+       ``ctl_tx_enable`` reached it three edges after the registered fault
+       rose. The flits judged at the edges in between therefore passed, as
+       did the flits already in the stale check and MAC transmit registers,
+       and they reached a MAC that had seen the fault fall and emptied its
+       buffer. The output entered UP with 16 credits eleven edges after the
+       fault. With a MAC credit delay of 5 or 6 cycles their credits came
+       back in UP and the counter passed 16. With 20 the output was granted
+       16 more flits, and the MAC received a 17th flit into its full
+       buffer.
+     - serious
+     - Fixed. Egress holds the discard from the registered fault until it
+       sees ``ctl_tx_enable`` low, and clears ``mac_tx_valid`` while
+       ``mac_link_fault`` or its pin register is high, through one gate in
+       front of the flop (specification, sections 3.7, 3.10 and 11). The
+       synthesis estimate of the pin path leaves 62.5 ps of the 140 ps
+       input budget.
+     - ``link``: faults of one and two cycles with credit delays of 5, 6
+       and 20, and 16 random faults from one cycle, with a MAC model that
+       flags a flit taken after the fault before UP and an overflow, and
+       the allocator's assertions. On the RTL before the fix a fault of one
+       cycle let four flits through, the counter assertions failed at
+       delays 5 and 6, and the MAC overflowed at 20. ``multi`` also failed
+       there, on the flit in the MAC transmit register at a long fault.
+   * - D30
+     - Endpoint X is routed to output o and attached to port f, and o's MAC
+       returns no credit. Port s sends 17 flits of another endpoint to o,
+       one of X and four more. ``mac_link_fault[f]`` then rises sixteen
+       times, 6 cycles high and 6 low. Each fault restarts X's slot, and all
+       sixteen updates end within 192 cycles, before the sweep reads the
+       cell's word. The 4-bit epoch is back at the cell's stamp, so the
+       cell is not marked, egress sees equal epochs, and the cell reaches
+       o's MAC after X is readmitted once o returns credits. The interface
+       limits neither the length nor the rate of link faults.
+     - serious
+     - Fixed. A slot makes at most 15 updates in one life, counting one
+       still to be issued, and a later containment of its endpoint is
+       merged into the running one with no update, sweep, marker round or
+       slot (specification, section 12.4). The entry stays not admitted
+       from the slot's first update until the slot frees, so every stale
+       cell carries one stamp, which differs from the epoch after 15
+       updates, and the sweep after the 15th update marks every such cell.
+       The merged endpoint is readmitted when the slot frees, within about
+       2,640 cycles of the 15th containment at full load. Holding the
+       containment until the slot's sweep had ended was built first and
+       gave about 3,190 cycles from its fault (derived), over the limit, so
+       it was not kept.
+     - ``multi``, which fails on the release RTL (``SLOT`` epoch 0 after 16
+       fast link faults, ``STALE_FREE`` and ``TX_DROP`` unchanged, the cell
+       delivered with epoch 0). On the current RTL the sixteenth fault is
+       merged, and the endpoint is readmitted 698 cycles after it in the
+       simulator. The APB phases of ``sweep`` and ``multi`` check that the
+       sixteenth and seventeenth containments are merged. RTL assertions
+       check the update count and admissions of a busy slot's endpoint.
+       ``model/recovery_msgs.m`` in its link-fault size finds the escape
+       with the merge removed.
 
 3 Findings of the Protocol Models
 =================================
 
-The two Murphi models pass with the marker count of release 1.2
-(``model/recovery_msgs.m``, 1,749,216 states in 89 s, and
-``model/ingress_dequeue.m`` in two sizes, 3,490,792 states in 155 s and
-1,032,242 states in 82 s, ``make model``). While they were written they
-showed the five cases below, each of which is now a rule of the
-specification and of the RTL. Rerun with the count, they showed three
-more: a model fault (two slots' placements applied out of launch order,
-which the RTL's fixed latency rules out), and two variants of the rule that
-each fail a check, a restarted slot that keeps its old place in the drain
-order and a judgement of ``sts_marker_pending`` one edge early, which
-confirm the move to the end of the order and the three-edge rule
-(specification, section 14.3).
+The two Murphi models pass with the marker count of release 1.2 and the
+limit of updates in one slot life of D30 (``model/recovery_msgs.m`` in two
+sizes, 1,804,184 states in 95 s and 134,269 states in 6 s, and
+``model/ingress_dequeue.m`` in two sizes, 3,490,792 states in 163 s and
+1,032,242 states in 84 s, ``make model``). They still stop a slot at 2
+rounds out, the rule of release 1.2, and do not model the full report of D28
+(specification, section 14.3). While they were written they showed the five
+cases below, each of which is now a rule of the specification and of the
+RTL. Rerun with the count, they showed three more: a model fault (two slots'
+placements applied out of launch order, which the RTL's fixed latency rules
+out), and two variants of the rule that each fail a check, a restarted slot
+that keeps its old place in the drain order and a judgement of
+``sts_marker_pending`` one edge early, which confirm the move to the end of
+the order and the three-edge rule (specification, section 14.3).
 
 .. list-table::
    :header-rows: 1
@@ -764,13 +819,13 @@ confirm the move to the end of the order and the three-edge rule
        ``multi``, ``random +seed=1``), with the assertion that the
        sequencer's copy of the sweep flag equals every slice's
 
-Neither model contains a change of ``PORT_EP`` or the wrap of the 4-bit
-epoch (three epochs in one, no wrap in the other). A change of ``PORT_EP``
+Neither model contains a change of ``PORT_EP``. A change of ``PORT_EP``
 before link-up admitted the port's new endpoint, which is now fixed as D20
-and run by ``link``. The epoch wrap is bounded in section 12.4 of the
-specification and run by ``multi`` and ``idle_update``. It stays open for
-sixteen containments of one endpoint within about one sweep, which only
-repeated link faults can reach.
+and run by ``link``. ``model/recovery_msgs.m`` has four epochs and limits a
+slot to three updates in one life, which its link-fault size reaches. With
+the merge of D30 removed, that size fails the limit, and with the limit
+removed as well it delivers a stale cell under its own stamp.
+``model/ingress_dequeue.m`` never wraps the epoch.
 
 4 Runs and What They Leave Open
 ===============================
@@ -796,9 +851,19 @@ the design are listed below, each with its main figures.
      - bench of R66 and R68
      - repeats 2,581 to 2,608 cycles (4,026 and 3,084 on the release 1.1
        RTL), readmission figure 2,586, worst-sum phase 2,623
-   * - protocol models with the marker count
+   * - the twelve runs with D28, D29 and D30: eight fast repeats, short
+       link faults, seventeen containments and sixteen fast link faults in
+       one slot life
+     - bench at commit 6963db0, in the simulator and in the sign-off
+       command's bench check
+     - all twelve runs pass in both. Fast repeats 2,580 to 2,610 cycles,
+       marker counts at most 4 (7 in the count phase of ``multi``),
+       readmission 698 cycles after the sixteenth fast fault, readmission
+       figure 2,583 and 2,586
+   * - protocol models with the marker count and the update limit of D30
      - ``make model``
-     - 1,749,216, 3,490,792 and 1,032,242 states, no error (release 1.2)
+     - 1,804,184, 134,269, 3,490,792 and 1,032,242 states, no error, in
+       3 min 52 s; the link-fault size fails without the merge
    * - slice sign-off
      - R66, R69
      - setup +4.6 ps at SS, hold +0.8 ps at FF, IR 0.44%, 76.41 mW,
@@ -915,16 +980,32 @@ only the hop's hold margin, which shift-mode timing judges.
 The points below are still not covered by any test or run, or stay open
 with the figure given.
 
-* D28: the eighth of containments of one endpoint less than about 2,030
-  cycles apart waits at the stop of seven rounds out. ``repeat_fast``
-  reads 3,622, 4,027 and 3,039 cycles after its write at 1,000, 600 and
-  1,600 cycles apart, and stays out of the sign-off bench as a known miss.
 * The worst-case sums of the readmission budget with the arbiter's bounds
   reach about 3,010 to 3,160 cycles (derived, section 12.6 of the
   specification); the bench's phase reads 2,623 because its table
   operations take 5 cycles.
 * D24's phase passes on the arbiter that it should reject, and no bench
-  case timed from the pins can tell the two apart.
+  case timed from the pins can tell the two apart. Its update is now seen
+  20 cycles after the ``CONTAIN`` write in the simulator, 5 over the idle
+  figure, and -130 in the sign-off command's bench. A negative figure
+  means that the last probe with the old epoch was sent before the write
+  began, so in that build the phase checks nothing.
+* The MAC model flags a flit only from the link fault until the output is
+  UP again. A flit granted in DOWN that reached the MAC after UP would be
+  caught only by the credit and overflow checks. ``link`` takes no
+  ``+seed``, so its random faults follow each simulator's default seed.
+* ``IRQ_STATUS.link_fault`` for a merged link fault is not checked by the
+  bench. The bench's reference model counts a restart that joins an update
+  still to be issued as a step, so it can merge earlier than the RTL, and
+  after fast repeats the bench reads the epoch back from a table.
+* The protocol models stop a slot at 2 rounds out, the rule of release
+  1.2, and do not model the full report of D28 or its latency. The
+  assertion ``marker_place_while_full`` and the count phase of ``multi``
+  stand in.
+* No layout or sign-off run of the RTL of D28 to D30 is recorded. The new
+  path from ``mac_link_fault`` through one gate to ``mac_tx_valid`` rests
+  on the synthesis estimate (62.5 ps of slack), and the four
+  ``sts_marker_full`` pins on the pin order of the specification.
 * The top is not signed off: its sign-off drop rows stay tool rows
   (2.84% and 2.50% in the sign-off analysis, against 1.5%), for which the
   spread analysis stands in. The top's sign-off with slice views cannot see
@@ -943,5 +1024,3 @@ with the figure given.
   the interface.
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).
-* The epoch wrap is open only for sixteen containments of one endpoint
-  within about one sweep, which only repeated link faults can reach.

@@ -52,9 +52,6 @@ Row                             Figure                                          
 ``hrs_top:ir:drop/VSS``         tool row, as ``drop/VDD`` for each slice's ground  R68, R67
                                 current. The sign-off analysis reads 2.51%,
                                 the spread analysis 0.92%.
-``readmit-repeat-fast``         the eighth of containments of one endpoint less    directed
-                                than about 2,030 cycles apart waits at the stop
-                                of seven rounds out: 3,026 to 4,030 cycles (D28)
 ``readmit-worst-sums``          the worst-case sums of the arbiter's bounds reach  derived
                                 about 3,010 to 3,160 cycles. The bench's phase
                                 for the case reads 2,623 cycles.
@@ -278,3 +275,76 @@ A chip that repairs the core's top after hand-off must keep the rule of
 section 12.2 the same way: an output pin buffer may change size or Vt but
 must stay a buffer.
 
+14 Changes in Release 1.3
+=========================
+
+Release 1.3 changes the slice's queues and egress and the top's recovery
+sequencer for D28, D29 and D30 of the design review. The outline, the macro
+placement, the clock structure, the grid and the floorplan of both levels
+are those of release 1.2.1. (figures of the layout runs follow)
+
+14.1 Slice Pins
+---------------
+
+The slice has four new outputs, listed below. Every other pin keeps its
+name, side, layer and budget.
+
+==================== ========= ===== ==========================================
+Pin                  Direction Width Function
+==================== ========= ===== ==========================================
+``sts_marker_full``  output    4     some queue holds seven cells with the
+                                     slot's drain marker, launched from a flop
+==================== ========= ===== ==========================================
+
+The pins lie in the ``sts_`` group after ``sts_link_up`` and before
+``sts_marker_pending``, low bit nearest the MAC end. The pins of the west
+group east of them sit 0.384 um nearer the centre than in release 1.2.1,
+and ``clk`` and the east group do not move. The pins take the 150 ps output
+budget and the boundary model's load of every functional output (section
+12.2). The top ORs the eight slices' bits of each slot into one register in
+the sequencer. The slice has 1,486 pins, and the top places 1,485 pin and
+hop buffers at each slice, 11,880 in all. (figures of the layout runs
+follow)
+
+14.2 Link Faults
+----------------
+
+``mac_link_fault`` is still registered at the slice pin, and now also
+drives one gate in front of the ``mac_tx_valid`` flop, so that a flit is
+dropped at the edge at which the fault is sampled. The pin keeps the input
+budget of 140 ps. The synthesis estimate of the new path leaves 62.5 ps of
+it. (figures of the layout runs follow)
+
+Egress discards every flit for the port from the registered fault until
+the output is UP again. The slice drives no flit on ``mac_tx_valid`` from
+the edge at which it samples the fault until ten edges after it samples the
+fault low, and a fault of one cycle is acted on. The MAC's obligations are unchanged
+(``doc/interface.rst``, section 4).
+
+14.3 Recovery Sequencer
+-----------------------
+
+Two cases of the sequencer are fixed, as listed below. The register map is
+unchanged.
+
+====== =========================================== ==========================================
+Case   Release 1.2.1                               Release 1.3
+====== =========================================== ==========================================
+D28    a slot stopped placing while seven of its   a slot waits to place only while a queue
+       rounds were out, and that count cleared     holds seven cells with its marker, which
+       only when none of its markers was out, so   happens only behind a blocked queue. The
+       the eighth of containments of one endpoint  same case reads 2,580 to 2,610 cycles in
+       less than about 2,030 cycles apart was      the bench
+       readmitted 3,025 to 4,099 cycles after its
+       write in the bench
+D30    sixteen link faults of one endpoint within  a slot makes at most 15 updates in one
+       about one sweep brought its epoch back to   life, and a later containment of its
+       the stamp of its stale cells, and such a    endpoint is merged into the running one,
+       cell could reach the MAC after              with no update, sweep, marker round or
+       readmission                                 slot. The endpoint is readmitted when the
+                                                   slot frees
+====== =========================================== ==========================================
+
+A merged ``CONTAIN`` write is served at once, as a restart is, and a
+merged link fault sets ``IRQ_STATUS.link_fault`` as before. No register
+shows the merge (``doc/interface.rst``, section 6).

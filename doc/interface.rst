@@ -101,9 +101,10 @@ Port                         Dir   Width  Function
 ``sts_tbl_rdata``            out   16     entry after the last operation
 ``sts_sweep_busy``           out   1      sweep running
 ``sts_marker_pending``       out   4      some queue holds a cell with marker ``s``
+``sts_marker_full``          out   4      some queue holds seven cells with marker ``s``
 ``sts_rx_drop``              out   1      a flit was dropped at ingress, pulse
 ``sts_stale_free``           out   1      a marked cell was freed at dequeue, pulse
-``sts_tx_drop``              out   1      a drop-bit or stale flit was discarded, pulse
+``sts_tx_drop``              out   1      drop-bit or stale flit discarded while the output is enabled, pulse
 ``test_mode``                in    1      bypass of the reset pin register
 ``scan_en``                  in    1      scan shift enable, clock gate test enable
 ``scan_in``                  in    64     chain inputs
@@ -183,17 +184,21 @@ the edge that samples it. The timing of each group is given below.
        other slices are granted as usual. The slice registers the pulse at
        the next edge and reads both descriptor memories at the edge after. A
        pulse that comes after the read of word 127 is ignored.
-   * - ``ctl_marker_place``, ``sts_marker_pending``
+   * - ``ctl_marker_place``, ``sts_marker_pending``, ``sts_marker_full``
      - ``ctl_marker_place[s]`` is a pulse. A placement launched at edge ``n``
        is applied to the queues at ``n + 2`` and shows in
-       ``sts_marker_pending[s]`` from ``n + 3``, which the top first uses in
-       the cycle after that edge. A placement can come while markers of an
-       earlier placement of the same slot are still queued. Each queue
-       counts its cells that carry bit ``s`` (``marker_count[q][s]``, 0 to
-       7), and ``sts_marker_pending[s]`` is the registered OR over the
-       queues of a count that is not zero, so it stays high until the
-       markers of every placement of the slot have left. The top never
-       sends a placement that would take a count above 7.
+       ``sts_marker_pending[s]`` and ``sts_marker_full[s]`` from ``n + 3``.
+       The top uses ``sts_marker_pending[s]`` in the cycle after that edge.
+       It registers ``sts_marker_full[s]`` and uses it from the cycle after
+       ``n + 4``. A placement can come while markers of an earlier placement
+       of the same slot are still queued. Each queue counts its cells that
+       carry bit ``s`` (``marker_count[q][s]``, 0 to 7).
+       ``sts_marker_pending[s]`` is the registered OR over the queues of a
+       count that is not zero, so it stays high until the markers of every
+       placement of the slot have left, and ``sts_marker_full[s]`` is the
+       registered OR of a count of 7. The top sends no placement of slot
+       ``s`` while any slice reports ``sts_marker_full[s]``, and places a
+       slot at most once in 512 cycles, so no count passes 7.
    * - ``ctl_drain_slots``
      - Level from one top flop, broadcast to all slices, with at most one
        bit set. It is registered at the slice pin. A mask launched at edge
@@ -252,12 +257,16 @@ MAC model checks.
      - A level of any length, from one cycle, high while the link is down.
        While it is high the MAC empties its transmit buffer without returning
        credits. When it falls, the buffer is empty with all 16 entries free.
+       The slice drives no flit on ``mac_tx_valid`` from the edge at which
+       it samples the fault high until the output is UP again, ten edges
+       after it samples the fault low (specification, section 11).
 
 The two turnaround limits follow from 16 credits on each loop
 (specification, section 5.3). The receive loop is the MAC's share plus two
 cycles, and the transmit loop is the MAC's share plus ten. The testbench's
 MAC model returns a transmit credit that the slice samples two cycles after
-the MAC took the flit.
+the MAC took the flit, or, in the link-fault cases of ``+test=link``, a set
+number of cycles from 2 to 24.
 
 5 APB Transfers
 ===============
@@ -493,21 +502,31 @@ follows this procedure until ``STATUS.contain_wait`` reads 0:
 If the fault was merged, the write is the new endpoint's only containment.
 If it was not, the write meets the port's own request for the same
 endpoint and the two are served as one containment, or, once that request
-has taken a slot, the write restarts the slot. A restart loses no flit, but
-costs a second epoch step and a new sweep and drain. The new markers are
+has taken a slot, the write restarts the slot, or is merged into the slot's
+containment once the slot has made its 15 updates. A restart loses no flit,
+but costs a second epoch step and a new sweep and drain. The new markers are
 placed as soon as the new sweep ends, and the endpoint is readmitted about
 2,640 cycles after the restart at full load. By the worst-case sums of the
 table arbiter's bounds the readmission can exceed 3,000 cycles
 (specification, sections 12.4 and 12.6). This is a known weakness of the
 design (specification, section 16).
 
-The rules of release 1.1 change no register and no field, and neither does
-the marker rule of release 1.2. ``SLOT[s].step`` reads 4 (drain) from the
-end of the slot's sweep, also while a placement waits because seven of the
-slot's rounds of markers are out, which happens behind a blocked queue or
-at the eighth of containments of the endpoint less than about 2,030 cycles
-apart (specification, section 12.4).
-``IRQ_STATUS.link_fault`` and ``STATUS.contain_wait`` keep their timing.
+A slot advances its endpoint's epoch at most 15 times between being taken
+and being freed. A containment of the endpoint after the slot's 15th
+update, or while that update is still to be issued, is merged into the
+slot's running containment (specification, section 12.4). A merged
+``CONTAIN`` write is served at once, as a restart is, so
+``STATUS.contain_wait`` does not stay set for it. A merged link fault is
+served in the same way and sets ``IRQ_STATUS.link_fault`` as any rising
+fault does. ``SLOT[s]`` keeps its step and its epoch, and the endpoint is
+readmitted when the slot frees. No register shows the merge.
+
+No register or field changed with the rules of releases 1.1 to 1.3.
+``SLOT[s].step`` reads 4 (drain) from the end of the slot's sweep, also
+while a placement waits because one queue holds seven cells with the slot's
+marker, which happens only behind a blocked queue (specification, section
+12.4). ``IRQ_STATUS.link_fault`` and ``STATUS.contain_wait`` keep their
+timing.
 Updates and admissions alternate at the table arbiter (specification,
 section 4.4). ``IRQ_STATUS.readmitted`` is set when the ``TBL_ADMIT``
 broadcast is done. At full load that is at most ``22 x (3 + 2k)`` cycles
@@ -551,11 +570,17 @@ below, or the order is stated to be free.
    * - an APB containment and a link fault for one endpoint in one cycle
      - One containment, one epoch step, one slot.
    * - a containment of an endpoint already in a slot
-     - Served at once, even with all slots busy. The slot restarts at its
-       update, the epoch advances again, and a full sweep follows. New
-       markers are placed as soon as that sweep ends, also while markers of
-       the earlier round are queued, and the slot is freed only when no
-       marker of any of its rounds is queued.
+     - Served at once, even with all slots busy. While the slot has issued
+       fewer than 15 updates since it was taken, counting one still to be
+       issued, it restarts at its update, the epoch advances again, and a
+       full sweep follows. A restart while the slot's update is still to be
+       issued joins that update. New markers are placed as soon as the
+       sweep ends, also while markers of the earlier round are queued, and
+       the slot is freed only when no marker of any of its rounds is
+       queued. After the 15th update, or while it is still to be issued,
+       the containment is merged into the running one. No update, sweep or
+       marker round follows, ``SLOT[s]`` and the epoch stay, and the
+       endpoint is readmitted when the slot frees.
    * - a containment of an endpoint whose admission is queued for the
        table or whose readmission waits on a port
      - Both are cancelled, and the endpoint takes a slot as a new

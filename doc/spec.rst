@@ -328,16 +328,26 @@ single deep queue.
 ----------
 
 A flit from the crossbar passes the crossbar receive register, the stale
-check register and the MAC transmit register. It is discarded if its drop
-bit is set, if it is stale (a valid recovery slot has its endpoint and a
-different epoch), if the port's link fault is raised, or if
-``ctl_tx_enable`` is low. A discard of a drop-bit or stale flit while the
-output is enabled returns the transmit credit that its grant spent and
-pulses ``sts_tx_drop``. Discards while the output is disabled return
-nothing and are not counted. ``alloc_tx_credit`` carries the registered
-``mac_tx_credit`` plus such a returned credit (0 to 2 a cycle).
-``sts_link_up`` is the inverted ``mac_link_fault`` after two flops. The
-stale check uses the slot contents as registered at the slice pin.
+check register and the MAC transmit register. At the stale check it is
+discarded if its drop bit is set, if it is stale (a valid recovery slot has
+its endpoint and a different epoch), if the port's link is down or if
+``ctl_tx_enable`` is low. The link counts as down from the rise of the
+registered fault until both the registered fault is low and egress has
+registered ``ctl_tx_enable`` low, which comes three edges after the rise. A
+hold flop bridges a fault shorter than that, so a fault of one or two cycles
+leaves no gap. A flit already past the stale check is cleared in the MAC
+transmit register while ``mac_link_fault`` or its pin register is high. The
+edges are given in section 11.
+
+A discard of a drop-bit or stale flit while the registered
+``ctl_tx_enable`` is high returns the transmit credit that its grant spent
+and pulses ``sts_tx_drop``. Such a return in the three edges after a fault
+reaches the allocator while the output is DOWN or in FLUSH, where returns
+are ignored. Discards while the output is disabled return nothing and are
+not counted. ``alloc_tx_credit`` carries the registered ``mac_tx_credit``
+plus such a returned credit (0 to 2 a cycle). ``sts_link_up`` is the
+inverted ``mac_link_fault`` after two flops. The stale check uses the slot
+contents as registered at the slice pin.
 
 3.8 Reclaim Sweep and Marks
 ---------------------------
@@ -388,11 +398,13 @@ bit did not already carry it. A tail that still carries bit ``s`` from an
 earlier round of the slot is the same cell, so the count stays. A dequeue of
 a cell that carries bit ``s`` lowers the count by one, and a placement and
 such a dequeue at one edge net out. The count is therefore exactly the
-number of cells of queue ``q`` that carry bit ``s``, and it never passes 7
-because a slot never has more than seven rounds out (section 4.4).
-``sts_marker_pending[s]`` is the registered OR over the queues of
-``marker_count[q][s] != 0``. With ``NUM_TC`` at 4 the counts take 384 flops
-in place of the 128 pending bits of release 1.1.
+number of cells of queue ``q`` that carry bit ``s``. It never passes 7,
+because the top places no marker of slot ``s`` while any slice reports
+``sts_marker_full[s]`` (section 4.4). ``sts_marker_pending[s]`` is the
+registered OR over the queues of ``marker_count[q][s] != 0``, and
+``sts_marker_full[s]`` is the registered OR of ``marker_count[q][s] == 7``.
+With ``NUM_TC`` at 4 the counts take 384 flops and the full report four
+more.
 
 ``ctl_drain_slots`` names the slot whose drain the allocator prefers
 (section 4.4). It has one bit per slot, at most one of them set, and is
@@ -419,6 +431,9 @@ gate. The rule sets the following details:
 
 * Each ``ctl_`` input is registered at the pin before use, and so are
   ``alloc_grant_*``, ``mac_tx_credit`` and ``mac_link_fault``.
+  ``mac_link_fault`` also passes one gate to the ``mac_tx_valid`` flop,
+  which drops a flit at the edge at which the fault is sampled (section
+  3.7).
 * ``mac_rx_valid`` is registered before it reaches the credit counter.
 * The MAC receive register and the crossbar receive register run on the
   free clock, because a clock-gate enable taken from a valid pin would not
@@ -615,24 +630,28 @@ slots and the readmissions of lower ports, so ``k`` is at most ``4 + p``
 (550 cycles for port 7). A lone admission is done within 66 cycles however
 often other endpoints are contained.
 
-Each slot counts its rounds of markers that may still be out. A placement
-sets the count to 1 when it is 0 and raises it by one otherwise. The count
-is cleared when no slice reports ``sts_marker_pending[s]``, judged from the
-cycle after the third edge that follows the slot's latest placement, when
-that placement first shows in the reports. A slot does not place while its
-count is 7, so no slice count can pass 7 (section 3.9). The stop holds a
-slot whose markers wait behind a blocked queue, and with no queue blocked
-it is reached by eight containments of one endpoint less than about 2,030
-cycles apart, which is open (section 12.4, D28). ``SLOT[s].step``
-reads 4 (drain) while a placement is held at the stop.
+Each slot keeps a flag that markers of some round may still be out. A
+placement sets it. It is cleared when no slice reports
+``sts_marker_pending[s]``, judged from the cycle after the third edge that
+follows the slot's latest placement, when that placement first shows in the
+reports. The sequencer registers the OR of the eight slices'
+``sts_marker_full[s]``, and a slot does not place while it is high, so no
+slice count can pass 7 (section 3.9). A placement launched at edge ``n``
+shows in that register from ``n + 4``. A slot places again only after a new
+update and a sweep, whose 128 reads of group 0 come one cycle in four, so
+two placements of one slot are at least 512 cycles apart and the report is
+current whenever a placement is decided. The wait holds a slot while one
+queue keeps seven cells with its marker, which happens only behind a
+blocked queue (section 12.4). ``SLOT[s].step`` reads 4 (drain) while a
+placement waits.
 
 The sequencer keeps the drain order, which is the order of the latest
 placements of the slots that have markers out. A slot joins the end of the
 order at the edge that launches its ``ctl_marker_place`` pulse, and slots
 that place at the same edge join in slot order. A slot that is already in
 the order, because markers of an earlier round are out, leaves its earlier
-place at that edge. A slot leaves the order at the edge at which its round
-count is cleared, when none of its markers is out. For a slot in its drain
+place at that edge. A slot leaves the order at the edge at which its flag
+is cleared, when none of its markers is out. For a slot in its drain
 step that is the edge that frees it. ``ctl_drain_slots`` is launched from
 one top flop to all eight slices and names the first slot of the order, or
 no slot while no marker is out. It changes at the edge at which the first
@@ -875,19 +894,19 @@ Group                                          Pins
 ``xbar_tx_*`` and ``xbar_rx_*``                548
 ``alloc_*``                                    136
 ``ctl_*``                                      89
-``sts_*``                                      27
+``sts_*``                                      31
 scan and ``test_mode``                         130
 ``clk``, ``rst_n``                             2
-total                                          1,482
+total                                          1,486
 ============================================== =======
 
 The wide interfaces (MAC, crossbar and allocator) take 1,232 pins. At two
-tracks of M5 (96 nm) a pin, all 1,482 pins need 142 um of the 175 um edge.
+tracks of M5 (96 nm) a pin, all 1,486 pins need 143 um of the 175 um edge.
 ``clk`` sits at the center of the edge, and the other pins form two groups
 at the same spacing. The west group runs from the MAC end in this order:
 ``mac_rx_*`` in byte-lane order, ``mac_tx_*``, ``mac_link_fault``,
 ``mac_core_ready``, ``rst_n``, ``ctl_*``, ``sts_*``, ``test_mode``,
-``scan_en``, ``scan_in`` and ``scan_out`` (797 pins, 77 um of the 87 um
+``scan_en``, ``scan_in`` and ``scan_out`` (801 pins, 77 um of the 87 um
 half). The east group holds ``alloc_*``, then ``xbar_rx_*`` and ``xbar_tx_*``
 in crossbar bit order, and ends at the crossbar corner (684 pins).
 
@@ -901,6 +920,11 @@ a functional input with the budget of every other ``ctl_`` input, 140 ps
 from the pin to the capture setup (section 7.3). At the top it is one broadcast bus from the
 sequencer's flop to all eight slices, as ``ctl_marker_place`` is, and its
 path lies within the top's share of section 7.3.
+
+The ``sts_*`` group also lies in name order, so the four
+``sts_marker_full`` pins sit after ``sts_link_up`` and before
+``sts_marker_pending``, in slot order. ``sts_marker_full`` takes the 150 ps
+output budget and the boundary model's load of the other ``sts_`` outputs.
 
 6.3 Top Placement
 -----------------
@@ -966,8 +990,8 @@ allocator pin taken to the face.
    * - Nets across one crossbar face
      - Count
    * - crossbar (548), allocator (136) and per-slice control and status
-       (29), 713 a slice
-     - 2,852
+       (33), 717 a slice
+     - 2,868
    * - broadcast control (``ctl_tbl_*`` fields, ``ctl_slot_*``, sweep and
        marker commands, drain mask), shared by the slices
      - 87
@@ -977,9 +1001,9 @@ allocator pin taken to the face.
    * - APB crossing to the core side
      - 80
    * - total, about
-     - 3,275
+     - 3,291
 
-About 3,275 nets on 5,103 tracks fill 64% of M4 and M6 at the cut. This is
+About 3,291 nets on 5,103 tracks fill 64% of M4 and M6 at the cut. This is
 an upper bound, because stage 1 of the allocator sits beside its slice and
 only the offers (33 nets a source), the grants and the credit returns reach
 the center. The MAC buses run on M4 and M6 along the spine ends and do not
@@ -1463,18 +1487,46 @@ Port                Core reset and table walk                    APB reset
 11 Link Faults
 ==============
 
-``mac_link_fault[p]`` is a level from the MAC. While it is high the link is
-down. Egress discards everything for the port from the registered fault, and
-the allocator moves the output to DOWN as soon as ``sts_link_up[p]`` falls. In
-DOWN the counter is zero, the output's queues are granted without credit and
-egress discards what arrives, so no queue waits on a dead link. A rising
-fault also sets ``IRQ_STATUS.link_fault`` and, when ``PORT_EP[p]`` is attached,
-contains the endpoint that it attaches when the fault is seen (section 12.1).
+``mac_link_fault[p]`` is a level from the MAC, with no minimum length. While
+it is high the link is down. The allocator moves the output to DOWN as soon
+as ``sts_link_up[p]`` falls. In DOWN the counter is zero, the output's queues
+are granted without credit and egress discards what arrives, so no queue
+waits on a dead link. A rising fault also sets ``IRQ_STATUS.link_fault``
+and, when ``PORT_EP[p]`` is attached, contains the endpoint that it attaches
+when the fault is seen (section 12.1).
 
 When the fault falls, ``sts_link_up[p]`` rises and the output passes FLUSH for
-eight cycles, in which nothing is granted to it, and then enters UP with 16
-credits. The MAC must have emptied its transmit buffer by then. The readmission
-that waits on this port, if any, follows when the output is UP.
+eight cycles, in which nothing is granted to it. It then enters UP with 16
+credits. The MAC must have emptied its transmit buffer by then. The
+readmission that waits on this port, if any, follows when the output is UP.
+
+Egress discards every flit for the port from the registered fault until the
+output is UP again, so no flit that the MAC takes before UP can return a
+credit after it. The edges are given below for a fault that the slice's pin
+register samples high at edges ``n`` to ``n + L - 1``, with ``L`` of 1 or
+more, and low at ``n + L``.
+
+============== ============================================================
+Edge           Event
+============== ============================================================
+``n``          The pin register takes the fault. The MAC transmit register
+               takes no flit.
+``n + 1``      ``sts_link_up`` falls. The MAC transmit register is cleared,
+               and the stale check discards from this edge.
+``n + 2``      The allocator enters DOWN with its counter at 0 and drives
+               ``ctl_tx_enable`` low.
+``n + 3``      Egress registers ``ctl_tx_enable`` low. Until then the
+               discard is held by the registered fault, or for ``L`` below 3
+               by the hold flop.
+``n + L + 1``  ``sts_link_up`` rises.
+``n + L + 2``  FLUSH begins.
+``n + L + 10`` UP, counter 16, ``ctl_tx_enable`` high.
+``n + L + 11`` Last edge at which the stale check discards for the fault.
+============== ============================================================
+
+The MAC therefore takes no flit at edges ``n + 1`` to ``n + L + 10``. The
+first flit granted in UP reaches it nine edges after UP. A fault that rises
+again before UP starts the sequence again from its own edge ``n``.
 
 A fault concerns the port's output only, and its ingress goes on.
 
@@ -1490,7 +1542,10 @@ source has one request register, and a second ``CONTAIN`` write while the first
 still waits completes with ``PSLVERR``. Each port has a pending flag and an
 endpoint store. When a slot can be taken, requests are served in this
 order: APB, then ports 0 to 7, one containment a cycle. Requests for one
-endpoint that wait at the same time are served as one containment.
+endpoint that wait at the same time are served as one containment. A request
+for an endpoint whose slot has made 15 updates, counting one still to be
+issued, is merged into the slot's running containment in the same way
+(section 12.4).
 
 A port's request stores its endpoint when the fault is seen (D21). The
 sequencer sees a rising fault at the third edge after the edge at which the
@@ -1524,11 +1579,15 @@ readmitted when its slot frees, whatever the state of the link of port
 A containment runs these steps in its slot.
 
 1. If the endpoint holds a slot, that slot restarts at step 2, and its stale
-   checks keep the previous epoch until the new update ends. Otherwise the
-   containment takes the lowest free slot, or waits while all four are busy
-   (``STATUS.contain_wait``). The endpoint stays admitted while it waits. A
-   containment also clears any admission of the same endpoint that is
-   queued for the table and any readmission that waits on a port (M2).
+   checks keep the previous epoch until the new update ends. A restart while
+   the slot's update is still to be issued joins that update. If the slot
+   has made 15 updates since it was taken, counting one still to be issued,
+   the containment is merged instead and the slot goes on (section 12.4).
+   An endpoint without a slot takes the lowest free slot, or waits while
+   all four are busy (``STATUS.contain_wait``). The endpoint stays admitted
+   while it waits. A containment also clears any admission of the same
+   endpoint that is queued for the table and any readmission that waits on
+   a port (M2).
 2. Update. ``TBL_CONTAIN`` is broadcast to all eight tables, and the slot takes
    the new epoch from slice 0's read data. The slot contents go to the slices
    from the end of this step.
@@ -1539,10 +1598,11 @@ A containment runs these steps in its slot.
    written before the first word that the slot counts is read in any slice,
    so its 128 words see every stale cell of the endpoint.
 4. Drain. Marker ``s`` is placed in every slice as soon as the sweep step
-   ends, also while markers of an earlier round of this slot are
-   out (M1), unless the slot has seven rounds out (section 4.4). The slot
-   joins the end of the drain order and waits until no slice reports
-   ``sts_marker_pending[s]``, which covers the markers of every round.
+   ends, also while markers of an earlier round of this slot are out (M1).
+   The placement waits while any slice reports a queue with seven cells
+   that carry marker ``s`` (section 4.4). The slot joins the end of the
+   drain order and waits until no slice reports ``sts_marker_pending[s]``,
+   which covers the markers of every round.
 5. The slot is freed and ``IRQ_STATUS.slot_done`` is set.
 
 ``SLOT[s].step`` shows the step (0 free, 1 update, 2 wait for sweep,
@@ -1584,15 +1644,15 @@ arbiter free.
 -------------------------
 
 A containment of an endpoint in a slot advances its epoch again and restarts
-the slot at step 2, so a new sweep follows. The slot places its new markers
-as soon as the new sweep ends, also while markers of its earlier rounds are
-out. The slices count the cells that carry each slot's marker (section
-3.9), so a marker of an earlier round that leaves cannot hide one of the new
-round, and the slot is freed only when no marker of any of its rounds is
-out (M1). Its last round was placed after its last sweep, so every stale
-cell of the earlier rounds has been marked by that sweep or leaves with the
-drop bit whether or not the slot is still valid. Both models check this rule
-(section 14.3).
+the slot at step 2, so a new sweep follows, unless the slot has made its 15
+updates (see below). The slot places its new markers as soon as the new sweep
+ends, also while markers of its earlier rounds are out. The slices count the
+cells that carry each slot's marker (section 3.9), so a marker of an earlier
+round that leaves cannot hide one of the new round, and the slot is freed only
+when no marker of any of its rounds is out (M1). Its last round was placed
+after its last sweep, so every stale cell of the earlier rounds has been
+marked by that sweep or leaves with the drop bit whether or not the slot is
+still valid. Both models check this rule (section 14.3).
 
 In every queue that holds a marker of an earlier round, the new marker is
 placed at the tail, behind it, so the earlier rounds are home no later than
@@ -1654,41 +1714,54 @@ given in section 12.6. A repeat seen while the slot's own update runs waits
 up to 198 cycles for its new update to be done, 22 more than a first
 containment.
 
-A slot places no round while its count of rounds out is 7 (section 4.4).
-That count is cleared only when none of the slot's markers is out, so it
-holds the placements since the slot last had no marker out, not the rounds
-still queued. With the output's buffers full a round is home about 2,030
-cycles after its placement, so containments of one endpoint less than
-about 2,030 cycles apart never let the count clear, and the eighth
-containment's round waits at the stop until the seventh round is home
-(D28). On the load of ``+test=readmit`` the eighth of eight containments
-1,000 cycles apart was readmitted 3,615 cycles after its ``CONTAIN`` write,
-4,030 at 600 cycles apart and 3,026 at 1,600, in directed runs outside the
-testbench, against 3,000. No queue has to be blocked for it. This is an open
-item (section 16). The slice counts themselves stay far below 7 in these
-runs, and a fix either reports a full count from the slices or makes the
-count as wide as a queue, so that no stop is needed (``doc/design_review.rst``,
-D28). With a blocked queue the eighth containment of the endpoint during
-the blockage reaches the stop as well, and the slot then waits as every
-drain behind a blocked queue does.
+A slot places no round while any slice reports ``sts_marker_full[s]``
+(section 4.4). A count reaches 7 only when a queue keeps the cell that took
+the first of seven placements until the seventh. Seven placements span at
+least 3,072 cycles, and with no queue blocked a round is home about 2,030
+cycles after its placement at full load, so the wait is reached only behind
+a blocked queue. The slot then waits as every drain behind a blocked queue
+does. On the load of ``+test=readmit``, the eighth of eight containments
+of one endpoint at five spacings from 530 to 2,030 cycles is readmitted
+2,580 to 2,610 cycles after its ``CONTAIN`` write, and the marker counts
+reach at most 4.
 
-The epoch has four bits, so the sixteenth containment in a row brings an
-endpoint's epoch back to the value stamped in cells that were queued before
-the first. Such a cell is still dropped, and the endpoint is readmitted only
-after it has left. A sweep that reads the cell while the slot holds a
-different epoch marks it, and the mark is cleared only when the cell is
-allocated again, so the cell leaves with the drop bit even when the slot's
-epoch equals its own. The slot cannot be freed while the cell is queued,
-because a marker of the slot lies behind it, of the last round or of an
-earlier one, and the slot is freed only when no marker of any round is out.
-A cell would escape its mark only if all sixteen updates ended before any
-sweep read its word, which needs sixteen containments within about one
-sweep (525 cycles). Sixteen
-``CONTAIN`` writes alone take about 1,100 cycles, so only link faults
-repeated that fast could reach it.
-``+test=multi`` holds one such cell in each of two queues whose MACs return
-no credit, releases the first under the wrapped epoch and the second after a
-seventeenth containment.
+From a slot's first update until it is freed, the endpoint's entry is never
+admitted. ``TBL_CONTAIN`` clears ``admitted``, a route write supplies 0
+while the endpoint holds a slot, a containment clears any admission or
+readmission of the endpoint that waits, and ingress drops every flit of an
+entry that is not admitted. Every stale cell of the endpoint in one slot
+life therefore carries the epoch that its entry had before the slot's first
+update, and a repeat in that life adds no stale cell.
+
+The epoch has four bits, so a sixteenth update in one slot life would bring
+the epoch back to that stamp. If all sixteen updates ended before the sweep
+read the cell's word, the cell would be neither marked nor found stale at
+egress. Sixteen link faults of one endpoint within about one sweep would
+reach this, since the interface limits neither the length nor the rate of
+link faults. A slot therefore makes at most 15 updates in one life. It
+counts the updates issued since it was taken, and a restart that joins an
+update still to be issued adds none. A containment of the endpoint after
+the 15th update, or while the 15th is still to be issued, is merged into
+the running containment, as requests that wait at the same time are
+(section 12.1). It sends no ``TBL_CONTAIN``, starts no restart, sweep or
+marker round and takes no slot. The request is consumed as if served, and
+the slot goes on with its sweep and drain and is freed as usual.
+
+After 15 updates the slot's epoch differs from the stamp of every stale
+cell, and so does each epoch that the slot held before. The sweep that
+follows the 15th update reads all 128 words while the epoch differs, so it
+marks every such cell, and the stale check at egress drops any cell that
+the sweep has not reached yet. The slot is freed only when no marker of any
+round is out, and its last round was placed after its last sweep. The
+merged containment's endpoint is readmitted when the slot frees, at most
+about 2,640 cycles after the 15th containment at full load, and so within
+that figure of the merged one.
+
+``+test=multi`` contains one endpoint seventeen times over APB in one slot
+life with a cell held behind each of two stopped outputs. It also raises
+sixteen link faults of another endpoint 12 cycles apart with a cell held
+behind a stopped output. In both cases the containments after the 15th
+update are merged and every held cell is dropped at egress.
 
 12.5 Sweep Budget
 -----------------
@@ -2064,15 +2137,16 @@ written endpoint on the RTL of release 1.0.
 ============================================
 
 The plan was reviewed twice before design work (R1 to R12, S1 to S6). More
-faults were found while the budgets of this specification were derived (D1
-to D3 and D9), in synthesis, placement and the bench (D4 to D8 and D20), by
-the review of the staggered sweep slots (D18 and D19), by reading the RTL
-against the interface (D21), by the review of the rules that fix D18, D19
-and D21 (D22 to D26), in the RTL of those rules (D27) and by the protocol
-models (M1 to M5). Each case is listed below with the section that holds
-its rule. The design review gives each case's failing example, its fix and
-the test or run that covers it, and also lists D10 to D17, the cases of
-layout, sign-off and timing closure.
+faults were found while the budgets of this specification were derived (D1 to
+D3 and D9), in synthesis, placement and the bench (D4 to D8 and D20), by the
+review of the staggered sweep slots (D18 and D19), by reading the RTL against
+the interface (D21), by the review of the rules that fix D18, D19 and D21 (D22
+to D26), in the RTL of those rules (D27) and by the protocol models (M1 to
+M5). D28 is a stop of the marker rule of D22, and D29 and D30 are link faults
+that are short or repeated fast. Each case is listed below with the section
+that holds its rule. The design review gives each case's failing example, its
+fix and the test or run that covers it, and also lists D10 to D17, the cases
+of layout, sign-off and timing closure.
 
 ====== ======================================================= ===========
 Case   Rule                                                    Section
@@ -2114,6 +2188,9 @@ D24    one admission at most between two updates, fixed        4.4, 12.6
 D25    admission bound counts the admissions ahead             4.4, 12.3
 D26    a merged fault does not contain a new endpoint          12.1
 D27    a request stays until it is issued itself, fixed        4.4
+D28    no placement while a slice reports a full count, fixed  3.9, 4.4, 12.4
+D29    egress discards from the fault until UP, fixed          3.7, 3.10, 11
+D30    at most 15 updates a slot life, then merged, fixed      12.1, 12.2, 12.4
 M1     a slot is freed only when no round of it is out         3.9, 12.2, 12.4
 M2     a containment clears queued and pending readmissions    12.2
 M3     a placement with an enqueue marks the new tail          3.9
@@ -2127,17 +2204,20 @@ M5     a sweep slot after word 127 is ignored                  3.8
 14.1 Testbench
 --------------
 
-The reference model and the self-checking top-level testbench are written
-from this specification, and the slice is tested where it stands in the top.
-The scoreboard checks every flit that a MAC takes: it was sent, once, in the
-order of its queue, with its data and sideband intact, at the port of its
-route and with the endpoint's epoch. It also checks that no flit of a
-contained endpoint is delivered after readmission, that no flit of a healthy
-endpoint is lost and that every routed flit arrives. The MAC models send
-only on a credit and flag more than 16 receive credits and a transmit
-buffer overflow. Every run ends with a drain, a check that each idle MAC
-holds 16 receive credits and each output with its link up runs at 98% or
-more, and a check of the drop counters. The twelve runs are listed below.
+The reference model and the self-checking top-level testbench are written from
+this specification, and the slice is tested where it stands in the top. The
+scoreboard checks every flit that a MAC takes: it was sent, once, in the order
+of its queue, with its data and sideband intact, at the port of its route and
+with the endpoint's epoch. It also checks that no flit of a contained endpoint
+is delivered after readmission, that no flit of a healthy endpoint is lost and
+that every routed flit arrives. The MAC models send only on a credit and flag
+more than 16 receive credits, a transmit buffer overflow and any flit taken
+after a link fault before the output is UP again (the tenth edge after the MAC
+sees the fault fall). A MAC model can also return each transmit credit a set
+number of cycles after it takes the flit. Every run ends with a drain, a check
+that each idle MAC holds 16 receive credits and each output with its link up
+runs at 98% or more, and a check of the drop counters. The twelve runs are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2162,19 +2242,25 @@ more, and a check of the drop counters. The twelve runs are listed below.
        marker: one queue behind an output that takes a flit every 64 cycles
        holds the only cells when another endpoint is contained, and the
        slot must stay busy until that queue has drained. The same follows
-       from the east end with a class 1 queue of slice 7, and then an epoch
-       wrap (as in ``+test=idle_update``) from slice 7 through outputs 5
-       and 1 in class 1, with the drop counters read.
+       from the east end with a class 1 queue of slice 7, and then
+       seventeen containments of one endpoint in one slot life (as in
+       ``+test=multi``) from slice 7 through outputs 5 and 1 in class 1,
+       with the drop counters read.
    * - ``+test=readmit``
      - all eight ports fill their buffers for one output in class 0 (2,036
        flits held), class 1 traffic follows, and probe flits time each
        readmission at the ports. One APB containment alone, then four 512
        cycles apart, then the D18 round of section 12.6 with a second slot's
        markers in the first drain (``readmit_cycles``, the worst of the
-       three rounds). Entries read back,
-       and the sum of ``TX_DROP`` over all outputs at least the stale cells
-       freed, because stale cells of the probes to the later endpoints
-       leave through their own outputs.
+       three rounds). Then the repeat at five points of the round (D22),
+       the worst-sum phase, and eight containments of the output's endpoint
+       at 530, 600, 1,000, 1,600 and 2,030 cycles apart, each eighth
+       readmission within 3,000 cycles (D28). Entries read back, and the
+       sum of ``TX_DROP`` over all outputs at least the stale cells freed,
+       because stale cells of the probes to the later endpoints leave
+       through their own outputs. ``+test=repeat``, ``+test=worst_sum`` and
+       ``+test=repeat_fast`` run those phases alone, outside the twelve
+       (``+spacing=N`` gives ``repeat_fast`` one spacing).
    * - ``+test=link``
      - held fault on a busy port with its interrupt, readmission waiting.
        The port is then attached to a second endpoint, which is contained
@@ -2186,9 +2272,15 @@ more, and a check of the drop counters. The twelve runs are listed below.
        refused), and a link fault followed by an APB containment of the
        same endpoint. Then the D21 cases (a link-fault containment waiting
        for a slot with its port attached elsewhere or detached during the
-       wait) and D23 (a slot's update while port 0's link flaps every 4
-       cycles, at most 48 cycles over the same containment with the table
-       arbiter idle).
+       wait) and D23 (a slot's update asked for as port 0's link starts to
+       flap every 4 cycles, at most 48 cycles over the same containment
+       with the table arbiter idle). Slot 0 makes at most 15 updates in its
+       life, so it asks for about 14 more within about the first 120
+       cycles. Then D29: faults of one and two cycles at an output loaded
+       from the seven other ports, with the MAC's credit delay at 5, 6 and
+       20 cycles and the output's rate checked after each, and 16 random
+       faults from one cycle with random credit delays, drain rates and
+       loads.
    * - ``+test=core_reset``
      - a shift through every scan chain, ``rst_n`` alone in mid-traffic, in
        mid-recovery and with ``test_mode`` high, an access in flight and
@@ -2221,14 +2313,27 @@ more, and a check of the drop counters. The twelve runs are listed below.
        output, and the markers of all four slots behind one slow queue.
        Four stale tails in a row: each round puts a flit of a new endpoint
        at the tail of a long slow queue and contains it in the next slot,
-       and a fifth round restarts the first slot. An epoch wrap with a cell
-       held behind each of two stopped outputs (section 12.4). Then D24 (an
-       update among six port readmissions whose links come up together,
-       at most 70 cycles over the idle figure) and the D19 phase of section
-       12.6. The D24 phase reads 11 cycles on the current RTL but also
-       passes, at 62, on an arbiter that lets one update age every waiting
-       admission, because its table operations take 6 to 23 cycles rather
-       than 22, so it does not tell the two rules apart.
+       and a fifth round restarts the first slot. Seventeen containments
+       of one endpoint in one slot life with a cell held behind each of two
+       stopped outputs. The sixteenth and seventeenth are merged (no wait,
+       ``SLOT[s]`` keeps its drain step and its fifteenth epoch), a route
+       write leaves the endpoint not admitted, and both cells are dropped
+       at egress. Then the D19 phase of section 12.6 and D24 (an update
+       among six port readmissions whose links come up together, at most
+       70 cycles over the idle figure). The D24 phase does not tell its
+       rule from an arbiter that lets one update age every waiting
+       admission, on which it also passed (62 cycles), because its table
+       operations take 6 to 23 cycles rather than 22. In the sign-off
+       command's bench its figure is negative, so there it checks nothing
+       (section 4 of the design review). Seven rounds of the four slots
+       then fill all 32 queues of a stopped output to a count of 7, and an
+       eighth round must wait at its placement with every slot busy until
+       the output drains. The markers of all four slots are then held by
+       one queue. Last, sixteen link faults of one endpoint 12 cycles apart
+       (6 cycles high, 6 low) with a cell held behind a stopped output
+       (D30). The sixteenth is merged, the cell is dropped (``STALE_FREE``
+       and ``TX_DROP`` step by 1), and probes time the readmission from the
+       sixteenth fault, which must come within 3,000 cycles and reads 698.
 
 14.2 Figures
 ------------
@@ -2258,22 +2363,24 @@ held for the output, and the D18 round (section 12.6).
 --------------------
 
 The recovery protocol is model-checked in Murphi at the smallest size at
-which requests collide. The models were rerun with the marker rule of
-release 1.2 (sections 3.9, 4.4 and 12.4): a count of marker cells per queue
-and slot, the sequencer's count of rounds out with its stop, placement as
-soon as the sweep ends, and the move of a restarted slot to the end of the
-drain order. The stop is modelled at 2 rounds, not 7, so that three
-containments of one endpoint reach it. ``make model`` runs three checks,
-each on two threads and each within its limit of five minutes, and took
-3 min 20 s with two checks at a time (``make -j2 model``). The results are
-given below (rumur 2025.02.02, the verifier compiled with ``-O2 -mcx16``).
+which requests collide. The models hold the marker rule of sections 3.9,
+4.4 and 12.4: a count of marker cells per queue and slot, placement as soon
+as the sweep ends, and the move of a restarted slot to the end of the drain
+order. In place of the full report they stop a slot at 2 rounds out, so
+that three containments of one endpoint reach the stop. They also hold the
+limit of updates in one slot life (section 12.4), modelled as 3 updates
+with four epochs. ``make model`` runs four checks, each on two threads and
+each within its limit of five minutes, and took 3 min 52 s with two checks
+at a time (``make -j2 model``). The results are given below (rumur
+2025.02.02, the verifier compiled with ``-O2 -mcx16``).
 
 ==================================== ============ ======= ==============
 Model                                States       Time    Result
 ==================================== ============ ======= ==============
-``recovery_msgs.m``                  1,749,216    89 s    no error found
-``ingress_dequeue.m``                3,490,792    155 s   no error found
-``ingress_dequeue.m``, stop size     1,032,242    82 s    no error found
+``recovery_msgs.m``                  1,804,184    95 s    no error found
+``recovery_msgs.m``, link-fault size 134,269      6 s     no error found
+``ingress_dequeue.m``                3,490,792    163 s   no error found
+``ingress_dequeue.m``, stop size     1,032,242    84 s    no error found
 ==================================== ============ ======= ==============
 
 ``model/recovery_msgs.m`` models the messages between the sequencer and
@@ -2287,10 +2394,21 @@ every containment ends in a readmission. For the marker rule it also checks
 that every count equals the cells that carry the marker, that no count
 exceeds the slot's rounds out, that the drain order holds exactly the slots
 with rounds out, and that every marker of a slot earlier in the order has a
-marker of each later slot at or behind it in its queue. Its covers show
-that a repeat while an earlier round is out, two rounds of one slot in one
-queue, a placement held at the stop and a restarted slot behind another
-drain are all reached.
+marker of each later slot at or behind it in its queue. It also checks
+that no slot makes more than three updates in one life and that no stale
+flit is delivered while a slot of its endpoint is valid, which at egress
+means under the slot's own epoch. Its covers show that a repeat while an
+earlier round is out, two rounds of one slot in one queue, a placement held
+at the stop, a restarted slot behind another drain and a slot whose last
+update is made or due are all reached.
+
+The link-fault size, which ``model/model.mk`` derives from the same file,
+allows four link faults of endpoint 0 and no APB write, so a slot makes its
+last update and a further fault is merged. Its cover of a restarted slot
+behind another drain is removed, because one slot is used. With the merge
+removed, that size fails the update limit. With the limit's check and
+count removed as well, it finds the escape of D30: four faults restart the
+slot before any sweep, and the cell is delivered under its own stamp.
 
 ``model/ingress_dequeue.m`` models one slice cycle by cycle, with one queue,
 four cells in two descriptor words per memory, two endpoints and two slots.
@@ -2311,8 +2429,10 @@ contains endpoint 0 three times and endpoint 1 never.
 The models leave out the following, which the bench and the derivations of
 section 12 must cover:
 
-* route writes from APB, changes of ``PORT_EP``, resets and epoch wrap
-  (four epochs at most)
+* route writes from APB, changes of ``PORT_EP`` and resets. The epoch has
+  four values in ``recovery_msgs.m``, which models the limit of 15 updates
+  in one slot life as 3, and three or four in ``ingress_dequeue.m``, which
+  never wraps it.
 * the allocator, its round robin and the drain preference. The order of
   the drains is checked against the markers in the queues, not against
   the grants, and no figure of section 12 rests on a model.
@@ -2324,10 +2444,13 @@ section 12 must cover:
   drain step or while its own update runs, the sweep join and slot reuse.
   Its first size proves no liveness, because that proof does not finish
   within the limit, and the stop size proves it with one slot.
-* the stop at 7 and the 3-bit count (both models stop at 2), and the bound
-  of five rounds out of section 12.4, which is a timing argument
+* the full report. Both models still stop a slot at 2 rounds out, the
+  rule of release 1.2, and not at a full count of one queue with the
+  report's latency (sections 3.9 and 4.4). The assertion
+  ``marker_place_while_full`` and the count phase of ``+test=multi`` stand
+  in. The 3-bit count is modelled at 2 as well.
 
-The rerun found two counterexamples, both of the models' own rules, and a
+The rerun for the marker rule of release 1.2 found two counterexamples, both of the models' own rules, and a
 third came from a deliberate change of a rule. Each trace is kept as a
 bench phase to be written (section 4 of the design review).
 
@@ -2381,7 +2504,8 @@ of a bench build with assertions enabled.
    * - ``cell_buffer``
      - ``no_read_and_write_in_one_bank``
    * - ``voq``
-     - ``grant_to_busy_queue``
+     - ``grant_to_busy_queue``, ``marker_count_no_wrap``,
+       ``marker_count_no_underflow``, ``marker_place_while_full``
    * - ``dequeue``
      - ``no_grant_in_sweep_slot``, ``tail_chase_has_next``
    * - ``allocator``
@@ -2393,8 +2517,12 @@ of a bench build with assertions enabled.
        operation, no ``CONTAIN`` taken while one waits, no slot both
        restarted and taken, the busy flag of each phase group's sweep copy
        equal to ``sts_sweep_busy`` of both slices of the group, at most one
-       bit of ``ctl_drain_slots`` and only for a slot with markers out, no
-       update issued right after another while an admission can be issued
+       bit of ``ctl_drain_slots`` and only for a slot with markers out,
+       markers out only for a busy slot, each slot with markers out in one
+       place of the drain order, no update issued right after another while
+       an admission can be issued, at most 15 updates issued by a slot in
+       one life, and no ``TBL_ADMIT`` or route write with ``admitted`` 1
+       issued for the endpoint of a busy slot
 
 14.5 Layout
 -----------
@@ -2487,7 +2615,10 @@ wiring, and leave the slice's RTL and ports as frozen. Release 1.1 changes
 the slice for D18. It adds the four ``ctl_drain_slots`` input pins (section
 6.2) and their pin register, and ``alloc_drain`` takes the mask (section
 3.9). The fixes of D19 and D21 change only the sequencer. The outline and
-the pin order of the other pins are unchanged.
+the pin order of the other pins are unchanged. Release 1.3 adds the four
+``sts_marker_full`` output pins for D28 (section 6.2), one flop in egress
+for D29 and the update count of each slot in the sequencer for D30. The
+outline is unchanged.
 
 16 Open Items
 =============
@@ -2527,13 +2658,6 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
      - the global route's congestion at the crossbar faces
    * - figures through the SRAM macros (typical-only views, 10% derate)
      - views at SS and FF, otherwise they remain estimates
-   * - epoch wrap. Section 12.4 bounds it, ``+test=multi`` and
-       ``+test=idle_update`` run a wrap, and neither model has the full
-       epoch range. A cell still escapes its mark if sixteen containments
-       of its endpoint end within about one sweep, which only link faults
-       repeated that fast can reach.
-     - a bound on the link-fault containments of one endpoint, or a model
-       with the full epoch range
    * - the worst-case sums of section 12.6 with the arbiter's bounds of
        section 4.4, all derived. They are about 3,010 cycles for a single
        containment whose update waits behind repeated containments of the
@@ -2546,13 +2670,10 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
      - an arbiter rule under which an update and an admission together
        wait for fewer operations without breaking D19 and D23, or a
        tighter derivation of the sums
-   * - the stop at a count of seven rounds out (section 12.4, D28). The
-       count clears only when none of the slot's markers is out, so eight
-       containments of one endpoint less than about 2,030 cycles apart
-       reach the stop with no queue blocked, and the eighth was readmitted
-       3,026 to 4,030 cycles after its write in directed runs.
-     - a report of a full count from the slices, or a count as wide as a
-       queue with no stop (``doc/design_review.rst``, D28)
+   * - the protocol models check the stop of release 1.2 at 2 rounds out,
+       not the full report (section 14.3)
+     - both models rerun with a full count per queue and slot and the
+       report's latency
    * - a second fault on a port, merged into the port's waiting
        containment, does not contain an endpoint attached since the first
        (D26, section 12.1), and no register shows the merge
