@@ -67,15 +67,18 @@ set_output_delay {*}$core_outside -clock_fall -max 356 $scan_outputs
 set_output_delay {*}$core_outside -clock_fall -min 0   $scan_outputs
 
 # scan_en changes only between shift and capture, which run on the 10 ns
-# shift clock, and sign-off times its setup in shift mode at that period.
-# In function mode it is held low. Its setup at the function clock would
-# only ask for a tree that no mode uses, so layout leaves it out; hold stays.
-# The testbench asserts that scan_en is low whenever test_mode is low.
-set_false_path -setup -from [get_ports scan_en]
+# shift clock, and is held low in function mode, where the testbench
+# asserts that it is low whenever test_mode is low. Its setup is taken over
+# six function cycles, which leave its tree in both levels 4,952 ps after
+# the input delay and the uncertainty, against the 4,975 ps that sign-off's
+# shift mode gives it. Hold stays at the launch edge.
+set_multicycle_path -setup 6 -from [get_ports scan_en]
+set_multicycle_path -hold  5 -from [get_ports scan_en]
 
-# For the same reason the shift paths into SI pins and the slices' scan
-# inputs take no function-mode setup; sign-off's function mode sets them
-# false, and they keep their hold checks here.
+# The shift paths into SI pins and the slices' scan inputs also run only on
+# the shift clock. They take no function-mode setup here, since sign-off's
+# function mode sets them false and its shift mode times them, and they
+# keep their hold checks.
 set shift_inputs [get_pins -quiet -hierarchical */SI]
 if {[llength $shift_inputs]} {
     set_false_path -setup -to $shift_inputs
@@ -140,3 +143,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# scan_en also reaches the SE pins of the APB chain. Those paths take the
+# six cycles of the other scan_en paths in place of the one-cycle bound
+# above, and their hold stays cut with the rest of the crossing.
+set_max_delay [expr {6 * $clk_period}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]

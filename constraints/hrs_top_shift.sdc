@@ -35,9 +35,11 @@ if {[llength $typical_only]} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Shift: every scan flop takes its scan input and the reset synchronizers
-# are bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, which bypasses the reset synchronizers and the
+# slices' reset registers. scan_en is left free, so that its transition
+# through the top's tree to every SE pin and clock-gate test enable of both
+# levels is timed within the shift cycle. The D paths are then timed at the
+# shift period beside the SI paths, which covers a capture at that period.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
@@ -91,3 +93,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] 
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# scan_en is timed against clk, but it also reaches the SE pins of the APB
+# chain. Those paths are bounded by one shift cycle from the clock edge, the
+# outside delay included, as the clk paths from scan_en are, in place of
+# the one-cycle bound above. Their hold stays cut with the rest of the
+# crossing.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]

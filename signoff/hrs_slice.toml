@@ -44,17 +44,10 @@ output_ns = [-0.030, 0.7389]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 2
 
-# shift: half the 10 ns cycle on each side of a port, and 1 ns for a scan
-# port, whose chain crosses to the next segment in the half cycle after the
-# lock-up latch opens
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.030, 5.0]
-output_ns = [-0.030, 5.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 1
-
+# shift: 1 ns for a scan port, whose chain crosses to the next segment in
+# the half cycle after the lock-up latch opens, and half the 10 ns cycle on
+# each side of any other port. The first entry that matches a port binds,
+# so the scan entries stand ahead of "*".
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
@@ -65,6 +58,14 @@ driver    = "BUFx4_ASAP7_75t_R"
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [-0.030, 9.0]
+load_ff   = 1
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.030, 5.0]
+output_ns = [-0.030, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 1
 
 # ----------------------------------------------------------------------------

@@ -224,8 +224,8 @@ module hrs_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // Layout times scan_en for setup at the shift clock only, which holds
-  // because function mode keeps it low.
+  // Layout times scan_en's setup over six function cycles rather than one,
+  // which holds because function mode keeps it low.
   always @(posedge clk)
     if (scan_en === 1'b1 && test_mode !== 1'b1)
       fail("scan_en is high while test_mode is low");
