@@ -348,3 +348,33 @@ D30    sixteen link faults of one endpoint within  a slot makes at most 15 updat
 A merged ``CONTAIN`` write is served at once, as a restart is, and a
 merged link fault sets ``IRQ_STATUS.link_fault`` as before. No register
 shows the merge (``doc/interface.rst``, section 6).
+
+14.4 Shift-Mode Constraints
+---------------------------
+
+The shift-mode constraints of both levels and the top's layout constraints
+change. The pins and the function-mode constraints do not. The changes and
+what they ask of the chip are listed below.
+
+=========================================== ==========================================
+Change                                      What the chip must do
+=========================================== ==========================================
+``scan_en`` has no case analysis in shift   deliver ``scan_en`` to the core's pin at
+mode at either level, and ``test_mode``     most 5 ns after the mean clock arrival at
+stays at 1                                  the core's registers and not before it
+                                            (outside delays of 5,000 and 0 ps). A
+                                            chip-level shift mode then times it to
+                                            every SE pin and clock-gate test enable
+``scan_en`` to the 77 SE pins of the APB    keep this bound while ``apb_pclk`` stays
+chain is bounded by one shift cycle from    asynchronous to ``clk`` in shift mode
+the ``clk`` edge, outside delay included,
+with hold cut
+the slice's ``scan_in`` and ``scan_out``    nothing, unless the chip times a slice
+have a 9 ns outside delay in shift mode     alone in shift mode. The top's scan ports
+(``scan_out`` from the falling edge), so    keep 5 ns
+each keeps 1,000 ps, in place of 5 ns
+the top's views carry setup arcs on         hold ``scan_en`` at 0 in function mode, as
+``scan_en`` against ``clk`` and             the core's own function-mode constraints
+``apb_pclk``, which the earlier views       do, or the ``clk`` arc reads as a miss at
+left out                                    888.9 ps
+=========================================== ==========================================

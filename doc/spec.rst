@@ -102,9 +102,10 @@ Name            Kind     Function mode                   Shift mode   Domain
 ``apb_presetn`` reset    low active, see below           bypassed     APB bridge
 =============== ======== =============================== ============ ===========================
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
-``test_mode`` are 1 and every clock runs at 10 ns. ``test_mode`` is 0 in
-function mode. At 1 with ``scan_en`` at 0 the function is unchanged and each
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0. In ``shift``, ``test_mode`` is 1, ``scan_en`` is left
+free so that its changes are timed (section 9), and every clock runs at
+10 ns. At 1 with ``scan_en`` at 0 the function is unchanged and each
 reset bypasses its synchronizer, so its release must meet the clock's setup.
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. Timing
 holds at SS (0.63 V, 100 C) with 5% OCV, and hold is also met at FF. No port
@@ -1377,9 +1378,12 @@ the setup window of a hop. The last flop of a segment launches at a rising
 edge, the latch passes its data when ``clk`` falls 5 ns later, and the next
 segment's first flop captures at the following rising edge, another 5 ns
 on. The 5 ns from the falling edge to that capture are shared as listed
-below. The slice's sign-off port entries for shift mode and flat timing
-hold its two parts. In
-``func`` the ``scan_out`` constraint stays at 150 ps from the falling edge.
+below. The slice's shift constraints give ``scan_out`` and ``scan_in`` an
+outside delay of 9 ns, which leaves each port its 1,000 ps, and the slice's
+sign-off entries for the two ports stand ahead of its general shift entry,
+so that they bind. Flat timing holds the same two parts in every placement.
+In ``func`` the ``scan_out`` constraint stays at 150 ps from the falling
+edge.
 
 =======================================================  =========
 Part of the shift hop, from the falling edge             ps
@@ -1390,6 +1394,36 @@ setup uncertainty                                             25
 skew between the two slices' branches, at most              100
 left for the top's wire and scan hop buffers               2,875
 =======================================================  =========
+
+``scan_en`` changes only between shift and capture, at the shift clock.
+Shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free at both
+levels, so each shift cycle times the rise and the fall of ``scan_en`` from
+the top pin through the top's tree and each slice's own tree to every SE pin
+and clock-gate test enable. The D paths are timed at 10 ns beside the SI
+paths, which covers a capture at the shift clock. The time from the rising
+edge to an enable's setup is shared as listed below.
+
+===================================================  =========
+Part of a ``scan_en`` change, from the rising edge   ps
+===================================================  =========
+outside delay at the pin                               5,000
+setup uncertainty                                         25
+enable trees of both levels, at most                   4,975
+===================================================  =========
+
+The slice is signed off alone with the same outside delay at its own pin,
+and the top with the slice's timing view, whose ``scan_en`` arc carries the
+slice's tree. Hold counts from an outside delay of 0 at the top pin and
+30 ps at the slice pin. The 77 flops of the APB chain take ``scan_en`` on
+``apb_pclk``, which has no phase relation to ``clk``, so their paths are
+bounded by one shift cycle from the ``clk`` edge with the outside delay
+included, and their hold is cut with the rest of the crossing. In layout
+the top takes the setup of ``scan_en`` over six function cycles (5,333 ps,
+which leave 4,952 ps after the 356 ps input delay and the uncertainty), and
+the slice within one function cycle after a 30 ps input delay, so repair
+works to a bound no looser than sign-off's. The testbench asserts that
+``scan_en`` is low whenever ``test_mode`` is low, which the six-cycle bound
+rests on.
 
 Capture uses the
 functional paths between slices, and the clock skew between two slices must
