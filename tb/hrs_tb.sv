@@ -103,6 +103,7 @@ module hrs_tb;
   logic [NUM_PORTS*SIDEBAND_W-1:0] mac_tx_sideband;
   logic [NUM_PORTS-1:0]            mac_tx_credit;
   logic [NUM_PORTS-1:0]            mac_link_fault;
+  logic [NUM_PORTS-1:0]            mac_link_fault_pin;
   logic [NUM_PORTS-1:0]            mac_core_ready;
 
   logic                            scan_en;
@@ -110,6 +111,15 @@ module hrs_tb;
   logic [SCAN_CHAINS-1:0]          scan_out;
   logic                            scan_apb_out;
   logic                            test_mode;
+
+
+  // The MAC's link fault changes half a cycle after the tasks drive it, and
+  // the core and the MAC models both take this copy. Driven at a rising edge,
+  // it reached the gate ahead of the mac_tx_valid flop at that same edge in
+  // the final netlist, whose flops hang on a tree of zero-delay buffers, and
+  // at the next edge in the RTL.
+  always @(negedge clk)
+    mac_link_fault_pin <= mac_link_fault;
 
   hrs_top dut (
     .clk             (clk),
@@ -135,7 +145,7 @@ module hrs_tb;
     .mac_tx_data     (mac_tx_data),
     .mac_tx_sideband (mac_tx_sideband),
     .mac_tx_credit   (mac_tx_credit),
-    .mac_link_fault  (mac_link_fault),
+    .mac_link_fault  (mac_link_fault_pin),
     .mac_core_ready  (mac_core_ready),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -195,7 +205,7 @@ module hrs_tb;
       .tx_data        (mac_tx_data[p*DATA_W +: DATA_W]),
       .tx_sideband    (mac_tx_sideband[p*SIDEBAND_W +: SIDEBAND_W]),
       .tx_credit      (mac_tx_credit[p]),
-      .link_fault     (mac_link_fault[p]),
+      .link_fault     (mac_link_fault_pin[p]),
       .core_ready     (mac_core_ready[p]),
       .rx_credits     (mac_rx_credits[p]),
       .tx_fill        (mac_tx_fill[p]),
@@ -451,7 +461,7 @@ module hrs_tb;
 
       idle = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (mac_tx_valid[p] && mac_core_ready[p] && !mac_link_fault[p]) begin
+        if (mac_tx_valid[p] && mac_core_ready[p] && !mac_link_fault_pin[p]) begin
           model.deliver(p, mac_tx_data[p*DATA_W +: DATA_W],
                         mac_tx_sideband[p*SIDEBAND_W +: SIDEBAND_W], cycle);
           last_delivery = cycle;
@@ -1695,6 +1705,7 @@ module hrs_tb;
     group = '{endpoint_of(4, 3), endpoint_of(5, 3), endpoint_of(6, 3), endpoint_of(7, 3)};
     marker_count_limit(0, 6, group);
     one_queue_markers(2, 0, 2, 6, group);
+    single_queue_counts(0, 6, 3, group);
     fault_wrap(1, 2, 4, 0);
     check_credits();
     check_counters(0);
@@ -1784,6 +1795,7 @@ module hrs_tb;
     last_delivery = 0;
     gen_dirty_epoch = 0;
     mac_link_fault  = '0;
+    mac_link_fault_pin = '0;
     test_mode       = 0;
     scan_en         = 0;
     scan_in         = '0;
@@ -1820,7 +1832,7 @@ module hrs_tb;
       "first_flit":  max_cycles = 12000;
       "readmit":     max_cycles = 170000;
       "link":        max_cycles = 60000;
-      "multi":       max_cycles = 90000;
+      "multi":       max_cycles = 120000;
       "repeat":      max_cycles = 60000;
       "repeat_fast": max_cycles = 90000;
       "worst_sum":   max_cycles = 25000;

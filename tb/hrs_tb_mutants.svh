@@ -237,7 +237,7 @@
   int order_tc[$];
 
   always @(posedge clk)
-    if (order_on && mac_tx_valid[order_out] && mac_core_ready[order_out] && !mac_link_fault[order_out])
+    if (order_on && mac_tx_valid[order_out] && mac_core_ready[order_out] && !mac_link_fault_pin[order_out])
       order_tc.push_back(int'(mac_tx_sideband[order_out*SIDEBAND_W + SB_TC_LO +: TC_W]));
 
   task automatic drain_preference(input int source, input int out, input int tc, input int other,
@@ -292,5 +292,109 @@
     if (ahead < PREFER_AHEAD)
       fail($sformatf("class %0d from port %0d reached output %0d after %0d of the %0d cells up to slot 1's marker in class %0d from port %0d, while only that queue held the marker",
                      other_tc, other, out, ahead, PREFER_AHEAD, tc, source));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Marker counts of single queues
+  // --------------------------------------------------------------------------
+  // Queue (source, 0, 2) holds the markers of all four slots, and the slot
+  // 0 endpoint restarts until the queue holds seven cells with its bit. The
+  // seventh round must be placed at once, so the slot is freed before the
+  // SINGLE_BEHIND cells queued after it leave. Queue (source, 6, 1) then
+  // takes seven rounds of the slot 1 endpoint while its neighbour (source,
+  // 6, 0) stays empty, and an eighth must wait. Once output 0 has drained,
+  // output 6 alone holds slot 1, which must stay busy while 6 is stopped.
+  localparam int SINGLE_ROUNDS   = 7;
+  localparam int SINGLE_BEHIND   = 16;
+  localparam int SINGLE_INTERVAL = 128;
+
+  task automatic single_queue_counts(input int source, input int filler_0, input int filler_6,
+                                     input int group[$]);
+    int        flow_0;
+    int        flow_6;
+    int        sent;
+    int        behind;
+    bit [31:0] value;
+
+    // Both outputs stopped behind full transmit buffers
+    flow_0 = endpoint_of(0, 0);
+    flow_6 = endpoint_of(6, 0);
+    drain_interval[0] = MAC_STOPPED;
+    drain_interval[6] = MAC_STOPPED;
+    for (int i = 0; i < TX_CREDITS; i++) begin
+      send_one(filler_0, flow_0, 0);
+      send_one(filler_6, flow_6, 0);
+    end
+    repeat (150) @(posedge clk);
+    if (mac_tx_fill[0] != TX_CREDITS || mac_tx_fill[6] != TX_CREDITS)
+      fail("transmit buffers not full before the single queue marker check");
+
+    // Every slot on the first cell
+    send_one(source, flow_0, 2);
+    repeat (100) @(posedge clk);
+    foreach (group[i])
+      contain(group[i]);
+    for (int s = 0; s < 2; s++) begin
+      read_reg(REG_SLOT + 12'(4 * s), value);
+      if (!value[31] || int'(value[9:0]) != group[s])
+        fail($sformatf("the single queue check needs endpoint %0d in SLOT %0d, which reads %h", group[s], s, value));
+    end
+    foreach (group[i])
+      wait_step(group[i], 4, 2000, value);
+
+    // Slot 0 up to seven in queue (source, 0, 2)
+    for (int round = 1; round < SINGLE_ROUNDS; round++) begin
+      send_one(source, flow_0, 2);
+      repeat (100) @(posedge clk);
+      contain(group[0]);
+      repeat (100) @(posedge clk);
+      wait_step(group[0], 4, 2000, value);
+    end
+    repeat (100) @(posedge clk);
+    for (int i = 0; i < SINGLE_BEHIND; i++)
+      send_one(source, flow_0, 2);
+
+    // Slot 1 up to seven in queue (source, 6, 1), then an eighth round
+    for (int round = 0; round <= SINGLE_ROUNDS; round++) begin
+      send_one(source, flow_6, 1);
+      repeat (100) @(posedge clk);
+      contain(group[1]);
+      repeat (100) @(posedge clk);
+      wait_step(group[1], 4, 2000, value);
+    end
+
+    // Output 0 drains slowly
+    order_tc.delete();
+    order_out = 0;
+    order_on  = 1;
+    drain_interval[0] = SINGLE_INTERVAL;
+    wait_readmitted(group[0], SINGLE_INTERVAL * (TX_CREDITS + SINGLE_ROUNDS + SINGLE_BEHIND));
+    sent = 0;
+    foreach (order_tc[i])
+      if (order_tc[i] == 2)
+        sent++;
+    behind = sent > SINGLE_ROUNDS ? sent - SINGLE_ROUNDS : 0;
+    if (behind > SINGLE_BEHIND / 2)
+      fail($sformatf("endpoint %0d left recovery after %0d of the %0d cells behind its seventh marker in queue (%0d, 0, 2)",
+                     group[0], behind, SINGLE_BEHIND, source));
+
+    // Output 6 alone holds slot 1
+    while (sent < SINGLE_ROUNDS + SINGLE_BEHIND) begin
+      @(posedge clk);
+      sent = 0;
+      foreach (order_tc[i])
+        if (order_tc[i] == 2)
+          sent++;
+    end
+    order_on = 0;
+    repeat (300) @(posedge clk);
+    expect_in_slots('{group[1]}, $sformatf("%0d rounds of its markers wait in queue (%0d, 6, 1) at stopped output 6",
+                                           SINGLE_ROUNDS + 1, source));
+
+    drain_interval[0] = 1;
+    drain_interval[6] = 1;
+    for (int i = 1; i < NUM_SLOTS; i++)
+      wait_readmitted(group[i], READMIT_GOAL);
     drain();
   endtask
