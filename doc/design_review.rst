@@ -865,24 +865,24 @@ the design are listed below, each with its main figures.
      - 1,804,184, 134,269, 3,490,792 and 1,032,242 states, no error, in
        3 min 52 s; the link-fault size fails without the merge
    * - slice sign-off
-     - R66, R69
-     - setup +4.6 ps at SS, hold +0.8 ps at FF, IR 0.44%, 76.41 mW,
-       coverage 100% and 99.4%, mutants 30 of 30 and 19 of 20 in control
-       logic (survivor 107)
+     - R81
+     - ``SIGNOFF PASS``: setup +2.4 ps at SS, hold +1.0 ps at FF, IR
+       0.44%, 75.64 mW, coverage 100% and 99.4%, mutants 30 of 30 and 19
+       of 20 in control logic (survivor 108)
    * - the slice boundary model on the routed top
-     - R67, ``scripts/boundary_loads.py``
-     - all 11,848 slice pins of the eight placements within the model;
+     - R80, ``scripts/boundary_loads.py``
+     - all 11,880 slice pins of the eight placements within the model;
        the fault case fails
-   * - flat timing of R67 with R54
+   * - flat timing of R80
      - ``make flat-timing``
-     - setup +16.5 ps at SS, hold +8.6 ps (func) and +5.5 ps (shift) at
+     - setup +11.4 ps at SS, hold +11.8 ps (func) and +6.4 ps (shift) at
        FF, every slice budget class met in all eight placements
    * - top sign-off
-     - R68
-     - ``SIGNOFF OPEN``: setup +24.0 ps at SS, hold +18.3 ps (func) and +9.0 ps (shift) at FF, LVS passes, no DRC marker in 555 windows, drop 2.84% and 2.51% in the tool rows (0.90% and 0.92% in the spread analysis of R67); mutants 28 of 30 and 18 of 20, survivors 6, 10, 94 and 106
+     - R82
+     - ``SIGNOFF OPEN``: setup +2.6 ps at SS, hold +17.4 ps (func) and +9.5 ps (shift) at FF, LVS passes, no DRC marker in 555 windows, drop 2.81% and 2.48% in the tool rows (0.85% and 0.88% in the spread analysis of R80); mutants 28 of 30 and 18 of 20, survivors 6, 10, 96 and 107
    * - release bars
-     - R69 (slice), R70 (top)
-     - slice ``SIGNOFF PASS`` with 29 checks; the top's R70 lacked the slice's sign-off run, so its drop check used Liberty power for the slices, and it was stopped during DRC: no valid release-bar run of the top
+     - none
+     - no ``--release`` run was made for release 1.3
 
 The bench checks for the survivors of the release 1.1 mutant checks were
 added before R56 and count in it. The survivors of R56's slice mutant check
@@ -968,6 +968,31 @@ yet run inside a sign-off run.
        every slice and then contains four endpoints with all queues
        empty. It fails with the mutant (endpoint 12 not readmitted within
        3,000 cycles).
+
+The slice's mutant check of release 1.3 in CI (commit bc00932) left 15
+and 20 in the new full report, besides 108 (the earlier 107, which changes
+no output). Mutant 15 reads the count of queue 24 where the full report of
+queue 25, slot 1, is judged, and mutant 20 reports slot 0 of queue 2 full
+at a count of 6. The ``multi`` run of commit ab81515 places seven rounds of
+slot 0 while queue 2 alone grows to six cells, and eight rounds of slot 1
+while queue 25 alone holds a cell for each. With the sign-off's own mutated
+netlist it fails with 15 (endpoint 29 left its slot while eight rounds of
+its markers wait in queue 25) and with 20 (endpoint 28 left recovery only
+after all 16 cells behind its seventh marker), and it passes without a
+mutant. R81 catches both and leaves 108 alone (30 of 30, 19 of 20 in
+control logic).
+
+The top's mutant check of R82 leaves 6, 10 and 107 (release 1.2's 6, 10
+and 106, which change no output) and 96, which loses the drop bit across
+the crossbar (``rtl/top/xbar.sv``, ``select & tx_drop`` stuck at 0). No
+bench case shows 96, and none was written: egress also discards a stale
+flit by its own check while a valid slot holds its endpoint with another
+epoch. Since D30 a slot's epoch never returns to the stamp of its stale
+cells within its life, and the slot stays valid until the marker behind a
+marked cell, or on it, has returned, which comes several edges after that
+cell's stale check. By that reasoning, not by a proof, the drop bit only
+repeats the stale check, so 96 stays a survivor (18 of 20 in control
+logic, against the 85% bar).
 
 The survivors of the release 1.1 runs are answered as follows: slice 18
 fails ``spread`` and slice 95 fails ``workload`` with the mutant applied,

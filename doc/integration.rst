@@ -281,7 +281,7 @@ must stay a buffer.
 Release 1.3 changes the slice's queues and egress and the top's recovery
 sequencer for D28, D29 and D30 of the design review. The outline, the macro
 placement, the clock structure, the grid and the floorplan of both levels
-are those of release 1.2.1. (figures of the layout runs follow)
+are those of release 1.2.1. Both levels were laid out again from synthesis (R80, commit ab81515); the slice signs off (R81) and the top's sign-off ends ``SIGNOFF OPEN`` on the two drop tool rows alone (R82).
 
 14.1 Slice Pins
 ---------------
@@ -303,8 +303,8 @@ and ``clk`` and the east group do not move. The pins take the 150 ps output
 budget and the boundary model's load of every functional output (section
 12.2). The top ORs the eight slices' bits of each slot into one register in
 the sequencer. The slice has 1,486 pins, and the top places 1,485 pin and
-hop buffers at each slice, 11,880 in all. (figures of the layout runs
-follow)
+hop buffers at each slice, 11,880 in all. All 11,880 slice pins of R80
+lie inside the boundary model.
 
 14.2 Link Faults
 ----------------
@@ -313,7 +313,7 @@ follow)
 drives one gate in front of the ``mac_tx_valid`` flop, so that a flit is
 dropped at the edge at which the fault is sampled. The pin keeps the input
 budget of 140 ps. The synthesis estimate of the new path leaves 62.5 ps of
-it. (figures of the layout runs follow)
+it. Flat timing of R80 reads 80.3 ps at worst, at ``u_slice_0``.
 
 Egress discards every flit for the port from the registered fault until
 the output is UP again. The slice drives no flit on ``mac_tx_valid`` from

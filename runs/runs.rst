@@ -87,6 +87,19 @@ R67    hrs_top    route         +16.3       0.0          +9.1           n/a     
 R68    hrs_top    sign-off      +24.0       0.0          +9.0           0         0         R67, OPEN on drop tool rows
 R69    hrs_slice  sign-off      +4.6        0.0          +0.8           0         0         release bars f9c1a97, PASS (29)
 R70    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       release bars, invalid, stopped
+R71    both       route         n/a         n/a          n/a            n/a       0         7b4b227 rebuilt, equal to R54/R67
+R72    hrs_top    route         -101.2      n/a          +8.6           10,497    0         df1f2b3 (D28)
+R73    hrs_top    route         n/a         n/a          n/a            n/a       n/a       placed slice views, stopped
+R74    both       route         +32.1       0.0          +9.8           3,467     0         b662e9c, full reroute
+R75    hrs_top    route         -123.1      n/a          +8.9           3,333     0         5c521fb (D30)
+R76    hrs_top    route         +24.6       0.0          +9.8           n/a       0         bc00932, second repair
+R76a   hrs_top    route         -107.0      n/a          +8.7           n/a       0         bc00932 without reroute
+R77    hrs_top    route         +10.7       0.0          +9.6           n/a       0         f010588, scan_en constraints
+R78    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R74 at f010588, gatesim FAIL
+R79    both       sign-off      n/a         n/a          n/a            n/a       n/a       clean clone f010588, stopped
+R80    both       route         +10.7       0.0          +9.6           n/a       0         clean clone ab81515
+R81    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R80, PASS (28)
+R82    hrs_top    sign-off      +2.6        0.0          +9.5           0         0         R80, OPEN on drop tool rows
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -96,10 +109,10 @@ R70    hrs_top    sign-off      n/a         n/a          n/a            n/a     
 ``hrs_top_place.png`` the placed top of R08, each drawn from the run's DEF
 by ``scripts/layout_picture.tcl``. The layout viewer's image writer fails
 on this machine from R33 on, so the pictures of the layouts of release 1.1
-are drawn with klayout. ``hrs_slice_routed.png`` (slice R54, M4 green, M5
-gold, M6 blue) and ``hrs_top_routed.png`` (top R67, M4 to M7, M7 red, the
+are drawn with klayout. ``hrs_slice_routed.png`` (slice R80, M4 green, M5
+gold, M6 blue) and ``hrs_top_routed.png`` (top R80, M4 to M7, M7 red, the
 slices as outlines) come from the GDS by ``scripts/gds_picture.py``, and
-``hrs_top_htree.png`` from R67's DEF by ``scripts/clock_picture.py``, with
+``hrs_top_htree.png`` from R80's DEF by ``scripts/clock_picture.py``, with
 only the clock nets' wiring on M6 (blue) and M7 (red) over the slice
 outlines: the trunk from the north pin, the H-tree along the spine's centre
 line with its four column runs to the taps, the upper levels of the top's
@@ -122,7 +135,7 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
 to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
 (R40 to R45), ``r10_release_1_2.rst`` (R46 to R59) and
-``r11_release_1_2_1.rst`` (R60 to R70). ``signoff.csv`` holds the main
+``r11_release_1_2_1.rst`` (R60 to R70), ``r12_release_1_3.rst`` (R71 to R82). ``signoff.csv`` holds the main
 figures of R66 (slice) and R68 (top), written by the sign-off command's
 ``--record``. ``drc_windows_slice.csv`` lists the slice's DRC windows that
 sampled runs checked, written by ``scripts/drc_coverage.py --write``.
