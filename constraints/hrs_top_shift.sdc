@@ -98,5 +98,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # chain. Those paths are bounded by one shift cycle from the clock edge, the
 # outside delay included, as the clk paths from scan_en are, in place of
 # the one-cycle bound above. Their hold stays cut with the rest of the
-# crossing.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
+# crossing. The netlist before scan insertion has no such pins, and the
+# bound would then match no path.
+if {[llength [get_pins -quiet -hierarchical */SI]]} {
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk]
+}
