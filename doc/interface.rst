@@ -329,7 +329,8 @@ Offset                  Name                 Access Function
 0x080 + 4p              ``RX_DROP[p]``       RO     flits dropped at ingress of port ``p``
 0x0A0 + 4p              ``STALE_FREE[p]``    RO     stale cells freed at dequeue in slice ``p``
 0x0C0 + 4p              ``TX_DROP[p]``       RO     drop-bit and stale flits discarded at egress
-                                                    while the output is UP
+                                                    while egress sees the output enabled
+                                                    (specification, section 3.7)
 ======================= ==================== ====== ==============================================
 
 The fields of each register are given below. Bits not listed read as 0 and
