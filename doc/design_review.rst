@@ -532,7 +532,10 @@ for software.
        stored endpoint whatever ``PORT_EP[p]`` holds when a slot frees.
      - directed phase of ``+test=link``, with a ``PORT_EP`` write that
        attaches another endpoint and one that detaches the port during the
-       wait
+       wait. After each write ``IRQ_STATUS`` is cleared and the link fails
+       again, and the merged fault must set ``IRQ_STATUS.link_fault``. The
+       phase fails with that bit held off for a port whose containment
+       waits.
    * - D22
      - A containment repeated 10 cycles after its slot placed markers
        behind 2,048 cells at full load places its new markers only when the
@@ -630,7 +633,10 @@ for software.
        procedure: after attaching an endpoint to a port while
        ``STATUS.contain_wait`` is 1, software writes ``CONTAIN`` for it on
        each later link fault of the port until ``contain_wait`` falls.
-     - none
+     - the D21 phase of ``link`` on port 5. A second fault is merged after
+       ``PORT_EP`` attaches endpoint 13, which must keep its epoch and stay
+       admitted while endpoint 5 is contained. The phase fails when a
+       merged fault replaces the stored endpoint.
    * - D27
      - The released arbiter cleared a waiting admission whenever it issued
        another operation in its place: a freed slot's admission under an
@@ -735,8 +741,11 @@ for software.
      - ``multi``, which fails on the release RTL (``SLOT`` epoch 0 after 16
        fast link faults, ``STALE_FREE`` and ``TX_DROP`` unchanged, the cell
        delivered with epoch 0). On the current RTL the sixteenth fault is
-       merged, and the endpoint is readmitted 698 cycles after it in the
-       simulator. The APB phases of ``sweep`` and ``multi`` check that the
+       merged, and the endpoint is readmitted 641 cycles after it in the
+       simulator and in the sign-off command's bench. ``IRQ_STATUS`` is then
+       cleared and a seventeenth fault, also merged, must set
+       ``IRQ_STATUS.link_fault``. The phase fails with that bit held off for
+       a port whose endpoint's slot has made its 15 updates. The APB phases of ``sweep`` and ``multi`` check that the
        sixteenth and seventeenth containments are merged. RTL assertions
        check the update count and admissions of a busy slot's endpoint.
        ``model/recovery_msgs.m`` in its link-fault size finds the escape
@@ -1019,10 +1028,11 @@ with the figure given.
   UP again. A flit granted in DOWN that reached the MAC after UP would be
   caught only by the credit and overflow checks. ``link`` takes no
   ``+seed``, so its random faults follow each simulator's default seed.
-* ``IRQ_STATUS.link_fault`` for a merged link fault is not checked by the
-  bench. The bench's reference model counts a restart that joins an update
-  still to be issued as a step, so it can merge earlier than the RTL, and
-  after fast repeats the bench reads the epoch back from a table.
+* The bench's reference model counts a restart that joins an update still
+  to be issued as a step, so it can merge earlier than the RTL, and after
+  fast repeats the bench reads the epoch back from a table. The model has
+  no rule for a fault merged into a port's waiting containment, so the D21
+  phases of ``link`` drive their second fault without it.
 * The protocol models stop a slot at 2 rounds out, the rule of release
   1.2, and do not model the full report of D28 or its latency. The
   assertion ``marker_place_while_full`` and the count phase of ``multi``
@@ -1044,8 +1054,6 @@ with the figure given.
   of tail and free cells is checked only through its effects (S3), and the
   sweep join at a chosen word (D1), M2 and M4 are not forced at cycle
   level.
-* No run contains an endpoint while its readmission waits (D2, M2), and no
-  run builds D26, which software handles by the procedure of section 6 of
-  the interface.
+* No run contains an endpoint while its readmission waits (D2, M2).
 * Figures through the SRAM macros are estimates, because the macro views
   are typical only (10% derate).

@@ -1794,7 +1794,8 @@ that figure of the merged one.
 ``+test=multi`` contains one endpoint seventeen times over APB in one slot
 life with a cell held behind each of two stopped outputs. It also raises
 sixteen link faults of another endpoint 12 cycles apart with a cell held
-behind a stopped output. In both cases the containments after the 15th
+behind a stopped output, and then, with ``IRQ_STATUS`` cleared, a
+seventeenth, which must set ``IRQ_STATUS.link_fault``. In both cases the containments after the 15th
 update are merged and every held cell is dropped at egress.
 
 12.5 Sweep Budget
@@ -2306,7 +2307,8 @@ listed below.
        refused), and a link fault followed by an APB containment of the
        same endpoint. Then the D21 cases (a link-fault containment waiting
        for a slot with its port attached elsewhere or detached during the
-       wait) and D23 (a slot's update asked for as port 0's link starts to
+       wait, then a second fault of the port, merged, which must set
+       ``IRQ_STATUS.link_fault`` again) and D23 (a slot's update asked for as port 0's link starts to
        flap every 4 cycles, at most 48 cycles over the same containment
        with the table arbiter idle). Slot 0 makes at most 15 updates in its
        life, so it asks for about 14 more within about the first 120
@@ -2367,7 +2369,9 @@ listed below.
        (6 cycles high, 6 low) with a cell held behind a stopped output
        (D30). The sixteenth is merged, the cell is dropped (``STALE_FREE``
        and ``TX_DROP`` step by 1), and probes time the readmission from the
-       sixteenth fault, which must come within 3,000 cycles and reads 698.
+       sixteenth fault, which must come within 3,000 cycles and reads 641.
+       A seventeenth fault after ``IRQ_STATUS`` is cleared is merged too and
+       must set ``IRQ_STATUS.link_fault``.
 
 14.2 Figures
 ------------

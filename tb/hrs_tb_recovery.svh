@@ -418,15 +418,39 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Link fault interrupt of a merged fault
+  // --------------------------------------------------------------------------
+  task automatic clear_irq_status(input string what);
+    bit [31:0] value;
+    write_reg(REG_IRQ_STATUS, 32'h7);
+    read_reg(REG_IRQ_STATUS, value);
+    if (value[IRQ_LINK_FAULT])
+      fail($sformatf("%s: IRQ_STATUS %h after its clear, before the fault", what, value));
+  endtask
+
+  task automatic expect_fault_irq(input string what);
+    bit [31:0] value;
+    longint    deadline;
+    deadline = cycle + 200;
+    do
+      read_reg(REG_IRQ_STATUS, value);
+    while (!value[IRQ_LINK_FAULT] && cycle < deadline);
+    if (!value[IRQ_LINK_FAULT])
+      fail($sformatf("%s did not set IRQ_STATUS.link_fault (IRQ_STATUS %h)", what, value));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sixteen fast link faults in one slot life
   // --------------------------------------------------------------------------
   // One cell of the endpoint waits behind a full transmit buffer, and the
   // link of the port that attaches it faults sixteen times within 192
   // cycles, far less than a sweep. The slot makes fifteen updates and the
   // sixteenth containment is merged, so the epoch stays one step short of
-  // the cell's stamp. The cell must leave with the drop bit once the output
-  // drains. Probes of the endpoint from probe_port time its readmission
-  // from the sixteenth fault, which must come within the budget.
+  // the cell's stamp. A seventeenth fault, after IRQ_STATUS is cleared, is
+  // merged too and must still set link_fault. The cell must leave with the
+  // drop bit once the output drains. Probes of the endpoint from probe_port
+  // time its readmission from the sixteenth fault, which must come within
+  // the budget.
   localparam int FAULT_HIGH = 6;
   localparam int FAULT_LOW  = 6;
 
@@ -471,6 +495,16 @@
       model.link_up(port, cycle);
       repeat (FAULT_LOW) @(posedge clk);
     end
+
+    // Seventeenth fault, merged
+    clear_irq_status($sformatf("D30: seventeenth link fault on port %0d", port));
+    mac_link_fault[port] <= 1;
+    model.link_fault(port, cycle);
+    repeat (FAULT_HIGH) @(posedge clk);
+    mac_link_fault[port] <= 0;
+    model.link_up(port, cycle);
+    expect_fault_irq($sformatf("D30: seventeenth link fault on port %0d, merged into the slot of endpoint %0d",
+                               port, endpoint));
     watch(endpoint, spent);
     probe_endpoint[probe_port] = endpoint;
     probe_interval[probe_port] = PROBE_INTERVAL;
@@ -594,9 +628,11 @@
   // The slots of four endpoints are held in their drain by a stopped output,
   // so the containment from a link fault waits for a slot. PORT_EP of the
   // port is written during the wait, to attach another endpoint or to
-  // detach the port. The endpoint whose link failed must be the one
-  // contained when a slot frees, and the endpoint named by the write must
-  // keep its epoch and stay admitted.
+  // detach the port, and the link then fails again. That fault is merged
+  // into the waiting containment and must set IRQ_STATUS.link_fault. The
+  // endpoint whose link failed must be the one contained when a slot frees,
+  // and the endpoint named by the write must keep its epoch and stay
+  // admitted.
   localparam int HELD_CELLS      = 8;
   localparam int BEHIND_CELLS    = 64;
   localparam int BEHIND_INTERVAL = 16;
@@ -635,6 +671,18 @@
     read_reg(REG_STATUS, value);
     if (!value[5])
       fail($sformatf("D21: containment for port %0d no longer waits after the PORT_EP write", port));
+
+    // Second fault, merged. The link comes up for four cycles, too few for
+    // the output to reach UP, so the model keeps one fault and no new
+    // containment.
+    clear_irq_status($sformatf("D21: second link fault on port %0d", port));
+    mac_link_fault[port] <= 0;
+    repeat (4) @(posedge clk);
+    mac_link_fault[port] <= 1;
+    expect_fault_irq($sformatf("D21: second link fault on port %0d, merged into its waiting containment", port));
+    read_reg(REG_STATUS, value);
+    if (!value[5])
+      fail($sformatf("D21: containment for port %0d no longer waits after its second link fault", port));
 
     // A slot frees, and the failed endpoint must take it. The output then
     // runs slowly, and the cells queued behind the four slots' markers hold
