@@ -22,12 +22,12 @@ R75    hrs_top    5c521fb (D30) with the full reroute                       -123
 R76    hrs_top    bc00932: timing repaired again on the full reroute        +24.6         +9.8
 R76a   hrs_top    bc00932 without the reroute                               -107.0        +8.7
 R77    hrs_top    f010588: shift-mode and layout constraints for scan_en    +10.7         +9.6
-R78    hrs_slice  sign-off of R74 at f010588 in the working tree            @R78S         @R78H
+R78    hrs_slice  sign-off of R74 at f010588 in the working tree            +2.4          +1.0
 R79    both       ``make signoff`` in a clean clone of f010588, stopped     n/a           n/a
 R80    both       ``make signoff`` in a clean clone of ab81515: the         see R81/R82   see R81/R82
                   layouts
 R81    hrs_slice  sign-off of R80, ``--record``, ``SIGNOFF PASS``           +2.4          +1.0
-R82    hrs_top    sign-off of R80, ``--record``                             @R82S         @R82H
+R82    hrs_top    sign-off of R80, ``--record``                             +2.6          +9.5
 =====  =========  ========================================================  ============  ===========
 
 Route rows are the router's own figures after the routed repair and the Vt

@@ -136,6 +136,6 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
 (R40 to R45), ``r10_release_1_2.rst`` (R46 to R59) and
 ``r11_release_1_2_1.rst`` (R60 to R70), ``r12_release_1_3.rst`` (R71 to R82). ``signoff.csv`` holds the main
-figures of R66 (slice) and R68 (top), written by the sign-off command's
+figures of R81 (slice) and R82 (top), written by the sign-off command's
 ``--record``. ``drc_windows_slice.csv`` lists the slice's DRC windows that
 sampled runs checked, written by ``scripts/drc_coverage.py --write``.
