@@ -590,8 +590,11 @@ for software.
        single containment whose update waits behind repeats of the other
        slots, which stays open (section 4).
      - directed phase of ``+test=multi`` with six port readmissions
-       waiting and two updates: 11 cycles over the idle figure, against
-       70. The phase also passes on the aged-flag arbiter (62 cycles). No
+       waiting and two updates: 10 cycles over the idle figure in the
+       simulator and 13 in the sign-off command's bench, against 70. The
+       phase also passes on the arbiter that serves the waiting admissions
+       first (50 cycles over). It fails with an update held 120 cycles
+       while a port readmission waits. No
        bench case that times the update from the pins can tell the two
        arbiters apart: the fault is an order of operations, whose cost is
        the number of admissions served ahead times the length of an
@@ -1019,11 +1022,16 @@ with the figure given.
   specification); the bench's phase reads 2,623 because its table
   operations take 5 cycles.
 * D24's phase passes on the arbiter that it should reject, and no bench
-  case timed from the pins can tell the two apart. Its update is now seen
-  20 cycles after the ``CONTAIN`` write in the simulator, 5 over the idle
-  figure, and -130 in the sign-off command's bench. A negative figure
-  means that the last probe with the old epoch was sent before the write
-  began, so in that build the phase checks nothing.
+  case timed from the pins can tell the two apart. The phase dates the end
+  of the update by the receive cycle of the last probe delivered with the
+  old epoch, since the slot's stale check drops every probe still queued
+  with that epoch from then on. The probes come from port 7, which sends
+  nothing else. The phase reads 28 cycles with the arbiter idle and 38
+  among the admissions in the simulator (41 in the sign-off command's
+  bench), against 70 allowed over the idle figure, and it fails when no
+  such probe is delivered after the ``CONTAIN`` write or the last one was
+  sent before it. A delay that is the same with the arbiter idle is not
+  judged by this phase.
 * The MAC model flags a flit only from the link fault until the output is
   UP again. A flit granted in DOWN that reached the MAC after UP would be
   caught only by the credit and overflow checks. ``link`` takes no

@@ -2359,9 +2359,9 @@ listed below.
        70 cycles over the idle figure). The D24 phase does not tell its
        rule from an arbiter that lets one update age every waiting
        admission, on which it also passed (62 cycles), because its table
-       operations take 6 to 23 cycles rather than 22. In the sign-off
-       command's bench its figure is negative, so there it checks nothing
-       (section 4 of the design review). Seven rounds of the four slots
+       operations take 6 to 23 cycles rather than 22. The update's end is
+       dated by the last probe with the old epoch that output 1 receives,
+       with the probes sent from the otherwise idle port 7. Seven rounds of the four slots
        then fill all 32 queues of a stopped output to a count of 7, and an
        eighth round must wait at its placement with every slot busy until
        the output drains. The markers of all four slots are then held by

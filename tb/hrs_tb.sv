@@ -429,9 +429,10 @@ module hrs_tb;
   longint watch_first_sent [NUM_ENDPOINTS];
 
   // Last flit of an endpoint still stamped with a given epoch, by its send
-  // cycle, and the last delivery at each port
+  // cycle and by its receive cycle, and the last delivery at each port
   int     watch_old_epoch  [NUM_ENDPOINTS];
   longint watch_last_old   [NUM_ENDPOINTS];
+  longint watch_old_seen   [NUM_ENDPOINTS];
   longint tx_seen          [NUM_PORTS];
 
   initial begin
@@ -441,6 +442,7 @@ module hrs_tb;
       watch_first_sent[e] = -1;
       watch_old_epoch[e]  = -1;
       watch_last_old[e]   = -1;
+      watch_old_seen[e]   = -1;
     end
     for (int p = 0; p < NUM_PORTS; p++)
       tx_seen[p] = -1;
@@ -474,8 +476,10 @@ module hrs_tb;
               (watch_first_sent[endpoint] < 0 || sent < watch_first_sent[endpoint]))
             watch_first_sent[endpoint] = sent;
           if (int'(mac_tx_sideband[p*SIDEBAND_W + SB_EPOCH_LO +: EPOCH_W]) == watch_old_epoch[endpoint] &&
-              sent > watch_last_old[endpoint])
+              sent > watch_last_old[endpoint]) begin
             watch_last_old[endpoint] = sent;
+            watch_old_seen[endpoint] = cycle;
+          end
           tx_seen[p] = cycle;
         end
         idle[p] = !mac_tx_valid[p];

@@ -908,6 +908,7 @@
   task automatic watch_update(input int endpoint);
     watch_old_epoch[endpoint] = model.epoch[endpoint];
     watch_last_old[endpoint]  = -1;
+    watch_old_seen[endpoint]  = -1;
   endtask
 
   function automatic int update_seen(int endpoint, longint request, string what);
@@ -917,6 +918,25 @@
       return 0;
     end
     return int'(watch_last_old[endpoint] - request);
+  endfunction
+
+  // The slot arms its stale check as the update ends, and egress drops every
+  // probe with the old epoch still queued from then on. The receive cycle of
+  // the last one delivered therefore dates the end of the update however
+  // long the probes wait on their way, where their send cycle would be early
+  // by that wait. That probe must still have been sent after the write, or
+  // the probes stopped before the update and the figure only dates the last
+  // of them.
+  function automatic int update_ended(int endpoint, longint request, string what);
+    if (watch_old_seen[endpoint] < 0) begin
+      fail($sformatf("%s: no probe of endpoint %0d delivered with epoch %0d", what, endpoint,
+                     watch_old_epoch[endpoint]));
+      return 0;
+    end
+    if (watch_last_old[endpoint] < request)
+      fail($sformatf("%s: last probe of endpoint %0d with epoch %0d sent %0d cycles before its CONTAIN write",
+                     what, endpoint, watch_old_epoch[endpoint], int'(request - watch_last_old[endpoint])));
+    return int'(watch_old_seen[endpoint] - request);
   endfunction
 
   // A fault raised for two cycles in every FLAP_PERIOD, starting at once
@@ -1050,16 +1070,17 @@
   // Six ports hold readmissions that wait for their links, and the links
   // come up together, so six admissions wait at the table arbiter. Seven
   // ports send at 90% of the line rate, which keeps receive credits out at
-  // the MACs and so makes every table operation wait for ingress to empty,
-  // and output 1 takes only the probes. Once every output delivers again, a
-  // link fault on port 0 contains a first endpoint, and F2_GAP cycles later
-  // a second endpoint, on output 1, is contained over APB. When the second update is asked for,
-  // at most one other update (the first) can be ahead of it. Updates and
-  // admissions alternate, so it is issued after at most the operation in
-  // progress, that update and one admission, three operations or 66 cycles
-  // at full load. Its update is timed from its CONTAIN write, once with the
-  // arbiter idle and once in this case, and may come at most that bound
-  // later.
+  // the MACs and so makes every table operation wait for ingress to empty.
+  // Port 7 sends only the probes and output 1 takes only the probes. Once
+  // every output delivers again, a link fault on port 0 contains a first
+  // endpoint, and F2_GAP cycles later a second endpoint, on output 1, is
+  // contained over APB. When the second update is asked for, at most one
+  // other update (the first) can be ahead of it. Updates and admissions
+  // alternate, so it is issued after at most the operation in progress,
+  // that update and one admission, three operations or 66 cycles at full
+  // load. Its update is timed from its CONTAIN write to the last probe
+  // delivered with the old epoch, once with the arbiter idle and once in
+  // this case, and may end at most that bound later.
   localparam int F2_GAP    = 15;
   localparam int F2_BOUND  = 3 * TABLE_OP;
 
@@ -1087,16 +1108,16 @@
       gen_endpoints[p] = '{endpoint_of((p + 2) % NUM_PORTS, 0)};
     end
     group.push_back(second);
-    probe_endpoint[5] = second;
-    probe_interval[5] = PROBE_INTERVAL;
-    probe_next[5]     = cycle;
+    probe_endpoint[7] = second;
+    probe_interval[7] = PROBE_INTERVAL;
+    probe_next[7]     = cycle;
     repeat (300) @(posedge clk);
 
     // Second endpoint alone
     watch_update(second);
     contain(second);
     repeat (300) @(posedge clk);
-    figure[0] = update_seen(second, contain_cycle[second], "D24");
+    figure[0] = update_ended(second, contain_cycle[second], "D24");
     wait_readmitted(second, 3000);
 
     // Six readmissions waiting for their links
@@ -1135,14 +1156,14 @@
     watch_update(second);
     contain(second);
     repeat (500) @(posedge clk);
-    figure[1] = update_seen(second, contain_cycle[second], "D24");
-    note($sformatf("D24: update of endpoint %0d seen %0d cycles after its CONTAIN with the arbiter idle, %0d among six admissions and one update",
+    figure[1] = update_ended(second, contain_cycle[second], "D24");
+    note($sformatf("D24: update of endpoint %0d ended %0d cycles after its CONTAIN with the arbiter idle, %0d among six admissions and one update",
                    second, figure[0], figure[1]));
     if (figure[1] > figure[0] + F2_BOUND + PROBE_INTERVAL)
       fail($sformatf("D24: update waited %0d cycles among six waiting admissions, limit %0d",
                      figure[1] - figure[0], F2_BOUND + PROBE_INTERVAL));
 
-    probe_interval[5] = 0;
+    probe_interval[7] = 0;
     foreach (group[i])
       wait_readmitted(group[i], 3000);
     drain();
