@@ -18,18 +18,18 @@ endpoint, removes its stale traffic from the core and readmits it.
 The kit is ASAP7 and the core clock is 1.125 GHz (888.9 ps). The slice is
 hardened once and placed eight times, so the hierarchy has two levels. The
 levels are listed below with the names that sign-off uses, their planned
-size and their synthesized size in the release sign-off runs R38 (slice)
-and R39 (top).
+size and their synthesized size in the sign-off runs R81 (slice) and R82
+(top) of release 1.3.
 
 =========== ========== ======================== ======= ============= ========
 Level       Module     Instances                Planned Synthesized   Macros
 =========== ========== ======================== ======= ============= ========
-Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  18,741 cells  7
-Top         hrs_top    1                        20,000  28,267 cells  8 slices
+Port slice  hrs_slice  u_slice_0 to u_slice_7   22,000  21,459 cells  7
+Top         hrs_top    1                        20,000  29,032 cells  8 slices
 =========== ========== ======================== ======= ============= ========
 
 The slice count includes the seven memories and the 64 lock-up latches and
-has 4,810 registers. The top count leaves out the slices and has 3,670
+has 5,075 registers. The top count leaves out the slices and has 3,793
 registers. Neither count was padded toward the plan.
 
 The cell ceiling of this specification is twice the planned size: 44,000
@@ -37,30 +37,32 @@ cells for the slice and 40,000 for the top. These are the ``cells`` figures
 of the locked limits. The ceiling is twice the plan because synthesis
 settings alone move a count by about half, so a count within it says
 nothing about the design's function. Both synthesized counts are well
-inside it, and the slice is 15% under its planned size with ``NUM_TC`` at
-its largest value (run R01).
+inside it. The slice was 15% under its planned size with ``NUM_TC`` at its
+largest value in run R01, and with the marker counts of release 1.2 it is
+2.5% under it in R81.
 
 The requirements put the core at about 196,000 cells and 56 SRAM macros as
 placed, which is the planned 8 x 22,000 + 20,000 cells. The routed layouts
-hold the counts below, read from the final DEF of each level (slice R12,
-top R37). Standard cells include the scan flops, clock tree, hold and
-repair buffers. Physical cells are the taps, decaps and fillers.
+hold the counts below, read from the final DEF of each level of layout R80.
+Standard cells include the scan flops, clock tree, hold and repair
+buffers. Physical cells are the taps, decaps and fillers.
 
 =========================== ======== ============= =============== ======
 Level                       Copies   Standard      Physical        SRAM
 =========================== ======== ============= =============== ======
-``hrs_slice`` (R12)         8        25,873        42,431          7
-``hrs_top`` (R37)           1        68,570        408,870         0
-hierarchy                            275,554       748,318         56
+``hrs_slice`` (R80)         8        26,491        42,117          7
+``hrs_top`` (R80)           1        82,650        415,383         0
+hierarchy                            294,578       752,319         56
 =========================== ======== ============= =============== ======
 
-Synthesized, the hierarchy is 178,195 cells with its 56 macros (8 x 18,741
-+ 28,267), 91% of the requirements' figure. As placed it is 275,554
-standard cells, 41% over it, with the 56 SRAM macros of the plan. Layout
-adds 7,139 cells to each slice (hold buffers, port buffers and repair) and
-40,303 to the top, most of them buffers on the spine's long nets (14,834
-slew repair, 14,073 rebuffer and 6,483 hold buffers), which the plan's cell
-estimate did not count.
+Synthesized, the hierarchy is 200,704 cells with its 56 macros (8 x 21,459 +
+29,032), 102% of the requirements' figure. As placed it is 294,578 standard
+cells, 50% over it, with the 56 SRAM macros of the plan. Layout adds 5,032
+cells to each slice (hold buffers, port buffers and repair) and 53,618 to
+the top. Of the top's added cells, 11,880 are the slice pin and hop buffers
+(section 7.3), and most of the rest are buffers on the spine's long nets
+(19,923 slew repair, 11,983 rebuffer and 5,083 hold buffers). The plan's
+cell estimate counted none of them.
 
 The sizes below are fixed in ``hrs_pkg``.
 
@@ -836,8 +838,9 @@ left for the wire between the memories, and margin          about 410
 
 The two descriptor memories face each other in the middle of the slice with
 the chase logic between them. SLVT cells may be used on this path. The
-placed slice (R04) meets setup on it, which through the macros is an
-estimate.
+placed slice met setup on it in R04, and in the sign-off run R81 of layout
+R80 every path through the macros, the chase among them, holds setup by at
+least 64.0 ps at SS. Through the macros these figures are estimates.
 
 6 Floorplan
 ===========
@@ -847,7 +850,8 @@ estimate.
 
 The slice outline is sized at 54% utilization of macros and cells, at 1.6:1
 with the long edge on the spine. It is derived below from the macro sizes
-and the synthesized netlist at ``NUM_TC`` 4 as the layout reads it.
+and the netlist synthesized from the RTL of run R04 at ``NUM_TC`` 4 as the
+layout reads it.
 
 =============================================== ===================
 Item                                            Value
@@ -865,14 +869,16 @@ outline with a 0.54 um core margin              175.109 x 109.848 um
 
 The floorplan snaps the outline to the placement sites and rows, so the
 slice as laid out is 175.131 x 109.862 um, with a core of 174.042 x
-108.540 um. The synthesized netlist fills 54.1% of that core, the scan
-flops take it to 56.0% and the routed slice, with the clock tree, hold
-buffers and port buffers, to 59.3%. This outline is the one that the RTL
-freeze of the README fixes, and it can join the limits. The flow takes it as
-laid out (``DIE_AREA`` and ``CORE_AREA`` in ``flow/hrs_slice/config.mk``)
-rather than from the utilization, so that a later netlist keeps the outline,
-the macro places and the pins. The placed slice
-of R04 held 23,867 instances at 57.7% placed utilization.
+108.540 um. At the RTL freeze of release 1.0 the synthesized netlist filled
+54.1% of that core. The netlist of release 1.3 fills 55.67%, above the
+target of 54 +/- 1% (section 16), the scan flops take it to 57.62% and the
+routed slice, with the clock tree, hold buffers and port buffers, to 61.01%
+(R80). This outline is the one that the RTL freeze of the README fixes,
+and it can join the limits. The flow takes it as laid out (``DIE_AREA`` and
+``CORE_AREA`` in ``flow/hrs_slice/config.mk``) rather than from the
+utilization, so that a later netlist keeps the outline, the macro places
+and the pins. The placed slice of R04 held 23,867 instances at 57.7%
+placed utilization.
 
 In the slice's own frame the spine edge is the south edge. Banks 0 and 1 are
 stacked at the MAC end (x = 0) with their pins toward the center, and banks 2
@@ -1027,50 +1033,53 @@ north and south to a tap buffer beside each slice's ``clk`` pin at the
 center of its spine edge. Every node is a buffer on the spine's center line,
 so each tap sees the same cells and the same lengths of wire.
 
-Every net of the tree, from the clock pin to the slices' clock pins, is
-held to M6 (horizontal) and M7 (vertical) and drawn at the layers' own
-width of 0.032 um with double spacing (0.064 um), under the non-default
-rule ``clock_trunk``. The plan asked for double width as well, but M6 and M7
-take only the widths 0.032, 0.16, 0.288 um and up, so 0.064 um can't be
-drawn. The next legal width, 0.16 um, was built in runs R14 and R15, and
-the sign-off routing check of R15 found it breaking M7's rectangle and
-spacing rules where the trunk jogged into the buffer pins. The tree keeps
-the layers' own width from R20 on.
+Every net of the tree, from the clock pin to the slices' clock pins, is held
+to M6 (horizontal) and M7 (vertical) and drawn at the layers' own width of
+0.032 um with double spacing (0.064 um), under the non-default rule
+``clock_trunk``. The plan asked for double width as well, but M6 and M7 take
+only the widths 0.032, 0.16, 0.288 um and up, so 0.064 um can't be drawn.
+The next legal width, 0.16 um, was built in runs R14 and R15 before release
+1.0, and the sign-off routing check of R15 found it breaking M7's rectangle
+and spacing rules where the trunk jogged into the buffer pins. The tree
+keeps the layers' own width from R20 on.
 
 ``flow/hrs_top/clock_tree.tcl`` builds the tree, finding the slice clock
 pins by query, and ``scripts/check_htree.py`` checks on the routed DEF that
 each tree net has the rule, its horizontal wire on M6 and its vertical wire
-on M7, and that the nets of one level match in length. On R37 it passes on
-all 17 nets, with the half nets at 185.3 and 187.5 um and the column nets
-at 138.6 to 140.7 um.
+on M7, and that the nets of one level match in length. On the final DEF of
+R80 it passes on all 17 nets, with the half nets at 185.2 and 185.7 um and
+the column nets at 138.6 to 140.8 um.
 
 The ninth branch starts at a buffer beside the root, and the tree builder
-builds it out to the top's 3,600 or so registers. Delay buffers in front of
-it then bring the top's mean register arrival to the slices' mean register
-arrival as linked flat. At the tree step the design is routed globally, with
-the H-tree on its own layers, and the target is the mean tap arrival, midway
-between early and late, plus the slice's own mean register latency at the
-taps' slew. ``flow/hrs_slice/report_latency.tcl`` gives that latency on the
-routed slice for pin slews of 5 to 60 ps, without the SDC's driving cell
-(140.0 ps at the taps' 12 ps at SS). The last two delay buffers are sized
-for the least gap, and the branch aims 16 ps early, the lateness that
-detailed routing added to the top's registers against the estimate in runs
-R30 and R31 (``BRANCH_ROUTE_OFFSET`` in ``flow/hrs_top/config.mk``). The tree's buffers are LVT, since the top has no SLVT cells.
-The MAC buses keep to M4 and M6, and M7 is left to the clock and power where
-they cross. Inside the slice, the SRAM clock pins are on an early branch.
+builds it out to the top's own registers (3,713 in R80). Delay buffers in
+front of it then bring the top's mean register arrival to the slices' mean
+register arrival as linked flat. At the tree step the design is routed
+globally, with the H-tree on its own layers, and the target is the mean tap
+arrival, midway between early and late, plus the slice's own mean register
+latency at the taps' slew. ``flow/hrs_slice/report_latency.tcl`` gives that
+latency on the routed slice for pin slews of 5 to 60 ps, without the SDC's
+driving cell (143.8 ps at the taps' 11.4 ps at SS in R80). The last two
+delay buffers are sized for the least gap, and the branch aims 16 ps early,
+the lateness that detailed routing added to the top's registers against the
+estimate in runs R30 and R31, before release 1.0 (``BRANCH_ROUTE_OFFSET`` in
+``flow/hrs_top/config.mk``). The tree's buffers are LVT, since the top has
+no SLVT cells. The MAC buses keep to M4 and M6, and M7 is left to the clock
+and power where they cross. Inside the slice, the SRAM clock pins are on an
+early branch.
 
 The requirements put the H-tree on M7, but its horizontal levels run on M6,
 the layer below. The ASAP7 technology LEF makes M7 vertical and M6
 horizontal, both 0.032 um wide on a 0.064 um pitch, and marks both as
 rectangle-only with wires on the grid in the preferred direction. The router
-draws wires only in a layer's preferred direction, and no net of the routed
-top R37 has a wrong-way segment. A horizontal M7 run would also cross the
-M7 straps of ``flow/hrs_top/pdn.tcl``, which run vertically over the whole
-die, a pair every 6 um. Between the outer column nodes the spine's centre
-line is crossed by 184 M7 straps and 1,127 vertical M7 signal wires. M8 lies
-above the routing range of ``flow/hrs_top/config.mk`` (M2 to M7) and carries
-the power mesh, with a VDD strap over the centre line. The M6 straps leave
-11.7 um clear around the centre line, so the horizontal levels run there.
+draws wires only in a layer's preferred direction, and no signal net of the
+routed top R80 has a wrong-way segment. A horizontal M7 run would also cross
+the M7 straps of ``flow/hrs_top/pdn.tcl``, which run vertically over the
+whole die, a pair every 6 um. Between the outer column nodes the spine's
+centre line is crossed by 185 M7 straps and 1,241 vertical M7 signal wires
+in R80. M8 lies above the routing range of ``flow/hrs_top/config.mk`` (M2 to
+M7) and carries the power mesh, with a VDD strap over the centre line. The
+M6 straps leave 11.7 um clear around the centre line, so the horizontal
+levels run there.
 
 The cost of the choice is small. The Elmore wire delays of one root arm
 (185.1 um) and one half arm (92.5 um) into a 2.27 fF buffer input are listed
@@ -1086,11 +1095,12 @@ M7, wrong way       12.53        0.147        36.8        10.5
 M8                  8.4          0.176        28.9        8.1
 ==================  ===========  ===========  ==========  ==========
 
-Extracted at SS on R37, the M6 arms take 31.1 to 32.0 ps and 9.4 to
-11.4 ps. Both arms of a level share their layer, so the choice adds no skew
-or tap spread, and wrong-way M7, were it drawn, would save about 5 ps of
-insertion delay against the 595 ps target. Each change of M6 track adds two
-V6 cuts and an M7 stub (6, 5 and 1 on the root and half nets of R37).
+Extracted at SS on R37 (release 1.0), the M6 arms took 31.1 to 32.0 ps and
+9.4 to 11.4 ps. Both arms of a level share their layer, so the choice adds
+no skew or tap spread, and wrong-way M7, were it drawn, would save about 5
+ps of insertion delay against the 595 ps target. Each change of M6 track
+adds two V6 cuts and an M7 stub (4, 3 and none on the root and half nets of
+R80).
 
 7.2 Clock Budgets
 -----------------
@@ -1120,21 +1130,21 @@ The clock targets and their budgets at SS are listed below.
 
 ``flow/common/clock_figures.tcl`` measures them on the routed top with both
 levels linked flat and each level's extracted parasitics, one corner a
-session, from the midpoint of early and late arrival. The figures of run
-R41 (release 1.1) are listed below, with release 1.0's R37 in brackets.
+session, from the midpoint of early and late arrival. The figures of layout
+R80 (release 1.3) are listed below, with release 1.1's R41 in brackets.
 
 =========================  ==================  ==================
 Figure                     SS                  FF
 =========================  ==================  ==================
-tap arrival spread         1.27 ps (2.86)      1.20 ps (2.52)
-skew, all registers flat   23.2 ps (31.0)      38.2 ps (41.6)
-insertion delay            418.5 ps (416.3)    284.5 ps (286.6)
+tap arrival spread         5.96 ps (1.27)      4.74 ps (1.20)
+skew, all registers flat   24.3 ps (23.2)      39.5 ps (38.2)
+insertion delay            422.1 ps (418.5)    292.9 ps (284.5)
 =========================  ==================  ==================
 
-Linked flat, the top's registers of R41 arrive at 406.3 ps on average at SS
-and each slice's at 408.7 to 410.0 ps (R37: 401.4 against 406.5 to
-409.3 ps). Before the branch was matched to the flat
-arrivals (R26), the top's registers sat 67 ps after the slices' (476.3
+Linked flat, the top's registers of R80 arrive at 412.0 ps on average at SS
+and each slice's at 410.3 to 416.3 ps (R41: 406.3 against 408.7 to
+410.0 ps). Before the branch was matched to the flat arrivals (R26, before
+release 1.0), the top's registers sat 67 ps after the slices' (476.3
 against 407.5 to 410.7 ps) and the skew at SS was 87.9 ps, because the
 target took the taps' late arrival from a placement estimate (308 ps against
 271 ps routed) and the slice's latency with the SDC's driving cell
@@ -1147,8 +1157,8 @@ The slice port budgets, in every one of the eight placements, are 150 ps
 from the mean clock arrival to an output pin and 140 ps from an input pin to
 the capture setup, which section 3.10 meets with a flop at every pin. The
 input budget was 120 ps until the routed slice missed it by 12.4 ps on 139
-input paths while its outputs held 6.4 ps (section 14.5), so 20 ps moved
-from the top to the slice. A
+input paths while its outputs held 6.4 ps (R09, before release 1.0), so
+20 ps moved from the top to the slice. A
 slice output must not change earlier than 30 ps after the clock. The path
 from one slice's flop through the top to another slice's flop (the
 crossbar, and the allocator's stage-1 offers to stage 2) leaves the top the
@@ -1178,31 +1188,32 @@ the request register and the stage-1 register, each cycle crosses the spine
 once, and the placed top meets setup (section 14.5).
 
 An output's delay depends on the load that it drives, and the load of one
-port would differ between the eight placements if the top's first cell on
-it could stand anywhere. The top therefore gives every signal pin of every
+port would differ between the eight placements if the top's first cell on it
+could stand anywhere. The top therefore gives every signal pin of every
 slice except ``clk`` a buffer of its own (``flow/hrs_top/pin_buffers.tcl``).
 It is placed on the spine side of the pin, at the pin's position along the
-edge, and the net between pin and buffer is marked dont_touch, so no
-repair adds to it. Neighbouring
-pins take six depths in turn, 2.6 to 8.0 um from the edge, because a single
-row of 1,417 buffers and their pins along one edge overflowed the global
-route. An input's buffer is a ``BUFx4`` kept from sizing, which is the
-slice's driving cell in every placement. An output's buffer starts as a
-``BUFx12f``, because it drives the top's long wire, and repair may resize
-it, so the model bounds it as a buffer of any size. Kept at its first size
-it drew about 15,000 more repair buffers at global route, and the routed
-top missed setup by 151 ps (R55). Repair once made four of them delay cells
-(``HB1xp67``), whose input pin lies below the model, and flat timing fails
-such a pin. The routed repair, which made 18 of them delay cells for hold in
-R63, keeps every pin buffer at its size and mends hold after it. ``scan_out`` keeps its scan hop buffer (section 9), a ``BUFx6f``
-fixed on a free site of the rows within 3 um of the pin, so that its output has
-the narrow load range that the lock-up latch's setup at SS and hold at FF
-need. After detailed placement the top's flow stops when a pin buffer stands
-more than 12 um from its pin, or a hop buffer more than 4 um, centre to
-centre (``flow/hrs_top/pin_buffer_check.tcl``). The routed net is allowed
-24 um and 5 um. The bounds below follow from these rules, with the input
-pins of the kit's buffers and the capacitance of the extraction rules, and
-do not come from a routed top.
+edge, and the net between pin and buffer is marked dont_touch, so no repair
+adds to it. Neighbouring pins take six depths in turn, 2.6 to 8.0 um from
+the edge, because a single row of 1,417 buffers and their pins along one
+edge overflowed the global route. An input's buffer is a ``BUFx4`` kept from
+sizing, which is the slice's driving cell in every placement. An output's
+buffer starts as a ``BUFx12f``, because it drives the top's long wire, and
+repair may resize it, so the model bounds it as a buffer of any size. Kept
+at its first size it drew about 15,000 more repair buffers at global route,
+and the routed top missed setup by 151 ps (R55, release 1.2). Repair once
+made four of them delay cells (``HB1xp67``), whose input pin lies below the
+model, and flat timing fails such a pin. The routed repair, which made 18 of
+them delay cells for hold in R63 (release 1.2.1), keeps every pin buffer at
+its size and mends hold after it. ``scan_out`` keeps its scan hop buffer
+(section 9), a ``BUFx6f`` fixed on a free site of the rows within 3 um of
+the pin, so that its output has the narrow load range that the lock-up
+latch's setup at SS and hold at FF need. After detailed placement the top's
+flow stops when a pin buffer stands more than 12 um from its pin, or a hop
+buffer more than 4 um, centre to centre
+(``flow/hrs_top/pin_buffer_check.tcl``). The routed net is allowed 24 um and
+5 um. The bounds below follow from these rules, with the input pins of the
+kit's buffers and the capacitance of the extraction rules, and do not come
+from a routed top.
 
 ================================================================== ===============
 Item                                                               Bound
@@ -1249,15 +1260,16 @@ helps (``flow/hrs_slice/output_flavor.tcl``): slower ones on an output short of
 hold at FF, while its setup at SS allows, and a faster one for a
 ``scan_out`` hold cell that has hold to spare.
 
-A re-close at the loads of each group's extremes, R32, missed its own
-sign-off by 7.4 ps of output setup and 14.1 ps of output hold. The runs of
-the present model found two causes that apply to it. The layout tool read
-an output delay's reference pin otherwise than sign-off, each output
-22.6 ps later at SS and 12.9 ps earlier at FF (``tools/README.rst``), so its
-repair aimed at a narrower window than sign-off judges. And with the
-``BUFx2`` to ``BUFx6f`` port buffers that the flow then chose (R12), the
-late and early figures of one output lay too far apart for the smallest
-step of a hold cell, which costs about 2.4 ps at SS for each ps at FF.
+A re-close at the loads of each group's extremes, R32 (before release 1.0),
+missed its own sign-off by 7.4 ps of output setup and 14.1 ps of output
+hold. The runs of the present model found two causes that apply to it. The
+layout tool read an output delay's reference pin otherwise than sign-off,
+each output 22.6 ps later at SS and 12.9 ps earlier at FF
+(``tools/README.rst``), so its repair aimed at a narrower window than
+sign-off judges. And with the ``BUFx2`` to ``BUFx6f`` port buffers that the
+flow then chose (R12, before release 1.0), the late and early figures of one
+output lay too far apart for the smallest step of a hold cell, which costs
+about 2.4 ps at SS for each ps at FF.
 
 Inputs keep ``BUFx4`` as their driving cell, which is now the top's own
 pin buffer. Until release 1.1 they were driven by ``BUFx2`` to ``BUFx6``
@@ -1270,11 +1282,11 @@ Flat timing (``make flat-timing``) judges each port in each placement.
 Output figures are taken at the driving cell, so that the top's load is
 included, and count from the mean of the slice's own register arrivals in
 the top, midway between early and late. A late output at SS then also
-carries half the early-to-late spread of the slice's tap, 17.6 ps in R26,
-and an early output at FF half of 24.5 ps. That spread is the top's clock
-variation up to the slice's clock pin, which the top's budget above
-carries, so each figure is judged with it taken out, as the slice's own
-sign-off counts from an ideal clock pin. The reports list both figures.
+carries half the early-to-late spread of the slice's tap, 17.4 to 17.7 ps in
+R80, and an early output at FF half of 24.2 to 24.7 ps. That spread is the
+top's clock variation up to the slice's clock pin, which the top's budget
+above carries, so each figure is judged with it taken out, as the slice's
+own sign-off counts from an ideal clock pin. The reports list both figures.
 Each class of port is judged in its own mode and corner, as listed below.
 
 ======================  =====  ======  =========================================  ===========
@@ -1293,10 +1305,11 @@ reset synchronizer's ``test_mode`` bypass, which synthesis built with a
 consensus term (``rst_n`` or ``stage[1]``) that case analysis on
 ``test_mode`` does not remove. That path is bounded by the top's
 ``set_max_delay`` of one period without clock latency, so it has no
-capture clock and is not a budget path. Counted as one, it read 460 ps,
-which is the insertion delay of the capture clock that the bound leaves
-out. The clocked path, from the top's synchronizer through the same
-multiplexer to the slice's pin flop, reads 94 to 98 ps in R37.
+capture clock and is not a budget path. Counted as one in R26, before
+release 1.0, it read 460 ps, which is the insertion delay of the capture
+clock that the bound leaves out. The clocked path, from the top's
+synchronizer through the same multiplexer to the slice's pin flop, reads
+73.5 to 74.0 ps in R80, and 56.1 to 56.4 ps without the tap's variation.
 
 7.4 MAC and APB Ports
 ---------------------
@@ -1327,27 +1340,28 @@ and M9 straps of 1.6 um every 6.4 um, which cover half the die, over spine
 straps of 0.12 um on M5 every 5.4 um and 0.288 um on M6 every 12.4 um, with
 one M6 pair just inside each edge of the spine and none on its centre line,
 where the H-tree's trunk runs. That gives 912 (VDD) and 920 (VSS) feed
-points. The top's release run R39 reads 638.9 mW for the core, with each
-slice at the 74.57 mW of its own run R38. In R24, with M6 every 21.6 um,
-the top dropped 4.0% on VDD and 3.9% on VSS at the spine's corners at the
-die's ends, whose rows within 22 um of the spine's edge were fed only by
-M5. With the edge pairs (R26) the project's drop analysis, which spreads
-each slice's current over its supply pins, read 1.31% on VDD and 1.43% on
-VSS, still worst at those corners. With M5 every 10.8 um, R33 read 1.62%
-and 1.61% there with the powers of its sign-off run R35, over the top's
-1.5%, and the trial R36 with M5 every 5.4 um read 0.59% where R33 read
+points. The top's sign-off run R82 reads 656.7 mW for the core, with each
+slice at the 75.64 mW of its own run R81. Before release 1.0, in R24, with
+M6 every 21.6 um, the top dropped 4.0% on VDD and 3.9% on VSS at the spine's
+corners at the die's ends, whose rows within 22 um of the spine's edge were
+fed only by M5. With the edge pairs (R26) the project's drop analysis, which
+spreads each slice's current over its supply pins, read 1.31% on VDD and
+1.43% on VSS, still worst at those corners. With M5 every 10.8 um, R33 read
+1.62% and 1.61% there with the powers of its sign-off run R35, over the
+top's 1.5%, and the trial R36 with M5 every 5.4 um read 0.59% where R33 read
 1.44% with the same powers (``runs/r07_clock_reference.rst``, section 6.2).
-R37 keeps that pitch. With R39's instance powers the analysis reads 0.72%
-on VDD and 0.84% on VSS, both in the spine's centre under the H-tree's
-trunk, and 0.22% and 0.16% at the slices' terminals. The slice's own drop
-is 0.44% (VDD) and 0.43% (VSS), so the two levels add to at most 1.16% on
-VDD and 1.27% on VSS. The sign-off analysis of R37 (run R39) reads 2.77%
-and 2.44% at the slices' terminals, because it feeds each slice's current
-in along the slice's centre column (``runs/r06_spine_grid.rst``, section
-3). Its drop items are therefore tool rows in ``signoff/pending``, and they
-are the only items that fail R39. ``make physical`` judges the top's drop
-from the spread analysis (``make ir-spread``), which must have read the same
-DEF, checked by its path and digest.
+Every top since R37, R80 among them, keeps that pitch. With R82's instance
+powers the analysis of R80 reads 0.85% on VDD and 0.88% on VSS, both at the
+H-tree's root buffer in the spine's centre, under the trunk, and 0.23% and
+0.17% at the slices' terminals. The slice's own drop is 0.44% (VDD) and
+0.43% (VSS) in R81, so the two levels add to at most 1.29% on VDD and 1.31%
+on VSS. The sign-off analysis of R80 (run R82) reads 2.81% and 2.48% at the
+slices' terminals, because it feeds each slice's current in along the
+slice's centre column (``runs/r06_spine_grid.rst``, section 3). Its drop
+items are therefore tool rows in ``signoff/pending``, and they are the only
+items open in R82. ``make physical`` judges the top's drop from the spread
+analysis (``make ir-spread``), which must have read the same DEF, checked by
+its path and digest.
 
 9 Test
 ======
@@ -1431,17 +1445,17 @@ stay below such a path's delay plus the launching clock-to-output. This is
 the functional hold check of section 7.3, run in both modes at FF, and
 shift-mode hold is listed for every slice-to-slice hop.
 
-The top's own segment of each chain holds 54 or 56 of its flops, stitched by
-location after the first placement in strips from west to east, and the 77
-``apb_pclk`` flops form the APB chain. The four flops of the two reset
-synchronizers have an asynchronous reset and no scan equivalent, and stay out of
-scan, since ``test_mode`` bypasses them. A slice's segment holds 74 or 76
-flops, so a core chain is 646 to 664 flops long, against the limit of 800.
-In the RTL each of the top's lock-up latches still takes ``scan_in``, and
-the layout inserts the top's segment ahead of it. The flops' SI pins and the
-slices' ``scan_in`` pins are false paths in function mode, where ``scan_en``
-is low and every scan flop takes D; shift mode times them at the 10 ns shift
-clock.
+In R80 the top's own segment of each chain holds 56 to 58 of its flops,
+stitched by location after the first placement in strips from west to east,
+and the 77 ``apb_pclk`` flops form the APB chain. The four flops of the two
+reset synchronizers have an asynchronous reset and no scan equivalent, and
+stay out of scan, since ``test_mode`` bypasses them. A slice's segment holds
+78 to 80 flops, so a core chain is 680 to 698 flops long, against the limit
+of 800. In the RTL each of the top's lock-up latches still takes
+``scan_in``, and the layout inserts the top's segment ahead of it. The
+flops' SI pins and the slices' ``scan_in`` pins are false paths in function
+mode, where ``scan_en`` is low and every scan flop takes D; shift mode times
+them at the 10 ns shift clock.
 
 Scan shift is verified by a simulation of the project's own through every
 chain of the final netlists (``make scan-checks``), with a flush pattern
@@ -2378,10 +2392,10 @@ listed below.
 
 The testbench prints the figures below, which the sign-off limits hold as
 goals. The measured column comes from the bench check of the sign-off
-runs R44 (slice) and R45 (top) on the RTL and testbench of commit 889a026.
-In R45 all twelve runs and the command's four other bench items pass (16
-of 16), and R44 tests the slice through the same runs and reads the same
-figures.
+runs R81 (slice) and R82 (top) on the RTL and testbench of commit ab81515.
+In R82 all twelve runs and the command's four other bench items pass (16
+of 16), and R81 tests the slice through the same runs (15 of 15 items) and
+reads the same figures.
 
 ======================== ========= ========== ======================
 Figure line              Goal      Measured   Run
@@ -2581,63 +2595,48 @@ top, R08 (placed)                 0.0 ps       -3.0 ps      worst real path +27.
 slice, R10 (routed, sign-off)     -5.3 ps      +1.1 ps      10 ``scan_out`` ports miss
 slice, R12 (routed, sign-off)     +2.1 ps      +1.1 ps      ``SIGNOFF OPEN``, mutants
 top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
-slice, R38 (R12, release)         +2.1 ps      +1.1 ps      ``SIGNOFF PASS``, 29 checks
-top, R39 (R37, release)           +13.6 ps     +9.6 ps      ``SIGNOFF FAIL`` on ``ir``
-slice, R44 (R40, release 1.1)     +1.1 ps      +0.9 ps      ``SIGNOFF PASS``, 28 checks
-top, R45 (R41, release 1.1)       +10.1 ps     +9.0 ps      ``SIGNOFF OPEN`` on ``ir``
+slice, R81 (R80, release 1.3)     +2.4 ps      +1.0 ps      ``SIGNOFF PASS``, 28 checks
+top, R82 (R80, release 1.3)       +2.6 ps      +17.4 ps     ``SIGNOFF OPEN`` on ``ir``
 ================================= ============ ============ =============================
 
-The placed figures use ideal clocks. R10 and R12 are the sign-off command's
-whole runs of the routed slice. In R10 slack failed only on ten
-``scan_out`` ports (func mode, timed from the falling edge of their lock-up
-latches); R12 gives their hold cells low-Vt swaps and passes 26 checks, with
-only the mutant score (25 of 30) open.
+The runs R04 to R12 came before release 1.0. The placed figures use ideal
+clocks. R10 and R12 are the sign-off command's whole runs of the routed
+slice. In R10 slack failed only on ten ``scan_out`` ports (func mode, timed
+from the falling edge of their lock-up latches); R12 gives their hold cells
+low-Vt swaps and passes 26 checks, with only the mutant score (25 of 30)
+open.
 
-R38 and R39 are the release runs of the layouts handed over, slice R12 and
-top R37, both rebuilt from the RTL of commit 06e76cc. R38 ends
-``SIGNOFF PASS`` with 29 checks, ``record`` among them. The slice's clock
-skew is 15.8 ps with 152.5 ps of insertion at SS, hold buffers are 8.1% of
-the cell area and the SLVT share is 17.0% of cells. Its static IR drop is
-0.44% (VDD) and 0.43% (VSS) at 74.57 mW, both estimates, since the SRAM
-power is the stated figure. Coverage reaches 100% of lines and 99.3% of
-branches, and the mutant check catches 28 of 30 mutants and 18 of 20 in
-control logic.
+R81 and R82 are the sign-off runs of release 1.3 on layout R80, slice and
+top, built by ``make signoff`` with ``--record`` in a clean clone of commit
+ab81515. The runs of earlier releases are listed in ``runs/runs.rst``. R81
+ends ``SIGNOFF PASS`` with 28 checks. Its worst setup and hold paths end at
+``scan_out`` and pass no macro. The slice's clock skew is 17.0 ps with 153.6
+ps of insertion at SS. Hold buffers are 3.21% of the cell area and the SLVT
+share is 14.3% of cells (``make physical`` on R80). Its static IR drop is
+0.44% (VDD) and 0.43% (VSS) at 75.64 mW, both estimates, since the SRAM
+power is the stated figure. Coverage reaches 100% of lines and 99.4% of
+branches, and the mutant check catches 30 of 30 mutants and 19 of 20 in
+control logic. Its DRC found no marker on 40 of the slice's 198 windows.
 
-R39 times the top with the slices' views. It passes 29 checks, among them
-DRC and LVS of the merged GDS, ``levels`` (the slice's run passes) and
-``record`` (20 of 20 figures within 2% of ``runs/signoff.csv``). It fails
-only ``ir``, on the two tool rows of section 8, so the top is not signed
-off. Its DRC found no violation of its 258 rules, but it ran on 555 of the
-die's 2,775 windows, a sample that ``--seed`` draws anew. R39 reads
-638.9 mW, and its mutant check catches 28 of 30 mutants and 15 of 20 in
-control logic. Of all mutants 6 and 10 survive, and of the control mutants
-94, 95, 103, 105 and 109. The checks that ``+test=sweep`` and
-``+test=congest`` gained after R39 fail with mutant 94, 95, 103 or 109
-applied by hand. No release run has counted them; the function run of CI
-at commit c589c61 catches 28 of 30 and 19 of 20 in control logic. Mutant
-105 adds descriptor reads in slice 0 and changes no output.
+R82 times the top with the slices' views. It passes 28 checks, among them
+DRC and LVS of the merged GDS and ``levels`` (the slice's run passes). Its
+least hold slack, 9.5 ps at FF, is in shift mode. It is open only on ``ir``,
+on the two tool rows of section 8 (2.81% and 2.48%), so the top is not
+signed off. Its DRC found no violation of its 258 rules, but it ran on 555
+of the die's 2,775 windows, a sample that ``--seed`` draws anew. R82 reads
+656.7 mW, and its mutant check catches 28 of 30 mutants and 18 of 20 in
+control logic. Mutants 6, 10, 96 and 107 survive. Mutants 6, 10 and 107
+change no output, and 96 drops the crossbar's drop bit, which the stale
+check of egress repeats while the slot is valid (section 16).
 
-R44 and R45 are the sign-off runs of release 1.1, slice R40 and top R41,
-both rebuilt from the RTL of commit 889a026 with ``--record``. R44 ends
-``SIGNOFF PASS`` with 28 checks. The slice's clock skew is 17.8 ps with
-153.7 ps of insertion at SS, its static IR drop is 0.44% at 76.06 mW (an
-estimate, since the SRAM power is the stated figure), coverage reaches
-100% of lines and 99.3% of branches, and the mutant check catches 28 of 30
-mutants and 18 of 20 in control logic. R45 times the top with
-the slices' views and ends ``SIGNOFF OPEN`` with 28 checks passed, among
-them DRC on 555 of the die's 2,775 windows and LVS of the merged GDS. Only
-``ir`` is open, on the two tool rows of section 8 (2.82% and 2.49%), so the
-top is not signed off. It reads 649.0 mW, and its mutant check catches 28
-of 30 mutants and 19 of 20 in control logic (survivors 6, 10 and 105).
-
-The routed top's clock figures (R37) are in section 7.2. Flat timing of
-both levels on R37 meets setup at SS (+5.8 ps, func) and hold at FF
-(+15.8 ps in func, +4.1 ps in shift). R37's own final report, after a
-low-Vt swap of 7 cells on its final extraction, reads setup +5.3 ps at SS
-and hold +9.8 ps at FF. In R11 the stitched scan hops between slices
+The routed top's clock figures (R80) are in section 7.2. Flat timing of
+both levels on R80 meets setup at SS (+11.4 ps, func) and hold at FF
+(+11.8 ps in func, +6.4 ps in shift), and every scan hop holds by at least
+78.8 ps at FF in shift. R80's own final report reads setup +10.7 ps at SS
+and hold +9.6 ps at FF. In R11 the stitched scan hops between slices
 missed by 25.8 ps in func mode, a half-cycle path that only shift mode uses
 and that func mode now leaves untimed (section 9). The top floorplan has
-10 um plain channels.
+10 um plain channels, which R80 holds at 9.957 to 10.005 um.
 
 15 Limits at RTL Freeze
 =======================
@@ -2661,8 +2660,8 @@ outline is unchanged.
 16 Open Items
 =============
 
-The items below are open. The layout items refer to the routed top R41 and
-the slice R40 of release 1.1 and their sign-off runs R43 and R42.
+The items below are open. The layout items refer to layout R80 of release
+1.3 (slice and top) and its sign-off runs R81 and R82.
 
 .. list-table::
    :header-rows: 1
@@ -2670,32 +2669,31 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
 
    * - Item
      - Closed by
-   * - static IR drop of the top in the sign-off analysis: 2.82% and 2.49%
-       at the slices' terminals (R43), which feeds each slice's current in
-       along its centre column (section 8). The project's spread analysis
-       stands in (``make ir-spread``).
+   * - static IR drop of the top in the sign-off analysis: 2.81% (VDD, at
+       ``u_slice_1``) and 2.48% (VSS, at ``u_slice_0``) in R82, because the
+       analysis feeds each slice's current in along its centre column
+       (section 8). The project's spread analysis stands in (``make
+       ir-spread``), and on R80 with R82's powers it reads 0.85% and 0.88%
+       against 1.5%.
      - an analysis that takes each slice's current at its supply pins
        (the tool rows ``hrs_top:ir:drop/VDD`` and ``drop/VSS`` in
        ``signoff/pending``)
-   * - H-tree layers. The horizontal root and half arms run on M6, about
-       740 um, where the requirements put the H-tree on M7, because the
-       kit's M7 is vertical and carries the top's power straps (section 7.1)
+   * - slice utilization. The synthesized netlist fills 55.67% of the slice
+       core (3,028.0 um2 of cells and 7,488.4 um2 of macros, R80), against
+       the floorplan target of 54 +/- 1% (section 6.1). The outline is kept
+       so that the spine-edge pins and the top's floorplan do not move, and
+       the routed slice, at 61.0%, closes.
+     - an outline about 1.5% wider, or the marker counts of release 1.2 in
+       fewer cells (project row ``slice-utilization`` in
+       ``signoff/pending``)
+   * - H-tree layers. Only the trunk and the vertical column runs are on M7.
+       The horizontal root and half arms run on M6, about 740 um (the root
+       net's 370.2 um and the half nets' 185.1 and 185.0 um of M6 in R80),
+       where the requirements put the H-tree on M7, because the kit's M7 is
+       vertical and carries the top's power straps (section 7.1)
      - a horizontal M7 run that leaves the M7 straps and wires clear, or a
        requirement that allows M6 for the horizontal levels (project row
        ``htree-layers`` in ``signoff/pending``)
-   * - the slice's boundary model (section 7.3) holds the loads of top R37.
-       The re-routed top R41 loads 529 of the 770 output bits above their
-       model and 37 below it, so the slice's own sign-off does not bound
-       every placement. Flat timing of R41 passes every class in all eight
-       placements.
-     - a model that covers every routed top with the slice still closing
-       its own sign-off (a family-wide model missed it on ``scan_out``)
-   * - occupancy of the spine cut at the crossbar faces (at most 64%). R37
-       routes without a marker, but the figure has not been read from the
-       global route.
-     - the global route's congestion at the crossbar faces
-   * - figures through the SRAM macros (typical-only views, 10% derate)
-     - views at SS and FF, otherwise they remain estimates
    * - the worst-case sums of section 12.6 with the arbiter's bounds of
        section 4.4, all derived. They are about 3,010 cycles for a single
        containment whose update waits behind repeated containments of the
@@ -2704,10 +2702,44 @@ the slice R40 of release 1.1 and their sign-off runs R43 and R42.
        3,140 with three lower slots freed with it (3,160 for a repeat).
        Without repeats of the other slots during its update wait, a third
        containment is within about 2,940 (2,980 with one lower slot freed
-       with it), and with three lower slots freed with it about 3,050.
+       with it), and with three lower slots freed with it about 3,050. The
+       bench's phase for the case reads 2,623 cycles, because its table
+       operations take 5 cycles rather than 22.
      - an arbiter rule under which an update and an admission together
        wait for fewer operations without breaking D19 and D23, or a
-       tighter derivation of the sums
+       tighter derivation of the sums (project row ``readmit-worst-sums``
+       in ``signoff/pending``)
+   * - setup margin of the top. R82 holds setup by 2.6 ps with the slice
+       views and flat timing of R80 by 11.4 ps, and the slice's sign-off
+       R81 holds 2.4 ps of setup and 1.0 ps of hold. The top's layout moves
+       with small netlist changes: before the flow routed the design again
+       after its repairs and repaired timing a second time, R72 and R75 of
+       release 1.3 missed by over 100 ps on the crossbar's long paths.
+     - more margin on the slice-to-slice paths through the crossbar
+   * - the top's sign-off with the slice views does not see the release
+       path of ``rst_n`` into the slices' pin flops (section 7.3). The flow
+       bounds it at the pin buffers, and only flat timing judges the whole
+       path.
+     - a sign-off of the top that times the path into the slices
+   * - occupancy of the spine cut at the crossbar faces (at most 64%). R80
+       routes with no router violation, but the figure has not been read
+       from the global route.
+     - the global route's congestion at the crossbar faces
+   * - figures through the SRAM macros (typical-only views, 10% derate)
+     - views at SS and FF, otherwise they remain estimates
+   * - DRC of the top covers R82's own sample of 555 of the die's 2,775
+       windows, with no further seed on R80, and no release-bar run
+       (``--release``) of either level was made for release 1.3
+     - further DRC seeds on the top and a release-bar run of each level
+   * - top mutant 96, which drops the crossbar's drop bit, survives R82.
+       It is argued to change no output, because the stale check of egress
+       repeats the drop while the slot is valid, and no bench case shows
+       otherwise. The argument is not proved.
+     - a proof, or a bench case that catches the mutant
+   * - the ``+test=multi`` phase for D24 does not tell its rule from an
+       arbiter that lets one update age every waiting admission (section
+       14.1)
+     - a phase whose figure differs between the two arbiters
    * - the protocol models check the stop of release 1.2 at 2 rounds out,
        not the full report (section 14.3)
      - both models rerun with a full count per queue and slot and the
