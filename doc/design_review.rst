@@ -691,7 +691,8 @@ for software.
        1.2.1 RTL, and the marker counts reach at most 4. ``multi`` holds
        the eighth round at a full count with every slot busy. With the
        report ignored it fails, and ``marker_place_while_full`` fires.
-       ``+test=repeat_fast`` runs the phase alone.
+       ``+test=repeat_fast`` runs the phase alone. ``model/ingress_dequeue.m``
+       in its full size fails with the report ignored.
    * - D29
      - A link fault of one or two cycles at a loaded output. Egress
        discarded only while the registered fault was high, and
@@ -757,13 +758,13 @@ for software.
 3 Findings of the Protocol Models
 =================================
 
-The two Murphi models pass with the marker count of release 1.2 and the
-limit of updates in one slot life of D30 (``model/recovery_msgs.m`` in two
-sizes, 1,804,184 states in 95 s and 134,269 states in 6 s, and
-``model/ingress_dequeue.m`` in two sizes, 3,490,792 states in 163 s and
-1,032,242 states in 84 s, ``make model``). They still stop a slot at 2
-rounds out, the rule of release 1.2, and do not model the full report of D28
-(specification, section 14.3). While they were written they showed the five
+The two Murphi models pass with the marker count, the full report of D28
+and the limit of updates in one slot life of D30 (``model/recovery_msgs.m``
+in two sizes, 1,773,290 states in 99 s and 126,599 states in 7 s, and
+``model/ingress_dequeue.m`` in two sizes, 4,385,952 states in 250 s and
+1,319,710 states in 139 s, ``make model``). A full count is 2 in the
+models, and ``ingress_dequeue.m`` has the report's latency (specification,
+section 14.3). While they were written they showed the five
 cases below, each of which is now a rule of the specification and of the
 RTL. Rerun with the count, they showed three more: a model fault (two slots'
 placements applied out of launch order, which the RTL's fixed latency rules
@@ -872,10 +873,12 @@ the design are listed below, each with its main figures.
        marker counts at most 4 (7 in the count phase of ``multi``),
        readmission 698 cycles after the sixteenth fast fault, readmission
        figure 2,583 and 2,586
-   * - protocol models with the marker count and the update limit of D30
+   * - protocol models with the marker count, the full report of D28 and
+       the update limit of D30
      - ``make model``
-     - 1,804,184, 134,269, 3,490,792 and 1,032,242 states, no error, in
-       3 min 52 s; the link-fault size fails without the merge
+     - 1,773,290, 126,599, 4,385,952 and 1,319,710 states, no error, in
+       9 min 55 s; the full size fails with the report ignored or five
+       edges late, the link-fault size fails without the merge
    * - slice sign-off
      - R81
      - ``SIGNOFF PASS``: setup +2.4 ps at SS, hold +1.0 ps at FF, IR
@@ -1041,10 +1044,11 @@ with the figure given.
   fast repeats the bench reads the epoch back from a table. The model has
   no rule for a fault merged into a port's waiting containment, so the D21
   phases of ``link`` drive their second fault without it.
-* The protocol models stop a slot at 2 rounds out, the rule of release
-  1.2, and do not model the full report of D28 or its latency. The
-  assertion ``marker_place_while_full`` and the count phase of ``multi``
-  stand in.
+* The protocol models check the full report of D28 at a full count of 2
+  and at their own spacing of placements (9 edges against 512 cycles), and
+  leave out a repeat while a placement waits. ``recovery_msgs.m`` cannot
+  pass the count at its size, so the count bound rests on
+  ``ingress_dequeue.m``.
 * No layout or sign-off run of the RTL of D28 to D30 is recorded. The new
   path from ``mac_link_fault`` through one gate to ``mac_tx_valid`` rests
   on the synthesis estimate (62.5 ps of slack), and the four

@@ -2417,22 +2417,22 @@ held for the output, and the D18 round (section 12.6).
 The recovery protocol is model-checked in Murphi at the smallest size at
 which requests collide. The models hold the marker rule of sections 3.9,
 4.4 and 12.4: a count of marker cells per queue and slot, placement as soon
-as the sweep ends, and the move of a restarted slot to the end of the drain
-order. In place of the full report they stop a slot at 2 rounds out, so
-that three containments of one endpoint reach the stop. They also hold the
-limit of updates in one slot life (section 12.4), modelled as 3 updates
-with four epochs. ``make model`` runs four checks, each on two threads and
-each within its limit of five minutes, and took 3 min 52 s with two checks
-at a time (``make -j2 model``). The results are given below (rumur
+as the sweep ends, no placement while a slice reports a full count of the
+slot's marker (D28), and the move of a restarted slot to the end of the
+drain order. A full count is 2 in the models, not 7, so three containments
+of one endpoint reach it. They also hold the limit of updates in one slot
+life (section 12.4), modelled as 3 updates with four epochs. ``make model``
+runs four checks in turn, each on two threads and each within its limit of
+ten minutes, and took 9 min 55 s on a loaded machine. The results are given below (rumur
 2025.02.02, the verifier compiled with ``-O2 -mcx16``).
 
 ==================================== ============ ======= ==============
 Model                                States       Time    Result
 ==================================== ============ ======= ==============
-``recovery_msgs.m``                  1,804,184    95 s    no error found
-``recovery_msgs.m``, link-fault size 134,269      6 s     no error found
-``ingress_dequeue.m``                3,490,792    163 s   no error found
-``ingress_dequeue.m``, stop size     1,032,242    84 s    no error found
+``recovery_msgs.m``                  1,773,290    99 s    no error found
+``recovery_msgs.m``, link-fault size 126,599      7 s     no error found
+``ingress_dequeue.m``                4,385,952    250 s   no error found
+``ingress_dequeue.m``, full size     1,319,710    139 s   no error found
 ==================================== ============ ======= ==============
 
 ``model/recovery_msgs.m`` models the messages between the sequencer and
@@ -2444,15 +2444,18 @@ readmitted while an unmarked stale cell of it is queued, that no slot is
 freed with its marker queued, that transmit credits are conserved, and that
 every containment ends in a readmission. For the marker rule it also checks
 that every count equals the cells that carry the marker, that no count
-exceeds the slot's rounds out, that the drain order holds exactly the slots
-with rounds out, and that every marker of a slot earlier in the order has a
+passes the full count, that the drain order holds exactly the slots with
+markers out, and that every marker of a slot earlier in the order has a
 marker of each later slot at or behind it in its queue. It also checks
 that no slot makes more than three updates in one life and that no stale
 flit is delivered while a slot of its endpoint is valid, which at egress
 means under the slot's own epoch. Its covers show that a repeat while an
-earlier round is out, two rounds of one slot in one queue, a placement held
-at the stop, a restarted slot behind another drain and a slot whose last
-update is made or due are all reached.
+earlier round is out, a full count of one slot in one queue, a placement
+held at a full count, a full count behind another drain and a slot whose
+last update is made or due are all reached. It reads ``sts_marker_full``
+as a level once every slice has applied the slot's latest placement. With
+two cells a slice no count can pass 2 in it, so the count bound rests on
+``ingress_dequeue.m``.
 
 The link-fault size, which ``model/model.mk`` derives from the same file,
 allows four link faults of endpoint 0 and no APB write, so a slot makes its
@@ -2468,15 +2471,21 @@ It covers the holding buffer and the lookup racing an update, the receive
 credit rule, the tail bypass and the one-cycle chase, the sweep's slots
 (any superset of one in four), a sweep reading a word written at the same
 edge, the mark bits, the marker counts with a placement and a dequeue at
-one edge, the registered ``sts_marker_pending`` and the three-edge rule by
-which the top judges it. It checks that every credited flit finds a cell,
+one edge, the placement pulse and the slice's pin register, the registered
+``sts_marker_pending`` and ``sts_marker_full``, the top's timer and its
+register of the full report, all with the latencies of the interface
+specification (a placement launched at edge ``n`` is applied at ``n + 2``,
+shows in both reports from ``n + 3`` and decides a later placement from the
+cycle after ``n + 4``). It checks that every credited flit finds a cell,
 that no grant reaches an empty queue, queue order, that the sweep marks no
 fresh flit and no cell allocated at the same edge, the count and order
-properties above, that no slot is freed with a marker or an unmarked stale
+properties above, that no placement reaches the queues while the slice's
+full report is high, that no slot is freed with a marker or an unmarked stale
 flit queued, and that every slot is readmitted. In its first size endpoint
 0 is contained twice and endpoint 1 once while endpoint 0's slot drains.
-The stop size, which ``model/model.mk`` derives from the same file,
-contains endpoint 0 three times and endpoint 1 never.
+The full size, which ``model/model.mk`` derives from the same file,
+contains endpoint 0 three times and endpoint 1 never, so the queue reaches
+a full count and the third placement waits for the report.
 
 The models leave out the following, which the bench and the derivations of
 section 12 must cover:
@@ -2493,17 +2502,27 @@ section 12 must cover:
   12.2 is not in it, and ``sts_marker_pending`` is read as a level once
   every slice has applied the slot's latest placement.
 * in ``ingress_dequeue.m``, a second queue, a repeat before the slot's
-  drain step or while its own update runs, the sweep join and slot reuse.
-  Its first size proves no liveness, because that proof does not finish
-  within the limit, and the stop size proves it with one slot.
-* the full report. Both models still stop a slot at 2 rounds out, the
-  rule of release 1.2, and not at a full count of one queue with the
-  report's latency (sections 3.9 and 4.4). The assertion
-  ``marker_place_while_full`` and the count phase of ``+test=multi`` stand
-  in. The 3-bit count is modelled at 2 as well.
+  drain step, while its own update runs or while its placement waits, the
+  sweep join and slot reuse. Its first size proves no liveness, because
+  that proof does not finish within the limit, and the full size proves
+  it with one slot.
+* the margin of the report's latency at the design's size. Two placements
+  of one slot are at least 9 edges apart in ``ingress_dequeue.m`` against
+  512 cycles in the design, so the report is current at every decision
+  with 4 edges to spare. The full count is modelled at 2, and the
+  assertion ``marker_place_while_full`` and the count phase of
+  ``+test=multi`` judge the count of 7.
 
-The rerun for the marker rule of release 1.2 found two counterexamples, both of the models' own rules, and a
-third came from a deliberate change of a rule. Each trace is kept as a
+The rerun for the full report of D28 found no counterexample. With the
+report ignored, the full size places a third round on a queue with two
+marked cells and fails the check that no placement reaches the queues
+while the report is high, and with that check removed it fails the count
+bound. With the top's register five edges late, the second round shows in
+the slice's report at edge 21 but the third is launched at 27 on the
+delayed value, and the first check fails. One edge late passes.
+
+The rerun for the marker rule of release 1.2 found two counterexamples,
+both of the models' own rules, and a third came from a deliberate change of a rule. Each trace is kept as a
 bench phase to be written (section 4 of the design review).
 
 * ``recovery_msgs.m`` let a slice apply the placements of two slots in the
@@ -2740,10 +2759,6 @@ The items below are open. The layout items refer to layout R80 of release
        arbiter that lets one update age every waiting admission (section
        14.1)
      - a phase whose figure differs between the two arbiters
-   * - the protocol models check the stop of release 1.2 at 2 rounds out,
-       not the full report (section 14.3)
-     - both models rerun with a full count per queue and slot and the
-       report's latency
    * - a second fault on a port, merged into the port's waiting
        containment, does not contain an endpoint attached since the first
        (D26, section 12.1), and no register shows the merge

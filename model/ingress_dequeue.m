@@ -7,16 +7,20 @@
 -- two endpoints and two recovery slots. Endpoint 0 is contained twice, and
 -- endpoint 1 once while endpoint 0's slot drains. model.mk also checks a
 -- second size with endpoint 0 contained three times and endpoint 1 never,
--- which reaches the stop on rounds out, modelled at 2, not 7. Liveness is
+-- in which the queue reaches a full count of slot 0 and the third placement
+-- waits for the full report. A full count is 2 here, not 7. Liveness is
 -- proved in the second size only, because the first does not finish it in
--- the time limit. Epochs do not wrap. The top may give the sweep any read slot (a superset of one
--- in four) and places at the first edge after the sweep ends. Left
--- out: bank steering, the crossbar and egress (a stale flit that leaves
--- unmarked must meet a valid slot, which egress drops), the allocator's
--- count delay and drain preference, a second queue (markers in several
--- queues), a repeat before the slot's drain step (which restarts a slot
--- with no round out, as in release 1.1), the sweep join, and slot reuse.
--- recovery_msgs.m has repeats at every step and slot reuse.
+-- the time limit. Epochs do not wrap. The top may give the sweep any read
+-- slot (a superset of one in four) and launches a placement at the first
+-- edge after the sweep ends. The placement pulse, the slice's pin register,
+-- both reports and the top's register of the full report have the RTL's
+-- latencies. Left out: bank steering, the crossbar and egress (a stale flit
+-- that leaves unmarked must meet a valid slot, which egress drops), the
+-- allocator's count delay and drain preference, a second queue (markers in
+-- several queues), a repeat before the slot's drain step or while its
+-- placement waits (which restarts a slot with no round out, as in release
+-- 1.1), the sweep join, and slot reuse. recovery_msgs.m has repeats at
+-- every step and slot reuse.
 
 const
   CELLS:      4;
@@ -28,7 +32,8 @@ const
   RX_CREDITS: 2;
   EPOCHS:     3;
   REPEATS:    1;
-  ROUNDS:     2;
+  FULL:       2;
+  SETTLE:     3;
   SECOND:     1;
 
 type
@@ -42,7 +47,7 @@ type
   hold_t:   0..HOLD;
   credit_t: 0..RX_CREDITS;
   half_t:   0..1;
-  rounds_t: 0..ROUNDS;
+  timer_t:  0..SETTLE;
   rank_t:   0..SLOTS;
 
   op_t:     enum { OP_NONE, OP_CONTAIN, OP_ADMIT };
@@ -88,13 +93,17 @@ type
     admitted: boolean;
   end;
 
+  -- launch is ctl_marker_place and full the registered OR of the full
+  -- reports
   slot_r: record
     step:    step_t;
     valid:   boolean;
     epoch:   epoch_t;
     repeats: 0..REPEATS;
-    rounds:  rounds_t;
-    seen:    boolean;
+    out:     boolean;
+    timer:   timer_t;
+    launch:  boolean;
+    full:    boolean;
     rank:    rank_t;
   end;
 
@@ -122,9 +131,13 @@ type
     head:        array [queue_t] of cell_t;
     tail:        array [queue_t] of cell_t;
     tail_desc:   array [queue_t] of desc_r;
-    markers:     array [queue_t] of array [slot_t] of rounds_t;
+    markers:     array [queue_t] of array [slot_t] of depth_t;
     order:       array [queue_t] of array [0..CELLS-1] of cell_t;
+
+    -- marker pin register and reports
+    place:       array [slot_t] of boolean;
     reported:    array [slot_t] of boolean;
+    full:        array [slot_t] of boolean;
 
     -- read port owner for the next edge
     read:        read_t;
@@ -218,6 +231,11 @@ begin
   end end;
 end;
 
+function in_flight(s: slice_r; k: slot_t): boolean;
+begin
+  return s.slot[k].launch | s.place[k];
+end;
+
 function ordered(s: slice_r): rank_t;
 var n: rank_t;
 begin
@@ -267,6 +285,10 @@ begin
       st.markers[q][k] := 0;
     end;
   end;
+  for k: slot_t do
+    st.place[k] := false;
+    st.full[k] := false;
+  end;
   undefine st.reported;
   undefine st.head;
   undefine st.tail;
@@ -288,8 +310,10 @@ begin
     st.slot[k].valid := false;
     undefine st.slot[k].epoch;
     st.slot[k].repeats := 0;
-    st.slot[k].rounds := 0;
-    undefine st.slot[k].seen;
+    st.slot[k].out := false;
+    undefine st.slot[k].timer;
+    st.slot[k].launch := false;
+    st.slot[k].full := false;
     st.slot[k].rank := 0;
   end;
 end;
@@ -329,6 +353,7 @@ ruleset send: 0..2; grant: 0..2; action: 0..4 do
   var c: cell_t;
   var q: queue_t;
   var d: desc_r;
+  var launching: array [slot_t] of boolean;
   var placing: array [slot_t] of boolean;
   var enqueue: boolean;
   var enqueue_queue: queue_t;
@@ -346,17 +371,19 @@ ruleset send: 0..2; grant: 0..2; action: 0..4 do
   begin
     o := st;
 
-    -- marker place pulse at the first edge after the sweep ends, for every
-    -- slot below the stop, joining the drain order in slot order
+    -- A slot launches its placement at the first edge after the sweep ends
+    -- unless the top's register of the full report is high. Slots that
+    -- launch at one edge join the drain order in slot order.
     for k: slot_t do
-      placing[k] := false;
+      launching[k] := false;
+      placing[k] := o.place[k];
     end;
     for k: slot_t do
-      if o.slot[k].step = PLACE & o.slot[k].rounds < ROUNDS then
-        placing[k] := true;
+      if o.slot[k].step = PLACE & !o.slot[k].full then
+        launching[k] := true;
         st.slot[k].step := DRAIN;
-        st.slot[k].rounds := o.slot[k].rounds + 1;
-        st.slot[k].seen := false;
+        st.slot[k].out := true;
+        st.slot[k].timer := SETTLE;
         r := st.slot[k].rank;
         if r != 0 then
           for x: slot_t do
@@ -519,16 +546,17 @@ ruleset send: 0..2; grant: 0..2; action: 0..4 do
       st.count[q] := st.count[q] + 1;
     end;
 
-    -- A place pulse acts on the queue as it stands after this edge. The bit
-    -- goes into the next tail flops (the new cell when one is enqueued now),
-    -- and a queue whose last cell leaves now takes no marker. Otherwise the
-    -- bit is lost and the count never returns to zero. A tail that already
-    -- carries the bit is the same cell, so the count stays.
+    -- The pulse reaches the queue two edges after its launch, through the
+    -- slice's pin register, and acts on the queue as it stands after this
+    -- edge. The bit goes into the next tail flops (the new cell when one is
+    -- enqueued now), and a queue whose last cell leaves now takes no
+    -- marker. Otherwise the bit is lost and the count never returns to
+    -- zero. A tail that already carries the bit is the same cell, so the
+    -- count stays.
     for k: slot_t do
       if placing[k] then
         for p: queue_t do
           if st.count[p] > 0 & !st.tail_desc[p].marker[k] then
-            assert st.markers[p][k] < ROUNDS "marker count passes the stop";
             st.markers[p][k] := st.markers[p][k] + 1;
             st.tail_desc[p].marker[k] := true;
           end;
@@ -536,15 +564,16 @@ ruleset send: 0..2; grant: 0..2; action: 0..4 do
       end;
     end;
 
-    -- Rounds out are judged from the report loaded after the edge that
-    -- applied the latest placement. Clearing them frees a draining slot.
+    -- Markers out are judged from sts_marker_pending in the cycle after the
+    -- third edge that follows the latest launch, when its timer has run
+    -- out. Clearing them frees a draining slot.
     for k: slot_t do
-      if o.slot[k].rounds != 0 & !placing[k] then
-        if !o.slot[k].seen then
-          st.slot[k].seen := true;
+      if o.slot[k].out & !launching[k] then
+        if o.slot[k].timer != 0 then
+          st.slot[k].timer := o.slot[k].timer - 1;
         elsif !o.reported[k] then
-          st.slot[k].rounds := 0;
-          undefine st.slot[k].seen;
+          st.slot[k].out := false;
+          undefine st.slot[k].timer;
           r := st.slot[k].rank;
           for x: slot_t do
             if st.slot[x].rank > r then
@@ -567,13 +596,18 @@ ruleset send: 0..2; grant: 0..2; action: 0..4 do
       end;
     end;
 
-    -- registered sts_marker_pending, kept only while the slot looks at it
+    -- placement flight, slice reports and the top's full register.
+    -- sts_marker_pending is kept only for the edge that judges it.
     for k: slot_t do
-      if st.slot[k].rounds != 0 then
+      st.slot[k].launch := launching[k];
+      st.place[k] := o.slot[k].launch;
+      if st.slot[k].out & st.slot[k].timer = 0 then
         st.reported[k] := exists p: queue_t do o.markers[p][k] != 0 end;
       else
         undefine st.reported[k];
       end;
+      st.full[k] := exists p: queue_t do o.markers[p][k] = FULL end;
+      st.slot[k].full := o.full[k];
     end;
 
     -- freed cell
@@ -729,14 +763,17 @@ invariant "marker count equals the cells that carry the marker"
     st.markers[q][k] = carried(st, q, k)
   end end;
 
-invariant "no marker count above the rounds out"
+invariant "no marker count passes the full count"
   forall q: queue_t do forall k: slot_t do
-    st.markers[q][k] <= st.slot[k].rounds
+    st.markers[q][k] <= FULL
   end end;
 
-invariant "drain order holds the slots with rounds out"
+invariant "no placement reaches the queues while the full report is high"
+  forall k: slot_t do !(st.place[k] & st.full[k]) end;
+
+invariant "drain order holds the slots with markers out"
   forall k: slot_t do
-    (st.slot[k].rank != 0) = (st.slot[k].rounds != 0)
+    (st.slot[k].rank != 0) = st.slot[k].out
     & st.slot[k].rank <= ordered(st)
     & forall x: slot_t do
         k = x | st.slot[k].rank = 0 | st.slot[k].rank != st.slot[x].rank
@@ -746,7 +783,7 @@ invariant "drain order holds the slots with rounds out"
 invariant "markers of an earlier drain lie ahead of every later drain"
   forall a: slot_t do forall b: slot_t do
     a = b | st.slot[a].rank = 0 | st.slot[b].rank <= st.slot[a].rank
-    | behind(st, a, b)
+    | in_flight(st, a) | in_flight(st, b) | behind(st, a, b)
   end end;
 
 invariant "cells are conserved"
@@ -761,18 +798,18 @@ liveness "every slot is readmitted"
 
 -- A cover that the chosen size cannot reach holds at once for that size.
 cover "a repeat while an earlier round is out"
-  st.slot[0].rounds != 0
+  st.slot[0].out
   & (st.slot[0].step = UPDATE | st.slot[0].step = WAIT_SWEEP
      | st.slot[0].step = SWEEP);
 
-cover "two rounds of one slot in the queue"
-  st.markers[0][0] = ROUNDS;
+cover "a full count of one slot in the queue"
+  st.markers[0][0] = FULL;
 
-cover "a placement held at the stop"
-  REPEATS < ROUNDS
-  | (st.slot[0].step = PLACE & st.slot[0].rounds = ROUNDS);
+cover "a placement held at a full count"
+  REPEATS < FULL
+  | (st.slot[0].step = PLACE & st.slot[0].full);
 
-cover "a slot with two rounds out behind another drain"
+cover "a full count behind another drain"
   SECOND = 0
-  | (st.slot[0].rounds = ROUNDS & st.slot[1].rank != 0
+  | (st.markers[0][0] = FULL & st.slot[1].rank != 0
      & st.slot[1].rank < st.slot[0].rank);

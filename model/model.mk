@@ -5,9 +5,10 @@
 
 MODEL_DIR     := model
 MODEL_BUILD   := build/model
-MODEL_NAMES   := recovery_msgs recovery_msgs_faults ingress_dequeue ingress_dequeue_stop
+MODEL_NAMES   := recovery_msgs recovery_msgs_faults ingress_dequeue ingress_dequeue_full
 MODEL_THREADS := 2
-MODEL_TIMEOUT := 300
+# ingress_dequeue took 229 to 254 s on two threads of a loaded machine
+MODEL_TIMEOUT := 600
 
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
@@ -23,14 +24,14 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
 
 # The slice model with endpoint 0 contained three times and endpoint 1 never,
-# which reaches the stop on rounds out. Both sizes together do not finish in
-# the time limit.
-$(MODEL_BUILD)/ingress_dequeue_stop.m: $(MODEL_DIR)/ingress_dequeue.m
+# so that the queue reaches a full count and a placement waits on the full
+# report. Both sizes together do not finish in the time limit.
+$(MODEL_BUILD)/ingress_dequeue_full.m: $(MODEL_DIR)/ingress_dequeue.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  EPOCHS: .*/  EPOCHS:     4;/' -e 's/^  REPEATS: .*/  REPEATS:    2;/' \
 	    -e 's/^  SECOND: .*/  SECOND:     0;/' $< > $@
 
-$(MODEL_BUILD)/ingress_dequeue_stop.c: $(MODEL_BUILD)/ingress_dequeue_stop.m
+$(MODEL_BUILD)/ingress_dequeue_full.c: $(MODEL_BUILD)/ingress_dequeue_full.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<
 
 # The message model with four link faults and no APB write, so that a slot
@@ -39,7 +40,7 @@ $(MODEL_BUILD)/ingress_dequeue_stop.c: $(MODEL_BUILD)/ingress_dequeue_stop.m
 $(MODEL_BUILD)/recovery_msgs_faults.m: $(MODEL_DIR)/recovery_msgs.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  EVENTS: .*/  EVENTS:     4;/' -e 's/^  APB_EVENTS: .*/  APB_EVENTS: 0;/' \
-	    -e '/^cover "a slot with two rounds out behind another drain"/,/^  end end;/d' $< > $@
+	    -e '/^cover "a full count behind another drain"/,/^  end end;/d' $< > $@
 
 $(MODEL_BUILD)/recovery_msgs_faults.c: $(MODEL_BUILD)/recovery_msgs_faults.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --set-capacity 1000000000 --output $@ $<

@@ -17,10 +17,13 @@
 -- here, 15 in the design), and a later containment of its endpoint is merged
 -- into the running one. Only the link-fault size (model.mk) reaches that.
 
--- The stop on rounds out is modelled at 2, not 7, so three containments of
--- one endpoint reach it. sts_marker_pending is read as a level once every
--- slice has applied the slot's latest placement, which stands for the
--- three-edge latency rule.
+-- A full count is 2 here, not 7, so three containments of one endpoint
+-- reach it. sts_marker_pending and sts_marker_full are read as levels once
+-- every slice has applied the slot's latest placement, which stands for
+-- their latencies. ingress_dequeue.m has them cycle by cycle. With two
+-- cells a slice no count can pass 2 here, so only ingress_dequeue.m can
+-- fail the count bound. A third cell would let this model fail it too, but
+-- doubles the run time.
 
 const
   SLICES:     2;
@@ -31,7 +34,7 @@ const
   TX_CREDITS: 1;
   EVENTS:     3;
   APB_EVENTS: 3;
-  ROUNDS:     2;
+  FULL:       2;
 
 type
   slice_t:  0..SLICES-1;
@@ -42,7 +45,6 @@ type
   depth_t:  0..CELLS;
   pos_t:    0..CELLS-1;
   credit_t: 0..TX_CREDITS;
-  rounds_t: 0..ROUNDS;
   steps_t:  0..EPOCHS-1;
   rank_t:   0..SLOTS;
 
@@ -62,7 +64,7 @@ type
   queue_r: record
     count:   depth_t;
     cell:    array [pos_t] of cell_r;
-    markers: array [slot_t] of rounds_t;
+    markers: array [slot_t] of depth_t;
   end;
 
   entry_r: record
@@ -88,7 +90,7 @@ type
     epoch:    epoch_t;
     valid:    boolean;
     restart:  boolean;
-    rounds:   rounds_t;
+    out:      boolean;
     rank:     rank_t;
     steps:    steps_t;
   end;
@@ -174,6 +176,13 @@ end;
 function markers_out(s: slot_t): boolean;
 begin
   return exists i: slice_t do slice_pending(i, s) end;
+end;
+
+function full_reported(s: slot_t): boolean;
+begin
+  return exists i: slice_t do exists q: port_t do
+    slice[i].queue[q].markers[s] = FULL
+  end end;
 end;
 
 function carried(i: slice_t; q: port_t; s: slot_t): depth_t;
@@ -343,7 +352,7 @@ begin
     undefine slot[s].epoch;
     slot[s].valid := false;
     slot[s].restart := false;
-    slot[s].rounds := 0;
+    slot[s].out := false;
     slot[s].rank := 0;
     undefine slot[s].steps;
   end;
@@ -702,15 +711,15 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- A restarted slot places as soon as its sweep ends, with earlier rounds
--- still out, and moves to the end of the drain order. It stops while its
--- rounds out are at the limit.
+-- still out, and moves to the end of the drain order. It waits while a
+-- slice reports a full count of its marker in some queue.
 ruleset s: slot_t do
   rule "marker place"
-    slot[s].step = PLACE & slot[s].rounds < ROUNDS & !place_in_flight(s)
+    slot[s].step = PLACE & !place_in_flight(s) & !full_reported(s)
   ==>
   begin
     slot[s].step := DRAIN;
-    slot[s].rounds := slot[s].rounds + 1;
+    slot[s].out := true;
     leave_order(s);
     slot[s].rank := ordered() + 1;
     for i: slice_t do
@@ -720,11 +729,11 @@ ruleset s: slot_t do
 
   -- the slot sees no marker of any round out after its latest placement
   rule "markers home"
-    slot[s].rounds != 0 & !place_in_flight(s) & !markers_out(s)
+    slot[s].out & !place_in_flight(s) & !markers_out(s)
   ==>
   var e: ep_t;
   begin
-    slot[s].rounds := 0;
+    slot[s].out := false;
     leave_order(s);
     if slot[s].step = DRAIN then
       e := slot[s].endpoint;
@@ -758,9 +767,6 @@ ruleset i: slice_t; s: slot_t do
       n := slice[i].queue[q].count;
       if n > 0 then
         if !slice[i].queue[q].cell[n - 1].marker[s] then
-          if slice[i].queue[q].markers[s] = ROUNDS then
-            error "marker count passes the stop";
-          end;
           slice[i].queue[q].markers[s] := slice[i].queue[q].markers[s] + 1;
         end;
         slice[i].queue[q].cell[n - 1].marker[s] := true;
@@ -792,14 +798,14 @@ invariant "marker count equals the cells that carry the marker"
     slice[i].queue[q].markers[s] = carried(i, q, s)
   end end end;
 
-invariant "no marker count above the rounds out"
+invariant "no marker count passes the full count"
   forall i: slice_t do forall q: port_t do forall s: slot_t do
-    slice[i].queue[q].markers[s] <= slot[s].rounds
+    slice[i].queue[q].markers[s] <= FULL
   end end end;
 
-invariant "drain order holds the slots with rounds out"
+invariant "drain order holds the slots with markers out"
   forall s: slot_t do
-    (slot[s].rank != 0) = (slot[s].rounds != 0)
+    (slot[s].rank != 0) = slot[s].out
     & slot[s].rank <= ordered()
     & forall t: slot_t do s = t | slot[s].rank = 0 | slot[s].rank != slot[t].rank end
   end;
@@ -815,23 +821,25 @@ liveness "every containment is readmitted"
 
 cover "a repeat while an earlier round is out"
   exists s: slot_t do
-    slot[s].rounds != 0
+    slot[s].out
     & (slot[s].step = UPDATE | slot[s].step = WAIT_SWEEP | slot[s].step = SWEEP)
   end;
 
-cover "two rounds of one slot in one queue"
+cover "a full count of one slot in one queue"
   exists i: slice_t do exists q: port_t do exists s: slot_t do
-    slice[i].queue[q].markers[s] = ROUNDS
+    slice[i].queue[q].markers[s] = FULL
   end end end;
 
 cover "a slot with its last update made or due"
   exists s: slot_t do slot[s].step != FREE & merged(s) end;
 
-cover "a placement held at the stop"
-  exists s: slot_t do slot[s].step = PLACE & slot[s].rounds = ROUNDS end;
+cover "a placement held at a full count"
+  exists s: slot_t do
+    slot[s].step = PLACE & !place_in_flight(s) & full_reported(s)
+  end;
 
-cover "a slot with two rounds out behind another drain"
+cover "a full count behind another drain"
   exists s: slot_t do exists t: slot_t do
-    s != t & slot[s].rounds = ROUNDS & slot[t].rank != 0
+    s != t & full_reported(s) & slot[t].rank != 0
     & slot[t].rank < slot[s].rank
   end end;
