@@ -110,8 +110,8 @@ HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_LIST := $(HANDOFF_DIR)/contents.txt
 
 # Layouts in build/, by their names in runs/runs.rst
-SLICE_LAYOUT_RUN := R85
-TOP_LAYOUT_RUN   := R85
+SLICE_LAYOUT_RUN := R88
+TOP_LAYOUT_RUN   := R88
 
 # The kit's extraction rules have one process corner, so the SPEF of each
 # timing corner is the same extraction under the corner's name.
