@@ -13,6 +13,7 @@ include tools/flow.mk
 -include model/model.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/bench.mk
 
 STAGES      := synth floorplan place
 LATER       := cts route final
