@@ -1007,7 +1007,14 @@ cells within its life, and the slot stays valid until the marker behind a
 marked cell, or on it, has returned, which comes several edges after that
 cell's stale check. By that reasoning, not by a proof, the drop bit only
 repeats the stale check, so 96 stays a survivor (18 of 20 in control
-logic, against the 85% bar).
+logic, against the 85% bar). Commit 6d56b56 adds the assertion
+``drop_bit_on_stale_flit``, bound into every egress in the simulator's runs
+(``make bench-sim``) but not in the sign-off's, which requires that a flit
+taken with the drop bit while its output is enabled is also stale by
+egress's own check, so that losing the bit changes neither the discard nor
+the credit return. It held in the twelve bench runs and in ``repeat``,
+``repeat_fast``, ``worst_sum`` and ``random`` with seeds 2 to 25, which
+checks the argument on those runs and does not prove it.
 
 The survivors of the release 1.1 runs are answered as follows: slice 18
 fails ``spread`` and slice 95 fails ``workload`` with the mutant applied,
