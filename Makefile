@@ -296,7 +296,7 @@ ir-spread:
 # has its own output folder under build/ci/.
 CI_DIR          := $(BUILD)/ci
 CI_STEPS        := slice-gpl slice-targets slice-equiv faults physical-faults slice-early \
-                   top-early slice-function top-function
+                   top-early slice-function top-function bench-sim
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # $(call signoff_run,LEVEL,OPTIONS,OUT,VERDICTS): VERDICTS is a case pattern
@@ -337,6 +337,7 @@ ci-slice-targets: hrs_slice-targets
 ci-slice-equiv:   hrs_slice-equiv
 ci-faults:        check-faults
 ci-physical-faults: check-physical-faults check-verdict-faults
+ci-bench-sim:      bench-sim
 
 ci-slice-early: $(SLICE_GPL_DEF)
 	$(call signoff_run,hrs_slice,--early $<,hrs_slice-early,"SIGNOFF PARTIAL "*)
