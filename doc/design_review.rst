@@ -14,12 +14,9 @@ The last column names what covers each case on the design as built: bench
 runs by their ``+test`` names, the Murphi models, the RTL assertions listed
 in section 14.4 of the specification, and placement runs (R01 to R07 of the
 run table, and the placement of the top with the pipelined allocator). All
-twelve bench runs pass in the bench check of the release 1.2.1 runs R69
-(slice, release bars) and R68 (top) on the RTL and testbench of commit
-f9c1a97, and bench figures in the rows come from those runs unless a run
-is named. The rows of D28 to D30 take theirs from the bench at commit
-6963db0, in the simulator and in the sign-off command's bench check, where
-all twelve runs pass (section 4).
+twelve bench runs pass in the bench checks of the release 1.3.1 runs R89
+(slice) and R91 (top) on the RTL and testbench of commit 1da5fc3, and
+bench figures in the rows come from those runs unless a run is named.
 What a case still lacks is stated in its row and collected in section 4.
 
 .. list-table::
@@ -843,14 +840,14 @@ removed as well it delivers a stale cell under its own stamp.
 4 Runs and What They Leave Open
 ===============================
 
-The layouts of release 1.2.1 are slice R54, built from the RTL of commit
-10ec2a9 and rebuilt from the same inputs in a clean clone of 26c125e by
-``make signoff``, and top R67, built in the same clone at commit edd5936,
-which changes only the top's flow and constraints
-(``runs/r11_release_1_2_1.rst``). The slice's sign-off run R66 ends
-``SIGNOFF PASS`` with 28 checks, and its release bars R69 ``SIGNOFF PASS``
-with 29. The top's sign-off run R68 ends ``SIGNOFF OPEN`` with 28 checks, open only on the two drop tool rows. The runs that cover
-the design are listed below, each with its main figures.
+The layouts of release 1.3.1 are slice and top R88, built from synthesis
+in a clean clone of commit 1da5fc3 by ``make signoff``. Their databases are
+byte for byte those of R80, the layouts of release 1.3
+(``runs/r13_release_1_3_1.rst``). The slice's sign-off at the release bars
+ends ``SIGNOFF PASS`` (R89 with 28 checks, and R93 with the locked limits
+compared). The top's ends ``SIGNOFF FAIL`` at the release bars with 29
+checks passed and only ``ir`` failed, on the two drop tool rows (R91). The
+runs that cover the design are listed below, each with its main figures.
 
 .. list-table::
    :header-rows: 1
@@ -861,43 +858,55 @@ the design are listed below, each with its main figures.
      - Result
    * - repeated containment at five points of the round, D18, D19, D21,
        D23 and the worst-case sum phase
-     - bench of R66 and R68
+     - bench of R66 and R68 (release 1.2.1)
      - repeats 2,581 to 2,608 cycles (4,026 and 3,084 on the release 1.1
        RTL), readmission figure 2,586, worst-sum phase 2,623
    * - the twelve runs with D28, D29 and D30: eight fast repeats, short
        link faults, seventeen containments and sixteen fast link faults in
        one slot life
-     - bench at commit 6963db0, in the simulator and in the sign-off
-       command's bench check
-     - all twelve runs pass in both. Fast repeats 2,580 to 2,610 cycles,
-       marker counts at most 4 (7 in the count phase of ``multi``),
-       readmission 698 cycles after the sixteenth fast fault, readmission
-       figure 2,583 and 2,586
+     - bench of R89 and R91 at commit 1da5fc3, and ``make bench-sim`` at
+       73d02ee in the simulator
+     - all twelve runs pass in both. Fast repeats 2,581 to 2,589 cycles
+       (2,580 to 2,610 over the simulator's and the sign-off's runs at
+       6963db0), marker counts at most 4 (7 in the count phase of
+       ``multi``), readmission 641 cycles after the sixteenth fast fault,
+       readmission figure 2,586, D24 phase 28 cycles idle and 41 among the
+       admissions
    * - protocol models with the marker count, the full report of D28 and
        the update limit of D30
-     - ``make model``
+     - ``make model`` at 64674de
      - 1,773,290, 126,599, 4,385,952 and 1,319,710 states, no error, in
-       9 min 55 s; the full size fails with the report ignored or five
+       103, 7, 248 and 132 s; the full size fails with the report ignored or five
        edges late, the link-fault size fails without the merge
-   * - slice sign-off
-     - R81
+   * - slice sign-off at the release bars
+     - R89
      - ``SIGNOFF PASS``: setup +2.4 ps at SS, hold +1.0 ps at FF, IR
        0.44%, 75.64 mW, coverage 100% and 99.4%, mutants 30 of 30 and 19
        of 20 in control logic (survivor 108)
    * - the slice boundary model on the routed top
-     - R80, ``scripts/boundary_loads.py``
+     - R88, ``scripts/boundary_loads.py``
      - all 11,880 slice pins of the eight placements within the model;
        the fault case fails
-   * - flat timing of R80
+   * - flat timing of R88
      - ``make flat-timing``
      - setup +11.4 ps at SS, hold +11.8 ps (func) and +6.4 ps (shift) at
        FF, every slice budget class met in all eight placements
-   * - top sign-off
-     - R82
-     - ``SIGNOFF OPEN``: setup +2.6 ps at SS, hold +17.4 ps (func) and +9.5 ps (shift) at FF, LVS passes, no DRC marker in 555 windows, drop 2.81% and 2.48% in the tool rows (0.85% and 0.88% in the spread analysis of R80); mutants 28 of 30 and 18 of 20, survivors 6, 10, 96 and 107
-   * - release bars
-     - none
-     - no ``--release`` run was made for release 1.3
+   * - top sign-off at the release bars
+     - R91
+     - ``SIGNOFF FAIL`` on ``ir`` alone: setup +2.6 ps at SS, hold +17.4
+       ps (func) and +9.5 ps (shift) at FF, LVS passes, no DRC marker in
+       555 windows, drop 2.81% and 2.48% in the tool rows (0.85% and 0.88%
+       in the spread analysis of R88); mutants 28 of 30 and 18 of 20,
+       survivors 6, 10, 96 and 107
+   * - the drop-bit assertion of top survivor 96
+     - ``make bench-sim`` at 73d02ee
+     - holds in the twelve runs (about 14,600 flits with the drop bit at
+       an enabled output); fails in each with the bit forced on a flit
+       that is not stale
+   * - top DRC, seed 2
+     - R92
+     - no marker in 555 windows, 266 of them new, so 821 of the die's
+       2,775 windows (29.6%) are checked with R91's sample
 
 The bench checks for the survivors of the release 1.1 mutant checks were
 added before R56 and count in it. The survivors of R56's slice mutant check
@@ -1056,19 +1065,17 @@ with the figure given.
   leave out a repeat while a placement waits. ``recovery_msgs.m`` cannot
   pass the count at its size, so the count bound rests on
   ``ingress_dequeue.m``.
-* No layout or sign-off run of the RTL of D28 to D30 is recorded. The new
-  path from ``mac_link_fault`` through one gate to ``mac_tx_valid`` rests
-  on the synthesis estimate (62.5 ps of slack), and the four
-  ``sts_marker_full`` pins on the pin order of the specification.
 * The top is not signed off: its sign-off drop rows stay tool rows
-  (2.84% and 2.50% in the sign-off analysis, against 1.5%), for which the
-  spread analysis stands in. The top's sign-off with slice views cannot see
+  (2.81% and 2.48% in the sign-off analysis of R91, against 1.5%), for
+  which the spread analysis stands in. The top's sign-off with slice views cannot see
   the release path of ``rst_n`` into the slices' synchronizers, which only
   flat timing judges.
-* The sign-off DRC ran on a sample of windows: on the slice R54, R66 and
-  seeds 2, 9, 15 and 21 to 30 checked 115 of 198 windows (58.1%) with no
-  marker; on the top
-  R67 only R68's own sample of 555 of 2,775 windows was drawn.
+* The sign-off DRC ran on a sample of windows: on the slice of release
+  1.2.1 (R54), R66 and seeds 2, 9, 15 and 21 to 30 checked 115 of 198
+  windows (58.1%) with no marker, and on the slice of R80 and R88 the
+  sign-off sample and release 1.3's seeds 2 and 3. On the top R88, R91's
+  own sample of 555 of 2,775 windows and the seed 2 run R92 checked 821 of
+  2,775 windows (29.6%) with no marker.
 * No test can put every cell into one bank pair (R4), the sweep's marking
   of tail and free cells is checked only through its effects (S3), and the
   sweep join at a chosen word (D1), M2 and M4 are not forced at cycle

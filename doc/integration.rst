@@ -13,20 +13,16 @@ function and the ports are specified in ``doc/spec.rst`` and
 ``doc/interface.rst``. This document gives what the chip needs to place,
 clock, feed, test and time the core.
 
-The layouts handed over are slice R54 and top R67 of release 1.2.1. R54 is
-the slice of release 1.2, hardened for the marker count of D22 and closed
-at the boundary model of section 4.3, and rebuilt from the same inputs in
-this release. R67 is the top on it with a buffer at every slice pin, built
-with the changes of section 13. Both were built in one clone by ``make
-signoff`` with ``--record``, started at commit 26c125e and carried on at
-0cfc385 and edd5936, which change only the top's flow and constraints. The
-slice's run R66 ends ``SIGNOFF PASS`` with 28 checks and its release bars
-R69 pass too, so the slice is signed off. The top's run R68 ends
-``SIGNOFF OPEN`` with 28 checks, open only on the two drop tool rows, so
-the top is not signed off. Flat timing of R67 with R54 passes in both
-modes at both corners with every slice pin inside the boundary model. The
-hand-off packages of both levels were built in that clone by ``make
-handoff`` at commit 589e163, which changes no build input after edd5936.
+The layouts handed over are slice R88 and top R88 of release 1.3.1, built
+from synthesis by ``make signoff`` in one clean clone of commit 1da5fc3.
+Their final databases are byte for byte those of R80, the layouts of
+release 1.3, so the figures of R80 in this document hold for them. The slice's sign-off run R89 ends ``SIGNOFF PASS`` at the release
+bars, and R93, the same run with the locked limits compared, ends
+``SIGNOFF PASS`` with 29 checks, so the slice is signed off. The top's run
+R91 at the release bars ends ``SIGNOFF FAIL``, on its two drop tool rows alone,
+so the top is not signed off. Flat timing of R88 passes in both modes at
+both corners with every slice pin inside the boundary model. The hand-off
+packages of both levels were built in that clone by ``make handoff``.
 
 The GDS of both levels references the three SRAM macros by name without a
 layout for them, since the kit has none. A chip that streams out must
@@ -597,26 +593,27 @@ below rest on those views and are estimates.
 
 The design carries the open rows of ``signoff/pending`` below, each with its
 figure and run. The two drop rows are tool rows, which the file marks
-``tool:``, and they are the only items open in the top's sign-off R82. The
-slice's physical report fails on ``slice-utilization`` alone, so ``make
-signoff`` of release 1.3 ends ``signoff: FAILED``.
+``tool:``, and they are the only items failed in the top's sign-off R91 at
+the release bars (open in R82). The slice's physical report fails on
+``slice-utilization`` alone, so ``make signoff`` ends ``signoff: FAILED``
+on it and on the top's verdict.
 
 ========================= ======================================================== ========
 Row                       Figure                                                   Run
 ========================= ======================================================== ========
-``hrs_top:ir:drop/VDD``   tool row. The drop analysis ties each slice's current    R82, R80
+``hrs_top:ir:drop/VDD``   tool row. The drop analysis ties each slice's current    R91, R88
                           to the middle of each of its supply straps, which cross
                           the whole slice, so a slice's 75.6 mW enters the top
-                          grid along its centre column (R82 reads 2.81% at
-                          ``u_slice_1`` that way on layout R80). The spread
+                          grid along its centre column (R91 reads 2.81% at
+                          ``u_slice_1`` that way on layout R88). The spread
                           analysis (``make ir-spread``) stands in. It reads the
                           same layout, feed points and powers with the straps
-                          cut into 6 um pieces, and on R80 with R82's powers it
+                          cut into 6 um pieces, and on R88 with R91's powers it
                           reads 0.85% at worst, against 1.5%. ``make physical``
                           judges the top's drop from it.
-``hrs_top:ir:drop/VSS``   tool row, as ``drop/VDD`` for each slice's ground        R82, R80
-                          current (R82 reads 2.48% at ``u_slice_0``). The spread
-                          analysis of R80 with R82's powers reads 0.88% at
+``hrs_top:ir:drop/VSS``   tool row, as ``drop/VDD`` for each slice's ground        R91, R88
+                          current (R91 reads 2.48% at ``u_slice_0``). The spread
+                          analysis of R88 with R91's powers reads 0.88% at
                           worst, against 1.5%.
 ``readmit-worst-sums``    the worst-case sums of the arbiter's bounds              derived
                           (specification, sections 4.4 and 12.6) reach about
@@ -633,7 +630,7 @@ Row                       Figure                                                
                           operations take 5 cycles rather than 22. No arbiter
                           rule that meets D19 and D23 and bounds the sums has
                           been found.
-``slice-utilization``     the slice's synthesized netlist fills 55.67% of the      R80
+``slice-utilization``     the slice's synthesized netlist fills 55.67% of the      R88
                           released core (3,028.0 um2 of cells and 7,488.4 um2 of
                           macros in 174.042 x 108.540 um, ``make physical``),
                           against the floorplan target of 54 +/- 1%. The outline
@@ -642,10 +639,10 @@ Row                       Figure                                                
                           61.0% and closes. A later release either widens the
                           outline by about 1.5% or takes the marker count of
                           release 1.2 into fewer cells.
-``htree-layers``          the requirements put the H-tree on M7, but only its      R80
+``htree-layers``          the requirements put the H-tree on M7, but only its      R88
                           trunk and its vertical column runs are on M7. The root
                           and half arms run on M6 (the root net's 370.2 um and
-                          the half nets' 185.1 and 185.0 um of M6 in R80),
+                          the half nets' 185.1 and 185.0 um of M6 in R88),
                           because the kit's M7 is vertical and carries the top's
                           power straps (specification, section 7.1). Both arms
                           of a level share M6, so the choice adds no skew or tap
@@ -658,32 +655,33 @@ Row                       Figure                                                
 
 ``make handoff`` builds the package in ``build/handoff`` from the layouts in
 ``build/`` and writes ``contents.txt`` with the size, origin and SHA-256 of
-every file. The package handed over was built at commit edd5936 in the
-clone of R66 and R68, after those runs, so its files come from the layouts
-that they judged, and its origin column names R54 and R67. Its ``contents.txt`` is kept as ``runs/handoff_contents_1_2_1.txt``. The files
+every file. The package handed over was built by ``make handoff`` in the
+clone of R88 to R91 at commit 1da5fc3, after those runs, so its files come
+from the layouts that they judged, and its origin column names R88. Its
+``contents.txt`` is kept as ``runs/handoff_contents_1_3_1.txt``. The files
 are listed below with the run that made them.
 
 =============================================== ======================================== ========
 File                                            Contents                                 Run
 =============================================== ======================================== ========
-``hrs_slice/hrs_slice.gds``                     slice GDS                                R54
-``hrs_slice/hrs_slice.lef``                     slice abstract                           R54
-``hrs_slice/hrs_slice_{slow,fast,typical}.lib`` slice timing views                       R54
-``hrs_slice/hrs_slice.v``                       routed netlist                           R54
-``hrs_slice/hrs_slice.odb``                     routed database                          R54
-``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R54
+``hrs_slice/hrs_slice.gds``                     slice GDS                                R88
+``hrs_slice/hrs_slice.lef``                     slice abstract                           R88
+``hrs_slice/hrs_slice_{slow,fast,typical}.lib`` slice timing views                       R88
+``hrs_slice/hrs_slice.v``                       routed netlist                           R88
+``hrs_slice/hrs_slice.odb``                     routed database                          R88
+``hrs_slice/hrs_slice_{slow,fast}.spef``        extracted parasitics                     R88
 ``hrs_slice/hrs_slice_{func,shift,common}.sdc`` constraints by mode                      source
 ``hrs_slice/hrs_slice_boundary.sdc``            the slice's boundary model (section 4.3) source
-``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R67
-``hrs_top/hrs_top.lef``                         top abstract                             R67
-``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R67
-``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R67
-``hrs_top/hrs_top.odb``                         routed database                          R67
-``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R67
+``hrs_top/hrs_top.gds``                         top GDS with the slice's merged          R88
+``hrs_top/hrs_top.lef``                         top abstract                             R88
+``hrs_top/hrs_top_{slow,fast,typical}.lib``     top timing views                         R88
+``hrs_top/hrs_top.v``                           routed netlist, slices as cells          R88
+``hrs_top/hrs_top.odb``                         routed database                          R88
+``hrs_top/hrs_top_{slow,fast}.spef``            extracted parasitics                     R88
 ``hrs_top/hrs_top_{func,shift}.sdc``            constraints by mode                      source
-``integration/clock_tree.tcl``                  the H-tree script                        R67
-``integration/slice_budgets.rst``               budgets in the eight placements          R67
-``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R54
+``integration/clock_tree.tcl``                  the H-tree script                        R88
+``integration/slice_budgets.rst``               budgets in the eight placements          R88
+``integration/slice_pin_order.csv``             pin order of the slice's spine edge      R88
 =============================================== ======================================== ========
 
 Each Liberty view is written in a session of its own that loads only its
@@ -964,3 +962,13 @@ in sections 4.1 and 5.
    * - the top's layout takes the setup of ``scan_en`` over six function
        cycles
      - the top's layout constraints cut it as a false path
+
+15 Changes in Release 1.3.1
+===========================
+
+Release 1.3.1 changes no port, register, constraint or layout script. Both
+levels were built again from synthesis (R88) to the databases of R80. The
+``TX_DROP[p]`` row of ``doc/interface.rst`` (section 6) now counts the
+drop-bit and stale flits that egress discards while it sees the output
+enabled, as section 3.7 of the specification does, so a discard in the
+edges after a link fault, while the allocator is already DOWN, is counted.

@@ -2616,6 +2616,8 @@ slice, R12 (routed, sign-off)     +2.1 ps      +1.1 ps      ``SIGNOFF OPEN``, mu
 top, R11 (placed)                 0.0 ps       -3.0 ps      routed slice views
 slice, R81 (R80, release 1.3)     +2.4 ps      +1.0 ps      ``SIGNOFF PASS``, 28 checks
 top, R82 (R80, release 1.3)       +2.6 ps      +17.4 ps     ``SIGNOFF OPEN`` on ``ir``
+slice, R89 (R88, release 1.3.1)   +2.4 ps      +1.0 ps      ``SIGNOFF PASS``, release bars
+top, R91 (R88, release 1.3.1)     +2.6 ps      +17.4 ps     ``SIGNOFF FAIL`` on ``ir``, release bars
 ================================= ============ ============ =============================
 
 The runs R04 to R12 came before release 1.0. The placed figures use ideal
@@ -2647,6 +2649,12 @@ of the die's 2,775 windows, a sample that ``--seed`` draws anew. R82 reads
 control logic. Mutants 6, 10, 96 and 107 survive. Mutants 6, 10 and 107
 change no output, and 96 drops the crossbar's drop bit, which the stale
 check of egress repeats while the slot is valid (section 16).
+
+R89 and R91 are the same checks at the release bars (``--release``) on
+layout R88 of release 1.3.1, which is byte for byte R80, in a clean clone of
+commit 1da5fc3. Every figure above repeats. R89 ends ``SIGNOFF PASS``, and
+R91 ends ``SIGNOFF FAIL``, since at the release bars an open item counts as
+a failure, with only ``ir`` failed on the two drop tool rows.
 
 The routed top's clock figures (R80) are in section 7.2. Flat timing of
 both levels on R80 meets setup at SS (+11.4 ps, func) and hold at FF
@@ -2680,7 +2688,9 @@ outline is unchanged.
 =============
 
 The items below are open. The layout items refer to layout R80 of release
-1.3 (slice and top) and its sign-off runs R81 and R82.
+1.3 (slice and top) and its sign-off runs R81 and R82. Release 1.3.1 built
+the same databases again (R88) and ran both levels at the release bars
+(R89 and R91), with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -2746,14 +2756,19 @@ The items below are open. The layout items refer to layout R80 of release
      - the global route's congestion at the crossbar faces
    * - figures through the SRAM macros (typical-only views, 10% derate)
      - views at SS and FF, otherwise they remain estimates
-   * - DRC of the top covers R82's own sample of 555 of the die's 2,775
-       windows, with no further seed on R80, and no release-bar run
-       (``--release``) of either level was made for release 1.3
-     - further DRC seeds on the top and a release-bar run of each level
-   * - top mutant 96, which drops the crossbar's drop bit, survives R82.
-       It is argued to change no output, because the stale check of egress
-       repeats the drop while the slot is valid, and no bench case shows
-       otherwise. The argument is not proved.
+   * - DRC of the top covers R91's own sample of 555 of the die's 2,775
+       windows and the seed 2 run R92 on the same layout no marker in 821 of the 2,775 windows, 29.6%
+     - further DRC seeds on the top
+   * - the top's release bars (R91) fail on the two drop tool rows alone
+     - a drop analysis that spreads each slice's current over its supply
+       pins, or a top without them
+   * - top mutant 96, which drops the crossbar's drop bit, survives R82
+       and R91. It is argued to change no output, because the stale check
+       of egress repeats the drop while the slot is valid, and no bench
+       case shows otherwise. The simulator's bench runs assert it for
+       every flit taken with the drop bit at an enabled output, but the
+       sign-off's runs do not carry the assertion, and the argument is not
+       proved.
      - a proof, or a bench case that catches the mutant
    * - the ``+test=multi`` phase for D24 does not tell its rule from an
        arbiter that lets one update age every waiting admission (section

@@ -100,6 +100,17 @@ R79    both       sign-off      n/a         n/a          n/a            n/a     
 R80    both       route         +10.7       0.0          +9.6           n/a       0         clean clone ab81515
 R81    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R80, PASS (28)
 R82    hrs_top    sign-off      +2.6        0.0          +9.5           0         0         R80, OPEN on drop tool rows
+R83    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R80, drop alone, 2.81%/2.48%
+R84    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R80, DRC seed 2, cut off
+R85    both       route         +10.7       0.0          +9.6           n/a       0         clean clone 676fa6c, equal R80
+R86    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R85, release bars, PASS (29)
+R87    hrs_top    sign-off      n/a         n/a          n/a            n/a       n/a       R85, release bars, cut off
+R88    both       route         +10.7       0.0          +9.6           n/a       0         clean clone 1da5fc3, equal R80
+R89    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R88, release bars, PASS (28)
+R90    hrs_slice  sign-off      n/a         n/a          n/a            n/a       n/a       R89 with lock, stopped
+R91    hrs_top    sign-off      +2.6        0.0          +9.5           0         0         R88, release bars, FAIL on ir
+R92    hrs_top    sign-off      n/a         n/a          n/a            n/a       0         R88, DRC seed 2
+R93    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R88, release bars, PASS (29)
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -110,7 +121,8 @@ R82    hrs_top    sign-off      +2.6        0.0          +9.5           0       
 by ``scripts/layout_picture.tcl``. The layout viewer's image writer fails
 on this machine from R33 on, so the pictures of the layouts of release 1.1
 are drawn with klayout. ``hrs_slice_routed.png`` (slice R80, M4 green, M5
-gold, M6 blue) and ``hrs_top_routed.png`` (top R80, M4 to M7, M7 red, the
+gold, M6 blue; R88 is the same database) and ``hrs_top_routed.png`` (top
+R80, M4 to M7, M7 red, the
 slices as outlines) come from the GDS by ``scripts/gds_picture.py``, and
 ``hrs_top_htree.png`` from R80's DEF by ``scripts/clock_picture.py``, with
 only the clock nets' wiring on M6 (blue) and M7 (red) over the slice
@@ -135,7 +147,8 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 ``r06_spine_grid.rst`` (R25 to R28), ``r07_clock_reference.rst`` (R29
 to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
 (R40 to R45), ``r10_release_1_2.rst`` (R46 to R59) and
-``r11_release_1_2_1.rst`` (R60 to R70), ``r12_release_1_3.rst`` (R71 to R82). ``signoff.csv`` holds the main
+``r11_release_1_2_1.rst`` (R60 to R70), ``r12_release_1_3.rst`` (R71 to
+R82) and ``r13_release_1_3_1.rst`` (R83 to R93). ``signoff.csv`` holds the main
 figures of R81 (slice) and R82 (top), written by the sign-off command's
 ``--record``. ``drc_windows_slice.csv`` lists the slice's DRC windows that
 sampled runs checked, written by ``scripts/drc_coverage.py --write``.
