@@ -903,10 +903,11 @@ runs that cover the design are listed below, each with its main figures.
      - holds in the twelve runs (about 14,600 flits with the drop bit at
        an enabled output); fails in each with the bit forced on a flit
        that is not stale
-   * - top DRC, seed 2
-     - R92
-     - no marker in 555 windows, 266 of them new, so 821 of the die's
-       2,775 windows (29.6%) are checked with R91's sample
+   * - top DRC, seeds 2, 3 and 4
+     - R92, R94, R95 (seeds 2, 3 and 4)
+     - no marker in 555 windows each, 266, 196 and 162 of them new, so
+       1,179 of the die's 2,775 windows (42.5%) are checked with R91's
+       sample
 
 The bench checks for the survivors of the release 1.1 mutant checks were
 added before R56 and count in it. The survivors of R56's slice mutant check
@@ -1074,8 +1075,8 @@ with the figure given.
   1.2.1 (R54), R66 and seeds 2, 9, 15 and 21 to 30 checked 115 of 198
   windows (58.1%) with no marker, and on the slice of R80 and R88 the
   sign-off sample and release 1.3's seeds 2 and 3. On the top R88, R91's
-  own sample of 555 of 2,775 windows and the seed 2 run R92 checked 821 of
-  2,775 windows (29.6%) with no marker.
+  own sample of 555 of 2,775 windows and the seeds 2, 3 and 4 (R92, R94, R95)
+  checked 1,179 of 2,775 windows (42.5%) with no marker.
 * No test can put every cell into one bank pair (R4), the sweep's marking
   of tail and free cells is checked only through its effects (S3), and the
   sweep join at a chosen word (D1), M2 and M4 are not forced at cycle

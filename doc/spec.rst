@@ -2757,7 +2757,8 @@ the same databases again (R88) and ran both levels at the release bars
    * - figures through the SRAM macros (typical-only views, 10% derate)
      - views at SS and FF, otherwise they remain estimates
    * - DRC of the top covers R91's own sample of 555 of the die's 2,775
-       windows and the seed 2 run R92 on the same layout no marker in 821 of the 2,775 windows, 29.6%
+       windows and the seeds 2, 3 and 4 (R92, R94, R95) on the same
+       layout, with no marker in 1,179 of the 2,775 windows (42.5%)
      - further DRC seeds on the top
    * - the top's release bars (R91) fail on the two drop tool rows alone
      - a drop analysis that spreads each slice's current over its supply

@@ -1,5 +1,5 @@
 ==================================================================
-R83-R93 Release 1.3.1: bench checks, models and the release bars
+R83-R95 Release 1.3.1: bench checks, models and the release bars
 ==================================================================
 
 1. Runs
@@ -27,6 +27,8 @@ R90    hrs_slice  R89 with the lock, stopped for memory beside R91           n/a
 R91    hrs_top    sign-off of R88, ``--release``                             +2.6          +9.5
 R92    hrs_top    DRC seed 2 on R88                                          n/a           n/a
 R93    hrs_slice  R89 with the lock, after R91                               +2.4          +1.0
+R94    hrs_top    DRC seed 3 on R88                                          n/a           n/a
+R95    hrs_top    DRC seed 4 on R88                                          n/a           n/a
 =====  =========  =========================================================  ============  ===========
 
 Sign-off rows are the sign-off command's slack check, the least of func
@@ -111,17 +113,21 @@ repeated it from 07:38 to 07:55, after R91, with R92 beside it::
 
 Its figures equal R89's.
 
-5. DRC seed on the top (R92)
-============================
+5. DRC seeds on the top (R92, R94, R95)
+=======================================
 
 The top's sign-off draws 555 of the die's 2,775 windows. R92 ran the deck
 with ``--seed 2`` on 4 threads, from 06:27 to 08:08 beside R91, R93 and
-CI, and found no marker. ``scripts/drc_coverage.py`` counts the windows of
-both runs and writes them to ``runs/drc_windows_top.csv``::
+CI, and found no marker. R94 and R95, seeds 3 and 4, ran side by side on
+4 threads each from 08:23 to 10:04 and found none either.
+``scripts/drc_coverage.py`` counts the windows of the four runs and writes
+them to ``runs/drc_windows_top.csv``::
 
     r91: drc pass, 0 markers, 555 windows, 555 not checked before
     r92: drc pass, 0 markers, 555 windows, 266 not checked before
-    checked 821 of 2775 windows (29.6% of the die) in 2 runs
+    r94: drc pass, 0 markers, 555 windows, 196 not checked before
+    r95: drc pass, 0 markers, 555 windows, 162 not checked before
+    checked 1179 of 2775 windows (42.5% of the die) in 4 runs
 
 6. Bench and models
 ===================
@@ -183,7 +189,7 @@ survives R91.
 ``HOME``, ended ``10 passed, 0 failed`` in 20 minutes, the new
 ``bench-sim`` step included.
 
-- The top's DRC outside the 821 windows of R91 and R92.
+- The top's DRC outside the 1,179 windows of R91, R92, R94 and R95.
 - No proof that top mutant 96 changes no output; the assertion checks the
   argument on the simulator's runs only.
 - R84 and R87 on the previous machine did not end, and the logs of R83 to

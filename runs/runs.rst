@@ -111,6 +111,8 @@ R90    hrs_slice  sign-off      n/a         n/a          n/a            n/a     
 R91    hrs_top    sign-off      +2.6        0.0          +9.5           0         0         R88, release bars, FAIL on ir
 R92    hrs_top    sign-off      n/a         n/a          n/a            n/a       0         R88, DRC seed 2
 R93    hrs_slice  sign-off      +2.4        0.0          +1.0           0         0         R88, release bars, PASS (29)
+R94    hrs_top    sign-off      n/a         n/a          n/a            n/a       0         R88, DRC seed 3
+R95    hrs_top    sign-off      n/a         n/a          n/a            n/a       0         R88, DRC seed 4
 =====  =========  ============  ==========  ===========  =============  ========  ========  ==========================
 
 2. Pictures
@@ -148,7 +150,7 @@ something: ``r01_num_tc.rst`` (R01), ``r02_slice_inputs.rst`` (R02, R04),
 to R36), ``r08_release.rst`` (R37 to R39), ``r09_release_1_1.rst``
 (R40 to R45), ``r10_release_1_2.rst`` (R46 to R59) and
 ``r11_release_1_2_1.rst`` (R60 to R70), ``r12_release_1_3.rst`` (R71 to
-R82) and ``r13_release_1_3_1.rst`` (R83 to R93). ``signoff.csv`` holds the main
+R82) and ``r13_release_1_3_1.rst`` (R83 to R95). ``signoff.csv`` holds the main
 figures of R81 (slice) and R82 (top), written by the sign-off command's
 ``--record``. ``drc_windows_slice.csv`` lists the slice's DRC windows that
 sampled runs checked, written by ``scripts/drc_coverage.py --write``.
